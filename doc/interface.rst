@@ -1,0 +1,410 @@
+Gafftopsail-TF interface specification
+======================================
+
+Gafftopsail-TF takes track candidates on a valid/ready port on the west edge,
+steers each one by its sector to one of four fitting partitions, fits it with
+up to two outlier rejections, and sends the fitted track on a valid/ready port
+on the east edge. Constants and thresholds are loaded over APB. This page
+specifies everything that can be seen at the block's ports, at the partition
+ports and in the registers, fully enough to build a testbench from it. The
+reference model in ``model/`` implements the arithmetic below exactly, and
+the expected tracks in ``tests/cases/`` come from it.
+
+Clocks and resets
+-----------------
+
+================ ========== =====================================================
+Port             Period     Use
+================ ========== =====================================================
+``clk_fit``      8.3166 ns  Fit clock, three times the bunch-crossing clock
+``clk_apb``      40 ns      APB clock, asynchronous to ``clk_fit``
+``clk_scan_top`` 40 ns      Test clock of the top region (fit and APB logic)
+``clk_scan_p0``  40 ns      Test clock of partition 0, likewise ``_p1`` to ``_p3``
+``rst_fit_n``    async      Fit-domain reset, active low
+``rst_apb_n``    async      APB-domain reset, active low
+``test_mode``    static     Selects the test clocks and bypasses reset synchronizers
+``scan_en``      static     Scan shift enable
+================ ========== =====================================================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. With ``test_mode`` high, the reset ports
+drive the registers directly.
+
+A fit reset alone:
+
+* empties the candidate input register, the distributor, every candidate
+  buffer, engine and track output, the merger and the output buffer;
+* keeps the contents of the constant SRAMs;
+* returns ``THRESH``, ``GUARD`` and the counters to their reset values;
+* holds ``cand_ready`` and ``trk_valid`` low from the assertion until two
+  ``clk_fit`` cycles after the release;
+* makes every APB access to a fit-domain register, and every constant commit
+  or read, end with ``apb_pslverr`` high and no effect while the reset is
+  asserted or its release has not yet reached the APB domain;
+* keeps the APB staging registers (``CONST_DATA0`` to ``3``, ``CONST_ADDR``)
+  and their written flags.
+
+An APB access that is in flight when a fit reset is asserted ends with
+``apb_pslverr``. It may or may not have taken effect, so software reads the
+word or register back.
+
+An APB reset alone:
+
+* ends no fit activity: candidates, fits and tracks continue;
+* clears the four part-written flags, so a partly staged constant word is
+  discarded and the next commit is refused until four parts are written;
+* leaves the payload registers (``CONST_DATA0`` to ``3``, ``CONST_ADDR``)
+  unchanged, so a handshake that the fit domain has already sampled carries
+  a stable word;
+* aborts a pending handshake. An aborted commit may or may not have been
+  written, always at the address and with the data that software staged.
+  After the reset, the APB slave holds ``apb_pready`` low on every access
+  until the fit side's acknowledge is seen low.
+
+No port accepts a transfer while the logic behind it is in reset:
+``cand_ready`` is low and ``trk_valid`` is low during a fit reset, and
+``apb_pready`` is low during an APB reset.
+
+Candidate port
+--------------
+
+==================== ===== ==========================================================
+Port                 Dir   Description
+==================== ===== ==========================================================
+``cand_valid``       in    A candidate is offered
+``cand_ready``       out   The block takes the candidate in this cycle if valid
+``cand_data[127:0]`` in    The candidate
+==================== ===== ==========================================================
+
+A transfer happens on a rising ``clk_fit`` edge where both ``cand_valid`` and
+``cand_ready`` are high. ``cand_ready`` comes straight from a register.
+
+================ ============ ===================================================
+Bits             Field        Format
+================ ============ ===================================================
+``[14i+13:14i]`` ``x[i]``     Strip coordinate of layer i (i = 0 to 7), unsigned,
+                              one strip per LSB
+``[119:112]``    ``mask``     Bit i set when layer i has a hit
+``[126:120]``    ``sector``   Sector 0 to 127. Bits [6:5] select the partition,
+                              bits [4:0] the local sector
+``[127]``        reserved     Must be 0, ignored
+================ ============ ===================================================
+
+Fitted-track port
+-----------------
+
+=================== ===== ==========================================================
+Port                Dir   Description
+=================== ===== ==========================================================
+``trk_valid``       out   A fitted track is offered, straight from a register
+``trk_ready``       in    The link takes the track in this cycle if valid
+``trk_data[127:0]`` out   The track
+=================== ===== ==========================================================
+
+Once raised, ``trk_valid`` stays high and ``trk_data`` stays unchanged until
+the track is taken.
+
+================ ============== ==================================================
+Bits             Field          Format
+================ ============== ==================================================
+``[18j+17:18j]`` ``p[j]``       Parameter j (j = 0 to 4), signed, 1/4 unit per LSB
+``[105:90]``     ``chi2``       Chi-square, unsigned, 1/16 per LSB, saturated
+``[113:106]``    ``hits``       Surviving-hit mask
+``[120:114]``    ``sector``     The candidate's sector
+``[122:121]``    ``status``     0 fitted, 1 too few layers, 2 fitted with a guarded hit
+``[124:123]``    ``rejected``   Number of rejected hits, 0 to 2
+``[127:125]``    reserved       0
+================ ============== ==================================================
+
+Tracks of one partition leave in the order in which their candidates arrived.
+Tracks of different partitions may leave in any order; the merger serves the
+partitions round robin.
+
+Constants
+---------
+
+A sector's constants are 111 signed 18-bit values in sixteen 128-bit words,
+seven values a word. Value s of the sector (s = 0 to 111) lies in word
+``s / 7`` at bits ``[18(s mod 7)+17 : 18(s mod 7)]``. Bits [127:126] of every
+word are 0. Value 111 is a spare and reads as written. The order is the order
+in which the engine uses them:
+
+=========== ===================== =========================================
+Values s    Symbol                Order
+=========== ===================== =========================================
+0 to 7      ``x0[i]``             i = 0 to 7
+8 to 15     ``V[i]``              i = 0 to 7
+16 to 95    ``M``, ``H``            For each hit i = 0 to 7: ``M[0..4][i]`` then ``H[i][0..4]``, ten values a hit
+96 to 110   ``C[a][b]``, a <= b   C00 C01 C02 C03 C04 C11 C12 C13 C14 C22 C23 C24 C33 C34 C44
+111         spare
+=========== ===================== =========================================
+
+The constant store of partition ``k`` holds sectors ``32k`` to ``32k+31`` at
+word address ``local_sector * 16 + word``.
+
+========= ====================== ============================ =====================
+Symbol    Meaning                Integer value                Range
+========= ====================== ============================ =====================
+``x0``    Hit offset             strips                        signed 18 bit
+``V``     Hit variance           1/256 strip^2 per LSB         1 to 131071
+``M``     Fit matrix             2^-16 parameter/strip         signed 18 bit
+``H``     Hit derivatives        2^-14 strip/parameter         signed 18 bit
+``C``     Parameter covariance   2^-8 parameter^2              signed 18 bit
+========= ====================== ============================ =====================
+
+Fixed-point arithmetic
+----------------------
+
+All values are integers. Products are exact, and sums of products are exact
+at 48 bits, so the order of accumulation is free. Results are rounded only
+where a step below says so, with
+
+* ``rnd(x, s) = floor((x + 2^(s-1)) / 2^s)`` for s > 0 (round half up,
+  arithmetic shift), and ``rnd(x, 0) = x``;
+* ``sat(x)`` clamps x to the signed 18-bit range -131072 to 131071;
+* ``usat16(x)`` clamps x to 0 to 65535.
+
+Every multiplier operand is a signed 18-bit value.
+
+Reciprocal
+~~~~~~~~~~
+
+For a positive 18-bit value v (1 to 131071), let n be the position of its
+leading one (0 to 16) and ``a = v * 2^(17-n)``, so that ``2^17 <= a < 2^18``.
+The reciprocal mantissa is ``mant(v) = min(floor(2^35 / a), 2^18 - 1)``, an
+unsigned 18-bit value, so that ``1/v`` is about ``mant(v) * 2^-(18+n)``.
+Division by v with an output scale of s fraction bits is then
+
+``div(x, v, c) = sat(rnd(x * mant(v), n + c))``
+
+where c is fixed for each use below. A value v below 1 is taken as 1. The mantissa is an unsigned 18-bit
+operand, so a multiplier that forms ``x * mant(v)`` is 18 by 19 bits signed. The
+reciprocal unit returns ``mant(v)`` and n, one result a cycle.
+
+Step 1: hit offsets
+~~~~~~~~~~~~~~~~~~~
+
+``dx[i] = sat(x[i] - x0[i])`` for each layer whose mask bit is set, and
+``dx[i] = 0`` for a missing layer.
+
+Step 2: full fit over all eight layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================================ ======================
+Formula                                                      Scale of the result
+============================================================ ======================
+``p[j] = sat(rnd(sum_i M[j][i] * dx[i], 14))``               1/4 parameter
+``r[i] = sat(4 * dx[i] - rnd(sum_j H[i][j] * p[j], 14))``    1/4 strip
+``hm[i] = sat(rnd(sum_j H[i][j] * M[j][i], 14))``            2^-16
+``d[i] = sat(rnd(V[i] * sat(65536 - hm[i]), 16))``           1/256 strip^2
+``u[i] = div(r[i], V[i], 4)``                                2^-8 per strip
+``chi2 = sum_i r[i] * u[i]``                                 2^-10, 48 bits, not rounded
+============================================================ ======================
+
+The sums in ``p``, ``r`` and ``chi2`` run over all eight layers, missing ones
+included with ``dx = 0``.
+
+Step 3: layer removal and rejection (downdate)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Removing hit k from the fit uses its current ``d[k]`` (which must be positive)
+and ``r[k]``:
+
+==================================================== ======================
+Formula                                               Scale
+==================================================== ======================
+``g[a] = sat(rnd(sum_b C[a][b] * H[k][b], 14))``       2^-8 parameter strip
+``gd[a] = div(g[a], d[k], 2)``                         2^-16 parameter/strip
+``C[a][b] = sat(C[a][b] + rnd(g[a] * gd[b], 16))``     for a <= b
+``p[a] = sat(p[a] - rnd(gd[a] * r[k], 16))``           1/4 parameter
+``hg[i] = sat(rnd(sum_b H[i][b] * g[b], 14))``         1/256 strip^2, all i
+``hgd[i] = div(hg[i], d[k], 2)``                       2^-16
+``r[i] = sat(r[i] + rnd(hgd[i] * r[k], 16))``          every hit i still in the fit, i != k
+``d[i] = sat(d[i] - rnd(hg[i] * hgd[i], 16))``         every hit i still in the fit, i != k
+``chi2 = chi2 - r[k] * w[k]``                          with ``w[k] = div(r[k], d[k], 4)``
+==================================================== ======================
+
+``C`` is symmetric and only its upper triangle is kept; ``C[b][a]`` reads
+``C[a][b]``. Every right-hand side uses the values from before this removal:
+all of ``g``, ``gd``, ``hg`` and ``hgd`` are formed first, then ``C``, ``p``,
+``r``, ``d`` and ``chi2`` are updated together. Hit k then leaves the fit; its
+``r`` and ``d`` are no longer used.
+
+Missing layers are removed first, in increasing layer order, each by this
+downdate. A missing-layer removal is not a rejection. If the removal order
+reaches a layer whose ``d[k]`` is at or below the guard, that layer is removed
+with ``d[k]`` taken as ``G + 1``, and the track's status is 2.
+
+Candidates with fewer than six layers are not fitted: the track carries
+``p = 0``, ``chi2 = 0``, ``hits = mask``, ``rejected = 0`` and status 1.
+
+Step 4: pull test
+~~~~~~~~~~~~~~~~~
+
+With ``T2`` from ``THRESH`` (1/16 per LSB) and ``G`` from ``GUARD``:
+
+1. Every hit still in the fit with ``d[i] <= G`` is guarded: it is never
+   rejected, and the track's status becomes 2. The other hits in the fit are
+   eligible.
+2. The loop stops with no further rejection when ``chi2 <= T2 * 64``, when
+   two hits have been rejected, or when six or fewer hits remain.
+3. An eligible hit is above threshold when ``256 * r[i]^2 > T2 * d[i]``,
+   exactly, in at least 45 bits.
+4. Each eligible hit has the pull metric ``q[i] = r[i] * w[i]`` with
+   ``w[i] = div(r[i], d[i], 4)``. Among the hits above threshold, the one with
+   the largest ``q`` is rejected; on equal ``q`` the lowest layer wins.
+5. If no hit is above threshold, the loop stops. Otherwise the chosen hit is
+   removed by the downdate of step 3, the rejection count rises by one, and
+   the test is repeated from 1.
+
+``q`` is the pull squared at 2^-10 with the rounding of one division, so
+hits whose pulls differ by more than about one part in 2^12 are ranked as
+their exact pulls are.
+
+Step 5: the track
+~~~~~~~~~~~~~~~~~
+
+``p`` as it stands, ``chi2`` packed as ``usat16(rnd(max(chi2, 0), 6))``,
+``hits`` as the layers still in the fit, the sector, the status and the
+rejection count.
+
+The thresholds are read when the engine starts a candidate. A write to
+``THRESH`` or ``GUARD`` during a fit takes effect from the next candidate
+that the engine starts in that partition.
+
+APB registers
+-------------
+
+The APB slave follows the AMBA 3 APB protocol on ``clk_apb``. Addresses are
+byte addresses; bits [1:0] are ignored. An address not listed reads 0 and is
+written with no effect and no error. Registers marked "fit" live in the fit
+domain, and an access to them stalls ``apb_pready`` for the handshake, about
+six APB cycles.
+
+====== ================ ======= ====== ====================================================
+Addr   Name             Access  Domain Description
+====== ================ ======= ====== ====================================================
+0x000  ``ID``           RO      APB    0x47544601
+0x004  ``STATUS``       RO      APB    [3:0] part-written flags of ``CONST_DATA0`` to ``3``;
+                                       [4] fit domain in reset
+0x010  ``THRESH``       RW      fit    [15:0] T^2 in 1/16. Reset 144 (T = 3)
+0x014  ``GUARD``        RW      fit    [16:0] numeric guard on d, 1/256 strip^2. Reset 16
+0x018  ``PART_BUSY``    RO      fit    [3:0] busy flag of each partition
+0x01C  ``CAND_COUNT``   RO      fit    Candidates accepted since the fit reset, wraps
+0x020  ``TRK_COUNT``    RO      fit    Tracks sent since the fit reset, wraps
+0x024  ``REJ_COUNT``    RO      fit    Hits rejected since the fit reset, wraps
+0x040  ``CONST_DATA0``  RW      APB    Bits [31:0] of the staged constant word
+0x044  ``CONST_DATA1``  RW      APB    Bits [63:32]
+0x048  ``CONST_DATA2``  RW      APB    Bits [95:64]
+0x04C  ``CONST_DATA3``  RW      APB    Bits [127:96]
+0x050  ``CONST_ADDR``   RW      APB    [10:4] sector, [3:0] word
+0x054  ``CONST_CMD``    WO      fit    Write 1: commit the staged word. Write 2: read the
+                                       word at ``CONST_ADDR`` into ``CONST_RDATA0`` to ``3``
+0x060  ``CONST_RDATA0`` RO      APB    Bits [31:0] of the last word read, likewise 0x064 to 0x06C
+====== ================ ======= ====== ====================================================
+
+A write to ``CONST_DATAn`` sets part-written flag n. A commit with any flag
+clear ends with ``apb_pslverr`` and writes nothing. A commit that is accepted
+clears all four flags once it completes. A commit, a read, and a write to
+``THRESH`` or ``GUARD``, each complete with ``apb_pready`` only once the fit
+domain has performed them, so the next access always sees their effect. An
+access to a fit-domain register while the fit domain is in reset ends at once
+with ``apb_pslverr``. A command value other than 1 or 2 ends with
+``apb_pslverr``.
+
+Contention and order
+--------------------
+
+================================================ =========================================================
+Requests that meet                               Outcome
+================================================ =========================================================
+Candidate-buffer write against read (one port)   The write is done; the read waits one cycle
+Output-buffer write against read (one port)      The write is done; the read waits one cycle
+Constant write or read against the engine's read The configuration access takes a cycle in which the engine
+                                                 reads nothing. After 16 cycles of waiting it stalls the
+                                                 engine for one cycle and is done then
+Constant write to a sector that a fit is using   The engine reads each word once a candidate; the fit uses
+                                                 the word as it stood when read. Which candidates see the
+                                                 new word is free
+Threshold write during a fit                     Takes effect from the next candidate started
+Two partitions offering tracks                   Round robin, starting after the last partition served
+Transfer with a sleeping partition               The partition's clock is enabled for the edge at which the
+                                                 transfer completes, so nothing is lost or repeated
+APB access during a fit reset                    Ends with ``apb_pslverr``; a cut-short access may or may
+                                                 not have taken effect
+================================================ =========================================================
+
+Partition ports and links
+-------------------------
+
+Every data port of ``fit_partition`` is registered at the pin inside the
+partition, and the top registers every signal it sends to or receives from a
+partition. No path runs combinationally through a partition.
+
+===================== ===== ==========================================================
+Port                  Dir   Description
+===================== ===== ==========================================================
+``clk``, ``rst_n``    in    Gated partition clock; fit reset, already synchronized
+``cand_valid``        in    One candidate this cycle
+``cand_data[127:0]``  in    The candidate
+``cand_credit``       out   One candidate-buffer entry freed this cycle
+``trk_valid``         out   One track this cycle
+``trk_data[127:0]``   out   The track
+``trk_credit``        in    One merger entry freed this cycle
+``cfg_valid``         in    One configuration request this cycle
+``cfg_write``         in    1 write, 0 read
+``cfg_addr[8:0]``     in    Local word address
+``cfg_wdata[127:0]``  in    Write data
+``cfg_thresh[15:0]``  in    T^2, static between writes
+``cfg_guard[16:0]``   in    Guard, static between writes
+``cfg_done``          out   The request has been performed this cycle
+``cfg_rdata[127:0]``  out   Read data, valid with ``cfg_done`` of a read
+``stat_busy``         out   The partition holds or is handling any work
+``stat_tracks``       out   One track sent this cycle (for the counter)
+``stat_rejects[1:0]`` out   Hits rejected in the track sent this cycle
+``scan_in[4:0]``      in    Scan chain inputs
+``scan_out[4:0]``     out   Scan chain outputs
+``scan_en``           in    Scan shift enable
+``test_mode``         in    Test mode
+===================== ===== ==========================================================
+
+The candidate and track links are valid/credit links. After a fit reset, the
+distributor holds 256 credits for each partition's candidate buffer, and each
+partition holds 4 credits for its queue in the merger. A sender sends only
+while it holds a credit and spends one for each transfer. The receiver
+returns one credit, as a one-cycle ``cand_credit`` or ``trk_credit``, for
+each entry that it frees. The configuration link carries one request at a
+time: the top sends the next ``cfg_valid`` only after the previous
+``cfg_done``.
+
+Pulses sent by a partition (``cand_credit``, ``trk_valid``, ``cfg_done``,
+``stat_tracks``) last exactly one cycle of the partition's clock, and
+``stat_busy`` is high in the cycle before each one.
+
+Partition clock gating
+----------------------
+
+Each partition's clock passes through a root clock gate at the top. The gate
+of partition k is enabled for the next edge when any of these holds:
+
+* the top's registered copy of the partition's ``stat_busy`` is high;
+* the top is presenting a transfer to it (``cand_valid``, ``trk_credit`` or
+  ``cfg_valid`` high in the top's output register);
+* the distributor holds a candidate for it, or a configuration request for
+  it is waiting;
+* a transfer with it, in either direction, happened in the last four cycles;
+* the fit reset was released in the last four cycles.
+
+A transfer to a partition completes only at an edge for which its gate is
+enabled. With ``test_mode`` high the gate passes the partition's test clock.
+
+Scan
+----
+
+Scan chains never leave their region: five in each partition on its
+``scan_in[4:0]``, four in the top region. At the block, ``scan_in[3:0]`` and
+``scan_out[3:0]`` are the top's chains, and bits ``[8+5k:4+5k]`` are
+partition k's. In ``shift`` and ``capture`` the tester drives ``clk_scan_top``
+at 0 ns and ``clk_scan_pk`` at ``8(k+1)`` ns within each 40 ns period.
+``scan_en`` holds every SRAM disabled. Until chains are stitched, every
+``scan_out`` bit is 0.

@@ -1,0 +1,220 @@
+Gafftopsail-TF specification
+============================
+
+Gafftopsail-TF is the outlier-rejecting track fitter of a silicon-tracker
+trigger processor. Pattern recognition sends track candidates of eight strip
+hits. The block fits five track parameters to each candidate with a linear
+fit, drops up to two outlying hits by their unbiased residual pulls, and sends
+the fitted track to the link serializer. It is built in IHP SG13G2 for a
+120.24 MHz fit clock, three times the bunch-crossing clock, with full scan.
+
+What is seen at the ports and registers, the number formats and the exact
+arithmetic are given in the *Gafftopsail-TF interface specification*. The
+engine's cycle schedule is given in the *Fit engine schedule*. This page
+gives the structure, the clocking, the floorplan and the budgets that the
+implementation is held to.
+
+Structure
+---------
+
+The block is a two-level hierarchy. The top level, ``gafftopsail``, holds the
+distributor, the merger, the output buffer, the APB slave with the
+configuration registers, and the clock control. Four copies of one hardened
+partition, ``fit_partition`` (``u_part0`` to ``u_part3``), each serve 32
+sectors, selected by sector bits [6:5].
+
+========================= ====== ================================================================
+Unit                      Level  Function
+========================= ====== ================================================================
+``cand_distributor``      top    Input register at the west pins, sector decode, one skid register
+                                 a partition, candidate credits, wake requests
+``track_merger``          top    A four-entry queue a partition, round robin, track credits
+``track_buffer``          top    256 x 128 FIFO in two 256x64 SRAMs, bypassed when empty, output
+                                 register at the east pins
+``apb_slave``             top    APB on ``clk_apb``, staging of constant words, handshake to the fit
+                                 domain
+``config_regs``           top    Fit-domain registers, constant accesses to the partitions
+``clock_control``         top    Test-clock muxes, a root clock gate a partition, reset
+                                 synchronizers
+``candidate_buffer``      part   256 x 128 FIFO in two 256x64 SRAMs, one prefetch register
+``constant_store``        part   512 x 128 in two 512x64 SRAMs, one word a cycle to the engine
+``fit_engine``            part   Sequencer, ``LANES`` multiply-accumulate lanes, reciprocal unit,
+                                 pull selection, fit state
+``track_output``          part   Track credits and the output register at the pins
+========================= ====== ================================================================
+
+SRAMs, clock gates, clock muxes and synchronizers sit behind the wrappers
+``sram_256x64``, ``sram_512x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff``
+and ``reset_sync``. A memory wrapper ties ``A_DLY`` high and the BIST inputs
+low, and holds the memory disabled while ``scan_en`` is high, so that shift
+never reads or writes a memory.
+
+``LANES`` is a parameter of ``fit_partition`` (default 4, range 2 to 6). The
+top instantiates the partition without overriding it. A lane holds two 18 by
+19 bit multipliers, each with its own 48-bit accumulator.
+
+Throughput and latency
+----------------------
+
+A partition holds a clean eight-layer candidate for 24 cycles at four lanes,
+and each rejection adds 28 cycles. With sectors spread evenly, the four
+partitions together take one clean candidate every 6 cycles, which is
+20 Mcandidates/s at 120.24 MHz. Throughput scales with the lane count until
+the constant store's one word a cycle binds at 16 cycles a candidate.
+
+Adding lanes shortens only the product count, not the dependency chain of a
+fit, so the engine overlaps the next candidate's constant reads and first
+products with the current candidate's chi-square and pull test rather than
+relying on more lanes.
+
+The partition latency from its input pins to its output pins, for an
+eight-layer candidate with two rejections and no contention, is budgeted as
+below. The limit is 90 cycles.
+
+======================================== =======
+Stage                                    Cycles
+======================================== =======
+Input pin register to prefetch register  4
+Fit, two rejections                      80
+Track output to pin register             2
+Total                                    86
+======================================== =======
+
+The block adds the distributor (2 cycles) and the merger with the output
+buffer's bypass (3 cycles).
+
+Clocks
+------
+
+================ ========== ============================================================
+Clock            Period     Reaches
+================ ========== ============================================================
+``clk_fit``      8.3166 ns  Top fit logic, and each partition through a mux and root gate
+``clk_apb``      40 ns      APB slave and staging registers
+``clk_scan_top`` 40 ns      Top region in test mode, APB slave included
+``clk_scan_pk``  40 ns      Partition k in test mode
+================ ========== ============================================================
+
+``clk_apb`` is asynchronous to ``clk_fit``. Every signal that crosses passes
+a two-flop synchronizer, and the 128-bit word and its address cross as data
+held stable under a four-phase handshake. Crossing paths are bounded to one
+fit period with the clock latencies ignored.
+
+Each partition's clock passes a ``clock_mux`` and then a root ``clock_gate``
+in ``clock_control``. The gate enable is the OR of the conditions in the
+interface specification (section "Partition clock gating"). It is formed
+from top registers only, so it is stable in the low phase in which the gate
+latches it. A transfer to a partition is presented from a top register, and
+that register is itself one of the enable terms, so the edge that completes
+the transfer is never gated off. Synthesis adds fine-grained clock gates
+with their test enable on ``scan_en``. The root gates take ``test_mode`` as
+their test enable.
+
+With ``test_mode`` high the muxes select the test clocks. The tester drives
+``clk_scan_top`` at 0 ns and ``clk_scan_pk`` at ``8(k+1)`` ns within each
+40 ns period, in both ``shift`` and ``capture``. After the trees the edges of
+different regions stay at least 6 ns apart, which leaves 2 ns for the spread
+of tree latencies between regions.
+
+Modes
+-----
+
+======== ============= =========== ======================================
+Mode     ``test_mode`` ``scan_en`` Clocks
+======== ============= =========== ======================================
+func     0             0           ``clk_fit``, ``clk_apb``
+shift    1             1           The five test clocks
+capture  1             0           The five test clocks
+======== ============= =========== ======================================
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. Chains never leave their region: five in
+each partition and four in the top region, 24 in all, balanced within 5%
+within each level. The flip-flops are swapped for their scan twins after the
+floorplan and stitched by location after the first global placement. No
+chain ends on a synchronizer's first stage. The reset synchronizers are
+bypassed while ``test_mode`` is high, so the tester controls every reset and
+no shift pattern can clear a region.
+
+Floorplan
+---------
+
+The top is a 1.5:1 rectangle. The partitions stand 2x2 around a vertical
+spine that holds the top logic and the output buffer's two SRAMs.
+
+=========== ============ ============ ==========================================
+Instance    Corner       Orientation  Pins
+=========== ============ ============ ==========================================
+``u_part0`` north-west   R0           East edge, south part
+``u_part1`` north-east   MY           West edge, south part
+``u_part2`` south-west   MX           East edge, north part
+``u_part3`` south-east   R180         West edge, north part
+=========== ============ ============ ==========================================
+
+So every partition's pins face the spine near the die's horizontal centre
+line, where the distributor and merger sit. Candidates cross the west channel
+from the middle of the west edge, tracks cross the east channel to the middle
+of the east edge, and each crossing is registered at its pin. APB, scan,
+clock and reset pins sit at the foot of the spine on the south edge.
+
+Inside a partition the two constant SRAMs lie flat along the north (R0) and
+south (MX) edges of the west part with their pin edges facing a central band.
+The lanes, reciprocal unit and fit state sit in that band between the two
+pin rows, so every lane is close to the constant words it reads. The two
+candidate SRAMs stand upright in the east part (R90 and R270), facing each
+other across the input band, which holds the buffer control and the
+partition's pin registers.
+
+Outline sizes
+~~~~~~~~~~~~~
+
+A partition's outline is 1.3:1 at 52% utilization, where utilization counts
+routed standard cells (no fill) and macros over the core. It is sized from
+the routed area, which is about 1.2 times the synthesized area once scan,
+the clock tree and repair are in. For ``A`` um^2 of synthesized cell area and
+486,566 um^2 of macros, the core area is ``(1.2 A + 486,566) / 0.52``. The
+trial uses 1,555 x 1,196 um, which holds 400,000 um^2 of synthesized cells.
+The outline is fixed at RTL freeze from the first full pass's routed area.
+
+The top is about 3,830 x 2,550 um, with channels of 40 um between the
+partition rows and a spine about 600 um wide.
+
+Layers and power grid
+---------------------
+
+================= ========================= ====================================
+Level             Signal layers             Power grid
+================= ========================= ====================================
+``fit_partition`` Metal1 to Metal5          Metal5 and TopMetal1, pins on TopMetal1
+``gafftopsail``   Metal1 to TopMetal1       TopMetal1 in spine and margins, TopMetal2
+================= ========================= ====================================
+
+An SRAM's supply pins are Metal4 bars, north-south when it lies flat and
+east-west when it stands upright. Metal5 straps cross the flat SRAMs' bars.
+Over the upright SRAMs, vertical TopMetal1 straps cross the bars with via
+stacks down to Metal4, which leaves Metal5 there for signals. The top feeds
+the die from six taps a rail on TopMetal2, three on the north edge and three
+on the south.
+
+Budgets
+-------
+
+================================= ======================================================
+Item                              Budget
+================================= ======================================================
+Static IR drop                    2% of the supply at 1.25 times the larger of the peak
+                                  functional and the full-rate shift load, shared as
+                                  1.0% top and 1.0% partition. The sign-off limit of 0.8%
+                                  a level at the sustained workload's power lies inside
+                                  that share
+Hold buffers                      Under 10% of cell area at each level. SRAM write-data
+                                  hold is up to 1.05 ns at the slow corner, so delay
+                                  cells are expected on SRAM inputs
+Partition port budget             50% of the period each way, proved by flat timing
+Idle power                        With the fit clock running and no candidate for 64
+                                  cycles, standard-cell power at most 15% of the sustained
+                                  workload's
+Setup and hold uncertainty        0.25 ns and 0.05 ns, with 5% OCV derates
+================================= ======================================================
