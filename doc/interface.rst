@@ -123,8 +123,8 @@ partitions round robin.
 Constants
 ---------
 
-A sector's constants are 111 signed 18-bit values in sixteen 128-bit words,
-seven values a word. Value s of the sector (s = 0 to 111) lies in word
+A sector's constants are 112 signed 18-bit values (111 used and one spare) in
+sixteen 128-bit words, seven values a word. Value s of the sector (s = 0 to 111) lies in word
 ``s / 7`` at bits ``[18(s mod 7)+17 : 18(s mod 7)]``. Bits [127:126] of every
 word are 0. Value 111 is a spare and reads as written. The order is the order
 in which the engine uses them:
@@ -214,13 +214,13 @@ and ``r[k]``:
 Formula                                               Scale
 ==================================================== ======================
 ``g[a] = sat(rnd(sum_b C[a][b] * H[k][b], 14))``       2^-8 parameter strip
-``gd[a] = div(g[a], d[k], 2)``                         2^-16 parameter/strip
-``C[a][b] = sat(C[a][b] + rnd(g[a] * gd[b], 16))``     for a <= b
-``p[a] = sat(p[a] - rnd(gd[a] * r[k], 16))``           1/4 parameter
+``gd[a] = div(g[a], d[k], 7)``                         2^-11 parameter/strip
+``C[a][b] = sat(C[a][b] + rnd(g[a] * gd[b], 11))``     for a <= b
+``p[a] = sat(p[a] - rnd(gd[a] * r[k], 11))``           1/4 parameter
 ``hg[i] = sat(rnd(sum_b H[i][b] * g[b], 14))``         1/256 strip^2, all i
-``hgd[i] = div(hg[i], d[k], 2)``                       2^-16
-``r[i] = sat(r[i] + rnd(hgd[i] * r[k], 16))``          every hit i still in the fit, i != k
-``d[i] = sat(d[i] - rnd(hg[i] * hgd[i], 16))``         every hit i still in the fit, i != k
+``hgd[i] = div(hg[i], d[k], 7)``                       2^-11
+``r[i] = sat(r[i] + rnd(hgd[i] * r[k], 11))``          every hit i still in the fit, i != k
+``d[i] = sat(d[i] - rnd(hg[i] * hgd[i], 11))``         every hit i still in the fit, i != k
 ``chi2 = chi2 - r[k] * w[k]``                          with ``w[k] = div(r[k], d[k], 4)``
 ==================================================== ======================
 
@@ -233,7 +233,7 @@ all of ``g``, ``gd``, ``hg`` and ``hgd`` are formed first, then ``C``, ``p``,
 Missing layers are removed first, in increasing layer order, each by this
 downdate. A missing-layer removal is not a rejection. If the removal order
 reaches a layer whose ``d[k]`` is at or below the guard, that layer is removed
-with ``d[k]`` taken as ``G + 1``, and the track's status is 2.
+with ``d[k]`` taken as ``min(G + 1, 131071)``, and the track's status is 2.
 
 Candidates with fewer than six layers are not fitted: the track carries
 ``p = 0``, ``chi2 = 0``, ``hits = mask``, ``rejected = 0`` and status 1.
@@ -245,7 +245,8 @@ With ``T2`` from ``THRESH`` (1/16 per LSB) and ``G`` from ``GUARD``:
 
 1. Every hit still in the fit with ``d[i] <= G`` is guarded: it is never
    rejected, and the track's status becomes 2. The other hits in the fit are
-   eligible.
+   eligible. This step is taken on every pass, so a guarded hit sets status 2
+   even when step 2 then stops the loop.
 2. The loop stops with no further rejection when ``chi2 <= T2 * 64``, when
    two hits have been rejected, or when six or fewer hits remain.
 3. An eligible hit is above threshold when ``256 * r[i]^2 > T2 * d[i]``,
@@ -257,9 +258,9 @@ With ``T2`` from ``THRESH`` (1/16 per LSB) and ``G`` from ``GUARD``:
    removed by the downdate of step 3, the rejection count rises by one, and
    the test is repeated from 1.
 
-``q`` is the pull squared at 2^-10 with the rounding of one division, so
-hits whose pulls differ by more than about one part in 2^12 are ranked as
-their exact pulls are.
+``q`` is the pull squared at 2^-10 with the rounding of one division. Its
+relative error is below ``1/(2 w[i]) + 2^-17``, so hits whose exact
+``r[i]^2 / d[i]`` differ by more than that are ranked as those values are.
 
 Step 5: the track
 ~~~~~~~~~~~~~~~~~

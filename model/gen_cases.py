@@ -1,0 +1,548 @@
+#!/usr/bin/env python3
+"""Test case generator"""
+
+import math
+import os
+import random
+import sys
+from dataclasses import dataclass
+from fractions import Fraction
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import case_files
+import gtf_model as gm
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+# Eight strip layers along z (cm); every layer is a small-angle stereo layer,
+# alternating u and v, so both views keep redundancy after two removals.
+LAYER_Z = [25.0, 30.0, 35.0, 40.0, 45.0, 50.0, 55.0, 60.0]
+Z_CENTRE = 42.5
+Z_HALF = 17.5
+STEREO = 0.1
+SECTOR_STRIPS = 128
+STRIPS = 1 << 14
+
+# Parameters are local to the sector's centre line. A unit of each moves a
+# hit by UNIT strips at t = 1: offset, slope over the half-length, curvature
+# (sagitta term t^2 - 1/3), along-strip offset and slope as seen by a 0.1 rad layer.
+UNIT = [0.25, 0.5, 0.75, 0.25, 0.5]
+SIGMA_RANGE = (1.3, 1.7)
+SPARSE_STEREO = 0.15
+NOISE_LIMIT = 2.5
+OUTLIER_RANGE = (8.0, 16.0)
+
+# A precise layer is finer than the rounding to whole strips, so its hits
+# carry rounding noise only. It drives d of its own layer to the guard.
+PRECISE_SIGMA = 0.15
+
+
+# random helpers on random() alone, whose sequence is fixed for a seed
+
+def uniform(rng, low, high):
+    return low + (high - low) * rng.random()
+
+
+def below(rng, count):
+    return min(int(rng.random() * count), count - 1)
+
+
+def pick(rng, items):
+    return items[below(rng, len(items))]
+
+
+def gauss(rng):
+    first = 1.0 - rng.random()
+    second = rng.random()
+    return math.sqrt(-2.0 * math.log(first)) * math.cos(2.0 * math.pi * second)
+
+
+def truncated_gauss(rng, limit):
+    while True:
+        value = gauss(rng)
+        if abs(value) <= limit:
+            return value
+
+
+def round_half_up(value):
+    return math.floor(value + Fraction(1, 2)) if isinstance(value, Fraction) else math.floor(value + 0.5)
+
+
+def distinct_layers(rng, count, allowed):
+    pool = list(allowed)
+    chosen = []
+    for _ in range(count):
+        chosen.append(pool.pop(below(rng, len(pool))))
+    return sorted(chosen)
+
+
+# sector geometry and constants
+
+@dataclass
+class Geometry:
+    sector: int
+    kind: str
+    special: list
+    sigma: list
+    constants: gm.SectorConstants
+
+
+def invert(matrix):
+    size = len(matrix)
+    work = [list(row) + [Fraction(int(i == j)) for j in range(size)] for i, row in enumerate(matrix)]
+    for column in range(size):
+        pivot = max(range(column, size), key=lambda row: abs(work[row][column]))
+        if work[pivot][column] == 0:
+            raise ValueError("singular normal matrix")
+        work[column], work[pivot] = work[pivot], work[column]
+        scale = work[column][column]
+        work[column] = [value / scale for value in work[column]]
+        for row in range(size):
+            if row != column and work[row][column] != 0:
+                factor = work[row][column]
+                work[row] = [a - factor * b for a, b in zip(work[row], work[column])]
+    return [row[size:] for row in work]
+
+
+def fit_matrices(H, V):
+    """Exact C and M from the quantized H and V."""
+    h = [[Fraction(value, 1 << 14) for value in row] for row in H]
+    weight = [Fraction(256, v) for v in V]
+    normal = [[sum(h[i][a] * weight[i] * h[i][b] for i in range(gm.LAYERS))
+               for b in range(gm.PARAMS)] for a in range(gm.PARAMS)]
+    C = invert(normal)
+    M = [[sum(C[j][b] * h[i][b] for b in range(gm.PARAMS)) * weight[i]
+          for i in range(gm.LAYERS)] for j in range(gm.PARAMS)]
+    return C, M
+
+
+def stereo_angles(rng, kind, special):
+    if kind == "three-stereo":
+        return [SPARSE_STEREO * (-1) ** special.index(i) if i in special else 0.0
+                for i in range(gm.LAYERS)]
+    return [(STEREO + uniform(rng, -0.005, 0.005)) * (-1) ** i for i in range(gm.LAYERS)]
+
+
+def checked18(value, name):
+    if not gm.S18_MIN <= value <= gm.S18_MAX:
+        raise ValueError("%s value %d does not fit 18 bits" % (name, value))
+    return value
+
+
+def make_sector(rng, sector, kind, special=()):
+    """Constants of one sector; special names the precise or the stereo layers."""
+    special = list(special)
+    angles = stereo_angles(rng, kind, special)
+    z = [LAYER_Z[i] + uniform(rng, -0.3, 0.3) for i in range(gm.LAYERS)]
+    sigma = [uniform(rng, *SIGMA_RANGE) for _ in range(gm.LAYERS)]
+    if kind == "precise":
+        sigma[special[0]] = PRECISE_SIGMA
+
+    H = []
+    for i in range(gm.LAYERS):
+        t = (z[i] - Z_CENTRE) / Z_HALF
+        along = math.sin(angles[i]) / STEREO
+        basis = [math.cos(angles[i]), math.cos(angles[i]) * t,
+                 math.cos(angles[i]) * (t * t - 1.0 / 3.0), along, along * t]
+        H.append([checked18(round_half_up(basis[j] * UNIT[j] * (1 << 14)), "H")
+                  for j in range(gm.PARAMS)])
+    V = [round_half_up(s * s * 256) for s in sigma]
+    C_exact, M_exact = fit_matrices(H, V)
+    M = [[checked18(round_half_up(M_exact[j][i] * (1 << 16)), "M") for i in range(gm.LAYERS)]
+         for j in range(gm.PARAMS)]
+    C = {(a, b): checked18(round_half_up(C_exact[a][b] * 256), "C") for a, b in gm.C_PAIRS}
+    centre = SECTOR_STRIPS * sector + SECTOR_STRIPS // 2
+    x0 = [centre + below(rng, 13) - 6 for _ in range(gm.LAYERS)]
+
+    # noise is drawn from the quantized variance so that V is exact
+    total_sigma = [math.sqrt(v / 256.0) for v in V]
+    constants = gm.SectorConstants(x0, V, M, H, C, sector)
+    return Geometry(sector, kind, special, total_sigma, constants)
+
+
+# candidates
+
+def draw_params(rng):
+    physical = [uniform(rng, -12, 12), uniform(rng, -10, 10), uniform(rng, -3, 3),
+                uniform(rng, -6, 6), uniform(rng, -4, 4)]
+    return [value / unit for value, unit in zip(physical, UNIT)]
+
+
+def make_candidate(rng, geometry, mask, outliers, garbage):
+    k = geometry.constants
+    while True:
+        params = draw_params(rng)
+        x = []
+        for i in range(gm.LAYERS):
+            ideal = k.x0[i] + sum(k.H[i][j] * params[j] for j in range(gm.PARAMS)) / (1 << 14)
+            spread = math.sqrt(max(geometry.sigma[i] ** 2 - 1.0 / 12.0, 0.0))
+            position = ideal + spread * truncated_gauss(rng, NOISE_LIMIT)
+            if i in outliers:
+                sign = 1 if rng.random() < 0.5 else -1
+                position += sign * uniform(rng, *OUTLIER_RANGE) * geometry.sigma[i]
+            x.append(round_half_up(position))
+        for i in range(gm.LAYERS):
+            if not mask >> i & 1:
+                x[i] = below(rng, STRIPS) if garbage else 0
+        if all(0 <= value < STRIPS for value in x):
+            return gm.Candidate(x, mask, geometry.sector)
+
+
+def layers_mask(missing):
+    return 0xFF & ~sum(1 << i for i in missing)
+
+
+def kind_layout(rng, kind, geometry):
+    """Missing layers and outlier layers for one kind of candidate."""
+    everything = range(gm.LAYERS)
+    special = geometry.special
+    if kind == "clean":
+        return [], []
+    if kind == "outlier1":
+        return [], distinct_layers(rng, 1, everything)
+    if kind == "outlier2":
+        return [], distinct_layers(rng, 2, everything)
+    if kind.startswith("missing"):
+        missing_count = int(kind[7])
+        missing = distinct_layers(rng, missing_count, everything)
+        outlier_count = int(kind[-1]) if "outlier" in kind else 0
+        present = [i for i in everything if i not in missing]
+        return missing, distinct_layers(rng, outlier_count, present)
+    if kind == "too_few":
+        return distinct_layers(rng, 3 + below(rng, 6), everything), []
+    if kind == "special_missing1":
+        return distinct_layers(rng, 1, special), []
+    if kind == "special_missing2":
+        return distinct_layers(rng, 2, special), []
+    if kind == "special_outlier":
+        return [], distinct_layers(rng, 1, special)
+    if kind == "special_missing_outlier":
+        missing = distinct_layers(rng, 1, special)
+        present = [i for i in everything if i not in missing]
+        return missing, distinct_layers(rng, 1, present)
+    raise ValueError("unknown candidate kind %s" % kind)
+
+
+@dataclass
+class Entry:
+    candidate: gm.Candidate
+    kind: str
+    outliers: list
+    track: gm.Track = None
+
+
+# kinds that aim at special layers fall back to these in a normal sector
+GENERIC_KINDS = {"special_missing1": "missing1", "special_missing2": "missing2",
+                 "special_outlier": "outlier1", "special_missing_outlier": "missing1_outlier1"}
+
+
+def draw_entry(rng, geometry, kind, t2, guard, accept=None):
+    """Draw candidates of one kind until accept(track, outliers) holds."""
+    needed = 2 if kind == "special_missing2" else 1
+    if kind in GENERIC_KINDS and len(geometry.special) < needed:
+        kind = GENERIC_KINDS[kind]
+    for _ in range(200):
+        missing, outliers = kind_layout(rng, kind, geometry)
+        garbage = rng.random() < 0.5
+        candidate = make_candidate(rng, geometry, layers_mask(missing), outliers, garbage)
+        track = gm.fit_candidate(candidate, geometry.constants, t2, guard)
+        if accept is None or accept(track, outliers):
+            return Entry(candidate, kind, outliers, track)
+    raise RuntimeError("no acceptable %s candidate in sector %d" % (kind, geometry.sector))
+
+
+def clean_fit(track, outliers):
+    return track.rejected == 0 and track.status == gm.STATUS_FITTED
+
+
+def both_rejected(track, outliers):
+    return track.rejected == 2 and track.hits == layers_mask(outliers)
+
+
+def latency_case(track, outliers):
+    return both_rejected(track, outliers) and track.status == gm.STATUS_FITTED
+
+
+# case sets
+
+@dataclass
+class CaseSet:
+    name: str
+    t2: int
+    guard: int
+    geometries: dict
+    entries: list
+
+
+def sector_cycle(rng, sectors, count):
+    """Sectors in round robin over their partitions, random within one."""
+    by_partition = {}
+    for sector in sectors:
+        by_partition.setdefault(gm.partition_of(sector), []).append(sector)
+    order = sorted(by_partition)
+    return [pick(rng, by_partition[order[n % len(order)]]) for n in range(count)]
+
+
+def build_geometries(rng, layout):
+    geometries = {}
+    for sector, kind, *extra in layout:
+        geometries[sector] = make_sector(rng, sector, kind, *extra)
+    return geometries
+
+
+def weighted(rng, choices):
+    total = sum(weight for _, weight in choices)
+    point = rng.random() * total
+    for item, weight in choices:
+        point -= weight
+        if point < 0:
+            return item
+    return choices[-1][0]
+
+
+MIXED_KINDS = [("clean", 30), ("outlier1", 12), ("outlier2", 12), ("missing1", 6), ("missing2", 6),
+               ("missing1_outlier1", 6), ("missing1_outlier2", 4), ("missing2_outlier1", 4),
+               ("too_few", 6), ("special_missing1", 4), ("special_missing2", 3),
+               ("special_outlier", 4), ("special_missing_outlier", 3)]
+
+MISSING_KINDS = [("missing1", 3), ("missing2", 3), ("missing1_outlier1", 3), ("missing1_outlier2", 2),
+                 ("missing2_outlier1", 2), ("too_few", 2)]
+
+GUARD_KINDS = [("clean", 4), ("outlier1", 3), ("outlier2", 3), ("missing1", 2), ("missing2", 2),
+               ("missing1_outlier1", 2), ("special_missing1", 4), ("special_missing2", 3),
+               ("special_outlier", 4), ("special_missing_outlier", 3)]
+
+
+def fill(rng, case, sectors, count, kinds, accept=None):
+    for sector in sector_cycle(rng, sectors, count):
+        geometry = case.geometries[sector]
+        kind = kinds if isinstance(kinds, str) else weighted(rng, kinds)
+        case.entries.append(draw_entry(rng, geometry, kind, case.t2, case.guard, accept))
+
+
+def set_workload():
+    rng = random.Random(7101)
+    layout = [(s, "normal") for s in (0, 17, 38, 63, 64, 85, 110, 127)]
+    case = CaseSet("workload", gm.THRESH_RESET, gm.GUARD_RESET, build_geometries(rng, layout), [])
+    fill(rng, case, list(case.geometries), 400, "clean", clean_fit)
+    return case
+
+
+def set_peak():
+    rng = random.Random(7102)
+    layout = [(s, "normal") for s in (5, 30, 40, 50, 70, 80, 99, 120)]
+    case = CaseSet("peak", gm.THRESH_RESET, gm.GUARD_RESET, build_geometries(rng, layout), [])
+    fill(rng, case, list(case.geometries), 200, "outlier2", both_rejected)
+    return case
+
+
+def set_one_partition():
+    rng = random.Random(7103)
+    layout = [(0, "normal"), (31, "normal")]
+    case = CaseSet("one_partition", gm.THRESH_RESET, gm.GUARD_RESET, build_geometries(rng, layout), [])
+    fill(rng, case, [0, 31], 200, [("clean", 2), ("outlier1", 1), ("outlier2", 1)])
+    return case
+
+
+def set_missing():
+    rng = random.Random(7104)
+    layout = [(s, "normal") for s in (2, 19, 35, 47, 66, 91, 104, 118)]
+    case = CaseSet("missing", gm.THRESH_RESET, gm.GUARD_RESET, build_geometries(rng, layout), [])
+    fill(rng, case, list(case.geometries), 240, MISSING_KINDS)
+    return case
+
+
+def set_guard():
+    rng = random.Random(7105)
+    layout = [(4, "precise", [0]), (20, "three-stereo", [0, 2, 6]), (36, "three-stereo", [1, 5, 7]),
+              (52, "precise", [6]), (68, "three-stereo", [0, 2, 6]), (84, "precise", [1]),
+              (100, "three-stereo", [1, 5, 7]), (116, "precise", [7])]
+    case = CaseSet("guard", gm.THRESH_RESET, 24, build_geometries(rng, layout), [])
+    fill(rng, case, list(case.geometries), 200, GUARD_KINDS)
+    return case
+
+
+def set_mixed():
+    rng = random.Random(7106)
+    layout = [(7, "normal"), (25, "normal"), (44, "precise", [7]), (61, "normal"),
+              (72, "normal"), (95, "three-stereo", [1, 5, 7]), (97, "normal"), (126, "normal")]
+    case = CaseSet("mixed", gm.THRESH_RESET, gm.GUARD_RESET, build_geometries(rng, layout), [])
+    fill(rng, case, list(case.geometries), 300, MIXED_KINDS)
+    return case
+
+
+def set_partition():
+    rng = random.Random(7107)
+    layout = [(9, "normal"), (26, "three-stereo", [0, 2, 6])]
+    case = CaseSet("partition", gm.THRESH_RESET, gm.GUARD_RESET, build_geometries(rng, layout), [])
+    case.entries.append(draw_entry(rng, case.geometries[9], "outlier2", case.t2, case.guard, latency_case))
+    fill(rng, case, [9, 26], 150, MIXED_KINDS)
+    return case
+
+
+SET_BUILDERS = [set_workload, set_peak, set_one_partition, set_missing, set_guard, set_mixed, set_partition]
+
+
+def build_sets():
+    return [builder() for builder in SET_BUILDERS]
+
+
+# statistics
+
+def guard_paths(entry, case):
+    """Where a hit reaches the guard: step 2, a missing-layer removal, after a downdate."""
+    candidate = entry.candidate
+    if entry.track.status == gm.STATUS_TOO_FEW:
+        return set()
+    k = case.geometries[candidate.sector].constants
+    state = gm.full_fit(gm.offsets(candidate, k), k)
+    present = [i for i in range(gm.LAYERS) if candidate.mask >> i & 1]
+    at_step2 = {i for i in present if state.d[i] <= case.guard}
+    trace = []
+    gm.fit_candidate(candidate, k, case.t2, case.guard, trace=trace)
+
+    paths = set()
+    if at_step2:
+        paths.add("step 2")
+    if any(step.get("guarded") for step in trace):
+        paths.add("missing removal")
+    for step in trace:
+        if "hits" in step and any(step["d"][i] <= case.guard and i not in at_step2 for i in step["hits"]):
+            paths.add("after a downdate")
+    return paths
+
+
+def count_lines(title, counter):
+    lines = [title]
+    for key in sorted(counter, key=str):
+        lines.append("  %-28s %d" % (key, counter[key]))
+    return lines
+
+
+def set_stats(case):
+    per_partition = [0] * 4
+    kinds = {}
+    rejections = {}
+    statuses = {}
+    paths = {}
+    outliers = 0
+    outliers_rejected = 0
+    good_rejected = 0
+    saturated = 0
+    clean_chi2 = []
+    for entry in case.entries:
+        track = entry.track
+        per_partition[gm.partition_of(entry.candidate.sector)] += 1
+        kinds[entry.kind] = kinds.get(entry.kind, 0) + 1
+        rejections[track.rejected] = rejections.get(track.rejected, 0) + 1
+        statuses[track.status] = statuses.get(track.status, 0) + 1
+        for path in guard_paths(entry, case):
+            paths[path] = paths.get(path, 0) + 1
+        outliers += len(entry.outliers)
+        removed = sum(1 for i in entry.outliers if not track.hits >> i & 1)
+        outliers_rejected += removed
+        good_rejected += track.rejected - removed
+        saturated += track.chi2 == 65535
+        if entry.kind == "clean" and track.status == gm.STATUS_FITTED:
+            clean_chi2.append(track.chi2 / 16.0)
+
+    lines = ["set %s: %d candidates, %d sectors, THRESH %d, GUARD %d"
+             % (case.name, len(case.entries), len(case.geometries), case.t2, case.guard)]
+    lines.append("sectors: " + ", ".join("%d %s %s" % (s, g.kind, g.special) if g.special
+                                         else "%d %s" % (s, g.kind)
+                                         for s, g in sorted(case.geometries.items())))
+    lines.append("candidates per partition: " + " ".join(str(n) for n in per_partition))
+    lines += count_lines("candidate kinds:", kinds)
+    lines += count_lines("rejected hits per track:", rejections)
+    lines += count_lines("status (0 fitted, 1 too few layers, 2 guarded):", statuses)
+    lines += count_lines("guard reached:", paths)
+    lines.append("outlier hits: %d, rejected: %d; good hits rejected: %d"
+                 % (outliers, outliers_rejected, good_rejected))
+    lines.append("chi-square fields saturated: %d" % saturated)
+    if clean_chi2:
+        lines.append("clean tracks: mean chi-square %.2f over %d tracks (3 degrees of freedom)"
+                     % (sum(clean_chi2) / len(clean_chi2), len(clean_chi2)))
+    return lines
+
+
+# headroom
+
+LIMITS = [
+    ("x", (1 << 14) - 1), ("x0", gm.S18_MAX), ("V", gm.S18_MAX), ("M", gm.S18_MAX),
+    ("H", gm.S18_MAX), ("C constant", gm.S18_MAX), ("dx", gm.S18_MAX), ("sum", gm.ACC_MAX),
+    ("p", gm.S18_MAX), ("r", gm.S18_MAX), ("hm", gm.S18_MAX), ("1-hm", gm.S18_MAX),
+    ("d", gm.S18_MAX), ("u", gm.S18_MAX), ("chi2", gm.ACC_MAX), ("g", gm.S18_MAX),
+    ("gd", gm.S18_MAX), ("C", gm.S18_MAX), ("hg", gm.S18_MAX), ("hgd", gm.S18_MAX),
+    ("w", gm.S18_MAX), ("threshold", gm.THRESHOLD_MAX), ("chi2 field", 65535),
+]
+
+
+def headroom(sets):
+    regular = gm.Peaks()
+    guarded = gm.Peaks()
+    for case in sets:
+        for geometry in case.geometries.values():
+            k = geometry.constants
+            for name, values in (("x0", k.x0), ("V", k.V), ("M", sum(k.M, [])),
+                                 ("H", sum(k.H, [])), ("C constant", list(k.C.values()))):
+                for value in values:
+                    regular.see(name, value)
+        for entry in case.entries:
+            for i in range(gm.LAYERS):
+                if entry.candidate.mask >> i & 1:
+                    regular.see("x", entry.candidate.x[i], (1 << 14) - 1)
+            peaks = gm.Peaks()
+            track = gm.fit_candidate(entry.candidate, case.geometries[entry.candidate.sector].constants,
+                                     case.t2, case.guard, peaks)
+            target = guarded if track.status == gm.STATUS_GUARDED else regular
+            for name, value in peaks.worst.items():
+                target.worst[name] = max(target.worst.get(name, 0), value)
+                target.saturated[name] = target.saturated.get(name, 0) + peaks.saturated[name]
+
+    lines = ["%-11s %15s | %15s %8s %5s | %15s %8s %5s" % (
+        "quantity", "limit", "fitted worst", "headroom", "sat", "guarded worst", "headroom", "sat")]
+    for name, limit in LIMITS:
+        row = "%-11s %15d" % (name, limit)
+        for peaks in (regular, guarded):
+            worst = peaks.worst.get(name)
+            if worst is None:
+                row += " | %15s %8s %5s" % ("-", "-", "-")
+            else:
+                bits = math.log2(limit / worst) if worst else float("inf")
+                row += " | %15d %8.2f %5d" % (worst, bits, peaks.saturated.get(name, 0))
+        lines.append(row)
+    saturated = [name for name, _ in LIMITS if regular.saturated.get(name)]
+    return lines, saturated
+
+
+def generate(directory=CASES_DIR, verbose=True):
+    sets = build_sets()
+    for case in sets:
+        constants = {sector: g.constants for sector, g in case.geometries.items()}
+        candidates = [entry.candidate for entry in case.entries]
+        tracks, per_partition = gm.run_block(candidates, constants, case.t2, case.guard)
+        for entry, track in zip(case.entries, tracks):
+            if track != entry.track:
+                raise RuntimeError("refit differs in set %s" % case.name)
+        path = os.path.join(directory, case.name)
+        case_files.write_set(path, constants, candidates, tracks, per_partition, case.t2, case.guard)
+        stats = set_stats(case)
+        case_files.write_lines(os.path.join(path, "stats.txt"), stats)
+        if verbose:
+            print("wrote %s: %s" % (path, stats[0]))
+
+    table, saturated = headroom(sets)
+    case_files.write_lines(os.path.join(directory, "headroom.txt"),
+                           ["headroom in bits, log2(limit / worst magnitude before saturation)"] + table)
+    if verbose:
+        print("headroom in bits over the generated data:")
+        for line in table:
+            print("  " + line)
+        if saturated:
+            print("warning: %s saturate on tracks without a guarded hit" % ", ".join(saturated))
+    return sets
+
+
+if __name__ == "__main__":
+    generate()

@@ -1,0 +1,408 @@
+"""Gafftopsail-TF fit model"""
+
+from dataclasses import dataclass, field
+
+LAYERS = 8
+PARAMS = 5
+WORDS = 16
+VALUES_PER_WORD = 7
+MIN_LAYERS = 6
+MAX_REJECTIONS = 2
+
+S18_MIN = -(1 << 17)
+S18_MAX = (1 << 17) - 1
+MASK18 = (1 << 18) - 1
+ACC_MAX = (1 << 47) - 1
+THRESHOLD_MAX = (1 << 44) - 1
+ONES128 = (1 << 128) - 1
+
+STATUS_FITTED = 0
+STATUS_TOO_FEW = 1
+STATUS_GUARDED = 2
+
+# fraction bits of gd and hgd, and the shift of the products that use them
+GAIN_BITS = 11
+
+THRESH_RESET = 144
+GUARD_RESET = 16
+
+# upper triangle of C in constant-word order
+C_PAIRS = [(a, b) for a in range(PARAMS) for b in range(a, PARAMS)]
+
+
+# rounding and saturation
+
+def rnd(x, s):
+    if s == 0:
+        return x
+    return (x + (1 << (s - 1))) >> s
+
+
+def sat(x):
+    return min(max(x, S18_MIN), S18_MAX)
+
+
+def usat16(x):
+    return min(max(x, 0), 65535)
+
+
+def recip(v):
+    """Reciprocal mantissa and leading-one position of v."""
+    if v < 1:
+        v = 1
+    n = v.bit_length() - 1
+    a = v << (17 - n)
+    return min((1 << 35) // a, (1 << 18) - 1), n
+
+
+def div(x, v, c):
+    mant, n = recip(v)
+    return sat(rnd(x * mant, n + c))
+
+
+def popcount(value):
+    return bin(value).count("1")
+
+
+# headroom probes
+
+class Peaks:
+    """Largest magnitude seen per quantity, taken before saturation."""
+
+    def __init__(self):
+        self.worst = {}
+        self.saturated = {}
+
+    def see(self, name, value, limit=S18_MAX):
+        magnitude = abs(value)
+        if magnitude > self.worst.get(name, 0):
+            self.worst[name] = magnitude
+        if name not in self.saturated:
+            self.saturated[name] = 0
+        if value > limit or value < -limit - 1:
+            self.saturated[name] += 1
+
+
+def _see(peaks, name, value, limit=S18_MAX):
+    if peaks is not None:
+        peaks.see(name, value, limit)
+    return value
+
+
+# sector constants
+
+@dataclass
+class SectorConstants:
+    x0: list
+    V: list
+    M: list                 # M[j][i], parameter j, layer i
+    H: list                 # H[i][j], layer i, parameter j
+    C: dict                 # C[(a, b)] for a <= b
+    spare: int = 0
+
+    def values(self):
+        values = list(self.x0) + list(self.V)
+        for i in range(LAYERS):
+            values += [self.M[j][i] for j in range(PARAMS)]
+            values += [self.H[i][j] for j in range(PARAMS)]
+        values += [self.C[pair] for pair in C_PAIRS]
+        values.append(self.spare)
+        return values
+
+
+def constants_from_values(values):
+    x0 = list(values[0:8])
+    V = list(values[8:16])
+    M = [[0] * LAYERS for _ in range(PARAMS)]
+    H = [[0] * PARAMS for _ in range(LAYERS)]
+    for i in range(LAYERS):
+        base = 16 + 10 * i
+        for j in range(PARAMS):
+            M[j][i] = values[base + j]
+            H[i][j] = values[base + 5 + j]
+    C = {pair: values[96 + index] for index, pair in enumerate(C_PAIRS)}
+    return SectorConstants(x0, V, M, H, C, values[111])
+
+
+def to_signed18(value):
+    value &= MASK18
+    return value - (1 << 18) if value & (1 << 17) else value
+
+
+def pack_constant_words(constants):
+    values = constants.values()
+    for value in values:
+        if not S18_MIN <= value <= S18_MAX:
+            raise ValueError("constant %d does not fit 18 bits" % value)
+    words = []
+    for word in range(WORDS):
+        data = 0
+        for slot in range(VALUES_PER_WORD):
+            data |= (values[word * VALUES_PER_WORD + slot] & MASK18) << (18 * slot)
+        words.append(data)
+    return words
+
+
+def unpack_constant_words(words):
+    values = []
+    for data in words:
+        if data >> 126:
+            raise ValueError("constant word bits [127:126] must be 0")
+        for slot in range(VALUES_PER_WORD):
+            values.append(to_signed18(data >> (18 * slot)))
+    return constants_from_values(values)
+
+
+def constant_address(sector, word):
+    return (sector << 4) | word
+
+
+# candidates
+
+@dataclass
+class Candidate:
+    x: list
+    mask: int
+    sector: int
+
+
+def pack_candidate(candidate):
+    data = 0
+    for i, x in enumerate(candidate.x):
+        if not 0 <= x < (1 << 14):
+            raise ValueError("strip coordinate %d out of range" % x)
+        data |= x << (14 * i)
+    data |= (candidate.mask & 0xFF) << 112
+    data |= (candidate.sector & 0x7F) << 120
+    return data
+
+
+def unpack_candidate(data):
+    x = [(data >> (14 * i)) & 0x3FFF for i in range(LAYERS)]
+    return Candidate(x, (data >> 112) & 0xFF, (data >> 120) & 0x7F)
+
+
+# tracks
+
+@dataclass
+class Track:
+    p: list
+    chi2: int
+    hits: int
+    sector: int
+    status: int
+    rejected: int
+
+
+def pack_track(track):
+    data = 0
+    for j, value in enumerate(track.p):
+        data |= (value & MASK18) << (18 * j)
+    data |= (track.chi2 & 0xFFFF) << 90
+    data |= (track.hits & 0xFF) << 106
+    data |= (track.sector & 0x7F) << 114
+    data |= (track.status & 0x3) << 121
+    data |= (track.rejected & 0x3) << 123
+    return data
+
+
+def unpack_track(data):
+    p = [to_signed18(data >> (18 * j)) for j in range(PARAMS)]
+    return Track(p, (data >> 90) & 0xFFFF, (data >> 106) & 0xFF,
+                 (data >> 114) & 0x7F, (data >> 121) & 0x3, (data >> 123) & 0x3)
+
+
+# fit state
+
+@dataclass
+class FitState:
+    p: list
+    r: list
+    d: list
+    C: dict
+    chi2: int
+    in_fit: list
+    status: int = STATUS_FITTED
+    rejected: int = 0
+    removed: list = field(default_factory=list)
+
+    def hits(self):
+        return [i for i in range(LAYERS) if self.in_fit[i]]
+
+    def cov(self, a, b):
+        return self.C[(a, b)] if a <= b else self.C[(b, a)]
+
+
+def offsets(candidate, constants, peaks=None):
+    dx = []
+    for i in range(LAYERS):
+        if candidate.mask >> i & 1:
+            dx.append(sat(_see(peaks, "dx", candidate.x[i] - constants.x0[i])))
+        else:
+            dx.append(0)
+    return dx
+
+
+def full_fit(dx, k, peaks=None):
+    """Step 2 over all eight layers."""
+    # fit the parameters
+    p = []
+    for j in range(PARAMS):
+        total = _see(peaks, "sum", sum(k.M[j][i] * dx[i] for i in range(LAYERS)), ACC_MAX)
+        p.append(sat(_see(peaks, "p", rnd(total, 14))))
+
+    # form residuals and their variances
+    r = []
+    for i in range(LAYERS):
+        total = _see(peaks, "sum", sum(k.H[i][j] * p[j] for j in range(PARAMS)), ACC_MAX)
+        r.append(sat(_see(peaks, "r", 4 * dx[i] - rnd(total, 14))))
+
+    d = []
+    for i in range(LAYERS):
+        total = _see(peaks, "sum", sum(k.H[i][j] * k.M[j][i] for j in range(PARAMS)), ACC_MAX)
+        hm = sat(_see(peaks, "hm", rnd(total, 14)))
+        one_minus = sat(_see(peaks, "1-hm", 65536 - hm))
+        d.append(sat(_see(peaks, "d", rnd(k.V[i] * one_minus, 16))))
+
+    # sum the chi-square
+    chi2 = 0
+    for i in range(LAYERS):
+        mant, n = recip(k.V[i])
+        u = sat(_see(peaks, "u", rnd(r[i] * mant, n + 4)))
+        chi2 += r[i] * u
+    _see(peaks, "chi2", chi2, ACC_MAX)
+
+    return FitState(p, r, d, dict(k.C), chi2, [True] * LAYERS)
+
+
+def downdate(state, k, hit, d_hit, peaks=None):
+    """Step 3: remove one hit, all right-hand sides from before the removal."""
+    H = k.H
+    r_hit = state.r[hit]
+
+    # form the gains
+    g = []
+    for a in range(PARAMS):
+        total = _see(peaks, "sum", sum(state.cov(a, b) * H[hit][b] for b in range(PARAMS)), ACC_MAX)
+        g.append(sat(_see(peaks, "g", rnd(total, 14))))
+    gd = []
+    for a in range(PARAMS):
+        mant, n = recip(d_hit)
+        gd.append(sat(_see(peaks, "gd", rnd(g[a] * mant, n + 18 - GAIN_BITS))))
+    hg = []
+    for i in range(LAYERS):
+        total = _see(peaks, "sum", sum(H[i][b] * g[b] for b in range(PARAMS)), ACC_MAX)
+        hg.append(sat(_see(peaks, "hg", rnd(total, 14))))
+    hgd = []
+    for i in range(LAYERS):
+        mant, n = recip(d_hit)
+        hgd.append(sat(_see(peaks, "hgd", rnd(hg[i] * mant, n + 18 - GAIN_BITS))))
+    w_hit = div(r_hit, d_hit, 4)
+
+    # update C, p, r, d and chi2 together
+    for a, b in C_PAIRS:
+        state.C[(a, b)] = sat(_see(peaks, "C", state.C[(a, b)] + rnd(g[a] * gd[b], GAIN_BITS)))
+    for a in range(PARAMS):
+        state.p[a] = sat(_see(peaks, "p", state.p[a] - rnd(gd[a] * r_hit, GAIN_BITS)))
+    for i in range(LAYERS):
+        if state.in_fit[i] and i != hit:
+            state.r[i] = sat(_see(peaks, "r", state.r[i] + rnd(hgd[i] * r_hit, GAIN_BITS)))
+            state.d[i] = sat(_see(peaks, "d", state.d[i] - rnd(hg[i] * hgd[i], GAIN_BITS)))
+    state.chi2 -= r_hit * w_hit
+    _see(peaks, "chi2", state.chi2, ACC_MAX)
+
+    state.in_fit[hit] = False
+    state.removed.append(hit)
+
+
+def pull_test(state, t2, guard, peaks=None):
+    """Step 4 once: returns the hit to reject, or why the loop stops."""
+    # flag guarded hits before any stop
+    hits = state.hits()
+    if any(state.d[i] <= guard for i in hits):
+        state.status = STATUS_GUARDED
+
+    if state.chi2 <= 64 * t2:
+        return None, "chi2"
+    if state.rejected >= MAX_REJECTIONS:
+        return None, "cap"
+    if len(hits) <= MIN_LAYERS:
+        return None, "hits"
+
+    # pick the largest q above threshold, lowest layer on a tie
+    best = None
+    best_q = None
+    for i in hits:
+        if state.d[i] <= guard:
+            continue
+        _see(peaks, "threshold", 256 * state.r[i] * state.r[i], THRESHOLD_MAX)
+        _see(peaks, "threshold", t2 * state.d[i], THRESHOLD_MAX)
+        if 256 * state.r[i] * state.r[i] <= t2 * state.d[i]:
+            continue
+        mant, n = recip(state.d[i])
+        w = sat(_see(peaks, "w", rnd(state.r[i] * mant, n + 4)))
+        q = state.r[i] * w
+        if best is None or q > best_q:
+            best = i
+            best_q = q
+    if best is None:
+        return None, "none above"
+    return best, "reject"
+
+
+def remove_missing(state, candidate, k, guard, peaks=None, trace=None):
+    for i in range(LAYERS):
+        if candidate.mask >> i & 1:
+            continue
+        d_hit = state.d[i]
+        guarded = d_hit <= guard
+        if guarded:
+            # G + 1 is clamped to the 18-bit range for G = 131071
+            d_hit = min(guard + 1, S18_MAX)
+            state.status = STATUS_GUARDED
+        if trace is not None:
+            trace.append({"missing": i, "d": state.d[i], "guarded": guarded})
+        downdate(state, k, i, d_hit, peaks)
+
+
+def fit_candidate(candidate, k, t2=THRESH_RESET, guard=GUARD_RESET, peaks=None, trace=None):
+    """Steps 1 to 5 for one candidate; trace collects each pull-test state."""
+    if popcount(candidate.mask) < MIN_LAYERS:
+        return Track([0] * PARAMS, 0, candidate.mask, candidate.sector, STATUS_TOO_FEW, 0)
+
+    dx = offsets(candidate, k, peaks)
+    state = full_fit(dx, k, peaks)
+    remove_missing(state, candidate, k, guard, peaks, trace)
+
+    while True:
+        hit, reason = pull_test(state, t2, guard, peaks)
+        if trace is not None:
+            trace.append({"hits": state.hits(), "p": list(state.p), "r": list(state.r),
+                          "d": list(state.d), "chi2": state.chi2, "rejected": state.rejected,
+                          "choice": hit, "reason": reason, "dx": dx})
+        if hit is None:
+            break
+        downdate(state, k, hit, state.d[hit], peaks)
+        state.rejected += 1
+
+    _see(peaks, "chi2 field", rnd(max(state.chi2, 0), 6), 65535)
+    hits = sum(1 << i for i in state.hits())
+    chi2 = usat16(rnd(max(state.chi2, 0), 6))
+    return Track(list(state.p), chi2, hits, candidate.sector, state.status, state.rejected)
+
+
+# block routing
+
+def partition_of(sector):
+    return (sector >> 5) & 3
+
+
+def run_block(candidates, constants, t2=THRESH_RESET, guard=GUARD_RESET, peaks=None):
+    """Tracks in candidate order and in per-partition order."""
+    tracks = []
+    per_partition = [[] for _ in range(4)]
+    for candidate in candidates:
+        track = fit_candidate(candidate, constants[candidate.sector], t2, guard, peaks)
+        tracks.append(track)
+        per_partition[partition_of(candidate.sector)].append(track)
+    return tracks, per_partition

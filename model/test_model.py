@@ -1,0 +1,298 @@
+"""Fit model self-tests"""
+
+import filecmp
+import os
+import random
+import shutil
+import sys
+import tempfile
+import unittest
+from fractions import Fraction
+from unittest import mock
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import case_files
+import check_model
+import gen_cases
+import gtf_model as gm
+
+SET_NAMES = ["workload", "peak", "one_partition", "missing", "guard", "mixed", "partition"]
+_sets = []
+
+
+def generated_sets():
+    if not _sets:
+        _sets.extend(gen_cases.build_sets())
+    return _sets
+
+
+def hand_sector():
+    """Layers 0-1 see p0, 2-3 p1, 4-5 p2, 6 p3 and 7 p4, all at 1 strip^2."""
+    H = [[0] * gm.PARAMS for _ in range(gm.LAYERS)]
+    M = [[0] * gm.LAYERS for _ in range(gm.PARAMS)]
+    for i, j in enumerate([0, 0, 1, 1, 2, 2, 3, 4]):
+        H[i][j] = 1 << 14
+        M[j][i] = 1 << 15 if i < 6 else 1 << 16
+    C = {pair: 0 for pair in gm.C_PAIRS}
+    for j, value in enumerate([128, 128, 128, 256, 256]):
+        C[(j, j)] = value
+    return gm.SectorConstants([1000] * 8, [256] * 8, M, H, C, 0)
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_rnd(self):
+        cases = [(5, 0, 5), (3, 1, 2), (-3, 1, -1), (-5, 2, -1), (-6, 2, -1), (-7, 2, -2),
+                 (6, 2, 2), (1 << 20, 14, 64), ((1 << 13) - 1, 14, 0), (1 << 13, 14, 1)]
+        for x, s, want in cases:
+            self.assertEqual(gm.rnd(x, s), want, (x, s))
+
+    def test_sat(self):
+        self.assertEqual(gm.sat(131072), 131071)
+        self.assertEqual(gm.sat(-131073), -131072)
+        self.assertEqual(gm.sat(-5), -5)
+        self.assertEqual(gm.usat16(-1), 0)
+        self.assertEqual(gm.usat16(70000), 65535)
+
+    def test_reciprocal_exact(self):
+        print("\nchecking the reciprocal for all 131071 inputs")
+        for v in range(1, 1 << 17):
+            mant, n = gm.recip(v)
+            a = v << (17 - n)
+            self.assertTrue(0 <= n <= 16 and (1 << 17) <= a < (1 << 18), v)
+            if a == 1 << 17:
+                self.assertEqual(mant, (1 << 18) - 1, v)
+            else:
+                self.assertTrue(mant * a <= (1 << 35) < (mant + 1) * a, v)
+        self.assertEqual(gm.recip(0), gm.recip(1))
+        self.assertEqual(gm.recip(-40), gm.recip(1))
+
+    def test_div_rounding(self):
+        rng = random.Random(5)
+        for _ in range(20000):
+            x = rng.randint(gm.S18_MIN, gm.S18_MAX)
+            v = rng.randint(1, gm.S18_MAX)
+            c = rng.choice([2, 4])
+            mant, n = gm.recip(v)
+            exact = Fraction(x * mant, 1 << (n + c))
+            want = gm.sat((exact + Fraction(1, 2)).__floor__())
+            self.assertEqual(gm.div(x, v, c), want, (x, v, c))
+            ideal = Fraction(x, v) * (1 << (18 - c))
+            if abs(ideal) < gm.S18_MAX:
+                self.assertLessEqual(abs(gm.div(x, v, c) - ideal), Fraction(1, 2) + abs(ideal) / (1 << 17))
+        self.assertEqual(gm.div(100, 0, 4), gm.div(100, 1, 4))
+
+
+class HandCase(unittest.TestCase):
+
+    def test_one_rejection_with_tie(self):
+        k = hand_sector()
+        dx = [2, -2, 20, 0, 1, 1, 5, 3]
+        candidate = gm.Candidate([1000 + value for value in dx], 0xFF, 12)
+
+        state = gm.full_fit(gm.offsets(candidate, k), k)
+        self.assertEqual(state.p, [0, 40, 4, 20, 12])
+        self.assertEqual(state.r, [8, -8, 40, -40, 0, 0, 0, 0])
+        self.assertEqual(state.d, [128] * 6 + [0, 0])
+        self.assertEqual(state.chi2, 212992)
+
+        # layers 2 and 3 tie on q, so the lower one goes
+        hit, reason = gm.pull_test(state, 144, 16)
+        self.assertEqual((hit, reason), (2, "reject"))
+        self.assertEqual(state.status, gm.STATUS_GUARDED)
+
+        track = gm.fit_candidate(candidate, k, 144, 16)
+        self.assertEqual(track, gm.Track([0, 0, 4, 20, 12], 128, 0xFB, 12, gm.STATUS_GUARDED, 1))
+
+    def test_missing_layer_at_guard(self):
+        k = hand_sector()
+        dx = [2, -2, 1, -1, 1, 1, 0, 3]
+        candidate = gm.Candidate([1000 + value for value in dx], 0xBF, 3)
+        state = gm.full_fit(gm.offsets(candidate, k), k)
+        gm.remove_missing(state, candidate, k, 16)
+
+        # d[6] = 0 is taken as 17, so C33 grows by g^2 / 17 (3855)
+        self.assertEqual(state.status, gm.STATUS_GUARDED)
+        self.assertEqual(state.C[(3, 3)], 4111)
+        self.assertEqual(state.p, [0, 0, 4, 0, 12])
+        self.assertEqual(state.hits(), [0, 1, 2, 3, 4, 5, 7])
+
+    def test_too_few_layers(self):
+        k = hand_sector()
+        candidate = gm.Candidate([1000] * 8, 0x1F, 77)
+        track = gm.fit_candidate(candidate, k)
+        self.assertEqual(track, gm.Track([0] * 5, 0, 0x1F, 77, gm.STATUS_TOO_FEW, 0))
+
+    def test_log_metric_case(self):
+        case = check_model.log_metric_case()
+        self.assertEqual(case["model"], case["A"])
+        self.assertEqual(case["float"], case["A"])
+        self.assertEqual(case["log metric"], case["B"])
+
+
+class Packing(unittest.TestCase):
+
+    def test_candidate_round_trip(self):
+        rng = random.Random(1)
+        for _ in range(500):
+            candidate = gm.Candidate([rng.randrange(1 << 14) for _ in range(8)],
+                                     rng.randrange(256), rng.randrange(128))
+            data = gm.pack_candidate(candidate)
+            self.assertEqual(data >> 127, 0)
+            self.assertEqual(gm.unpack_candidate(data), candidate)
+        data = gm.pack_candidate(gm.Candidate([0] * 7 + [0x3FFF], 0x80, 0x7F))
+        self.assertEqual(data, (0x3FFF << 98) | (0x80 << 112) | (0x7F << 120))
+
+    def test_track_round_trip(self):
+        rng = random.Random(2)
+        for _ in range(500):
+            track = gm.Track([rng.randint(gm.S18_MIN, gm.S18_MAX) for _ in range(5)], rng.randrange(65536),
+                             rng.randrange(256), rng.randrange(128), rng.randrange(3), rng.randrange(3))
+            data = gm.pack_track(track)
+            self.assertEqual(data >> 125, 0)
+            self.assertEqual(gm.unpack_track(data), track)
+        track = gm.Track([-1, 0, 0, 0, 1], 0xFFFF, 0xA5, 0x7F, 2, 2)
+        data = gm.pack_track(track)
+        self.assertEqual(data & gm.MASK18, gm.MASK18)
+        self.assertEqual((data >> 72) & gm.MASK18, 1)
+        self.assertEqual((data >> 90) & 0xFFFF, 0xFFFF)
+        self.assertEqual((data >> 106) & 0xFF, 0xA5)
+        self.assertEqual((data >> 114) & 0x7F, 0x7F)
+        self.assertEqual((data >> 121) & 3, 2)
+        self.assertEqual((data >> 123) & 3, 2)
+
+    def test_constant_round_trip(self):
+        rng = random.Random(3)
+        for _ in range(100):
+            values = [rng.randint(gm.S18_MIN, gm.S18_MAX) for _ in range(112)]
+            constants = gm.constants_from_values(values)
+            self.assertEqual(constants.values(), values)
+            words = gm.pack_constant_words(constants)
+            self.assertEqual(len(words), 16)
+            self.assertTrue(all(word >> 126 == 0 for word in words))
+            self.assertEqual(gm.unpack_constant_words(words).values(), values)
+
+    def test_constant_layout(self):
+        constants = hand_sector()
+        values = constants.values()
+        self.assertEqual(values[8], 256)
+        self.assertEqual(values[16 + 10 * 6 + 3], 1 << 16)
+        self.assertEqual(values[16 + 10 * 6 + 5 + 3], 1 << 14)
+        self.assertEqual(values[96 + 12], 256)
+        words = gm.pack_constant_words(constants)
+        self.assertEqual((words[1] >> 18) & gm.MASK18, 256)
+        self.assertEqual(gm.constant_address(127, 15), 0x7FF)
+
+    def test_routing(self):
+        self.assertEqual([gm.partition_of(s) for s in (0, 31, 32, 63, 64, 95, 96, 127)],
+                         [0, 0, 1, 1, 2, 2, 3, 3])
+        k = hand_sector()
+        candidates = [gm.Candidate([1000] * 8, 0xFF, sector) for sector in (96, 0, 33, 1, 97, 64)]
+        constants = {c.sector: k for c in candidates}
+        tracks, per_partition = gm.run_block(candidates, constants)
+        self.assertEqual([t.sector for t in tracks], [96, 0, 33, 1, 97, 64])
+        self.assertEqual([[t.sector for t in part] for part in per_partition],
+                         [[0, 1], [33], [64], [96, 97]])
+
+
+class CaseFiles(unittest.TestCase):
+
+    def test_sets_verify(self):
+        for name in SET_NAMES:
+            directory = os.path.join(gen_cases.CASES_DIR, name)
+            print("\nverifying %s" % directory)
+            self.assertEqual(case_files.verify_set(directory), [], name)
+            for file_name in sorted(os.listdir(directory)):
+                with open(os.path.join(directory, file_name)) as handle:
+                    self.assertEqual(handle.readline().rstrip("\n"), case_files.HEADER, file_name)
+
+    def test_reproducible(self):
+        with tempfile.TemporaryDirectory() as directory:
+            print("\nregenerating the case sets in %s" % directory)
+            gen_cases.generate(directory, verbose=False)
+            names = sorted(os.listdir(directory))
+            self.assertEqual(names, sorted(os.listdir(gen_cases.CASES_DIR)))
+            for name in names:
+                here = os.path.join(directory, name)
+                there = os.path.join(gen_cases.CASES_DIR, name)
+                files = sorted(os.listdir(here)) if os.path.isdir(here) else [None]
+                for file_name in files:
+                    a = os.path.join(here, file_name) if file_name else here
+                    b = os.path.join(there, file_name) if file_name else there
+                    self.assertTrue(filecmp.cmp(a, b, shallow=False), b)
+
+    def test_checker_catches_corrupt_track(self):
+        with tempfile.TemporaryDirectory() as directory:
+            copy = os.path.join(directory, "mixed")
+            shutil.copytree(os.path.join(gen_cases.CASES_DIR, "mixed"), copy)
+            path = os.path.join(copy, "expect_p1.hex")
+            with open(path) as handle:
+                lines = handle.readlines()
+            lines[5] = "%032x\n" % (int(lines[5], 16) ^ (1 << 20))
+            with open(path, "w") as handle:
+                handle.writelines(lines)
+            errors = case_files.verify_set(copy)
+            self.assertTrue(any("expect_p1.hex" in error for error in errors), errors)
+
+    def test_checker_catches_corrupt_constant(self):
+        with tempfile.TemporaryDirectory() as directory:
+            copy = os.path.join(directory, "peak")
+            shutil.copytree(os.path.join(gen_cases.CASES_DIR, "peak"), copy)
+            path = os.path.join(copy, "const_data.hex")
+            with open(path) as handle:
+                lines = handle.readlines()
+            # flip bit 16 of M[0][0] in word 2 of the first sector
+            lines[3] = "%032x\n" % (int(lines[3], 16) ^ (1 << 52))
+            with open(path, "w") as handle:
+                handle.writelines(lines)
+            self.assertNotEqual(case_files.verify_set(copy), [])
+
+    def test_set_coverage(self):
+        sets = {case.name: case for case in generated_sets()}
+        self.assertEqual(sorted(sets), sorted(SET_NAMES))
+        for case in sets.values():
+            self.assertLessEqual(len(case.entries), 400)
+            partitions = [gm.partition_of(s) for s in case.geometries]
+            self.assertTrue(all(partitions.count(k) <= 2 for k in range(4)), case.name)
+        self.assertTrue(all(e.track.rejected == 0 for e in sets["workload"].entries))
+        self.assertTrue(all(e.track.rejected == 2 for e in sets["peak"].entries))
+        self.assertTrue(all(gm.partition_of(s) == 0 for s in sets["one_partition"].geometries))
+        first = sets["partition"].entries[0]
+        self.assertEqual((first.track.rejected, first.track.status, gm.popcount(first.candidate.mask)),
+                         (2, gm.STATUS_FITTED, 8))
+        paths = set()
+        for entry in sets["guard"].entries:
+            paths |= gen_cases.guard_paths(entry, sets["guard"])
+        self.assertEqual(paths, {"step 2", "missing removal", "after a downdate"})
+        layers = {gm.popcount(e.candidate.mask) for e in sets["missing"].entries}
+        self.assertTrue({5, 6, 7} <= layers, layers)
+
+
+class FloatCheck(unittest.TestCase):
+
+    def test_float_comparison(self):
+        print("\ncomparing the generated sets with a float64 fit")
+        report = check_model.compare_sets(generated_sets())
+        self.assertEqual(report.failures, [])
+        self.assertGreater(report.rows["downdates 0"]["states"], 500)
+
+    def test_float_check_catches_wrong_choice(self):
+        original = gm.pull_test
+
+        def smallest_pull(state, t2, guard, peaks=None):
+            hit, reason = original(state, t2, guard, peaks)
+            if hit is None:
+                return hit, reason
+            above = [i for i in state.hits()
+                     if state.d[i] > guard and 256 * state.r[i] ** 2 > t2 * state.d[i]]
+            return min(above, key=lambda i: Fraction(state.r[i] ** 2, state.d[i])), reason
+
+        peak = [case for case in generated_sets() if case.name == "peak"]
+        with mock.patch.object(gm, "pull_test", smallest_pull):
+            report = check_model.compare_sets(peak)
+        self.assertTrue(any("exact pull picks" in failure for failure in report.failures))
+
+
+if __name__ == "__main__":
+    unittest.main()

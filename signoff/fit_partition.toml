@@ -1,0 +1,49 @@
+# Gafftopsail-TF fitting partition
+include = "signoff/fit_partition.limits.toml"
+design = "designs/fit_partition.json"
+
+[files]
+synth = "build/fit_partition/synth.v"
+def = "build/fit_partition/final.def"
+gds = "build/fit_partition/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fit_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fit_partition.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fit_partition.sdc"]
+
+# Partition port budgets: half the period each way, proved by flat timing
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added after synthesis"
