@@ -36,8 +36,8 @@ A fit reset alone:
   buffer, engine and track output, the merger and the output buffer;
 * keeps the contents of the constant SRAMs;
 * returns ``THRESH``, ``GUARD`` and the counters to their reset values;
-* holds ``cand_ready`` and ``trk_valid`` low from the assertion until two
-  ``clk_fit`` cycles after the release;
+* holds ``cand_ready`` and ``trk_valid`` low from the assertion until the
+  third rising ``clk_fit`` edge after the release;
 * makes every APB access to a fit-domain register, and every constant commit
   or read, end with ``apb_pslverr`` high and no effect while the reset is
   asserted or its release has not yet reached the APB domain;
@@ -59,7 +59,8 @@ An APB reset alone:
 * aborts a pending handshake. An aborted commit may or may not have been
   written, always at the address and with the data that software staged.
   After the reset, the APB slave holds ``apb_pready`` low on every access
-  until the fit side's acknowledge is seen low.
+  until the fit side's acknowledge has been seen low for six consecutive APB
+  cycles. The same wait follows an access cut short by a fit reset.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``cand_ready`` is low and ``trk_valid`` is low during a fit reset, and
@@ -292,8 +293,8 @@ Addr   Name             Access  Domain Description
 0x014  ``GUARD``        RW      fit    [16:0] numeric guard on d, 1/256 strip^2. Reset 16
 0x018  ``PART_BUSY``    RO      fit    [3:0] busy flag of each partition
 0x01C  ``CAND_COUNT``   RO      fit    Candidates accepted since the fit reset, wraps
-0x020  ``TRK_COUNT``    RO      fit    Tracks sent since the fit reset, wraps
-0x024  ``REJ_COUNT``    RO      fit    Hits rejected since the fit reset, wraps
+0x020  ``TRK_COUNT``    RO      fit    Tracks sent by the partitions since the fit reset, wraps
+0x024  ``REJ_COUNT``    RO      fit    Hits rejected in tracks sent since the fit reset, wraps
 0x040  ``CONST_DATA0``  RW      APB    Bits [31:0] of the staged constant word
 0x044  ``CONST_DATA1``  RW      APB    Bits [63:32]
 0x048  ``CONST_DATA2``  RW      APB    Bits [95:64]
@@ -311,7 +312,10 @@ clears all four flags once it completes. A commit, a read, and a write to
 domain has performed them, so the next access always sees their effect. An
 access to a fit-domain register while the fit domain is in reset ends at once
 with ``apb_pslverr``. A command value other than 1 or 2 ends with
-``apb_pslverr``.
+``apb_pslverr``. A write to a read-only register, or a read of ``CONST_CMD``,
+has no effect and ends without the handshake, with ``apb_pslverr`` only while
+the fit domain is in reset. A commit cut short by a fit reset leaves the four
+flags set.
 
 Contention and order
 --------------------
@@ -322,8 +326,9 @@ Requests that meet                               Outcome
 Candidate-buffer write against read (one port)   The write is done; the read waits one cycle
 Output-buffer write against read (one port)      The write is done; the read waits one cycle
 Constant write or read against the engine's read The configuration access takes a cycle in which the engine
-                                                 reads nothing. After 16 cycles of waiting it stalls the
-                                                 engine for one cycle and is done then
+                                                 reads nothing. A request that found the engine reading in
+                                                 16 consecutive cycles is done in the 17th, in which the
+                                                 engine's read is held off
 Constant write to a sector that a fit is using   The engine reads each word once a candidate; the fit uses
                                                  the word as it stood when read. Which candidates see the
                                                  new word is free
@@ -392,9 +397,9 @@ of partition k is enabled for the next edge when any of these holds:
 * the top is presenting a transfer to it (``cand_valid``, ``trk_credit`` or
   ``cfg_valid`` high in the top's output register);
 * the distributor holds a candidate for it, or a configuration request for
-  it is waiting;
+  it has been sent and its ``cfg_done`` not yet received;
 * a transfer with it, in either direction, happened in the last four cycles;
-* the fit reset was released in the last four cycles.
+* the fit reset is asserted, or was released in the last four cycles.
 
 A transfer to a partition completes only at an edge for which its gate is
 enabled. With ``test_mode`` high the gate passes the partition's test clock.
