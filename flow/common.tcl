@@ -1,0 +1,70 @@
+# Layout stage set-up
+
+set level $::env(LEVEL)
+source flow/$level.tcl
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Take trial inputs and a trial folder from the environment
+if {[info exists ::env(NETLIST)]} { set netlist $::env(NETLIST) }
+if {[info exists ::env(SDC_FILE)]} { set sdc_file $::env(SDC_FILE) }
+if {[info exists ::env(BLOCK_LEFS)]} { set block_lefs $::env(BLOCK_LEFS) }
+set build build/$level
+if {[info exists ::env(BUILD_DIR)]} { set build $::env(BUILD_DIR) }
+file mkdir $build
+
+# Pin the thread count so that runs repeat exactly
+set_thread_count 4
+
+# Drop the note on each pin moved onto a track
+suppress_message PPL 70
+
+# Read the kit at the slow corner
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
+foreach lef $block_lefs { read_lef $lef }
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $macro_masters { read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib }
+foreach lib $block_libs { read_liberty $lib }
+
+# Open the database of an earlier stage
+proc load_stage {name} {
+    puts "flow: $::level reads $::build/$name.odb"
+    read_db $::build/$name.odb
+}
+
+# Save a stage's database, its DEF and its run time
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+    set seconds [expr {([clock milliseconds] - $::stage_clock) / 1000.0}]
+    puts [format "flow: %s %s saved after %.1f s" $::level $name $seconds]
+    set channel [open $::build/$name.time w]
+    puts $channel [format %.1f $seconds]
+    close $channel
+}
+
+# Read the constraints and the kit's wire values
+proc read_timing {} {
+    read_sdc $::sdc_file
+    source $::platform/setRC.tcl
+}
+
+# Instances of one master, in name order
+proc macros_of {master} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+set stage_clock [clock milliseconds]

@@ -1,0 +1,85 @@
+# Fitting partition layout settings
+
+# Design
+set design fit_partition
+set netlist build/fit_partition/synth.v
+set sdc_file constraints/fit_partition.sdc
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set block_lefs {}
+set block_libs {}
+
+# Outline
+# The core holds the four SRAMs (486,566 um2) and the cells at their routed area, about
+# 1.2 times the synthesized area of 20,000 cells of 20 um2 (480,000 um2). At 52% routed
+# utilization that is 1,859,000 um2, which is 1,555 x 1,196 um at 1.3:1. The die snaps
+# to whole sites (0.48 um) and rows (3.78 um), and the core lies four sites and one row
+# inside it.
+set cell_area_routed 480000.0
+set macro_area 486566.0
+set routed_utilization 0.52
+set aspect_ratio 1.3
+set core_area [expr {($cell_area_routed + $macro_area) / $routed_utilization}]
+set die_width [expr {round(sqrt($core_area * $aspect_ratio) / 0.48) * 0.48}]
+set die_height [expr {round(sqrt($core_area / $aspect_ratio) / 3.78) * 3.78}]
+set core_margin_x 1.92
+set core_margin_y 3.78
+
+# Macros
+# Constant SRAMs lie flat along the north and south edges of the west part, pins facing
+# the lane band. Candidate SRAMs stand upright in the east part and face each other
+# across the input band; a channel east of them keeps room for the pin registers.
+set constant_sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set candidate_sram RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_plan [list $constant_sram {R0 MX} $candidate_sram {R90 R270}]
+set macro_facing [list $constant_sram each_other $candidate_sram each_other]
+set macro_halos [list $constant_sram 15.0 $candidate_sram 15.0]
+set input_band_width 200.64
+set east_channel_width 55.44
+
+# Pins
+# Every signal pin sits on the east edge, in its south half, group after group from the
+# south end, two Metal5 tracks apart.
+set pin_plan {
+    {right 0.0 0.5 Metal5 {cand_* cfg_* trk_* stat_* {scan_* test_mode clk rst_n}}}
+}
+set pin_start 8.4
+set pin_pitch 0.84
+set pin_group_gap 4.2
+
+# Routing layers
+set signal_layers Metal2-Metal5
+set supply_pin_layer TopMetal1
+
+# Power grid
+# A TopMetal1 strap of each rail every 30 um reaches every row piece of 33 um or more,
+# the rows beside the candidate SRAMs included. Metal5 straps over the flat SRAMs stay
+# under the 38.8 um length of the SRAMs' short VDD bars, so each bar is crossed.
+set rail_width 0.44
+set top1_width 2.2
+set top1_pitch 30.0
+set top1_offset 7.5
+set flat_strap_width 2.0
+set flat_strap_pitch 25.2
+set flat_strap_offset 4.0
+
+# Scan
+set scan_chains 5
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set scan_enable scan_en
+set scan_clock clk
+set scan_balance 0.05
+set scan_band 30.24
+set scan_out_buffer sg13g2_buf_2
+set sync_modules {sync_2ff reset_sync}
+set sync_patterns {*u_sync_* *u_reset_sync_*}
+
+# Placement
+set place_density 0.60
+set timing_driven 1
+set place_repair_timing 1
+
+# Checks
+# The outline is sized for about 45% at placement. Over 50%, the clock tree, hold
+# buffers and routing repairs would take the routed figure past 52%.
+set utilization_band {40.0 50.0}

@@ -1,0 +1,108 @@
+# Top-level floorplan
+
+source flow/common.tcl
+
+read_verilog $netlist
+link_design $design
+set block [ord::get_db_block]
+
+# Take out synthesis buffers, so that placement sees the logic alone and the repairs
+# buffer by distance
+remove_buffers
+
+# Set the outline from the partition's size
+lassign [macros_of $design_block] north_west north_east south_west south_east
+set partition [[$block findInst $north_west] getMaster]
+set partition_width [microns [$partition getWidth]]
+set partition_height [microns [$partition getHeight]]
+set die_width [expr {round((2 * ($margin_x + $partition_width) + $spine_width) / 0.48) * 0.48}]
+set die_height [expr {round((2 * ($margin_y + $partition_height) + $channel_width) / 3.78) * 3.78}]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+puts [format "flow: die %.2f x %.2f um" $die_width $die_height]
+
+# Lay the tracks
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# Place the partitions around the spine
+# The channel between the rows is the die's height less both partitions and margins,
+# and the spine the width less both partitions and margins.
+set west_x [expr {($die_width - $spine_width) / 2 - $partition_width}]
+set east_x [expr {($die_width + $spine_width) / 2}]
+set south_y [expr {($die_height - $channel_width) / 2 - $partition_height}]
+set north_y [expr {($die_height + $channel_width) / 2}]
+place_macro -macro_name $north_west -orientation R0 -exact -location [list $west_x $north_y]
+place_macro -macro_name $north_east -orientation MY -exact -location [list $east_x $north_y]
+place_macro -macro_name $south_west -orientation MX -exact -location [list $west_x $south_y]
+place_macro -macro_name $south_east -orientation R180 -exact -location [list $east_x $south_y]
+
+# Stand the output buffer SRAMs in the spine, across the merger from each other
+lassign [macros_of $buffer_sram] west_sram east_sram
+set master [[$block findInst $west_sram] getMaster]
+set upright_width [microns [$master getHeight]]
+set upright_height [microns [$master getWidth]]
+set sram_y [expr {($die_height - $upright_height) / 2}]
+set sram_west_x [expr {($die_width - $spine_width) / 2 + $spine_channel}]
+set sram_east_x [expr {($die_width + $spine_width) / 2 - $spine_channel - $upright_width}]
+place_macro -macro_name $west_sram -orientation R90 -exact -location [list $sram_west_x $sram_y]
+place_macro -macro_name $east_sram -orientation R270 -exact -location [list $sram_east_x $sram_y]
+
+# Keep cells out around every macro
+foreach name [concat $north_west $north_east $south_west $south_east $west_sram $east_sram] {
+    set inst [$block findInst $name]
+    set halo [dbu [dict get $macro_halos [[$inst getMaster] getName]]]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+set row_halo [tcl::mathfunc::max {*}[dict values $macro_halos]]
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
+
+# Place the signal pins, each group centred on its span of the edge
+set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    $bterm getName
+}]]
+foreach entry $pin_plan {
+    lassign $entry edge first last layer groups
+    set members {}
+    foreach group $groups {
+        set found {}
+        foreach port $ports {
+            foreach pattern $group {
+                if {[string match $pattern $port]} { lappend found $port; break }
+            }
+        }
+        set ports [lmap port $ports { if {$port in $found} continue; set port }]
+        lappend members $found
+    }
+    set vertical [expr {$edge in {left right}}]
+    set pitch [expr {$vertical ? $pin_pitch_horizontal : $pin_pitch_vertical}]
+    set count [llength [concat {*}$members]]
+    set span [expr {($count - 1) * $pitch + ([llength $members] - 1) * $pin_group_gap}]
+    set length [expr {$vertical ? $die_height : $die_width}]
+    set step [expr {$vertical ? 0.42 : 0.48}]
+    set position [expr {round(($length * ($first + $last) / 2 - $span / 2) / $step) * $step}]
+    foreach group $members {
+        foreach port $group {
+            switch $edge {
+                left { set location [list 0 $position] }
+                right { set location [list $die_width $position] }
+                bottom { set location [list $position 0] }
+                top { set location [list $position $die_height] }
+            }
+            place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+            set position [expr {$position + $pitch}]
+        }
+        set position [expr {$position - $pitch + $pin_group_gap}]
+    }
+}
+if {[llength $ports]} { error "floorplan: ports in no pin group: $ports" }
+
+# Limit the signal layers
+set_routing_layers -signal $signal_layers
+
+save_stage 1_floorplan

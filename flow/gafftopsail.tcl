@@ -1,0 +1,85 @@
+# Top-level layout settings
+
+# Design
+set design gafftopsail
+set netlist build/gafftopsail/synth.v
+set sdc_file constraints/gafftopsail.sdc
+set design_block fit_partition
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
+set block_lefs {build/fit_partition/fit_partition.lef}
+set block_libs {}
+
+# Outline
+# The partitions sit 2 x 2 around a spine of 600 um, with a 40 um channel between their
+# rows and margins of about 60 um for the edge pins and the straps along the edges:
+# 2 x 1,555 + 600 + 2 x 60 = 3,830 um across and 2 x 1,194 + 40 + 2 x 60 = 2,550 um up.
+# The die follows the partition's abstract, so these widths are set and the die derived.
+set spine_width 600.0
+set channel_width 40.0
+set margin_x 60.0
+set margin_y 60.0
+set core_margin 10.08
+
+# Macros
+# u_part0 to u_part3 lie north-west, north-east, south-west and south-east, each turned
+# so that its pin edge faces the spine next to the die's centre line. The output
+# buffer's SRAMs stand upright in the spine and face each other across the merger.
+set buffer_sram RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_plan [list $design_block {R0 MY MX R180} $buffer_sram {R90 R270}]
+set macro_facing [list $design_block spine $buffer_sram each_other]
+set macro_halos [list $design_block 5.0 $buffer_sram 15.0]
+set spine_channel 90.0
+
+# Pins
+# Candidates enter at the west edge's middle and tracks leave at the east edge's
+# middle; clocks, resets, APB and scan sit at the spine's foot on the south edge.
+set pin_plan {
+    {left 0.45 0.55 Metal5 {cand_*}}
+    {right 0.45 0.55 Metal5 {trk_*}}
+    {bottom 0.45 0.55 Metal4 {{clk_* rst_*} apb_* {scan_* test_mode}}}
+}
+set pin_pitch_horizontal 0.84
+set pin_pitch_vertical 0.96
+set pin_group_gap 4.8
+
+# Routing layers
+set signal_layers Metal2-TopMetal1
+set supply_pin_layer TopMetal2
+
+# Power grid
+# TopMetal1 straps stand in the spine, the channels and the margins, since the partitions own
+# TopMetal1; TopMetal2 straps cross the whole die and join the partitions' TopMetal1
+# pins. Each rail has three taps on the north edge and three on the south, the middle
+# south ones beside the signal pins at the spine's foot.
+set rail_width 0.44
+set top1_width 4.0
+set top1_pitch 30.0
+set top1_offset 7.5
+set top2_width 6.0
+set top2_pitch 60.0
+set top2_offset 20.0
+set tap_shares {top {0.1667 0.5 0.8333} bottom {0.1667 0.55 0.8333}}
+set tap_width 20.0
+
+# Scan
+set scan_chains 4
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set scan_enable scan_en
+set scan_clock clk_scan_top
+set scan_balance 0.05
+set scan_band 30.24
+set scan_out_buffer sg13g2_buf_2
+set sync_modules {sync_2ff reset_sync}
+set sync_patterns {*u_sync_* *u_reset_sync_*}
+
+# Placement
+set place_density 0.60
+set timing_driven 1
+set place_repair_timing 1
+
+# Checks
+# Utilization counts the partitions as macros, which fill about 80% of the core, so the
+# top's own cells move it little.
+set utilization_band {70.0 90.0}
+set channel_max 40.0

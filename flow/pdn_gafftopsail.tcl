@@ -1,0 +1,129 @@
+# Top-level power grid
+
+source flow/common.tcl
+load_stage 1_floorplan
+set block [ord::get_db_block]
+
+# Join cell and SRAM supply pins to VDD and VSS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid
+# The partitions' abstracts block TopMetal1, so its straps stop at their edges and stand
+# in the spine, the channel and the margins alone. TopMetal2 crosses the whole die.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch -offset $top1_offset
+add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch -offset $top2_offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Join the partitions' TopMetal1 supply pins from TopMetal2
+define_pdn_grid -name partition -macro -cells $design_block -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# Join the upright buffer SRAMs to the spine's TopMetal1 straps
+define_pdn_grid -name upright_sram -macro -cells $buffer_sram -grid_over_boundary
+add_pdn_connect -grid upright_sram -layers {Metal4 TopMetal1}
+
+pdngen
+
+# Add the supply taps
+# Each tap runs on TopMetal2 from its rail's outermost strap to the die edge. The other
+# rail's strap lies further out, so it is cut where a tap of the inner rail crosses it.
+set layer [[[ord::get_db] getTech] findLayer TopMetal2]
+
+# Keep the wide-metal spacing of TopMetal2 between a tap and the cut strap
+set spacing [dbu 6.0]
+set half_tap [expr {[dbu $tap_width] / 2}]
+set die [$block getDieArea]
+
+proc strap_boxes {net layer} {
+    set length [expr {[[[ord::get_db_block] getDieArea] dx] / 2}]
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getDX] > $length} { lappend boxes $box }
+        }
+    }
+    return $boxes
+}
+
+foreach edge {top bottom} {
+    # Find the outermost strap of each rail towards this edge
+    set outer {}
+    foreach name {VDD VSS} {
+        set boxes [strap_boxes [$block findNet $name] $layer]
+        set key [expr {$edge eq "top" ? "yMax" : "yMin"}]
+        set sorted [lsort -integer -command [list apply {{key a b} { expr {[$a $key] - [$b $key]} }} $key] $boxes]
+        dict set outer $name [expr {$edge eq "top" ? [lindex $sorted end] : [lindex $sorted 0]}]
+    }
+    set vdd_strap [dict get $outer VDD]
+    set vss_strap [dict get $outer VSS]
+    if {$edge eq "top"} {
+        set inner_net [expr {[$vdd_strap yMax] < [$vss_strap yMax] ? "VDD" : "VSS"}]
+    } else {
+        set inner_net [expr {[$vdd_strap yMin] > [$vss_strap yMin] ? "VDD" : "VSS"}]
+    }
+    set outer_net [expr {$inner_net eq "VDD" ? "VSS" : "VDD"}]
+
+    foreach share [dict get $tap_shares $edge] {
+        set middle [expr {round([$die xMin] + $share * [$die dx])}]
+        foreach name {VDD VSS} sign {-1 1} {
+            set net [$block findNet $name]
+            set strap [dict get $outer $name]
+            set x [expr {$middle + $sign * 2 * $half_tap}]
+            if {$edge eq "top"} {
+                set y0 [$strap yMin]
+                set y1 [$die yMax]
+            } else {
+                set y0 [$die yMin]
+                set y1 [$strap yMax]
+            }
+
+            # Cut the outer rail's strap where this tap crosses it, with its vias there
+            if {$name eq $inner_net} {
+                set cut [dict get $outer $outer_net]
+                set owner [$cut getSWire]
+                set gap0 [expr {$x - $half_tap - $spacing}]
+                set gap1 [expr {$x + $half_tap + $spacing}]
+                foreach box [$owner getWires] {
+                    if {![$box isVia] || [$box xMax] <= $gap0 || [$box xMin] >= $gap1} continue
+                    if {[$box yMax] <= [$cut yMin] || [$box yMin] >= [$cut yMax]} continue
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    if {[$via getTopLayer] eq $layer} { odb::dbSBox_destroy $box }
+                }
+                lassign [list [$cut xMin] [$cut yMin] [$cut xMax] [$cut yMax]] cut_x0 cut_y0 cut_x1 cut_y1
+                odb::dbSBox_destroy $cut
+                odb::dbSBox_create $owner $layer $cut_x0 $cut_y0 $gap0 $cut_y1 STRIPE
+                dict set outer $outer_net [odb::dbSBox_create $owner $layer $gap1 $cut_y0 $cut_x1 $cut_y1 STRIPE]
+            }
+
+            # Draw the tap and the pin over it
+            set swire [lindex [$net getSWires] 0]
+            odb::dbSBox_create $swire $layer [expr {$x - $half_tap}] $y0 [expr {$x + $half_tap}] $y1 STRIPE
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                set bterm [odb::dbBTerm_create $net $name]
+                $bterm setIoType INOUT
+                $bterm setSigType [$net getSigType]
+                $bterm setSpecial
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $layer [expr {$x - $half_tap}] $y0 [expr {$x + $half_tap}] $y1
+            $bpin setPlacementStatus FIRM
+        }
+    }
+}
+
+# Check that every supply pin reaches the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_pdn
