@@ -1,0 +1,259 @@
+Test plan
+=========
+
+Two self-checking testbenches verify Gafftopsail-TF at its ports.
+``gafftopsail_tb`` drives the whole block through its candidate, track and APB
+ports, and ``fit_partition_tb`` drives one ``fit_partition`` through the
+partition links, acting as the top. Both are written from the interface
+specification alone and never look inside the design. Every fitted track they
+expect comes from the reference model through the case sets in
+``tests/cases/``, and every track is compared bit for bit.
+
+Running the benches
+-------------------
+
+Run every bench run in Verilator from the repository root::
+
+    tb/run.sh
+
+The script builds each bench around ``rtl/files_top.f`` or
+``rtl/files_partition.f`` in ``build/tb/``, runs four runs at a time, prints
+one line per run with its Verilator run time and reason for failing, and ends
+with a summary such as ``14 passed, 0 failed``. You can name runs
+(``tb/run.sh idle apb``) or one bench (``tb/run.sh --only partition``), and
+point ``TOP_FILES`` or ``PARTITION_FILES`` at another file list, such as a
+netlist's. Each log is kept as ``build/tb/top/run.NAME.log`` or
+``build/tb/partition/run.NAME.log``.
+
+To see that each bench can fail, run ``tb/run.sh --selftest``. It copies a
+case set, flips one bit of the first expected track in it, runs the workload
+run and the latency run on the copy, and passes only when both end with
+``BENCH FAIL`` on a track mismatch.
+
+For a four-state run, in which registers and memories start unknown, use the
+script in ``tools/``::
+
+    tools/poppy_bench.sh rtl/files_top.f gafftopsail_tb tb/gafftopsail_tb.sv +test=workload
+
+The two cell models in ``tb/`` (the clock gate and the clock multiplexer) are
+for these scripts only. Sign-off takes its cell models from the library.
+
+How a run is judged
+-------------------
+
+A run is selected with ``+test=NAME``. It takes the fit clock's period from
+``+period_ns`` (8.3166 ns by default), runs ``clk_apb`` at 40 ns, and holds
+the test clocks, ``test_mode`` and ``scan_en`` low. ``+seed=N`` changes the
+random choices, and ``+cases=DIR`` reads the case sets from another folder.
+The random numbers come from the bench's own generator, so a run makes the
+same choices in every simulator.
+
+Both resets are asserted first, 1 ns after the start, and no output is judged
+before then. Inputs change 1 ns after a rising edge, and outputs are sampled
+at the falling edge, so the benches hold no race with the design in a
+zero-delay netlist.
+
+A run passes when its last line is ``BENCH PASS``. At the first fault it
+prints ``BENCH FAIL`` with the reason and the time, raises ``$error`` and
+stops. A mismatched track is printed in hexadecimal and field by field next to
+the expected one. Every run has a watchdog (3 ms of simulated time at the
+block, 2 ms at the partition), and every wait for tracks, APB accesses or
+configuration requests has its own cycle limit.
+
+Expected tracks
+~~~~~~~~~~~~~~~
+
+The bench pairs each candidate with its track by walking ``cand.hex`` and
+taking the next line of ``expect_pK.hex`` for the candidate's partition K. It
+fails when the files disagree (a track for another sector, or a file that is
+too short or too long). At the block, each candidate taken on the port is
+queued for its partition, and each track leaving the block must match the
+head of the queue of the partition named by its sector. This checks the
+per-partition order and that every track leaves exactly once. A track with no
+queued candidate is a duplicate.
+
+Candidates with fewer than six layers give a fixed track (``p`` and ``chi2``
+zero, ``hits`` equal to the mask, status 1) whatever the constants and
+thresholds. The benches make such candidates themselves wherever they need
+traffic that does not depend on the thresholds, such as across a fit reset,
+which returns ``THRESH`` and ``GUARD`` to their reset values, or to fill the
+buffers quickly.
+
+Checks at every edge
+~~~~~~~~~~~~~~~~~~~~
+
+================================ =================================================================
+Where                            Check
+================================ =================================================================
+Block, track port                ``trk_valid`` stays high and ``trk_data`` unchanged until taken
+Block, after the reset acts      ``cand_ready`` and ``trk_valid`` are never unknown
+Block, fit reset                 ``cand_ready`` and ``trk_valid`` low from the assertion until
+                                 two ``clk_fit`` cycles after the release
+Block, APB                       ``apb_pready`` low during an APB reset, ``apb_pready`` and
+                                 ``apb_pslverr`` never unknown after it, ``apb_prdata`` known at
+                                 the end of a read without error, every access ends within 400
+                                 cycles
+Block, after traffic             ``CAND_COUNT``, ``TRK_COUNT`` and ``REJ_COUNT`` equal the
+                                 candidates taken, tracks sent and hits rejected since the fit
+                                 reset, and ``PART_BUSY`` is 0
+Partition, candidate link        Never more than 256 candidate credits returned
+Partition, track link            A track only while the partition holds one of its 4 credits
+Partition, configuration link    ``cfg_done`` only for an outstanding request, within 24 cycles
+                                 of it, with ``cfg_rdata`` equal to the word stored
+Partition, pulses                ``stat_busy`` high in the cycle before every ``cand_credit``,
+                                 ``trk_valid``, ``cfg_done`` and ``stat_tracks``, no pulse after
+                                 the first edge of a reset, no unknown control output
+Partition, after traffic         ``stat_busy`` falls within 50 cycles, every candidate credit is
+                                 back, and the ``stat_tracks`` and ``stat_rejects`` counts equal
+                                 the tracks and rejections received
+================================ =================================================================
+
+The 24-cycle limit on a configuration request covers the 16 cycles that it
+may wait for the constant store, the cycle in which it stalls the engine, and
+the pin registers at both ends.
+
+Block runs
+----------
+
+In the tables below, the last column names the findings of the design review
+(R1 to R12) and the rules of the interface specification that a run covers.
+
+The constants of a set are loaded over APB (``CONST_DATA0`` to ``3``,
+``CONST_ADDR``, then ``CONST_CMD`` = 1) and the first and last words are read
+back. ``THRESH`` and ``GUARD`` are then written from ``thresh.hex`` and read
+back. Unless a run says otherwise, candidates are offered on every cycle and
+``trk_ready`` is high.
+
+=================== =================================================================== =====================
+Run                 What it does and checks                                             Covers
+=================== =================================================================== =====================
+``workload``        The 400 clean candidates of the workload set at full rate. Prints   R1, R2, throughput
+                    the cycles per candidate over the middle 60% of the tracks and the
+                    lane count.
+``peak``            The peak set, two rejections on every candidate.                    R12, step 3 and 4
+``one_partition``   Every sector in partition 0. The set at full rate, then with        R4, credits
+                    ``trk_ready`` high on 30% of the cycles, then over 300 candidates
+                    behind a link stopped for 600 cycles. Each track exactly once.
+``backpressure``    1,400 candidates (one in ten from the workload set, the rest with   Track port, R4
+                    fewer than six layers) behind a stopped link, which must hold some
+                    back, then random ``trk_ready`` and stops of 300 and 400 cycles.
+``missing``         The missing set: one or two layers missing, with outliers, and      R5, step 3
+                    fewer than six layers.
+``guard``           The guard set of near-singular sectors, under the watchdog.         R6, step 3 and 4
+``apb``             APB traffic under full candidate traffic: ``ID`` (also with         R11, APB registers
+                    address bits [1:0] set), ``STATUS``, a larger ``THRESH`` and a
+                    smaller ``GUARD`` written and read back (the workload set has no
+                    rejection and no guarded hit, so its tracks stay as the model
+                    gives them), words written to unused sectors and read back, the
+                    staging registers read back, a commit with each part missing in
+                    turn (``apb_pslverr``, word unchanged), commands 0, 3 and
+                    0xFFFFFFFF (``apb_pslverr``), and unmapped addresses (read 0,
+                    writes change nothing).
+``fit_reset``       A fit reset in mid-traffic with two parts staged, and one that cuts R7, fit reset rules
+                    a commit short. During each: ``STATUS[4]`` set, accesses to fit
+                    registers and commands end with ``apb_pslverr``, the staged parts
+                    and flags kept. After each: the candidate held on the port since
+                    the assertion is taken in the first cycle ``cand_ready`` is high,
+                    an APB access starts in the first APB cycle, ``THRESH`` is 144 and
+                    ``GUARD`` 16, the staged word completes with two more parts, the
+                    cut commit left the old or the new word, the loaded constants
+                    read back unchanged, and traffic is checked without reloading
+                    them.
+``apb_reset``       An APB reset in mid-traffic with two parts staged, and one that     APB reset rules
+                    cuts a commit short. Candidates and tracks go on and are checked
+                    throughout. After each, the first access starts in the first
+                    cycle, the flags read 0 and a commit is refused, the payload
+                    registers are unchanged, ``THRESH`` and ``GUARD`` keep their
+                    values, the cut commit left the old or the new word, and four
+                    new parts commit again.
+``idle``            100 idle cycles (``PART_BUSY`` 0), then one candidate to each       R3, gating rules
+                    sleeping partition. Six rounds in which the output buffer is full
+                    of tracks from partitions 0, 2 and 3 while four tracks of
+                    partition 1 wait in the merger and partition 1 goes idle; then
+                    ``trk_ready`` rises. A lost credit would stop partition 1 by the
+                    second round. Then a constant write to a sleeping partition, its
+                    readback, and a burst that wakes all four.
+=================== =================================================================== =====================
+
+Partition runs
+--------------
+
+The partition's constants are written over the configuration link, one
+request at a time, at the local address ``sector[4:0] * 16 + word``.
+``cfg_thresh`` and ``cfg_guard`` are held at the set's values. The bench
+returns every ``cand_credit`` to its count of 256 and returns a
+``trk_credit`` for each track after a delay that the run chooses.
+
+=================== =================================================================== =====================
+Run                 What it does and checks                                             Covers
+=================== =================================================================== =====================
+``latency``         The first eight-layer candidate of the partition set that has two   R1, R5, latency
+                    rejections, sent alone to an idle partition. Prints the latency
+                    and fails above 90 cycles.
+``partition``       The whole partition set with 20% gaps, bursts of twelve             Links, credits
+                    candidates with fewer than six layers, credits returned after 1
+                    to 41 cycles and 60 configuration reads interleaved, then the set
+                    again at full rate with credits returned at once.
+``cfg``             The set at full rate under 400 back-to-back configuration           R11, contention
+                    requests: rewrites of words in use with the same data, reads of
+                    words in use, and writes of new words to unused sectors followed
+                    by their readback. Every request must end within 24 cycles and
+                    every track must match.
+``reset``           ``rst_n`` asserted in mid-traffic with a configuration write in     Fit reset rules
+                    flight, then a candidate and a read in the first cycle after the
+                    release, a second reset in mid-traffic, and the rest of the set
+                    without reloading the constants.
+=================== =================================================================== =====================
+
+Latency is counted in partition clock cycles from the edge at which
+``cand_valid`` is sampled at the partition's input pin to the edge at which
+``trk_valid`` appears at its output pin.
+
+Figures
+-------
+
+================================ ========================= ============================================
+Figure                           Run                       Meaning
+================================ ========================= ============================================
+``cycles_per_candidate``         block ``workload``        ``clk_fit`` cycles between tracks at the
+                                                           block output over the middle 60% of the
+                                                           workload, with ``trk_ready`` high
+``lanes``                        block ``workload``        4, the ``LANES`` default, which the top
+                                                           does not override
+``steady_from_ns``,              block ``workload``        Simulated times of the first and last track
+``steady_to_ns``                                           of that middle part, a window for power
+``idle_from_ns``, ``idle_to_ns`` block ``idle``            100 cycles with the fit clock running, from
+                                                           64 cycles after the last access, a window
+                                                           for idle power
+``latency_cycles``               partition ``latency``     Partition latency as defined above
+================================ ========================= ============================================
+
+The sign-off limit on lane cycles per candidate is 24, so
+``cycles_per_candidate`` must stay at or below 6 with four lanes.
+
+Run time
+--------
+
+All runs of both benches together must take less than 40 seconds of Verilator
+run time, because sign-off repeats them for every netlist and mutant.
+``tb/run.sh`` adds up the time that Verilator reports for each run and fails
+when the total reaches 40 seconds. Constant loading over APB costs about
+1 us of simulated time a word, so each run loads only the set that it uses.
+
+What the benches do not check
+-----------------------------
+
+* Which candidates see a constant word rewritten while a fit uses it is free,
+  so words in use are only ever rewritten with their own data.
+* A threshold write takes effect from the next candidate started, but the
+  model gives tracks for one pair of thresholds per set. The ``apb`` run only
+  writes values that cannot change the workload set's tracks, so the point at
+  which a new value applies is not observed.
+* Clock gating is judged by behaviour alone: nothing is lost, repeated or
+  delayed past its limit while a partition sleeps. Idle power is measured
+  elsewhere.
+* Scan shift and capture (R8) need the stitched netlist and have their own
+  simulation.
+* ``TRK_COUNT`` and ``REJ_COUNT`` are compared only once every track has left
+  the block, since a track counted at the partition may still wait in the
+  output buffer.
