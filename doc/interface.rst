@@ -78,7 +78,8 @@ Port                 Dir   Description
 ==================== ===== ==========================================================
 
 A transfer happens on a rising ``clk_fit`` edge where both ``cand_valid`` and
-``cand_ready`` are high. ``cand_ready`` comes straight from a register.
+``cand_ready`` are high. ``cand_ready`` comes straight from a register. The
+sender may change or withdraw an offered candidate before it is taken.
 
 ================ ============ ===================================================
 Bits             Field        Format
@@ -165,7 +166,8 @@ where a step below says so, with
 * ``sat(x)`` clamps x to the signed 18-bit range -131072 to 131071;
 * ``usat16(x)`` clamps x to 0 to 65535.
 
-Every multiplier operand is a signed 18-bit value.
+Every multiplier operand is a signed 18-bit value, except ``mant(v)``, which
+is unsigned.
 
 Reciprocal
 ~~~~~~~~~~
@@ -226,7 +228,8 @@ Formula                                               Scale
 ==================================================== ======================
 
 ``C`` is symmetric and only its upper triangle is kept; ``C[b][a]`` reads
-``C[a][b]``. Every right-hand side uses the values from before this removal:
+``C[a][b]``. Layers still to be removed count as hits in the fit. Every right-hand side
+uses the values from before this removal:
 all of ``g``, ``gd``, ``hg`` and ``hgd`` are formed first, then ``C``, ``p``,
 ``r``, ``d`` and ``chi2`` are updated together. Hit k then leaves the fit; its
 ``r`` and ``d`` are no longer used.
@@ -274,6 +277,26 @@ The thresholds are read when the engine starts a candidate. A write to
 ``THRESH`` or ``GUARD`` during a fit takes effect from the next candidate
 that the engine starts in that partition.
 
+APB and scan ports
+------------------
+
+======================== ===== ==========================================================
+Port                     Dir   Description
+======================== ===== ==========================================================
+``apb_psel``             in    Slave selected
+``apb_penable``          in    Access phase
+``apb_pwrite``           in    1 write, 0 read
+``apb_paddr[11:0]``      in    Byte address
+``apb_pwdata[31:0]``     in    Write data
+``apb_prdata[31:0]``     out   Read data, valid with ``apb_pready`` of a read
+``apb_pready``           out   The access ends in this cycle
+``apb_pslverr``          out   The access ends with an error, valid with ``apb_pready``
+``scan_in[23:0]``        in    Scan chain inputs
+``scan_out[23:0]``       out   Scan chain outputs
+``scan_en``              in    Scan shift enable
+``test_mode``            in    Test mode
+======================== ===== ==========================================================
+
 APB registers
 -------------
 
@@ -293,7 +316,7 @@ Addr   Name             Access  Domain Description
 0x014  ``GUARD``        RW      fit    [16:0] numeric guard on d, 1/256 strip^2. Reset 16
 0x018  ``PART_BUSY``    RO      fit    [3:0] busy flag of each partition
 0x01C  ``CAND_COUNT``   RO      fit    Candidates accepted since the fit reset, wraps
-0x020  ``TRK_COUNT``    RO      fit    Tracks sent by the partitions since the fit reset, wraps
+0x020  ``TRK_COUNT``    RO      fit    Tracks sent by the partitions since the fit reset, wraps. Once the block is empty this equals the tracks sent on the track port
 0x024  ``REJ_COUNT``    RO      fit    Hits rejected in tracks sent since the fit reset, wraps
 0x040  ``CONST_DATA0``  RW      APB    Bits [31:0] of the staged constant word
 0x044  ``CONST_DATA1``  RW      APB    Bits [63:32]
@@ -381,7 +404,7 @@ while it holds a credit and spends one for each transfer. The receiver
 returns one credit, as a one-cycle ``cand_credit`` or ``trk_credit``, for
 each entry that it frees. The configuration link carries one request at a
 time: the top sends the next ``cfg_valid`` only after the previous
-``cfg_done``.
+``cfg_done``, which follows ``cfg_valid`` within 24 cycles.
 
 Pulses sent by a partition (``cand_credit``, ``trk_valid``, ``cfg_done``,
 ``stat_tracks``) last exactly one cycle of the partition's clock, and

@@ -51,7 +51,9 @@ never reads or writes a memory.
 
 ``LANES`` is a parameter of ``fit_partition`` (default 4, range 2 to 6). The
 top instantiates the partition without overriding it. A lane holds two 18 by
-19 bit multipliers, each with its own 48-bit accumulator.
+19 bit multipliers, each with its own accumulator. The accumulators are 40
+bits wide, which holds every sum that the fit forms (all stay below 2^38 in
+magnitude), and the chi-square is kept at 48 bits.
 
 Throughput and latency
 ----------------------

@@ -1,0 +1,221 @@
+Fit engine schedule
+===================
+
+The fit engine of a partition works on up to two candidates at a time, each in
+a slot of its own that holds the candidate's offsets dx, V and the
+reciprocals of V, the rows of H, the covariance C, the parameters p and the
+residual variances d. A loader reads the sixteen constant words of a candidate
+into its slot. The head then forms p, hm and d of that slot, and the tail takes
+the candidate through its residuals, chi-square, missing-layer removals, pull
+tests and rejections to the track. M is held once, for the head alone, and the
+tail keeps r, u and w, g, gd, hg, hgd and chi2 for the one candidate it works
+on. The arithmetic is that of the *Gafftopsail-TF interface specification*,
+section *Fixed-point arithmetic*, bit for bit.
+
+Head and tail share the 2 x LANES multipliers through one issue stage, which
+runs one operation at a time over all of them. Element e of an operation runs
+on multiplier e mod 2L, one term a cycle, so a dot product accumulates on one
+multiplier and an operation with more elements than multipliers takes further
+passes. When both ask for the multipliers, the tail goes first, except that
+the head's one-cycle D always goes first and the head's P and HM wait while the
+tail is between R and chi2. When the engine holds one candidate alone, its R
+also waits for its D, since d leads to the pull test. The figures below are at
+four lanes, as ``tb/unit/run_engine.sh`` measures them with no read stalls and
+no back-pressure.
+
+Operations
+----------
+
+=========== ======== ===== ====== ===================================== ======
+Operation   Elements Terms Cycles Result                                Reader
+=========== ======== ===== ====== ===================================== ======
+P           5        8     8      p[j], one column of M a cycle         +3
+HM          8        5     5      hm[i], kept in d                      +3
+D           8        1     1      d[i] from V[i] and 65536 - hm[i]      +3
+R           8        5     5      r[i], with 4 dx[i] in the start value +3
+U           8        1     1      u[i] = div(r[i], V[i], 4)             +3
+CHI2        8        1     1      chi2 = sum of r[i] u[i]               +4
+THRESHOLD   16       1     2      256 r[i]^2 against T2 d[i]            +4
+W           8        1     1      w[i] = div(r[i], d[i], 4)             +3
+Q           8        1     1      q[i] = r[i] w[i], the largest chosen  +5
+G           5        5     5      g[a]                                  +3
+GD          5        1     1      gd[a]                                 +3
+HG          8        5     5      hg[i]                                 +3
+HGD         8        1     1      hgd[i]                                +3
+P_UPDATE    5        1     1      p[a] after the removal                +3
+CHI2_UPDATE 1        1     1      chi2 - r[k] w[k]                      +4
+D_UPDATE    8        1     1      d[i] after the removal                +3
+R_UPDATE    8        1     1      r[i] after the removal                +3
+C_UPDATE    15       1     2      C[a][b] after the removal             +3
+W_REMOVED   1        1     1      w[k] of a missing layer               +3
+=========== ======== ===== ====== ===================================== ======
+
+Reader is the number of cycles from the last issue of an operation to the
+first cycle in which an operation that reads its result may issue. A
+subtraction such as ``4 dx - rnd(x, 14)`` is made exact by accumulating the
+products negated onto a start value of ``4 dx * 2^14 + 2^13 - 1``, so every
+rounding happens in the accumulator.
+
+Pipeline
+--------
+
+============================= ======= ============================================
+Step                          Cycles  Note
+============================= ======= ============================================
+Constant read                 3       Request in cycle t, word in cycle t + 3
+Operand select and register   1       Issue cycle
+Product halves                1       18 x 10 and 18 x 9 bits
+Accumulate                    1       40 bits, with rounding and saturation
+                                      of fixed shifts in the same cycle
+Variable shift                1       rnd by n + c and saturation, forwarded to
+                                      the next operand in the same cycle
+Chi-square lane sums          2       Lane sums, then chi2
+Pull selection                2       Four multipliers a level, then the groups
+Reciprocal                    7       Request in cycle t, mant and n usable in
+                                      cycle t + 7, one request a cycle
+============================= ======= ============================================
+
+The accumulators are 40 bits wide. No sum of the engine exceeds 2^38 in
+magnitude (eight 18 by 18 bit products of p, five 18 by 19 bit products
+elsewhere, plus a start value below 2^34), so every sum is exact. chi2 is held
+at 48 bits.
+
+One candidate alone
+-------------------
+
+Cycles count from the take. The candidate has eight layers, its chi2 is above
+the bound, and it loses two hits.
+
+====== ============= =================================================== ========================
+Cycle  Word arriving Multipliers 0 to 7                                  Completes
+====== ============= =================================================== ========================
+0                    Read of word 0 with the sector from the port
+3-18   0 to 15                                                           dx at words 0 and 1
+5-12                 Reciprocal unit takes V0 to V7                      mant(V) at 12 to 19
+9-16   6 to 13       P: multiplier j forms p[j], one column a cycle      p at 19
+18-22                HM: multiplier i forms hm[i] from H row i           hm at 25
+25                   D                                                   d at 28
+26-30                R: multiplier i forms r[i]                          r at 33
+29-36                Reciprocal unit takes d0 to d7                      mant(d) at 36 to 43
+33                   U                                                   u at 36
+36                   CHI2                                                chi2 at 40
+41-42                THRESHOLD: even multipliers r^2, odd ones T2 d      flags at 46
+43                   W                                                   w at 46
+46                   Q                                                   first choice at 51
+52-72                First downdate, see below                           d at 72, r at 73
+72-78                Reciprocal unit takes the seven remaining d         mant(d) at 79 to 85
+74-75                THRESHOLD                                           flags at 79
+85                   W                                                   w at 88
+88                   Q                                                   second choice at 93
+94-114               Second downdate                                     d at 114
+115                  Guard and stop checks, two hits rejected            track written
+116                                                                      trk_valid
+====== ============= =================================================== ========================
+
+A clean candidate alone ends after CHI2. Its chi2 is readable at 40, the stop
+checks pass, and trk_valid rises at 41.
+
+Rejection
+---------
+
+A downdate starts in the cycle that the choice is readable, and runs its
+operations in the order that keeps d first. Cycles count from that cycle.
+
+====== ============ ==================================================================
+Cycle  Operation    Waits for
+====== ============ ==================================================================
+1-5    G            C, and the H row of hit k taken at the choice
+8-12   HG           g at 8
+13     GD           mant(d[k]) from the pull test
+15     HGD          hg at 15
+16     P_UPDATE     gd at 16
+17     CHI2_UPDATE  w[k] from the pull test
+18     D_UPDATE     hgd at 18, d at 21
+19     R_UPDATE     r at 22
+20-21  C_UPDATE     C at 24
+21-27  Reciprocals  d, seven hits, mant(d) at 28 to 34
+23-24  THRESHOLD    r and d
+34     W            the last mant(d)
+37     Q            w at 37
+42     Choice       the next downdate starts
+====== ============ ==================================================================
+
+The chain that sets the pace is g, hg, hgd and d (21 cycles), then seven
+reciprocals at one a cycle with 7 cycles of latency (14 cycles), then w, q and
+the selection (7 cycles). A rejection therefore takes 42 cycles when a pull
+test follows, and 23 cycles to the track when it is the second one. A missing
+layer is removed by the same downdate without a pull test. Its own mant(d)
+comes from the reciprocal unit while G runs, and the removal adds 18 cycles to
+the candidate's latency.
+
+Steady state
+------------
+
+Back to back, clean candidates repeat every 24 cycles. One period is shown,
+with X the candidate in its head and Y the one in its tail. Cycles count from
+the grant of X's P, and the next candidate Z is taken as soon as HM of X has
+read M.
+
+====== =============================== ==========================================
+Cycle  Multipliers                     Also
+====== =============================== ==========================================
+1-8    P of X                          X's words 13 to 15 arrive, Y's track
+                                       written at 4
+9-13   HM of X                         Z taken at 9, its reads start
+14-18  R of X
+19     D of X
+20     idle
+21     U of X
+22-23  idle
+24     CHI2 of X, then P of Z          X's track written at 28
+====== =============================== ==========================================
+
+P (8), HM (5), R (5), D, U and CHI2 fill 21 of the 24 cycles. The three idle
+cycles are the waits of U for r and of CHI2 for u, which no other operation of
+the two slots can fill without delaying the tail. A candidate's latency in the
+steady state is 44 cycles.
+
+Figures
+-------
+
+Measured at four lanes against the *Gafftopsail-TF specification*, section
+*Throughput and latency*:
+
+============================================ ====== ========
+Figure                                       Target Measured
+============================================ ====== ========
+Take interval, clean eight-layer candidates  24     24.0
+Take interval, two rejections each                  97.4
+Occupancy added by a rejection               28     36.7
+Latency added by a rejection                        31.5
+Latency, clean candidate alone                      41
+Latency, two rejections, take to trk_valid   80     116
+Latency added by a missing layer                    18
+============================================ ====== ========
+
+The latency added by a rejection is half the difference between 116 cycles and
+the 53 cycles of a candidate whose pull test rejects nothing.
+
+The clean occupancy meets its target. The rejection and the worst-case latency
+do not, because one reciprocal unit that takes one value a cycle with 7 cycles
+of latency puts 14 cycles into every pull test after a downdate, and the
+downdate's own chain to d is 21 cycles with three-cycle multipliers. With the
+partition's 4 cycles in front and 2 behind, the worst case is 122 cycles from
+pin to pin, above the limit of 90.
+
+Lanes
+-----
+
+Every operation of eight or fewer elements takes one pass from four lanes on,
+so five and six lanes repeat the figures of four. Below four lanes the
+eight-element operations take two passes.
+
+===== ========== ============== ===============
+Lanes Clean take Two rejections Worst latency
+===== ========== ============== ===============
+2     43.9       149.6          169
+3     35.9       128.8          149
+4     24.0       97.4           116
+5     24.0       97.4           116
+6     24.0       97.4           116
+===== ========== ============== ===============
