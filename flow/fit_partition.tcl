@@ -9,12 +9,13 @@ set block_lefs {}
 set block_libs {}
 
 # Outline
-# The core holds the four SRAMs (486,566 um2) and the cells at their routed area, about
-# 1.2 times the synthesized area of 20,000 cells of 20 um2 (480,000 um2). At 52% routed
-# utilization that is 1,859,000 um2, which is 1,555 x 1,196 um at 1.3:1. The die snaps
-# to whole sites (0.48 um) and rows (3.78 um), and the core lies four sites and one row
-# inside it.
-set cell_area_routed 480000.0
+# The core holds the four SRAMs (486,566 um2) and the cells at their routed area. The
+# first full-size pass at four lanes placed 1,101,000 um2 of cells (896,000 um2 at
+# synthesis, plus scan and repair); the clock tree and hold buffers add about 100,000
+# um2 more, so 1,200,000 um2 routed. At 52% routed utilization the core is 3,243,000
+# um2, which is 2,053 x 1,580 um at 1.3:1. The die snaps to whole sites (0.48 um) and
+# rows (3.78 um), and the core lies four sites and one row inside it.
+set cell_area_routed 1200000.0
 set macro_area 486566.0
 set routed_utilization 0.52
 set aspect_ratio 1.3

@@ -1,0 +1,42 @@
+# Gafftopsail-TF build
+
+SHELL := /bin/bash
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: all cases model-test bench ci signoff-ci early-fit_partition early-gafftopsail clean
+
+all: layout
+
+# Reference model and its cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+# Testbench runs on the RTL
+bench:
+	tb/run.sh
+
+# Sign-off groups that need only the sources
+signoff-ci:
+	signoff run signoff/fit_partition.toml --only lock,design,bench --out build/signoff/ci-fit_partition
+	signoff run signoff/gafftopsail.toml --only lock,design,bench --out build/signoff/ci-gafftopsail
+
+# Constraints and taps before routing
+early-fit_partition: build/fit_partition/4_gplace.odb
+	signoff run signoff/fit_partition.toml --early build/fit_partition/4_gplace.def --out build/signoff/early-fit_partition
+
+early-gafftopsail: build/gafftopsail/synth.v
+	signoff run signoff/gafftopsail.toml --early build/gafftopsail/synth.v --out build/signoff/early-gafftopsail
+
+# Every check that CI runs, with a summary line
+ci:
+	scripts/ci.sh
+
+clean:
+	rm -rf build/*
