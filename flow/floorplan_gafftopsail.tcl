@@ -15,8 +15,15 @@ lassign [macros_of $design_block] north_west north_east south_west south_east
 set partition [[$block findInst $north_west] getMaster]
 set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
-set die_width [expr {round((2 * ($margin_x + $partition_width) + $spine_width) / 0.48) * 0.48}]
+# The height follows from the partitions, the channel and the margins; the spine takes
+# whatever width the 1.5:1 outline leaves beside the partitions and margins.
 set die_height [expr {round((2 * ($margin_y + $partition_height) + $channel_width) / 3.78) * 3.78}]
+set die_width [expr {round($aspect_ratio * $die_height / 0.48) * 0.48}]
+set spine_width [expr {$die_width - 2 * ($margin_x + $partition_width)}]
+if {$spine_width < $min_spine_width} {
+    error [format "floorplan: a %.1f um spine is narrower than %.1f um" $spine_width $min_spine_width]
+}
+puts [format "flow: spine %.1f um wide" $spine_width]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -10,11 +10,13 @@ set block_lefs {build/fit_partition/fit_partition.lef}
 set block_libs {}
 
 # Outline
-# The partitions sit 2 x 2 around a spine of 600 um, with a 40 um channel between their
-# rows and margins of about 60 um for the edge pins and the straps along the edges:
-# 2 x 1,555 + 600 + 2 x 60 = 3,830 um across and 2 x 1,194 + 40 + 2 x 60 = 2,550 um up.
-# The die follows the partition's abstract, so these widths are set and the die derived.
-set spine_width 600.0
+# The partitions sit 2 x 2 around a central spine, with a 40 um channel between their
+# rows and margins of 60 um for the edge pins and the straps along the edges. With
+# partitions of 2,053 x 1,580 um the height is 2 x 1,580 + 40 + 2 x 60 = 3,320 um, the
+# 1.5:1 outline is 4,980 um wide, and the spine gets the 754 um left over. The spine must
+# be at least 600 um for the output buffer's SRAMs, the merger and the distributor.
+set aspect_ratio 1.5
+set min_spine_width 600.0
 set channel_width 40.0
 set margin_x 60.0
 set margin_y 60.0

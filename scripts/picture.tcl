@@ -14,7 +14,7 @@ foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
 foreach lef $block_lefs { read_lef $lef }
 read_def $def_file
 
-# Draw cells, macros and pins without the grid, about 1,200 pixels across
+# Draw cells, macros and pins without the grid, 1,200 pixels across unless PICTURE_WIDTH says otherwise
 set block [ord::get_db_block]
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
 set options {}
@@ -22,6 +22,7 @@ foreach control {Nets/Power Nets/Ground Tracks/Pref Tracks/Non\ Pref} {
     lappend options -display_option [list $control false]
 }
 file delete $png_file
-save_image -resolution [expr {$width / 1200.0}] {*}$options $png_file
+set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
+save_image -resolution [expr {$width / double($pixels)}] {*}$options $png_file
 if {![file exists $png_file]} { error "picture: no image written to $png_file" }
 puts "picture: $png_file"

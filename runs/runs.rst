@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build. Slack is at the slow
+corner with 5% OCV and 0.25 ns setup uncertainty. Before routing, wires are
+estimated and the clocks are ideal.
+
+============================ ============= ================ ========= ======== ====== ======== ===== ==================
+Run                          Level         Stage reached    WNS (ns)  TNS (ns) Hold   Overflow DRC   Cell area (um2)
+============================ ============= ================ ========= ======== ====== ======== ===== ==================
+First synthesis              fit_partition synthesis        -2.26     n/a      n/a    n/a      n/a   896,399 (54,352
+                                                            (ideal)                                      logic cells)
+First synthesis              gafftopsail   synthesis        -0.89     n/a      n/a    n/a      n/a   342,003 (17,266
+                                                            (ideal)                                      logic cells)
+Trial placement              fit_partition detailed place   0.000     0.000    n/a    n/a      n/a   1,102,126
+Trial placement              gafftopsail   detailed place   0.000     0.000    n/a    n/a      n/a   454,081
+============================ ============= ================ ========= ======== ====== ======== ===== ==================
+
+Records:
+
+* ``runs/first_synthesis.rst``: cell counts at full size and the lane count
+* ``runs/trial_placement.rst``: both levels placed on the planned floorplans
