@@ -111,3 +111,26 @@ Second review
      - Five lanes cannot recover a four-lane schedule that misses by dependency waits, since lanes do not shorten waits
      - The plan no longer falls back to five lanes. The schedule fills dependency waits with the next candidate's work
      - Fit engine schedule; workload run's figures
+
+Findings during design
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 35 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - minor
+     - With r and p at a quarter strip and d at 1/256 strip^2, a track's chi-square after two downdates is off by up to 9 from a floating-point fit, and 11 of 846 eight-hit pull tests reject another hit than the floating-point fit would
+     - Open. Carrying r and p at 1/16 and d at 2^-12 inside the engine cuts the errors to about a third; it changes the specification's formats, so it waits for the next revision of the arithmetic
+     - ``model/check_model.py`` reports the deviations
+   * - D2
+     - serious
+     - The first full-size synthesis gave 54,352 logic cells for a partition, over the 51,000 that the planned 34,000 allows, and a worst-case latency of 122 cycles against 90
+     - Open. The engine's second candidate slot and operand multiplexers are being reduced, and the reciprocal and downdate chains shortened
+     - First synthesis record; partition bench latency run

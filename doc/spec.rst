@@ -220,3 +220,36 @@ Idle power                        With the fit clock running and no candidate fo
                                   workload's
 Setup and hold uncertainty        0.25 ns and 0.05 ns, with 5% OCV derates
 ================================= ======================================================
+
+Verification
+------------
+
+The reference model in ``model/`` computes every track bit for bit as the
+interface specification defines it. ``python3 model/gen_cases.py``
+regenerates every case set in ``tests/cases/``, and the output is the same on
+every run. Each set holds the files below, each starting with a ``//``
+comment line that ``$readmemh`` skips.
+
+=================================== ==========================================================
+File                                Contents
+=================================== ==========================================================
+``const_addr.hex``                  Constant word addresses {sector, word}, ended by ``fff``
+``const_data.hex``                  The matching 128-bit words, ended by a line of zeros
+``cand.hex``                        Candidates, ended by a line of all F
+``expect_p0.hex`` to ``expect_p3``  Tracks of each partition in order, ended by all F
+``expect_all.hex``                  Tracks in candidate order, for the partition bench
+``thresh.hex``                      ``THRESH`` and ``GUARD`` for the set
+=================================== ==========================================================
+
+``model/check_model.py`` compares the integer fit with a floating-point
+least-squares fit. With r and p kept to a quarter strip and d to 1/256
+strip^2, the parameters of a clean track agree within 2 LSB, but after two
+downdates they differ by up to 21 LSB and the chi-square by up to 9, which is
+the size of T^2. In 11 of 846 eight-hit pull tests the model rejects a
+different hit than the floating-point fit would, with pulls up to 9% apart.
+Carrying r and p at 1/16 and d at 2^-12 strip^2 inside the engine would cut
+these to 5.5 LSB, 2.8 and 2 of 846. This is an open weakness of the number
+formats, listed in the design review.
+
+The testbenches and their runs are described in the test plan
+(``doc/test_plan.rst``).
