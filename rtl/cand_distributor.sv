@@ -16,6 +16,7 @@ module cand_distributor (
   localparam logic [8:0] BUFFER_CREDITS = 9'd256;
 
   logic               accept;
+  logic               accepted;
   logic               entry_valid;
   logic [127:0]       entry_data;
   logic               extra_valid;
@@ -68,6 +69,7 @@ module cand_distributor (
     end
   end
 
+  // Load both data registers from internal enables only, to keep the valid port off their selects
   always_ff @(posedge clk) begin
     if (entry_free) begin
       if (extra_valid) begin
@@ -76,7 +78,7 @@ module cand_distributor (
         entry_data <= cand_data;
       end
     end
-    if (accept && !entry_free) begin
+    if (!entry_free && !extra_valid) begin
       extra_data <= cand_data;
     end
   end
@@ -114,12 +116,14 @@ module cand_distributor (
   // Candidates held for each partition wake its clock
   assign candidate_waiting = skid_valid | entry_for | extra_for;
 
-  // Count accepted candidates
+  // Count accepted candidates one cycle late, so the port sees no adder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      accepted <= 1'b0;
       cand_count <= 32'd0;
     end else begin
-      cand_count <= cand_count + {31'd0, accept};
+      accepted <= accept;
+      cand_count <= cand_count + {31'd0, accepted};
     end
   end
 

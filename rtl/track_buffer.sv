@@ -27,6 +27,8 @@ module track_buffer (
   logic         queue_empty;
   logic         bypass;
   logic         word_to_output;
+  logic         track_waiting;
+  logic         output_load;
   logic         read_issue;
   logic         memory_enable;
   logic [7:0]   memory_address;
@@ -36,6 +38,10 @@ module track_buffer (
   assign queue_empty = !spill_valid && (stored_count == 9'd0) && !read_pending && !word_valid;
   assign bypass = in_valid && queue_empty && output_free;
   assign word_to_output = word_valid && output_free;
+
+  // Load the output register when a track waits and the register is free
+  assign track_waiting = word_valid || (in_valid && queue_empty);
+  assign output_load = track_waiting && output_free;
 
   // Three entries may still arrive after the merger sees space
   assign space = stored_count < SPACE_LIMIT;
@@ -83,7 +89,7 @@ module track_buffer (
       stored_count <= stored_count + {8'd0, spill_valid} - {8'd0, read_issue};
       read_pending <= read_issue;
       word_valid <= read_pending | (word_valid & ~word_to_output);
-      trk_valid <= word_to_output | bypass | (trk_valid & ~trk_ready);
+      trk_valid <= output_load | (trk_valid & ~trk_ready);
     end
   end
 
@@ -99,10 +105,8 @@ module track_buffer (
 
   // Output register at the east pins
   always_ff @(posedge clk) begin
-    if (word_to_output) begin
-      trk_data <= memory_word;
-    end else if (bypass) begin
-      trk_data <= in_data;
+    if (output_load) begin
+      trk_data <= word_valid ? memory_word : in_data;
     end
   end
 
