@@ -2,15 +2,22 @@ Fit engine schedule
 ===================
 
 The fit engine of a partition works on up to two candidates at a time, each in
-a slot of its own that holds the candidate's offsets dx, V and the
-reciprocals of V, the rows of H, the covariance C, the parameters p and the
-residual variances d. A loader reads the sixteen constant words of a candidate
-into its slot. The head then forms p, hm and d of that slot, and the tail takes
-the candidate through its residuals, chi-square, missing-layer removals, pull
-tests and rejections to the track. M is held once, for the head alone, and the
-tail keeps r, u and w, g, gd, hg, hgd and chi2 for the one candidate it works
-on. The arithmetic is that of the *Gafftopsail-TF interface specification*,
-section *Fixed-point arithmetic*, bit for bit.
+a slot of its own that holds the candidate's offsets dx, V, the rows of H,
+the first two values of C, the parameters p and the residual variances d. A
+loader reads words 0 to 13 of a candidate into its slot. The head then forms
+p, hm and d of that slot, and the tail takes the candidate through its
+residuals, chi-square, missing-layer removals, pull tests and rejections to
+the track. M is held once, for the head alone. The tail keeps C, r, u and w,
+g, gd, hg, hgd and chi2 for the one candidate it works on, and mant(V) is held
+once for the candidate whose U is still to come. The arithmetic is that of the
+*Gafftopsail-TF interface specification*, section *Fixed-point arithmetic*,
+bit for bit.
+
+Words 14 and 15 hold nothing but C, which only a downdate uses. The tail reads
+them when a candidate reaches it, ahead of any head read, and takes C00 and
+C01 from the slot, so that C needs no second copy. Every word is still read
+once a candidate. The reciprocals of V for the next candidate wait until the
+tail has issued U of the current one, because they overwrite its mant(V).
 
 Head and tail share the 2 x LANES multipliers through one issue stage, which
 runs one operation at a time over all of them. Element e of an operation runs
@@ -64,7 +71,7 @@ Step                          Cycles  Note
 ============================= ======= ============================================
 Constant read                 3       Request in cycle t, word in cycle t + 3
 Operand select and register   1       Issue cycle
-Product halves                1       18 x 10 and 18 x 9 bits
+Product                       1       18 x 19 bits, one product
 Accumulate                    1       40 bits, with rounding and saturation
                                       of fixed shifts in the same cycle
 Variable shift                1       rnd by n + c and saturation, forwarded to
@@ -78,7 +85,9 @@ Reciprocal                    7       Request in cycle t, mant and n usable in
 The accumulators are 40 bits wide. No sum of the engine exceeds 2^38 in
 magnitude (eight 18 by 18 bit products of p, five 18 by 19 bit products
 elsewhere, plus a start value below 2^34), so every sum is exact. chi2 is held
-at 48 bits.
+at 48 bits. A quotient sum (x mant(v) plus its rounding offset) stays below
+2^36 and is shifted by at least 4, so the variable shift takes bits 36 to 4 of
+the accumulator alone.
 
 One candidate alone
 -------------------
@@ -90,8 +99,9 @@ the bound, and it loses two hits.
 Cycle  Word arriving Multipliers 0 to 7                                  Completes
 ====== ============= =================================================== ========================
 0                    Read of word 0 with the sector from the port
-3-18   0 to 15                                                           dx at words 0 and 1
+3-16   0 to 13                                                           dx at words 0 and 1
 5-12                 Reciprocal unit takes V0 to V7                      mant(V) at 12 to 19
+18-19                Tail reads words 14 and 15                          C at 23
 9-16   6 to 13       P: multiplier j forms p[j], one column a cycle      p at 19
 18-22                HM: multiplier i forms hm[i] from H row i           hm at 25
 25                   D                                                   d at 28
@@ -159,8 +169,9 @@ read M.
 ====== =============================== ==========================================
 Cycle  Multipliers                     Also
 ====== =============================== ==========================================
-1-8    P of X                          X's words 13 to 15 arrive, Y's track
-                                       written at 4
+1-8    P of X                          X's word 13 arrives, Y's track written
+                                       at 4, X's words 14 and 15 read at 6
+                                       and 7
 9-13   HM of X                         Z taken at 9, its reads start
 14-18  R of X
 19     D of X
@@ -179,7 +190,7 @@ Figures
 -------
 
 Measured at four lanes against the *Gafftopsail-TF specification*, section
-*Throughput and latency*:
+*Throughput and latency*, with ``tb/unit/run_engine.sh``:
 
 ============================================ ====== ========
 Figure                                       Target Measured
@@ -189,19 +200,49 @@ Take interval, two rejections each                  97.4
 Occupancy added by a rejection               28     36.7
 Latency added by a rejection                        31.5
 Latency, clean candidate alone                      41
-Latency, two rejections, take to trk_valid   80     116
+Latency, two rejections, take to trk_valid   84     116
 Latency added by a missing layer                    18
 ============================================ ====== ========
 
 The latency added by a rejection is half the difference between 116 cycles and
-the 53 cycles of a candidate whose pull test rejects nothing.
+the 53 cycles of a candidate whose pull test rejects nothing. The target of 84
+cycles is the limit of 90 cycles from pin to pin less the 6 cycles that the
+partition adds.
 
 The clean occupancy meets its target. The rejection and the worst-case latency
 do not, because one reciprocal unit that takes one value a cycle with 7 cycles
 of latency puts 14 cycles into every pull test after a downdate, and the
 downdate's own chain to d is 21 cycles with three-cycle multipliers. With the
 partition's 4 cycles in front and 2 behind, the worst case is 122 cycles from
-pin to pin, above the limit of 90.
+pin to pin, above the limit of 90, so the partition testbench's latency run
+fails. A second reciprocal unit would take 4 cycles from each pull test, but
+the unit costs about 3,400 cells, which the size target does not leave.
+
+Size
+----
+
+Synthesis of the partition at four lanes, at the slow corner, gives:
+
+=================================== ============== ========
+Figure                              Target         Measured
+=================================== ============== ========
+Logic cells (no buffers or ties)    48,000         50,520
+Registers                                          8,592
+Clock gates                                        1,098
+Slack by the layout estimate (ns)   0 or more      +0.13
+=================================== ============== ========
+
+The target is not met, although the hard limit of 51,000 cells is. Against
+the first version of the engine (54,044 cells, 9,109 registers), C kept once
+saves about 1,900 cells, the product formed whole rather than in two halves
+about 700, the narrower variable shift about 300, mant(V) kept once about 300,
+and plainer term selection and reciprocal stage registers about 300. What
+remains is dominated by the eight multipliers with their variable shifts
+(about 2,200 cells for the shifts), the reciprocal unit (about 3,400) and the
+second slot's copies of H, dx, V, p and d with the operand selection that
+reads both slots (about 4,400). The second copy of H cannot go without losing
+the clean take interval, because the next candidate's H arrives while the
+current one may still need its own for a downdate.
 
 Lanes
 -----

@@ -212,10 +212,11 @@ module fit_engine #(
   logic [16:0]        slot_guard [2];
   logic signed [17:0] slot_dx [2][LAYERS];
   logic signed [17:0] slot_v [2][LAYERS];
-  logic [17:0]        slot_mant_v [2][LAYERS];
-  logic [4:0]         slot_n_v [2][LAYERS];
+  logic               slot_u_done [2];
+  logic [17:0]        mant_v [LAYERS];
+  logic [4:0]         n_v [LAYERS];
   logic signed [17:0] slot_h [2][LAYERS][PARAMETERS];
-  logic signed [17:0] slot_c [2][PAIRS];
+  logic signed [17:0] slot_c01 [2][2];
   logic signed [17:0] slot_p [2][PARAMETERS];
   logic signed [17:0] slot_d [2][LAYERS];
 
@@ -229,6 +230,7 @@ module fit_engine #(
   logic [13:0]        head_x [LAYERS];
   logic [4:0]         read_word;
   logic [4:0]         arrived;
+  logic               loader_word;
   logic signed [17:0] m_value [PARAMETERS][LAYERS];
   logic [7:0]         v_pending;
   logic               v_slot;
@@ -280,6 +282,13 @@ module fit_engine #(
   logic [2:0]         next_missing;
   logic [7:0]         feeder_left;
   logic [3:0]         feeder_countdown;
+  logic signed [17:0] c_value [PAIRS];
+  logic [1:0]         c_reads_left;
+  logic               c_read;
+  logic [2:0]         c_read_pipe;
+  logic               c_word;
+  logic               c_high;
+  logic               c_ready;
 
   logic [4:0]         countdown [RESULTS];
 
@@ -337,6 +346,7 @@ module fit_engine #(
   operation_t                    stage3_operation;
   logic [2:0]                    stage3_pass;
 
+  logic signed [32:0]            slow_base [MULTIPLIERS];
   logic                          fast_write [MULTIPLIERS];
   logic signed [17:0]            fast_value [MULTIPLIERS];
   logic                          slow_write [MULTIPLIERS];
@@ -364,6 +374,7 @@ module fit_engine #(
   logic [4:0]                    reciprocal_n;
   logic [5:0]                    reciprocal_result_tag;
   logic                          head_reciprocal;
+  logic                          v_free;
   logic [2:0]                    head_reciprocal_index;
   logic                          feeder_request;
   logic [2:0]                    feeder_index;
@@ -384,14 +395,7 @@ module fit_engine #(
 
   // Pick the current term of five
   function automatic logic signed [17:0] term_of(input logic signed [17:0] values [PARAMETERS]);
-    logic signed [17:0] value;
-    value = values[0];
-    for (int column = 1; column < PARAMETERS; column++) begin
-      if (issue_term == 3'(column)) begin
-        value = values[column];
-      end
-    end
-    return value;
+    return values[clamp(int'(issue_term), PARAMETERS)];
   endfunction
 
   function automatic logic [41:0] operands(int element);
@@ -410,7 +414,7 @@ module fit_engine #(
     pair = clamp(element, PAIRS);
     for (int column = 0; column < PARAMETERS; column++) begin
       m_column[column] = m_value[column][layer];
-      c_row[column] = slot_c[issue_slot][pair_index(parameter_index, column)];
+      c_row[column] = c_value[pair_index(parameter_index, column)];
     end
     a = '0;
     b = '0;
@@ -434,8 +438,8 @@ module fit_engine #(
       end
       OP_U: begin
         a = r_value[layer];
-        b = {1'b0, slot_mant_v[issue_slot][layer]};
-        shift = slot_n_v[issue_slot][layer] + 5'd4;
+        b = {1'b0, mant_v[layer]};
+        shift = n_v[layer] + 5'd4;
       end
       OP_CHI2, OP_Q: begin
         a = r_value[layer];
@@ -514,7 +518,7 @@ module fit_engine #(
       OP_D: return ACCUMULATOR'(1 << 15);
       OP_R: return (ACCUMULATOR'(slot_dx[slot][layer]) <<< 16) + ACCUMULATOR'((1 << 13) - 1);
       OP_U, OP_W, OP_GD, OP_HGD, OP_W_REMOVED: return ACCUMULATOR'(1) <<< (shift - 5'd1);
-      OP_C_UPDATE: return (ACCUMULATOR'(slot_c[slot][clamp(element, PAIRS)]) <<< GAIN)
+      OP_C_UPDATE: return (ACCUMULATOR'(c_value[clamp(element, PAIRS)]) <<< GAIN)
                           + ACCUMULATOR'(1 << (GAIN - 1));
       OP_P_UPDATE: return (ACCUMULATOR'(slot_p[slot][clamp(element, PARAMETERS)]) <<< GAIN)
                           + ACCUMULATOR'((1 << (GAIN - 1)) - 1);
@@ -538,20 +542,39 @@ module fit_engine #(
 
   // Take a candidate once HM has read M, because the load overwrites M
   assign slot_free = !slot_used[load_slot] || (track_write && tail_slot == load_slot);
-  assign take = !loading && !m_busy && v_pending == 8'd0 && cand_valid && slot_free;
+  assign take = !loading && !m_busy && v_pending == 8'd0 && cand_valid && slot_free && !c_read;
   assign cand_take = take;
 
-  // Read the sixteen words, the first with the sector from the port
+  // Read words 0 to 13 for the head, the first with the sector from the port
+  // The tail reads words 14 and 15, which hold only C, when the candidate reaches it, so C is
+  // kept once. These two reads go ahead of the head's.
+  assign c_read = c_reads_left != 2'd0;
+
   always_comb begin
     const_rd_en = 1'b0;
     const_rd_addr = {slot_sector[load_slot][4:0], read_word[3:0]};
-    if (take && !through) begin
+    if (c_read) begin
+      const_rd_en = 1'b1;
+      const_rd_addr = {slot_sector[tail_slot][4:0], 3'b111, c_reads_left == 2'd1};
+    end else if (take && !through) begin
       const_rd_en = 1'b1;
       const_rd_addr = {local_sector, 4'd0};
-    end else if (loading && read_word < 5'd16) begin
+    end else if (loading && read_word < 5'd14) begin
       const_rd_en = 1'b1;
     end
   end
+
+  // Tell the tail's words from the head's, three cycles after the request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_read_pipe <= 3'd0;
+    end else begin
+      c_read_pipe <= {c_read_pipe[1:0], c_read && const_rd_ready};
+    end
+  end
+
+  assign c_word = const_rd_valid && c_read_pipe[2];
+  assign loader_word = const_rd_valid && !c_read_pipe[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -572,12 +595,12 @@ module fit_engine #(
         end
       end
       if (loading) begin
-        if (const_rd_en && const_rd_ready) begin
+        if (const_rd_en && const_rd_ready && !c_read) begin
           read_word <= read_word + 5'd1;
         end
-        if (const_rd_valid) begin
+        if (loader_word) begin
           arrived <= arrived + 5'd1;
-          if (arrived == 5'd15) begin
+          if (arrived == 5'd13) begin
             loading <= 1'b0;
             load_slot <= !load_slot;
           end
@@ -676,8 +699,12 @@ module fit_engine #(
         slot_p_ready[slot] <= 1'b0;
         slot_done[slot] <= 1'b0;
         slot_mant_v_ready[slot] <= 8'd0;
+        slot_u_done[slot] <= 1'b0;
       end
     end else begin
+      if (grant_tail && tail_operation == OP_U) begin
+        slot_u_done[tail_slot] <= 1'b1;
+      end
       if (track_write) begin
         slot_used[tail_slot] <= 1'b0;
       end
@@ -688,8 +715,9 @@ module fit_engine #(
         slot_p_ready[load_slot] <= through;
         slot_done[load_slot] <= through;
         slot_mant_v_ready[load_slot] <= through ? 8'hFF : 8'h00;
+        slot_u_done[load_slot] <= through;
       end
-      if (loading && const_rd_valid && arrived == 5'd13) begin
+      if (loading && loader_word && arrived == 5'd13) begin
         slot_h_ready[load_slot] <= 1'b1;
       end
       if (p_finished) begin
@@ -728,7 +756,7 @@ module fit_engine #(
 
   // Capture x0 as dx, V, M, H and C
   always_ff @(posedge clk) begin
-    if (loading && const_rd_valid) begin
+    if (loading && loader_word) begin
       for (int value = 0; value < 111; value++) begin
         if (arrived == 5'(value / 7)) begin
           if (value < 8) begin
@@ -746,18 +774,50 @@ module fit_engine #(
             end else begin
               slot_h[load_slot][(value - 16) / 10][(value - 16) % 10 - 5] <= field(value);
             end
-          end else begin
-            slot_c[load_slot][value - 96] <= field(value);
+          end else if (value < 98) begin
+            slot_c01[load_slot][value - 96] <= field(value);
           end
         end
       end
     end
+  end
 
-    // Write the covariance updates
+  // Take C of the tail's candidate, then its updates
+  always_ff @(posedge clk) begin
+    if (c_word && !c_high) begin
+      c_value[0] <= slot_c01[tail_slot][0];
+      c_value[1] <= slot_c01[tail_slot][1];
+    end
+    for (int value = 98; value < 111; value++) begin
+      if (c_word && c_high == (value >= 105)) begin
+        c_value[value - 96] <= field(value);
+      end
+    end
     for (int pair = 0; pair < PAIRS; pair++) begin
       if (fast_write[pair % MULTIPLIERS] && stage2_operation == OP_C_UPDATE
           && stage2_pass == 3'(pair / MULTIPLIERS)) begin
-        slot_c[stage2_slot][pair] <= fast_value[pair % MULTIPLIERS];
+        c_value[pair] <= fast_value[pair % MULTIPLIERS];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_reads_left <= 2'd0;
+      c_high <= 1'b0;
+      c_ready <= 1'b0;
+    end else begin
+      if (tail_state == TAIL_IDLE && slot_used[tail_slot] && !slot_through[tail_slot]
+          && slot_h_ready[tail_slot]) begin
+        c_reads_left <= 2'd2;
+        c_high <= 1'b0;
+        c_ready <= 1'b0;
+      end else if (c_read && const_rd_ready) begin
+        c_reads_left <= c_reads_left - 2'd1;
+      end
+      if (c_word) begin
+        c_high <= 1'b1;
+        c_ready <= c_high;
       end
     end
   end
@@ -771,10 +831,10 @@ module fit_engine #(
       if (take) begin
         v_slot <= load_slot;
       end
-      if (loading && const_rd_valid && arrived == 5'd1) begin
+      if (loading && loader_word && arrived == 5'd1) begin
         v_pending[5:0] <= 6'h3F;
       end
-      if (loading && const_rd_valid && arrived == 5'd2) begin
+      if (loading && loader_word && arrived == 5'd2) begin
         v_pending[7:6] <= 2'h3;
       end
       if (head_reciprocal && !feeder_request && !remove_request) begin
@@ -783,8 +843,12 @@ module fit_engine #(
     end
   end
 
+  // Hold the V reciprocals while the other candidate still waits for its U, because
+  // mant(V) is kept once
+  assign v_free = !slot_used[!v_slot] || slot_u_done[!v_slot];
+
   always_comb begin
-    head_reciprocal = v_pending != 8'd0;
+    head_reciprocal = v_pending != 8'd0 && v_free;
     head_reciprocal_index = 3'd0;
     for (int layer = LAYERS - 1; layer >= 0; layer--) begin
       if (v_pending[layer]) begin
@@ -862,7 +926,7 @@ module fit_engine #(
         tail_request = 1'b1;
         tail_operation = OP_G;
         tail_ready = slot_done[tail_slot] && countdown[WAIT_D] == 5'd0 && countdown[WAIT_R] == 5'd0
-                     && countdown[WAIT_C] <= 5'd1;
+                     && countdown[WAIT_C] <= 5'd1 && c_ready;
       end
       TAIL_HG: begin
         tail_request = 1'b1;
@@ -927,7 +991,7 @@ module fit_engine #(
       TAIL_DECIDE: begin
         tail_request = 1'b1;
         tail_operation = OP_G;
-        tail_ready = countdown[WAIT_DECISION] == 5'd0 && decision_found;
+        tail_ready = countdown[WAIT_DECISION] == 5'd0 && decision_found && c_ready;
       end
       default: begin
         tail_request = 1'b0;
@@ -1284,8 +1348,11 @@ module fit_engine #(
       end
     end
 
+    // A quotient sum stays below 2^36 and is shifted by at least 4
+    assign slow_base[m] = lane_accumulator[m][36:4];
+
     always_comb begin
-      slow_value[m] = saturate(lane_accumulator[m] >>> stage3_shift[m]);
+      slow_value[m] = saturate(ACCUMULATOR'(slow_base[m] >>> (stage3_shift[m] - 5'd4)));
       case (stage3_operation)
         OP_U, OP_W, OP_GD, OP_HGD, OP_W_REMOVED: slow_write[m] = stage3_valid[m];
         default: slow_write[m] = 1'b0;
@@ -1548,8 +1615,8 @@ module fit_engine #(
 
   always_ff @(posedge clk) begin
     if (reciprocal_valid && reciprocal_result_tag[5:4] == TO_MANT_V) begin
-      slot_mant_v[reciprocal_result_tag[3]][reciprocal_result_tag[2:0]] <= reciprocal_mant;
-      slot_n_v[reciprocal_result_tag[3]][reciprocal_result_tag[2:0]] <= reciprocal_n;
+      mant_v[reciprocal_result_tag[2:0]] <= reciprocal_mant;
+      n_v[reciprocal_result_tag[2:0]] <= reciprocal_n;
     end
     if (reciprocal_valid && reciprocal_result_tag[5:4] == TO_MANT_D) begin
       mant_d[reciprocal_result_tag[2:0]] <= reciprocal_mant;

@@ -20,8 +20,7 @@ module fit_lane #(
   logic [1:0]                    product_first;
   logic signed [17:0]            operand_a [2];
   logic signed [18:0]            operand_b [2];
-  logic signed [27:0]            product_low [2];
-  logic signed [26:0]            product_high [2];
+  logic signed [36:0]            product [2];
   logic signed [ACCUMULATOR-1:0] product_init [2];
 
   // Valid and first flags along the pipeline
@@ -47,18 +46,16 @@ module fit_lane #(
       operand_b[side] <= issue_b[side];
     end
 
-    // First stage: the product in two halves of the 19-bit operand
+    // First stage: the product
     always_ff @(posedge clk) begin
-      product_low[side] <= operand_a[side] * $signed({1'b0, operand_b[side][9:0]});
-      product_high[side] <= operand_a[side] * $signed(operand_b[side][18:10]);
+      product[side] <= operand_a[side] * operand_b[side];
       product_init[side] <= stage_init[side];
     end
 
-    // Second stage: join the halves into the accumulator
+    // Second stage: add it to the start value or the accumulator
     always_comb begin
       sum[side] = (product_first[side] ? product_init[side] : accumulator[side])
-                + ACCUMULATOR'(product_low[side])
-                + (ACCUMULATOR'(product_high[side]) <<< 10);
+                + ACCUMULATOR'(product[side]);
     end
 
     always_ff @(posedge clk) begin

@@ -75,18 +75,19 @@ module reciprocal_unit #(
 
     logic [17:0] remainder;
     logic [17:0] quotient;
-    logic [18:0] doubled;
+    logic [19:0] difference;
 
+    // One subtraction a bit; its borrow decides the bit
     always_comb begin
       remainder = stage_remainder[stage];
       quotient = stage_quotient[stage];
       for (int step = 0; step < COUNT; step++) begin
-        doubled = {remainder, 1'b0};
-        if (doubled >= {1'b0, stage_divisor[stage]}) begin
-          remainder = 18'(doubled - {1'b0, stage_divisor[stage]});
+        difference = {1'b0, remainder, 1'b0} - {2'b00, stage_divisor[stage]};
+        if (difference[19:18] == 2'b00) begin
+          remainder = difference[17:0];
           quotient = {quotient[16:0], 1'b1};
         end else begin
-          remainder = doubled[17:0];
+          remainder = {remainder[16:0], 1'b0};
           quotient = {quotient[16:0], 1'b0};
         end
       end
@@ -103,15 +104,14 @@ module reciprocal_unit #(
         end
       end
 
+      // Load every cycle, since the valid flag travels beside the data
       always_ff @(posedge clk) begin
-        if (stage_valid[stage]) begin
-          stage_tag[stage+1] <= stage_tag[stage];
-          stage_n[stage+1] <= stage_n[stage];
-          stage_power[stage+1] <= stage_power[stage];
-          stage_divisor[stage+1] <= stage_divisor[stage];
-          stage_remainder[stage+1] <= remainder;
-          stage_quotient[stage+1] <= quotient;
-        end
+        stage_tag[stage+1] <= stage_tag[stage];
+        stage_n[stage+1] <= stage_n[stage];
+        stage_power[stage+1] <= stage_power[stage];
+        stage_divisor[stage+1] <= stage_divisor[stage];
+        stage_remainder[stage+1] <= remainder;
+        stage_quotient[stage+1] <= quotient;
       end
     end
   end

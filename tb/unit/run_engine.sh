@@ -5,27 +5,36 @@ set -u
 cd "$(dirname "$0")/../.."
 
 usage="usage: tb/unit/run_engine.sh [--lanes \"2 3 4 5 6\"] [--corrupt N] [--no-four-state]
+                                  [--rtl FOLDER] [--build FOLDER]
 Lints and builds the engine bench in Verilator for each lane count, checks every
 case set with read stalls and track back-pressure, measures the cycle figures at
-four lanes and runs one set in the four-state simulator."
+four lanes and runs one set in the four-state simulator. --rtl takes the engine
+sources from another folder (default rtl), --build names the build folder
+(default build/engine)."
 
 lanes_list="4"
 corrupt=-1
 four_state=1
+source_folder=rtl
+build=build/engine
 while [ $# -gt 0 ]; do
   case "$1" in
     --lanes) lanes_list=$2; shift ;;
     --corrupt) corrupt=$2; shift ;;
     --no-four-state) four_state=0 ;;
+    --rtl) source_folder=$2; shift ;;
+    --build) build=$2; shift ;;
     -h|--help) echo "$usage"; exit 0 ;;
     *) echo "$usage"; exit 2 ;;
   esac
   shift
 done
 
-build=build/engine
 sets="workload peak one_partition missing guard mixed partition"
-rtl="rtl/fit_lane.sv rtl/reciprocal_unit.sv rtl/pull_select.sv rtl/fit_engine.sv"
+rtl=""
+for module in fit_lane reciprocal_unit pull_select fit_engine; do
+  rtl="$rtl $source_folder/$module.sv"
+done
 bench=tb/unit/fit_engine_tb.sv
 failures=0
 
