@@ -12,6 +12,8 @@ First synthesis              fit_partition synthesis        -2.26     n/a      n
                                                             (ideal)                                      logic cells)
 First synthesis              gafftopsail   synthesis        -0.89     n/a      n/a    n/a      n/a   342,003 (17,266
                                                             (ideal)                                      logic cells)
+Engine revision              fit_partition synthesis        -1.20     n/a      n/a    n/a      n/a   839,937 (50,520
+                                                            (ideal)                                      logic cells)
 Trial placement              fit_partition detailed place   0.000     0.000    n/a    n/a      n/a   1,102,126
 Trial placement              gafftopsail   detailed place   0.000     0.000    n/a    n/a      n/a   454,081
 ============================ ============= ================ ========= ======== ====== ======== ===== ==================
@@ -20,3 +22,4 @@ Records:
 
 * ``runs/first_synthesis.rst``: cell counts at full size and the lane count
 * ``runs/trial_placement.rst``: both levels placed on the planned floorplans
+* ``runs/engine_revision.rst``: the engine brought within the size limit
