@@ -93,6 +93,10 @@ Block, APB                       ``apb_pready`` low during an APB reset, ``apb_p
                                  ``apb_pslverr`` never unknown after it, ``apb_prdata`` known at
                                  the end of a read without error, every access ends within 400
                                  cycles
+Block, APB quiet wait            ``apb_pready`` low after each of the first eight ``clk_apb``
+                                 edges that follow the release of an APB reset, and after each
+                                 of the first six edges that follow a commit cut short by a fit
+                                 reset
 Block, after traffic             ``CAND_COUNT``, ``TRK_COUNT`` and ``REJ_COUNT`` equal the
                                  candidates taken, tracks sent and hits rejected since the fit
                                  reset, and ``PART_BUSY`` is 0
@@ -111,6 +115,12 @@ Partition, after traffic         ``stat_busy`` falls within 50 cycles, every can
 The 24-cycle limit on a configuration request covers the 16 cycles that it
 may wait for the constant store, the cycle in which it stalls the engine, and
 the pin registers at both ends.
+
+The quiet wait is exact. After an APB reset the two synchronizer stages take
+two edges and the acknowledge must then be seen low for six, so an access can
+end at the ninth edge at the earliest. A commit cut short by a fit reset ends
+with ``apb_pslverr`` at some edge, and the next access can end at the seventh
+edge after it at the earliest.
 
 Block runs
 ----------
@@ -138,7 +148,10 @@ Run                 What it does and checks                                     
                     fewer than six layers) behind a stopped link, which must hold some
                     back, then random ``trk_ready`` and stops of 300 and 400 cycles.
 ``missing``         The missing set: one or two layers missing, with outliers, and      R5, step 3
-                    fewer than six layers.
+                    fewer than six layers. Then 36 rounding probes in the set's
+                    sectors, eight to eleven a partition. Each probe's track changes
+                    when the rounding of one ``gd`` or ``hgd`` element, or of one
+                    ``u``, is dropped in that partition.
 ``guard``           The guard set of near-singular sectors, under the watchdog.         R6, step 3 and 4
 ``apb``             APB traffic under full candidate traffic: ``ID`` (also with         R11, APB registers
                     address bits [1:0] set), ``STATUS``, a larger ``THRESH`` and a
@@ -150,15 +163,16 @@ Run                 What it does and checks                                     
                     0xFFFFFFFF (``apb_pslverr``), and unmapped addresses (read 0,
                     writes change nothing).
 ``fit_reset``       A fit reset in mid-traffic with two parts staged, and one that cuts R7, fit reset rules
-                    a commit short. During each: ``STATUS[4]`` set, accesses to fit
-                    registers and commands end with ``apb_pslverr``, the staged parts
-                    and flags kept. After each: the candidate held on the port since
-                    the assertion is taken in the first cycle ``cand_ready`` is high,
-                    an APB access starts in the first APB cycle, ``THRESH`` is 144 and
-                    ``GUARD`` 16, the staged word completes with two more parts, the
-                    cut commit left the old or the new word, the loaded constants
-                    read back unchanged, and traffic is checked without reloading
-                    them.
+                    a commit short once its handshake has started, so that the next
+                    access waits the quiet time. During each: ``STATUS[4]`` set,
+                    accesses to fit registers and commands end with ``apb_pslverr``,
+                    the staged parts and flags kept. After each: the candidate held on
+                    the port since the assertion is taken in the first cycle
+                    ``cand_ready`` is high, an APB access starts in the first APB
+                    cycle, ``THRESH`` is 144 and ``GUARD`` 16, the staged word
+                    completes with two more parts, the cut commit left the old or the
+                    new word, the loaded constants read back unchanged, and traffic is
+                    checked without reloading them.
 ``apb_reset``       An APB reset in mid-traffic with two parts staged, and one that     APB reset rules
                     cuts a commit short. Candidates and tracks go on and are checked
                     throughout. After each, the first access starts in the first
@@ -257,3 +271,54 @@ What the benches do not check
 * ``TRK_COUNT`` and ``REJ_COUNT`` are compared only once every track has left
   the block, since a track counted at the partition may still wait in the
   output buffer.
+* The block's latency is not checked, because the specification fixes none
+  at the block. A track that goes through the output buffer's SRAM instead of
+  its bypass, or a partition clocked half a cycle early, only moves tracks by
+  a few cycles.
+* ``PART_BUSY`` is sampled in one cycle per access, so a flag that is low for
+  a single cycle too many, such as after a credit returned to an idle
+  partition, is not seen.
+
+Mutants that no port shows
+--------------------------
+
+Sign-off draws mutants of the RTL and runs the block bench on each. The
+mutants below change no port in any cycle while ``test_mode`` and ``scan_en``
+are held low, so no test can catch them. Each is named by its module and its
+change.
+
+=============================================== ==============================================
+Mutant                                          Why no port shows it
+=============================================== ==============================================
+``constant_store``: the configuration terms of  These terms add only the cycles of a
+``busy`` stuck at 0                             configuration request, since the engine's own
+                                                busy flag covers its reads. The request keeps
+                                                the gate enabled until its ``cfg_done``, and
+                                                the APB access that sent it ends only after
+                                                that. The next access reaches the fit domain
+                                                more than ten cycles later, when ``PART_BUSY``
+                                                has fallen in either case. After an APB reset
+                                                the quiet wait is longer than the 24 cycles
+                                                that a request may take.
+``fit_lane``: ``operand_valid`` never reset     The register loads the issue flags, which are
+                                                reset, at every partition edge. The gate is
+                                                enabled throughout a fit reset, which spans at
+                                                least two edges, so the register is 0 when the
+                                                reset ends.
+``config_regs``: the request synchronizer's     It loads the first stage, which the reset
+output never reset                              holds at 0, at every ``clk_fit`` edge. Until
+                                                that edge the state machine is in reset and
+                                                only the request payload registers reload,
+                                                which the next request overwrites before use.
+``clock_control``: the decremented hold count   The count falls from 4 to 3 and stays there,
+stuck odd (bit 0 at 1)                          so the partition's clock stays enabled after
+                                                its first transfer.
+``clock_gate``: a partition gate's test enable  The partition's clock is never gated.
+stuck at 1
+=============================================== ==============================================
+
+A partition whose clock runs more often than needed behaves exactly as a gated
+one. Every input that it must act on comes with one of the other gate-enable
+terms, and the registers that load at every edge (the pin registers of
+``cand_data`` and the thresholds, and data stages) are used only after such a
+transfer, which clocks them in either case.
