@@ -58,9 +58,13 @@ An APB reset alone:
   a stable word;
 * aborts a pending handshake. An aborted commit may or may not have been
   written, always at the address and with the data that software staged.
-  After the reset, the APB slave holds ``apb_pready`` low on every access
-  until the fit side's acknowledge has been seen low for six consecutive APB
-  cycles. The same wait follows an access cut short by a fit reset.
+  After the reset has passed the two synchronizer stages, the APB slave
+  holds ``apb_pready`` low on every access until the fit side's acknowledge
+  has been seen low for six consecutive APB cycles, so the first access can
+  end at the ninth rising ``clk_apb`` edge after the release at the
+  earliest. The same wait follows an access whose handshake a fit reset cuts
+  short. An access that finds the fit domain already in reset ends at once
+  with ``apb_pslverr`` and no wait.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``cand_ready`` is low and ``trk_valid`` is low during a fit reset, and
