@@ -7,7 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all cases model-test bench ci signoff-ci early-fit_partition early-gafftopsail clean
+.PHONY: all cases model-test bench ci signoff signoff-partition signoff-ci early-fit_partition early-gafftopsail clean
 
 all: layout
 
@@ -21,6 +21,22 @@ model-test:
 # Testbench runs on the RTL
 bench:
 	tb/run.sh
+
+# Whole sign-off of both levels, one run at a time
+# The top is built by a second make, which reads the partition's slow view once it exists,
+# so that synthesis of the top sees the partition's timing. Both runs go ahead, and the
+# target fails if either does.
+signoff:
+	$(MAKE) final-fit_partition
+	$(MAKE) final-gafftopsail
+	status=0; \
+	signoff run signoff/fit_partition.toml || status=1; \
+	signoff run signoff/gafftopsail.toml || status=1; \
+	exit $$status
+
+signoff-partition:
+	$(MAKE) final-fit_partition
+	signoff run signoff/fit_partition.toml
 
 # Sign-off groups that need only the sources
 signoff-ci:

@@ -3,6 +3,8 @@
 set level $::env(LEVEL)
 source flow/$level.tcl
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Take trial inputs and a trial folder from the environment
 if {[info exists ::env(NETLIST)]} { set netlist $::env(NETLIST) }
@@ -18,14 +20,25 @@ set_thread_count 4
 # Drop the note on each pin moved onto a track
 suppress_message PPL 70
 
-# Read the kit at the slow corner
+# Read the kit at the slow corner, or at the corners that a stage names
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
 foreach lef $block_lefs { read_lef $lef }
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macro_masters { read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib }
-foreach lib $block_libs { read_liberty $lib }
+if {![info exists corners]} { set corners slow }
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scope $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+    # The platform's SRAM views give the read data's load limit in farads against a pF unit,
+    # so the kit's own views, which say 0.064 pF, are read instead.
+    foreach macro $macro_masters {
+        read_liberty {*}$scope $sram_libs/${macro}_[dict get $macro_corners $corner].lib
+    }
+    foreach lib $block_libs { read_liberty {*}$scope [string map [list CORNER $corner] $lib] }
+}
 
 # Open the database of an earlier stage
 proc load_stage {name} {
@@ -45,9 +58,11 @@ proc save_stage {name} {
 }
 
 # Read the constraints and the kit's wire values
+# Once a stage sets clock_tree_built, the port budgets count from the tree's mean arrival.
 proc read_timing {} {
     read_sdc $::sdc_file
     source $::platform/setRC.tcl
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 
 # Instances of one master, in name order

@@ -84,3 +84,25 @@ set place_repair_timing 1
 # The outline is sized for about 45% at placement. Over 50%, the clock tree, hold
 # buffers and routing repairs would take the routed figure past 52%.
 set utilization_band {40.0 50.0}
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster holds more sinks.
+set cts_cluster_size 8
+set cts_buffer_distance 160.0
+set cts_max_skew 0.20
+set cts_options {}
+set hold_margin 0.10
+set setup_margin 0.0
+set port_buffer sg13g2_buf_4
+set clock_ports {clk}
+
+# Routing
+# Metal2 and Metal3 lose more capacity than the upper layers, which keeps the crowding
+# off the lower layers and shortens detailed routing.
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Test mode
+# The partition has one clock in every mode, so no region needs balancing.
+set test_balance {}

@@ -48,6 +48,14 @@ place_macro -macro_name $north_east -orientation MY -exact -location [list $east
 place_macro -macro_name $south_west -orientation MX -exact -location [list $west_x $south_y]
 place_macro -macro_name $south_east -orientation R180 -exact -location [list $east_x $south_y]
 
+# Keep cells out of the channels beside the spine
+# The candidate and track buses cross these channels, and cells there would take the
+# tracks that the buses need.
+set channel_bottom [expr {$south_y + $partition_height}]
+foreach {x0 x1} [list 0 [expr {$west_x + $partition_width}] $east_x $die_width] {
+    odb::dbBlockage_create $block [dbu $x0] [dbu $channel_bottom] [dbu $x1] [dbu $north_y]
+}
+
 # Stand the output buffer SRAMs in the spine, across the merger from each other
 lassign [macros_of $buffer_sram] west_sram east_sram
 set master [[$block findInst $west_sram] getMaster]

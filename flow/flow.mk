@@ -7,27 +7,48 @@ endif
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
 LAYOUT_LEVELS := fit_partition gafftopsail
-LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_place
+LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_place 6_cts 6_test 7_route final
 FLOW_COMMON := flow/common.tcl
+FLOW_REPORT := flow/report.tcl
+KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+PYTHON_EXE ?= python3
+VIEW_CORNERS := slow typ fast
+VIEWS := build/fit_partition/views/fit_partition.lef $(foreach corner,$(VIEW_CORNERS),build/fit_partition/views/fit_partition_$(corner).lib)
+# The SRAMs' GDS holds a few empty placeholder cells of its own
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_.*
 
 # Keep every stage's database, so that a stage reruns only when its inputs change
-.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),build/$(level)/$(stage).odb) build/$(level)/4_gplace.v)
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_STAGES),build/$(level)/$(stage).odb) \
+	build/$(level)/4_gplace.v build/$(level)/final.def build/$(level)/final.v) $(VIEWS) build/fit_partition/views/views.sdc
 
-# Run one stage script for a level: $(call layout_stage,LEVEL,STAGE,SCRIPT)
+# Run one stage script for a level: $(call layout_stage,LEVEL,STAGE,SCRIPT[,ENVIRONMENT])
 define layout_stage
 	@mkdir -p build/$(1)
 	@echo "layout: $(1) $(2)"
-	@LEVEL=$(1) $(PNR) $(3) > build/$(1)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(2).log; echo "layout: $(1) $(2) failed, see build/$(1)/$(2).log"; exit 1; }
+	@$(4) LEVEL=$(1) $(PNR) $(3) > build/$(1)/$(2).log 2>&1 || { tail -n 30 build/$(1)/$(2).log; echo "layout: $(1) $(2) failed, see build/$(1)/$(2).log"; exit 1; }
+	@grep "^flow: $(1) $(2) " build/$(1)/$(2).log || true
 endef
 
-.PHONY: layout layout-fit_partition layout-gafftopsail layout-times \
+.PHONY: layout layout-fit_partition layout-gafftopsail layout-times views \
+	final final-fit_partition final-gafftopsail \
 	check-floorplan check-floorplan-fit_partition check-floorplan-gafftopsail check-floorplan-selftest
 
 layout: layout-fit_partition layout-gafftopsail
 
-layout-fit_partition: build/fit_partition/5_place.odb build/fit_partition/5_place.png build/fit_partition/fit_partition.lef
+layout-fit_partition: build/fit_partition/5_place.odb build/fit_partition/5_place.png
 
 layout-gafftopsail: build/gafftopsail/5_place.odb build/gafftopsail/5_place.png
+
+# Routed layouts, GDS and pictures; the top needs the partition's views first
+final: final-fit_partition final-gafftopsail
+
+final-fit_partition: build/fit_partition/final.gds build/fit_partition/final.png views
+
+final-gafftopsail: build/gafftopsail/final.gds build/gafftopsail/final.png
+
+views: $(VIEWS)
 
 # Stages of either level
 build/%/1_floorplan.odb: build/%/synth.v flow/%.tcl flow/floorplan_%.tcl $(FLOW_COMMON)
@@ -49,11 +70,57 @@ build/%/5_place.png: build/%/5_place.odb scripts/picture.tcl
 	@echo "layout: $* picture"
 	@LEVEL=$* DEF=build/$*/5_place.def PNG=$@ $(PICTURE) scripts/picture.tcl > build/$*/picture.log 2>&1 || { tail -n 20 build/$*/picture.log; exit 1; }
 
-# The top places each partition as a block of its own abstract
-build/fit_partition/fit_partition.lef: build/fit_partition/5_place.odb flow/abstract.tcl
-	$(call layout_stage,fit_partition,abstract,flow/abstract.tcl)
+build/%/6_cts.odb: build/%/5_place.odb constraints/%.sdc flow/%.tcl flow/cts.tcl $(FLOW_REPORT) $(FLOW_COMMON)
+	$(call layout_stage,$*,6_cts,flow/cts.tcl)
 
-build/gafftopsail/1_floorplan.odb: build/fit_partition/fit_partition.lef
+# The top balances and repairs its test mode in a session of its own
+build/gafftopsail/6_test.odb: build/gafftopsail/6_cts.odb constraints/gafftopsail.sdc flow/gafftopsail.tcl flow/cts_test.tcl $(FLOW_REPORT) $(FLOW_COMMON)
+	$(call layout_stage,gafftopsail,6_test,flow/cts_test.tcl)
+
+build/gafftopsail/7_route.odb: build/gafftopsail/6_test.odb
+
+build/%/7_route.odb: build/%/6_cts.odb constraints/%.sdc flow/%.tcl flow/route.tcl $(FLOW_REPORT) $(FLOW_COMMON)
+	$(call layout_stage,$*,7_route,flow/route.tcl)
+
+build/%/final.odb: build/%/7_route.odb constraints/%.sdc flow/%.tcl flow/final.tcl $(FLOW_REPORT) $(FLOW_COMMON)
+	$(call layout_stage,$*,final,flow/final.tcl)
+
+build/%/final.def build/%/final.v: build/%/final.odb ;
+
+build/%/final.png: build/%/final.odb scripts/picture.tcl
+	@echo "layout: $* final picture"
+	@LEVEL=$* DEF=build/$*/final.def PNG=$@ $(PICTURE) scripts/picture.tcl > build/$*/final_picture.log 2>&1 || { tail -n 20 build/$*/final_picture.log; exit 1; }
+
+# GDS of the routed layout, each cell from its own layout; the top takes the partition's
+build/%/final.gds: build/%/final.odb flow/gds.py
+	@echo "layout: $* GDS"
+	@$(PYTHON_EXE) flow/gds.py --def build/$*/final.def --top $* --map $(LAYER_MAP) \
+	    --lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
+	    $(foreach lef,$(GDS_LEFS_$*),--lef $(lef)) $(foreach gds,$(GDS_CELLS_$*),--gds $(gds)) \
+	    --gds $(KIT_GDS)/sg13g2_stdcell.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	    --out $@.part > build/$*/gds.log 2>&1 || { tail -n 20 build/$*/gds.log; rm -f $@.part; exit 1; }
+	@mv $@.part $@
+	@tail -n 1 build/$*/gds.log
+
+GDS_LEFS_fit_partition := $(foreach macro,$(FIT_PARTITION_MACROS),$(KIT_LEF)/$(macro).lef)
+GDS_CELLS_fit_partition := $(foreach macro,$(FIT_PARTITION_MACROS),$(KIT_GDS)/$(macro).gds)
+GDS_LEFS_gafftopsail := $(foreach macro,$(GAFFTOPSAIL_MACROS),$(KIT_LEF)/$(macro).lef) build/fit_partition/views/fit_partition.lef
+GDS_CELLS_gafftopsail := build/fit_partition/final.gds $(foreach macro,$(GAFFTOPSAIL_MACROS),$(KIT_GDS)/$(macro).gds)
+build/gafftopsail/final.gds: build/fit_partition/final.gds
+
+# Partition views, one corner a session, from constraints without the driving cell
+# The driving cell would be counted into every arc of the views.
+build/fit_partition/views/views.sdc: constraints/fit_partition.sdc
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $< > $@
+
+build/fit_partition/views/fit_partition_%.lib: build/fit_partition/final.odb build/fit_partition/views/views.sdc flow/views.tcl flow/fit_partition.tcl $(FLOW_COMMON)
+	$(call layout_stage,fit_partition,views_$*,flow/views.tcl,CORNER=$* VIEW_SDC=build/fit_partition/views/views.sdc)
+
+build/fit_partition/views/fit_partition.lef: build/fit_partition/views/fit_partition_slow.lib ;
+
+# The top places each partition as a block of its final views
+build/gafftopsail/1_floorplan.odb: $(VIEWS)
 
 # Global placement also writes the netlist that equivalence proves
 build/%/4_gplace.v: build/%/4_gplace.odb ;

@@ -6,18 +6,22 @@ set netlist build/gafftopsail/synth.v
 set sdc_file constraints/gafftopsail.sdc
 set design_block fit_partition
 set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist}
-set block_lefs {build/fit_partition/fit_partition.lef}
-set block_libs {}
+set block_lefs {build/fit_partition/views/fit_partition.lef}
+set block_libs {build/fit_partition/views/fit_partition_CORNER.lib}
 
 # Outline
-# The partitions sit 2 x 2 around a central spine, with a 40 um channel between their
+# The partitions sit 2 x 2 around a central spine, with a 120 um channel between their
 # rows and margins of 60 um for the edge pins and the straps along the edges. With
-# partitions of 2,053 x 1,580 um the height is 2 x 1,580 + 40 + 2 x 60 = 3,320 um, the
-# 1.5:1 outline is 4,980 um wide, and the spine gets the 754 um left over. The spine must
+# partitions of 2,053 x 1,580 um the height is 2 x 1,580 + 120 + 2 x 60 = 3,400 um, the
+# 1.5:1 outline is 5,103 um wide, and the spine gets the 876 um left over. The spine must
 # be at least 600 um for the output buffer's SRAMs, the merger and the distributor.
+# The candidate bus crosses the west channel and the track bus the east one, 260 nets
+# each. The partitions block Metal1 to TopMetal1, so only Metal3 and Metal5 carry them
+# across, at 3.2 tracks a micron after the global router's adjustments. At 70% use that
+# takes 116 um; the 40 um of the first plan overflowed at global route.
 set aspect_ratio 1.5
 set min_spine_width 600.0
-set channel_width 40.0
+set channel_width 120.0
 set margin_x 60.0
 set margin_y 60.0
 set core_margin 10.08
@@ -84,4 +88,32 @@ set place_repair_timing 1
 # Utilization counts the partitions as macros, which fill about 80% of the core, so the
 # top's own cells move it little.
 set utilization_band {70.0 90.0}
-set channel_max 40.0
+set channel_max 120.0
+
+# Clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster holds more sinks.
+# The tree balances the top's registers against the partitions' own latency, which their
+# timing views give.
+set cts_cluster_size 8
+set cts_buffer_distance 160.0
+set cts_max_skew 0.20
+# The clock muxes keep one copy each, so that the test clocks enter the trees at one place
+set cts_options {-no_gate_clones}
+set hold_margin 0.10
+set setup_margin 0.0
+set port_buffer sg13g2_buf_4
+set clock_ports {clk_fit clk_apb clk_scan_top clk_scan_p0 clk_scan_p1 clk_scan_p2 clk_scan_p3}
+
+# Routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set diode_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Test mode
+# Capture mode and its test clock, and the root cell of the tree that func mode builds for
+# clk_apb alone
+set test_balance {capture clk_scan_top u_clock_control.u_clock_mux_apb.u_cell}
+set balance_cell sg13g2_dlygate4sd1_1
+set max_balance_cells 24
+set pad_cell sg13g2_dlygate4sd3_1
+set max_pad_cells 10

@@ -34,17 +34,17 @@ add_pdn_connect -grid upright_sram -layers {Metal4 TopMetal1}
 pdngen
 
 # Add the supply taps
-# Each tap runs on TopMetal2 from its rail's outermost strap to the die edge. The other
-# rail's strap lies further out, so it is cut where a tap of the inner rail crosses it.
+# Each tap runs on TopMetal2 from its rail's outermost full-length strap to the die edge.
+# Every strap piece of the other rail that a tap crosses is cut there, with its vias.
 set layer [[[ord::get_db] getTech] findLayer TopMetal2]
 
 # Keep the wide-metal spacing of TopMetal2 between a tap and the cut strap
 set spacing [dbu 6.0]
 set half_tap [expr {[dbu $tap_width] / 2}]
 set die [$block getDieArea]
+set grid [expr {2 * [[ord::get_db_tech] getManufacturingGrid]}]
 
-proc strap_boxes {net layer} {
-    set length [expr {[[[ord::get_db_block] getDieArea] dx] / 2}]
+proc strap_boxes {net layer {length 0}} {
     set boxes {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
@@ -54,55 +54,56 @@ proc strap_boxes {net layer} {
     return $boxes
 }
 
+# Cut one strap piece between gap0 and gap1, with the vias up to it in the gap
+proc cut_strap {strap gap0 gap1} {
+    set owner [$strap getSWire]
+    set layer [$strap getTechLayer]
+    foreach box [$owner getWires] {
+        if {![$box isVia] || [$box xMax] <= $gap0 || [$box xMin] >= $gap1} continue
+        if {[$box yMax] <= [$strap yMin] || [$box yMin] >= [$strap yMax]} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {[$via getTopLayer] eq $layer} { odb::dbSBox_destroy $box }
+    }
+    lassign [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]] x0 y0 x1 y1
+    odb::dbSBox_destroy $strap
+    if {$gap0 > $x0} { odb::dbSBox_create $owner $layer $x0 $y0 $gap0 $y1 STRIPE }
+    if {$gap1 < $x1} { odb::dbSBox_create $owner $layer $gap1 $y0 $x1 $y1 STRIPE }
+}
+
 foreach edge {top bottom} {
-    # Find the outermost strap of each rail towards this edge
+    # Find the outermost full-length strap of each rail towards this edge
     set outer {}
+    set length [expr {[$die dx] / 2}]
     foreach name {VDD VSS} {
-        set boxes [strap_boxes [$block findNet $name] $layer]
+        set boxes [strap_boxes [$block findNet $name] $layer $length]
         set key [expr {$edge eq "top" ? "yMax" : "yMin"}]
         set sorted [lsort -integer -command [list apply {{key a b} { expr {[$a $key] - [$b $key]} }} $key] $boxes]
-        dict set outer $name [expr {$edge eq "top" ? [lindex $sorted end] : [lindex $sorted 0]}]
+        set strap [expr {$edge eq "top" ? [lindex $sorted end] : [lindex $sorted 0]}]
+        dict set outer $name [list [$strap yMin] [$strap yMax]]
     }
-    set vdd_strap [dict get $outer VDD]
-    set vss_strap [dict get $outer VSS]
-    if {$edge eq "top"} {
-        set inner_net [expr {[$vdd_strap yMax] < [$vss_strap yMax] ? "VDD" : "VSS"}]
-    } else {
-        set inner_net [expr {[$vdd_strap yMin] > [$vss_strap yMin] ? "VDD" : "VSS"}]
-    }
-    set outer_net [expr {$inner_net eq "VDD" ? "VSS" : "VDD"}]
 
     foreach share [dict get $tap_shares $edge] {
-        set middle [expr {round([$die xMin] + $share * [$die dx])}]
-        foreach name {VDD VSS} sign {-1 1} {
+        set middle [expr {round(([$die xMin] + $share * [$die dx]) / $grid) * $grid}]
+        foreach name {VDD VSS} other {VSS VDD} sign {-1 1} {
             set net [$block findNet $name]
-            set strap [dict get $outer $name]
+            lassign [dict get $outer $name] strap_y0 strap_y1
             set x [expr {$middle + $sign * 2 * $half_tap}]
             if {$edge eq "top"} {
-                set y0 [$strap yMin]
+                set y0 $strap_y0
                 set y1 [$die yMax]
             } else {
                 set y0 [$die yMin]
-                set y1 [$strap yMax]
+                set y1 $strap_y1
             }
 
-            # Cut the outer rail's strap where this tap crosses it, with its vias there
-            if {$name eq $inner_net} {
-                set cut [dict get $outer $outer_net]
-                set owner [$cut getSWire]
-                set gap0 [expr {$x - $half_tap - $spacing}]
-                set gap1 [expr {$x + $half_tap + $spacing}]
-                foreach box [$owner getWires] {
-                    if {![$box isVia] || [$box xMax] <= $gap0 || [$box xMin] >= $gap1} continue
-                    if {[$box yMax] <= [$cut yMin] || [$box yMin] >= [$cut yMax]} continue
-                    set via [$box getTechVia]
-                    if {$via eq "NULL"} { set via [$box getBlockVia] }
-                    if {[$via getTopLayer] eq $layer} { odb::dbSBox_destroy $box }
-                }
-                lassign [list [$cut xMin] [$cut yMin] [$cut xMax] [$cut yMax]] cut_x0 cut_y0 cut_x1 cut_y1
-                odb::dbSBox_destroy $cut
-                odb::dbSBox_create $owner $layer $cut_x0 $cut_y0 $gap0 $cut_y1 STRIPE
-                dict set outer $outer_net [odb::dbSBox_create $owner $layer $gap1 $cut_y0 $cut_x1 $cut_y1 STRIPE]
+            # Cut the other rail's strap pieces where this tap crosses them
+            set gap0 [expr {$x - $half_tap - $spacing}]
+            set gap1 [expr {$x + $half_tap + $spacing}]
+            foreach piece [strap_boxes [$block findNet $other] $layer] {
+                if {[$piece xMax] <= $gap0 || [$piece xMin] >= $gap1} continue
+                if {[$piece yMax] <= $y0 || [$piece yMin] >= $y1} continue
+                cut_strap $piece $gap0 $gap1
             }
 
             # Draw the tap and the pin over it

@@ -124,6 +124,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port [$block findBTerm [format $scan_out_pattern $chain]]
     set old_net [$port getNet]
     $port disconnect
+
+    # Rename a net that keeps the port's name once the port has left it
+    # Buffer removal can leave the port's name on a tie net that other pins share. Read
+    # back as Verilog, that net and the port would be one, with two drivers.
+    if {$old_net ne "NULL" && [$old_net getName] eq [$port getName]} {
+        $old_net rename "scan_out_released_$chain"
+    }
     set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
     $port connect $port_net
     drop_dead_drivers $old_net

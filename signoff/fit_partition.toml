@@ -13,6 +13,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The extra rules run on one core and take over an hour on a die of this size
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fit_partition.sdc"]

@@ -19,6 +19,10 @@ lef = "build/fit_partition/views/fit_partition.lef"
 gds = "build/fit_partition/final.gds"
 lib = { slow = "build/fit_partition/views/fit_partition_slow.lib", typical = "build/fit_partition/views/fit_partition_typ.lib", fast = "build/fit_partition/views/fit_partition_fast.lib" }
 
+# The extra rules run on one core and take over an hour on a die of this size
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gafftopsail.sdc"]

@@ -1,0 +1,26 @@
+# Final database, netlist and timing on extracted wires
+
+set corners {slow fast}
+set clock_tree_built 1
+source flow/common.tcl
+load_stage 7_route
+read_timing
+set block [ord::get_db_block]
+
+# Save the routed design before extraction, which drops the router's patches
+write_verilog $build/final.v
+save_stage final
+
+# Time the extracted wires
+# Extraction takes the kit's nominal rules, the ones sign-off scales for its slow and fast corners.
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+source flow/report.tcl
+write_report final
+
+# Carry the router's counts over
+set channel [open $build/7_route_checks.txt]
+set checks [read $channel]
+close $channel
+set channel [open $build/final.rpt a]
+puts -nonewline $channel $checks
+close $channel
