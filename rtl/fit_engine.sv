@@ -470,7 +470,7 @@ module fit_engine #(
       end
       OP_HG: begin
         a = term_of(slot_h[issue_slot][layer]);
-        b = 19'(term_of(g_value));
+        b = 19'(g_value[clamp(int'(issue_term), PARAMETERS)]);
       end
       OP_HGD: begin
         a = hg_value[layer];
