@@ -71,7 +71,7 @@ set scan_enable scan_en
 set scan_clock clk
 set scan_balance 0.05
 set scan_band 30.24
-set scan_out_buffer sg13g2_buf_2
+set scan_out_gate sg13g2_and2_2
 set sync_modules {sync_2ff reset_sync}
 set sync_patterns {*u_sync_* *u_reset_sync_*}
 

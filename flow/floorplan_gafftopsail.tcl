@@ -94,13 +94,15 @@ foreach entry $pin_plan {
         set ports [lmap port $ports { if {$port in $found} continue; set port }]
         lappend members $found
     }
+    # Pins on two layers alternate, at half the pitch of one layer
     set vertical [expr {$edge in {left right}}]
-    set pitch [expr {$vertical ? $pin_pitch_horizontal : $pin_pitch_vertical}]
+    set pitch [expr {($vertical ? $pin_pitch_horizontal : $pin_pitch_vertical) / [llength $layer]}]
     set count [llength [concat {*}$members]]
     set span [expr {($count - 1) * $pitch + ([llength $members] - 1) * $pin_group_gap}]
     set length [expr {$vertical ? $die_height : $die_width}]
     set step [expr {$vertical ? 0.42 : 0.48}]
     set position [expr {round(($length * ($first + $last) / 2 - $span / 2) / $step) * $step}]
+    set placed 0
     foreach group $members {
         foreach port $group {
             switch $edge {
@@ -109,8 +111,10 @@ foreach entry $pin_plan {
                 bottom { set location [list $position 0] }
                 top { set location [list $position $die_height] }
             }
-            place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+            set pin_layer [lindex $layer [expr {$placed % [llength $layer]}]]
+            place_pin -pin_name $port -layer $pin_layer -location $location -force_to_die_boundary
             set position [expr {$position + $pitch}]
+            incr placed
         }
         set position [expr {$position - $pitch + $pin_group_gap}]
     }

@@ -10,18 +10,16 @@ set block_lefs {build/fit_partition/views/fit_partition.lef}
 set block_libs {build/fit_partition/views/fit_partition_CORNER.lib}
 
 # Outline
-# The partitions sit 2 x 2 around a central spine, with a 120 um channel between their
+# The partitions sit 2 x 2 around a central spine, with a 40 um channel between their
 # rows and margins of 60 um for the edge pins and the straps along the edges. With
-# partitions of 2,053 x 1,580 um the height is 2 x 1,580 + 120 + 2 x 60 = 3,400 um, the
-# 1.5:1 outline is 5,103 um wide, and the spine gets the 876 um left over. The spine must
+# partitions of 2,053 x 1,580 um the height is 2 x 1,580 + 40 + 2 x 60 = 3,320 um, the
+# 1.5:1 outline is 4,980 um wide, and the spine gets the 754 um left over. The spine must
 # be at least 600 um for the output buffer's SRAMs, the merger and the distributor.
-# The candidate bus crosses the west channel and the track bus the east one, 260 nets
-# each. The partitions block Metal1 to TopMetal1, so only Metal3 and Metal5 carry them
-# across, at 3.2 tracks a micron after the global router's adjustments. At 70% use that
-# takes 116 um; the 40 um of the first plan overflowed at global route.
+# The candidate bus crosses the west channel and the track bus the east one. The
+# partitions block Metal1 to TopMetal1, so only Metal3 and Metal5 carry them across.
 set aspect_ratio 1.5
 set min_spine_width 600.0
-set channel_width 120.0
+set channel_width 40.0
 set margin_x 60.0
 set margin_y 60.0
 set core_margin 10.08
@@ -39,9 +37,11 @@ set spine_channel 90.0
 # Pins
 # Candidates enter at the west edge's middle and tracks leave at the east edge's
 # middle; clocks, resets, APB and scan sit at the spine's foot on the south edge.
+# The bus pins alternate between Metal3 and Metal5, so that each bus spans about 55 um
+# and enters the 40 um channel nearly straight.
 set pin_plan {
-    {left 0.45 0.55 Metal5 {cand_*}}
-    {right 0.45 0.55 Metal5 {trk_*}}
+    {left 0.45 0.55 {Metal3 Metal5} {cand_*}}
+    {right 0.45 0.55 {Metal3 Metal5} {trk_*}}
     {bottom 0.45 0.55 Metal4 {{clk_* rst_*} apb_* {scan_* test_mode}}}
 }
 set pin_pitch_horizontal 0.84
@@ -75,7 +75,7 @@ set scan_enable scan_en
 set scan_clock clk_scan_top
 set scan_balance 0.05
 set scan_band 30.24
-set scan_out_buffer sg13g2_buf_2
+set scan_out_gate sg13g2_and2_2
 set sync_modules {sync_2ff reset_sync}
 set sync_patterns {*u_sync_* *u_reset_sync_*}
 
@@ -88,7 +88,7 @@ set place_repair_timing 1
 # Utilization counts the partitions as macros, which fill about 80% of the core, so the
 # top's own cells move it little.
 set utilization_band {70.0 90.0}
-set channel_max 120.0
+set channel_max 40.0
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster holds more sinks.
@@ -105,7 +105,10 @@ set port_buffer sg13g2_buf_4
 set clock_ports {clk_fit clk_apb clk_scan_top clk_scan_p0 clk_scan_p1 clk_scan_p2 clk_scan_p3}
 
 # Routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+# Every net between the north and south halves crosses the centre line in the spine,
+# beside the two upright SRAMs, on Metal2, Metal4 and TopMetal1 (about 1,550 nets), so
+# Metal2 keeps more of its tracks here than in the partition.
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4-TopMetal1 0.15}
 set diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 

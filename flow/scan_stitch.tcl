@@ -106,8 +106,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chains $order
 }
 
-# Stitch the scan input, SCD to Q down the chain, and a buffer to the scan output
-set buffer_master [[ord::get_db] findMaster $scan_out_buffer]
+# Stitch the scan input, SCD to Q down the chain, and a gate to the scan output
+# The gate holds each scan output low while scan_en is low, so that in functional mode the
+# output is known from reset on and does not follow the chain's last flop.
+set gate_master [[ord::get_db] findMaster $scan_out_gate]
+set enable_net [[$block findBTerm $scan_enable] getNet]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [[$block findBTerm [format $scan_in_pattern $chain]] getNet]
     foreach inst [lindex $chains $chain] {
@@ -134,12 +137,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
     $port connect $port_net
     drop_dead_drivers $old_net
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm X] connect $port_net
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable_net
+    [$gate findITerm X] connect $port_net
     lassign [center $inst] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 }
 global_connect
 

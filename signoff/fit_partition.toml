@@ -17,6 +17,18 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [decks]
 extra_rules = false
 
+# Power from the engine cases, which keep the partition busy with clean and rejecting
+# candidates; the latency run holds one candidate alone
+[power]
+workload = "test=partition"
+
+# The partition has no clock mux or reset synchronizer, so test_mode reaches nothing
+# inside it; the port stays so that every partition instance is wired as the plan says.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test mode selects clocks and resets at the top, and the partition has neither a clock mux nor a reset synchronizer"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fit_partition.sdc"]
