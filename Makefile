@@ -22,7 +22,7 @@ model-test:
 bench:
 	tb/run.sh
 
-# Whole sign-off of both levels, one run at a time
+# Whole sign-off of both levels, one run at a time, then the own checks
 # The top is built by a second make, which reads the partition's slow view once it exists,
 # so that synthesis of the top sees the partition's timing. Both runs go ahead, and the
 # target fails if either does.
@@ -32,6 +32,7 @@ signoff:
 	status=0; \
 	signoff run signoff/fit_partition.toml || status=1; \
 	signoff run signoff/gafftopsail.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 signoff-partition:
@@ -56,3 +57,286 @@ ci:
 
 clean:
 	rm -rf build/*
+
+# Own checks
+# Each check reads a level's final layout once it exists, else its placed layout, and
+# says which it measured. A check that cannot run fails.
+
+.PHONY: own-checks own-checks-selftest check-scan check-xprop check-flat-timing check-idle-power check-ir \
+	check-stagger check-chains check-hold-buffers check-scan-selftest check-xprop-selftest \
+	check-flat-timing-selftest check-idle-power-selftest check-ir-selftest check-stagger-selftest \
+	check-chains-selftest check-hold-buffers-selftest
+
+CHECKS := build/checks
+CHECK_LEVELS := fit_partition gafftopsail
+OWN_CHECK_TIMEOUT := 3600
+XPROP_RUN ?= tools/xprop.sh
+# The router's placement estimate leaves out the nets of repair buffers, so OpenROAD writes
+# the parasitics that the checks read.
+PARASITICS_TOOL ?= openroad -exit -no_init -no_splash
+
+# Layouts, chain descriptions and the partition abstract that the top was placed with
+CHECK_LAYOUT_fit_partition ?= $(firstword $(wildcard build/fit_partition/final.def) build/fit_partition/5_place.def)
+CHECK_LAYOUT_gafftopsail ?= $(firstword $(wildcard build/gafftopsail/final.def) build/gafftopsail/5_place.def)
+CHECK_BLOCK_LEF ?= $(firstword $(wildcard build/fit_partition/views/fit_partition.lef) build/fit_partition/fit_partition.lef)
+CHECK_BLOCK_LEFS_fit_partition :=
+CHECK_BLOCK_LEFS_gafftopsail = $(CHECK_BLOCK_LEF)
+CHECK_CHAINS_fit_partition ?= build/fit_partition/scan_chains.txt
+CHECK_CHAINS_gafftopsail ?= build/gafftopsail/scan_chains.txt
+
+# Cell models from the typical Liberty, with the clock gate's own model
+CHECK_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_CELLS := $(CHECKS)/cells/cells.v tb/sg13g2_slgcp_1.sv
+
+# Hold repair names its buffers hold*, and delay cells serve hold alone
+HOLD_NAMES ?= hold*
+DELAY_CELLS ?= sg13g2_dlygate*
+
+$(CHECKS)/cells/cells.v: $(CHECK_CELL_LIB)
+	@mkdir -p $(@D)
+	@yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(@D)/yosys.log 2>&1 \
+	    || { cat $(@D)/yosys.log; exit 1; }
+
+# Netlist and parasitics of one level's layout
+define check_inputs
+# The layouts are named, not required, so that a check never starts the layout flow.
+$(CHECKS)/$(1)/layout.txt: FORCE
+	@mkdir -p $$(@D)
+	@test -f $$(CHECK_LAYOUT_$(1)) || { echo "checks: $$(CHECK_LAYOUT_$(1)) is missing"; exit 1; }
+	@echo "$$(CHECK_LAYOUT_$(1)) $$$$(stat -c %Y $$(CHECK_LAYOUT_$(1))) $$(CHECK_BLOCK_LEFS_$(1))" | cmp -s - $$@ \
+	    || echo "$$(CHECK_LAYOUT_$(1)) $$$$(stat -c %Y $$(CHECK_LAYOUT_$(1))) $$(CHECK_BLOCK_LEFS_$(1))" > $$@
+
+$(CHECKS)/$(1)/netlist.v: $(CHECKS)/$(1)/layout.txt scripts/check_inputs.tcl
+	@echo "checks: $(1) netlist from $$(CHECK_LAYOUT_$(1))"
+	@LEVEL=$(1) WHAT=netlist DEF=$$(CHECK_LAYOUT_$(1)) OUT=$(CHECKS)/$(1) BLOCK_LEFS="$$(CHECK_BLOCK_LEFS_$(1))" \
+	    $$(PNR) scripts/check_inputs.tcl > $(CHECKS)/$(1)/netlist.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/$(1)/netlist.log; exit 1; }
+
+$(CHECKS)/$(1)/parasitics.spef: $(CHECKS)/$(1)/layout.txt scripts/check_inputs.tcl
+	@echo "checks: $(1) parasitics from $$(CHECK_LAYOUT_$(1))"
+	@LEVEL=$(1) WHAT=parasitics DEF=$$(CHECK_LAYOUT_$(1)) OUT=$(CHECKS)/$(1) BLOCK_LEFS="$$(CHECK_BLOCK_LEFS_$(1))" \
+	    timeout $(OWN_CHECK_TIMEOUT) $$(PARASITICS_TOOL) scripts/check_inputs.tcl > $(CHECKS)/$(1)/parasitics.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/$(1)/parasitics.log; exit 1; }
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_inputs,$(level))))
+
+CHECK_NETLISTS := $(CHECKS)/gafftopsail/netlist.v $(CHECKS)/fit_partition/netlist.v
+CHECK_PARASITICS := $(CHECKS)/gafftopsail/parasitics.spef $(CHECKS)/fit_partition/parasitics.spef
+
+# The flat design of the top and its partitions, clocks propagated once both are routed
+FLAT_DESIGN = TOP_NETLIST=$(CHECKS)/gafftopsail/netlist.v PART_NETLIST=$(CHECKS)/fit_partition/netlist.v \
+	TOP_SPEF=$(CHECKS)/gafftopsail/parasitics.spef PART_SPEF=$(CHECKS)/fit_partition/parasitics.spef \
+	TREE_BUILT=$$(cat $(CHECKS)/fit_partition/stage.txt $(CHECKS)/gafftopsail/stage.txt | grep -c '^routed' | awk '{ print ($$1 == 2) }')
+
+# Show where a check's figures come from
+check_stage = echo "checks: measured on $$(awk '{ print $$2 " (" $$1 ")" }' $(CHECKS)/fit_partition/stage.txt) and $$(awk '{ print $$2 " (" $$1 ")" }' $(CHECKS)/gafftopsail/stage.txt)"
+
+# Scan shift through every chain
+check-scan: check-scan-fit_partition check-scan-gafftopsail
+
+check-scan-%: $(CHECKS)/%/netlist.v $(CHECKS)/fit_partition/netlist.v $(CHECK_CELLS) scripts/check_scan.py
+	@$(PYTHON) scripts/check_scan.py --level $* --netlist $(CHECKS)/$*/netlist.v --chains $(CHECK_CHAINS_$*) \
+	    --partition-netlist $(CHECKS)/fit_partition/netlist.v --cells $(CHECK_CELLS) --out $(CHECKS)/scan/$* \
+	    --timeout $(OWN_CHECK_TIMEOUT)
+	@echo "checks: measured on $$(awk '{ print $$2 " (" $$1 ")" }' $(CHECKS)/$*/stage.txt)"
+
+# Control outputs known after reset, in four states
+check-xprop: $(CHECK_NETLISTS) scripts/check_xprop.py
+	@status=0; \
+	$(PYTHON) scripts/check_xprop.py --name rtl --kind rtl --files rtl/files_top.f --runner $(XPROP_RUN) \
+	    --out $(CHECKS)/xprop || status=1; \
+	$(PYTHON) scripts/check_xprop.py --name synth --kind netlist --files build/gafftopsail/synth.v \
+	    build/fit_partition/synth.v --runner $(XPROP_RUN) --out $(CHECKS)/xprop || status=1; \
+	$(PYTHON) scripts/check_xprop.py --name layout --kind netlist --files $(CHECK_NETLISTS) --runner $(XPROP_RUN) \
+	    --out $(CHECKS)/xprop || status=1; \
+	$(check_stage); \
+	exit $$status
+
+# Flat timing in func mode at both corners
+check-flat-timing: $(CHECK_NETLISTS) $(CHECK_PARASITICS) scripts/check_flat_timing.tcl scripts/check_flat_load.tcl
+	@mkdir -p $(CHECKS)/flat
+	@status=0; \
+	for corner in slow fast; do \
+	    echo "checks: flat timing, func at $$corner"; \
+	    CORNER=$$corner MODE=func $(FLAT_DESIGN) timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_flat_timing.tcl \
+	        > $(CHECKS)/flat/func_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FIGURE|check_flat_timing|Error)' $(CHECKS)/flat/func_$$corner.log; \
+	    grep -q '^check_flat_timing: PASS hold' $(CHECKS)/flat/func_$$corner.log || status=1; \
+	done; \
+	$(check_stage); \
+	exit $$status
+
+# Test clock edges at the registers in shift and capture
+check-stagger: $(CHECK_NETLISTS) $(CHECK_PARASITICS) scripts/check_stagger.tcl scripts/check_flat_load.tcl
+	@mkdir -p $(CHECKS)/stagger
+	@status=0; \
+	for mode in shift capture; do \
+	    for corner in slow fast; do \
+	        MODE=$$mode CORNER=$$corner $(FLAT_DESIGN) timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_stagger.tcl \
+	            > $(CHECKS)/stagger/$${mode}_$$corner.log 2>&1 || status=1; \
+	        grep -E '^(FIGURE|stagger|check_stagger|Error)' $(CHECKS)/stagger/$${mode}_$$corner.log; \
+	        grep -q '^check_stagger: PASS' $(CHECKS)/stagger/$${mode}_$$corner.log || status=1; \
+	    done; \
+	done; \
+	$(check_stage); \
+	exit $$status
+
+# Chain count, balance, ends and regions over both levels
+check-chains: $(CHECK_NETLISTS) $(CHECK_PARASITICS) scripts/check_chains.tcl scripts/check_floorplan.tcl
+	@mkdir -p $(CHECKS)/chains
+	@$(foreach level,$(CHECK_LEVELS),echo "checks: chain items of the floorplan check on $(level)"; \
+	    LEVEL=$(level) DEF=$(CHECK_LAYOUT_$(level)) BLOCK_LEFS="$(CHECK_BLOCK_LEFS_$(level))" CHAINS=$(CHECK_CHAINS_$(level)) \
+	    timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_floorplan.tcl > $(CHECKS)/chains/$(level).log 2>&1;) true
+	@MODE=shift CORNER=slow $(FLAT_DESIGN) TOP_CHAINS=$(CHECK_CHAINS_gafftopsail) PART_CHAINS=$(CHECK_CHAINS_fit_partition) \
+	    FLOORPLAN_LOGS="$(foreach level,$(CHECK_LEVELS),$(CHECKS)/chains/$(level).log)" \
+	    timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_chains.tcl > $(CHECKS)/chains/chains.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FIGURE|check_chains|Error)' $(CHECKS)/chains/chains.log; \
+	$(check_stage); \
+	exit $$status
+
+# Hold buffer area at each level
+check-hold-buffers: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/$(level)/layout.txt) scripts/check_hold_buffers.tcl
+	@mkdir -p $(CHECKS)/hold
+	@status=0; \
+	$(foreach level,$(CHECK_LEVELS),LEVEL=$(level) DEF=$(CHECK_LAYOUT_$(level)) BLOCK_LEFS="$(CHECK_BLOCK_LEFS_$(level))" \
+	    HOLD_NAMES='$(HOLD_NAMES)' DELAY_CELLS='$(DELAY_CELLS)' timeout $(OWN_CHECK_TIMEOUT) \
+	    $(PNR) scripts/check_hold_buffers.tcl > $(CHECKS)/hold/$(level).log 2>&1 || status=1; \
+	    grep -E '^(FIGURE|hold_buffers|check_hold_buffers|Error)' $(CHECKS)/hold/$(level).log;) \
+	exit $$status
+
+# Activity of the bench's workload, idle and peak windows on the layout netlists
+ACTIVITY_SCOPE := activity_dump/bench/dut
+
+$(CHECKS)/activity/done.txt: $(CHECK_NETLISTS) $(CHECK_CELLS) tb/gafftopsail_tb.sv scripts/check_activity.py
+	@$(PYTHON) scripts/check_activity.py --top-netlist $(CHECKS)/gafftopsail/netlist.v \
+	    --part-netlist $(CHECKS)/fit_partition/netlist.v --cells $(CHECK_CELLS) --rtl rtl/files_top.f \
+	    --rtl-models tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_2.sv --out $(CHECKS)/activity --timeout $(OWN_CHECK_TIMEOUT)
+	@cat $(CHECKS)/*/stage.txt > $@
+
+# Idle power against the sustained workload
+check-idle-power: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scripts/check_idle_power.tcl scripts/check_flat_load.tcl
+	@mkdir -p $(CHECKS)/power
+	@MODE=func CORNER=typ $(FLAT_DESIGN) WORKLOAD_SAIF=$(CHECKS)/activity/workload.saif IDLE_SAIF=$(CHECKS)/activity/idle.saif \
+	    SCOPE=$(ACTIVITY_SCOPE) timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_idle_power.tcl > $(CHECKS)/power/idle.log 2>&1; \
+	status=$$?; \
+	grep -E '^(FIGURE|idle_power|check_idle_power|Error)' $(CHECKS)/power/idle.log; \
+	$(check_stage); \
+	exit $$status
+
+# Static IR drop of each level at the peak and shift loads
+check-ir: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scripts/check_ir.tcl
+	@mkdir -p $(CHECKS)/ir
+	@status=0; \
+	for load in peak shift; do \
+	    LEVEL=fit_partition LOAD=$$load DEF=$(CHECK_LAYOUT_fit_partition) BLOCK_LEFS= \
+	        SPEF=$(CHECKS)/fit_partition/parasitics.spef SAIF=$(CHECKS)/activity/peak.saif \
+	        SCOPES="$(foreach part,0 1 2 3,$(ACTIVITY_SCOPE)/u_part$(part))" OUT=$(CHECKS)/ir/fit_partition \
+	        timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_ir.tcl > $(CHECKS)/ir/fit_partition.$$load.log 2>&1 || status=1; \
+	    grep -E '^(FIGURE|check_ir|Error)' $(CHECKS)/ir/fit_partition.$$load.log; \
+	    cp $(CHECKS)/ir/fit_partition/partition_power.txt $(CHECKS)/ir/partition_power.$$load.txt || status=1; \
+	    LEVEL=gafftopsail LOAD=$$load DEF=$(CHECK_LAYOUT_gafftopsail) BLOCK_LEFS="$(CHECK_BLOCK_LEFS_gafftopsail)" \
+	        SPEF=$(CHECKS)/gafftopsail/parasitics.spef SAIF=$(CHECKS)/activity/peak.saif SCOPES=$(ACTIVITY_SCOPE) \
+	        PART_POWER=$(CHECKS)/ir/partition_power.$$load.txt OUT=$(CHECKS)/ir/gafftopsail \
+	        timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_ir.tcl > $(CHECKS)/ir/gafftopsail.$$load.log 2>&1 || status=1; \
+	    grep -E '^(FIGURE|check_ir|Error)' $(CHECKS)/ir/gafftopsail.$$load.log; \
+	done; \
+	for level in $(CHECK_LEVELS); do \
+	    cat $(CHECKS)/ir/$$level.*.log | awk -v level=$$level '/^FIGURE ir_/ { if ($$3 > worst) worst = $$3; found = 1 } \
+	        END { if (found) printf "FIGURE ir_drop_%s_pct %.3f\n", level, worst }'; \
+	done; \
+	$(check_stage); \
+	exit $$status
+
+# Every own check, with a summary line
+OWN_CHECKS := check-scan check-xprop check-flat-timing check-idle-power check-ir check-stagger check-chains check-hold-buffers
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    if $(MAKE) -s $$check; then passed=$$((passed + 1)); echo "=== $$check: pass"; \
+	    else failed=$$((failed + 1)); echo "=== $$check: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Self-tests: each check must fail on a bad input, for the reason it was given
+SELFTEST := $(CHECKS)/selftest
+
+# Run a check that must fail: $(call must_fail,NAME,PATTERN,COMMAND)
+define must_fail
+	@mkdir -p $(SELFTEST)
+	@echo "selftest: $(1)"
+	@if $(3) > $(SELFTEST)/$(1).log 2>&1; then echo "selftest: $(1) passed a bad input"; exit 1; fi
+	@grep -q -E '$(2)' $(SELFTEST)/$(1).log || { echo "selftest: $(1) failed for another reason"; \
+	    tail -n 20 $(SELFTEST)/$(1).log; exit 1; }
+	@grep -m 3 -E '$(2)' $(SELFTEST)/$(1).log
+	@echo "selftest: $(1) fails on its bad input, as it must"
+endef
+
+check-scan-selftest: $(CHECK_NETLISTS) $(CHECK_CELLS) scripts/check_scan.py scripts/check_selftest.py
+	@mkdir -p $(SELFTEST)
+	@$(PYTHON) scripts/check_selftest.py break-chain $(CHECKS)/gafftopsail/netlist.v $(CHECK_CHAINS_gafftopsail) \
+	    --out $(SELFTEST)/broken_chain.v
+	$(call must_fail,scan,scan bits wrong,$(PYTHON) scripts/check_scan.py --level gafftopsail \
+	    --netlist $(SELFTEST)/broken_chain.v --chains $(CHECK_CHAINS_gafftopsail) \
+	    --partition-netlist $(CHECKS)/fit_partition/netlist.v --cells $(CHECK_CELLS) --out $(SELFTEST)/scan)
+
+check-xprop-selftest: scripts/check_xprop.py scripts/check_selftest.py
+	@mkdir -p $(SELFTEST)
+	@$(PYTHON) scripts/check_selftest.py drop-reset rtl/cand_distributor.sv rtl/files_top.f \
+	    --out $(SELFTEST)/cand_distributor.sv --out-files $(SELFTEST)/files_top.f
+	$(call must_fail,xprop,unknown cand_ready,$(PYTHON) scripts/check_xprop.py --name no_reset --kind rtl \
+	    --files $(SELFTEST)/files_top.f --runner $(XPROP_RUN) --out $(SELFTEST)/xprop)
+
+check-flat-timing-selftest: $(CHECK_NETLISTS) $(CHECK_PARASITICS) scripts/check_flat_timing.tcl scripts/check_selftest.py
+	@mkdir -p $(SELFTEST)
+	@$(PYTHON) scripts/check_selftest.py scale-spef $(CHECKS)/fit_partition/parasitics.spef --out $(SELFTEST)/heavy.spef
+	$(call must_fail,flat_timing,FAIL setup,CORNER=slow MODE=func $(FLAT_DESIGN) PART_SPEF=$(SELFTEST)/heavy.spef \
+	    timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_flat_timing.tcl)
+	$(call must_fail,flat_timing_missing,is missing,CORNER=slow MODE=func $(FLAT_DESIGN) PART_SPEF=$(SELFTEST)/none.spef \
+	    timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_flat_timing.tcl)
+
+check-idle-power-selftest: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scripts/check_idle_power.tcl
+	$(call must_fail,idle_power,FAIL idle,MODE=func CORNER=typ $(FLAT_DESIGN) WORKLOAD_SAIF=$(CHECKS)/activity/workload.saif \
+	    IDLE_SAIF=$(CHECKS)/activity/peak.saif SCOPE=$(ACTIVITY_SCOPE) timeout $(OWN_CHECK_TIMEOUT) \
+	    $(PNR) scripts/check_idle_power.tcl)
+
+check-ir-selftest: $(CHECKS)/gafftopsail/parasitics.spef scripts/check_ir.tcl scripts/check_selftest.py
+	@mkdir -p $(SELFTEST)
+	@$(PYTHON) scripts/check_selftest.py heavy-power --out $(SELFTEST)/heavy_power.txt
+	$(call must_fail,ir,FAIL gafftopsail,LEVEL=gafftopsail LOAD=shift DEF=$(CHECK_LAYOUT_gafftopsail) \
+	    BLOCK_LEFS="$(CHECK_BLOCK_LEFS_gafftopsail)" SPEF=$(CHECKS)/gafftopsail/parasitics.spef \
+	    PART_POWER=$(SELFTEST)/heavy_power.txt OUT=$(SELFTEST)/ir timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_ir.tcl)
+
+check-stagger-selftest: $(CHECK_NETLISTS) $(CHECK_PARASITICS) scripts/check_stagger.tcl
+	$(call must_fail,stagger,FAIL shift fast: clk_scan_p1 to clk_scan_p2 only,MODE=shift CORNER=fast $(FLAT_DESIGN) STAGGER_EXTRA_NS=3.0 \
+	    timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_stagger.tcl)
+
+check-chains-selftest: $(CHECK_NETLISTS) $(CHECK_PARASITICS) scripts/check_chains.tcl scripts/check_selftest.py
+	@mkdir -p $(SELFTEST)
+	@$(PYTHON) scripts/check_selftest.py swap-ends $(CHECK_CHAINS_gafftopsail) --out $(SELFTEST)/swapped_chains.txt
+	@test -f $(CHECKS)/chains/gafftopsail.log || $(MAKE) -s check-chains > /dev/null || true
+	$(call must_fail,chains,FAIL .*scan_in.0. reaches,MODE=shift CORNER=slow $(FLAT_DESIGN) \
+	    TOP_CHAINS=$(SELFTEST)/swapped_chains.txt PART_CHAINS=$(CHECK_CHAINS_fit_partition) \
+	    FLOORPLAN_LOGS="$(foreach level,$(CHECK_LEVELS),$(CHECKS)/chains/$(level).log)" \
+	    timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_chains.tcl)
+
+check-hold-buffers-selftest: $(CHECKS)/gafftopsail/layout.txt scripts/check_hold_buffers.tcl scripts/check_selftest.py
+	@mkdir -p $(SELFTEST)
+	@$(PYTHON) scripts/check_selftest.py delay-cells $(CHECK_LAYOUT_gafftopsail) --out $(SELFTEST)/delay_cells.def
+	$(call must_fail,hold_buffers,FAIL gafftopsail,LEVEL=gafftopsail DEF=$(SELFTEST)/delay_cells.def \
+	    BLOCK_LEFS="$(CHECK_BLOCK_LEFS_gafftopsail)" HOLD_NAMES='$(HOLD_NAMES)' DELAY_CELLS='$(DELAY_CELLS)' \
+	    timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_hold_buffers.tcl)
+
+OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
+
+own-checks-selftest:
+	@passed=0; failed=0; \
+	for selftest in $(OWN_SELFTESTS); do \
+	    echo "=== $$selftest"; \
+	    if $(MAKE) -s $$selftest; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$selftest: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
