@@ -273,6 +273,11 @@ proc is_buffer {inst} {
     return [regexp {^sg13g2_(buf_|inv_|dlygate)} [[$inst getMaster] getName]]
 }
 
+# The scan output's gate passes the chain on its A input, with scan_en on B
+proc is_scan_out_gate {iterm} {
+    return [expr {[regexp {^sg13g2_and2_} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"}]
+}
+
 # Find the scan flops that a net feeds, through buffers and inverters, and the ports it reaches
 proc next_on_chain {net} {
     set flops {}
@@ -282,7 +287,7 @@ proc next_on_chain {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend flops $inst
-        } elseif {[is_buffer $inst]} {
+        } elseif {[is_buffer $inst] || [is_scan_out_gate $iterm]} {
             foreach out [$inst getITerms] {
                 if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
                 lassign [next_on_chain [$out getNet]] more more_ports
