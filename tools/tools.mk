@@ -128,3 +128,24 @@ endef
 
 $(eval $(call equivalence_rules,fit_partition,$(FIT_PARTITION_FILES),$(FIT_PARTITION_LIBS),$(FIT_PARTITION_BOXES),$(FIT_PARTITION_EQ_NETLIST),$(FIT_PARTITION_CLOCKS)))
 $(eval $(call equivalence_rules,gafftopsail,$(GAFFTOPSAIL_FILES),$(GAFFTOPSAIL_LIBS),$(GAFFTOPSAIL_BOXES),$(GAFFTOPSAIL_EQ_NETLIST),$(GAFFTOPSAIL_CLOCKS)))
+
+# Equivalence of each level's routed netlist with the RTL, one of the own checks
+.PHONY: check-equivalence check-equivalence-selftest
+check-equivalence:
+	@$(MAKE) -s eqcheck-fit_partition FIT_PARTITION_EQ_NETLIST=build/fit_partition/final.v
+	@$(MAKE) -s eqcheck-gafftopsail GAFFTOPSAIL_EQ_NETLIST=build/gafftopsail/final.v
+
+# It must fail on a routed partition netlist with one AND gate turned into an OR gate
+check-equivalence-selftest: build/fit_partition/final.v
+	@mkdir -p build/checks/selftest
+	@awk '!done && /^ *sg13g2_and2_1 / { sub(/sg13g2_and2_1/, "sg13g2_or2_1"); done = 1 } { print }' \
+	    build/fit_partition/final.v > build/checks/selftest/or_for_and.v
+	@if cmp -s build/fit_partition/final.v build/checks/selftest/or_for_and.v; then \
+	    echo "selftest: no AND gate to change"; exit 1; fi
+	@if $(MAKE) -s eqcheck-fit_partition FIT_PARTITION_EQ_NETLIST=build/checks/selftest/or_for_and.v \
+	    > build/checks/selftest/equivalence.log 2>&1; then \
+	    echo "selftest: equivalence passed a netlist with an OR for an AND"; exit 1; fi
+	@grep -q "failed with exit" build/checks/selftest/equivalence.log || { \
+	    echo "selftest: equivalence failed for another reason"; tail -n 20 build/checks/selftest/equivalence.log; exit 1; }
+	@grep -m 2 -E "Verdict|failed with exit" build/checks/selftest/equivalence.log
+	@echo "selftest: equivalence fails on the changed netlist, as it must"
