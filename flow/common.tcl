@@ -82,4 +82,31 @@ proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Parasitics of the routed layout at each loaded corner
+# The kit's extraction rules are nominal; the slow corner takes the extracted capacitance
+# times 1.12 and the fast one times 0.88, as sign-off's corners do, and typical is nominal.
+set cap_factors {slow 1.12 typ 1.0 fast 0.88}
+proc read_corner_parasitics {tag} {
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $::build/$tag.spef
+    foreach corner $::corners {
+        set factor [dict get $::cap_factors $corner]
+        set spef $::build/${tag}_$corner.spef
+        puts [exec $python scripts/scale_spef.py $::build/$tag.spef --factor $factor --out $spef]
+        if {[llength $::corners] > 1} { read_spef -corner $corner $spef } else { read_spef $spef }
+    }
+    file delete $::build/$tag.spef
+}
+
+# Worst slack of one corner, max for setup and min for hold
+proc worst_slack_of {corner side} {
+    foreach scene [sta::scenes] {
+        if {[llength $::corners] == 1 || [$scene name] eq $corner} {
+            return [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        }
+    }
+    error "no timing scene for the $corner corner"
+}
+
 set stage_clock [clock milliseconds]

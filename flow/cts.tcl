@@ -17,6 +17,20 @@ foreach port {scan_en test_mode} {
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# The scan outputs leave through the gate that holds them low in function, which
+# buffer_ports passes by, so each gets its port buffer here.
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $drivers] != 1} continue
+    if {[regexp {^sg13g2_buf_} [[[[lindex $drivers 0] getInst] getMaster] getName]]} continue
+    set index [regsub -all {[^0-9]} [$bterm getName] ""]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+        -buffer_name scan_out_${index}_port_buffer -net_name scan_out_${index}_buffered
+}
+
 # Build the scan enable and test mode trees
 estimate_parasitics -placement
 repair_design -case_ports

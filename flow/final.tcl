@@ -3,7 +3,7 @@
 set corners {slow fast}
 set clock_tree_built 1
 source flow/common.tcl
-load_stage 7_route
+load_stage 7_eco
 read_timing
 set block [ord::get_db_block]
 
@@ -11,9 +11,8 @@ set block [ord::get_db_block]
 write_verilog $build/final.v
 save_stage final
 
-# Time the extracted wires
-# Extraction takes the kit's nominal rules, the ones sign-off scales for its slow and fast corners.
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+# Time the extracted wires, scaled to each corner
+read_corner_parasitics final
 source flow/report.tcl
 write_report final
 

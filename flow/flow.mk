@@ -7,7 +7,7 @@ endif
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
 LAYOUT_LEVELS := fit_partition gafftopsail
-LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_place 6_cts 6_test 7_route final
+LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_place 6_cts 6_test 7_route 7_eco final
 FLOW_COMMON := flow/common.tcl
 FLOW_REPORT := flow/report.tcl
 KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds
@@ -82,7 +82,10 @@ build/gafftopsail/7_route.odb: build/gafftopsail/6_test.odb
 build/%/7_route.odb: build/%/6_cts.odb constraints/%.sdc flow/%.tcl flow/route.tcl $(FLOW_REPORT) $(FLOW_COMMON)
 	$(call layout_stage,$*,7_route,flow/route.tcl)
 
-build/%/final.odb: build/%/7_route.odb constraints/%.sdc flow/%.tcl flow/final.tcl $(FLOW_REPORT) $(FLOW_COMMON)
+build/%/7_eco.odb: build/%/7_route.odb constraints/%.sdc flow/%.tcl flow/eco.tcl scripts/scale_spef.py $(FLOW_COMMON)
+	$(call layout_stage,$*,7_eco,flow/eco.tcl)
+
+build/%/final.odb: build/%/7_eco.odb constraints/%.sdc flow/%.tcl flow/final.tcl scripts/scale_spef.py $(FLOW_REPORT) $(FLOW_COMMON)
 	$(call layout_stage,$*,final,flow/final.tcl)
 
 build/%/final.def build/%/final.v: build/%/final.odb ;
@@ -158,3 +161,47 @@ check-floorplan-selftest: build/fit_partition/5_place.odb
 	    echo "selftest: the check failed for another reason"; tail -n 20 build/fit_partition/selftest/turned.log; exit 1; }
 	@grep "FAIL" build/fit_partition/selftest/turned.log
 	@echo "selftest: the check fails a turned SRAM, as it must"
+
+# Hand-off views of both levels in build/handoff: GDS, netlist, abstract, timing views a
+# corner, parasitics, constraints and the scan chains
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_FILES := $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).v $(HANDOFF)/$(level).sdc \
+	$(HANDOFF)/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef)) \
+	$(HANDOFF)/gafftopsail_scan_chains.txt
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST.sha256
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in MANIFEST.sha256"
+
+$(HANDOFF)/%.gds: build/%/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/%.v: build/%/final.odb
+	@mkdir -p $(@D)
+	cp build/$*/final.v $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Timing views from constraints without the driving cell, which would be counted into every arc
+$(HANDOFF)/views/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	@grep -v '^ *set_driving_cell' $< > $@
+
+$(HANDOFF)/%_slow.lib $(HANDOFF)/%.lef $(HANDOFF)/%_slow.spef: build/%/final.odb $(HANDOFF)/views/%.sdc flow/handoff.tcl flow/%.tcl $(FLOW_COMMON)
+	$(call layout_stage,$*,handoff_slow,flow/handoff.tcl,CORNER=slow VIEW_SDC=$(HANDOFF)/views/$*.sdc OUT=$(HANDOFF))
+
+$(HANDOFF)/%_typ.lib $(HANDOFF)/%_typ.spef: build/%/final.odb $(HANDOFF)/views/%.sdc flow/handoff.tcl flow/%.tcl $(FLOW_COMMON)
+	$(call layout_stage,$*,handoff_typ,flow/handoff.tcl,CORNER=typ VIEW_SDC=$(HANDOFF)/views/$*.sdc OUT=$(HANDOFF))
+
+$(HANDOFF)/%_fast.lib $(HANDOFF)/%_fast.spef: build/%/final.odb $(HANDOFF)/views/%.sdc flow/handoff.tcl flow/%.tcl $(FLOW_COMMON)
+	$(call layout_stage,$*,handoff_fast,flow/handoff.tcl,CORNER=fast VIEW_SDC=$(HANDOFF)/views/$*.sdc OUT=$(HANDOFF))
+
+$(HANDOFF)/gafftopsail_scan_chains.txt: build/gafftopsail/final.odb build/fit_partition/final.odb scripts/scan_description.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/scan_description.py --top build/gafftopsail/scan_chains.txt \
+	    --partition build/fit_partition/scan_chains.txt --out $@

@@ -7,7 +7,7 @@ source flow/common.tcl
 set sdc_file $::env(VIEW_SDC)
 load_stage final
 read_timing
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_corner_parasitics views_$::env(CORNER)
 
 set corner [lindex $corners 0]
 file mkdir $build/views
