@@ -57,14 +57,14 @@ endmodule
 """
 
 # The partition is built once for its four instances, not inlined four times. Neither level
-# is inlined into the bench either, whose signals are not traced, so that the cells of both
-# are traced, since power needs the activity of their pins. The memories are not traced.
+# is inlined into the bench either, so that the cells of both are traced, since power needs
+# the activity of their pins. The memories are not traced. The bench's own signals stay
+# traced: with its file's tracing off, the top level's cells were left out too (2.3% of the
+# top's pins had an activity), and the dump is limited to the design anyway.
 CONTROL = """`verilator_config
 no_inline -module "fit_partition"
 no_inline -module "gafftopsail"
 tracing_off -file "*/sg13g2_sram/verilog/*"
-tracing_off -file "*{bench}"
-tracing_off -file "*activity_dump.sv"
 """
 
 RUNS = {"workload": ("steady_from_ns", "steady_to_ns"),
@@ -188,7 +188,7 @@ def main():
     os.makedirs(netlist_folder, exist_ok=True)
     control = os.path.join(args.out, "netlist.vlt")
     with open(control, "w") as channel:
-        channel.write(CONTROL.format(bench=os.path.basename(args.bench)))
+        channel.write(CONTROL)
     netlist_bench = build("netlist", [control] + args.cells + [args.top_netlist, args.part_netlist, args.bench, wrapper],
                           netlist_folder, ["--trace-saif", "--trace-underscore"], args.timeout, args.threads)
     for name in args.runs:

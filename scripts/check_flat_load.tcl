@@ -29,8 +29,23 @@ read_verilog $part_netlist
 link_design gafftopsail
 
 # Annotate the top's wires and each partition's own
-read_spef $top_spef
-foreach instance $partitions { read_spef -path $instance $part_spef }
+# The parasitics are extracted with the kit's nominal rules; the slow corner takes their
+# capacitance times 1.12 and the fast one times 0.88, as sign-off's corners do.
+set cap_factors {slow 1.12 typ 1.0 fast 0.88}
+proc corner_spef {spef} {
+    set factor [dict get $::cap_factors $::corner]
+    if {$factor == 1.0} { return $spef }
+    set scaled [file rootname $spef]_$::corner.spef
+    if {![file exists $scaled] || [file mtime $scaled] < [file mtime $spef]} {
+        set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+        puts [exec $python scripts/scale_spef.py $spef --factor $factor --out $scaled.part]
+        file rename -force $scaled.part $scaled
+    }
+    return $scaled
+}
+read_spef [corner_spef $top_spef]
+set part_corner_spef [corner_spef $part_spef]
+foreach instance $partitions { read_spef -path $instance $part_corner_spef }
 
 # Constrain the mode
 # The constraints propagate the clocks and measure port budgets from the tree only once
