@@ -180,13 +180,16 @@ Run                 What it does and checks                                     
                     registers are unchanged, ``THRESH`` and ``GUARD`` keep their
                     values, the cut commit left the old or the new word, and four
                     new parts commit again.
-``idle``            100 idle cycles (``PART_BUSY`` 0), then one candidate to each       R3, gating rules
-                    sleeping partition. Six rounds in which the output buffer is full
-                    of tracks from partitions 0, 2 and 3 while four tracks of
-                    partition 1 wait in the merger and partition 1 goes idle; then
-                    ``trk_ready`` rises. A lost credit would stop partition 1 by the
-                    second round. Then a constant write to a sleeping partition, its
-                    readback, and a burst that wakes all four.
+``idle``            100 idle cycles (``PART_BUSY`` 0), then one candidate to each       R3, gating rules,
+                    sleeping partition. Then one candidate with fewer than six layers,  block stages
+                    the same but for its partition bits, to each sleeping partition in
+                    turn. It must take the same number of cycles from its take to its
+                    track through every partition. Six rounds in which the output
+                    buffer is full of tracks from partitions 0, 2 and 3 while four
+                    tracks of partition 1 wait in the merger and partition 1 goes
+                    idle; then ``trk_ready`` rises. A lost credit would stop
+                    partition 1 by the second round. Then a constant write to a
+                    sleeping partition, its readback, and a burst that wakes all four.
 =================== =================================================================== =====================
 
 Partition runs
@@ -271,10 +274,11 @@ What the benches do not check
 * ``TRK_COUNT`` and ``REJ_COUNT`` are compared only once every track has left
   the block, since a track counted at the partition may still wait in the
   output buffer.
-* The block's latency is not checked, because the specification fixes none
-  at the block. A track that goes through the output buffer's SRAM instead of
-  its bypass, or a partition clocked half a cycle early, only moves tracks by
-  a few cycles.
+* The block's latency is not checked against a number, because the
+  specification fixes none for the whole block. Only the equal latency of the
+  four partitions is checked, in the ``idle`` run. A track that goes through
+  the output buffer's SRAM instead of its bypass is delayed by the same few
+  cycles from every partition, so it is not seen.
 * ``PART_BUSY`` is sampled in one cycle per access, so a flag that is low for
   a single cycle too many, such as after a credit returned to an idle
   partition, is not seen.
@@ -282,10 +286,13 @@ What the benches do not check
 Mutants that no port shows
 --------------------------
 
-Sign-off draws mutants of the RTL and runs the block bench on each. The
-mutants below change no port in any cycle while ``test_mode`` and ``scan_en``
-are held low, so no test can catch them. Each is named by its module and its
-change.
+Sign-off draws mutants of the RTL and runs the block bench on each. Its rules
+keep the bench at the ports, because the same bench also runs on the
+netlists: a bench that names a signal inside ``dut`` fails the design check.
+A partition's gated clock and the reset values of internal registers are
+therefore not watched. The mutants below change no port in any cycle while
+``test_mode`` and ``scan_en`` are held low, so no block test can catch them.
+Each is named by its module and its change.
 
 =============================================== ==============================================
 Mutant                                          Why no port shows it
@@ -299,7 +306,16 @@ Mutant                                          Why no port shows it
                                                 more than ten cycles later, when ``PART_BUSY``
                                                 has fallen in either case. After an APB reset
                                                 the quiet wait is longer than the 24 cycles
-                                                that a request may take.
+                                                that a request may take. The partition
+                                                bench catches it, since ``stat_busy`` is then
+                                                low in the cycle before ``cfg_done``.
+``fit_partition``: the pin terms of             ``cand_valid`` at the pin also drives the
+``stat_busy`` stuck at 0                        candidate buffer's ``busy``, so the flag only
+                                                misses the cycle after a track credit that
+                                                is the partition's only work. The transfer
+                                                itself enables the gate for that edge, and no
+                                                APB access can be timed to sample the one
+                                                cycle in ``PART_BUSY``.
 ``fit_lane``: ``operand_valid`` never reset     The register loads the issue flags, which are
                                                 reset, at every partition edge. The gate is
                                                 enabled throughout a fit reset, which spans at
@@ -322,3 +338,17 @@ one. Every input that it must act on comes with one of the other gate-enable
 terms, and the registers that load at every edge (the pin registers of
 ``cand_data`` and the thresholds, and data stages) are used only after such a
 transfer, which clocks them in either case.
+
+A partition clocked on the wrong edge of ``clk_fit`` (its clock multiplexer's
+``clk_main`` inverted) is caught by the ``idle`` run. The partition then
+samples its inputs half a cycle early and the top sees its outputs one cycle
+early, so a lone candidate takes one cycle less through that partition than
+through the others. The four partitions are copies of one hardened block
+behind the same distributor, clock path and merger, so their latencies must
+be equal.
+
+One survivor of the control draw changes the ports in timing alone.
+``track_buffer`` with ``queue_empty`` stuck at 0 (its ``!word_valid`` term)
+sends every track through the SRAM instead of the bypass. This delays every
+track by the same few cycles and changes no order or value, and the
+specification fixes no block latency to hold it to.

@@ -340,6 +340,8 @@ module gafftopsail_tb;
   int unsigned reject_count = 0;
   int unsigned tracks_total = 0;
   bit record_takes = 0;
+  int last_accept_cycle = 0;
+  int last_track_cycle = 0;
   int take_cycles [$];
   realtime take_times [$];
   bit feeder_on = 0;
@@ -366,6 +368,7 @@ module gafftopsail_tb;
     end
     track_count++;
     tracks_total++;
+    last_track_cycle = cycle;
     reject_count += int'(track[124:123]);
     if (record_takes) begin
       take_cycles.push_back(cycle);
@@ -397,6 +400,7 @@ module gafftopsail_tb;
       offer_taken = 1;
       score_queue[int'(offer.data[126:125])].push_back(offer.expect_track);
       accepted_count++;
+      last_accept_cycle = cycle;
     end
     if (trk_valid === 1'b1 && trk_ready) check_track(trk_data);
     hold_valid = (trk_valid === 1'b1) && !trk_ready;
@@ -1169,6 +1173,9 @@ module gafftopsail_tb;
   endtask
 
   task automatic run_idle();
+    item_t probe;
+    item_t item;
+    int latency [4];
     int sleeping;
     int set_index;
     int waited;
@@ -1193,6 +1200,23 @@ module gafftopsail_tb;
       wait_drained(300, "lone candidate to a sleeping partition");
       wait_cycles(80);
     end
+
+    // equal latency through every partition
+    probe = few_layer_item(0);
+    for (int part = 0; part < 4; part++) begin
+      item = probe;
+      item.data[126:125] = 2'(part);
+      item.expect_track[120:119] = 2'(part);
+      send_queue.push_back(item);
+      wait_drained(300, "latency candidate");
+      latency[part] = last_track_cycle - last_accept_cycle;
+      wait_cycles(80);
+    end
+    $display("[%0.0f ns] idle: a lone candidate takes %0d, %0d, %0d and %0d cycles through partitions 0 to 3",
+             $realtime, latency[0], latency[1], latency[2], latency[3]);
+    for (int part = 1; part < 4; part++)
+      if (latency[part] != latency[0])
+        fail($sformatf("a lone candidate takes %0d cycles through partition %0d and %0d through partition 0", latency[part], part, latency[0]));
 
     // tracks held in the merger while the partition sleeps; six rounds use up the credits if one is lost
     sleeping = 1;
