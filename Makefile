@@ -29,6 +29,7 @@ bench:
 signoff:
 	$(MAKE) final-fit_partition
 	$(MAKE) final-gafftopsail
+	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/fit_partition.toml || status=1; \
 	signoff run signoff/gafftopsail.toml || status=1; \
@@ -249,7 +250,8 @@ check-ir: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scripts/check_ir.tcl
 	exit $$status
 
 # Every own check, with a summary line
-OWN_CHECKS := check-scan check-xprop check-flat-timing check-idle-power check-ir check-stagger check-chains check-hold-buffers
+OWN_CHECKS := check-scan check-xprop check-flat-timing check-idle-power check-ir check-stagger check-chains check-hold-buffers \
+	check-equivalence
 
 own-checks:
 	@passed=0; failed=0; \
