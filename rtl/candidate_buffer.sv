@@ -22,6 +22,9 @@ module candidate_buffer (
   logic [127:0] read_data;
   logic         read_issue;
   logic         prefetch_load;
+  logic         bypass;
+  logic         bypass_credit;
+  logic         memory_write;
   logic         taken;
   logic         memory_enable;
   logic [7:0]   memory_address;
@@ -31,15 +34,19 @@ module candidate_buffer (
   assign prefetch_load = word_valid && !cand_valid;
   assign taken = cand_valid && cand_take;
 
+  // Pass a candidate that finds the buffer empty straight to the prefetch register
+  assign bypass = write_valid && (stored_count == 9'd0) && !read_pending && !word_valid && !cand_valid;
+
   // Share the single port, write first
-  assign memory_enable = write_valid | read_issue;
+  assign memory_write = write_valid & ~bypass;
+  assign memory_enable = memory_write | read_issue;
   assign memory_address = write_valid ? write_pointer : read_pointer;
 
   sram_256x64 u_memory_low (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (memory_enable),
-    .write      (write_valid),
+    .write      (memory_write),
     .address    (memory_address),
     .write_data (write_data[63:0]),
     .read_data  (read_data[63:0])
@@ -49,7 +56,7 @@ module candidate_buffer (
     .clk        (clk),
     .scan_en    (scan_en),
     .enable     (memory_enable),
-    .write      (write_valid),
+    .write      (memory_write),
     .address    (memory_address),
     .write_data (write_data[127:64]),
     .read_data  (read_data[127:64])
@@ -65,14 +72,18 @@ module candidate_buffer (
       word_valid <= 1'b0;
       cand_valid <= 1'b0;
       cand_credit <= 1'b0;
+      bypass_credit <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {7'd0, write_valid};
+      write_pointer <= write_pointer + {7'd0, memory_write};
       read_pointer <= read_pointer + {7'd0, read_issue};
-      stored_count <= stored_count + {8'd0, write_valid} - {8'd0, read_issue};
+      stored_count <= stored_count + {8'd0, memory_write} - {8'd0, read_issue};
       read_pending <= read_issue;
       word_valid <= read_pending | (word_valid & ~prefetch_load);
-      cand_valid <= prefetch_load | (cand_valid & ~taken);
-      cand_credit <= read_issue;
+      cand_valid <= prefetch_load | bypass | (cand_valid & ~taken);
+      // Return a passed candidate's credit when a read would have, a cycle later, so that
+      // stat_busy still rises in the cycle before the pulse
+      bypass_credit <= bypass;
+      cand_credit <= read_issue | bypass_credit;
     end
   end
 
@@ -83,11 +94,13 @@ module candidate_buffer (
 
   // Prefetch register for the engine
   always_ff @(posedge clk) begin
-    if (prefetch_load) begin
+    if (bypass) begin
+      cand_data <= write_data;
+    end else if (prefetch_load) begin
       cand_data <= memory_word;
     end
   end
 
-  assign busy = write_valid | (stored_count != 9'd0) | read_pending | word_valid | cand_valid | cand_credit;
+  assign busy = write_valid | (stored_count != 9'd0) | read_pending | word_valid | cand_valid | bypass_credit | cand_credit;
 
 endmodule

@@ -55,10 +55,9 @@ module fit_engine #(
     OP_W_REMOVED
   } operation_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     TO_MANT_V,
-    TO_MANT_D,
-    TO_MANT_K
+    TO_MANT_D
   } reciprocal_target_t;
 
   typedef enum logic [1:0] {
@@ -72,6 +71,7 @@ module fit_engine #(
     TAIL_IDLE,
     TAIL_R,
     TAIL_U,
+    TAIL_THRESHOLD,
     TAIL_CHI2,
     TAIL_REMOVE,
     TAIL_HG,
@@ -137,7 +137,6 @@ module fit_engine #(
     int latency;
     case (operation)
       OP_THRESHOLD, OP_CHI2, OP_CHI2_UPDATE: latency = 4;
-      OP_Q: latency = 5;
       default: latency = 3;
     endcase
     return 5'(passes(operation) * terms(operation) + latency - 1);
@@ -252,6 +251,8 @@ module fit_engine #(
   logic [1:0]         rejected;
   logic               guarded;
   logic               removing_missing;
+  logic               threshold_done;
+  logic               final_downdate;
   logic [2:0]         k;
   logic signed [17:0] r_value [LAYERS];
   logic signed [17:0] quotient [LAYERS];
@@ -261,21 +262,18 @@ module fit_engine #(
   logic signed [17:0] gd_value [PARAMETERS];
   logic signed [17:0] hg_value [LAYERS];
   logic signed [17:0] hgd_value [LAYERS];
-  logic signed [17:0] h_removed [PARAMETERS];
   logic signed [17:0] quotient_next [LAYERS];
   logic signed [17:0] gd_next [PARAMETERS];
   logic signed [17:0] hgd_next [LAYERS];
   logic signed [17:0] w_k_next;
-  logic signed [17:0] r_k;
   logic signed [17:0] w_k;
-  logic [17:0]        mant_k;
-  logic [4:0]         n_k;
   logic signed [47:0] chi2;
   logic [7:0]         above;
   logic               mant_d_ready;
   logic               feeder_active;
   logic               feeder_start;
   logic               downdate_late;
+  logic               head_d_settling;
   logic               check_ready;
   logic               reject_start;
   logic [7:0]         missing_after;
@@ -322,6 +320,7 @@ module fit_engine #(
   logic signed [ACCUMULATOR-1:0] lane_init [MULTIPLIERS];
   logic signed [ACCUMULATOR-1:0] lane_sum [MULTIPLIERS];
   logic signed [ACCUMULATOR-1:0] lane_accumulator [MULTIPLIERS];
+  logic signed [36:0]            lane_product [MULTIPLIERS];
   logic [4:0]                    lane_shift [MULTIPLIERS];
   logic                          lane_allowed [MULTIPLIERS];
 
@@ -368,11 +367,11 @@ module fit_engine #(
   // Reciprocal requests
   logic                          reciprocal_request;
   logic [17:0]                   reciprocal_value;
-  logic [5:0]                    reciprocal_tag;
+  logic [4:0]                    reciprocal_tag;
   logic                          reciprocal_valid;
   logic [17:0]                   reciprocal_mant;
   logic [4:0]                    reciprocal_n;
-  logic [5:0]                    reciprocal_result_tag;
+  logic [4:0]                    reciprocal_result_tag;
   logic                          head_reciprocal;
   logic                          v_free;
   logic [2:0]                    head_reciprocal_index;
@@ -461,12 +460,12 @@ module fit_engine #(
       end
       OP_G: begin
         a = term_of(c_row);
-        b = 19'(term_of(h_removed));
+        b = 19'(term_of(slot_h[issue_slot][k]));
       end
       OP_GD: begin
         a = g_value[parameter_index];
-        b = {1'b0, mant_k};
-        shift = n_k + 5'(GAIN_DIVISION);
+        b = {1'b0, mant_d[k]};
+        shift = n_d[k] + 5'(GAIN_DIVISION);
       end
       OP_HG: begin
         a = term_of(slot_h[issue_slot][layer]);
@@ -474,8 +473,8 @@ module fit_engine #(
       end
       OP_HGD: begin
         a = hg_value[layer];
-        b = {1'b0, mant_k};
-        shift = n_k + 5'(GAIN_DIVISION);
+        b = {1'b0, mant_d[k]};
+        shift = n_d[k] + 5'(GAIN_DIVISION);
       end
       OP_C_UPDATE: begin
         a = g_value[pair_row(pair)];
@@ -483,24 +482,24 @@ module fit_engine #(
       end
       OP_P_UPDATE: begin
         a = gd_next[parameter_index];
-        b = -19'(r_k);
+        b = -19'(r_value[k]);
       end
       OP_R_UPDATE: begin
         a = hgd_next[layer];
-        b = 19'(r_k);
+        b = 19'(r_value[k]);
       end
       OP_D_UPDATE: begin
         a = hg_value[layer];
         b = -19'(hgd_next[layer]);
       end
       OP_CHI2_UPDATE: begin
-        a = r_k;
+        a = r_value[k];
         b = -19'(w_k_next);
       end
       OP_W_REMOVED: begin
-        a = r_k;
-        b = {1'b0, mant_k};
-        shift = n_k + 5'd4;
+        a = r_value[k];
+        b = {1'b0, mant_d[k]};
+        shift = n_d[k] + 5'd4;
       end
       default: begin
         a = '0;
@@ -541,7 +540,7 @@ module fit_engine #(
   end
 
   // Take a candidate once HM has read M, because the load overwrites M
-  assign slot_free = !slot_used[load_slot] || (track_write && tail_slot == load_slot);
+  assign slot_free = !slot_used[load_slot];
   assign take = !loading && !m_busy && v_pending == 8'd0 && cand_valid && slot_free && !c_read;
   assign cand_take = take;
 
@@ -675,7 +674,7 @@ module fit_engine #(
         HEAD_STEP_HM: begin
           head_request = 1'b1;
           head_operation = OP_HM;
-          head_ready = arrived >= 5'd14;
+          head_ready = arrived >= 5'd14 || (arrived == 5'd13 && loader_word);
         end
         HEAD_STEP_D: begin
           head_request = 1'b1;
@@ -726,7 +725,7 @@ module fit_engine #(
       if (head_pending[op_slot] && head_step == HEAD_STEP_WAIT && d_countdown <= 5'd1) begin
         slot_done[op_slot] <= 1'b1;
       end
-      if (reciprocal_valid && reciprocal_result_tag[5:4] == TO_MANT_V) begin
+      if (reciprocal_valid && reciprocal_result_tag[4] == TO_MANT_V) begin
         slot_mant_v_ready[reciprocal_result_tag[3]][reciprocal_result_tag[2:0]] <= 1'b1;
       end
     end
@@ -917,6 +916,11 @@ module fit_engine #(
         tail_operation = OP_U;
         tail_ready = countdown[WAIT_R] <= 5'd1 && slot_mant_v_ready[tail_slot] == 8'hFF;
       end
+      TAIL_THRESHOLD: begin
+        tail_request = 1'b1;
+        tail_operation = OP_THRESHOLD;
+        tail_ready = slot_done[tail_slot] && countdown[WAIT_D] == 5'd0;
+      end
       TAIL_CHI2: begin
         tail_request = 1'b1;
         tail_operation = OP_CHI2;
@@ -975,8 +979,8 @@ module fit_engine #(
       end
       TAIL_CHECK: begin
         tail_request = 1'b1;
-        tail_operation = OP_THRESHOLD;
-        tail_ready = check_ready && !stop;
+        tail_operation = threshold_done ? OP_W : OP_THRESHOLD;
+        tail_ready = check_ready && !stop && (!threshold_done || mant_d_ready);
       end
       TAIL_W: begin
         tail_request = 1'b1;
@@ -1000,9 +1004,11 @@ module fit_engine #(
   end
 
   assign remove_request = tail_state == TAIL_REMOVE && grant_tail;
+  assign final_downdate = !removing_missing && (rejected == 2'd1 || fit_count <= 4'd7);
   assign reject_start = tail_state == TAIL_DECIDE && grant_tail;
-  assign track_write = (tail_state == TAIL_TRACK || (tail_state == TAIL_CHECK && check_ready && stop))
-                       && countdown[WAIT_P] == 5'd0 && (!trk_valid || trk_ready);
+  assign trk_valid = (tail_state == TAIL_TRACK || (tail_state == TAIL_CHECK && check_ready && stop))
+                     && countdown[WAIT_P] == 5'd0;
+  assign track_write = trk_valid && trk_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1013,6 +1019,7 @@ module fit_engine #(
       rejected <= 2'd0;
       guarded <= 1'b0;
       removing_missing <= 1'b0;
+      threshold_done <= 1'b0;
       k <= 3'd0;
       for (int result = 0; result < RESULTS; result++) begin
         countdown[result] <= 5'd0;
@@ -1054,6 +1061,7 @@ module fit_engine #(
             tail_state <= TAIL_TRACK;
           end else if (slot_used[tail_slot] && slot_h_ready[tail_slot]) begin
             tail_state <= TAIL_R;
+            threshold_done <= 1'b0;
             in_fit <= 8'hFF;
             missing_left <= ~slot_mask[tail_slot];
             rejected <= 2'd0;
@@ -1062,7 +1070,19 @@ module fit_engine #(
         end
 
         TAIL_R: if (grant_tail) tail_state <= TAIL_U;
-        TAIL_U: if (grant_tail) tail_state <= TAIL_CHI2;
+        // Run THRESHOLD in the gap before CHI2 when it takes two passes and no missing layer
+        // will change r and d before the pull test
+        TAIL_U: begin
+          if (grant_tail) begin
+            tail_state <= (MULTIPLIERS >= LAYERS && missing_left == 8'd0) ? TAIL_THRESHOLD : TAIL_CHI2;
+          end
+        end
+
+        // Issue it in this cycle or not at all, so that CHI2 is never delayed
+        TAIL_THRESHOLD: begin
+          threshold_done <= grant_tail;
+          tail_state <= TAIL_CHI2;
+        end
 
         TAIL_CHI2: begin
           if (grant_tail) begin
@@ -1075,6 +1095,7 @@ module fit_engine #(
         TAIL_REMOVE: begin
           if (grant_tail) begin
             removing_missing <= 1'b1;
+            threshold_done <= 1'b0;
             if (removed_guarded) begin
               guarded <= 1'b1;
             end
@@ -1088,7 +1109,18 @@ module fit_engine #(
         TAIL_HGD: if (grant_tail) tail_state <= TAIL_P_UPDATE;
         TAIL_P_UPDATE: if (grant_tail) tail_state <= TAIL_CHI2_UPDATE;
         TAIL_CHI2_UPDATE: if (grant_tail) tail_state <= TAIL_D_UPDATE;
-        TAIL_D_UPDATE: if (grant_tail) tail_state <= TAIL_R_UPDATE;
+        // The last rejection needs no r or C after it, since the pull test then stops
+        TAIL_D_UPDATE: begin
+          if (grant_tail) begin
+            if (final_downdate) begin
+              in_fit[k] <= 1'b0;
+              rejected <= rejected + 2'd1;
+              tail_state <= TAIL_CHECK;
+            end else begin
+              tail_state <= TAIL_R_UPDATE;
+            end
+          end
+        end
         TAIL_R_UPDATE: if (grant_tail) tail_state <= TAIL_C_UPDATE;
 
         TAIL_C_UPDATE: begin
@@ -1116,7 +1148,7 @@ module fit_engine #(
                 tail_slot <= !tail_slot;
               end
             end else if (grant_tail) begin
-              tail_state <= TAIL_W;
+              tail_state <= threshold_done ? TAIL_Q : TAIL_W;
             end
           end
         end
@@ -1131,6 +1163,7 @@ module fit_engine #(
             end else if (grant_tail) begin
               k <= decision_hit;
               removing_missing <= 1'b0;
+              threshold_done <= 1'b0;
               tail_state <= TAIL_HG;
             end
           end
@@ -1148,36 +1181,24 @@ module fit_engine #(
     end
   end
 
-  // Hold the removed hit for its downdate
+  // Hold w of the removed hit; its r, H row and mant(d) are read at k, which no update of the
+  // downdate writes
   always_ff @(posedge clk) begin
-    if (remove_request) begin
-      r_k <= r_value[k];
-      for (int column = 0; column < PARAMETERS; column++) begin
-        h_removed[column] <= slot_h[tail_slot][k][column];
-      end
-    end
     if (reject_start) begin
-      r_k <= r_value[decision_hit];
       w_k <= quotient[decision_hit];
-      mant_k <= mant_d[decision_hit];
-      n_k <= n_d[decision_hit];
-      for (int column = 0; column < PARAMETERS; column++) begin
-        h_removed[column] <= slot_h[tail_slot][decision_hit][column];
-      end
-    end
-    if (reciprocal_valid && reciprocal_result_tag[5:4] == TO_MANT_K) begin
-      mant_k <= reciprocal_mant;
-      n_k <= reciprocal_n;
     end
     if (slow_write[0] && stage3_operation == OP_W_REMOVED) begin
       w_k <= slow_value[0];
     end
   end
 
-  // Feed d to the reciprocal unit once it settles
+  // Feed d to the reciprocal unit from the cycle it can be read
   always_comb begin
     downdate_late = tail_state == TAIL_R_UPDATE || tail_state == TAIL_C_UPDATE;
-    feeder_start = !feeder_active && !mant_d_ready && slot_done[tail_slot] && countdown[WAIT_D] <= 5'd1
+    head_d_settling = head_pending[tail_slot] && op_slot == tail_slot && head_step == HEAD_STEP_WAIT
+                      && d_countdown == 5'd1;
+    feeder_start = !feeder_active && !mant_d_ready && (slot_done[tail_slot] || head_d_settling)
+                   && countdown[WAIT_D] <= 5'd1
                    && ((missing_left == 8'd0 && rejected != 2'd2 && fit_count > 4'd6
                         && (tail_state == TAIL_R || tail_state == TAIL_U || tail_state == TAIL_CHI2
                             || tail_state == TAIL_CHECK || tail_state == TAIL_W))
@@ -1224,7 +1245,7 @@ module fit_engine #(
   end
 
   // Keep P and HM off the lanes between R and chi2, whose gaps are short
-  assign tail_chain = tail_state == TAIL_U || tail_state == TAIL_CHI2;
+  assign tail_chain = tail_state == TAIL_U || tail_state == TAIL_THRESHOLD || tail_state == TAIL_CHI2;
 
   // Let D go first when the engine holds one candidate alone, because d leads to the pull test
   assign hold_for_d = head_pending[op_slot] && head_step == HEAD_STEP_D && op_slot == tail_slot
@@ -1397,6 +1418,7 @@ module fit_engine #(
     logic signed [17:0]            issue_a [2];
     logic signed [18:0]            issue_b [2];
     logic signed [ACCUMULATOR-1:0] stage_init [2];
+    logic signed [36:0]            product [2];
     logic signed [ACCUMULATOR-1:0] sum [2];
     logic signed [ACCUMULATOR-1:0] accumulator [2];
 
@@ -1406,6 +1428,7 @@ module fit_engine #(
       assign issue_a[side] = lane_a[2 * lane + side];
       assign issue_b[side] = lane_b[2 * lane + side];
       assign stage_init[side] = lane_init[2 * lane + side];
+      assign lane_product[2 * lane + side] = product[side];
       assign lane_sum[2 * lane + side] = sum[side];
       assign lane_accumulator[2 * lane + side] = accumulator[side];
     end
@@ -1420,6 +1443,7 @@ module fit_engine #(
       .issue_a       (issue_a),
       .issue_b       (issue_b),
       .stage_init    (stage_init),
+      .product       (product),
       .sum           (sum),
       .accumulator   (accumulator)
     );
@@ -1548,20 +1572,24 @@ module fit_engine #(
     end
   end
 
-  // Select the largest q
-  always_comb begin
-    q_pass_valid = stage3_valid[0] && stage3_operation == OP_Q;
+  // Register the contenders, whose inputs settle well before Q
+  always_ff @(posedge clk) begin
     for (int layer = 0; layer < LAYERS; layer++) begin
-      contender[layer] = in_fit[layer] && above[layer]
-                         && slot_d[tail_slot][layer] > $signed({1'b0, slot_guard[tail_slot]});
+      contender[layer] <= in_fit[layer] && above[layer]
+                          && slot_d[tail_slot][layer] > $signed({1'b0, slot_guard[tail_slot]});
     end
+  end
+
+  // Select the largest q from the products, since Q adds nothing to them
+  always_comb begin
+    q_pass_valid = stage2_valid[0] && stage2_operation == OP_Q;
     for (int m = 0; m < MULTIPLIERS; m++) begin
-      q_value[m] = lane_accumulator[m][35:0];
-      q_hit[m] = 3'(int'(stage3_pass) * MULTIPLIERS + m);
+      q_value[m] = lane_product[m][35:0];
+      q_hit[m] = 3'(int'(stage2_pass) * MULTIPLIERS + m);
       q_contender[m] = 1'b0;
       for (int pass = 0; pass < MAX_PASSES; pass++) begin
-        if (pass * MULTIPLIERS + m < LAYERS && stage3_pass == 3'(pass)) begin
-          q_contender[m] = stage3_valid[m] && stage3_operation == OP_Q
+        if (pass * MULTIPLIERS + m < LAYERS && stage2_pass == 3'(pass)) begin
+          q_contender[m] = stage2_valid[m] && stage2_operation == OP_Q
                            && contender[clamp(pass * MULTIPLIERS + m, LAYERS)];
         end
       end
@@ -1589,7 +1617,7 @@ module fit_engine #(
     if (remove_request) begin
       reciprocal_request = 1'b1;
       reciprocal_value = removed_d;
-      reciprocal_tag = {TO_MANT_K, tail_slot, k};
+      reciprocal_tag = {TO_MANT_D, tail_slot, k};
     end else if (feeder_request) begin
       reciprocal_request = 1'b1;
       reciprocal_value = slot_d[tail_slot][feeder_index];
@@ -1600,7 +1628,7 @@ module fit_engine #(
   end
 
   reciprocal_unit #(
-    .TAG (6)
+    .TAG (5)
   ) u_reciprocal_unit (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -1614,57 +1642,40 @@ module fit_engine #(
   );
 
   always_ff @(posedge clk) begin
-    if (reciprocal_valid && reciprocal_result_tag[5:4] == TO_MANT_V) begin
+    if (reciprocal_valid && reciprocal_result_tag[4] == TO_MANT_V) begin
       mant_v[reciprocal_result_tag[2:0]] <= reciprocal_mant;
       n_v[reciprocal_result_tag[2:0]] <= reciprocal_n;
     end
-    if (reciprocal_valid && reciprocal_result_tag[5:4] == TO_MANT_D) begin
+    if (reciprocal_valid && reciprocal_result_tag[4] == TO_MANT_D) begin
       mant_d[reciprocal_result_tag[2:0]] <= reciprocal_mant;
       n_d[reciprocal_result_tag[2:0]] <= reciprocal_n;
     end
   end
 
-  // Offer the track
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      trk_valid <= 1'b0;
-    end else if (track_write) begin
-      trk_valid <= 1'b1;
-    end else if (trk_ready) begin
-      trk_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      trk_data <= '0;
-    end else if (track_write) begin
-      trk_data[127:125] <= 3'd0;
-      trk_data[120:114] <= slot_sector[tail_slot];
-      if (slot_through[tail_slot]) begin
-        trk_data[89:0] <= '0;
-        trk_data[105:90] <= 16'd0;
-        trk_data[113:106] <= slot_mask[tail_slot];
-        trk_data[122:121] <= 2'd1;
-        trk_data[124:123] <= 2'd0;
-      end else begin
-        for (int column = 0; column < PARAMETERS; column++) begin
-          trk_data[18 * column +: 18] <= slot_p[tail_slot][column];
-        end
-        if (chi2 <= 48'sd0) begin
-          trk_data[105:90] <= 16'd0;
-        end else if (chi2 >= 48'sd4194272) begin
-          trk_data[105:90] <= 16'hFFFF;
-        end else begin
-          trk_data[105:90] <= 16'((chi2 + 48'sd32) >>> 6);
-        end
-        trk_data[113:106] <= in_fit;
-        trk_data[122:121] <= (guarded || (tail_state == TAIL_CHECK && guard_any)) ? 2'd2 : 2'd0;
-        trk_data[124:123] <= rejected;
+  // Offer the track; it is written when the output takes it
+  always_comb begin
+    trk_data = '0;
+    trk_data[120:114] = slot_sector[tail_slot];
+    if (slot_through[tail_slot]) begin
+      trk_data[113:106] = slot_mask[tail_slot];
+      trk_data[122:121] = 2'd1;
+    end else begin
+      for (int column = 0; column < PARAMETERS; column++) begin
+        trk_data[18 * column +: 18] = slot_p[tail_slot][column];
       end
+      if (chi2 <= 48'sd0) begin
+        trk_data[105:90] = 16'd0;
+      end else if (chi2 >= 48'sd4194272) begin
+        trk_data[105:90] = 16'hFFFF;
+      end else begin
+        trk_data[105:90] = 16'((chi2 + 48'sd32) >>> 6);
+      end
+      trk_data[113:106] = in_fit;
+      trk_data[122:121] = (guarded || (tail_state == TAIL_CHECK && guard_any)) ? 2'd2 : 2'd0;
+      trk_data[124:123] = rejected;
     end
   end
 
-  assign busy = loading || head_pending[0] || head_pending[1] || slot_used[0] || slot_used[1] || trk_valid;
+  assign busy = loading || head_pending[0] || head_pending[1] || slot_used[0] || slot_used[1];
 
 endmodule

@@ -10,6 +10,7 @@ module fit_lane #(
   input  logic signed [17:0]            issue_a [2],
   input  logic signed [18:0]            issue_b [2],
   input  logic signed [ACCUMULATOR-1:0] stage_init [2],
+  output logic signed [36:0]            product [2],
   output logic signed [ACCUMULATOR-1:0] sum [2],
   output logic signed [ACCUMULATOR-1:0] accumulator [2]
 );
@@ -20,7 +21,6 @@ module fit_lane #(
   logic [1:0]                    product_first;
   logic signed [17:0]            operand_a [2];
   logic signed [18:0]            operand_b [2];
-  logic signed [36:0]            product [2];
   logic signed [ACCUMULATOR-1:0] product_init [2];
 
   // Valid and first flags along the pipeline

@@ -96,12 +96,11 @@ module pull_select #(
     end
 
     always_comb begin
+      merged_found = pass_found || (!group_first && best_found);
       if (group_first || (pass_found && (!best_found || pass_q > best_q))) begin
-        merged_found = pass_found;
         merged_q = pass_q;
         merged_hit = pass_hit;
       end else begin
-        merged_found = best_found;
         merged_q = best_q;
         merged_hit = best_hit;
       end
@@ -133,7 +132,8 @@ module pull_select #(
     end
   end
 
-  assign decision_found = best_found;
-  assign decision_hit = best_hit;
+  // Give the decision in the cycle of the last merge, and hold it after
+  assign decision_found = group_valid ? merged_found : best_found;
+  assign decision_hit = group_valid ? merged_hit : best_hit;
 
 endmodule

@@ -16,6 +16,9 @@ Engine revision              fit_partition synthesis        -1.20     n/a      n
                                                             (ideal)                                      logic cells)
 Trial placement              fit_partition detailed place   0.000     0.000    n/a    n/a      n/a   1,102,126
 Trial placement              gafftopsail   detailed place   0.000     0.000    n/a    n/a      n/a   454,081
+Latency revision             fit_partition synthesis        -1.63     n/a      n/a    n/a      n/a   815,546 (50,043
+                                                            (ideal)                                      logic cells)
+Latency revision             fit_partition detailed place   0.000     0.000    n/a    n/a      n/a   995,850
 ============================ ============= ================ ========= ======== ====== ======== ===== ==================
 
 Records:
@@ -23,3 +26,4 @@ Records:
 * ``runs/first_synthesis.rst``: cell counts at full size and the lane count
 * ``runs/trial_placement.rst``: both levels placed on the planned floorplans
 * ``runs/engine_revision.rst``: the engine brought within the size limit
+* ``runs/latency_revision.rst``: the partition's waits outside the fit's chains removed
