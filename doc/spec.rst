@@ -36,7 +36,8 @@ Unit                      Level  Function
 ``config_regs``           top    Fit-domain registers, constant accesses to the partitions
 ``clock_control``         top    Test-clock muxes, a root clock gate a partition, reset
                                  synchronizers
-``candidate_buffer``      part   256 x 128 FIFO in two 256x64 SRAMs, one prefetch register
+``candidate_buffer``      part   256 x 128 FIFO in two 256x64 SRAMs, one prefetch register that an
+                                 empty buffer loads straight from the pin register
 ``constant_store``        part   512 x 128 in two 512x64 SRAMs, one word a cycle to the engine
 ``fit_engine``            part   Sequencer, ``LANES`` multiply-accumulate lanes, reciprocal unit,
                                  pull selection, fit state
@@ -76,9 +77,9 @@ below. The limit is 90 cycles.
 ======================================== =======
 Stage                                    Cycles
 ======================================== =======
-Input pin register to prefetch register  4
-Fit, two rejections                      80
-Track output to pin register             2
+Input pin register to prefetch register  1
+Fit, two rejections                      84
+Track offered to pin register            1
 Total                                    86
 ======================================== =======
 
@@ -172,16 +173,23 @@ partition's pin registers.
 Outline sizes
 ~~~~~~~~~~~~~
 
-A partition's outline is 1.3:1 at 52% utilization, where utilization counts
-routed standard cells (no fill) and macros over the core. It is sized from
-the routed area, which is about 1.2 times the synthesized area once scan,
-the clock tree and repair are in. For ``A`` um^2 of synthesized cell area and
-486,566 um^2 of macros, the core area is ``(1.2 A + 486,566) / 0.52``. The
-trial uses 1,555 x 1,196 um, which holds 400,000 um^2 of synthesized cells.
-The outline is fixed at RTL freeze from the first full pass's routed area.
+The outlines are fixed at RTL freeze (see "RTL freeze" below) from the routed
+area of the first full pass, and stand as goals of the sign-off
+configuration of each level.
 
-The top is about 3,830 x 2,550 um, with channels of 40 um between the
-partition rows and a spine about 600 um wide.
+A partition's outline is 1.3:1 at 52% utilization, where utilization counts
+routed standard cells (no fill or diodes) and macros over the core. The
+first full pass routed 1,088,424 um^2 of standard cells beside the four
+SRAMs' 486,566 um^2, so the core is (1,088,424 + 486,566) / 0.52 =
+3,028,800 um^2. At 1.3:1, snapped to whole sites (0.48 um) and rows
+(3.78 um), the partition's die is 1,984.32 x 1,527.12 um, 3,030,296 um^2.
+The engine revision for latency that followed routes at 51.1% in it.
+
+The top's height is two partitions, the 40 um channel between their rows and
+two 60 um margins, 3,213.00 um in whole rows. At 1.5:1 the die is
+4,819.68 x 3,213.00 um, 15,485,632 um^2, which leaves a spine of 731 um
+between the partition columns for the output buffer's SRAMs, the merger and
+the distributor (at least 600 um).
 
 Layers and power grid
 ---------------------
@@ -251,5 +259,14 @@ Carrying r and p at 1/16 and d at 2^-12 strip^2 inside the engine would cut
 these to 5.5 LSB, 2.8 and 2 of 846. This is an open weakness of the number
 formats, listed in the design review.
 
-The testbenches and their runs are described in the test plan
-(``doc/test_plan.rst``).
+The testbenches and their runs are described in the test plan.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README, after the
+first full pass to GDS and sign-off at both levels and the engine revision for
+latency that followed. The outlines above are fixed with it. After freeze an
+RTL change needs a reason from a sign-off or check report, a review finding or
+a failing test, named in its commit, and the layout is rebuilt from it by
+``make signoff``.
