@@ -38,6 +38,8 @@ Scan chains            Chain count, balance, chain ends, and every flop of a   2
                        chain on its own region's test clock
 Hold buffers           Hold repair buffers and delay cells over the cell       10% of cell area a level     ``make check-hold-buffers``
                        area
+Equivalence            Each level's routed netlist against the RTL, with       Proved equal                 ``make check-equivalence``
+                       ``scan_en`` held low and registers free
 ====================== ======================================================= ============================ ==========================
 
 Inputs
@@ -49,8 +51,10 @@ line names the layouts that it measured. On a placed layout the parasitics are
 estimated from the placement and there is no clock tree, so timing is taken
 with ideal clocks and the stagger check fails until both levels are routed.
 The netlist and the parasitics of each layout are written into
-``build/checks/LEVEL/``. A routed layout is extracted with the kit's rules,
-once for both corners.
+``build/checks/LEVEL/``. A routed layout is extracted with the kit's rules
+and the cut resistances that the layout flow uses; the timing checks scale
+its capacitance by 1.12 at the slow corner and 0.88 at the fast one, as the
+layout flow's last stages do.
 
 You can point a check at other files with these make variables.
 
@@ -113,4 +117,5 @@ IR drop                   20 W drawn by each partition from the top's grid
 Test clock stagger        One partition's test clock 3 ns late at its registers
 Scan chains               Top chain description with two flops swapped at a chain's head
 Hold buffers              Top layout with its smallest buffers made delay cells
+Equivalence               Routed partition netlist with one AND gate made an OR gate
 ========================= ===============================================================

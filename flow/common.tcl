@@ -25,6 +25,18 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
 foreach lef $block_lefs { read_lef $lef }
+
+# Cut resistances for extraction
+# The technology LEF gives Cont 22 and Via1 20 ohms a cut and nothing for the vias above,
+# which extraction then takes as free. The flow takes Via2 to Via4 at Via1's value and the
+# top vias at twice the typical values of the kit's ITF file, so that routed timing errs
+# on the slow side; with the upper vias free, the routed partition read 0.17 ns better.
+# A database read later brings its own technology, so extraction sets them again.
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.4 TopVia2 2.2}
+proc set_cut_resistances {} {
+    dict for {layer ohms} $::cut_resistances { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
+}
+set_cut_resistances
 if {![info exists corners]} { set corners slow }
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 set macro_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
@@ -88,6 +100,7 @@ proc dbu {microns} {
 set cap_factors {slow 1.12 typ 1.0 fast 0.88}
 proc read_corner_parasitics {tag} {
     set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    set_cut_resistances
     extract_parasitics -ext_model_file $::extraction_rules
     write_spef $::build/$tag.spef
     foreach corner $::corners {

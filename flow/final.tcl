@@ -3,7 +3,7 @@
 set corners {slow fast}
 set clock_tree_built 1
 source flow/common.tcl
-load_stage 7_eco
+load_stage [expr {[info exists final_from] ? $final_from : "7_eco"}]
 read_timing
 set block [ord::get_db_block]
 

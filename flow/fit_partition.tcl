@@ -9,13 +9,12 @@ set block_lefs {}
 set block_libs {}
 
 # Outline
-# The core holds the four SRAMs (486,566 um2) and the cells at their routed area. The
-# first full-size pass at four lanes placed 1,101,000 um2 of cells (896,000 um2 at
-# synthesis, plus scan and repair); the clock tree and hold buffers add about 100,000
-# um2 more, so 1,200,000 um2 routed. At 52% routed utilization the core is 3,243,000
-# um2, which is 2,053 x 1,580 um at 1.3:1. The die snaps to whole sites (0.48 um) and
-# rows (3.78 um), and the core lies four sites and one row inside it.
-set cell_area_routed 1200000.0
+# Fixed at RTL freeze from the routed area of the first full pass: 1,088,424 um2 of
+# routed cells (fill and diodes aside) beside the four SRAMs (486,566 um2). At 52% routed
+# utilization the core is 3,028,800 um2, which is 1,984 x 1,527 um at 1.3:1. The die
+# snaps to whole sites (0.48 um) and rows (3.78 um), and the core lies four sites and one
+# row inside it.
+set cell_area_routed 1088424.0
 set macro_area 486566.0
 set routed_utilization 0.52
 set aspect_ratio 1.3
@@ -94,7 +93,7 @@ set cts_options {}
 set hold_margin 0.10
 set setup_margin 0.0
 # The routed ECO repairs to these on parasitics scaled to each corner
-set eco_setup_margin 0.05
+set eco_setup_margin 0.10
 set eco_hold_margin 0.03
 set port_buffer sg13g2_buf_4
 set clock_ports {clk}

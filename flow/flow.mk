@@ -7,7 +7,7 @@ endif
 PICTURE ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
 LAYOUT_LEVELS := fit_partition gafftopsail
-LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_place 6_cts 6_test 7_route 7_eco final
+LAYOUT_STAGES := 1_floorplan 2_pdn 3_scan 4_gplace 5_place 6_cts 6_test 7_route 7_eco 7_eco_test final
 FLOW_COMMON := flow/common.tcl
 FLOW_REPORT := flow/report.tcl
 KIT_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds
@@ -85,6 +85,12 @@ build/%/7_route.odb: build/%/6_cts.odb constraints/%.sdc flow/%.tcl flow/route.t
 build/%/7_eco.odb: build/%/7_route.odb constraints/%.sdc flow/%.tcl flow/eco.tcl scripts/scale_spef.py $(FLOW_COMMON)
 	$(call layout_stage,$*,7_eco,flow/eco.tcl)
 
+# The top repairs its test mode's hold in a second ECO session
+build/gafftopsail/7_eco_test.odb: build/gafftopsail/7_eco.odb constraints/gafftopsail.sdc flow/gafftopsail.tcl flow/eco.tcl scripts/scale_spef.py $(FLOW_COMMON)
+	$(call layout_stage,gafftopsail,7_eco_test,flow/eco.tcl,ECO_MODE=shift ECO_FROM=7_eco ECO_STAGE=7_eco_test)
+
+build/gafftopsail/final.odb: build/gafftopsail/7_eco_test.odb
+
 build/%/final.odb: build/%/7_eco.odb constraints/%.sdc flow/%.tcl flow/final.tcl scripts/scale_spef.py $(FLOW_REPORT) $(FLOW_COMMON)
 	$(call layout_stage,$*,final,flow/final.tcl)
 
@@ -112,10 +118,12 @@ GDS_CELLS_gafftopsail := build/fit_partition/final.gds $(foreach macro,$(GAFFTOP
 build/gafftopsail/final.gds: build/fit_partition/final.gds
 
 # Partition views, one corner a session, from constraints without the driving cell
-# The driving cell would be counted into every arc of the views.
+# The driving cell would be counted into every arc of the views. scan_en is left free, so
+# that the views hold the scan paths that the top times in shift and capture, and the
+# scan outputs' arcs, which a held scan_en would make constant.
 build/fit_partition/views/views.sdc: constraints/fit_partition.sdc
 	@mkdir -p $(@D)
-	@grep -v '^ *set_driving_cell' $< > $@
+	@sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis .*scan_en/d' $< > $@
 
 build/fit_partition/views/fit_partition_%.lib: build/fit_partition/final.odb build/fit_partition/views/views.sdc flow/views.tcl flow/fit_partition.tcl $(FLOW_COMMON)
 	$(call layout_stage,fit_partition,views_$*,flow/views.tcl,CORNER=$* VIEW_SDC=build/fit_partition/views/views.sdc)
@@ -190,7 +198,7 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 # Timing views from constraints without the driving cell, which would be counted into every arc
 $(HANDOFF)/views/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	@grep -v '^ *set_driving_cell' $< > $@
+	@sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis .*scan_en/d' $< > $@
 
 $(HANDOFF)/%_slow.lib $(HANDOFF)/%.lef $(HANDOFF)/%_slow.spef: build/%/final.odb $(HANDOFF)/views/%.sdc flow/handoff.tcl flow/%.tcl $(FLOW_COMMON)
 	$(call layout_stage,$*,handoff_slow,flow/handoff.tcl,CORNER=slow VIEW_SDC=$(HANDOFF)/views/$*.sdc OUT=$(HANDOFF))

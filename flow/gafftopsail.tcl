@@ -12,9 +12,10 @@ set block_libs {build/fit_partition/views/fit_partition_CORNER.lib}
 # Outline
 # The partitions sit 2 x 2 around a central spine, with a 40 um channel between their
 # rows and margins of 60 um for the edge pins and the straps along the edges. With
-# partitions of 2,053 x 1,580 um the height is 2 x 1,580 + 40 + 2 x 60 = 3,320 um, the
-# 1.5:1 outline is 4,980 um wide, and the spine gets the 754 um left over. The spine must
-# be at least 600 um for the output buffer's SRAMs, the merger and the distributor.
+# partitions of 1,984.32 x 1,527.12 um the height is 2 x 1,527.12 + 40 + 2 x 60 = 3,214 um,
+# which snaps to 3,213 um of whole rows, the 1.5:1 outline is 4,819.68 um wide, and the
+# spine gets the 731 um left over. The spine must be at least 600 um for the output
+# buffer's SRAMs, the merger and the distributor.
 # The candidate bus crosses the west channel and the track bus the east one. The
 # partitions block Metal1 to TopMetal1, so only Metal3 and Metal5 carry them across.
 set aspect_ratio 1.5
@@ -102,8 +103,10 @@ set cts_options {-no_gate_clones}
 set hold_margin 0.10
 set setup_margin 0.0
 # The routed ECO repairs to these on parasitics scaled to each corner
-set eco_setup_margin 0.05
+set eco_setup_margin 0.10
 set eco_hold_margin 0.03
+# The final stage starts from the test mode's ECO
+set final_from 7_eco_test
 set port_buffer sg13g2_buf_4
 set clock_ports {clk_fit clk_apb clk_scan_top clk_scan_p0 clk_scan_p1 clk_scan_p2 clk_scan_p3}
 

@@ -18,6 +18,9 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
 foreach lef $block_lefs { read_lef $lef }
+# Cut resistances as the layout flow takes them: the technology LEF gives none above Via1
+set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.4 TopVia2 2.2}
+dict for {layer ohms} $cut_resistances { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach macro $macro_masters { read_liberty $platform/lib/${macro}_typ_1p20V_25C.lib }
 read_def $layout
