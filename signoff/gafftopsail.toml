@@ -2,6 +2,10 @@
 include = "signoff/gafftopsail.limits.toml"
 design = "design.json"
 
+# The tester drives the five test clocks with fixed phases in one 40 ns period (top at
+# 0 ns, partition k at 8(k+1) ns), and the constraints time them together.
+related_clocks = [["clk_scan_top", "clk_scan_p0", "clk_scan_p1", "clk_scan_p2", "clk_scan_p3"]]
+
 [files]
 synth = "build/gafftopsail/synth.v"
 def = "build/gafftopsail/final.def"
@@ -52,3 +56,46 @@ scheme = "other"
 from = ["rst_fit_n", "rst_apb_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the reset ports drive the registers directly around their synchronizers, under the tester's control"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_config_regs.acknowledge"]
+modes = ["func"]
+reason = "the four-phase handshake's request and acknowledge each pass a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_control.u_reset_sync_fit.second_stage"]
+modes = ["func"]
+reason = "the fit domain's synchronized reset clears the APB side's synchronizers of fit-domain signals, asynchronously, and reaches nothing else in the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_code", "u_apb_slave.const_word", "u_apb_slave.const_address", "u_apb_slave.request_wdata", "u_apb_slave.request_write"]
+to = ["u_config_regs.*"]
+modes = ["func"]
+reason = "the request's word, address and code are held still from before the request rises until the acknowledge is seen, and the fit side takes them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_regs.response"]
+to = ["u_apb_slave.*"]
+modes = ["func"]
+reason = "the read word is held still from before the acknowledge rises until the request falls, and the APB side takes it on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "scan inputs carry no function: with scan_en low every scan multiplexer selects its functional input"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned byte addresses, and the interface specification ignores address bits 1 and 0"
+
+# The outline fixed at RTL freeze, from the first full pass's routed area
+[[goal]]
+figure = "die_area_um2"
+max = 15485632
