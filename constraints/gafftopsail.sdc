@@ -89,10 +89,12 @@ if {$mode eq "func"} {
 
     # Scan chain ends
     # With scan_en low the chains carry no function, so their ends are bounded like
-    # asynchronous ports (no hold check, one fit period at most) instead of timed. The
-    # outputs also get a budget, since the partitions' views carry their arcs.
-    set_max_delay -ignore_clock_latency -from [get_ports scan_in*] $fit_period
-    set_max_delay -ignore_clock_latency -to [get_ports scan_out*] $fit_period
+    # asynchronous ports (no hold check) instead of timed, by the test period that shift
+    # gives them: shift's hold repair pads the paths into the partitions' scan inputs
+    # beyond a fit period. The outputs also get a budget, since the partitions' views
+    # carry their arcs.
+    set_max_delay -ignore_clock_latency -from [get_ports scan_in*] $test_period
+    set_max_delay -ignore_clock_latency -to [get_ports scan_out*] $test_period
     set_false_path -hold -from [get_ports scan_in*]
     set_false_path -hold -to [get_ports scan_out*]
     set_output_delay {*}$fit -max 0.0 [get_ports scan_out*]

@@ -121,7 +121,7 @@ build/gafftopsail/final.gds: build/fit_partition/final.gds
 # The driving cell would be counted into every arc of the views. scan_en is left free, so
 # that the views hold the scan paths that the top times in shift and capture, and the
 # scan outputs' arcs, which a held scan_en would make constant.
-build/fit_partition/views/views.sdc: constraints/fit_partition.sdc
+build/fit_partition/views/views.sdc: constraints/fit_partition.sdc flow/flow.mk
 	@mkdir -p $(@D)
 	@sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis .*scan_en/d' $< > $@
 
@@ -196,7 +196,7 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 	cp $< $@
 
 # Timing views from constraints without the driving cell, which would be counted into every arc
-$(HANDOFF)/views/%.sdc: constraints/%.sdc
+$(HANDOFF)/views/%.sdc: constraints/%.sdc flow/flow.mk
 	@mkdir -p $(@D)
 	@sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis .*scan_en/d' $< > $@
 

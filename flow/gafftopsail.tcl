@@ -57,12 +57,15 @@ set supply_pin_layer TopMetal2
 # TopMetal1 straps stand in the spine, the channels and the margins, since the partitions own
 # TopMetal1; TopMetal2 straps cross the whole die and join the partitions' TopMetal1
 # pins. Each rail has three taps on the north edge and three on the south, the middle
-# south ones beside the signal pins at the spine's foot.
+# south ones beside the signal pins at the spine's foot. Each tap feeds one strap, which
+# carries its current along the edge until the grid spreads it: with 6 um straps and
+# the partitions drawing their own runs' power, sign-off read 2.34% of drop on VDD, most
+# of it within a few hundred um of the taps, so the TopMetal2 straps are 18 um wide.
 set rail_width 0.44
 set top1_width 4.0
 set top1_pitch 30.0
 set top1_offset 7.5
-set top2_width 6.0
+set top2_width 18.0
 set top2_pitch 60.0
 set top2_offset 20.0
 set tap_shares {top {0.1667 0.5 0.8333} bottom {0.1667 0.55 0.8333}}

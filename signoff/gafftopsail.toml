@@ -39,6 +39,15 @@ sdc = ["constraints/gafftopsail.sdc"]
 name = "capture"
 sdc = ["constraints/gafftopsail.sdc"]
 
+# In func the scan outputs carry no function: the partitions' and the top's gates hold
+# them low while scan_en is. They get the whole period, against the fit clock.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
