@@ -116,7 +116,7 @@ eqcheck-$(1): build/$(1)/synth.v $(5)
 	@$(PYTHON) tools/netlist_edit.py $(5) -o build/eqcheck/$(1)/inputs/netlist.v --top $(1) --remove-port scan_out
 	@cp -r build/$(1)/synthesis/stages build/eqcheck/$(1)/inputs/stages
 	@sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(EQCHECK_THREADS)|g' -e 's|@BUDGET@|$(EQCHECK_BUDGET_S)|g' \
-	    -e "s|@LIBS@|$(foreach lib,$(3),'$(lib)',)|" -e "s|@CLOCKS@|$(foreach clock,$(6),'$(clock)',)|" \
+	    -e "s|@LIBS@|$(foreach lib,$(3),'$(or $(realpath $(lib)),$(lib))',)|" -e "s|@CLOCKS@|$(foreach clock,$(6),'$(clock)',)|" \
 	    -e 's|,\]|]|g' tools/eqcheck/$(1).yaml > build/eqcheck/$(1)/job.yaml
 	@cd "$$$$(realpath build/eqcheck/$(1))" && start=$$$$(date +%s) && \
 	    { timeout $$$$(($(EQCHECK_BUDGET_S) + 300)) $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; } ; \
