@@ -1,0 +1,33 @@
+name,figure,value
+fit_partition,cell_area_um2,1.05038e+06
+fit_partition,core_area_um2,3.00946e+06
+fit_partition,die_area_um2,3.03029e+06
+fit_partition,excepted_endpoints,0
+fit_partition,exceptions,2
+fit_partition,hold_slack_ns,0.084496
+fit_partition,period_ns,8.3166
+fit_partition,power_mw,54.7986
+fit_partition,setup_slack_ns,0.110692
+fit_partition,synth_cells,51999
+fit_partition,timed_endpoints,54729
+fit_partition,wire_length_um,5.37525e+06
+gafftopsail,bench_cycles_per_candidate,5.979
+gafftopsail,bench_idle_from_ns,117235
+gafftopsail,bench_idle_to_ns,118066
+gafftopsail,bench_lanes,4
+gafftopsail,bench_steady_from_ns,121073
+gafftopsail,bench_steady_to_ns,132956
+gafftopsail,cell_area_um2,543582
+gafftopsail,core_area_um2,1.5312e+07
+gafftopsail,die_area_um2,1.54856e+07
+gafftopsail,excepted_endpoints,2904
+gafftopsail,exceptions,12
+gafftopsail,hold_slack_ns,0.019747
+gafftopsail,lane_cycles_per_candidate,23.916
+gafftopsail,max_delays_ns,8.3166
+gafftopsail,period_ns,8.3166
+gafftopsail,power_mw,258.338
+gafftopsail,setup_slack_ns,0.431583
+gafftopsail,synth_cells,19177
+gafftopsail,timed_endpoints,33954
+gafftopsail,wire_length_um,3.64543e+06
