@@ -98,12 +98,12 @@ specification's section on outline sizes): the partition is 1,984.32 x
 first set before the database was read, which replaced them; the last round
 sets them before each extraction.
 
-================================= ============== ============== ==============
-Partition, slow setup (ns)        Before ECO     After ECO      Sign-off
-================================= ============== ============== ==============
-Round 2 (nominal cuts, margin 0.05) -0.473       +0.059         -0.135
-Round 4 (priced cuts, margin 0.10)  -0.667       +0.140         +0.111
-================================= ============== ============== ==============
+============================================ ========== ========= ========
+Partition, slow setup (ns)                   Before ECO After ECO Sign-off
+============================================ ========== ========= ========
+Round 2 (upper cuts free, ECO margin 0.05)   -0.473     +0.059    -0.135
+Round 4 (upper cuts priced, ECO margin 0.10) -0.667     +0.140    +0.111
+============================================ ========== ========= ========
 
 The partition's whole run on round 4 (``signoff run signoff/fit_partition.toml
 --record``) gave SIGNOFF OPEN: 24 checks pass, and bench, coverage, mutants,
@@ -167,3 +167,24 @@ routed netlist). Excerpt of the check lines:
 
 The top's hold buffers rose from 3.44% to 8.45% once the partitions' views
 carried the scan paths and the shift-mode ECO padded them.
+
+The top's whole run on round 5, after the partition's own run on the same
+GDS (``signoff run signoff/gafftopsail.toml --record``), gave SIGNOFF FAIL:
+25 checks pass, DRC and LVS among them with the partition as a signed-off
+block, and mutants and levels are open. Func setup +0.456 ns at the slow
+corner, hold +0.034 ns (shift and capture), power 258.9 mW.
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/slow_1p08V_125C: 2 pins over; worst rebuffer11785/A 2.652 ns (at most 2.507),
+                      u_cand_distributor.entry_data[28]$_DFFE_PP_/RESET_B 2.569 ns (at most 2.507)
+   FAIL  slack        fail setup/shift/slow_1p08V_125C: -0.040016 ns, u_clock_control.release_count[1]$_DFFE_PP0P_/Q
+                      to u_clock_control.gen_part_clock[0].u_clock_gate.u_cell/GATE (and the same in capture)
+   FAIL  ir           fail drop/VDD: 1.1191 % (at most 0.8), 13.4 mV at _21155_ (53.281, 1640.94)
+                      fail drop/VSS: 1.0556 % (at most 0.8), 12.7 mV at u_part2 (1044.42, 822.971)
+   OPEN  mutants      22 of 30 caught; survivors were not tried for equivalence (the design is too large)
+   OPEN  levels       build/signoff/fit_partition/report.json says OPEN
+
+These stand in the pending list. The next steps are a slew margin in the
+routed ECO, setup repair in the test-mode ECO, and a grid that brings each
+tap's current into more than one strap.

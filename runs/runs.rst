@@ -5,21 +5,34 @@ Each row is one run of the flow from a clean build. Slack is at the slow
 corner with 5% OCV and 0.25 ns setup uncertainty. Before routing, wires are
 estimated and the clocks are ideal.
 
-============================ ============= ================ ========= ======== ====== ======== ===== ==================
-Run                          Level         Stage reached    WNS (ns)  TNS (ns) Hold   Overflow DRC   Cell area (um2)
-============================ ============= ================ ========= ======== ====== ======== ===== ==================
-First synthesis              fit_partition synthesis        -2.26     n/a      n/a    n/a      n/a   896,399 (54,352
-                                                            (ideal)                                      logic cells)
-First synthesis              gafftopsail   synthesis        -0.89     n/a      n/a    n/a      n/a   342,003 (17,266
-                                                            (ideal)                                      logic cells)
-Engine revision              fit_partition synthesis        -1.20     n/a      n/a    n/a      n/a   839,937 (50,520
-                                                            (ideal)                                      logic cells)
-Trial placement              fit_partition detailed place   0.000     0.000    n/a    n/a      n/a   1,102,126
-Trial placement              gafftopsail   detailed place   0.000     0.000    n/a    n/a      n/a   454,081
-Latency revision             fit_partition synthesis        -1.63     n/a      n/a    n/a      n/a   815,546 (50,043
-                                                            (ideal)                                      logic cells)
-Latency revision             fit_partition detailed place   0.000     0.000    n/a    n/a      n/a   995,850
-============================ ============= ================ ========= ======== ====== ======== ===== ==================
+================== ============= ============== ======== ======== ====== ======== ====== ===============
+Run                Level         Stage reached  WNS (ns) TNS (ns) Hold   Overflow DRC    Cell area (um2)
+================== ============= ============== ======== ======== ====== ======== ====== ===============
+First synthesis    fit_partition synthesis      -2.26    n/a      n/a    n/a      n/a    896,399 (54,352
+                                                (ideal)                                  logic cells)
+First synthesis    gafftopsail   synthesis      -0.89    n/a      n/a    n/a      n/a    342,003 (17,266
+                                                (ideal)                                  logic cells)
+Engine revision    fit_partition synthesis      -1.20    n/a      n/a    n/a      n/a    839,937 (50,520
+                                                (ideal)                                  logic cells)
+Trial placement    fit_partition detailed place 0.000    0.000    n/a    n/a      n/a    1,102,126
+Trial placement    gafftopsail   detailed place 0.000    0.000    n/a    n/a      n/a    454,081
+Latency revision   fit_partition synthesis      -1.63    n/a      n/a    n/a      n/a    815,546 (50,043
+                                                (ideal)                                  logic cells)
+Latency revision   fit_partition detailed place 0.000    0.000    n/a    n/a      n/a    995,850
+Full pass, round 1 fit_partition sign-off (GDS) -0.117   -0.307   -0.012 0        0      1,085,200
+Full pass, round 1 gafftopsail   sign-off (GDS) 0.000    0.000    -0.208 0        16,384 538,220
+                                                                                  (SRAM
+                                                                                  cells)
+Full pass, round 4 fit_partition sign-off (GDS) 0.000    0.000    +0.084 0        0      1,050,378
+                                                (+0.111)
+Full pass, round 4 gafftopsail   sign-off (GDS) 0.000    0.000    +0.020 0        0      543,582
+                                                (+0.432)
+Full pass, round 5 gafftopsail   sign-off (GDS) -0.040   -0.040   +0.034 0        0      553,983
+                                                (test
+                                                modes;
+                                                func
+                                                +0.456)
+================== ============= ============== ======== ======== ====== ======== ====== ===============
 
 Records:
 
@@ -27,3 +40,9 @@ Records:
 * ``runs/trial_placement.rst``: both levels placed on the planned floorplans
 * ``runs/engine_revision.rst``: the engine brought within the size limit
 * ``runs/latency_revision.rst``: the partition's waits outside the fit's chains removed
+* ``runs/first_full_pass.rst``: both levels to GDS and whole sign-off runs, the ECO stages,
+  the outlines, and the top's views and grid
+
+From the full pass on, slack is sign-off's (worst slack in brackets where it is
+met), hold is the worst over every mode and corner, overflow is the router's
+violations left, and DRC counts the sign-off deck's markers.
