@@ -9,8 +9,10 @@ PYTHON ?= python3
 # Layout stage scripts run in the router's Tcl shell
 PNR ?= $(LAYPNR) -exit -no_init
 
-# Runs repeat exactly at a fixed thread count
-SYNTH_THREADS := 8
+# Runs repeat exactly at a fixed thread count. Synthesis takes four, as the layout
+# stages do, so that the netlists that the recorded runs were made from are rebuilt as
+# they were; the count is part of the synthesis stamp.
+SYNTH_THREADS := 4
 EQCHECK_THREADS := 4
 EQCHECK_BUDGET_S := 1800
 
