@@ -111,7 +111,11 @@ latches it. A transfer to a partition is presented from a top register, and
 that register is itself one of the enable terms, so the edge that completes
 the transfer is never gated off. Synthesis adds fine-grained clock gates
 with their test enable on ``scan_en``. The root gates take ``test_mode`` as
-their test enable.
+their test enable. Each of the merger's 16 queue entries (128 bits) has a
+``clock_gate`` of its own in the RTL, open only in the cycle that writes the
+entry, with its test enable on ``scan_en``: the entries' write enables come
+from the partitions' ports, which synthesis of the top cannot time, so it
+would gate none of them, and the idle-power limit needs them stopped.
 
 With ``test_mode`` high the muxes select the test clocks. The tester drives
 ``clk_scan_top`` at 0 ns and ``clk_scan_pk`` at ``8(k+1)`` ns within each
@@ -206,7 +210,11 @@ east-west when it stands upright. Metal5 straps cross the flat SRAMs' bars.
 Over the upright SRAMs, vertical TopMetal1 straps cross the bars with via
 stacks down to Metal4, which leaves Metal5 there for signals. The top feeds
 the die from six taps a rail on TopMetal2, three on the north edge and three
-on the south.
+on the south. Each tap goes on as a TopMetal2 trunk across the whole die
+height, which crosses and feeds every horizontal TopMetal2 strap of its rail;
+the outer north and south taps of a rail share one trunk, so each rail has
+four. The trunks carry the north-south current over the partitions, where
+the top has no TopMetal1.
 
 Budgets
 -------

@@ -1,4 +1,4 @@
-// Root clock gate
+// Clock gate with a test enable: a partition's root gate, or a merger queue entry's gate
 
 module clock_gate (
   input  logic clk,

@@ -123,6 +123,7 @@ module gafftopsail (
     .merged_valid      (merged_valid),
     .merged_data       (merged_data),
     .buffer_space      (buffer_space),
+    .scan_en           (scan_en),
     .trk_count         (trk_count),
     .rej_count         (rej_count)
   );

@@ -11,6 +11,7 @@ module track_merger (
   output logic               merged_valid,
   output logic [127:0]       merged_data,
   input  logic               buffer_space,
+  input  logic               scan_en,
   output logic [31:0]        trk_count,
   output logic [31:0]        rej_count
 );
@@ -27,14 +28,33 @@ module track_merger (
   logic               found;
   logic [3:0]         stat_tracks_pin;
   logic [3:0][1:0]    stat_rejects_pin;
+  logic [3:0][3:0]    entry_write;
+  logic [3:0][3:0]    clk_entry;
   logic [2:0]         track_sum;
   logic [3:0]         reject_sum;
 
   // Queue every track as it arrives
-  always_ff @(posedge clk) begin
+  // Each queue entry has its own clock gate, open only in the cycle that writes it, so
+  // that the 2,048 queue bits take no clock while no track arrives.
+  always_comb begin
     for (int part = 0; part < 4; part++) begin
-      if (part_trk_valid[part]) begin
-        queue_entry[part][write_pointer[part]] <= part_trk_data[part];
+      for (int entry = 0; entry < 4; entry++) begin
+        entry_write[part][entry] = part_trk_valid[part] && (write_pointer[part] == entry[1:0]);
+      end
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : gen_queue
+    for (genvar entry = 0; entry < 4; entry++) begin : gen_entry
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (entry_write[part][entry]),
+        .test_enable (scan_en),
+        .clk_gated   (clk_entry[part][entry])
+      );
+
+      always_ff @(posedge clk_entry[part][entry]) begin
+        queue_entry[part][entry] <= part_trk_data[part];
       end
     end
   end
