@@ -69,6 +69,45 @@ while {$gap > 0.5 * $step && $delay_cells < $max_balance_cells} {
 }
 puts [format "flow: %d delay cells at the root of the early tree, %.3f ns left" $delay_cells $gap]
 
+# Space the test clocks' edges at the registers
+# The test clocks rise 8 ns apart at their ports, and the test plan wants each region's
+# earliest edge at its registers at least 6 ns after the previous region's latest. The
+# first full pass read the edges of partitions 2 and 3 about 1 ns earlier at their
+# registers than those of partitions 0 and 1, which left 5.992 ns from clk_scan_p1 to
+# clk_scan_p2 at the slow corner. Delay cells at the ports of the early test clocks, ahead
+# of the test clock muxes, where func mode does not pass, move those edges later until
+# each partition's clock pin has gained its share of stagger_delay at the slow corner.
+proc pin_arrival {pin clock scene} {
+    with_output_to_variable text [list report_arrival -scene [$scene name] -digits 6 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "flow: no arrival of $clock at [get_full_name $pin]"
+    }
+    return $late
+}
+set slow_scene [lindex [sta::scenes] 0]
+foreach scene [sta::scenes] { if {[$scene name] eq "slow"} { set slow_scene $scene } }
+set stagger_cells 0
+dict for {clock delay} $stagger_delay {
+    set part [string range $clock end end]
+    set pin [get_pins u_part$part/clk]
+    set start [pin_arrival $pin $clock $slow_scene]
+    set gained 0.0
+    set cells 0
+    while {$gained < $delay && $cells < $max_balance_cells} {
+        set net [[$block findBTerm $clock] getNet]
+        set inst [insert_buffer -buffer_cell $balance_cell -net [$net getName] \
+            -buffer_name test_stagger -net_name test_stagger]
+        [$block findInst [get_name $inst]] setDoNotTouch 1
+        incr cells
+        estimate_parasitics -placement
+        set gained [expr {[pin_arrival $pin $clock $slow_scene] - $start}]
+    }
+    incr stagger_cells $cells
+    puts [format "flow: %d delay cells at %s, its partition's clock pin %.3f ns later at the slow corner" $cells $clock $gained]
+}
+
 # Pad the block inputs that miss hold
 # A scan input runs from its port straight into a partition, whose clock comes from its
 # own test clock port through the root gate and the partition's tree. Func mode bounds

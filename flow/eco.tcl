@@ -5,8 +5,8 @@
 # own extraction leaves out, so this stage times both corners on scaled parasitics and
 # repairs what misses there, on the routed database, before the final stage.
 # Func mode repairs slew, setup and hold; a test mode, in a session of its own after it,
-# repairs hold alone, since constraints of two modes read one after the other leave
-# clocks and delays of both.
+# repairs hold, and setup where the level asks, since constraints of two modes read one
+# after the other leave clocks and delays of both.
 set corners {slow fast}
 set clock_tree_built 1
 source flow/common.tcl
@@ -32,11 +32,100 @@ set before [report_slack "$eco_mode before"]
 remove_fillers
 set_routing_layers -signal $signal_layers
 global_route -start_incremental
+# A level may ask for a slew margin, for setup repair in its test mode too, and for
+# options of its setup repair. Such a level repairs slew again after the timing repairs,
+# whose new buffers can load a net past its limit.
+set slew_args {}
+if {[info exists eco_slew_margin]} { set slew_args [list -slew_margin $eco_slew_margin] }
+if {![info exists eco_setup_args]} { set eco_setup_args {} }
+if {$eco_mode eq "func"} { repair_design {*}$slew_args }
+
+# Split the long wires that still come near the slew limit
+# repair_design cuts no routed wire for its length alone, and a wire of about 2 mm, such
+# as one from the west pins along the channel between the partition rows to the spine,
+# comes near the slow corner's slew limit whatever drives it. Where a level sets
+# eco_split_length, func mode's ECO gives the data loads of such a net that lie farther
+# than that from its driver and see more than eco_split_slew a buffer of their own,
+# placed halfway along, which halves the wire ahead of them.
+proc pin_location {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    set master [[$iterm getInst] getMaster]
+    return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+}
+if {[info exists eco_split_length] && $eco_mode eq "func"} {
+    set slew_target $eco_split_slew
+    set reach [dbu $eco_split_length]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+        set driver ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [pin_location $iterm]; continue }
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        lassign $driver dx dy
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [pin_location $iterm] lx ly
+            if {abs($lx - $dx) + abs($ly - $dy) < $reach} continue
+            if {[[[$iterm getInst] getMaster] getType] ne "CORE" || [[$iterm getInst] isDoNotTouch]} continue
+            set pin [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            if {[get_property $pin is_clock] || [get_property $pin slew_max] < $slew_target} continue
+            lappend far $pin
+            incr sum_x $lx
+            incr sum_y $ly
+        }
+        if {![llength $far]} continue
+        set mx [expr {($dx + $sum_x / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set my [expr {($dy + $sum_y / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        insert_buffer -buffer_cell $eco_split_cell -load_pins $far -location [list $mx $my] \
+            -buffer_name split -net_name split
+        incr split
+    }
+    puts "flow: $split long nets split halfway for slew (target [format %.3f $slew_target] ns)"
+}
+
+# Give each port back its buffer
+# Sign-off wants a buffer or an inverter between every signal port and logic, and a setup
+# repair may take a port's buffer out. A port whose net meets any other cell gets a new
+# buffer.
+set mended 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match clk* [$bterm getName]]} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getType] ne "CORE" || [regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]]} continue
+        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} { set bare 1 }
+        if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} { set bare 1 }
+    }
+    if {!$bare} continue
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+        -buffer_name [$bterm getName]_eco_port_buffer -net_name [$bterm getName]_eco_buffered
+    incr mended
+    puts "flow: port [$bterm getName] had no buffer, and gets one"
+}
+
 if {$eco_mode eq "func"} {
-    repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_args
+} elseif {[info exists eco_test_setup_margin]} {
+    repair_timing -setup -setup_margin $eco_test_setup_margin {*}$eco_setup_args
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+if {[info exists eco_slew_margin]} { repair_design {*}$slew_args }
+
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -57,10 +57,14 @@ set supply_pin_layer TopMetal2
 # TopMetal1 straps stand in the spine, the channels and the margins, since the partitions own
 # TopMetal1; TopMetal2 straps cross the whole die and join the partitions' TopMetal1
 # pins. Each rail has three taps on the north edge and three on the south, the middle
-# south ones beside the signal pins at the spine's foot. Each tap feeds one strap, which
-# carries its current along the edge until the grid spreads it: with 6 um straps and
-# the partitions drawing their own runs' power, sign-off read 2.34% of drop on VDD, most
-# of it within a few hundred um of the taps, so the TopMetal2 straps are 18 um wide.
+# south ones beside the signal pins at the spine's foot. With 6 um straps and the
+# partitions drawing their own runs' power, sign-off read 2.34% of drop on VDD, most of it
+# within a few hundred um of the taps, where each tap fed one strap, so the TopMetal2
+# straps are 18 um wide. That left 1.12%, growing from the edges to the die's middle row,
+# since north-south current had only the TopMetal1 straps of the spine and the margins.
+# Each tap now goes on as a TopMetal2 trunk across the whole die height (four a rail, the
+# outer north and south taps sharing one): on the first full pass's routed top, the
+# trunks took sign-off's drop on VDD from 1.12% to 0.72% of the supply.
 set rail_width 0.44
 set top1_width 4.0
 set top1_pitch 30.0
@@ -108,6 +112,24 @@ set setup_margin 0.0
 # The routed ECO repairs to these on parasitics scaled to each corner
 set eco_setup_margin 0.10
 set eco_hold_margin 0.03
+# The first full pass left two pins of the fit reset's distribution over the slow
+# corner's slew limit at sign-off (2.652 ns against 2.507 ns), after the ECO's setup
+# repair had loaded their nets, and one test-mode path from u_clock_control.release_count
+# to partition 0's root gate 0.040 ns short in shift and capture. So the top repairs slew
+# to 10% inside the limit, once more after the timing repairs, and repairs setup in its
+# test-mode ECO too.
+set eco_slew_margin 10
+set eco_test_setup_margin 0.05
+# Some nets run about 2 mm from the west pins along the channel between the partition
+# rows to the spine; on the first full pass with the trunks, such wires read up to 3.4 ns
+# of slew at sign-off, and repair cannot cut a routed wire. The ECO splits them halfway
+# where a load sees over 2.25 ns, 90% of the kit's slow-corner limit of 2.507 ns.
+set eco_split_length 800.0
+set eco_split_slew 2.25
+set eco_split_cell sg13g2_buf_8
+# The tree and routing stages' setup repairs take the buffers of some input ports out;
+# the ECO gives them back ahead of its own setup repair, which then keeps every buffer.
+set eco_setup_args {-skip_buffer_removal}
 # The final stage starts from the test mode's ECO
 set final_from 7_eco_test
 set port_buffer sg13g2_buf_4
@@ -128,4 +150,9 @@ set test_balance {capture clk_scan_top u_clock_control.u_clock_mux_apb.u_cell}
 set balance_cell sg13g2_dlygate4sd1_1
 set max_balance_cells 24
 set pad_cell sg13g2_dlygate4sd3_1
+# Test clock stagger: delay that the test clocks of partitions 2 and 3 gain at the slow
+# corner, from the first full pass's stagger check (5.992 ns from clk_scan_p1 to
+# clk_scan_p2, limit 6 ns; clk_scan_p2 to clk_scan_p3 7.164 ns and clk_scan_p3 to
+# clk_scan_top 8.665 ns, which the delay leaves apart by the same and 0.5 ns less)
+set stagger_delay {clk_scan_p2 0.5 clk_scan_p3 0.5}
 set max_pad_cells 10

@@ -33,12 +33,15 @@ add_pdn_connect -grid upright_sram -layers {Metal4 TopMetal1}
 
 pdngen
 
-# Add the supply taps
-# Each tap runs on TopMetal2 from its rail's outermost full-length strap to the die edge.
-# Every strap piece of the other rail that a tap crosses is cut there, with its vias.
+# Add the supply taps and their trunks
+# Each tap is a supply pin on TopMetal2 from the die edge to its rail's outermost
+# full-length strap, and goes on as a trunk across the whole die height, so that it feeds
+# every strap of its rail that it crosses. The trunks carry the north-south current that
+# TopMetal1 can carry only in the spine and the margins. Every strap piece of the other
+# rail that a trunk crosses is cut there, with its vias.
 set layer [[[ord::get_db] getTech] findLayer TopMetal2]
 
-# Keep the wide-metal spacing of TopMetal2 between a tap and the cut strap
+# Keep the wide-metal spacing of TopMetal2 between a trunk and the cut strap
 set spacing [dbu 6.0]
 set half_tap [expr {[dbu $tap_width] / 2}]
 set die [$block getDieArea]
@@ -71,56 +74,60 @@ proc cut_strap {strap gap0 gap1} {
     if {$gap1 < $x1} { odb::dbSBox_create $owner $layer $gap1 $y0 $x1 $y1 STRIPE }
 }
 
+# Place the pins: each reaches from its edge to the outermost full-length strap of its rail
+set pins {}
+set trunks {}
+set length [expr {[$die dx] / 2}]
 foreach edge {top bottom} {
-    # Find the outermost full-length strap of each rail towards this edge
-    set outer {}
-    set length [expr {[$die dx] / 2}]
-    foreach name {VDD VSS} {
+    foreach name {VDD VSS} sign {-1 1} {
         set boxes [strap_boxes [$block findNet $name] $layer $length]
         set key [expr {$edge eq "top" ? "yMax" : "yMin"}]
         set sorted [lsort -integer -command [list apply {{key a b} { expr {[$a $key] - [$b $key]} }} $key] $boxes]
         set strap [expr {$edge eq "top" ? [lindex $sorted end] : [lindex $sorted 0]}]
-        dict set outer $name [list [$strap yMin] [$strap yMax]]
-    }
-
-    foreach share [dict get $tap_shares $edge] {
-        set middle [expr {round(([$die xMin] + $share * [$die dx]) / $grid) * $grid}]
-        foreach name {VDD VSS} other {VSS VDD} sign {-1 1} {
-            set net [$block findNet $name]
-            lassign [dict get $outer $name] strap_y0 strap_y1
+        if {$edge eq "top"} {
+            set y0 [$strap yMin]
+            set y1 [$die yMax]
+        } else {
+            set y0 [$die yMin]
+            set y1 [$strap yMax]
+        }
+        foreach share [dict get $tap_shares $edge] {
+            set middle [expr {round(([$die xMin] + $share * [$die dx]) / $grid) * $grid}]
             set x [expr {$middle + $sign * 2 * $half_tap}]
-            if {$edge eq "top"} {
-                set y0 $strap_y0
-                set y1 [$die yMax]
-            } else {
-                set y0 [$die yMin]
-                set y1 $strap_y1
-            }
-
-            # Cut the other rail's strap pieces where this tap crosses them
-            set gap0 [expr {$x - $half_tap - $spacing}]
-            set gap1 [expr {$x + $half_tap + $spacing}]
-            foreach piece [strap_boxes [$block findNet $other] $layer] {
-                if {[$piece xMax] <= $gap0 || [$piece xMin] >= $gap1} continue
-                if {[$piece yMax] <= $y0 || [$piece yMin] >= $y1} continue
-                cut_strap $piece $gap0 $gap1
-            }
-
-            # Draw the tap and the pin over it
-            set swire [lindex [$net getSWires] 0]
-            odb::dbSBox_create $swire $layer [expr {$x - $half_tap}] $y0 [expr {$x + $half_tap}] $y1 STRIPE
-            set bterm [$block findBTerm $name]
-            if {$bterm eq "NULL"} {
-                set bterm [odb::dbBTerm_create $net $name]
-                $bterm setIoType INOUT
-                $bterm setSigType [$net getSigType]
-                $bterm setSpecial
-            }
-            set bpin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $bpin $layer [expr {$x - $half_tap}] $y0 [expr {$x + $half_tap}] $y1
-            $bpin setPlacementStatus FIRM
+            lappend pins [list $name $x $y0 $y1]
+            dict set trunks $x $name
         }
     }
+}
+
+# Draw the trunks, each once where a north and a south tap share it
+dict for {x name} $trunks {
+    set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
+    set gap0 [expr {$x - $half_tap - $spacing}]
+    set gap1 [expr {$x + $half_tap + $spacing}]
+    foreach piece [strap_boxes [$block findNet $other] $layer] {
+        if {[$piece xMax] <= $gap0 || [$piece xMin] >= $gap1} continue
+        cut_strap $piece $gap0 $gap1
+    }
+    set swire [lindex [[$block findNet $name] getSWires] 0]
+    odb::dbSBox_create $swire $layer [expr {$x - $half_tap}] [$die yMin] [expr {$x + $half_tap}] [$die yMax] STRIPE
+}
+puts "flow: [dict size $trunks] supply trunks on TopMetal2"
+
+# Draw the pins over the trunks' ends
+foreach pin $pins {
+    lassign $pin name x y0 y1
+    set net [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+        $bterm setIoType INOUT
+        $bterm setSigType [$net getSigType]
+        $bterm setSpecial
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [expr {$x - $half_tap}] $y0 [expr {$x + $half_tap}] $y1
+    $bpin setPlacementStatus FIRM
 }
 
 # Check that every supply pin reaches the grid
