@@ -16,7 +16,7 @@ module track_merger (
   output logic [31:0]        rej_count
 );
 
-  logic [127:0]       queue_entry [4][4];
+  logic [3:0][3:0][127:0] queue_entry;
   logic [3:0][1:0]    write_pointer;
   logic [3:0][1:0]    read_pointer;
   logic [3:0][2:0]    queue_fill;
