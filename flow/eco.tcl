@@ -40,61 +40,6 @@ if {[info exists eco_slew_margin]} { set slew_args [list -slew_margin $eco_slew_
 if {![info exists eco_setup_args]} { set eco_setup_args {} }
 if {$eco_mode eq "func"} { repair_design {*}$slew_args }
 
-# Split the long wires that still come near the slew limit
-# repair_design cuts no routed wire for its length alone, and a wire of about 2 mm, such
-# as one from the west pins along the channel between the partition rows to the spine,
-# comes near the slow corner's slew limit whatever drives it. Where a level sets
-# eco_split_length, func mode's ECO gives the data loads of such a net that lie farther
-# than that from its driver and see more than eco_split_slew a buffer of their own,
-# placed halfway along, which halves the wire ahead of them.
-proc pin_location {iterm} {
-    lassign [[$iterm getInst] getLocation] x y
-    set master [[$iterm getInst] getMaster]
-    return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
-}
-if {[info exists eco_split_length] && $eco_mode eq "func"} {
-    set slew_target $eco_split_slew
-    set reach [dbu $eco_split_length]
-    set split 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
-        set driver ""
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} {
-                set box [[lindex [$bterm getBPins] 0] getBBox]
-                set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-            }
-        }
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [pin_location $iterm]; continue }
-            if {[$iterm isInputSignal]} { lappend loads $iterm }
-        }
-        if {$driver eq "" || ![llength $loads]} continue
-        lassign $driver dx dy
-        set far {}
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $loads {
-            lassign [pin_location $iterm] lx ly
-            if {abs($lx - $dx) + abs($ly - $dy) < $reach} continue
-            if {[[[$iterm getInst] getMaster] getType] ne "CORE" || [[$iterm getInst] isDoNotTouch]} continue
-            set pin [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-            if {[get_property $pin is_clock] || [get_property $pin slew_max] < $slew_target} continue
-            lappend far $pin
-            incr sum_x $lx
-            incr sum_y $ly
-        }
-        if {![llength $far]} continue
-        set mx [expr {($dx + $sum_x / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        set my [expr {($dy + $sum_y / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
-        insert_buffer -buffer_cell $eco_split_cell -load_pins $far -location [list $mx $my] \
-            -buffer_name split -net_name split
-        incr split
-    }
-    puts "flow: $split long nets split halfway for slew (target [format %.3f $slew_target] ns)"
-}
-
 # Give each port back its buffer
 # Sign-off wants a buffer or an inverter between every signal port and logic, and a setup
 # repair may take a port's buffer out. A port whose net meets any other cell gets a new
@@ -125,6 +70,67 @@ if {$eco_mode eq "func"} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 if {[info exists eco_slew_margin]} { repair_design {*}$slew_args }
+
+# Split the long wires that still come near the slew limit
+# repair_design cuts no routed wire for its length alone, and a wire of about 2 mm, such
+# as one from the west pins along the channel between the partition rows to the spine,
+# comes near the slow corner's slew limit whatever drives it. This comes last, since
+# setup repair may move a new buffer back along its wire. Where a level sets
+# eco_split_length, func mode's ECO gives the data loads of such a net that lie farther
+# than that from its driver and see more than eco_split_slew a buffer of their own,
+# placed halfway along, which halves the wire ahead of them.
+proc pin_location {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    set master [[$iterm getInst] getMaster]
+    return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
+}
+if {[info exists eco_split_length] && $eco_mode eq "func"} {
+    set slew_target $eco_split_slew
+    set reach [dbu $eco_split_length]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+        set driver ""
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [pin_location $iterm]; continue }
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        lassign $driver dx dy
+        set far {}
+        set slow_load 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [pin_location $iterm] lx ly
+            if {abs($lx - $dx) + abs($ly - $dy) < $reach} continue
+            set inst [$iterm getInst]
+            if {[$inst isDoNotTouch] || [[$inst getMaster] getType] ni {CORE CORE_ANTENNACELL}} continue
+            set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            # The far end's antenna diodes go behind the new buffer too, or their wire stays
+            if {[[$inst getMaster] getType] eq "CORE" && ![get_property $pin is_clock] \
+                && [get_property $pin slew_max] >= $slew_target} { set slow_load 1 }
+            lappend far $pin
+            incr sum_x $lx
+            incr sum_y $ly
+        }
+        if {!$slow_load} continue
+        set mx [expr {($dx + $sum_x / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        set my [expr {($dy + $sum_y / [llength $far]) / 2.0 / [$block getDbUnitsPerMicron]}]
+        insert_buffer -buffer_cell $eco_split_cell -load_pins $far -location [list $mx $my] \
+            -buffer_name split -net_name split
+        incr split
+    }
+    puts "flow: $split long nets split halfway for slew (target [format %.3f $slew_target] ns)"
+}
+
 
 detailed_placement
 check_placement

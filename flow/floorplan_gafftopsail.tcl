@@ -48,12 +48,15 @@ place_macro -macro_name $north_east -orientation MY -exact -location [list $east
 place_macro -macro_name $south_west -orientation MX -exact -location [list $west_x $south_y]
 place_macro -macro_name $south_east -orientation R180 -exact -location [list $east_x $south_y]
 
-# Keep cells out of the channels beside the spine
+# Keep the placer's cells out of the channels beside the spine
 # The candidate and track buses cross these channels, and cells there would take the
-# tracks that the buses need.
+# tracks that the buses need. The blockages are soft, so that repair can still put
+# buffers there: a bus wire from the west pins to the spine runs about 2 mm along the
+# channel, and with hard blockages the ECO's buffer for its middle landed 1,087 um away.
 set channel_bottom [expr {$south_y + $partition_height}]
 foreach {x0 x1} [list 0 [expr {$west_x + $partition_width}] $east_x $die_width] {
-    odb::dbBlockage_create $block [dbu $x0] [dbu $channel_bottom] [dbu $x1] [dbu $north_y]
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $channel_bottom] [dbu $x1] [dbu $north_y]]
+    $blockage setSoft
 }
 
 # Stand the output buffer SRAMs in the spine, across the merger from each other

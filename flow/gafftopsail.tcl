@@ -56,15 +56,17 @@ set supply_pin_layer TopMetal2
 # Power grid
 # TopMetal1 straps stand in the spine, the channels and the margins, since the partitions own
 # TopMetal1; TopMetal2 straps cross the whole die and join the partitions' TopMetal1
-# pins. Each rail has three taps on the north edge and three on the south, the middle
-# south ones beside the signal pins at the spine's foot. With 6 um straps and the
-# partitions drawing their own runs' power, sign-off read 2.34% of drop on VDD, most of it
-# within a few hundred um of the taps, where each tap fed one strap, so the TopMetal2
-# straps are 18 um wide. That left 1.12%, growing from the edges to the die's middle row,
-# since north-south current had only the TopMetal1 straps of the spine and the margins.
-# Each tap now goes on as a TopMetal2 trunk across the whole die height (four a rail, the
-# outer north and south taps sharing one): on the first full pass's routed top, the
-# trunks took sign-off's drop on VDD from 1.12% to 0.72% of the supply.
+# pins. With 6 um straps and the partitions drawing their own runs' power, sign-off read
+# 2.34% of drop on VDD, most of it within a few hundred um of the taps, where each tap fed
+# one strap, so the TopMetal2 straps are 18 um wide. That left 1.12%, growing from the
+# edges to the die's middle row, since north-south current had only the TopMetal1 straps
+# of the spine and the margins. So each rail has four TopMetal2 trunks across the whole
+# die height, with its six taps (three on the north edge, three on the south) on their
+# ends. A trunk cuts the other rail's straps, so the trunks alternate between the rails,
+# one at each edge of the die: with pairs of trunks at a sixth, a half and five sixths of
+# the width, the strap pieces beyond the outermost trunks had no tap, and the project's
+# IR check read 2.7% of drop there in shift, while sign-off, which takes the partitions'
+# pins for metal, read 0.81% at the worst spot.
 set rail_width 0.44
 set top1_width 4.0
 set top1_pitch 30.0
@@ -72,7 +74,17 @@ set top1_offset 7.5
 set top2_width 18.0
 set top2_pitch 60.0
 set top2_offset 20.0
-set tap_shares {top {0.1667 0.5 0.8333} bottom {0.1667 0.55 0.8333}}
+# Trunks from west to east: rail, place as a share of the die width, edges with a tap
+set trunk_plan {
+    VSS 0.0    {top bottom}
+    VDD 0.1429 {bottom}
+    VSS 0.2857 {top}
+    VDD 0.4286 {top bottom}
+    VSS 0.5714 {top bottom}
+    VDD 0.7143 {top}
+    VSS 0.8571 {bottom}
+    VDD 1.0    {top bottom}
+}
 set tap_width 20.0
 
 # Scan
@@ -128,8 +140,9 @@ set eco_split_length 800.0
 set eco_split_slew 2.25
 set eco_split_cell sg13g2_buf_8
 # The tree and routing stages' setup repairs take the buffers of some input ports out;
-# the ECO gives them back ahead of its own setup repair, which then keeps every buffer.
-set eco_setup_args {-skip_buffer_removal}
+# the ECO gives them back ahead of its own setup repair, which then keeps every buffer
+# and moves no cell, so that the wires that the ECO splits stay split.
+set eco_setup_args {-skip_buffer_removal -skip_cell_moves}
 # The final stage starts from the test mode's ECO
 set final_from 7_eco_test
 set port_buffer sg13g2_buf_4

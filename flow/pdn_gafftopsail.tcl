@@ -33,17 +33,24 @@ add_pdn_connect -grid upright_sram -layers {Metal4 TopMetal1}
 
 pdngen
 
-# Add the supply taps and their trunks
-# Each tap is a supply pin on TopMetal2 from the die edge to its rail's outermost
-# full-length strap, and goes on as a trunk across the whole die height, so that it feeds
-# every strap of its rail that it crosses. The trunks carry the north-south current that
-# TopMetal1 can carry only in the spine and the margins. Every strap piece of the other
-# rail that a trunk crosses is cut there, with its vias.
+# Add the supply trunks and their taps
+# Each trunk runs on TopMetal2 across the whole die height and feeds every strap of its
+# rail that it crosses; it carries the north-south current that TopMetal1 can carry only
+# in the spine and the margins. A trunk cuts the other rail's straps where it crosses
+# them, with their vias, so the straps of a rail fall into pieces between the other
+# rail's trunks, and each piece is fed only if a trunk of its own rail with a tap lies on
+# it. So the trunks alternate between the rails from west to east, the first at the west
+# edge and the last at the east edge, where the other rail's straps end short of them,
+# and every trunk has a tap. The taps are supply pins on TopMetal2 from the die edge to
+# the rail's outermost full-length strap; trunk_plan gives each trunk its rail, its place
+# as a share of the die width (0 and 1 stand 4 um inside the edges) and its taps.
 set layer [[[ord::get_db] getTech] findLayer TopMetal2]
 
 # Keep the wide-metal spacing of TopMetal2 between a trunk and the cut strap
 set spacing [dbu 6.0]
+set min_piece [dbu [expr {2 * $tap_width}]]
 set half_tap [expr {[dbu $tap_width] / 2}]
+set inset [expr {[dbu 4.0] + $half_tap}]
 set die [$block getDieArea]
 set grid [expr {2 * [[ord::get_db_tech] getManufacturingGrid]}]
 
@@ -70,41 +77,62 @@ proc cut_strap {strap gap0 gap1} {
     }
     lassign [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]] x0 y0 x1 y1
     odb::dbSBox_destroy $strap
-    if {$gap0 > $x0} { odb::dbSBox_create $owner $layer $x0 $y0 $gap0 $y1 STRIPE }
-    if {$gap1 < $x1} { odb::dbSBox_create $owner $layer $gap1 $y0 $x1 $y1 STRIPE }
+    # A stub shorter than min_piece would join nothing, so it is left out
+    if {$gap0 - $x0 >= $::min_piece} { odb::dbSBox_create $owner $layer $x0 $y0 $gap0 $y1 STRIPE }
+    if {$x1 - $gap1 >= $::min_piece} { odb::dbSBox_create $owner $layer $gap1 $y0 $x1 $y1 STRIPE }
 }
 
-# Place the pins: each reaches from its edge to the outermost full-length strap of its rail
-set pins {}
-set trunks {}
+# Find the tap's span at each edge: from the rail's outermost full-length strap out
 set length [expr {[$die dx] / 2}]
+set spans {}
 foreach edge {top bottom} {
-    foreach name {VDD VSS} sign {-1 1} {
+    foreach name {VDD VSS} {
         set boxes [strap_boxes [$block findNet $name] $layer $length]
         set key [expr {$edge eq "top" ? "yMax" : "yMin"}]
         set sorted [lsort -integer -command [list apply {{key a b} { expr {[$a $key] - [$b $key]} }} $key] $boxes]
         set strap [expr {$edge eq "top" ? [lindex $sorted end] : [lindex $sorted 0]}]
         if {$edge eq "top"} {
-            set y0 [$strap yMin]
-            set y1 [$die yMax]
+            dict set spans $edge $name [list [$strap yMin] [$die yMax]]
         } else {
-            set y0 [$die yMin]
-            set y1 [$strap yMax]
-        }
-        foreach share [dict get $tap_shares $edge] {
-            set middle [expr {round(([$die xMin] + $share * [$die dx]) / $grid) * $grid}]
-            set x [expr {$middle + $sign * 2 * $half_tap}]
-            lappend pins [list $name $x $y0 $y1]
-            dict set trunks $x $name
+            dict set spans $edge $name [list [$die yMin] [$strap yMax]]
         }
     }
 }
 
-# Draw the trunks, each once where a north and a south tap share it
-dict for {x name} $trunks {
+# Place the trunks and check that they alternate, with one at each edge
+set trunks {}
+set pins {}
+set taps {VDD 0 VSS 0}
+foreach {name share edges} $trunk_plan {
+    if {$share <= 0.0} {
+        set x [expr {[$die xMin] + $inset}]
+    } elseif {$share >= 1.0} {
+        set x [expr {[$die xMax] - $inset}]
+    } else {
+        set x [expr {round(([$die xMin] + $share * [$die dx]) / $grid) * $grid}]
+    }
+    if {![llength $edges]} { error "pdn: the trunk of $name at $share has no tap" }
+    lappend trunks [list $x $name $share]
+    foreach edge $edges {
+        lassign [dict get $spans $edge $name] y0 y1
+        lappend pins [list $name $x $y0 $y1]
+        dict incr taps $name
+    }
+}
+set trunks [lsort -integer -index 0 $trunks]
+set previous ""
+foreach trunk $trunks {
+    if {[lindex $trunk 1] eq $previous} { error "pdn: two trunks of $previous side by side, at [lindex $trunk 2]" }
+    set previous [lindex $trunk 1]
+}
+if {[lindex $trunks 0 2] > 0.0 || [lindex $trunks end 2] < 1.0} { error "pdn: the outermost trunks must stand at the edges" }
+
+# Draw the trunks
+foreach trunk $trunks {
+    lassign $trunk x name share
     set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
-    set gap0 [expr {$x - $half_tap - $spacing}]
-    set gap1 [expr {$x + $half_tap + $spacing}]
+    set gap0 [expr {$share <= 0.0 ? [$die xMin] : $x - $half_tap - $spacing}]
+    set gap1 [expr {$share >= 1.0 ? [$die xMax] : $x + $half_tap + $spacing}]
     foreach piece [strap_boxes [$block findNet $other] $layer] {
         if {[$piece xMax] <= $gap0 || [$piece xMin] >= $gap1} continue
         cut_strap $piece $gap0 $gap1
@@ -112,7 +140,7 @@ dict for {x name} $trunks {
     set swire [lindex [[$block findNet $name] getSWires] 0]
     odb::dbSBox_create $swire $layer [expr {$x - $half_tap}] [$die yMin] [expr {$x + $half_tap}] [$die yMax] STRIPE
 }
-puts "flow: [dict size $trunks] supply trunks on TopMetal2"
+puts "flow: [llength $trunks] supply trunks on TopMetal2, [dict get $taps VDD] taps on VDD and [dict get $taps VSS] on VSS"
 
 # Draw the pins over the trunks' ends
 foreach pin $pins {
