@@ -32,6 +32,10 @@ Full pass, round 5 gafftopsail   sign-off (GDS) -0.040   -0.040   +0.034 0      
                                                 modes;
                                                 func
                                                 +0.456)
+Top closure        fit_partition sign-off (GDS) 0.000    0.000    +0.084 0        0      1,050,378
+                                                (+0.111)
+Top closure        gafftopsail   sign-off (GDS) 0.000    0.000    +0.088 0        0      491,026
+                                                (+0.061)
 ================== ============= ============== ======== ======== ====== ======== ====== ===============
 
 Records:
@@ -42,6 +46,8 @@ Records:
 * ``runs/latency_revision.rst``: the partition's waits outside the fit's chains removed
 * ``runs/first_full_pass.rst``: both levels to GDS and whole sign-off runs, the ECO stages,
   the outlines, and the top's views and grid
+* ``runs/top_closure.rst``: the top's grid trunks, slew and port repair in the ECO, test-mode
+  setup, stagger and the merger's clock gates, judged by one clean ``make signoff``
 
 From the full pass on, slack is sign-off's (worst slack in brackets where it is
 met), hold is the worst over every mode and corner, overflow is the router's

@@ -17,17 +17,17 @@ gafftopsail,bench_idle_to_ns,118066
 gafftopsail,bench_lanes,4
 gafftopsail,bench_steady_from_ns,121073
 gafftopsail,bench_steady_to_ns,132956
-gafftopsail,cell_area_um2,553983
+gafftopsail,cell_area_um2,491026
 gafftopsail,core_area_um2,1.5312e+07
 gafftopsail,die_area_um2,1.54856e+07
-gafftopsail,excepted_endpoints,2874
+gafftopsail,excepted_endpoints,2870
 gafftopsail,exceptions,12
-gafftopsail,hold_slack_ns,0.033985
+gafftopsail,hold_slack_ns,0.087868
 gafftopsail,lane_cycles_per_candidate,23.916
 gafftopsail,max_delays_ns,48.3166
 gafftopsail,period_ns,8.3166
-gafftopsail,power_mw,258.901
-gafftopsail,setup_slack_ns,-0.040016
-gafftopsail,synth_cells,19176
-gafftopsail,timed_endpoints,34013
-gafftopsail,wire_length_um,3.73195e+06
+gafftopsail,power_mw,243.085
+gafftopsail,setup_slack_ns,0.061306
+gafftopsail,synth_cells,14407
+gafftopsail,timed_endpoints,34059
+gafftopsail,wire_length_um,3.45295e+06
