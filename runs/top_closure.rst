@@ -132,5 +132,5 @@ on the earlier layouts (5.64 to 6.78 ns), which leaves 5.752 ns from
 -0.213 ns on one output end, which sign-off passes with the partitions
 timed by their views.
 
-Not done in this round: ``make own-checks-selftest`` was not run again; the
-self-tests of the unchanged checks ran on the first full pass.
+``make own-checks-selftest`` on the same build: 9 passed, 0 failed; each own
+check fails on its bad input for the reason it was given (3.5 minutes).
