@@ -63,6 +63,13 @@ set resets [get_ports {rst_fit_n rst_apb_n}]
 set_max_delay -ignore_clock_latency -from $resets $fit_period
 set_false_path -hold -from $resets
 
+# Margin on the fit outputs' budgets, which the layout's ECO alone sets
+# The flat timing check measures the budgets from the mean clock arrival of every
+# register, the partitions' included, which reach their registers about 1 ns before the
+# top's latest ones; the ECO closes the outputs with this margin so that they also meet
+# the flat budget. Sign-off reads the budgets as they stand.
+set output_margin [expr {[info exists ::output_margin] ? $::output_margin : 0.0}]
+
 if {$mode eq "func"} {
     set fit [at_mean_arrival clk_fit]
     set apb [at_mean_arrival clk_apb]
@@ -70,13 +77,13 @@ if {$mode eq "func"} {
     # Candidate port, west edge
     set_input_delay {*}$fit -max 3.7 [get_ports {cand_valid cand_data*}]
     set_input_delay {*}$fit -min 0.0 [get_ports {cand_valid cand_data*}]
-    set_output_delay {*}$fit -max 3.7 [get_ports cand_ready]
+    set_output_delay {*}$fit -max [expr {3.7 + $output_margin}] [get_ports cand_ready]
     set_output_delay {*}$fit -min 0.0 [get_ports cand_ready]
 
     # Fitted-track port, east edge
     set_input_delay {*}$fit -max 3.3 [get_ports trk_ready]
     set_input_delay {*}$fit -min 0.0 [get_ports trk_ready]
-    set_output_delay {*}$fit -max 3.3 [get_ports {trk_valid trk_data*}]
+    set_output_delay {*}$fit -max [expr {3.3 + $output_margin}] [get_ports {trk_valid trk_data*}]
     set_output_delay {*}$fit -min 0.0 [get_ports {trk_valid trk_data*}]
 
     # APB slave

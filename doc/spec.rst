@@ -121,7 +121,11 @@ With ``test_mode`` high the muxes select the test clocks. The tester drives
 ``clk_scan_top`` at 0 ns and ``clk_scan_pk`` at ``8(k+1)`` ns within each
 40 ns period, in both ``shift`` and ``capture``. After the trees the edges of
 different regions stay at least 6 ns apart, which leaves 2 ns for the spread
-of tree latencies between regions.
+of tree latencies between regions. The test clocks' port nets are repaired as
+data in func mode, which moves their latencies, so the layout balances the
+gaps last, in the test-mode ECO: delay cells go in at the ports of the later
+regions until the closest pair is 6.8 ns apart as the top's timing reads it
+through the partitions' views.
 
 Modes
 -----

@@ -32,6 +32,116 @@ set before [report_slack "$eco_mode before"]
 remove_fillers
 set_routing_layers -signal $signal_layers
 global_route -start_incremental
+
+# Space the test clocks' edges at the registers
+# The test clocks rise 8 ns apart at their ports, and each region's earliest edge at its
+# registers must come at least 6 ns after the previous region's latest. The func ECO
+# buffers and splits the test clocks' port nets as data, since func mode does not time
+# them as clocks, so their latencies move from layout to layout; on the first routed top
+# partition 0's clock pin came 1.1 ns after partition 1's. A level that sets
+# stagger_edges therefore balances here, in its test-mode ECO after every func repair
+# and ahead of the test mode's own: while the closest pair of regions is nearer than
+# stagger_target, delay cells go in at the ports of the later one and of as many regions
+# after it as gives the widest closest gap. The partitions' own tree delay comes from
+# their views. The gaps are read on the extracted wires, and each cell's delay from the
+# placement estimate. The new cells are routed and the wires extracted again before the
+# repairs, which then pad the scan inputs that the later clocks leave short of hold.
+proc clock_span {clock scene} {
+    with_output_to_variable text [list report_clock_latency -include_internal_latency \
+        -clocks [get_clocks $clock] -scenes $scene -digits 4]
+    set rise [string first "rise -> rise" $text]
+    if {$rise < 0 || ![regexp {\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency} [string range $text $rise end] -> early late]} {
+        error "flow: no latency of $clock at registers"
+    }
+    return [list $early $late]
+}
+proc stagger_spans {} {
+    set spans {}
+    foreach scene [sta::scenes] {
+        foreach {clock edge} $::stagger_edges { dict set spans [$scene name] $clock [clock_span $clock [$scene name]] }
+    }
+    return $spans
+}
+proc shifted_spans {spans clock shifts} {
+    dict for {scene found} $spans {
+        lassign [dict get $found $clock] early late
+        set shift [dict get $shifts $scene]
+        dict set spans $scene $clock [list [expr {$early + $shift}] [expr {$late + $shift}]]
+    }
+    return $spans
+}
+proc closest_gap {spans} {
+    set worst {1e9 "" "" ""}
+    set clocks [dict keys $::stagger_edges]
+    dict for {scene found} $spans {
+        for {set index 0} {$index < [llength $clocks]} {incr index} {
+            set this [lindex $clocks $index]
+            set next [lindex $clocks [expr {($index + 1) % [llength $clocks]}]]
+            set edge [dict get $::stagger_edges $this]
+            set next_edge [dict get $::stagger_edges $next]
+            if {$next_edge <= $edge} { set next_edge [expr {$next_edge + $::stagger_period}] }
+            lassign [dict get $found $this] _ late
+            lassign [dict get $found $next] next_early _
+            set gap [expr {$next_edge + $next_early - $edge - $late}]
+            if {$gap < [lindex $worst 0]} { set worst [list $gap $this $next $scene] }
+        }
+    }
+    return $worst
+}
+if {$eco_mode ne "func" && [info exists stagger_edges]} {
+    set spans [stagger_spans]
+    set worst [closest_gap $spans]
+    puts [format "flow: closest test clock edges %.3f ns apart, %s to %s at %s" {*}$worst]
+    estimate_parasitics -placement
+    set shifts [dict create {*}[concat {*}[lmap scene [sta::scenes] { list [$scene name] $stagger_step }]]]
+    set stagger_cells 0
+    set clocks [dict keys $stagger_edges]
+    while {[lindex $worst 0] < $stagger_target && $stagger_cells < $max_stagger_cells} {
+        # Delay the later region of the closest pair, with as many regions after it as
+        # gives the widest closest gap
+        set first [lsearch $clocks [lindex $worst 2]]
+        set best $worst
+        set best_run {}
+        set run {}
+        for {set count 0} {$count < [llength $clocks] - 1} {incr count} {
+            lappend run [lindex $clocks [expr {($first + $count) % [llength $clocks]}]]
+            set expected $spans
+            foreach clock $run { set expected [shifted_spans $expected $clock $shifts] }
+            set expected [closest_gap $expected]
+            if {[lindex $expected 0] > [lindex $best 0]} { set best $expected; set best_run $run }
+        }
+        if {![llength $best_run]} {
+            puts [format "flow: no run of delay cells from %s widens the closest gap, so none goes in" [lindex $worst 2]]
+            break
+        }
+        foreach clock $best_run {
+            set before [lmap scene [sta::scenes] { lindex [clock_span $clock [$scene name]] 0 }]
+            set net [[$block findBTerm $clock] getNet]
+            set inst [insert_buffer -buffer_cell $balance_cell -net [$net getName] \
+                -buffer_name eco_stagger -net_name eco_stagger]
+            [$block findInst [get_name $inst]] setDoNotTouch 1
+            incr stagger_cells
+            estimate_parasitics -placement
+            foreach scene [sta::scenes] early $before {
+                dict set shifts [$scene name] [expr {[lindex [clock_span $clock [$scene name]] 0] - $early}]
+            }
+            set spans [shifted_spans $spans $clock $shifts]
+        }
+        set worst [closest_gap $spans]
+        puts [format "flow: delay cells at %s, closest edges %.3f ns apart, %s to %s at %s" \
+            [join $best_run ", "] {*}$worst]
+    }
+    foreach {clock edge} $stagger_edges { [[$block findBTerm $clock] getNet] setDoNotTouch 1 }
+    puts "flow: $stagger_cells delay cells at the test clocks' ports"
+    if {$stagger_cells} {
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -output_drc $build/${eco_stage}_stagger_drc.rpt -verbose 1
+        read_corner_parasitics $eco_stage
+        global_route -start_incremental
+    }
+}
+
 # A level may ask for a slew margin, for setup repair in its test mode too, and for
 # options of its setup repair. Such a level repairs slew again after the timing repairs,
 # whose new buffers can load a net past its limit.
@@ -64,7 +174,16 @@ foreach bterm [$block getBTerms] {
 }
 
 if {$eco_mode eq "func"} {
+    # A level may close its fit outputs with a margin on their budgets (see its constraints)
+    if {[info exists eco_output_margin]} {
+        set ::output_margin $eco_output_margin
+        read_timing
+    }
     repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_setup_args
+    if {[info exists eco_output_margin]} {
+        set ::output_margin 0.0
+        read_timing
+    }
 } elseif {[info exists eco_test_setup_margin]} {
     repair_timing -setup -setup_margin $eco_test_setup_margin {*}$eco_setup_args
 }
@@ -150,6 +269,9 @@ puts $channel "antenna_violations $antennas"
 close $channel
 read_corner_parasitics $eco_stage
 set after [report_slack "$eco_mode after"]
+if {$eco_mode ne "func" && [info exists stagger_edges]} {
+    puts [format "flow: closest test clock edges after routing %.3f ns apart, %s to %s at %s" {*}[closest_gap [stagger_spans]]]
+}
 set channel [open $build/$eco_stage.txt w]
 puts $channel "before $before"
 puts $channel "after $after"

@@ -124,6 +124,12 @@ set setup_margin 0.0
 # The routed ECO repairs to these on parasitics scaled to each corner
 set eco_setup_margin 0.10
 set eco_hold_margin 0.03
+# The flat timing check counts the output budgets from the mean clock arrival of every
+# register, the partitions' included, which lies about 0.8 ns before the top's own: it
+# read cand_ready 0.093 ns short where the top's timing gave +0.719 ns, after an ECO
+# with a margin of 0.4 ns. The ECO's setup repair closes the fit outputs with this much
+# more.
+set eco_output_margin 1.0
 # The first full pass left two pins of the fit reset's distribution over the slow
 # corner's slew limit at sign-off (2.652 ns against 2.507 ns), after the ECO's setup
 # repair had loaded their nets, and one test-mode path from u_clock_control.release_count
@@ -168,4 +174,13 @@ set pad_cell sg13g2_dlygate4sd3_1
 # clk_scan_p2, limit 6 ns; clk_scan_p2 to clk_scan_p3 7.164 ns and clk_scan_p3 to
 # clk_scan_top 8.665 ns, which the delay leaves apart by the same and 0.5 ns less)
 set stagger_delay {clk_scan_p2 0.5 clk_scan_p3 0.5}
+# The test-mode ECO balances the edges again once func mode's repairs are done. It reads
+# the partitions' registers through their views, which put each partition's spread about
+# 0.15 ns narrower than the flat check does, so it aims 0.8 ns above the 6 ns.
+set stagger_edges {clk_scan_top 0.0 clk_scan_p0 8.0 clk_scan_p1 16.0 clk_scan_p2 24.0 clk_scan_p3 32.0}
+set stagger_period 40.0
+set stagger_target 6.8
+set max_stagger_cells 24
+# First guess of a delay cell's delay at each corner, before one has gone in
+set stagger_step 0.15
 set max_pad_cells 10
