@@ -99,8 +99,8 @@ Second review
    * - S2
      - serious
      - A leading-zero pull metric ranks r=31, d=64 (pull^2 15.0) below r=32, d=113 (pull^2 9.06) and rejects the wrong hit
-     - The ranking metric is ``r * div(r, d)``, the pull squared to one rounding, which ranks pulls that differ by more than about one part in 2^12 as their exact values do
-     - Model check against a floating-point fit, including this case
+     - The ranking metric is the log-domain pull ``2 L(|r|) - L(d)`` with four bits below each leading one, which ranks pulls squared that differ by more than a factor of 1.37 as their exact values do, and ranks this case correctly. It replaced ``r * div(r, d)``, which needed a reciprocal of every d in each pull test and so held the worst-case latency above its limit
+     - Model check against a floating-point fit and against the exact pulls of the integer state, including this case
    * - S3
      - serious
      - An APB reset during a commit clears the word and address while the fit side is sampling, writing zeros to sector 0

@@ -259,16 +259,20 @@ With ``T2`` from ``THRESH`` (1/16 per LSB) and ``G`` from ``GUARD``:
    two hits have been rejected, or when six or fewer hits remain.
 3. An eligible hit is above threshold when ``256 * r[i]^2 > T2 * d[i]``,
    exactly, in at least 45 bits.
-4. Each eligible hit has the pull metric ``q[i] = r[i] * w[i]`` with
-   ``w[i] = div(r[i], d[i], 4)``. Among the hits above threshold, the one with
-   the largest ``q`` is rejected; on equal ``q`` the lowest layer wins.
+4. Each hit above threshold has the pull metric
+   ``m[i] = 2 L(|r[i]|) - L(d[i])``. For 1 <= x <= 2^17, ``L(x) = 16 n + f``,
+   where n is the position of the leading one of x and f is the four bits
+   below it (bits 16 to 13 of ``a = x * 2^(17-n)``, as for the reciprocal).
+   The hit with the largest m is rejected; on equal m the lowest layer wins.
 5. If no hit is above threshold, the loop stops. Otherwise the chosen hit is
    removed by the downdate of step 3, the rejection count rises by one, and
    the test is repeated from 1.
 
-``q`` is the pull squared at 2^-10 with the rounding of one division. Its
-relative error is below ``1/(2 w[i]) + 2^-17``, so hits whose exact
-``r[i]^2 / d[i]`` differ by more than that are ranked as those values are.
+``m / 16`` is the base-2 logarithm of the pull squared, taken linear between
+powers of two. It lies between 0.30 below and 0.15 above the exact value, so
+hits whose exact ``r[i]^2 / d[i]`` differ by more than a factor of 1.37 are
+ranked as those values are. The metric needs no division, so only the
+rejected hit's ``d[k]`` goes through the reciprocal.
 
 Step 5: the track
 ~~~~~~~~~~~~~~~~~

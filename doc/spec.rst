@@ -265,8 +265,10 @@ File                                Contents
 least-squares fit. With r and p kept to a quarter strip and d to 1/256
 strip^2, the parameters of a clean track agree within 2 LSB, but after two
 downdates they differ by up to 21 LSB and the chi-square by up to 9, which is
-the size of T^2. In 11 of 846 eight-hit pull tests the model rejects a
-different hit than the floating-point fit would, with pulls up to 9% apart.
+the size of T^2. In 22 of 846 eight-hit pull tests the model rejects a
+different hit than the floating-point fit would. In 20 of them the two hits'
+pulls squared lie within the log-domain metric's factor of 1.37, and in the
+integer state they are at most 1.08 apart.
 Carrying r and p at 1/16 and d at 2^-12 strip^2 inside the engine would cut
 these to 5.5 LSB, 2.8 and 2 of 846. This is an open weakness of the number
 formats, listed in the design review.

@@ -19,6 +19,11 @@ CLEAN_R_LSB = 1.5
 CLEAN_D_LSB = 1.0
 TIE = 2.0 ** -10
 
+# The metric's log2 error lies in (-2E, E] with E the linear log's 0.0861 plus the
+# truncation to four fraction bits, so exact pulls squared further apart than 2^(3E)
+# are ranked as the exact values are.
+METRIC_SPAN = 2.0 ** (3 * (0.0861 + 2.0 ** -gm.LOG_FRACTION_BITS))
+
 
 def float_fit(k, dx, hits):
     """Weighted least squares over the hits; p in units, r in strips, d in strip^2."""
@@ -101,6 +106,8 @@ def explain_flip(step, fitted, t2, guard, error_r, error_d):
         gap = abs(pulls[a] - pulls[b]) / max(pulls[a], pulls[b])
         if gap <= TIE:
             return "tie", gap
+        if max(pulls[a], pulls[b]) / max(min(pulls[a], pulls[b]), 1e-30) <= METRIC_SPAN:
+            return "metric flip", gap
         if gap <= pull_error(r, d, a, error_r, error_d) + pull_error(r, d, b, error_r, error_d):
             return "quantization", gap
         return None
@@ -167,18 +174,19 @@ def compare_candidate(candidate, k, t2, guard, report, label):
             report.failures.append("%s: clean state deviates by p %.2f, r %.2f, d %.2f LSB"
                                    % (label, dp, dr, dd))
 
-        # check q against the exact pulls of the integer state
+        # check the metric against the exact pulls of the integer state
         choice = step["choice"]
         if step["reason"] in ("reject", "none above"):
             exact, exact_pulls = exact_choice(step["r"], step["d"], hits, t2, guard)
             if exact != choice:
-                gap = None
+                ratio = None
                 if exact is not None and choice is not None:
-                    gap = abs(exact_pulls[exact] - exact_pulls[choice]) / exact_pulls[exact]
-                if gap is None or gap > TIE:
-                    report.failures.append("%s: q picks %s, exact pull picks %s" % (label, choice, exact))
+                    ratio = exact_pulls[exact] / exact_pulls[choice]
+                if ratio is None or ratio > METRIC_SPAN:
+                    report.failures.append("%s: metric picks %s, exact pull picks %s" % (label, choice, exact))
                 else:
-                    report.count(group, "q ties")
+                    report.count(group, "metric")
+                    report.worst(group, "metric ratio", float(ratio))
 
         # check the choice against the float fit
         float_choice, reason, pulls = fitted_decision(fitted, step, t2, guard)
@@ -210,7 +218,7 @@ def compare_sets(sets):
     return report
 
 
-# leading-zero metric
+# leading-zero metric without fraction bits
 
 def log_metric(r, d):
     return 2 * (abs(r).bit_length() - 1) - (d.bit_length() - 1)
@@ -233,7 +241,7 @@ def log_metric_case():
 
 
 COLUMNS = ["states", "singular", "p LSB", "r LSB", "d LSB", "chi2", "chi2 rel", "same", "tie",
-           "quantization", "threshold", "chi2 bound", "guard", "unexplained", "gap"]
+           "metric", "metric ratio", "metric flip", "quantization", "threshold", "chi2 bound", "guard", "unexplained", "gap"]
 
 
 def print_report(report):

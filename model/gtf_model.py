@@ -23,6 +23,9 @@ STATUS_GUARDED = 2
 # fraction bits of gd and hgd, and the shift of the products that use them
 GAIN_BITS = 11
 
+# fraction bits of the log-domain pull metric
+LOG_FRACTION_BITS = 4
+
 THRESH_RESET = 144
 GUARD_RESET = 16
 
@@ -58,6 +61,18 @@ def recip(v):
 def div(x, v, c):
     mant, n = recip(v)
     return sat(rnd(x * mant, n + c))
+
+
+def log_value(x):
+    """Leading-one position and the four bits below it, for 1 <= x <= 2^17."""
+    n = x.bit_length() - 1
+    a = x << (17 - n)
+    return (n << LOG_FRACTION_BITS) + ((a >> (17 - LOG_FRACTION_BITS)) & ((1 << LOG_FRACTION_BITS) - 1))
+
+
+def pull_metric(r, d):
+    """Log-domain pull squared, 2 L(|r|) - L(d), for r != 0 and d >= 1."""
+    return 2 * log_value(abs(r)) - log_value(d)
 
 
 def popcount(value):
@@ -297,7 +312,8 @@ def downdate(state, k, hit, d_hit, peaks=None):
     for i in range(LAYERS):
         mant, n = recip(d_hit)
         hgd.append(sat(_see(peaks, "hgd", rnd(hg[i] * mant, n + 18 - GAIN_BITS))))
-    w_hit = div(r_hit, d_hit, 4)
+    mant, n = recip(d_hit)
+    w_hit = sat(_see(peaks, "w", rnd(r_hit * mant, n + 4)))
 
     # update C, p, r, d and chi2 together
     for a, b in C_PAIRS:
@@ -329,9 +345,9 @@ def pull_test(state, t2, guard, peaks=None):
     if len(hits) <= MIN_LAYERS:
         return None, "hits"
 
-    # pick the largest q above threshold, lowest layer on a tie
+    # pick the largest metric above threshold, lowest layer on a tie
     best = None
-    best_q = None
+    best_metric = None
     for i in hits:
         if state.d[i] <= guard:
             continue
@@ -339,12 +355,10 @@ def pull_test(state, t2, guard, peaks=None):
         _see(peaks, "threshold", t2 * state.d[i], THRESHOLD_MAX)
         if 256 * state.r[i] * state.r[i] <= t2 * state.d[i]:
             continue
-        mant, n = recip(state.d[i])
-        w = sat(_see(peaks, "w", rnd(state.r[i] * mant, n + 4)))
-        q = state.r[i] * w
-        if best is None or q > best_q:
+        metric = pull_metric(state.r[i], state.d[i])
+        if best is None or metric > best_metric:
             best = i
-            best_q = q
+            best_metric = metric
     if best is None:
         return None, "none above"
     return best, "reject"

@@ -97,7 +97,7 @@ class HandCase(unittest.TestCase):
         self.assertEqual(state.d, [128] * 6 + [0, 0])
         self.assertEqual(state.chi2, 212992)
 
-        # layers 2 and 3 tie on q, so the lower one goes
+        # layers 2 and 3 tie on the metric, so the lower one goes
         hit, reason = gm.pull_test(state, 144, 16)
         self.assertEqual((hit, reason), (2, "reject"))
         self.assertEqual(state.status, gm.STATUS_GUARDED)
