@@ -41,9 +41,8 @@ module fit_engine #(
     OP_U,
     OP_CHI2,
     OP_THRESHOLD,
-    OP_W,
-    OP_Q,
     OP_G,
+    OP_W_K,
     OP_GD,
     OP_HG,
     OP_HGD,
@@ -51,8 +50,7 @@ module fit_engine #(
     OP_P_UPDATE,
     OP_R_UPDATE,
     OP_D_UPDATE,
-    OP_CHI2_UPDATE,
-    OP_W_REMOVED
+    OP_CHI2_UPDATE
   } operation_t;
 
   typedef enum logic {
@@ -74,9 +72,9 @@ module fit_engine #(
     TAIL_THRESHOLD,
     TAIL_CHI2,
     TAIL_REMOVE,
+    TAIL_W_K,
     TAIL_HG,
     TAIL_GD,
-    TAIL_W_REMOVED,
     TAIL_HGD,
     TAIL_D_UPDATE,
     TAIL_CHI2_UPDATE,
@@ -84,9 +82,6 @@ module fit_engine #(
     TAIL_C_UPDATE,
     TAIL_P_UPDATE,
     TAIL_CHECK,
-    TAIL_W,
-    TAIL_Q,
-    TAIL_DECIDE,
     TAIL_TRACK
   } tail_state_t;
 
@@ -94,7 +89,6 @@ module fit_engine #(
     WAIT_R,
     WAIT_QUOTIENT,
     WAIT_CHI2,
-    WAIT_ABOVE,
     WAIT_DECISION,
     WAIT_G,
     WAIT_GD,
@@ -107,15 +101,18 @@ module fit_engine #(
     WAIT_W_K
   } result_t;
 
-  localparam int RESULTS = 14;
+  localparam int RESULTS = 13;
+
+  // A threshold pass pair covers one group of layers, T2 d first and 256 r^2 next
+  localparam int GROUPS = (LAYERS + MULTIPLIERS - 1) / MULTIPLIERS;
 
   // Count elements and terms
   function automatic int elements(operation_t operation);
     case (operation)
       OP_P, OP_G, OP_GD, OP_P_UPDATE: return PARAMETERS;
-      OP_THRESHOLD: return 2 * LAYERS;
+      OP_THRESHOLD: return 2 * GROUPS * MULTIPLIERS;
       OP_C_UPDATE: return PAIRS;
-      OP_CHI2_UPDATE, OP_W_REMOVED: return 1;
+      OP_CHI2_UPDATE, OP_W_K: return 1;
       default: return LAYERS;
     endcase
   endfunction
@@ -132,11 +129,23 @@ module fit_engine #(
     return (elements(operation) + MULTIPLIERS - 1) / MULTIPLIERS;
   endfunction
 
+  // Find the layer of a threshold element
+  function automatic int threshold_layer(int element);
+    return (element / MULTIPLIERS / 2) * MULTIPLIERS + element % MULTIPLIERS;
+  endfunction
+
+  function automatic logic element_used(operation_t operation, int element);
+    if (operation == OP_THRESHOLD) begin
+      return threshold_layer(element) < LAYERS;
+    end
+    return element < elements(operation);
+  endfunction
+
   // Count cycles from grant to reader
   function automatic logic [4:0] settle(operation_t operation);
     int latency;
     case (operation)
-      OP_THRESHOLD, OP_CHI2, OP_CHI2_UPDATE: latency = 4;
+      OP_CHI2, OP_CHI2_UPDATE: latency = 4;
       default: latency = 3;
     endcase
     return 5'(passes(operation) * terms(operation) + latency - 1);
@@ -196,7 +205,7 @@ module fit_engine #(
     return (index < count) ? index : count - 1;
   endfunction
 
-  localparam int MAX_PASSES = (2 * LAYERS + MULTIPLIERS - 1) / MULTIPLIERS;
+  localparam int MAX_PASSES = 2 * GROUPS;
 
   // Candidate slots
   logic               slot_used [2];
@@ -256,8 +265,8 @@ module fit_engine #(
   logic [2:0]         k;
   logic signed [17:0] r_value [LAYERS];
   logic signed [17:0] quotient [LAYERS];
-  logic [17:0]        mant_d [LAYERS];
-  logic [4:0]         n_d [LAYERS];
+  logic [17:0]        mant_k;
+  logic [4:0]         n_k;
   logic signed [17:0] g_value [PARAMETERS];
   logic signed [17:0] gd_value [PARAMETERS];
   logic signed [17:0] hg_value [LAYERS];
@@ -268,18 +277,15 @@ module fit_engine #(
   logic signed [17:0] w_k_next;
   logic signed [17:0] w_k;
   logic signed [47:0] chi2;
-  logic [7:0]         above;
-  logic               mant_d_ready;
-  logic               feeder_active;
-  logic               feeder_start;
-  logic               downdate_late;
+  logic [7:0]         eligible;
   logic               head_d_settling;
+  logic               d_next;
+  logic               threshold_ready;
   logic               check_ready;
-  logic               reject_start;
+  logic               decision_ready;
+  logic               limit_reached;
   logic [7:0]         missing_after;
   logic [2:0]         next_missing;
-  logic [7:0]         feeder_left;
-  logic [3:0]         feeder_countdown;
   logic signed [17:0] c_value [PAIRS];
   logic [1:0]         c_reads_left;
   logic               c_read;
@@ -309,7 +315,6 @@ module fit_engine #(
   logic               head_ready;
   logic               grant_tail;
   logic               grant_head;
-  logic               hold_for_d;
   logic               tail_chain;
 
   // Multiplier pipeline
@@ -356,13 +361,16 @@ module fit_engine #(
   logic                          total_first;
   logic signed [47:0]            chi2_sum;
 
-  logic                          q_pass_valid;
-  logic [MULTIPLIERS-1:0]        q_contender;
+  logic                          threshold_compare;
+  logic                          threshold_last;
+  logic [MULTIPLIERS-1:0]        above_now;
+  logic [7:0]                    above;
+  logic [7:0]                    above_seen;
   logic [7:0]                    contender;
-  logic signed [35:0]            q_value [MULTIPLIERS];
-  logic [2:0]                    q_hit [MULTIPLIERS];
+  logic signed [17:0]            tail_d [LAYERS];
+  logic                          choice_found;
+  logic [2:0]                    choice_hit;
   logic                          decision_found;
-  logic [2:0]                    decision_hit;
 
   // Reciprocal requests
   logic                          reciprocal_request;
@@ -375,8 +383,6 @@ module fit_engine #(
   logic                          head_reciprocal;
   logic                          v_free;
   logic [2:0]                    head_reciprocal_index;
-  logic                          feeder_request;
-  logic [2:0]                    feeder_index;
   logic                          remove_request;
   logic signed [17:0]            removed_d;
   logic                          removed_guarded;
@@ -440,32 +446,32 @@ module fit_engine #(
         b = {1'b0, mant_v[layer]};
         shift = n_v[layer] + 5'd4;
       end
-      OP_CHI2, OP_Q: begin
+      OP_CHI2: begin
         a = r_value[layer];
         b = 19'(quotient_next[layer]);
       end
       OP_THRESHOLD: begin
-        if (element % 2 == 0) begin
-          a = r_value[clamp(element / 2, LAYERS)];
-          b = 19'(r_value[clamp(element / 2, LAYERS)]);
-        end else begin
-          a = slot_d[issue_slot][clamp(element / 2, LAYERS)];
+        if (element / MULTIPLIERS % 2 == 0) begin
+          a = slot_d[issue_slot][clamp(threshold_layer(element), LAYERS)];
           b = {3'd0, slot_thresh[issue_slot]};
+        end else begin
+          a = r_value[clamp(threshold_layer(element), LAYERS)];
+          b = 19'(r_value[clamp(threshold_layer(element), LAYERS)]);
         end
-      end
-      OP_W: begin
-        a = r_value[layer];
-        b = {1'b0, mant_d[layer]};
-        shift = n_d[layer] + 5'd4;
       end
       OP_G: begin
         a = term_of(c_row);
         b = 19'(term_of(slot_h[issue_slot][k]));
       end
+      OP_W_K: begin
+        a = r_value[k];
+        b = {1'b0, mant_k};
+        shift = n_k + 5'd4;
+      end
       OP_GD: begin
         a = g_value[parameter_index];
-        b = {1'b0, mant_d[k]};
-        shift = n_d[k] + 5'(GAIN_DIVISION);
+        b = {1'b0, mant_k};
+        shift = n_k + 5'(GAIN_DIVISION);
       end
       OP_HG: begin
         a = term_of(slot_h[issue_slot][layer]);
@@ -473,8 +479,8 @@ module fit_engine #(
       end
       OP_HGD: begin
         a = hg_value[layer];
-        b = {1'b0, mant_d[k]};
-        shift = n_d[k] + 5'(GAIN_DIVISION);
+        b = {1'b0, mant_k};
+        shift = n_k + 5'(GAIN_DIVISION);
       end
       OP_C_UPDATE: begin
         a = g_value[pair_row(pair)];
@@ -496,11 +502,6 @@ module fit_engine #(
         a = r_value[k];
         b = -19'(w_k_next);
       end
-      OP_W_REMOVED: begin
-        a = r_value[k];
-        b = {1'b0, mant_d[k]};
-        shift = n_d[k] + 5'd4;
-      end
       default: begin
         a = '0;
       end
@@ -516,7 +517,7 @@ module fit_engine #(
       OP_P, OP_HM, OP_G, OP_HG: return ACCUMULATOR'(1 << 13);
       OP_D: return ACCUMULATOR'(1 << 15);
       OP_R: return (ACCUMULATOR'(slot_dx[slot][layer]) <<< 16) + ACCUMULATOR'((1 << 13) - 1);
-      OP_U, OP_W, OP_GD, OP_HGD, OP_W_REMOVED: return ACCUMULATOR'(1) <<< (shift - 5'd1);
+      OP_U, OP_W_K, OP_GD, OP_HGD: return ACCUMULATOR'(1) <<< (shift - 5'd1);
       OP_C_UPDATE: return (ACCUMULATOR'(c_value[clamp(element, PAIRS)]) <<< GAIN)
                           + ACCUMULATOR'(1 << (GAIN - 1));
       OP_P_UPDATE: return (ACCUMULATOR'(slot_p[slot][clamp(element, PARAMETERS)]) <<< GAIN)
@@ -836,7 +837,7 @@ module fit_engine #(
       if (loading && loader_word && arrived == 5'd2) begin
         v_pending[7:6] <= 2'h3;
       end
-      if (head_reciprocal && !feeder_request && !remove_request) begin
+      if (head_reciprocal && !remove_request) begin
         v_pending[head_reciprocal_index] <= 1'b0;
       end
     end
@@ -873,7 +874,8 @@ module fit_engine #(
       end
     end
     chi2_low = chi2 <= $signed({26'd0, slot_thresh[tail_slot], 6'd0});
-    stop = chi2_low || rejected == 2'd2 || fit_count <= 4'd6;
+    limit_reached = rejected == 2'd2 || fit_count <= 4'd6;
+    stop = chi2_low || limit_reached;
 
     removed_guarded = slot_d[tail_slot][k] <= $signed({1'b0, slot_guard[tail_slot]});
     if (!removed_guarded) begin
@@ -885,20 +887,29 @@ module fit_engine #(
     end
   end
 
-  // Find the next missing layer
+  // Find the lowest missing layer still to be removed
   always_comb begin
     missing_after = missing_left & ~(8'd1 << k);
-    next_missing = k;
+    next_missing = 3'd0;
     for (int layer = LAYERS - 1; layer >= 0; layer--) begin
-      if (missing_left[layer] && (tail_state == TAIL_CHI2 || layer != int'(k))) begin
+      if (missing_left[layer]) begin
         next_missing = 3'(layer);
       end
     end
   end
 
+  // Tell when d can be read in the next cycle, also while the head's D of this slot settles
+  assign head_d_settling = head_pending[tail_slot] && op_slot == tail_slot && head_step == HEAD_STEP_WAIT
+                           && d_countdown == 5'd1;
+  assign d_next = (slot_done[tail_slot] || head_d_settling) && countdown[WAIT_D] <= 5'd1;
+
+  // THRESHOLD reads d in its first pass and r from its second
+  assign threshold_ready = d_next && countdown[WAIT_R] <= 5'd2;
+
   // Wait for d, chi2 and r before the stops
   assign check_ready = slot_done[tail_slot] && countdown[WAIT_D] == 5'd0 && countdown[WAIT_CHI2] == 5'd0
                        && countdown[WAIT_R] == 5'd0;
+  assign decision_ready = threshold_done && countdown[WAIT_DECISION] == 5'd0;
 
   // Request the next tail operation
   always_comb begin
@@ -919,7 +930,7 @@ module fit_engine #(
       TAIL_THRESHOLD: begin
         tail_request = 1'b1;
         tail_operation = OP_THRESHOLD;
-        tail_ready = slot_done[tail_slot] && countdown[WAIT_D] == 5'd0;
+        tail_ready = threshold_ready;
       end
       TAIL_CHI2: begin
         tail_request = 1'b1;
@@ -932,6 +943,11 @@ module fit_engine #(
         tail_ready = slot_done[tail_slot] && countdown[WAIT_D] == 5'd0 && countdown[WAIT_R] == 5'd0
                      && countdown[WAIT_C] <= 5'd1 && c_ready;
       end
+      TAIL_W_K: begin
+        tail_request = 1'b1;
+        tail_operation = OP_W_K;
+        tail_ready = countdown[WAIT_MANT_K] <= 5'd1;
+      end
       TAIL_HG: begin
         tail_request = 1'b1;
         tail_operation = OP_HG;
@@ -942,60 +958,47 @@ module fit_engine #(
         tail_operation = OP_GD;
         tail_ready = countdown[WAIT_MANT_K] <= 5'd1;
       end
-      TAIL_W_REMOVED: begin
+      TAIL_CHI2_UPDATE: begin
         tail_request = 1'b1;
-        tail_operation = OP_W_REMOVED;
-        tail_ready = countdown[WAIT_MANT_K] <= 5'd1;
+        tail_operation = OP_CHI2_UPDATE;
+        tail_ready = countdown[WAIT_W_K] <= 5'd1;
       end
       TAIL_HGD: begin
         tail_request = 1'b1;
         tail_operation = OP_HGD;
         tail_ready = countdown[WAIT_HG] <= 5'd1;
       end
+      TAIL_C_UPDATE: begin
+        tail_request = 1'b1;
+        tail_operation = OP_C_UPDATE;
+        tail_ready = countdown[WAIT_GD] <= 5'd1;
+      end
       TAIL_D_UPDATE: begin
         tail_request = 1'b1;
         tail_operation = OP_D_UPDATE;
         tail_ready = countdown[WAIT_HGD] <= 5'd1;
-      end
-      TAIL_CHI2_UPDATE: begin
-        tail_request = 1'b1;
-        tail_operation = OP_CHI2_UPDATE;
-        tail_ready = countdown[WAIT_W_K] <= 5'd1;
       end
       TAIL_R_UPDATE: begin
         tail_request = 1'b1;
         tail_operation = OP_R_UPDATE;
         tail_ready = 1'b1;
       end
-      TAIL_C_UPDATE: begin
-        tail_request = 1'b1;
-        tail_operation = OP_C_UPDATE;
-        tail_ready = countdown[WAIT_GD] <= 5'd1;
-      end
       TAIL_P_UPDATE: begin
         tail_request = 1'b1;
         tail_operation = OP_P_UPDATE;
         tail_ready = countdown[WAIT_GD] <= 5'd1;
       end
+      // Compare with the threshold as soon as d and r allow, then reject once the stops are known
       TAIL_CHECK: begin
         tail_request = 1'b1;
-        tail_operation = threshold_done ? OP_W : OP_THRESHOLD;
-        tail_ready = check_ready && !stop && (!threshold_done || mant_d_ready);
-      end
-      TAIL_W: begin
-        tail_request = 1'b1;
-        tail_operation = OP_W;
-        tail_ready = mant_d_ready;
-      end
-      TAIL_Q: begin
-        tail_request = 1'b1;
-        tail_operation = OP_Q;
-        tail_ready = countdown[WAIT_QUOTIENT] <= 5'd1 && countdown[WAIT_ABOVE] <= 5'd1;
-      end
-      TAIL_DECIDE: begin
-        tail_request = 1'b1;
-        tail_operation = OP_G;
-        tail_ready = countdown[WAIT_DECISION] == 5'd0 && decision_found && c_ready;
+        if (!threshold_done) begin
+          tail_operation = OP_THRESHOLD;
+          tail_ready = threshold_ready && !limit_reached && !(check_ready && chi2_low);
+        end else begin
+          tail_operation = OP_G;
+          tail_ready = check_ready && !stop && decision_ready && decision_found
+                       && countdown[WAIT_C] <= 5'd1 && c_ready;
+        end
       end
       default: begin
         tail_request = 1'b0;
@@ -1003,10 +1006,10 @@ module fit_engine #(
     endcase
   end
 
-  assign remove_request = tail_state == TAIL_REMOVE && grant_tail;
+  assign remove_request = grant_tail && tail_operation == OP_G;
   assign final_downdate = !removing_missing && (rejected == 2'd1 || fit_count <= 4'd7);
-  assign reject_start = tail_state == TAIL_DECIDE && grant_tail;
-  assign trk_valid = (tail_state == TAIL_TRACK || (tail_state == TAIL_CHECK && check_ready && stop))
+  assign trk_valid = (tail_state == TAIL_TRACK
+                      || (tail_state == TAIL_CHECK && check_ready && (stop || (decision_ready && !decision_found))))
                      && countdown[WAIT_P] == 5'd0;
   assign track_write = trk_valid && trk_ready;
 
@@ -1020,6 +1023,7 @@ module fit_engine #(
       guarded <= 1'b0;
       removing_missing <= 1'b0;
       threshold_done <= 1'b0;
+      decision_found <= 1'b0;
       k <= 3'd0;
       for (int result = 0; result < RESULTS; result++) begin
         countdown[result] <= 5'd0;
@@ -1035,10 +1039,9 @@ module fit_engine #(
       if (grant_tail) begin
         case (tail_operation)
           OP_R, OP_R_UPDATE: countdown[WAIT_R] <= settle(tail_operation);
-          OP_U, OP_W: countdown[WAIT_QUOTIENT] <= settle(tail_operation);
+          OP_U: countdown[WAIT_QUOTIENT] <= settle(tail_operation);
           OP_CHI2, OP_CHI2_UPDATE: countdown[WAIT_CHI2] <= settle(tail_operation);
-          OP_THRESHOLD: countdown[WAIT_ABOVE] <= settle(tail_operation);
-          OP_Q: countdown[WAIT_DECISION] <= settle(tail_operation);
+          OP_THRESHOLD: countdown[WAIT_DECISION] <= settle(tail_operation);
           OP_G: countdown[WAIT_G] <= settle(tail_operation);
           OP_GD: countdown[WAIT_GD] <= settle(tail_operation);
           OP_HG: countdown[WAIT_HG] <= settle(tail_operation);
@@ -1046,13 +1049,27 @@ module fit_engine #(
           OP_C_UPDATE: countdown[WAIT_C] <= settle(tail_operation);
           OP_P_UPDATE: countdown[WAIT_P] <= settle(tail_operation);
           OP_D_UPDATE: countdown[WAIT_D] <= settle(tail_operation);
-          OP_W_REMOVED: countdown[WAIT_W_K] <= settle(tail_operation);
+          OP_W_K: countdown[WAIT_W_K] <= settle(tail_operation);
           default: begin
           end
         endcase
       end
       if (remove_request) begin
         countdown[WAIT_MANT_K] <= 5'(RECIPROCAL_LATENCY - 1);
+      end
+
+      // Take the choice as k, since no operation still to issue reads the old k
+      if (threshold_last) begin
+        decision_found <= choice_found;
+        if (choice_found) begin
+          k <= choice_hit;
+        end
+      end
+
+      // Move to the next missing layer once P_UPDATE, the last reader of k, has issued
+      if (issue_now && issue_final && issue_operation == OP_P_UPDATE && removing_missing
+          && missing_left != 8'd0) begin
+        k <= next_missing;
       end
 
       case (tail_state)
@@ -1099,17 +1116,18 @@ module fit_engine #(
             if (removed_guarded) begin
               guarded <= 1'b1;
             end
-            tail_state <= TAIL_HG;
+            tail_state <= TAIL_W_K;
           end
         end
 
+        TAIL_W_K: if (grant_tail) tail_state <= TAIL_HG;
         TAIL_HG: if (grant_tail) tail_state <= TAIL_GD;
-        TAIL_GD: if (grant_tail) tail_state <= removing_missing ? TAIL_W_REMOVED : TAIL_HGD;
-        TAIL_W_REMOVED: if (grant_tail) tail_state <= TAIL_HGD;
-        TAIL_HGD: if (grant_tail) tail_state <= TAIL_P_UPDATE;
-        TAIL_P_UPDATE: if (grant_tail) tail_state <= TAIL_CHI2_UPDATE;
-        TAIL_CHI2_UPDATE: if (grant_tail) tail_state <= TAIL_D_UPDATE;
+        TAIL_GD: if (grant_tail) tail_state <= TAIL_CHI2_UPDATE;
+        TAIL_CHI2_UPDATE: if (grant_tail) tail_state <= TAIL_HGD;
         // The last rejection needs no r or C after it, since the pull test then stops
+        TAIL_HGD: if (grant_tail) tail_state <= final_downdate ? TAIL_P_UPDATE : TAIL_C_UPDATE;
+        TAIL_C_UPDATE: if (grant_tail) tail_state <= TAIL_D_UPDATE;
+
         TAIL_D_UPDATE: begin
           if (grant_tail) begin
             if (final_downdate) begin
@@ -1121,50 +1139,43 @@ module fit_engine #(
             end
           end
         end
-        TAIL_R_UPDATE: if (grant_tail) tail_state <= TAIL_C_UPDATE;
 
-        TAIL_C_UPDATE: begin
+        TAIL_R_UPDATE: if (grant_tail) tail_state <= TAIL_P_UPDATE;
+
+        TAIL_P_UPDATE: begin
           if (grant_tail) begin
-            in_fit[k] <= 1'b0;
-            if (removing_missing) begin
-              missing_left[k] <= 1'b0;
+            if (final_downdate) begin
+              tail_state <= TAIL_D_UPDATE;
             end else begin
-              rejected <= rejected + 2'd1;
+              in_fit[k] <= 1'b0;
+              if (removing_missing) begin
+                missing_left[k] <= 1'b0;
+              end else begin
+                rejected <= rejected + 2'd1;
+              end
+              tail_state <= (removing_missing && missing_after != 8'd0) ? TAIL_REMOVE : TAIL_CHECK;
             end
-            k <= next_missing;
-            tail_state <= (removing_missing && missing_after != 8'd0) ? TAIL_REMOVE : TAIL_CHECK;
           end
         end
 
         // Run the pull test
         TAIL_CHECK: begin
+          if (grant_tail && tail_operation == OP_THRESHOLD) begin
+            threshold_done <= 1'b1;
+          end
           if (check_ready) begin
             if (guard_any) begin
               guarded <= 1'b1;
             end
-            if (stop) begin
+            if (stop || (decision_ready && !decision_found)) begin
               tail_state <= track_write ? TAIL_IDLE : TAIL_TRACK;
               if (track_write) begin
                 tail_slot <= !tail_slot;
               end
-            end else if (grant_tail) begin
-              tail_state <= threshold_done ? TAIL_Q : TAIL_W;
-            end
-          end
-        end
-
-        TAIL_W: if (grant_tail) tail_state <= TAIL_Q;
-        TAIL_Q: if (grant_tail) tail_state <= TAIL_DECIDE;
-
-        TAIL_DECIDE: begin
-          if (countdown[WAIT_DECISION] == 5'd0) begin
-            if (!decision_found) begin
-              tail_state <= TAIL_TRACK;
-            end else if (grant_tail) begin
-              k <= decision_hit;
+            end else if (grant_tail && tail_operation == OP_G) begin
               removing_missing <= 1'b0;
               threshold_done <= 1'b0;
-              tail_state <= TAIL_HG;
+              tail_state <= TAIL_W_K;
             end
           end
         end
@@ -1181,75 +1192,16 @@ module fit_engine #(
     end
   end
 
-  // Hold w of the removed hit; its r, H row and mant(d) are read at k, which no update of the
-  // downdate writes
+  // Hold w of the removed hit; its r and H row are read at k, which no update of the downdate
+  // writes
   always_ff @(posedge clk) begin
-    if (reject_start) begin
-      w_k <= quotient[decision_hit];
-    end
-    if (slow_write[0] && stage3_operation == OP_W_REMOVED) begin
+    if (slow_write[0] && stage3_operation == OP_W_K) begin
       w_k <= slow_value[0];
-    end
-  end
-
-  // Feed d to the reciprocal unit from the cycle it can be read
-  always_comb begin
-    downdate_late = tail_state == TAIL_R_UPDATE || tail_state == TAIL_C_UPDATE;
-    head_d_settling = head_pending[tail_slot] && op_slot == tail_slot && head_step == HEAD_STEP_WAIT
-                      && d_countdown == 5'd1;
-    feeder_start = !feeder_active && !mant_d_ready && (slot_done[tail_slot] || head_d_settling)
-                   && countdown[WAIT_D] <= 5'd1
-                   && ((missing_left == 8'd0 && rejected != 2'd2 && fit_count > 4'd6
-                        && (tail_state == TAIL_R || tail_state == TAIL_U || tail_state == TAIL_CHI2
-                            || tail_state == TAIL_CHECK || tail_state == TAIL_W))
-                       || (downdate_late && (!removing_missing || missing_after == 8'd0)
-                           && (removing_missing || rejected == 2'd0) && fit_count > 4'd7));
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mant_d_ready <= 1'b0;
-      feeder_active <= 1'b0;
-      feeder_left <= 8'd0;
-      feeder_countdown <= 4'd0;
-    end else begin
-      if (tail_state == TAIL_IDLE || track_write || (grant_tail && tail_operation == OP_D_UPDATE)) begin
-        mant_d_ready <= 1'b0;
-        feeder_active <= 1'b0;
-        feeder_left <= 8'd0;
-      end else if (feeder_start) begin
-        feeder_active <= 1'b1;
-        feeder_left <= downdate_late ? in_fit & ~(8'd1 << k) : in_fit;
-        feeder_countdown <= 4'(RECIPROCAL_LATENCY - 3);
-      end else if (feeder_active) begin
-        if (feeder_request) begin
-          feeder_left[feeder_index] <= 1'b0;
-        end else if (feeder_countdown != 4'd0) begin
-          feeder_countdown <= feeder_countdown - 4'd1;
-        end else begin
-          feeder_active <= 1'b0;
-          mant_d_ready <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    feeder_request = feeder_active && feeder_left != 8'd0;
-    feeder_index = 3'd0;
-    for (int layer = LAYERS - 1; layer >= 0; layer--) begin
-      if (feeder_left[layer]) begin
-        feeder_index = 3'(layer);
-      end
     end
   end
 
   // Keep P and HM off the lanes between R and chi2, whose gaps are short
   assign tail_chain = tail_state == TAIL_U || tail_state == TAIL_THRESHOLD || tail_state == TAIL_CHI2;
-
-  // Let D go first when the engine holds one candidate alone, because d leads to the pull test
-  assign hold_for_d = head_pending[op_slot] && head_step == HEAD_STEP_D && op_slot == tail_slot
-                      && hm_countdown <= 5'd3 && !slot_used[!tail_slot];
 
   // Issue one term a cycle, and let P wait for its column
   always_comb begin
@@ -1263,7 +1215,7 @@ module fit_engine #(
     engine_free = !issue_active || (issue_now && issue_final);
     grant_head = engine_free && head_request && head_ready
                  && (head_operation == OP_D || !(tail_request && tail_ready) && !tail_chain);
-    grant_tail = engine_free && tail_request && tail_ready && !grant_head && !hold_for_d;
+    grant_tail = engine_free && tail_request && tail_ready && !grant_head;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1304,7 +1256,7 @@ module fit_engine #(
       lane_allowed[m] = 1'b0;
       for (int pass = 0; pass < MAX_PASSES; pass++) begin
         if (issue_pass == 3'(pass)) begin
-          lane_issue_valid[m] = issue_now && pass * MULTIPLIERS + m < elements(issue_operation);
+          lane_issue_valid[m] = issue_now && element_used(issue_operation, pass * MULTIPLIERS + m);
           if (pass * MULTIPLIERS + m < elements(issue_operation)) begin
             {lane_a[m], lane_b[m], lane_shift[m]} = operands(pass * MULTIPLIERS + m);
           end
@@ -1375,7 +1327,7 @@ module fit_engine #(
     always_comb begin
       slow_value[m] = saturate(ACCUMULATOR'(slow_base[m] >>> (stage3_shift[m] - 5'd4)));
       case (stage3_operation)
-        OP_U, OP_W, OP_GD, OP_HGD, OP_W_REMOVED: slow_write[m] = stage3_valid[m];
+        OP_U, OP_W_K, OP_GD, OP_HGD: slow_write[m] = stage3_valid[m];
         default: slow_write[m] = 1'b0;
       endcase
     end
@@ -1489,7 +1441,7 @@ module fit_engine #(
       quotient_next[layer] = quotient[layer];
       hgd_next[layer] = hgd_value[layer];
       if (slow_write[layer % MULTIPLIERS] && stage3_pass == 3'(layer / MULTIPLIERS)) begin
-        if (stage3_operation == OP_U || stage3_operation == OP_W) begin
+        if (stage3_operation == OP_U) begin
           quotient_next[layer] = slow_value[layer % MULTIPLIERS];
         end
         if (stage3_operation == OP_HGD) begin
@@ -1504,7 +1456,7 @@ module fit_engine #(
         gd_next[column] = slow_value[column % MULTIPLIERS];
       end
     end
-    w_k_next = (slow_write[0] && stage3_operation == OP_W_REMOVED) ? slow_value[0] : w_k;
+    w_k_next = (slow_write[0] && stage3_operation == OP_W_K) ? slow_value[0] : w_k;
   end
 
   // Write the tail registers
@@ -1520,7 +1472,7 @@ module fit_engine #(
         end
       end
       if (slow_write[layer % MULTIPLIERS] && stage3_pass == 3'(layer / MULTIPLIERS)) begin
-        if (stage3_operation == OP_U || stage3_operation == OP_W) begin
+        if (stage3_operation == OP_U) begin
           quotient[layer] <= slow_value[layer % MULTIPLIERS];
         end
         if (stage3_operation == OP_HGD) begin
@@ -1559,54 +1511,50 @@ module fit_engine #(
     end
   end
 
-  // Compare 256 r^2 with T2 d in each lane
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int pass = 0; pass < MAX_PASSES; pass++) begin
-        if (pass * LANES + lane < LAYERS && stage3_valid[2 * lane] && stage3_operation == OP_THRESHOLD
-            && stage3_pass == 3'(pass)) begin
-          above[clamp(pass * LANES + lane, LAYERS)] <=
-            (48'(lane_accumulator[2 * lane]) <<< 8) > 48'(lane_accumulator[2 * lane + 1]);
-        end
-      end
+  // Compare 256 r^2 in the products with T2 d in the accumulators, left there by the pass before
+  assign threshold_compare = stage2_any && stage2_operation == OP_THRESHOLD && stage2_pass[0];
+  assign threshold_last = threshold_compare && stage2_pass == 3'(passes(OP_THRESHOLD) - 1);
+
+  always_comb begin
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      above_now[m] = (48'(lane_product[m]) <<< 8) > 48'(lane_accumulator[m]);
     end
   end
 
-  // Register the contenders, whose inputs settle well before Q
+  // Keep the flags of earlier layer groups until the last is compared
   always_ff @(posedge clk) begin
     for (int layer = 0; layer < LAYERS; layer++) begin
-      contender[layer] <= in_fit[layer] && above[layer]
-                          && slot_d[tail_slot][layer] > $signed({1'b0, slot_guard[tail_slot]});
+      if (layer / MULTIPLIERS < GROUPS - 1 && threshold_compare
+          && stage2_pass == 3'(2 * (layer / MULTIPLIERS) + 1)) begin
+        above[layer] <= above_now[layer % MULTIPLIERS];
+      end
     end
   end
 
-  // Select the largest q from the products, since Q adds nothing to them
   always_comb begin
-    q_pass_valid = stage2_valid[0] && stage2_operation == OP_Q;
-    for (int m = 0; m < MULTIPLIERS; m++) begin
-      q_value[m] = lane_product[m][35:0];
-      q_hit[m] = 3'(int'(stage2_pass) * MULTIPLIERS + m);
-      q_contender[m] = 1'b0;
-      for (int pass = 0; pass < MAX_PASSES; pass++) begin
-        if (pass * MULTIPLIERS + m < LAYERS && stage2_pass == 3'(pass)) begin
-          q_contender[m] = stage2_valid[m] && stage2_operation == OP_Q
-                           && contender[clamp(pass * MULTIPLIERS + m, LAYERS)];
-        end
-      end
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      above_seen[layer] = (layer / MULTIPLIERS == GROUPS - 1) ? above_now[layer % MULTIPLIERS] : above[layer];
+      tail_d[layer] = slot_d[tail_slot][layer];
+    end
+    contender = eligible & above_seen;
+  end
+
+  // Register the hits that may be rejected, whose inputs settle well before the compare
+  always_ff @(posedge clk) begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      eligible[layer] <= in_fit[layer] && slot_d[tail_slot][layer] > $signed({1'b0, slot_guard[tail_slot]});
     end
   end
 
   pull_select #(
-    .MULTIPLIERS (MULTIPLIERS)
+    .LAYERS (LAYERS)
   ) u_pull_select (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .pass_valid     (q_pass_valid),
-    .contender      (q_contender),
-    .q              (q_value),
-    .hit            (q_hit),
-    .decision_found (decision_found),
-    .decision_hit   (decision_hit)
+    .clk       (clk),
+    .r         (r_value),
+    .d         (tail_d),
+    .contender (contender),
+    .found     (choice_found),
+    .hit       (choice_hit)
   );
 
   // Serve the tail first, then the V values
@@ -1618,10 +1566,6 @@ module fit_engine #(
       reciprocal_request = 1'b1;
       reciprocal_value = removed_d;
       reciprocal_tag = {TO_MANT_D, tail_slot, k};
-    end else if (feeder_request) begin
-      reciprocal_request = 1'b1;
-      reciprocal_value = slot_d[tail_slot][feeder_index];
-      reciprocal_tag = {TO_MANT_D, tail_slot, feeder_index};
     end else if (head_reciprocal) begin
       reciprocal_request = 1'b1;
     end
@@ -1647,8 +1591,8 @@ module fit_engine #(
       n_v[reciprocal_result_tag[2:0]] <= reciprocal_n;
     end
     if (reciprocal_valid && reciprocal_result_tag[4] == TO_MANT_D) begin
-      mant_d[reciprocal_result_tag[2:0]] <= reciprocal_mant;
-      n_d[reciprocal_result_tag[2:0]] <= reciprocal_n;
+      mant_k <= reciprocal_mant;
+      n_k <= reciprocal_n;
     end
   end
 
