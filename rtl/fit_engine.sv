@@ -988,12 +988,14 @@ module fit_engine #(
         tail_operation = OP_P_UPDATE;
         tail_ready = countdown[WAIT_GD] <= 5'd1;
       end
-      // Compare with the threshold as soon as d and r allow, then reject once the stops are known
+      // Compare with the threshold once chi2 asks for it and d and r allow, then reject once the
+      // stops are known. A downdate's chi2 is ready before its d and r, so THRESHOLD waits for
+      // chi2 only in a first pull test.
       TAIL_CHECK: begin
         tail_request = 1'b1;
         if (!threshold_done) begin
           tail_operation = OP_THRESHOLD;
-          tail_ready = threshold_ready && !limit_reached && !(check_ready && chi2_low);
+          tail_ready = threshold_ready && !limit_reached && countdown[WAIT_CHI2] == 5'd0 && !chi2_low;
         end else begin
           tail_operation = OP_G;
           tail_ready = check_ready && !stop && decision_ready && decision_found
