@@ -36,6 +36,9 @@ Top closure        fit_partition sign-off (GDS) 0.000    0.000    +0.084 0      
                                                 (+0.111)
 Top closure        gafftopsail   sign-off (GDS) 0.000    0.000    +0.088 0        0      491,026
                                                 (+0.061)
+Metric revision    fit_partition synthesis      -1.21    n/a      n/a    n/a      n/a    808,020 (49,738
+                                                (ideal)                                  logic cells)
+Metric revision    fit_partition detailed place 0.000    0.000    n/a    n/a      n/a    990,989
 ================== ============= ============== ======== ======== ====== ======== ====== ===============
 
 Records:
@@ -48,6 +51,8 @@ Records:
   the outlines, and the top's views and grid
 * ``runs/top_closure.rst``: the top's grid trunks, slew and port repair in the ECO, test-mode
   setup, stagger and the merger's clock gates, judged by one clean ``make signoff``
+* ``runs/metric_revision.rst``: the engine brought to the log-domain pull metric and the
+  latency limit
 
 From the full pass on, slack is sign-off's (worst slack in brackets where it is
 met), hold is the worst over every mode and corner, overflow is the router's
