@@ -4,13 +4,15 @@ import filecmp
 import os
 import random
 import shutil
+import subprocess
 import sys
 import tempfile
 import unittest
 from fractions import Fraction
 from unittest import mock
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
 
 import case_files
 import check_model
@@ -221,6 +223,11 @@ class CaseFiles(unittest.TestCase):
                     a = os.path.join(here, file_name) if file_name else here
                     b = os.path.join(there, file_name) if file_name else there
                     self.assertTrue(filecmp.cmp(a, b, shallow=False), b)
+
+    def test_rounding_probes_match_model(self):
+        result = subprocess.run([sys.executable, os.path.join(HERE, "rounding_probes.py"), "--check"],
+                                capture_output=True, text=True)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
 
     def test_checker_catches_corrupt_track(self):
         with tempfile.TemporaryDirectory() as directory:

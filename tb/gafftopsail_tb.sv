@@ -259,7 +259,8 @@ module gafftopsail_tb;
 
   // Candidates in the missing set's sectors whose tracks depend on the rounding of single u, gd
   // and hgd elements, which the set itself rarely shows. The expected tracks come from the
-  // reference model with that set's constants, THRESH and GUARD.
+  // reference model with that set's constants, THRESH and GUARD; model/rounding_probes.py
+  // writes them.
   localparam int PROBE_COUNT = 36;
   localparam logic [255:0] ROUNDING_PROBES [PROBE_COUNT] = '{
     {128'h02bf04bc00004d013d04f8147049414b, 128'h0c0adc0013ff8c001c3ffcdfffabff5f},
@@ -277,10 +278,10 @@ module gafftopsail_tb;
     {128'h23ff46ed1ca47451ae46dd1b646b51aa, 128'h108df80003ff83ffeb000ae0034c0004},
     {128'h23ef472d1e4471800047111c946f51a2, 128'h0c8ebc000000d10036c0012004840127},
     {128'h23fb46e11ca46f91c8472800046e51cf, 128'h0c8fe40018000e000e3fffdffef4009b},
-    {128'h23df47451d4f5451c547411cb47191c7, 128'h0c8f5c005c0006000480035000c800a4},
+    {128'h23df47451d4f5451c547411cb47191c7, 128'h0c8f74009c0024fff5400340005400e0},
     {128'h2ffd5f0d7bc5ef57b15f117c000017c9, 128'h0cbfb40003fff800073ffffffff80012},
     {128'h2f7e00017bb5f157c05f197a35efc000, 128'h00bdf80578004dffdf3ffd00020bff9f},
-    {128'h2fff5f1d7be5eb97c65f8d7ba5f117bc, 128'h14bddc0000005c0010fffeafff5fffb7},
+    {128'h2fff5f1d7be5eb97c65f8d7ba5f117bc, 128'h14bf5c01180014fff77ffef0008c001f},
     {128'h42df851e13c000213e850a14984fe138, 128'h0d0b6c00000002fffcc000a00077ffbf},
     {128'h427ec74a15084da13784f612b84ec000, 128'h0109f80518004afffb4007100263ffa4},
     {128'h42be8507a6984f61648526134852e86f, 128'h050af8039401340021bfff00042000b6},
