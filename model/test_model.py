@@ -4,13 +4,15 @@ import filecmp
 import os
 import random
 import shutil
+import subprocess
 import sys
 import tempfile
 import unittest
 from fractions import Fraction
 from unittest import mock
 
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
 
 import case_files
 import check_model
@@ -97,7 +99,7 @@ class HandCase(unittest.TestCase):
         self.assertEqual(state.d, [128] * 6 + [0, 0])
         self.assertEqual(state.chi2, 212992)
 
-        # layers 2 and 3 tie on q, so the lower one goes
+        # layers 2 and 3 tie on the metric, so the lower one goes
         hit, reason = gm.pull_test(state, 144, 16)
         self.assertEqual((hit, reason), (2, "reject"))
         self.assertEqual(state.status, gm.STATUS_GUARDED)
@@ -221,6 +223,11 @@ class CaseFiles(unittest.TestCase):
                     a = os.path.join(here, file_name) if file_name else here
                     b = os.path.join(there, file_name) if file_name else there
                     self.assertTrue(filecmp.cmp(a, b, shallow=False), b)
+
+    def test_rounding_probes_match_model(self):
+        result = subprocess.run([sys.executable, os.path.join(HERE, "rounding_probes.py"), "--check"],
+                                capture_output=True, text=True)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
 
     def test_checker_catches_corrupt_track(self):
         with tempfile.TemporaryDirectory() as directory:
