@@ -68,7 +68,8 @@
    "+test=apb",
    "+test=fit_reset",
    "+test=apb_reset",
-   "+test=idle"
+   "+test=idle",
+   "+test=test_mode"
   ]
  },
  "spec": "doc/spec.rst",

@@ -48,6 +48,14 @@ random choices, and ``+cases=DIR`` reads the case sets from another folder.
 The random numbers come from the bench's own generator, so a run makes the
 same choices in every simulator.
 
+The block's ``test_mode`` run is the exception. It holds ``test_mode`` high
+and ``scan_en`` low from the start, which is the capture mode of the
+specification kept up for a whole run. ``clk_scan_top`` runs at 40 ns in
+phase with ``clk_apb``, and ``clk_scan_pk`` rises 8(k+1) ns after it, each
+with a 50% duty cycle. The block then ignores ``clk_fit`` and ``clk_apb``, but
+the bench still times its candidate and track ports by ``clk_fit``, so in
+this run ``clk_fit`` follows ``clk_scan_top`` and ``+period_ns`` has no effect.
+
 Both resets are asserted first, 1 ns after the start, and no output is judged
 before then. Inputs change 1 ns after a rising edge, and outputs are sampled
 at the falling edge, so the benches hold no race with the design in a
@@ -88,15 +96,16 @@ Where                            Check
 Block, track port                ``trk_valid`` stays high and ``trk_data`` unchanged until taken
 Block, after the reset acts      ``cand_ready`` and ``trk_valid`` are never unknown
 Block, fit reset                 ``cand_ready`` and ``trk_valid`` low from the assertion until
-                                 two ``clk_fit`` cycles after the release
+                                 two ``clk_fit`` cycles after the release (until the first edge
+                                 after it in test mode)
 Block, APB                       ``apb_pready`` low during an APB reset, ``apb_pready`` and
                                  ``apb_pslverr`` never unknown after it, ``apb_prdata`` known at
                                  the end of a read without error, every access ends within 400
                                  cycles
 Block, APB quiet wait            ``apb_pready`` low after each of the first eight ``clk_apb``
-                                 edges that follow the release of an APB reset, and after each
-                                 of the first six edges that follow a commit cut short by a fit
-                                 reset
+                                 edges that follow the release of an APB reset (six in test
+                                 mode), and after each of the first six edges that follow a
+                                 commit cut short by a fit reset
 Block, after traffic             ``CAND_COUNT``, ``TRK_COUNT`` and ``REJ_COUNT`` equal the
                                  candidates taken, tracks sent and hits rejected since the fit
                                  reset, and ``PART_BUSY`` is 0
@@ -118,9 +127,10 @@ the pin registers at both ends.
 
 The quiet wait is exact. After an APB reset the two synchronizer stages take
 two edges and the acknowledge must then be seen low for six, so an access can
-end at the ninth edge at the earliest. A commit cut short by a fit reset ends
-with ``apb_pslverr`` at some edge, and the next access can end at the seventh
-edge after it at the earliest.
+end at the ninth edge at the earliest. In test mode the reset bypasses the
+synchronizer, and the seventh edge is the earliest. A commit cut short by a
+fit reset ends with ``apb_pslverr`` at some edge, and the next access can end
+at the seventh edge after it at the earliest.
 
 Block runs
 ----------
@@ -190,6 +200,14 @@ Run                 What it does and checks                                     
                     idle; then ``trk_ready`` rises. A lost credit would stop
                     partition 1 by the second round. Then a constant write to a
                     sleeping partition, its readback, and a burst that wakes all four.
+``test_mode``       The block on the test clocks, with ``test_mode`` high and           R8, test clocks,
+                    ``scan_en`` low. The workload constants are loaded and 120          fit reset rules
+                    candidates checked. Then ``THRESH`` and ``GUARD`` are each
+                    written, and a 4 ns fit reset that falls between two edges of
+                    ``clk_scan_top`` follows the end of the write after zero, one
+                    and two more edges. Since the write has ended, each register
+                    must read its reset value afterwards. Then 120 more candidates
+                    on the constants kept over the resets.
 =================== =================================================================== =====================
 
 Partition runs
@@ -269,8 +287,9 @@ What the benches do not check
 * Clock gating is judged by behaviour alone: nothing is lost, repeated or
   delayed past its limit while a partition sleeps. Idle power is measured
   elsewhere.
-* Scan shift and capture (R8) need the stitched netlist and have their own
-  simulation.
+* Scan shift (R8) needs the stitched netlist and has its own simulation. The
+  ``test_mode`` run holds ``scan_en`` low, so it checks the block on the test
+  clocks and the resets in test mode, but no chain.
 * ``TRK_COUNT`` and ``REJ_COUNT`` are compared only once every track has left
   the block, since a track counted at the partition may still wait in the
   output buffer.
@@ -288,11 +307,12 @@ Mutants that no port shows
 
 Sign-off draws mutants of the RTL and runs the block bench on each. Its rules
 keep the bench at the ports, because the same bench also runs on the
-netlists: a bench that names a signal inside ``dut`` fails the design check.
-A partition's gated clock and the reset values of internal registers are
-therefore not watched. The mutants below change no port in any cycle while
-``test_mode`` and ``scan_en`` are held low, so no block test can catch them.
-Each is named by its module and its change.
+netlists, and a bench that names a signal inside ``dut`` fails the design
+check. A partition's gated clock and the reset values of internal registers
+are therefore not watched. The mutants below change no port in any cycle,
+in functional mode or on the test clocks, or change only a value that the
+specification leaves open, so no block test can catch them. Each is named by
+its module and its change.
 
 =============================================== ==============================================
 Mutant                                          Why no port shows it
@@ -301,14 +321,21 @@ Mutant                                          Why no port shows it
 ``busy`` stuck at 0                             configuration request, since the engine's own
                                                 busy flag covers its reads. The request keeps
                                                 the gate enabled until its ``cfg_done``, and
-                                                the APB access that sent it ends only after
-                                                that. The next access reaches the fit domain
-                                                more than ten cycles later, when ``PART_BUSY``
-                                                has fallen in either case. After an APB reset
-                                                the quiet wait is longer than the 24 cycles
-                                                that a request may take. The partition
-                                                bench catches it, since ``stat_busy`` is then
-                                                low in the cycle before ``cfg_done``.
+                                                the fit domain samples ``PART_BUSY`` only for
+                                                an access that it takes after that
+                                                ``cfg_done``. The APB access that sent the
+                                                request ends only then, and after an APB
+                                                reset the quiet wait outlasts a request to a
+                                                partition with no other work, on either set
+                                                of clocks. The partition bench catches it,
+                                                since ``stat_busy`` is then low in the cycle
+                                                before ``cfg_done``.
+``config_regs``: ``cfg_write`` inverted while   A partition takes ``cfg_write`` only in the
+it holds its value                              one cycle in which ``cfg_valid`` is high,
+                                                which directly follows the capture. In that
+                                                cycle the register holds the captured value
+                                                in either case, and its toggling in the other
+                                                cycles reaches no register.
 ``fit_partition``: the pin terms of             ``cand_valid`` at the pin also drives the
 ``stat_busy`` stuck at 0                        candidate buffer's ``busy``, so the flag only
                                                 misses the cycle after a track credit that
@@ -317,15 +344,21 @@ Mutant                                          Why no port shows it
                                                 APB access can be timed to sample the one
                                                 cycle in ``PART_BUSY``.
 ``fit_lane``: ``operand_valid`` never reset     The register loads the issue flags, which are
-                                                reset, at every partition edge. The gate is
-                                                enabled throughout a fit reset, which spans at
-                                                least two edges, so the register is 0 when the
-                                                reset ends.
-``config_regs``: the request synchronizer's     It loads the first stage, which the reset
-output never reset                              holds at 0, at every ``clk_fit`` edge. Until
-                                                that edge the state machine is in reset and
-                                                only the request payload registers reload,
-                                                which the next request overwrites before use.
+                                                reset, at every partition edge. In functional
+                                                mode the gate is enabled throughout a fit
+                                                reset, which spans at least two edges, so the
+                                                register is 0 when the reset ends. On the
+                                                test clocks a reset can fall between two
+                                                edges. The stale flag then adds one product
+                                                to the lane's accumulator, which the first
+                                                product of the lane's next operation replaces
+                                                before any result is read.
+``fit_engine``: the state term of               Outside the chi-square step the term keeps
+``next_missing`` stuck at 1 for layer 7         the layer being removed (k) out of the search
+                                                for the next missing layer. For layer 7 it
+                                                matters only when k is 7, and
+                                                ``next_missing`` then defaults to k, which is
+                                                7 as well.
 ``clock_control``: the decremented hold count   The count falls from 4 to 3 and stays there,
 stuck odd (bit 0 at 1)                          so the partition's clock stays enabled after
                                                 its first transfer.
@@ -337,7 +370,8 @@ A partition whose clock runs more often than needed behaves exactly as a gated
 one. Every input that it must act on comes with one of the other gate-enable
 terms, and the registers that load at every edge (the pin registers of
 ``cand_data`` and the thresholds, and data stages) are used only after such a
-transfer, which clocks them in either case.
+transfer, which clocks them in either case. On the test clocks every root
+gate passes its clock anyway.
 
 A partition clocked on the wrong edge of ``clk_fit`` (its clock multiplexer's
 ``clk_main`` inverted) is caught by the ``idle`` run. The partition then
@@ -346,6 +380,19 @@ early, so a lone candidate takes one cycle less through that partition than
 through the others. The four partitions are copies of one hardened block
 behind the same distributor, clock path and merger, so their latencies must
 be equal.
+
+Two mutants show only on the test clocks, and the ``test_mode`` run catches
+both. A merger queue entry whose clock gate takes the inverted clock latches
+its enable while the top's clock is high and is written at the falling edge.
+In functional mode a partition's track arrives with the top's rising edge, so
+the entry is written half a cycle early with the same track. On the test
+clocks partition 2's track arrives 24 ns after the top's rising edge, when
+the high phase has ended, and by the next high phase the write pointer has
+moved on. The entry is never written, and a stale track leaves the block.
+The request synchronizer of ``config_regs`` without its reset keeps a request
+seen through a fit reset that spans no clock edge, which only test mode
+allows. A ``THRESH`` or ``GUARD`` write that has just ended is then done
+again after the reset.
 
 One survivor of the control draw changes the ports in timing alone.
 ``track_buffer`` with ``queue_empty`` stuck at 0 (its ``!word_valid`` term)

@@ -99,11 +99,38 @@ module gafftopsail_tb;
   string case_root = "tests/cases";
   real fit_period = 8.3166;
   int unsigned rng_state = 32'h2545F491;
+  bit test_clocks = 0;
+  int release_quiet = 2;
+  int reset_quiet = 9;
 
   // Clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", fit_period)) fit_period = 8.3166;
-    forever #(fit_period / 2.0) clk_fit = ~clk_fit;
+    test_clocks = $test$plusargs("test=test_mode");
+
+    // Run clk_fit in phase with clk_scan_top in test mode. The block then ignores clk_fit, but
+    // the bench's candidate and track ports still follow it.
+    if (test_clocks) begin
+      test_mode = 1'b1;
+      release_quiet = 1;
+      reset_quiet = 7;
+      fit_period = 40.0;
+
+      // start each partition's test clock 8(k+1) ns after the top's
+      fork
+        begin #31.0; forever begin clk_scan_p0 = ~clk_scan_p0; #20.0; end end
+        begin #39.0; forever begin clk_scan_p1 = ~clk_scan_p1; #20.0; end end
+        begin #47.0; forever begin clk_scan_p2 = ~clk_scan_p2; #20.0; end end
+        begin #55.0; forever begin clk_scan_p3 = ~clk_scan_p3; #20.0; end end
+      join_none
+      #3.0;
+    end
+
+    forever begin
+      #(fit_period / 2.0);
+      clk_fit = ~clk_fit;
+      if (test_clocks) clk_scan_top = clk_fit;
+    end
   end
 
   initial begin
@@ -382,10 +409,10 @@ module gafftopsail_tb;
       if (cand_ready !== 1'b0 && cand_ready !== 1'b1) fail("cand_ready is unknown");
       if (trk_valid !== 1'b0 && trk_valid !== 1'b1) fail("trk_valid is unknown");
     end
-    quiet = (rst_fit_n === 1'b0) || (release_edges < 2);
+    quiet = (rst_fit_n === 1'b0) || (release_edges < release_quiet);
     if (fit_checks_on && quiet) begin
-      if (cand_ready !== 1'b0) fail("cand_ready high during the fit reset or within two cycles of its release");
-      if (trk_valid !== 1'b0) fail("trk_valid high during the fit reset or within two cycles of its release");
+      if (cand_ready !== 1'b0) fail("cand_ready high during the fit reset or too soon after its release");
+      if (trk_valid !== 1'b0) fail("trk_valid high during the fit reset or too soon after its release");
     end
 
     // track held until taken
@@ -719,7 +746,7 @@ module gafftopsail_tb;
     @(posedge clk_apb);
     #2.0;
     rst_apb_n = 1'b1;
-    expect_quiet(9, "the APB reset");
+    expect_quiet(reset_quiet, "the APB reset");
     release_fit_reset();
     for (int waited = 0; cand_ready !== 1'b1; waited++) begin
       @(posedge clk_fit);
@@ -1257,6 +1284,52 @@ module gafftopsail_tb;
     $display("[%0.0f ns] idle: %0d tracks checked", $realtime, track_count);
   endtask
 
+  // Pulse the fit reset between two edges, after the given number of edges
+  task automatic pulse_fit_reset(input int edges);
+    repeat (edges) @(posedge clk_fit);
+    #1.0;
+    assert_fit_reset();
+    #4.0;
+    rst_fit_n = 1'b1;
+  endtask
+
+  task automatic run_test_mode();
+    logic [15:0] thresh;
+    logic [16:0] guard;
+    prepare("workload");
+
+    // fit candidates on the test clocks
+    queue_set(0, 120);
+    wait_drained(20000, "test_mode");
+    wait_cycles(20);
+    check_counters();
+    $display("[%0.0f ns] test_mode: %0d tracks checked on the test clocks", $realtime, track_count);
+
+    // reset between two edges just after each write
+    for (int edges = 0; edges < 3; edges++) begin
+      thresh = THRESH_RESET + 16'd1 + 16'(random_below(4000));
+      apb_write(ADDR_THRESH, {16'd0, thresh});
+      pulse_fit_reset(edges);
+      first_access_after_fit_reset();
+      apb_expect(ADDR_THRESH, {16'd0, THRESH_RESET}, 32'h0000FFFF);
+
+      guard = GUARD_RESET + 17'd1 + 17'(random_below(4000));
+      apb_write(ADDR_GUARD, {15'd0, guard});
+      pulse_fit_reset(edges);
+      first_access_after_fit_reset();
+      apb_expect(ADDR_GUARD, {15'd0, GUARD_RESET}, 32'h0001FFFF);
+      $display("[%0.0f ns] test_mode: THRESH and GUARD cleared by a fit reset %0d edges after their write", $realtime, edges);
+    end
+
+    // fit again on the kept constants
+    load_thresholds(set_thresh, set_guard);
+    queue_set(120, 120);
+    wait_drained(20000, "test_mode after the fit resets");
+    wait_cycles(20);
+    check_counters();
+    $display("[%0.0f ns] test_mode: %0d tracks checked since the last fit reset", $realtime, track_count);
+  endtask
+
   // Main sequence
   bit started = 0;
 
@@ -1273,7 +1346,7 @@ module gafftopsail_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
     if ($value$plusargs("seed=%d", seed)) rng_state = seed * 32'h9E3779B9 + 1;
-    known = " workload peak one_partition backpressure missing guard apb fit_reset apb_reset idle ";
+    known = " workload peak one_partition backpressure missing guard apb fit_reset apb_reset idle test_mode ";
     limit = 3.0e6;
     fork
       begin
@@ -1370,6 +1443,14 @@ module gafftopsail_tb;
     wait (started);
     if (test_name == "idle") begin
       run_idle();
+      pass();
+    end
+  end
+
+  initial begin : test_mode_run
+    wait (started);
+    if (test_name == "test_mode") begin
+      run_test_mode();
       pass();
     end
   end
