@@ -214,15 +214,15 @@ east-west when it stands upright. Metal5 straps cross the flat SRAMs' bars.
 Over the upright SRAMs, vertical TopMetal1 straps cross the bars with via
 stacks down to Metal4, which leaves Metal5 there for signals. The top feeds
 the die from six taps a rail on TopMetal2, three on the north edge and three
-on the south. The taps sit on the ends of eight TopMetal2 trunks that run
-across the whole die height, four a rail, and feed every horizontal TopMetal2
+on the south. The taps sit on the ends of six TopMetal2 trunks that run
+across the whole die height, three a rail, and feed every horizontal TopMetal2
 strap of their rail that they cross; they carry the north-south current over
 the partitions, where the top has no TopMetal1. A trunk cuts the other rail's
 straps where it crosses them, so the trunks alternate between the rails from
-west to east at sevenths of the die width, with the first (VSS) and the last
+west to east at fifths of the die width, with the first (VSS) and the last
 (VDD) 4 um inside the west and east edges: every piece of a strap then lies
-on a trunk of its own rail that has a tap. The trunks at the edges and the
-two beside the spine have a tap at both ends, the other four at one end.
+on a trunk of its own rail. Every trunk has a tap at both ends, so no point
+of a trunk is more than half the die height from a tap.
 
 Budgets
 -------

@@ -60,13 +60,17 @@ set supply_pin_layer TopMetal2
 # 2.34% of drop on VDD, most of it within a few hundred um of the taps, where each tap fed
 # one strap, so the TopMetal2 straps are 18 um wide. That left 1.12%, growing from the
 # edges to the die's middle row, since north-south current had only the TopMetal1 straps
-# of the spine and the margins. So each rail has four TopMetal2 trunks across the whole
-# die height, with its six taps (three on the north edge, three on the south) on their
-# ends. A trunk cuts the other rail's straps, so the trunks alternate between the rails,
-# one at each edge of the die: with pairs of trunks at a sixth, a half and five sixths of
-# the width, the strap pieces beyond the outermost trunks had no tap, and the project's
-# IR check read 2.7% of drop there in shift, while sign-off, which takes the partitions'
-# pins for metal, read 0.81% at the worst spot.
+# of the spine and the margins. So each rail has TopMetal2 trunks across the whole die
+# height, with its six taps (three on the north edge, three on the south) on their ends.
+# A trunk cuts the other rail's straps, so the trunks alternate between the rails, one at
+# each edge of the die: with pairs of trunks at a sixth, a half and five sixths of the
+# width, the strap pieces beyond the outermost trunks had no tap, and the project's IR
+# check read 2.7% of drop there in shift, while sign-off, which takes the partitions'
+# pins for metal, read 0.81% at the worst spot. Eight trunks at sevenths, two of each
+# rail with a tap at one end only, left the far ends of those two 3.2 mm from any tap,
+# and the project's check read 1.43% at 1.25 times the peak load there. So each rail has
+# three trunks at fifths of the width, each with a tap at both ends, which brought the
+# check to 0.60% at peak and 0.16% in shift.
 set rail_width 0.44
 set top1_width 4.0
 set top1_pitch 30.0
@@ -76,14 +80,12 @@ set top2_pitch 60.0
 set top2_offset 20.0
 # Trunks from west to east: rail, place as a share of the die width, edges with a tap
 set trunk_plan {
-    VSS 0.0    {top bottom}
-    VDD 0.1429 {bottom}
-    VSS 0.2857 {top}
-    VDD 0.4286 {top bottom}
-    VSS 0.5714 {top bottom}
-    VDD 0.7143 {top}
-    VSS 0.8571 {bottom}
-    VDD 1.0    {top bottom}
+    VSS 0.0 {top bottom}
+    VDD 0.2 {top bottom}
+    VSS 0.4 {top bottom}
+    VDD 0.6 {top bottom}
+    VSS 0.8 {top bottom}
+    VDD 1.0 {top bottom}
 }
 set tap_width 20.0
 
