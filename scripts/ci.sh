@@ -25,8 +25,8 @@ step() {
 }
 
 step "model self-tests" make -s model-test
-step "sign-off lock, design, bench and coverage, partition" \
-  signoff run signoff/fit_partition.toml --only lock,design,bench,coverage --out build/signoff/ci-fit_partition
+step "sign-off lock, design, bench, mutants and coverage, partition" \
+  signoff run signoff/fit_partition.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-fit_partition
 step "sign-off lock, design, bench, mutants and coverage, top" \
   signoff run signoff/gafftopsail.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-gafftopsail
 step "synthesis, partition" make -s synth-fit_partition
