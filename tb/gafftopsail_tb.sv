@@ -776,6 +776,37 @@ module gafftopsail_tb;
     $display("[%0.0f ns] %s: %0d tracks checked, %0d hits rejected", $realtime, name, track_count, reject_count);
   endtask
 
+  // The specification budgets 86 cycles from pin to pin of a partition for a candidate with two
+  // rejections, and the block adds 2 in the distributor and 3 in the merger and output buffer.
+  localparam int LONE_BUDGET = 86 + 2 + 3;
+
+  task automatic run_lone_rejections();
+    int set_index;
+    int latency;
+    for (int part = 0; part < 4; part++) begin
+      set_index = -1;
+      for (int i = 0; i < cand_total && set_index < 0; i++)
+        if (cand_file[i][126:125] == 2'(part) && cand_file[i][119:112] == 8'hFF && cand_expect[i][124:123] == 2'd2)
+          set_index = i;
+      if (set_index < 0) fail($sformatf("no eight-layer candidate with two rejections in partition %0d", part));
+
+      // send it to an idle block
+      wait_cycles(80);
+      send_queue.push_back(set_item(set_index));
+      wait_drained(300, "lone candidate with two rejections");
+
+      // count edges from the take to the rise of trk_valid
+      latency = last_track_cycle - last_accept_cycle - 1;
+      $display("[%0.0f ns] peak: a lone candidate with two rejections takes %0d cycles through partition %0d",
+               $realtime, latency, part);
+      if (latency > LONE_BUDGET)
+        fail($sformatf("a lone candidate with two rejections takes %0d cycles through partition %0d, over the %0d of the latency budget (Gafftopsail-TF specification, Throughput and latency)",
+                       latency, part, LONE_BUDGET));
+    end
+    wait_cycles(20);
+    check_counters();
+  endtask
+
   task automatic run_rounding_probes();
     item_t item;
     for (int i = 0; i < PROBE_COUNT; i++) begin
@@ -1377,6 +1408,7 @@ module gafftopsail_tb;
     if (test_name == "peak") begin
       prepare("peak");
       run_set_once("peak", cand_total * 100 + 2000);
+      run_lone_rejections();
       pass();
     end
   end
