@@ -150,7 +150,10 @@ Run                 What it does and checks                                     
 ``workload``        The 400 clean candidates of the workload set at full rate. Prints   R1, R2, throughput
                     the cycles per candidate over the middle 60% of the tracks and the
                     lane count.
-``peak``            The peak set, two rejections on every candidate.                    R12, step 3 and 4
+``peak``            The peak set, two rejections on every candidate. Then one           R12, step 3 and 4,
+                    eight-layer candidate with two rejections to each idle partition    latency
+                    in turn, which must take at most 91 cycles from its take to the
+                    rise of ``trk_valid``.
 ``one_partition``   Every sector in partition 0. The set at full rate, then with        R4, credits
                     ``trk_ready`` high on 30% of the cycles, then over 300 candidates
                     behind a link stopped for 600 cycles. Each track exactly once.
@@ -293,11 +296,12 @@ What the benches do not check
 * ``TRK_COUNT`` and ``REJ_COUNT`` are compared only once every track has left
   the block, since a track counted at the partition may still wait in the
   output buffer.
-* The block's latency is not checked against a number, because the
-  specification fixes none for the whole block. Only the equal latency of the
-  four partitions is checked, in the ``idle`` run. A track that goes through
-  the output buffer's SRAM instead of its bypass is delayed by the same few
-  cycles from every partition, so it is not seen.
+* The block's latency is checked against a number only for a lone candidate
+  with two rejections, in the ``peak`` run. The specification budgets 86
+  cycles from pin to pin of a partition for it, and the block adds 2 in the
+  distributor and 3 in the merger and the output buffer's bypass, so the
+  limit is 91 cycles. Otherwise only the equal latency of the four
+  partitions is checked, in the ``idle`` run.
 * ``PART_BUSY`` is sampled in one cycle per access, so a flag that is low for
   a single cycle too many, such as after a credit returned to an idle
   partition, is not seen.
@@ -359,6 +363,17 @@ it holds its value                              one cycle in which ``cfg_valid``
                                                 matters only when k is 7, and
                                                 ``next_missing`` then defaults to k, which is
                                                 7 as well.
+``fit_engine``: the write enable of multiplier  The enable then also writes C in a cycle in
+2 stuck at 1 in the ``C_UPDATE`` write of       which stage 2 still holds ``C_UPDATE`` but no
+``c_value``                                     product. In a fit this never happens, because
+                                                D_UPDATE or the head's D issues right after
+                                                ``C_UPDATE``, when hgd is ready. After a fit
+                                                reset stage 2 can hold ``C_UPDATE`` idle and
+                                                the write then spoils one element of C. The
+                                                next candidate's head P replaces the
+                                                operation in stage 2 before the tail reads
+                                                words 14 and 15, which reload all of C, so
+                                                the spoiled element is never used.
 ``clock_control``: the decremented hold count   The count falls from 4 to 3 and stays there,
 stuck odd (bit 0 at 1)                          so the partition's clock stays enabled after
                                                 its first transfer.
@@ -394,8 +409,14 @@ seen through a fit reset that spans no clock edge, which only test mode
 allows. A ``THRESH`` or ``GUARD`` write that has just ended is then done
 again after the reset.
 
-One survivor of the control draw changes the ports in timing alone.
-``track_buffer`` with ``queue_empty`` stuck at 0 (its ``!word_valid`` term)
-sends every track through the SRAM instead of the bypass. This delays every
-track by the same few cycles and changes no order or value, and the
-specification fixes no block latency to hold it to.
+Two mutants change the ports in timing alone, and the ``peak`` run's limit
+on a lone candidate with two rejections catches both. That candidate takes 89
+cycles from its take to its track in the clean design. With the fit engine's
+``TAIL_IDLE`` case match inverted in the logic of ``threshold_done``, the
+tail clears the flag in every step that leaves it alone, CHI2 among them. The
+first pull test then forgets the THRESHOLD that ran before CHI2 and runs it
+again once chi2 is known, and the candidate takes 94 cycles through the
+mutated partition. ``track_buffer`` with ``queue_empty`` stuck at 0 (its
+``!word_valid`` term) sends every track through the SRAM instead of the
+bypass, which adds 4 cycles and changes no order or value. The candidate then
+takes 93 cycles through every partition.
