@@ -39,6 +39,10 @@ Top closure        gafftopsail   sign-off (GDS) 0.000    0.000    +0.088 0      
 Metric revision    fit_partition synthesis      -1.21    n/a      n/a    n/a      n/a    808,020 (49,738
                                                 (ideal)                                  logic cells)
 Metric revision    fit_partition detailed place 0.000    0.000    n/a    n/a      n/a    990,989
+Metric closure     fit_partition sign-off (GDS) 0.000    0.000    +0.077 0        0      1,043,240
+                                                (+0.080)
+Metric closure     gafftopsail   sign-off (GDS) 0.000    0.000    +0.098 0        0      498,789
+                                                (+0.306)
 ================== ============= ============== ======== ======== ====== ======== ====== ===============
 
 Records:
@@ -53,6 +57,9 @@ Records:
   setup, stagger and the merger's clock gates, judged by one clean ``make signoff``
 * ``runs/metric_revision.rst``: the engine brought to the log-domain pull metric and the
   latency limit
+* ``runs/metric_closure.rst``: stagger balanced in the test-mode ECO, the fit outputs closed
+  for flat timing, six two-ended grid trunks, two bench additions for mutants, judged by one
+  clean ``make signoff``: SIGNOFF PASS at both levels
 
 From the full pass on, slack is sign-off's (worst slack in brackets where it is
 met), hold is the worst over every mode and corner, overflow is the router's

@@ -12,23 +12,23 @@ fit_partition,setup_slack_ns,0.080108
 fit_partition,synth_cells,51430
 fit_partition,timed_endpoints,53940
 fit_partition,wire_length_um,5.24204e+06
-gafftopsail,bench_cycles_per_candidate,5.979
+gafftopsail,bench_cycles_per_candidate,5.937
 gafftopsail,bench_idle_from_ns,117235
 gafftopsail,bench_idle_to_ns,118066
 gafftopsail,bench_lanes,4
 gafftopsail,bench_steady_from_ns,121073
-gafftopsail,bench_steady_to_ns,132956
-gafftopsail,cell_area_um2,491026
+gafftopsail,bench_steady_to_ns,132873
+gafftopsail,cell_area_um2,498789
 gafftopsail,core_area_um2,1.5312e+07
 gafftopsail,die_area_um2,1.54856e+07
-gafftopsail,excepted_endpoints,2870
+gafftopsail,excepted_endpoints,2842
 gafftopsail,exceptions,12
-gafftopsail,hold_slack_ns,0.087868
-gafftopsail,lane_cycles_per_candidate,23.916
+gafftopsail,hold_slack_ns,0.097987
+gafftopsail,lane_cycles_per_candidate,23.748
 gafftopsail,max_delays_ns,48.3166
 gafftopsail,period_ns,8.3166
-gafftopsail,power_mw,243.085
-gafftopsail,setup_slack_ns,0.061306
-gafftopsail,synth_cells,14407
-gafftopsail,timed_endpoints,34059
-gafftopsail,wire_length_um,3.45295e+06
+gafftopsail,power_mw,249.628
+gafftopsail,setup_slack_ns,0.306162
+gafftopsail,synth_cells,14390
+gafftopsail,timed_endpoints,34061
+gafftopsail,wire_length_um,3.49179e+06
