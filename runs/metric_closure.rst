@@ -107,7 +107,9 @@ Own check, IR at peak, top      1.427%            0.615%
 Own check, idle power           10.59%            10.97%
 =============================== ================= =================
 
-The clean build's own checks gave 9 passed, 0 failed. The top's run inside
+The clean build's own checks gave 9 passed, 0 failed, and
+``make own-checks-selftest`` on the same build saw each of the nine fail on
+its bad input, as it must. The top's run inside
 ``make signoff``, on the bench of ``f4a4789``, failed only record (the
 figures had moved) with its mutants open at 25 of 30; the whole run with
 ``--record`` on the final bench passed every check and wrote the figures
