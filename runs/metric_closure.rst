@@ -13,13 +13,13 @@ Pull metric and latency
 
 The pull test ranked hits by ``r * div(r, d)``, which needed a reciprocal of
 every d after each downdate (13 cycles a pull test). The interface
-specification now ranks them by the log-domain metric ``2 L(|r|) - L(d)`` that
-the plan allows, and the model, the cases and the engine follow it.
-``runs/metric_revision.rst`` records the engine's side: 84 cycles from pin to
-pin, 25 cycles a rejection, 49,738 logic cells. Two of the top bench's
-rounding probes still held tracks of the old metric; ``model/rounding_probes.py``
-now writes them from the model, and a model self-test fails when the table
-and the model disagree.
+specification now ranks them by the log-domain metric ``2 L(|r|) - L(d)``, and
+the model, the cases and the engine follow it. The run record *Engine revision
+for the pull metric* gives the engine's side: 84 cycles from pin to pin, 25
+cycles a rejection, 49,738 logic cells. Two of the top bench's rounding probes
+still held tracks of the old metric; ``model/rounding_probes.py`` now writes
+them from the model, and a model self-test fails when the table and the model
+disagree.
 
 Stagger
 -------
