@@ -170,12 +170,15 @@ check-floorplan-selftest: build/fit_partition/5_place.odb
 	@grep "FAIL" build/fit_partition/selftest/turned.log
 	@echo "selftest: the check fails a turned SRAM, as it must"
 
-# Hand-off views of both levels in build/handoff: GDS, netlist, abstract, timing views a
-# corner, parasitics, constraints and the scan chains
+# Hand-off views of both levels in build/handoff: GDS, netlist, abstract, timing views of
+# func and shift mode a corner, parasitics, constraints and the scan chains
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_FILES := $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).v $(HANDOFF)/$(level).sdc \
-	$(HANDOFF)/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef)) \
+HANDOFF_MODES := func shift
+HANDOFF_FILES := $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).v \
+	$(HANDOFF)/$(level).sdc $(foreach mode,func shift capture,$(HANDOFF)/$(level)_$(mode).sdc) \
+	$(HANDOFF)/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode)_$(corner).lib))) \
 	$(HANDOFF)/gafftopsail_scan_chains.txt
 
 .PHONY: handoff
@@ -195,19 +198,32 @@ $(HANDOFF)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Constraints of each mode with every port budget resolved, so that they need no helper
+define handoff_constraints
+$(HANDOFF)/%_$(1).sdc: build/%/final.odb constraints/%.sdc flow/handoff_sdc.tcl flow/%.tcl $(FLOW_COMMON)
+	$$(call layout_stage,$$*,handoff_sdc_$(1),flow/handoff_sdc.tcl,MODE=$(1) OUT=$(HANDOFF))
+endef
+$(foreach mode,func shift capture,$(eval $(call handoff_constraints,$(mode))))
+
 # Timing views from constraints without the driving cell, which would be counted into every arc
+# scan_en is left free, so that the func views keep the scan outputs' arcs and the shift
+# views hold the capture paths as well as the chains.
 $(HANDOFF)/views/%.sdc: constraints/%.sdc flow/flow.mk
 	@mkdir -p $(@D)
 	@sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis .*scan_en/d' $< > $@
 
-$(HANDOFF)/%_slow.lib $(HANDOFF)/%.lef $(HANDOFF)/%_slow.spef: build/%/final.odb $(HANDOFF)/views/%.sdc flow/handoff.tcl flow/%.tcl $(FLOW_COMMON)
-	$(call layout_stage,$*,handoff_slow,flow/handoff.tcl,CORNER=slow VIEW_SDC=$(HANDOFF)/views/$*.sdc OUT=$(HANDOFF))
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF)/views/$(level).sdc)
 
-$(HANDOFF)/%_typ.lib $(HANDOFF)/%_typ.spef: build/%/final.odb $(HANDOFF)/views/%.sdc flow/handoff.tcl flow/%.tcl $(FLOW_COMMON)
-	$(call layout_stage,$*,handoff_typ,flow/handoff.tcl,CORNER=typ VIEW_SDC=$(HANDOFF)/views/$*.sdc OUT=$(HANDOFF))
+# One session a mode and corner; the func sessions also write the parasitics and abstract
+define handoff_view
+$(HANDOFF)/%_$(1)_$(2).lib: build/%/final.odb $(HANDOFF)/views/%.sdc flow/handoff.tcl flow/%.tcl $(FLOW_COMMON)
+	$$(call layout_stage,$$*,handoff_$(1)_$(2),flow/handoff.tcl,MODE=$(1) CORNER=$(2) VIEW_SDC=$(HANDOFF)/views/$$*.sdc OUT=$(HANDOFF))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
 
-$(HANDOFF)/%_fast.lib $(HANDOFF)/%_fast.spef: build/%/final.odb $(HANDOFF)/views/%.sdc flow/handoff.tcl flow/%.tcl $(FLOW_COMMON)
-	$(call layout_stage,$*,handoff_fast,flow/handoff.tcl,CORNER=fast VIEW_SDC=$(HANDOFF)/views/$*.sdc OUT=$(HANDOFF))
+$(HANDOFF)/%_slow.spef $(HANDOFF)/%.lef: $(HANDOFF)/%_func_slow.lib ;
+$(HANDOFF)/%_typ.spef: $(HANDOFF)/%_func_typ.lib ;
+$(HANDOFF)/%_fast.spef: $(HANDOFF)/%_func_fast.lib ;
 
 $(HANDOFF)/gafftopsail_scan_chains.txt: build/gafftopsail/final.odb build/fit_partition/final.odb scripts/scan_description.py
 	@mkdir -p $(@D)

@@ -47,19 +47,20 @@ Metric closure     gafftopsail   sign-off (GDS) 0.000    0.000    +0.098 0      
 
 Records:
 
-* ``runs/first_synthesis.rst``: cell counts at full size and the lane count
-* ``runs/trial_placement.rst``: both levels placed on the planned floorplans
-* ``runs/engine_revision.rst``: the engine brought within the size limit
-* ``runs/latency_revision.rst``: the partition's waits outside the fit's chains removed
-* ``runs/first_full_pass.rst``: both levels to GDS and whole sign-off runs, the ECO stages,
-  the outlines, and the top's views and grid
-* ``runs/top_closure.rst``: the top's grid trunks, slew and port repair in the ECO, test-mode
-  setup, stagger and the merger's clock gates, judged by one clean ``make signoff``
-* ``runs/metric_revision.rst``: the engine brought to the log-domain pull metric and the
-  latency limit
-* ``runs/metric_closure.rst``: stagger balanced in the test-mode ECO, the fit outputs closed
-  for flat timing, six two-ended grid trunks, two bench additions for mutants, judged by one
-  clean ``make signoff``: SIGNOFF PASS at both levels
+* *First synthesis at full size*: cell counts at full size and the lane count
+* *Trial placement of both levels*: both levels placed on the planned floorplans
+* *Engine revision for size*: the engine brought within the size limit
+* *Engine revision for latency*: the partition's waits outside the fit's chains removed
+* *First full pass: routing, GDS and sign-off of both levels*: both levels to GDS and
+  whole sign-off runs, the ECO stages, the outlines, and the top's views and grid
+* *Top closure: grid, slew, test-mode setup, stagger and idle power*: the top's grid
+  trunks, slew and port repair in the ECO, test-mode setup, stagger and the merger's clock
+  gates, judged by one clean ``make signoff``
+* *Engine revision for the pull metric*: the engine brought to the log-domain pull metric
+  and the latency limit
+* *Closure on the pull-metric engine*: stagger balanced in the test-mode ECO, the fit
+  outputs closed for flat timing, six two-ended grid trunks, two bench additions for
+  mutants, judged by one clean ``make signoff``: SIGNOFF PASS at both levels
 
 From the full pass on, slack is sign-off's (worst slack in brackets where it is
 met), hold is the worst over every mode and corner, overflow is the router's

@@ -1,0 +1,134 @@
+Gafftopsail-TF integration notes
+================================
+
+Gafftopsail-TF is delivered as one hard macro, ``gafftopsail``, that holds
+the four fitting partitions as hardened blocks. You place it as a whole and
+connect its ports, supplies and test clocks as described here. The ports and
+registers themselves are specified in the *Gafftopsail-TF interface
+specification*.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` and lists them with
+their checksums in ``MANIFEST.sha256``. The views of ``fit_partition`` are
+included because the block's GDS and netlist instantiate it four times.
+
+=================================== =========================================================
+File                                Contents
+=================================== =========================================================
+``LEVEL.gds``                       Layout, with the kit's SRAMs and cells as references
+``LEVEL.lef``                       Abstract: outline, pins and every routing layer blocked
+``LEVEL.v``                         Routed netlist, scan and clock trees included
+``LEVEL_MODE_CORNER.lib``           Timing view of mode ``func`` or ``shift`` at ``slow``,
+                                    ``typ`` or ``fast``
+``LEVEL_CORNER.spef``               Extracted parasitics of the routed netlist
+``LEVEL_MODE.sdc``                  Constraints of ``func``, ``shift`` or ``capture`` as
+                                    timed at sign-off, every port budget resolved
+``LEVEL.sdc``                       The source constraints, with the reason for each exception
+``gafftopsail_scan_chains.txt``     Scan chains: ports, region, test clock, phase and order
+=================================== =========================================================
+
+Corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C for the cells and -55 C for the SRAMs, as the kit gives them). Each timing view is written in a session that loads that corner only,
+from constraints without the driving cell, which would otherwise be counted
+into every arc. ``scan_en`` is left free in the views, so the shift views also
+hold the capture paths. The partition's func and shift views are the same
+apart from rounding, because the partition has one clock pin in both modes,
+and the block reads that one view in every mode.
+
+The source constraints take their mode from the variable ``SIGNOFF_MODE``
+and measure each port budget from the mean clock arrival of the block's
+registers through the sign-off command's SDC helpers. The resolved files
+need neither: each port delay names its reference register with
+``-reference_pin``, so use them as they are.
+
+Placement and pins
+------------------
+
+The block is 4,819.68 x 3,213.00 um (1.5:1). Place it at R0 or MX, so that
+the candidate port stays on the west edge and the track port on the east
+edge. Signals route on Metal1 to TopMetal1 inside the block, and TopMetal2
+carries only its supply.
+
+================================================ ===== ================ ======================
+Pins                                             Edge  Layer            Position (um)
+================================================ ===== ================ ======================
+``cand_valid``, ``cand_ready``, ``cand_data``    West  Metal3, Metal5   y = 1,580 to 1,634
+``trk_valid``, ``trk_ready``, ``trk_data``       East  Metal3, Metal5   y = 1,580 to 1,634
+Clocks and resets                                South Metal4           x = 2,339 to 2,346
+APB                                              South Metal4           x = 2,351 to 2,428
+``scan_en``, ``scan_in``, ``scan_out``,          South Metal4           x = 2,433 to 2,480
+``test_mode``
+================================================ ===== ================ ======================
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` each have six pins on TopMetal2, 20 um wide, three on the
+north edge and three on the south edge. They are the two ends of three
+TopMetal2 trunks a rail that run across the whole die height. Feed every pin:
+the block's grid was sized for current entering at all twelve.
+
+====== ========================================
+Rail   Trunk centres from the west edge (um)
+====== ========================================
+VSS    14, 1,927.87, 3,855.74
+VDD    963.94, 2,891.81, 4,805.68
+====== ========================================
+
+The block's own static drop, measured from these pins with ideal supplies,
+is given in the README's table of targets and results. It is shared as 1.0% for the top
+level and 1.0% for each partition at 1.25 times the larger of the peak and
+the full-rate shift load. Your grid up to the pins is not part of these
+figures. Sign-off's power for the sustained workload is 249.6 mW at the
+typical corner, the four partitions included.
+
+Clocks and resets
+-----------------
+
+``clk_fit`` (120.24 MHz) and ``clk_apb`` (25 MHz) are asynchronous. Every
+crossing inside the block is synchronized, so no timing is needed between
+them at the chip level. The block times its ports against the mean arrival
+of its own clock tree, so the chip's clock must reach the ``clk_fit`` pin
+with its latency balanced to the registers that drive and receive the
+candidate and track ports.
+
+``rst_fit_n`` and ``rst_apb_n`` may be asserted and released at any time
+with respect to the clocks. Each is released through a two-stage
+synchronizer in its own domain, so the pins need no timing at the chip
+level. Inside the block a reset pin reaches every register of its domain
+within one fit period, which is the constraints' only bound on it. The
+interface specification gives what a reset of one domain alone does.
+
+Test
+----
+
+Hold ``test_mode`` high for ``shift`` and ``capture`` and low in functional
+use. It selects the five test clocks and hands every reset to the reset pins.
+``scan_en`` shifts when high, and it disables every SRAM while high.
+
+The tester drives the five test clocks at 25 MHz with a 50% duty cycle. The
+top region's ``clk_scan_top`` rises at 0 ns and partition k's ``clk_scan_pk``
+at 8(k+1) ns within each 40 ns period, in both ``shift`` and ``capture``, so
+that the five regions never switch together. Keep these phases at the pins:
+the block balances its test trees so that edges of different regions stay at
+least 6 ns apart at the registers, which leaves 2 ns of the 8 ns phase step
+for the spread of tree latencies.
+
+``gafftopsail_scan_chains.txt`` lists the 24 chains in shift order. The four
+top chains are on ``scan_in[3:0]`` and ``scan_out[3:0]``, and partition k's
+five chains on bits ``4+5k`` to ``8+5k``. ``scan_out`` is held low while
+``scan_en`` is low. No chain ends on a synchronizer's first stage.
+
+Estimates and limits of the views
+---------------------------------
+
+* The SRAMs are the kit's, with their Liberty timing at every corner. Their
+  power comes from that Liberty and is an estimate.
+* Parasitics are extracted from the routed layout and scaled by 1.12 at the
+  slow corner and 0.88 at the fast corner, as the layout's last repairs
+  timed them.
+* The timing views leave out path exceptions with ``-through`` or ``-to``, so
+  they can be tighter than the block itself. The reset ports' bound is such
+  an exception.
