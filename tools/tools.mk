@@ -58,11 +58,19 @@ GAFFTOPSAIL_LEFS := $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(GAFFTOPSAIL_MACROS
 GAFFTOPSAIL_BOXES := $(if $(wildcard $(FIT_PARTITION_VIEW)),,fit_partition)
 GAFFTOPSAIL_EQ_NETLIST ?= build/gafftopsail/synth.v
 
-.PHONY: synth synth-fit_partition synth-gafftopsail eqcheck eqcheck-fit_partition eqcheck-gafftopsail tool-versions
+.PHONY: synth synth-fit_partition synth-gafftopsail equivalence equivalence-fit_partition equivalence-gafftopsail \
+	bench-sim bench-sim-selftest tool-versions
 FORCE:
 
 synth: synth-fit_partition synth-gafftopsail
-eqcheck: eqcheck-fit_partition eqcheck-gafftopsail
+equivalence: equivalence-fit_partition equivalence-gafftopsail
+
+# Every testbench run in the four-state simulator, and its check on a corrupted track
+bench-sim:
+	@tools/sim_runs.sh
+
+bench-sim-selftest:
+	@tools/sim_runs.sh --selftest
 
 tool-versions:
 	@$(GATESYN) --version
@@ -106,7 +114,7 @@ $(eval $(call synthesis_rules,gafftopsail,$(GAFFTOPSAIL_FILES),$(GAFFTOPSAIL_LIB
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the
 # real build folder with every input copied one folder below.
 define equivalence_rules
-eqcheck-$(1): build/$(1)/synth.v $(5)
+equivalence-$(1): build/$(1)/synth.v $(5)
 	@echo "eqcheck: $(1), $(5) against the RTL"
 	@$(EQCHECK) --version > /dev/null
 	@rm -rf build/eqcheck/$(1)
@@ -134,8 +142,8 @@ $(eval $(call equivalence_rules,gafftopsail,$(GAFFTOPSAIL_FILES),$(GAFFTOPSAIL_L
 # Equivalence of each level's routed netlist with the RTL, one of the own checks
 .PHONY: check-equivalence check-equivalence-selftest
 check-equivalence:
-	@$(MAKE) -s eqcheck-fit_partition FIT_PARTITION_EQ_NETLIST=build/fit_partition/final.v
-	@$(MAKE) -s eqcheck-gafftopsail GAFFTOPSAIL_EQ_NETLIST=build/gafftopsail/final.v
+	@$(MAKE) -s equivalence-fit_partition FIT_PARTITION_EQ_NETLIST=build/fit_partition/final.v
+	@$(MAKE) -s equivalence-gafftopsail GAFFTOPSAIL_EQ_NETLIST=build/gafftopsail/final.v
 
 # It must fail on a routed partition netlist with one AND gate turned into an OR gate
 check-equivalence-selftest: build/fit_partition/final.v
@@ -144,7 +152,7 @@ check-equivalence-selftest: build/fit_partition/final.v
 	    build/fit_partition/final.v > build/checks/selftest/or_for_and.v
 	@if cmp -s build/fit_partition/final.v build/checks/selftest/or_for_and.v; then \
 	    echo "selftest: no AND gate to change"; exit 1; fi
-	@if $(MAKE) -s eqcheck-fit_partition FIT_PARTITION_EQ_NETLIST=build/checks/selftest/or_for_and.v \
+	@if $(MAKE) -s equivalence-fit_partition FIT_PARTITION_EQ_NETLIST=build/checks/selftest/or_for_and.v \
 	    > build/checks/selftest/equivalence.log 2>&1; then \
 	    echo "selftest: equivalence passed a netlist with an OR for an AND"; exit 1; fi
 	@grep -q "failed with exit" build/checks/selftest/equivalence.log || { \

@@ -4,7 +4,7 @@
 set -u
 
 if [ $# -lt 3 ]; then
-  echo "usage: tools/poppy_unit.sh FILES.f TOP LOG [+plusarg ...]  (SEED from the environment)"
+  echo "usage: tools/sim_unit.sh FILES.f TOP LOG [+plusarg ...]  (SEED from the environment)"
   exit 2
 fi
 list=$1

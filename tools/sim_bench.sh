@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 if [ $# -lt 3 ]; then
-  echo "usage: tools/poppy_bench.sh FILES.f TOP BENCH.sv [+test=NAME ...]  (SEED, PERIOD_NS from the environment)"
+  echo "usage: tools/sim_bench.sh FILES.f TOP BENCH.sv [+test=NAME ...]  (SEED, PERIOD_NS from the environment)"
   exit 2
 fi
 list=$1
