@@ -30,10 +30,10 @@ case set, flips one bit of the first expected track in it, runs the workload
 run and the latency run on the copy, and passes only when both end with
 ``BENCH FAIL`` on a track mismatch.
 
-For a four-state run, in which registers and memories start unknown, use the
-script in ``tools/``::
-
-    tools/poppy_bench.sh rtl/files_top.f gafftopsail_tb tb/gafftopsail_tb.sv +test=workload
+Every run also runs in the four-state simulator, in which registers and
+memories start unknown: ``make bench-sim`` runs them all and ends with
+``simulator: N passed, N failed``, and ``make bench-sim-selftest`` shows the
+workload run failing on a corrupted expected track. CI runs both.
 
 The two cell models in ``tb/`` (the clock gate and the clock multiplexer) are
 for these scripts only. Sign-off takes its cell models from the library.

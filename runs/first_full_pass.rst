@@ -148,7 +148,7 @@ Own checks on the last layouts
 
 ``make own-checks`` on the layouts of round 5 (the top with 18 um TopMetal2
 straps); the equivalence of the top was run again after its job was given
-real paths to the partition's view (``make eqcheck-gafftopsail`` on the
+real paths to the partition's view (``make equivalence-gafftopsail`` on the
 routed netlist). Excerpt of the check lines:
 
 .. code-block:: text

@@ -29,10 +29,12 @@ step "sign-off lock, design, bench, mutants and coverage, partition" \
   signoff run signoff/fit_partition.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-fit_partition
 step "sign-off lock, design, bench, mutants and coverage, top" \
   signoff run signoff/gafftopsail.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-gafftopsail
+step "testbench runs in the four-state simulator" make -s bench-sim
+step "four-state runs fail a corrupted track" make -s bench-sim-selftest
 step "synthesis, partition" make -s synth-fit_partition
 step "synthesis, top" make -s synth-gafftopsail
 step "partition through global placement" make -s build/fit_partition/4_gplace.odb
-step "equivalence of the placed partition" make -s eqcheck-fit_partition FIT_PARTITION_PLACED=build/fit_partition/4_gplace.v
+step "equivalence of the placed partition" make -s equivalence-fit_partition FIT_PARTITION_PLACED=build/fit_partition/4_gplace.v
 step "early sign-off, partition" make -s early-fit_partition
 step "early sign-off, top" make -s early-gafftopsail
 step "floorplan check, partition" make -s check-floorplan-fit_partition

@@ -31,7 +31,7 @@ reason = "test mode selects clocks and resets at the top, and the partition has 
 
 # Register by register, the next states of 2,067 of the fit engine's registers did not pair
 # with the RTL's in the first full run, while every output, clock, reset and macro input
-# was proved equal. The partition's equivalence run (make eqcheck-fit_partition on the
+# was proved equal. The partition's equivalence run (make equivalence-fit_partition on the
 # final netlist), with registers free, proves the whole netlist equal to the RTL, and what
 # these registers feed rests on the random runs.
 [[retimed]]

@@ -133,7 +133,7 @@ done
 
 # Four-state run of one set
 if [ "$four_state" = 1 ]; then
-  if tools/poppy_unit.sh "$build/files.f" fit_engine_tb "$build/four_state.log" "$PWD/$bench" \
+  if tools/sim_unit.sh "$build/files.f" fit_engine_tb "$build/four_state.log" "$PWD/$bench" \
        +cases=tests/cases/partition +mode=0 +stall=20 +ready=40 +corrupt=$corrupt; then
     echo "PASS partition in four states"
   else
