@@ -49,8 +49,14 @@ signoff-ci:
 early-fit_partition: build/fit_partition/4_gplace.odb
 	signoff run signoff/fit_partition.toml --early build/fit_partition/4_gplace.def --out build/signoff/early-fit_partition
 
+# The top's early run traces paths into the partitions through their routed views, or
+# through the placed partition's view while no routed view exists.
+EARLY_PARTITION_VIEWS = $(if $(wildcard build/fit_partition/views/fit_partition_slow.lib),build/fit_partition/views,build/fit_partition/early_views)
+
 early-gafftopsail: build/gafftopsail/synth.v
-	signoff run signoff/gafftopsail.toml --early build/gafftopsail/synth.v --out build/signoff/early-gafftopsail
+	$(MAKE) -s $(if $(findstring early,$(EARLY_PARTITION_VIEWS)),early-views,views)
+	signoff run signoff/gafftopsail.toml --early build/gafftopsail/synth.v -D partition_views=$(EARLY_PARTITION_VIEWS) \
+	    --out build/signoff/early-gafftopsail
 
 # Every check that CI runs, with a summary line
 ci:

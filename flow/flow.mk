@@ -31,7 +31,7 @@ define layout_stage
 	@grep "^flow: $(1) $(2) " build/$(1)/$(2).log || true
 endef
 
-.PHONY: layout layout-fit_partition layout-gafftopsail layout-times views \
+.PHONY: layout layout-fit_partition layout-gafftopsail layout-times views early-views \
 	final final-fit_partition final-gafftopsail \
 	check-floorplan check-floorplan-fit_partition check-floorplan-gafftopsail check-floorplan-selftest
 
@@ -130,6 +130,13 @@ build/fit_partition/views/fit_partition_%.lib: build/fit_partition/final.odb bui
 
 build/fit_partition/views/fit_partition.lef: build/fit_partition/views/fit_partition_slow.lib ;
 
+# Placed view of the partition for the top's early checks, while no routed view exists
+EARLY_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/fit_partition/early_views/fit_partition_$(corner).lib)
+build/fit_partition/early_views/fit_partition_%.lib: build/fit_partition/4_gplace.odb build/fit_partition/views/views.sdc flow/early_view.tcl flow/fit_partition.tcl $(FLOW_COMMON)
+	$(call layout_stage,fit_partition,early_view_$*,flow/early_view.tcl,CORNER=$* VIEW_SDC=build/fit_partition/views/views.sdc OUT=build/fit_partition/early_views)
+
+early-views: $(EARLY_VIEWS)
+
 # The top places each partition as a block of its final views
 build/gafftopsail/1_floorplan.odb: $(VIEWS)
 
@@ -155,7 +162,7 @@ check-floorplan-$(1): build/$(1)/5_place.odb
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call floorplan_check,$(level))))
 
-# The check must fail on a partition with a turned SRAM
+# The check must fail on a partition with a turned SRAM, and on one with two SRAMs stacked
 check-floorplan-selftest: build/fit_partition/5_place.odb
 	@mkdir -p build/fit_partition/selftest
 	@sed -E '0,/RM_IHPSG13_1P_512x64_c2_bm_bist \+ (FIXED|PLACED) \( ([0-9]+) ([0-9]+) \) N /s//RM_IHPSG13_1P_512x64_c2_bm_bist + \1 ( \2 \3 ) S /' \
@@ -169,6 +176,17 @@ check-floorplan-selftest: build/fit_partition/5_place.odb
 	    echo "selftest: the check failed for another reason"; tail -n 20 build/fit_partition/selftest/turned.log; exit 1; }
 	@grep "FAIL" build/fit_partition/selftest/turned.log
 	@echo "selftest: the check fails a turned SRAM, as it must"
+	@sed -E '/u_constant_store.u_memory_low.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist/s/\( ([0-9]+) ([0-9]+) \) FS/( \1 1332000 ) FS/' \
+	    build/fit_partition/5_place.def > build/fit_partition/selftest/stacked.def
+	@if cmp -s build/fit_partition/5_place.def build/fit_partition/selftest/stacked.def; then \
+	    echo "selftest: no SRAM to move"; exit 1; fi
+	@if LEVEL=fit_partition DEF=build/fit_partition/selftest/stacked.def CHAINS=build/fit_partition/scan_chains.txt \
+	    timeout $(CHECK_TIMEOUT) $(PNR) scripts/check_floorplan.tcl > build/fit_partition/selftest/stacked.log 2>&1; then \
+	    echo "selftest: the check passed two overlapping SRAMs"; exit 1; fi
+	@grep -q "FAIL 1 pairs of macros overlap" build/fit_partition/selftest/stacked.log || { \
+	    echo "selftest: the check missed the overlap"; tail -n 20 build/fit_partition/selftest/stacked.log; exit 1; }
+	@grep "overlap" build/fit_partition/selftest/stacked.log
+	@echo "selftest: the check fails two overlapping SRAMs, as it must"
 
 # Hand-off views of both levels in build/handoff: GDS, netlist, abstract, timing views of
 # func and shift mode a corner, parasitics, constraints and the scan chains

@@ -136,6 +136,29 @@ foreach {master facing} $macro_facing {
     }
 }
 
+# Check that each macro is fixed, on the manufacturing grid and clear of every other macro
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+foreach inst $macros {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    report [expr {$status in {FIRM LOCKED COVER}}] "$name is fixed in place ($status)"
+    lassign [$inst getOrigin] x y
+    report [expr {$x % $grid == 0 && $y % $grid == 0}] \
+        [format "%s lies on the %.3f um manufacturing grid at (%.3f, %.3f)" $name [microns $grid] [microns $x] [microns $y]]
+}
+set overlaps 0
+foreach first $macros {
+    set a [$first getBBox]
+    foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+        set b [$second getBBox]
+        if {[$a xMax] > [$b xMin] && [$a xMin] < [$b xMax] && [$a yMax] > [$b yMin] && [$a yMin] < [$b yMax]} {
+            puts "check_floorplan: [$first getName] overlaps [$second getName]"
+            incr overlaps
+        }
+    }
+}
+report [expr {$overlaps == 0}] "$overlaps pairs of macros overlap"
+
 # Check macros inside the core and keep-outs clear of cells
 foreach inst $macros {
     set box [$inst getBBox]

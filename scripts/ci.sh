@@ -38,7 +38,7 @@ step "equivalence of the placed partition" make -s equivalence-fit_partition FIT
 step "early sign-off, partition" make -s early-fit_partition
 step "early sign-off, top" make -s early-gafftopsail
 step "floorplan check, partition" make -s check-floorplan-fit_partition
-step "floorplan check fails a turned SRAM" make -s check-floorplan-selftest
+step "floorplan check fails a turned and a stacked SRAM" make -s check-floorplan-selftest
 
 if [ ${#failures[@]} -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"

@@ -6,6 +6,10 @@ design = "design.json"
 # 0 ns, partition k at 8(k+1) ns), and the constraints time them together.
 related_clocks = [["clk_scan_top", "clk_scan_p0", "clk_scan_p1", "clk_scan_p2", "clk_scan_p3"]]
 
+# The partition's routed views; early runs before routing take its placed view instead
+[vars]
+partition_views = "build/fit_partition/views"
+
 [files]
 synth = "build/gafftopsail/synth.v"
 def = "build/gafftopsail/final.def"
@@ -19,9 +23,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "fit_partition"
-lef = "build/fit_partition/views/fit_partition.lef"
+lef = "$partition_views/fit_partition.lef"
 gds = "build/fit_partition/final.gds"
-lib = { slow = "build/fit_partition/views/fit_partition_slow.lib", typical = "build/fit_partition/views/fit_partition_typ.lib", fast = "build/fit_partition/views/fit_partition_fast.lib" }
+lib = { slow = "$partition_views/fit_partition_slow.lib", typical = "$partition_views/fit_partition_typ.lib", fast = "$partition_views/fit_partition_fast.lib" }
 
 # The extra rules run on one core and take over an hour on a die of this size
 [decks]
