@@ -163,13 +163,13 @@ check-xprop: $(CHECK_NETLISTS) scripts/check_xprop.py
 check-flat-timing: $(CHECK_NETLISTS) $(CHECK_PARASITICS) scripts/check_flat_timing.tcl scripts/check_flat_load.tcl
 	@mkdir -p $(CHECKS)/flat
 	@status=0; \
-	for corner in slow fast; do \
-	    echo "checks: flat timing, func at $$corner"; \
-	    CORNER=$$corner MODE=func $(FLAT_DESIGN) timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_flat_timing.tcl \
-	        > $(CHECKS)/flat/func_$$corner.log 2>&1 || status=1; \
-	    grep -E '^(FIGURE|check_flat_timing|Error)' $(CHECKS)/flat/func_$$corner.log; \
-	    grep -q '^check_flat_timing: PASS hold' $(CHECKS)/flat/func_$$corner.log || status=1; \
-	done; \
+	for mode in func shift capture; do for corner in slow fast; do \
+	    echo "checks: flat timing, $$mode at $$corner"; \
+	    CORNER=$$corner MODE=$$mode $(FLAT_DESIGN) timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_flat_timing.tcl \
+	        > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -E '^(FIGURE|check_flat_timing|Error)' $(CHECKS)/flat/$${mode}_$$corner.log; \
+	    grep -q '^check_flat_timing: PASS hold' $(CHECKS)/flat/$${mode}_$$corner.log || status=1; \
+	done; done; \
 	$(check_stage); \
 	exit $$status
 

@@ -26,7 +26,7 @@ Unknown outputs        ``cand_ready``, ``trk_valid``, ``apb_pready``,          N
                        a four-state run of the RTL, the synthesized and the
                        layout netlists
 Flat timing            Setup and hold of the top with its four partitions,     Worst slack 0 ns             ``make check-flat-timing``
-                       func mode, slow and fast corners
+                       func, shift and capture modes, slow and fast corners
 Idle power             Standard-cell power with the fit clock running and no   15% of the workload's        ``make check-idle-power``
                        candidate, against the sustained workload
 IR drop                Static drop of each rail at 1.25 times the peak         1.0% of the supply a level   ``make check-ir``

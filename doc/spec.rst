@@ -62,26 +62,27 @@ Throughput and latency
 A partition holds a clean eight-layer candidate for 24 cycles at four lanes,
 and each rejection adds 28 cycles. With sectors spread evenly, the four
 partitions together take one clean candidate every 6 cycles, which is
-20 Mcandidates/s at 120.24 MHz. Throughput scales with the lane count until
-the constant store's one word a cycle binds at 16 cycles a candidate.
-
-Adding lanes shortens only the product count, not the dependency chain of a
-fit, so the engine overlaps the next candidate's constant reads and first
-products with the current candidate's chi-square and pull test rather than
-relying on more lanes.
+20 Mcandidates/s at 120.24 MHz. Below four lanes the eight-element
+operations take two passes and throughput falls with the lane count (35.8
+cycles a clean candidate at three lanes). From four lanes on every operation
+takes one pass, so five or six lanes give the figures of four: the dependency
+chain of a fit binds, not the products. The engine therefore overlaps the
+next candidate's constant reads and first products with the current
+candidate's chi-square and pull test.
 
 The partition latency from its input pins to its output pins, for an
 eight-layer candidate with two rejections and no contention, is budgeted as
-below. The limit is 90 cycles.
+below against the limit of 90 cycles. The fit engine schedule gives the
+cycles that the engine takes, and the partition bench measures the total.
 
-======================================== =======
-Stage                                    Cycles
-======================================== =======
-Input pin register to prefetch register  1
-Fit, two rejections                      84
-Track offered to pin register            1
-Total                                    86
-======================================== =======
+======================================== ======= =========
+Stage                                    Budget  Scheduled
+======================================== ======= =========
+Input pin register to prefetch register  1       1
+Fit, two rejections                      84      82
+Track offered to pin register            1       1
+Total                                    86      84
+======================================== ======= =========
 
 The block adds the distributor (2 cycles) and the merger with the output
 buffer's bypass (3 cycles).
