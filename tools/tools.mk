@@ -85,7 +85,7 @@ synth-$(1): build/$(1)/synth.v build/$(1)/synth.sdc
 build/$(1)/synth.stamp: FORCE
 	@mkdir -p build/$(1)
 	@$(GATESYN) --version > /dev/null
-	@$(PYTHON) tools/stamp.py $$@ --list $(2) tools/synth.tcl tools/netlist_edit.py tools/tools.mk \
+	@$(PYTHON) scripts/stamp.py $$@ --list $(2) tools/synth.tcl tools/netlist_edit.py tools/tools.mk \
 	    constraints/$(1).sdc $(3) --text "$$$$($(GATESYN) --version)" \
 	    --text "threads $(SYNTH_THREADS) boxes $(5) resets $(6) gate $(CLOCK_GATE_CELL)"
 
