@@ -126,23 +126,17 @@ set setup_margin 0.0
 # The routed ECO repairs to these on parasitics scaled to each corner
 set eco_setup_margin 0.10
 set eco_hold_margin 0.03
-# The flat timing check counts the output budgets from the mean clock arrival of every
-# register, the partitions' included, which lies about 0.8 ns before the top's own: it
-# read cand_ready 0.093 ns short where the top's timing gave +0.719 ns, after an ECO
-# with a margin of 0.4 ns. The ECO's setup repair closes the fit outputs with this much
-# more.
+# Flat timing counts the output budgets from the mean clock arrival of every register,
+# the partitions' included, which lies about 0.8 ns before the top's own. So the ECO
+# closes the fit outputs with this much more.
 set eco_output_margin 1.0
-# The first full pass left two pins of the fit reset's distribution over the slow
-# corner's slew limit at sign-off (2.652 ns against 2.507 ns), after the ECO's setup
-# repair had loaded their nets, and one test-mode path from u_clock_control.release_count
-# to partition 0's root gate 0.040 ns short in shift and capture. So the top repairs slew
-# to 10% inside the limit, once more after the timing repairs, and repairs setup in its
-# test-mode ECO too.
+# Setup repair loads the fit reset's distribution nets after the slew repair, so slew is
+# repaired to 10% inside the limit and once more after the timing repairs. The test-mode
+# ECO repairs setup too, for the release path to the partitions' root gates.
 set eco_slew_margin 10
 set eco_test_setup_margin 0.05
 # Some nets run about 2 mm from the west pins along the channel between the partition
-# rows to the spine; on the first full pass with the trunks, such wires read up to 3.4 ns
-# of slew at sign-off, and repair cannot cut a routed wire. The ECO splits them halfway
+# rows to the spine, and repair cannot cut a routed wire. The ECO splits them halfway
 # where a load sees over 2.25 ns, 90% of the kit's slow-corner limit of 2.507 ns.
 set eco_split_length 800.0
 set eco_split_slew 2.25
@@ -172,9 +166,7 @@ set balance_cell sg13g2_dlygate4sd1_1
 set max_balance_cells 24
 set pad_cell sg13g2_dlygate4sd3_1
 # Test clock stagger: delay that the test clocks of partitions 2 and 3 gain at the slow
-# corner, from the first full pass's stagger check (5.992 ns from clk_scan_p1 to
-# clk_scan_p2, limit 6 ns; clk_scan_p2 to clk_scan_p3 7.164 ns and clk_scan_p3 to
-# clk_scan_top 8.665 ns, which the delay leaves apart by the same and 0.5 ns less)
+# corner, so that the gap from clk_scan_p1 to clk_scan_p2 clears 6 ns before balancing
 set stagger_delay {clk_scan_p2 0.5 clk_scan_p3 0.5}
 # The test-mode ECO balances the edges again once func mode's repairs are done. It reads
 # the partitions' registers through their views, which put each partition's spread about
