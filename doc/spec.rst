@@ -195,7 +195,8 @@ SRAMs' 486,566 um^2, so the core is (1,088,424 + 486,566) / 0.52 =
 The engine revision for latency that followed routes at 51.1% in it.
 
 The top's height is two partitions, the 40 um channel between their rows and
-two 60 um margins, 3,213.00 um in whole rows. At 1.5:1 the die is
+two margins of about 60 um, 3,213.00 um in whole rows, which leaves the
+margins 59.38 um each. At 1.5:1 the die is
 4,819.68 x 3,213.00 um, 15,485,632 um^2, which leaves a spine of 731 um
 between the partition columns for the output buffer's SRAMs, the merger and
 the distributor (at least 600 um).
