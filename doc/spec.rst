@@ -192,7 +192,8 @@ first full pass routed 1,088,424 um^2 of standard cells beside the four
 SRAMs' 486,566 um^2, so the core is (1,088,424 + 486,566) / 0.52 =
 3,028,800 um^2. At 1.3:1, snapped to whole sites (0.48 um) and rows
 (3.78 um), the partition's die is 1,984.32 x 1,527.12 um, 3,030,296 um^2.
-The engine revision for latency that followed routes at 51.1% in it.
+After the pull-metric revision the partition routes at 50.8% in it, with
+1,043,240 um^2 of cells (run record *Closure on the pull-metric engine*).
 
 The top's height is two partitions, the 40 um channel between their rows and
 two margins of about 60 um, 3,213.00 um in whole rows, which leaves the
