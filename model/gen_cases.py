@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import case_files
 import gtf_model as gm
+import rounding_probes
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -527,6 +528,9 @@ def generate(directory=CASES_DIR, verbose=True):
                 raise RuntimeError("refit differs in set %s" % case.name)
         path = os.path.join(directory, case.name)
         case_files.write_set(path, constants, candidates, tracks, per_partition, case.t2, case.guard)
+        if case.name == rounding_probes.SET_NAME:
+            case_files.write_probes(path, rounding_probes.PROBES,
+                                    rounding_probes.probe_tracks(constants, case.t2, case.guard))
         stats = set_stats(case)
         case_files.write_lines(os.path.join(path, "stats.txt"), stats)
         if verbose:

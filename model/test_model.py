@@ -18,6 +18,7 @@ import case_files
 import check_model
 import gen_cases
 import gtf_model as gm
+import rounding_probes
 
 SET_NAMES = ["workload", "peak", "one_partition", "missing", "guard", "mixed", "partition"]
 _sets = []
@@ -225,9 +226,32 @@ class CaseFiles(unittest.TestCase):
                     self.assertTrue(filecmp.cmp(a, b, shallow=False), b)
 
     def test_rounding_probes_match_model(self):
-        result = subprocess.run([sys.executable, os.path.join(HERE, "rounding_probes.py"), "--check"],
+        directory = os.path.join(gen_cases.CASES_DIR, rounding_probes.SET_NAME)
+        print("\nchecking the rounding probes in %s" % directory)
+        self.assertEqual(rounding_probes.verify_probes(directory), [])
+        candidates, tracks = case_files.read_probes(directory)
+        self.assertEqual((len(candidates), len(tracks)), (36, 36))
+        result = subprocess.run([sys.executable, os.path.join(HERE, "rounding_probes.py"), directory],
                                 capture_output=True, text=True)
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_probe_check_catches_corrupt_files(self):
+        for file_name, line in ((case_files.PROBE_EXPECT, 20), (case_files.PROBE_CAND, 7)):
+            with tempfile.TemporaryDirectory() as directory:
+                copy = os.path.join(directory, rounding_probes.SET_NAME)
+                shutil.copytree(os.path.join(gen_cases.CASES_DIR, rounding_probes.SET_NAME), copy)
+                path = os.path.join(copy, file_name)
+                with open(path) as handle:
+                    lines = handle.readlines()
+                # flip the lowest bit of one probe, after the two comment lines
+                lines[line] = "%032x\n" % (int(lines[line], 16) ^ 1)
+                with open(path, "w") as handle:
+                    handle.writelines(lines)
+                errors = rounding_probes.verify_probes(copy)
+                self.assertTrue(any(file_name in error for error in errors), errors)
+                result = subprocess.run([sys.executable, os.path.join(HERE, "rounding_probes.py"), copy],
+                                        capture_output=True, text=True)
+                self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
 
     def test_checker_catches_corrupt_track(self):
         with tempfile.TemporaryDirectory() as directory:
