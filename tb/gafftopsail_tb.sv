@@ -285,48 +285,32 @@ module gafftopsail_tb;
   endfunction
 
   // Candidates in the missing set's sectors whose tracks depend on the rounding of single u, gd
-  // and hgd elements, which the set itself rarely shows. The expected tracks come from the
-  // reference model with that set's constants, THRESH and GUARD; model/rounding_probes.py
-  // writes them.
-  localparam int PROBE_COUNT = 36;
-  localparam logic [255:0] ROUNDING_PROBES [PROBE_COUNT] = '{
-    {128'h02bf04bc00004d013d04f8147049414b, 128'h0c0adc0013ff8c001c3ffcdfffabff5f},
-    {128'h02db04dc14237f41560564c620518146, 128'h000b6c0003ffc300013ff58fff9400de},
-    {128'h02df04b0142000013c048013b04cc139, 128'h0c0b740027ffc90039bfffc00177fecf},
-    {128'h13bb26e800027189ca27132f327349ef, 128'h044eec013bff8700113ffe8ffd9c009b},
-    {128'h13f326f09b526ec9bae22b74626dc9c1, 128'h004fcc0033ffdb00088000a0004bff9a},
-    {128'h13bd270800027209c027289c56d649cc, 128'h004ef40047ffcfffefbffe9fff14004f},
-    {128'h137b00009b526e89c126f000027109c7, 128'h044dec0017fffb000abffeffff2fffe6},
-    {128'h13fe27489b227149bd272c9c327a7ef2, 128'h0c4fe800d3ffbbfff2800a7ffc8c00f4},
-    {128'h13df27309b900009c526f89d4271c9cd, 128'h0c4f780003ff8a00170004affe8c0089},
-    {128'h13df27409b000009bb27149bd27349b4, 128'h0c4f7800a7ffc5ffe640027fff900038},
-    {128'h13fb26809b226c49d326e400026f49cc, 128'h0c4fe80033ff8d0043fffc1ffd0c004b},
-    {128'h23fe47051c147291c0474d1dc4748000, 128'h0c8fe800000006ffea3ffe6fff3c0099},
-    {128'h23ff46ed1ca47451ae46dd1b646b51aa, 128'h108df80003ff83ffeb000ae0034c0004},
-    {128'h23ef472d1e4471800047111c946f51a2, 128'h0c8ebc000000d10036c0012004840127},
-    {128'h23fb46e11ca46f91c8472800046e51cf, 128'h0c8fe40018000e000e3fffdffef4009b},
-    {128'h23df47451d4f5451c547411cb47191c7, 128'h0c8f74009c0024fff5400340005400e0},
-    {128'h2ffd5f0d7bc5ef57b15f117c000017c9, 128'h0cbfb40003fff800073ffffffff80012},
-    {128'h2f7e00017bb5f157c05f197a35efc000, 128'h00bdf80578004dffdf3ffd00020bff9f},
-    {128'h2fff5f1d7be5eb97c65f8d7ba5f117bc, 128'h14bf5c01180014fff77ffef0008c001f},
-    {128'h42df851e13c000213e850a14984fe138, 128'h0d0b6c00000002fffcc000a00077ffbf},
-    {128'h427ec74a15084da13784f612b84ec000, 128'h0109f80518004afffb4007100263ffa4},
-    {128'h42be8507a6984f61648526134852e86f, 128'h050af8039401340021bfff00042000b6},
-    {128'h429f8508000000213e851613984de13c, 128'h050a7c038fffabfff47ffc3fffc3ff87},
-    {128'h42fd850e13484d213684b611f000212b, 128'h090bf00003ffe100013ff9e003bffe78},
-    {128'h42ff852e13c84f6140851214b857613c, 128'h150b7800000005000400099ffda80064},
-    {128'h42ff84ea12f84ce14c8552136851a137, 128'h110b9c00000013fff2c0006fff4bff79},
-    {128'h5bf7b6fadb8b6f2dc60002dc6b71edb0, 128'h0d6f5c0003fff6ffeefffa5000280049},
-    {128'h5bffb6bedb4b6f6dc0b6a6dbdb6e2db4, 128'h156fd40000006bffdbfffebffe540047},
-    {128'h68ded10f44e126744ed12345dd12c000, 128'h05a378061bffc9001b40004ffeb800db},
-    {128'h689fd101ef00003438d0cf42ed0cf421, 128'h05a27c00000007fffaffff50017bff52},
-    {128'h686f000344ad0f4000d11344bd12f42e, 128'h05a1bc03fc004800133ff7cfff700044},
-    {128'h68ffd0d3445d0cf441d0d3430d12f437, 128'h11a33c0000006affff40061fff8fff86},
-    {128'h68dfd117453bb9f448d0f7452d0ff437, 128'h09a36c00b8001f000e000090011c002b},
-    {128'h76f3ec97b30ecefb3af654000ed07b4c, 128'h05dbcc057fffecffff3ffbcffe4bffe5},
-    {128'h76bfecf35a5ecc3b44ed1bb34ed07b46, 128'h09daf4000001350004c00e30000c00bc},
-    {128'h76fbecfbb30ecc3b33ece0000ed33b46, 128'h0ddbac000c003bffdfc00a1fff0bff54}
-  };
+  // and hgd elements, which the set itself rarely shows. model/gen_cases.py fits them with that
+  // set's constants, THRESH and GUARD and writes them, each file ended by a line of all F.
+  localparam int MAX_PROBES = 256;
+  logic [127:0] probe_cand [MAX_PROBES];
+  logic [127:0] probe_expect [MAX_PROBES];
+  int probe_total = 0;
+
+  task automatic read_probes(input string name);
+    string folder;
+    folder = {case_root, "/", name, "/"};
+    for (int i = 0; i < MAX_PROBES; i++) begin
+      probe_cand[i] = '1;
+      probe_expect[i] = '1;
+    end
+    $readmemh({folder, "probe_cand.hex"}, probe_cand);
+    $readmemh({folder, "probe_expect.hex"}, probe_expect);
+    probe_total = 0;
+    while (probe_total < MAX_PROBES - 1 && probe_cand[probe_total] !== END_MARK) begin
+      if ($isunknown(probe_cand[probe_total])) fail($sformatf("%s: rounding probe %0d in probe_cand.hex is unreadable", name, probe_total));
+      if (probe_expect[probe_total] === END_MARK || $isunknown(probe_expect[probe_total])) fail($sformatf("%s: probe_expect.hex ends before rounding probe %0d", name, probe_total));
+      if (probe_expect[probe_total][120:114] !== probe_cand[probe_total][126:120]) fail($sformatf("%s: probe_expect.hex holds a track for another sector at rounding probe %0d", name, probe_total));
+      probe_total++;
+    end
+    if (probe_total == 0) fail($sformatf("%s: no rounding probes in %s", name, folder));
+    if (probe_expect[probe_total] !== END_MARK) fail($sformatf("%s: probe_expect.hex has more tracks than probe_cand.hex has probes", name));
+  endtask
 
   // Pick a word in a sector that the set leaves unused, in the given partition if it has one
   task automatic spare_address(input int part, input logic [3:0] word, output logic [10:0] address);
@@ -807,18 +791,19 @@ module gafftopsail_tb;
     check_counters();
   endtask
 
-  task automatic run_rounding_probes();
+  task automatic run_rounding_probes(input string name);
     item_t item;
-    for (int i = 0; i < PROBE_COUNT; i++) begin
-      item.data = ROUNDING_PROBES[i][255:128];
-      item.expect_track = ROUNDING_PROBES[i][127:0];
+    read_probes(name);
+    for (int i = 0; i < probe_total; i++) begin
+      item.data = probe_cand[i];
+      item.expect_track = probe_expect[i];
       if (!sector_used[item.data[126:120]]) fail($sformatf("rounding probe %0d is for sector %0d, which the set does not load", i, item.data[126:120]));
       send_queue.push_back(item);
     end
-    wait_drained(PROBE_COUNT * 100 + 2000, "rounding probes");
+    wait_drained(probe_total * 100 + 2000, "rounding probes");
     wait_cycles(20);
     check_counters();
-    $display("[%0.0f ns] missing: %0d rounding probes checked", $realtime, PROBE_COUNT);
+    $display("[%0.0f ns] %s: %0d rounding probes checked", $realtime, name, probe_total);
   endtask
 
   task automatic run_workload();
@@ -1434,7 +1419,7 @@ module gafftopsail_tb;
     if (test_name == "missing") begin
       prepare("missing");
       run_set_once("missing", cand_total * 100 + 2000);
-      run_rounding_probes();
+      run_rounding_probes("missing");
       pass();
     end
   end
