@@ -263,6 +263,10 @@ File                                Contents
 ``expect_p0.hex`` to ``expect_p3``  Tracks of each partition in order, ended by all F
 ``expect_all.hex``                  Tracks in candidate order, for the partition bench
 ``thresh.hex``                      ``THRESH`` and ``GUARD`` for the set
+``probe_cand.hex``                  In ``missing`` only: the block bench's rounding probes,
+                                    ended by all F
+``probe_expect.hex``                In ``missing`` only: the probes' tracks in order, ended
+                                    by all F
 =================================== ==========================================================
 
 ``model/check_model.py`` compares the integer fit with a floating-point

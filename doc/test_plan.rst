@@ -80,6 +80,17 @@ head of the queue of the partition named by its sector. This checks the
 per-partition order and that every track leaves exactly once. A track with no
 queued candidate is a duplicate.
 
+The missing set's folder also holds the rounding probes of the block's
+``missing`` run: ``probe_cand.hex`` lists the candidates and
+``probe_expect.hex`` their tracks in the same order, each ended by a line of
+all F. ``make cases`` (``model/gen_cases.py``) fits the candidates listed in
+``model/rounding_probes.py`` with the set's constants, ``THRESH`` and
+``GUARD``, and writes both files as it writes the set. ``make model-test``
+refits them and fails when either file differs from the model, and
+``python3 model/rounding_probes.py [FOLDER]`` checks them alone. The bench
+fails when the two files differ in length, a track is for another sector, or
+a probe is for a sector that the set does not load.
+
 Candidates with fewer than six layers give a fixed track (``p`` and ``chi2``
 zero, ``hits`` equal to the mask, status 1) whatever the constants and
 thresholds. The benches make such candidates themselves wherever they need
@@ -161,7 +172,8 @@ Run                 What it does and checks                                     
                     fewer than six layers) behind a stopped link, which must hold some
                     back, then random ``trk_ready`` and stops of 300 and 400 cycles.
 ``missing``         The missing set: one or two layers missing, with outliers, and      R5, step 3
-                    fewer than six layers. Then 36 rounding probes in the set's
+                    fewer than six layers. Then the 36 rounding probes of the set's
+                    ``probe_cand.hex`` and ``probe_expect.hex``, in the set's
                     sectors, eight to eleven a partition. Each probe's track changes
                     when the rounding of one ``gd`` or ``hgd`` element, or of one
                     ``u``, is dropped in that partition.
