@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Float check of the fit model"""
 
+import math
 import os
+import random
 import sys
 from fractions import Fraction
 
@@ -19,11 +21,21 @@ CLEAN_R_LSB = 1.5
 CLEAN_D_LSB = 1.0
 TIE = 2.0 ** -10
 
-# The metric's log2 error lies in (-2E, E] with E the linear log's 0.0861 plus the
-# truncation to four fraction bits, so exact pulls squared further apart than 2^(3E)
-# are ranked as the exact values are.
-METRIC_SPAN = 2.0 ** (3 * (0.0861 + 2.0 ** -gm.LOG_FRACTION_BITS))
+# L(x) / 2^F - log2 x lies in (LOG_ERROR_LOW, LOG_ERROR_HIGH] for F fraction bits. The top
+# holds at the low end of a table step, the bottom is approached at the high end.
+SCALE = 1 << gm.LOG_FRACTION_BITS
+LOG_ERROR_HIGH = max(gm.LOG_TABLE[j] / SCALE - math.log2(1 + j / SCALE) for j in range(SCALE))
+LOG_ERROR_LOW = min(gm.LOG_TABLE[j] / SCALE - math.log2(1 + (j + 1) / SCALE) for j in range(SCALE))
 
+# m / 2^F then lies within 3 (high - low) of log2 of the pull squared, so exact pulls
+# squared further apart than this factor are ranked as the exact values are.
+METRIC_SPAN = 2.0 ** (3 * (LOG_ERROR_HIGH - LOG_ERROR_LOW))
+
+# seeded population without acceptance, judged on the model's own pull tests
+POPULATION_SEED = 4242
+POPULATION_SECTORS = [3, 21, 42, 60, 75, 93, 108, 124]
+POPULATION_KINDS = ["outlier1", "outlier2", "missing1_outlier1"]
+POPULATION_SIZE = 4000
 
 def float_fit(k, dx, hits):
     """Weighted least squares over the hits; p in units, r in strips, d in strip^2."""
@@ -240,6 +252,115 @@ def log_metric_case():
     return {"model": model, "log metric": logarithmic, "float": best, "pulls": pulls, "A": 2, "B": 5}
 
 
+# metric against the exact pull
+
+def log_classes(largest):
+    """Smallest and largest x of each value of L over 1 <= x <= largest."""
+    classes = {}
+    for x in range(1, largest + 1):
+        value = gm.log_value(x)
+        low, high = classes.get(value, (x, x))
+        classes[value] = (min(low, x), max(high, x))
+    return classes
+
+
+def worst_misranked_pair():
+    """Largest exact ratio of pulls squared of two hits that the metric ties or ranks the other way.
+
+    Every value of L(|r|) for |r| up to 2^17 meets every value of L(d) for d up to 131071.
+    Returns the ratio as a Fraction and the two (r, d) pairs."""
+    r_classes = log_classes(1 << 17)
+    d_classes = log_classes(131071)
+    highest = {}
+    lowest = {}
+    for log_r, (r_low, r_high) in r_classes.items():
+        for log_d, (d_low, d_high) in d_classes.items():
+            m = 2 * log_r - log_d
+            high = (r_high * r_high, d_low)
+            low = (r_low * r_low, d_high)
+            best = highest.get(m)
+            if best is None or high[0] * best[1] > best[0] * high[1]:
+                highest[m] = high
+            best = lowest.get(m)
+            if best is None or low[0] * best[1] < best[0] * low[1]:
+                lowest[m] = low
+
+    # the smallest pull at or above each m against the largest pull at m
+    worst = (Fraction(0), None, None)
+    floor = None
+    for m in sorted(lowest, reverse=True):
+        if floor is None or lowest[m][0] * floor[1] < floor[0] * lowest[m][1]:
+            floor = lowest[m]
+        high = highest[m]
+        ratio = Fraction(high[0] * floor[1], high[1] * floor[0])
+        if ratio > worst[0]:
+            worst = (ratio, high, floor)
+    ratio, (r_square, d_low), (r_low_square, d_high) = worst
+    return ratio, (math.isqrt(r_square), d_low), (math.isqrt(r_low_square), d_high)
+
+
+def metric_tally(fits):
+    """Rejecting pull tests, how many pick another hit than the exact largest r^2 / d, and m ties.
+
+    fits yields (candidate, constants, T2, G)."""
+    tally = {"tests": 0, "differ": 0, "ties": 0, "worst": Fraction(1)}
+    for candidate, k, t2, guard in fits:
+        trace = []
+        gm.fit_candidate(candidate, k, t2, guard, trace=trace)
+        for step in trace:
+            if step.get("reason") != "reject":
+                continue
+            r, d = step["r"], step["d"]
+            tally["tests"] += 1
+            exact, pulls = exact_choice(r, d, step["hits"], t2, guard)
+            if exact != step["choice"]:
+                tally["differ"] += 1
+                tally["worst"] = max(tally["worst"], pulls[exact] / pulls[step["choice"]])
+            metrics = sorted((gm.pull_metric(r[i], d[i]) for i in pulls), reverse=True)
+            if len(metrics) > 1 and metrics[0] == metrics[1]:
+                tally["ties"] += 1
+    return tally
+
+
+def set_fits(case):
+    for entry in case.entries:
+        yield entry.candidate, case.geometries[entry.candidate.sector].constants, case.t2, case.guard
+
+
+def population_fits(kind, count):
+    """Candidates of one kind from the case generator, with no acceptance filter."""
+    rng = random.Random("%d %s" % (POPULATION_SEED, kind))
+    geometries = [gen_cases.make_sector(rng, sector, "normal") for sector in POPULATION_SECTORS]
+    for index in range(count):
+        geometry = geometries[index % len(geometries)]
+        missing, outliers = gen_cases.kind_layout(rng, kind, geometry)
+        garbage = rng.random() < 0.5
+        candidate = gen_cases.make_candidate(rng, geometry, gen_cases.layers_mask(missing), outliers, garbage)
+        yield candidate, geometry.constants, gm.THRESH_RESET, gm.GUARD_RESET
+
+
+def print_tally(name, tally):
+    tests = max(tally["tests"], 1)
+    print("%-26s %6d %6d %6.1f%% %6d %6.1f%% %9.3f" % (
+        name, tally["tests"], tally["differ"], 100.0 * tally["differ"] / tests,
+        tally["ties"], 100.0 * tally["ties"] / tests, float(tally["worst"])))
+
+
+def metric_report(sets, failures):
+    print("pull metric against the exact largest r^2 / d, on the model's rejecting pull tests")
+    print("%-26s %6s %6s %7s %6s %7s %9s" % ("candidates", "tests", "differ", "share", "ties", "share", "worst"))
+    for case in sets:
+        tally = metric_tally(set_fits(case))
+        print_tally(case.name, tally)
+        if tally["worst"] > METRIC_SPAN:
+            failures.append("%s: metric misranks pulls %.3f apart" % (case.name, float(tally["worst"])))
+    for kind in POPULATION_KINDS:
+        tally = metric_tally(population_fits(kind, POPULATION_SIZE))
+        print_tally("%s x %d" % (kind, POPULATION_SIZE), tally)
+        if tally["worst"] > METRIC_SPAN:
+            failures.append("%s population: metric misranks pulls %.3f apart" % (kind, float(tally["worst"])))
+
+
 COLUMNS = ["states", "singular", "p LSB", "r LSB", "d LSB", "chi2", "chi2 rel", "same", "tie",
            "metric", "metric ratio", "metric flip", "quantization", "threshold", "chi2 bound", "guard", "unexplained", "gap"]
 
@@ -264,10 +385,21 @@ def print_report(report):
 
 
 def main():
+    print("pull metric: L(x) / %d - log2 x lies in (%.4f, %.4f], factor %.4f"
+          % (SCALE, LOG_ERROR_LOW, LOG_ERROR_HIGH, METRIC_SPAN))
+    print("searching every pair of L classes for the worst misranked pair")
+    ratio, high, low = worst_misranked_pair()
+    print("worst misranked pair: r=%d d=%d against r=%d d=%d, pulls squared %.4f apart"
+          % (high + low + (float(ratio),)))
+    failures = []
+    if ratio >= METRIC_SPAN:
+        failures.append("worst misranked pair %.4f reaches the factor %.4f" % (float(ratio), METRIC_SPAN))
+
     print("building the case sets")
     sets = gen_cases.build_sets()
     print("comparing %d candidates with a float64 fit" % sum(len(c.entries) for c in sets))
     report = compare_sets(sets)
+    report.failures = failures + report.failures
     print_report(report)
 
     case = log_metric_case()
@@ -276,6 +408,8 @@ def main():
                          ", ".join("%d:%.3f" % item for item in sorted(case["pulls"].items()))))
     if case["model"] != case["A"] or case["float"] != case["A"]:
         report.failures.append("log-metric case: model picks %s" % case["model"])
+
+    metric_report(sets, report.failures)
 
     for failure in report.failures[:40]:
         print("FAIL " + failure)

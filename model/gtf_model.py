@@ -24,7 +24,7 @@ STATUS_GUARDED = 2
 GAIN_BITS = 11
 
 # fraction bits of the log-domain pull metric
-LOG_FRACTION_BITS = 4
+LOG_FRACTION_BITS = 6
 
 THRESH_RESET = 144
 GUARD_RESET = 16
@@ -63,11 +63,26 @@ def div(x, v, c):
     return sat(rnd(x * mant, n + c))
 
 
+def log_table_entry(j):
+    """round(2^F log2(1 + j / 2^F)) for F fraction bits, in integers alone."""
+    scale = 1 << LOG_FRACTION_BITS
+    # comparing (scale + j)^(2 scale) with 2^(2 scale F + 2 t + 1) tests the entry against t + 1/2 exactly
+    power = (scale + j) ** (2 * scale)
+    base = 2 * scale * LOG_FRACTION_BITS
+    value = 0
+    while power >= 1 << (base + 2 * value + 1):
+        value += 1
+    return value
+
+
+LOG_TABLE = [log_table_entry(j) for j in range(1 << LOG_FRACTION_BITS)]
+
+
 def log_value(x):
-    """Leading-one position and the four bits below it, for 1 <= x <= 2^17."""
+    """Leading-one position and the table entry of the six bits below it, for 1 <= x <= 2^17."""
     n = x.bit_length() - 1
     a = x << (17 - n)
-    return (n << LOG_FRACTION_BITS) + ((a >> (17 - LOG_FRACTION_BITS)) & ((1 << LOG_FRACTION_BITS) - 1))
+    return (n << LOG_FRACTION_BITS) + LOG_TABLE[(a >> (17 - LOG_FRACTION_BITS)) & ((1 << LOG_FRACTION_BITS) - 1)]
 
 
 def pull_metric(r, d):

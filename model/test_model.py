@@ -1,6 +1,7 @@
 """Fit model self-tests"""
 
 import filecmp
+import math
 import os
 import random
 import shutil
@@ -85,6 +86,34 @@ class Arithmetic(unittest.TestCase):
             if abs(ideal) < gm.S18_MAX:
                 self.assertLessEqual(abs(gm.div(x, v, c) - ideal), Fraction(1, 2) + abs(ideal) / (1 << 17))
         self.assertEqual(gm.div(100, 0, 4), gm.div(100, 1, 4))
+
+
+class PullMetric(unittest.TestCase):
+
+    def test_log_table(self):
+        self.assertEqual(len(gm.LOG_TABLE), 64)
+        for j, value in enumerate(gm.LOG_TABLE):
+            self.assertEqual(value, round(64 * math.log2(1 + j / 64)), j)
+        self.assertEqual(gm.LOG_TABLE[-1], 63)
+        self.assertEqual(gm.LOG_TABLE, sorted(gm.LOG_TABLE))
+
+    def test_log_value(self):
+        # small x pads with zeros below, larger x drops the bits below the sixth
+        cases = [(1, 0), (3, 101), (5, 149), (0b10000011111, 641), (131071, 1087), (1 << 17, 1088)]
+        for x, want in cases:
+            self.assertEqual(gm.log_value(x), want, x)
+
+    def test_span_holds(self):
+        print("\nsearching the worst misranked pair")
+        ratio, _, _ = check_model.worst_misranked_pair()
+        self.assertLess(ratio, check_model.METRIC_SPAN)
+        self.assertGreater(ratio, 1.07)
+        self.assertLess(check_model.METRIC_SPAN, 1.08)
+
+    def test_close_pulls_ranked(self):
+        # pulls squared 92.3 and 104.4, and 128.0 and 141.1, which a coarser metric tied
+        self.assertLess(gm.pull_metric(-30, 156), gm.pull_metric(39, 233))
+        self.assertLess(gm.pull_metric(-32, 128), gm.pull_metric(51, 295))
 
 
 class HandCase(unittest.TestCase):
