@@ -99,7 +99,7 @@ Second review
    * - S2
      - serious
      - A leading-zero pull metric ranks r=31, d=64 (pull^2 15.0) below r=32, d=113 (pull^2 9.06) and rejects the wrong hit
-     - The ranking metric is the log-domain pull ``2 L(|r|) - L(d)`` with four bits below each leading one, which ranks pulls squared that differ by more than a factor of 1.37 as their exact values do, and ranks this case correctly. It replaced ``r * div(r, d)``, which needed a reciprocal of every d in each pull test and so held the worst-case latency above its limit
+     - The ranking metric is the log-domain pull ``2 L(|r|) - L(d)`` with ``L(x) = 64 n + T[j]``, where n is the leading-one position and T a 64-entry table of ``round(64 log2(1 + j/64))`` over the six bits j below it, which ranks pulls squared that differ by more than a factor of 1.079 as their exact values do, and ranks this case correctly. It replaced ``r * div(r, d)``, which needed a reciprocal of every d in each pull test and so held the worst-case latency above its limit
      - Model check against a floating-point fit and against the exact pulls of the integer state, including this case
    * - S3
      - serious

@@ -260,19 +260,22 @@ With ``T2`` from ``THRESH`` (1/16 per LSB) and ``G`` from ``GUARD``:
 3. An eligible hit is above threshold when ``256 * r[i]^2 > T2 * d[i]``,
    exactly, in at least 45 bits.
 4. Each hit above threshold has the pull metric
-   ``m[i] = 2 L(|r[i]|) - L(d[i])``. For 1 <= x <= 2^17, ``L(x) = 16 n + f``,
-   where n is the position of the leading one of x and f is the four bits
-   below it (bits 16 to 13 of ``a = x * 2^(17-n)``, as for the reciprocal).
+   ``m[i] = 2 L(|r[i]|) - L(d[i])``. For 1 <= x <= 2^17,
+   ``L(x) = 64 n + T[j]``, where n is the position of the leading one of x
+   and j is the six bits below it (bits 16 to 11 of ``a = x * 2^(17-n)``, as
+   for the reciprocal). The table holds ``T[j] = round(64 log2(1 + j/64))``
+   for j from 0 to 63, which runs from 0 to 63. L is 11 bits wide and m is 13
+   bits signed.
    The hit with the largest m is rejected; on equal m the lowest layer wins.
 5. If no hit is above threshold, the loop stops. Otherwise the chosen hit is
    removed by the downdate of step 3, the rejection count rises by one, and
    the test is repeated from 1.
 
-``m / 16`` is the base-2 logarithm of the pull squared, taken linear between
-powers of two. It lies between 0.30 below and 0.15 above the exact value, so
-hits whose exact ``r[i]^2 / d[i]`` differ by more than a factor of 1.37 are
-ranked as those values are. The metric needs no division, so only the
-rejected hit's ``d[k]`` goes through the reciprocal.
+``L(x) / 64`` lies between 0.0288 below and 0.0078 above ``log2 x``, so
+``m / 64`` lies between 0.0653 below and 0.0443 above the base-2 logarithm of
+the pull squared. Hits whose exact ``r[i]^2 / d[i]`` differ by more than a
+factor of 1.079 are therefore ranked as those values are. The metric needs no
+division, so only the rejected hit's ``d[k]`` goes through the reciprocal.
 
 Step 5: the track
 ~~~~~~~~~~~~~~~~~

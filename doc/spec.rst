@@ -275,14 +275,34 @@ File                                Contents
 ``model/check_model.py`` compares the integer fit with a floating-point
 least-squares fit. With r and p kept to a quarter strip and d to 1/256
 strip^2, the parameters of a clean track agree within 2 LSB, but after two
-downdates they differ by up to 21 LSB and the chi-square by up to 9, which is
-the size of T^2. In 22 of 846 eight-hit pull tests the model rejects a
-different hit than the floating-point fit would. In 20 of them the two hits'
-pulls squared lie within the log-domain metric's factor of 1.37, and in the
-integer state they are at most 1.08 apart.
+downdates they differ by up to 21 LSB, and after one the chi-square differs
+by up to 9.1, which is the size of T^2. In 14 of 840 eight-hit pull tests the
+model rejects a different hit than the floating-point fit would. In 11 of
+them the two hits' pulls squared lie within the pull metric's factor of
+1.079. Of the other three, one is a tie, one lies within the rounding of r
+and d, and one has a chi-square at the threshold.
 Carrying r and p at 1/16 and d at 2^-12 strip^2 inside the engine would cut
-these to 5.5 LSB, 2.8 and 2 of 846. This is an open weakness of the number
+the deviations to 5.5 LSB and 2.8. This is an open weakness of the number
 formats, listed in the design review.
+
+The same script measures what the metric costs against the exact largest
+``r^2 / d`` of the integer state. In the case sets the metric picks another
+hit in 23 of 909 rejecting pull tests, with pulls squared never more than
+1.018 apart. The sets are chosen by acceptance filters, so the script also
+draws 4,000 candidates of each kind below from the case generator with none.
+
+======================== ============= ============ ============ ===========
+Candidates               Rejecting     Other hit    Top two tie  Widest pair
+                         pull tests
+======================== ============= ============ ============ ===========
+Eight hits, one outlier  3,864         24 (0.6%)    21 (0.5%)    1.014
+Eight hits, two outliers 5,979         107 (1.8%)   119 (2.0%)   1.035
+Seven hits, one outlier  3,470         88 (2.5%)    124 (3.6%)   1.026
+======================== ============= ============ ============ ===========
+
+A tie in m rejects the lower layer whatever the exact pulls are. The widest
+pair is the largest ratio of exact pulls squared between the hit that the
+exact test picks and the hit that the metric picks.
 
 The testbenches and their runs are described in the test plan.
 
