@@ -4,7 +4,9 @@ Design review
 The plan was reviewed twice before design work, against the requirements
 alone, by working concrete cases through it. Each row gives the failing case,
 its severity, the fix now in the specification, and the test or run that
-covers it. Rows marked "open" have no covering result yet.
+covers it. Rows marked "open" have no covering result yet. Faults found
+during design follow, and the change of the pull metric after RTL freeze was
+reviewed in the same way (last table).
 
 First review
 ------------
@@ -41,8 +43,8 @@ First review
    * - R5
      - serious
      - A missing layer removed by a full downdate costs 28 cycles and uses up a rejection
-     - Its constant-only work runs beside the fit; it is not a rejection; rejections stop at six hits
-     - Missing-layer run against the model
+     - A missing layer is removed by the same downdate ahead of the pull tests and is not a rejection, so two rejections remain; rejections stop at six hits. The removal still costs 19 cycles, which the latency limit allows, since it is stated for an eight-layer candidate
+     - Missing-layer run against the model; the schedule's missing-layer case
    * - R6
      - serious
      - A guarded or removed hit stays the worst pull, so the loop never ends or wastes a rejection
@@ -57,17 +59,17 @@ First review
      - serious
      - A pin register on ``scan_en`` delays capture; synchronized resets toggle during shift
      - ``scan_en``, ``test_mode``, clock, reset and chain ends are trees; resets bypass their synchronizers in test mode
-     - Scan shift simulation (not yet run)
+     - Own scan check: a pattern through every chain of both levels and one capture, no wrong bit (run record *Closure on the pull-metric engine*)
    * - R9
      - serious
      - Upright SRAMs cannot be strapped on Metal5
      - Vertical TopMetal1 straps with via stacks over upright SRAMs
-     - Sign-off grid and macro checks (not yet run)
+     - Sign-off grid, macro and IR checks pass at both levels (same run record)
    * - R10
      - serious
      - A 1,490 x 1,145 um partition is full before routing
-     - Sized from the routed area, 1,555 x 1,196 um for the trial
-     - Floorplan check's utilization figure
+     - Sized from the routed area: 2,053 x 1,580 um for the trial placement, and 1,984.32 x 1,527.12 um at RTL freeze from the first full pass's routed area (52% routed utilization)
+     - Floorplan check's utilization figure; sign-off's die area goal
    * - R11
      - minor
      - At six lanes the engine reads a word every cycle and a configuration write never completes
@@ -126,11 +128,48 @@ Findings during design
      - Covered by
    * - D1
      - minor
-     - With r and p at a quarter strip and d at 1/256 strip^2, a track's chi-square after two downdates is off by up to 9 from a floating-point fit, and 11 of 846 eight-hit pull tests reject another hit than the floating-point fit would
-     - Open. Carrying r and p at 1/16 and d at 2^-12 inside the engine cuts the errors to about a third; it changes the specification's formats, so it waits for the next revision of the arithmetic
+     - With r and p at a quarter strip and d at 1/256 strip^2, a track's chi-square after two downdates is off by up to 9 from a floating-point fit, and 14 of 840 eight-hit pull tests reject another hit than the floating-point fit would (11 of them within the pull metric's factor of 1.079)
+     - Open. Carrying r and p at 1/16 and d at 2^-12 inside the engine would reduce the errors, but it changes the specification's formats and the frozen RTL, so it is left as a stated weakness
      - ``model/check_model.py`` reports the deviations
    * - D2
      - serious
      - The first full-size synthesis gave 54,352 logic cells for a partition, over the 51,000 that the planned 34,000 allows, and a worst-case latency of 122 cycles against 90
-     - Open. The engine's second candidate slot and operand multiplexers are being reduced, and the reciprocal and downdate chains shortened
-     - First synthesis record; partition bench latency run
+     - The engine revision for size brought the partition to 49,738 logic cells. The revision for latency shortened the downdate chain, and the log-domain pull metric (S2, M1) removed the reciprocal of every d from the pull test, which brought the worst case to 84 cycles
+     - Run records *First synthesis at full size*, *Engine revision for size* and *Engine revision for the pull metric*; sign-off size check; partition bench latency run
+
+Review of the pull-metric revision
+----------------------------------
+
+The log-domain pull metric that replaced ``r * div(r, d)`` after RTL freeze
+was reviewed against the requirements and the specification alone, with the
+reference model used to work the cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 35 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - With four bits below the leading one taken linearly, L steps by 1/16 of log2, and pulls squared up to 1.36 apart can rank either way. On candidates drawn without any acceptance filter, 3.6% of rejecting pull tests with one outlier in eight hits, 10.4% with two and 13.4% with one in seven pick another hit than the largest exact pull. In the one-partition set's candidate 97, layer 0 (r = -30, d = 156, pull squared 92.3) and the outlier on layer 2 (r = 39, d = 233, 104.4) both get m = 41, and the tie rejects the good layer 0
+     - L takes the six bits below the leading one through a 64-entry table of ``round(64 log2(1 + j/64))``, so that pulls squared more than 1.079 apart rank as their exact values do. On the same kinds of unfiltered candidates the metric then picks another hit than the largest exact pull in 0.6%, 1.8% and 2.5% of rejecting tests, and candidate 97 rejects its outlier. The RTL changed after freeze for this finding
+     - ``model/check_model.py``'s comparison with the exact pull; every run's expected tracks, which the model makes with the new metric
+   * - M2
+     - minor
+     - The specification counted the model's disagreements with a floating-point fit (22 of 846) as an effect of the number formats, but ranking by the exact pull gives 13, and the metric applied to the floating-point fit's own r and d still disagrees in 21, so wider formats alone could not reach the 2 of 846 that were claimed
+     - The specification gives the figures that ``model/check_model.py`` measures: 14 of 840 eight-hit pull tests pick another hit than the floating-point fit, 11 of them within the metric's factor of 1.079. The peak set accepts only candidates whose model track rejects both outliers, so it cannot show the metric's cost; the unfiltered population does
+     - ``model/check_model.py``, which now reports the metric against the exact pull on the case sets and on an unfiltered population
+   * - M3
+     - minor
+     - Equal m values are frequent (2% to 10% of rejecting tests), and every tie goes to the lower layer whatever the exact pulls, a bias toward low layers
+     - The finer table makes ties rarer (0.5% to 3.6% of rejecting tests have their top two tied). A tie still rejects the lower layer, as the interface specification states, since resolving it exactly would need a product comparison in the pull test
+     - Same report
+   * - M4
+     - minor
+     - The change had no review record
+     - This table
+     - None needed

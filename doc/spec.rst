@@ -281,9 +281,9 @@ model rejects a different hit than the floating-point fit would. In 11 of
 them the two hits' pulls squared lie within the pull metric's factor of
 1.079. Of the other three, one is a tie, one lies within the rounding of r
 and d, and one has a chi-square at the threshold.
-Carrying r and p at 1/16 and d at 2^-12 strip^2 inside the engine would cut
-the deviations to 5.5 LSB and 2.8. This is an open weakness of the number
-formats, listed in the design review.
+Carrying r and p at 1/16 and d at 2^-12 strip^2 inside the engine would
+reduce these deviations, but it changes the number formats. This is an open
+weakness, listed in the design review.
 
 The same script measures what the metric costs against the exact largest
 ``r^2 / d`` of the integer state. In the case sets the metric picks another
