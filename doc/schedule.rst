@@ -275,16 +275,17 @@ Synthesis of the partition at four lanes, at the slow corner, gives:
 =================================== ============== ========
 Figure                              Target         Measured
 =================================== ============== ========
-Logic cells (no buffers or ties)    48,000         49,738
-Registers                                          8,107
+Logic cells (no buffers or ties)    48,000         50,277
+Registers                                          8,139
 Clock gates                                        988
-Slack by the layout estimate (ns)   0 or more      +0.006
-Slack after placement (ns)          0 or more      +0.724
+Slack by the layout estimate (ns)   0 or more      +0.19
+Slack after placement (ns)          0 or more      +0.720
 =================================== ============== ========
 
-The target is not met, although the hard limit of 51,000 cells is. The pull
-selection alone takes about 2,450 cells, against about 1,350 for the product
-comparison that it replaced, and dropping W of every hit, Q, the eight mant(d)
+The target is not met, although the hard limit of 51,000 cells is. The six-bit
+log table of the pull metric added 539 cells. The pull selection takes about
+3,000 cells, against about 1,350 for the product comparison that it first
+replaced, and dropping W of every hit, Q, the eight mant(d)
 registers and the feeder that filled them saves more than the difference.
 Against the first version of the engine (54,044 cells, 9,109 registers), C
 kept once saves about 1,900 cells, the product formed whole rather than in two
