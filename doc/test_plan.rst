@@ -225,9 +225,14 @@ returns every ``cand_credit`` to its count of 256 and returns a
 =================== =================================================================== =====================
 Run                 What it does and checks                                             Covers
 =================== =================================================================== =====================
-``latency``         The first eight-layer candidate of the partition set that has two   R1, R5, latency
-                    rejections, sent alone to an idle partition. Prints the latency
-                    and fails above 90 cycles.
+``latency``         The first eight-layer candidate of the partition set that has two   R1, R5, latency,
+                    rejections, sent alone to an idle partition. Prints the latency,    schedule,
+                    which must be 84 cycles. Then, each alone, a clean eight-layer      contention
+                    candidate (38 cycles), a clean one with one missing layer (57),
+                    and a clean eight-layer one with a configuration read 3 cycles
+                    behind it at the pins (38). Then ten clean eight-layer candidates
+                    back to back, whose tracks must be 24 cycles apart from the third
+                    on, and ten with one rejection each, at most 52 cycles apart.
 ``partition``       The whole partition set with 20% gaps, bursts of twelve             Links, credits
                     candidates with fewer than six layers, credits returned after 1
                     to 41 cycles and 60 configuration reads interleaved, then the set
@@ -246,6 +251,26 @@ Run                 What it does and checks                                     
 Latency is counted in partition clock cycles from the edge at which
 ``cand_valid`` is sampled at the partition's input pin to the edge at which
 ``trk_valid`` appears at its output pin.
+
+The ``latency`` run takes its numbers from the schedule's cycle-exact figures at
+four lanes, with no read stalls and no back-pressure (``doc/schedule.rst``),
+plus the 2 cycles that the partition adds: the pin register in front, from
+which an empty candidate buffer passes the candidate straight to its prefetch
+register, and the track's pin register behind. A lone candidate with two
+rejections offers its track 82 cycles after its take (84 at the pins, within
+the limit of 90), a clean one 36 cycles after (38), and a missing layer adds
+19 cycles (57). A clean candidate here is fitted with status 0 and a chi2
+field below ``THRESH``, so that it runs no pull test. A lone candidate's engine
+reads words 0 to 13 in the 14 cycles from its take and words 14 and 15 later,
+so the engine never reads 16 cycles in a row, and the configuration read that
+arrives while the words are read must take a cycle in which the engine reads
+nothing (interface specification, *Contention and order*): the candidate
+keeps its 38 cycles. Back to back, clean candidates repeat every 24 cycles
+(the schedule's *Steady state*); the run judges the intervals after the first
+three tracks, since the schedule gives no figure for the start-up. The
+specification's *Throughput and latency* lets a partition hold a clean
+candidate for 24 cycles and adds 28 for each rejection, so candidates with
+one rejection each may follow each other by at most 52 cycles.
 
 Figures
 -------
@@ -296,6 +321,11 @@ What the benches do not check
 * ``TRK_COUNT`` and ``REJ_COUNT`` are compared only once every track has left
   the block, since a track counted at the partition may still wait in the
   output buffer.
+* The schedule gives no exact figure for a lone candidate with one rejection
+  or with two missing layers, nor for the start-up of a back-to-back burst or
+  the take interval of candidates with two rejections (only the 28-cycle
+  bound for each rejection, which the partition's ``latency`` run applies to
+  candidates with one rejection). These are not checked.
 * The block's latency is checked against a number only for a lone candidate
   with two rejections, in the ``peak`` run. The specification budgets 86
   cycles from pin to pin of a partition for it, and the block adds 2 in the

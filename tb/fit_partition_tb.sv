@@ -11,6 +11,20 @@ module fit_partition_tb;
   localparam int TRACK_CREDITS = 4;
   localparam int LATENCY_LIMIT = 90;
 
+  // Exact pin-to-pin figures of the engine schedule (doc/schedule.rst) at four lanes, with no read stalls
+  // and no back-pressure: the engine's cycles from the take to the track offered, plus the 2 cycles that
+  // the partition adds (the pin register in front, from which an empty candidate buffer passes the
+  // candidate straight to its prefetch register, and the track's pin register behind)
+  localparam int PIN_CYCLES = 2;
+  localparam int ALONE_CLEAN = 36;         // "A clean candidate alone ... the track is offered at 36"
+  localparam int ALONE_TWO_REJECTIONS = 82; // "82 ... two hits rejected, track offered and taken"
+  localparam int MISSING_LAYER_ADDS = 19;  // "the removal adds 19 cycles to its latency"
+  localparam int CLEAN_INTERVAL = 24;      // "Back to back, clean candidates repeat every 24 cycles"
+  localparam int REJECTION_ADDS = 28;      // doc/spec.rst: "each rejection adds 28 cycles" to the 24
+  localparam int BURST = 10;               // candidates sent back to back
+  localparam int BURST_SETTLE = 2;         // the intervals are judged from the third track on
+  localparam int CFG_AFTER = 3;            // cycles from the candidate to a read while its words are read
+
   // A configuration access waits at most 16 cycles for the store and then stalls the engine, plus the pin registers
   localparam int CFG_LIMIT = 24;
 
@@ -275,6 +289,7 @@ module fit_partition_tb;
   int track_edge = 0;
   int unsigned cfg_done_count = 0;
   bit measure_latency = 0;
+  int track_edges [$];
 
   task automatic check_track(input logic [127:0] track);
     logic [127:0] expected;
@@ -317,6 +332,7 @@ module fit_partition_tb;
         if (track_credits_used >= TRACK_CREDITS) fail("track sent with no merger credit left");
         track_credits_used++;
         track_edge = cycle;
+        track_edges.push_back(cycle);
 
         // print the figure before the track is judged
         if (measure_latency) begin
@@ -486,6 +502,78 @@ module fit_partition_tb;
     wait_cycles(10);
   endtask
 
+  // Wait until the partition holds nothing, so that the next candidate finds it idle
+  task automatic wait_quiet();
+    int waited = 0;
+    while (stat_busy !== 1'b0 || send_queue.size() > 0 || cfg_pending || cfg_queue.size() > 0) begin
+      @(posedge clk);
+      if (++waited > 1000) fail("the partition does not go idle");
+    end
+    wait_cycles(8);
+  endtask
+
+  // First candidate of the set with this many layers whose track is fitted (status 0) with this many
+  // rejections, skipping the first skip of them; a clean one also has its chi2 below the bound, so that it
+  // runs no pull test
+  function automatic int find_candidate(input int layers, input int rejections, input bit clean, input int skip = 0);
+    for (int i = 0; i < cand_total; i++) begin
+      if (count_ones(cand_file[i][119:112]) == layers && cand_expect[i][122:121] == 2'd0
+          && cand_expect[i][124:123] == 2'(rejections)
+          && (!clean || cand_expect[i][105:90] < 16'(thresh_file[0]))) begin
+        if (skip == 0) return i;
+        skip--;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Send one candidate to the idle partition, optionally with a configuration read cfg_after cycles behind
+  // it at the pins, and check its pin-to-pin latency against the schedule
+  task automatic lone_candidate(input int index, input int expected, input string what, input int cfg_after = 0);
+    int latency;
+    if (index < 0) fail($sformatf("the partition set has no candidate for the %s", what));
+    wait_quiet();
+    $display("[%0.0f ns] %s, candidate %0d: %s", $realtime, what, index, track_text(cand_expect[index]));
+    send_queue.push_back(set_item(index));
+    if (cfg_after > 0) begin
+      #2.0;
+      if (cand_valid !== 1'b1) fail("the lone candidate was not sent at once");
+      repeat (cfg_after) @(posedge clk);
+      #0.5;
+      queue_read(const_addr[0][8:0], const_data[0]);
+    end
+    wait_drained(500, what);
+    latency = track_edge - cand_sent_edge;
+    if (latency != expected) fail($sformatf("%s: latency %0d cycles, the schedule gives %0d", what, latency, expected));
+  endtask
+
+  // Send BURST fitted eight-layer candidates with this many rejections back to back to the idle partition,
+  // and judge the intervals of their tracks from the third track on: equal to the interval, or at most it
+  task automatic burst(input int rejections, input int interval, input bit exact, input string what);
+    int index;
+    int gap;
+    int chosen [$];
+    for (int n = 0; chosen.size() < BURST; n++) begin
+      index = find_candidate(8, rejections, rejections == 0, n);
+      if (index < 0) fail($sformatf("the partition set has fewer than %0d candidates for %s", BURST, what));
+      chosen.push_back(index);
+    end
+    wait_quiet();
+    track_edges.delete();
+    foreach (chosen[n]) send_queue.push_back(set_item(chosen[n]));
+    wait_drained(BURST * 200, what);
+    $write("[%0.0f ns] %s, cycles between tracks:", $realtime, what);
+    for (int n = 1; n < BURST; n++) $write(" %0d", track_edges[n] - track_edges[n - 1]);
+    $display("");
+    for (int n = BURST_SETTLE + 1; n < BURST; n++) begin
+      gap = track_edges[n] - track_edges[n - 1];
+      if (exact && gap != interval)
+        fail($sformatf("%s: tracks %0d and %0d are %0d cycles apart, the schedule gives %0d", what, n - 1, n, gap, interval));
+      if (!exact && gap > interval)
+        fail($sformatf("%s: tracks %0d and %0d are %0d cycles apart, the limit is %0d", what, n - 1, n, gap, interval));
+    end
+  endtask
+
   task automatic run_latency();
     int index;
     int latency;
@@ -501,6 +589,21 @@ module fit_partition_tb;
     wait_drained(500, "latency");
     latency = track_edge - cand_sent_edge;
     if (latency > LATENCY_LIMIT) fail($sformatf("latency %0d cycles is over the %0d-cycle limit", latency, LATENCY_LIMIT));
+    if (latency != ALONE_TWO_REJECTIONS + PIN_CYCLES)
+      fail($sformatf("latency %0d cycles, the schedule gives %0d", latency, ALONE_TWO_REJECTIONS + PIN_CYCLES));
+
+    // other lone candidates of the schedule, one with a configuration read while its words are read,
+    // which must find a free cycle of the constant store without holding off the engine
+    lone_candidate(find_candidate(8, 0, 1), ALONE_CLEAN + PIN_CYCLES, "clean eight-layer candidate alone");
+    lone_candidate(find_candidate(7, 0, 1), ALONE_CLEAN + MISSING_LAYER_ADDS + PIN_CYCLES,
+                   "clean candidate with one missing layer alone");
+    lone_candidate(find_candidate(8, 0, 1, 1), ALONE_CLEAN + PIN_CYCLES,
+                   "clean eight-layer candidate alone with a configuration read", CFG_AFTER);
+
+    // eight-layer candidates back to back: clean ones repeat every 24 cycles once the engine is full, and
+    // those with one rejection within the 24 + 28 cycles that the partition may hold each
+    burst(0, CLEAN_INTERVAL, 1, "clean eight-layer candidates back to back");
+    burst(1, CLEAN_INTERVAL + REJECTION_ADDS, 0, "eight-layer candidates with one rejection back to back");
     check_idle("latency");
   endtask
 
