@@ -7,6 +7,7 @@ import random
 import sys
 from dataclasses import dataclass
 from fractions import Fraction
+from unittest import mock
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -381,7 +382,104 @@ def set_partition():
     return case
 
 
-SET_BUILDERS = [set_workload, set_peak, set_one_partition, set_missing, set_guard, set_mixed, set_partition]
+# pull probes
+
+# With T^2 at 1/16 nearly every hit is above threshold, so the rejections follow
+# the ranking of step 4 alone. Each probe is a candidate whose track changes when
+# the log value L of one contender is off: its leading-one position for |r| from
+# 1 to 63 (r in 1/4 strip, so the smaller values pad the four bits below the
+# leading one with zeros), or its lowest bit for |r| or for d.
+PULL_T2 = 1
+PULL_LEADING = range(6)
+PULL_KINDS = ["clean", "outlier1", "outlier2"]
+PULL_TRIES = 20000
+
+
+def leading_one(value):
+    return value.bit_length() - 1
+
+
+def pull_targets():
+    """(layer, "r" or "d", leading-one position or None for any, error of L)"""
+    targets = [(layer, "r", position, error) for layer in range(gm.LAYERS)
+               for position in PULL_LEADING for error in (16, -16)]
+    targets += [(layer, side, None, error) for layer in range(gm.LAYERS)
+                for side in "rd" for error in (1, -1)]
+    return targets
+
+
+def fit_with_log_error(candidate, k, t2, guard, target):
+    """The track when L(|r|) or L(d) of one layer is off by an error, for values with
+    the target's leading-one position. The layer is found by its r and d, so a hit
+    that shares both takes the error too, which only weakens a probe."""
+    layer, side, position, error = target
+    original_test = gm.pull_test
+    original_metric = gm.pull_metric
+
+    def pull_test(state, t2, guard, peaks=None):
+        def metric(r, d):
+            value = original_metric(r, d)
+            if state.in_fit[layer] and (state.r[layer], state.d[layer]) == (r, d):
+                if position is None or leading_one(abs(r) if side == "r" else d) == position:
+                    value += 2 * error if side == "r" else -error
+            return value
+        with mock.patch.object(gm, "pull_metric", metric):
+            return original_test(state, t2, guard, peaks)
+
+    with mock.patch.object(gm, "pull_test", pull_test):
+        return gm.fit_candidate(candidate, k, t2, guard)
+
+
+def contenders(trace, t2, guard):
+    """(layer, leading-one position of |r|) of every hit ranked in a pull test"""
+    found = set()
+    for step in trace:
+        if step.get("reason") not in ("reject", "none above"):
+            continue
+        for i in step["hits"]:
+            r, d = step["r"][i], step["d"][i]
+            if d > guard and 256 * r * r > t2 * d:
+                found.add((i, leading_one(abs(r))))
+    return found
+
+
+def probe_targets(entry, geometry, t2, guard, targets):
+    """The targets among these whose error changes the entry's track"""
+    trace = []
+    gm.fit_candidate(entry.candidate, geometry.constants, t2, guard, trace=trace)
+    ranked = contenders(trace, t2, guard)
+    hit = set()
+    for target in targets:
+        layer, side, position, _ = target
+        if not any(i == layer and (side == "d" or position is None or n == position) for i, n in ranked):
+            continue
+        if fit_with_log_error(entry.candidate, geometry.constants, t2, guard, target) != entry.track:
+            hit.add(target)
+    return hit
+
+
+def set_pull():
+    rng = random.Random(7108)
+    layout = [(3, "normal"), (12, "normal")]
+    case = CaseSet("pull", PULL_T2, gm.GUARD_RESET, build_geometries(rng, layout), [])
+    sectors = sorted(case.geometries)
+    open_targets = set(pull_targets())
+    for attempt in range(PULL_TRIES):
+        if not open_targets:
+            break
+        geometry = case.geometries[sectors[attempt % len(sectors)]]
+        entry = draw_entry(rng, geometry, pick(rng, PULL_KINDS), case.t2, case.guard)
+        covered = probe_targets(entry, geometry, case.t2, case.guard, open_targets)
+        if covered:
+            case.entries.append(entry)
+            open_targets -= covered
+    if open_targets:
+        raise RuntimeError("no pull probe for %s" % sorted(open_targets, key=str))
+    return case
+
+
+SET_BUILDERS = [set_workload, set_peak, set_one_partition, set_missing, set_guard, set_mixed, set_partition,
+                set_pull]
 
 
 def build_sets():

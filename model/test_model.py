@@ -19,7 +19,7 @@ import check_model
 import gen_cases
 import gtf_model as gm
 
-SET_NAMES = ["workload", "peak", "one_partition", "missing", "guard", "mixed", "partition"]
+SET_NAMES = ["workload", "peak", "one_partition", "missing", "guard", "mixed", "partition", "pull"]
 _sets = []
 
 
@@ -274,6 +274,25 @@ class CaseFiles(unittest.TestCase):
         self.assertEqual(paths, {"step 2", "missing removal", "after a downdate"})
         layers = {gm.popcount(e.candidate.mask) for e in sets["missing"].entries}
         self.assertTrue({5, 6, 7} <= layers, layers)
+        pull = sets["pull"]
+        self.assertEqual(pull.t2, gen_cases.PULL_T2)
+        self.assertTrue(all(gm.partition_of(s) == 0 for s in pull.geometries))
+
+    def test_pull_probes_cover_every_log_error(self):
+        pull = [case for case in generated_sets() if case.name == "pull"][0]
+        for target in gen_cases.pull_targets():
+            changed = [entry for entry in pull.entries
+                       if gen_cases.fit_with_log_error(entry.candidate, pull.geometries[entry.candidate.sector].constants,
+                                                       pull.t2, pull.guard, target) != entry.track]
+            self.assertTrue(changed, target)
+
+    def test_log_error_harness_is_neutral(self):
+        # an error for a leading-one position that no |r| reaches changes nothing
+        pull = [case for case in generated_sets() if case.name == "pull"][0]
+        entry = pull.entries[0]
+        k = pull.geometries[entry.candidate.sector].constants
+        self.assertEqual(gen_cases.fit_with_log_error(entry.candidate, k, pull.t2, pull.guard, (0, "r", 17, 16)),
+                         entry.track)
 
 
 class FloatCheck(unittest.TestCase):
