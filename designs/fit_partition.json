@@ -39,7 +39,8 @@
    "+test=latency",
    "+test=partition",
    "+test=cfg",
-   "+test=reset"
+   "+test=reset",
+   "+test=pull"
   ]
  },
  "spec": "doc/spec.rst",

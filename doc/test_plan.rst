@@ -19,7 +19,7 @@ Run every bench run in Verilator from the repository root::
 The script builds each bench around ``rtl/files_top.f`` or
 ``rtl/files_partition.f`` in ``build/tb/``, runs four runs at a time, prints
 one line per run with its Verilator run time and reason for failing, and ends
-with a summary such as ``14 passed, 0 failed``. You can name runs
+with a summary such as ``16 passed, 0 failed``. You can name runs
 (``tb/run.sh idle apb``) or one bench (``tb/run.sh --only partition``), and
 point ``TOP_FILES`` or ``PARTITION_FILES`` at another file list, such as a
 netlist's. Each log is kept as ``build/tb/top/run.NAME.log`` or
@@ -218,7 +218,8 @@ Partition runs
 
 The partition's constants are written over the configuration link, one
 request at a time, at the local address ``sector[4:0] * 16 + word``.
-``cfg_thresh`` and ``cfg_guard`` are held at the set's values. The bench
+``cfg_thresh`` and ``cfg_guard`` are held at the set's values. The ``pull`` run
+uses the pull set and the other runs the partition set. The bench
 returns every ``cand_credit`` to its count of 256 and returns a
 ``trk_credit`` for each track after a delay that the run chooses.
 
@@ -246,6 +247,12 @@ Run                 What it does and checks                                     
                     flight, then a candidate and a read in the first cycle after the
                     release, a second reset in mid-traffic, and the rest of the set
                     without reloading the constants.
+``pull``            The 55 pull probes of the pull set at full rate, at ``THRESH`` 1    Step 4
+                    (T^2 = 1/16), where nearly every hit is above threshold. Each
+                    probe rejects other hits when the log value L of one contender
+                    is off: the leading-one position of \|r\| for \|r\| from 1 to 63,
+                    or the lowest bit of L(\|r\|) or L(d). Every layer has a probe
+                    for each such error.
 =================== =================================================================== =====================
 
 Latency is counted in partition clock cycles from the edge at which

@@ -635,6 +635,15 @@ module fit_partition_tb;
     $display("[%0.0f ns] partition: %0d tracks checked, %0d configuration reads", $realtime, tracks_received, cfg_done_count);
   endtask
 
+  // The pull probes at full rate: each rejects other hits when one contender's log value is off
+  task automatic run_pull();
+    prepare("pull");
+    for (int i = 0; i < cand_total; i++) send_queue.push_back(set_item(i));
+    wait_drained(cand_total * 150 + 2000, "pull");
+    check_idle("pull");
+    $display("[%0.0f ns] pull: %0d tracks checked", $realtime, tracks_received);
+  endtask
+
   task automatic run_cfg();
     logic [8:0] address;
     logic [127:0] word;
@@ -734,6 +743,7 @@ module fit_partition_tb;
       "latency": run_latency();
       "partition": run_partition();
       "cfg": run_cfg();
+      "pull": run_pull();
       "reset": run_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

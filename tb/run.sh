@@ -15,7 +15,7 @@ jobs=4
 sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 top_runs="workload peak one_partition backpressure missing guard apb fit_reset apb_reset idle test_mode"
-partition_runs="latency partition cfg reset"
+partition_runs="latency partition cfg reset pull"
 
 selftest=0
 only=""
