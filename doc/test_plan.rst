@@ -457,3 +457,101 @@ mutated partition. ``track_buffer`` with ``queue_empty`` stuck at 0 (its
 ``!word_valid`` term) sends every track through the SRAM instead of the
 bypass, which adds 4 cycles and changes no order or value. The candidate then
 takes 93 cycles through every partition.
+
+The partition's mutants
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off draws the partition's mutants from the partition's RTL and runs the
+partition bench on each, with the same rules, so only the partition's ports
+are watched: the candidate, track and configuration links and the status
+outputs. The five below change none of them in any cycle. Each is named as
+sign-off names it, with the module and the change. A port trace of every
+partition run (each output in every cycle) on the mutated design is equal to
+the clean design's over 40 seeds of the ``partition``, ``cfg`` and ``reset``
+runs and 2 of the ``latency`` and ``pull`` runs, which supports the reasons
+but does not replace them.
+
+=============================================== ==============================================
+Mutant                                          Why no port shows it
+=============================================== ==============================================
+``fit_engine``: ``countdown[14]`` stuck at 0    Each countdown of the tail is loaded only with
+(bit 4 of a 5-bit countdown)                    the settle time of a tail operation, at most
+                                                7 (R, G and HG: five terms and a reader of 3,
+                                                less 1), or with 6 for the reciprocal of
+                                                d[k], and otherwise only counts down to 0.
+                                                Bits 3 and 4 of every countdown are therefore
+                                                always 0.
+``fit_engine``: ``stage3_operation == OP_HGD``  The condition then lets every result of the
+stuck at 1 in the write of ``hgd_value``        variable shift (U, W_K, GD and HGD) write hgd.
+                                                Only D_UPDATE and R_UPDATE read hgd, each after
+                                                the HGD of its own downdate, which writes all
+                                                eight elements. Between that HGD and those
+                                                reads the tail issues only C_UPDATE, D_UPDATE,
+                                                R_UPDATE and P_UPDATE and the head only P, HM
+                                                and D, none of which passes the variable
+                                                shift, so every element read is HGD's.
+``fit_engine``: the take's write of             The take then leaves the slot's ready flags of
+``slot_mant_v_ready`` disabled (bit 1 of the    mant(V) as the slot's last candidate left them,
+slot index's range check inverted)              so U could issue before the new candidate's
+                                                reciprocals of V have arrived, if U ever
+                                                waited for them. At four lanes it never does.
+                                                The reciprocals are requested one a cycle from
+                                                the cycle after the other candidate's U is
+                                                granted (or as words 1 and 2 arrive, if the
+                                                other slot is free) and each is usable 7
+                                                cycles after its request, so all eight 15
+                                                cycles after that grant (a d[k] request among
+                                                them belongs to a downdate of the other
+                                                candidate, which delays its track by far
+                                                more). The new candidate's U needs its R, and
+                                                R needs the tail, which the other candidate
+                                                leaves at the earliest with its track 8
+                                                cycles after that grant (U issues in the next
+                                                cycle, CHI2 3 cycles after U, chi2 readable 4
+                                                later). R is granted 2 cycles after the track
+                                                and U 7 cycles after R, 17 cycles after the
+                                                other U's grant. A candidate that finds the
+                                                other slot free has its reciprocals 15 cycles
+                                                after word 1 arrives, and its U is granted at
+                                                least 21 cycles after it (P's last term needs
+                                                word 12, R needs p 2 cycles later, and U
+                                                follows R by 7). A candidate with fewer than
+                                                six layers never issues U.
+``reciprocal_unit``: ``stage_valid[4]`` stuck   Every cycle then delivers a result. The stage
+at 1                                            registers behind the first load in every
+                                                cycle and the first only with a request, so
+                                                when no real result is due the last stage
+                                                holds the most recent request, whose result
+                                                was the last one delivered, and writes it
+                                                again to the same register and ready flag.
+                                                After a reset the first stage holds whatever
+                                                it held, so until the first request reaches
+                                                the last stage a mant(V), its n or mant(d[k])
+                                                may take any value, which the real result
+                                                replaces before it is read (W_K, GD and HGD
+                                                read mant(d[k]) 7 cycles after its request,
+                                                as in the clean design). A repeated ready flag
+                                                can set a flag of a newly taken candidate
+                                                early, which matters only if U waited for
+                                                mant(V), and it never does (the row above).
+``fit_engine``: ``tail_state == TAIL_U`` stuck  The term keeps the head's P and HM off the
+at 0 in ``tail_chain``                          multipliers while the tail waits in U, which
+                                                it does for 2 cycles after R (U follows R by
+                                                7). In those cycles the head never has P or HM
+                                                ready. The tail's candidate has had its P,
+                                                since R needs p, and its HM, which is ready
+                                                when word 13 arrives, no later than P's last
+                                                term, while p is readable 3 cycles after that
+                                                term. Until its D has issued and settled, the
+                                                head serves no other candidate. If that D
+                                                comes before R, R was held by the previous
+                                                candidate in the tail, so both slots were
+                                                full and the next candidate can be taken at
+                                                the earliest in the cycle after that track.
+                                                Its word 0 is read then, words 14 and 15 of
+                                                the tail's candidate go ahead of its words 1
+                                                to 4, so its P is ready 10 cycles after the
+                                                take, while the tail's candidate started R
+                                                the cycle after the take and has issued U by
+                                                then.
+=============================================== ==============================================
