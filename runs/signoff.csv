@@ -1,17 +1,17 @@
 name,figure,value
 fit_partition,bench_latency_cycles,84
-fit_partition,cell_area_um2,1.04324e+06
+fit_partition,cell_area_um2,1.05627e+06
 fit_partition,core_area_um2,3.00946e+06
 fit_partition,die_area_um2,3.03029e+06
 fit_partition,excepted_endpoints,0
 fit_partition,exceptions,2
-fit_partition,hold_slack_ns,0.076697
+fit_partition,hold_slack_ns,0.073811
 fit_partition,period_ns,8.3166
-fit_partition,power_mw,56.1959
-fit_partition,setup_slack_ns,0.080108
-fit_partition,synth_cells,51430
-fit_partition,timed_endpoints,53940
-fit_partition,wire_length_um,5.24204e+06
+fit_partition,power_mw,56.0843
+fit_partition,setup_slack_ns,0.23718
+fit_partition,synth_cells,52830
+fit_partition,timed_endpoints,54132
+fit_partition,wire_length_um,5.44526e+06
 gafftopsail,bench_cycles_per_candidate,5.937
 gafftopsail,bench_idle_from_ns,117235
 gafftopsail,bench_idle_to_ns,118066
