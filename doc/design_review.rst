@@ -134,7 +134,7 @@ Findings during design
    * - D2
      - serious
      - The first full-size synthesis gave 54,352 logic cells for a partition, over the 51,000 that the planned 34,000 allows, and a worst-case latency of 122 cycles against 90
-     - The engine revision for size brought the partition to 49,738 logic cells. The revision for latency shortened the downdate chain, and the log-domain pull metric (S2, M1) removed the reciprocal of every d from the pull test, which brought the worst case to 84 cycles
+     - The engine revisions for size and for the pull metric brought the partition to 49,738 logic cells, 50,277 with the log table of M1. The revision for latency shortened the downdate chain, and the log-domain pull metric (S2, M1) removed the reciprocal of every d from the pull test, which brought the worst case to 84 cycles
      - Run records *First synthesis at full size*, *Engine revision for size* and *Engine revision for the pull metric*; sign-off size check; partition bench latency run
 
 Review of the pull-metric revision

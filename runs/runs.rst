@@ -43,6 +43,12 @@ Metric closure     fit_partition sign-off (GDS) 0.000    0.000    +0.077 0      
                                                 (+0.080)
 Metric closure     gafftopsail   sign-off (GDS) 0.000    0.000    +0.098 0        0      498,789
                                                 (+0.306)
+Log table          fit_partition synthesis      -1.37    n/a      n/a    n/a      n/a    816,859 (50,277
+                                                (ideal)                                  logic cells)
+Log table          fit_partition sign-off (GDS) 0.000    0.000    +0.074 0        0      1,056,266
+                                                (+0.237)
+Log table          gafftopsail   sign-off (GDS) 0.000    0.000    +0.063 0        0      526,564
+                                                (+0.119)
 ================== ============= ============== ======== ======== ====== ======== ====== ===============
 
 Records:
@@ -61,6 +67,9 @@ Records:
 * *Closure on the pull-metric engine*: stagger balanced in the test-mode ECO, the fit
   outputs closed for flat timing, six two-ended grid trunks, two bench additions for
   mutants, judged by one clean ``make signoff``: SIGNOFF PASS at both levels
+* *Pull metric with a six-bit log table*: the review's fix for misranked and tied pulls,
+  with the partition bench's new checks; the partition passes, and the top's mutant check
+  is a tool item
 
 From the full pass on, slack is sign-off's (worst slack in brackets where it is
 met), hold is the worst over every mode and corner, overflow is the router's
