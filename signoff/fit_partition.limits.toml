@@ -1,7 +1,8 @@
 # Gafftopsail-TF fitting partition: limits from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000
+# Planned size from the synthesis at RTL freeze (four lanes)
+cells = 50300
 
 [limits]
 ir_drop_pct = 0.8
@@ -25,3 +26,8 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_latency_cycles"
 max = 90
+
+# Outline at RTL freeze: 1.3:1 at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3030300

@@ -73,7 +73,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added after synthesis"
 
-# The outline fixed at RTL freeze, from the first full pass's routed area
-[[goal]]
-figure = "die_area_um2"
-max = 3030296

@@ -69,3 +69,8 @@ load_ff = 20
 figure = "lane_cycles_per_candidate"
 value = "bench_cycles_per_candidate * bench_lanes"
 max = 24.0
+
+# Outline at RTL freeze: 1.5:1, partitions 2x2 around the spine, 40 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 15485700

@@ -108,7 +108,3 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words at word-aligned byte addresses, and the interface specification ignores address bits 1 and 0"
 
-# The outline fixed at RTL freeze, from the first full pass's routed area
-[[goal]]
-figure = "die_area_um2"
-max = 15485632
