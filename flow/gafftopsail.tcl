@@ -100,6 +100,10 @@ set scan_band 30.24
 set scan_out_gate sg13g2_and2_2
 set sync_modules {sync_2ff reset_sync}
 set sync_patterns {*u_sync_* *u_reset_sync_*}
+# In shift mode the func clock's tree reaches its registers about 0.45 ns after the APB
+# clock's, which the test-mode balance delays only up to the capture edge's need, so the
+# chains run through the func clock's registers first.
+set scan_root_order {u_clock_control.u_clock_mux_top.u_cell u_clock_control.u_clock_mux_apb.u_cell}
 
 # Placement
 set place_density 0.60
@@ -156,6 +160,11 @@ set clock_ports {clk_fit clk_apb clk_scan_top clk_scan_p0 clk_scan_p1 clk_scan_p
 # Metal2 keeps more of its tracks here than in the partition.
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4-TopMetal1 0.15}
 set diode_cell sg13g2_antennanp
+# Hold waits for the routed ECO. On the global routes the estimate puts the top's clock
+# tree, 30 buffers deep, 0.10 ns later at the fast corner and 0.25 ns at the slow one
+# than extraction does, while the partitions' clock pins barely move, so a repair there
+# padded 2,353 ends by 0.5 ns that met hold by as much once routed.
+set groute_hold_repair 0
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Test mode

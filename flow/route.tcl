@@ -2,6 +2,7 @@
 
 set corners {slow fast}
 set clock_tree_built 1
+set groute_hold_repair 1
 source flow/common.tcl
 load_stage [expr {[llength $test_balance] ? "6_test" : "6_cts"}]
 read_timing
@@ -53,7 +54,7 @@ global_route -congestion_report_file $build/7_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {$groute_hold_repair} { repair_timing -hold -hold_margin $hold_margin }
 detailed_placement
 check_placement
 global_route -congestion_report_file $build/7_route_congestion.rpt

@@ -59,6 +59,22 @@ proc drop_dead_drivers {net} {
     odb::dbNet_destroy $net
 }
 
+# Find the cell at the root of a flop's clock
+# The walk passes buffers and clock gates and stops at the first other cell or at a port.
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set steps 0} {$net ne "NULL" && $steps < 32} {incr steps} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {![regexp {^sg13g2_(buf|inv|lgcp|slgcp)_} $master]} { return [$driver getName] }
+        set net [[$driver findITerm [expr {[string match *lgcp* $master] ? "CLK" : "A"}]] getNet]
+    }
+    return ""
+}
+
 # Collect the scan flops
 set flops {}
 foreach inst [$block getInsts] {
@@ -87,6 +103,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set input [port_center [format $scan_in_pattern $chain]]
     if {[distance $input [center [lindex $order end]]] < [distance $input [center [lindex $order 0]]]} {
         set order [lreverse $order]
+    }
+
+    # Group the flops by clock root, in the order that the level gives
+    # In shift mode each root's tree delays the test clock by its own amount, and a hop
+    # into a later tree needs hold cells. With each chain running through the roots from
+    # the latest tree to the earliest, only the hops between groups cross trees, and those
+    # meet hold.
+    if {[info exists scan_root_order]} {
+        set ranked {}
+        foreach inst $order {
+            set rank [lsearch -exact $scan_root_order [clock_root $inst]]
+            lappend ranked [list $inst [expr {$rank < 0 ? [llength $scan_root_order] : $rank}]]
+        }
+        set ranked [lsort -integer -index 1 $ranked]
+        set order [lmap item $ranked { lindex $item 0 }]
+        set groups {}
+        foreach item $ranked { dict incr groups [lindex $item 1] }
+        puts "scan: chain $chain flops by clock root: [join [lmap {rank members} $groups { list [lindex [concat $scan_root_order other] $rank] $members }] {, }]"
     }
 
     # Keep synchronizer stages off both ends of the chain
