@@ -24,8 +24,7 @@ File                                Contents
                                     ``typ`` or ``fast``
 ``LEVEL_CORNER.spef``               Extracted parasitics of the routed netlist
 ``LEVEL_MODE.sdc``                  Constraints of ``func``, ``shift`` or ``capture`` as
-                                    timed at sign-off, every port budget resolved
-``LEVEL.sdc``                       The source constraints, with the reason for each exception
+                                    timed at sign-off, plain SDC with every port budget resolved
 ``gafftopsail_scan_chains.txt``     Scan chains: ports, region, test clock, phase and order
 =================================== =========================================================
 
@@ -37,11 +36,27 @@ hold the capture paths. The partition's func and shift views are the same
 apart from rounding, because the partition has one clock pin in both modes,
 and the block reads that one view in every mode.
 
-The source constraints take their mode from the variable ``SIGNOFF_MODE``
-and measure each port budget from the mean clock arrival of the block's
-registers through the sign-off command's SDC helpers. The resolved files
-need neither: each port delay names its reference register with
-``-reference_pin``, so use them as they are.
+The constraints hold one mode each and contain only SDC commands with their
+values in place, so use them as they are. Each port budget is measured from
+the mean clock arrival of the block's registers, and a port delay names the
+register nearest that mean with ``-reference_pin``. The block's own
+constraints, which compute these references during the layout flow, are not
+part of the hand-off. The partition's files hold no exception, and the
+top's files hold these:
+
+==================================================== ============== ==============================================
+Exception                                            Modes          Reason
+==================================================== ============== ==============================================
+At most one fit period from ``rst_fit_n`` and        All            Asynchronous resets, released through a
+``rst_apb_n`` to every register, clock latency                      two-stage synchronizer (in test mode by the
+ignored, no hold check                                              tester)
+At most one fit period from ``clk_apb`` to           ``func``       Every crossing ends at a two-stage
+``clk_fit`` and back, clock latency ignored, no                     synchronizer or carries a word that the
+hold check                                                          four-phase handshake holds still
+At most one test period (40 ns) from ``scan_in``     ``func``       The chains carry no function while
+and to ``scan_out``, clock latency ignored, no                      ``scan_en`` is low, and shift's hold repair
+hold check                                                          pads the paths beyond a fit period
+==================================================== ============== ==============================================
 
 Placement and pins
 ------------------

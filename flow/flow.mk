@@ -194,13 +194,14 @@ HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_FILES := $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).v \
-	$(HANDOFF)/$(level).sdc $(foreach mode,func shift capture,$(HANDOFF)/$(level)_$(mode).sdc) \
+	$(foreach mode,func shift capture,$(HANDOFF)/$(level)_$(mode).sdc) \
 	$(HANDOFF)/$(level).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).spef \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode)_$(corner).lib))) \
 	$(HANDOFF)/gafftopsail_scan_chains.txt
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
+	@find $(HANDOFF) -mindepth 1 $(foreach file,$(notdir $(HANDOFF_FILES)) MANIFEST.sha256,-not -name '$(file)') -printf 'handoff: removed %P\n' -delete
 	@cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_FILES)) > MANIFEST.sha256
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), listed in MANIFEST.sha256"
 
@@ -212,11 +213,9 @@ $(HANDOFF)/%.v: build/%/final.odb
 	@mkdir -p $(@D)
 	cp build/$*/final.v $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-# Constraints of each mode with every port budget resolved, so that they need no helper
+# Constraints of each mode with every port budget resolved, as plain SDC
+# The project's constraints are left out of the hand-off: they take their mode from a
+# variable and source the sign-off command's SDC procedures, which an integrator lacks.
 define handoff_constraints
 $(HANDOFF)/%_$(1).sdc: build/%/final.odb constraints/%.sdc flow/handoff_sdc.tcl flow/%.tcl $(FLOW_COMMON)
 	$$(call layout_stage,$$*,handoff_sdc_$(1),flow/handoff_sdc.tcl,MODE=$(1) OUT=$(HANDOFF))
@@ -226,16 +225,19 @@ $(foreach mode,func shift capture,$(eval $(call handoff_constraints,$(mode))))
 # Timing views from constraints without the driving cell, which would be counted into every arc
 # scan_en is left free, so that the func views keep the scan outputs' arcs and the shift
 # views hold the capture paths as well as the chains.
-$(HANDOFF)/views/%.sdc: constraints/%.sdc flow/flow.mk
+# Their constraints stay outside the hand-off folder, which holds plain SDC only.
+HANDOFF_VIEW_SDC := build/handoff_views
+
+$(HANDOFF_VIEW_SDC)/%.sdc: constraints/%.sdc flow/flow.mk
 	@mkdir -p $(@D)
 	@sed -e '/^ *set_driving_cell/d' -e '/^ *set_case_analysis .*scan_en/d' $< > $@
 
-.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF)/views/$(level).sdc)
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_VIEW_SDC)/$(level).sdc)
 
 # One session a mode and corner; the func sessions also write the parasitics and abstract
 define handoff_view
-$(HANDOFF)/%_$(1)_$(2).lib: build/%/final.odb $(HANDOFF)/views/%.sdc flow/handoff.tcl flow/%.tcl $(FLOW_COMMON)
-	$$(call layout_stage,$$*,handoff_$(1)_$(2),flow/handoff.tcl,MODE=$(1) CORNER=$(2) VIEW_SDC=$(HANDOFF)/views/$$*.sdc OUT=$(HANDOFF))
+$(HANDOFF)/%_$(1)_$(2).lib: build/%/final.odb $(HANDOFF_VIEW_SDC)/%.sdc flow/handoff.tcl flow/%.tcl $(FLOW_COMMON)
+	$$(call layout_stage,$$*,handoff_$(1)_$(2),flow/handoff.tcl,MODE=$(1) CORNER=$(2) VIEW_SDC=$(HANDOFF_VIEW_SDC)/$$*.sdc OUT=$(HANDOFF))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
 
