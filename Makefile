@@ -269,6 +269,68 @@ own-checks:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Hand-off views, read as an integrator reads them
+# The views were written by the router's own timer, so they are read back in the open
+# timer and LEF reader, which share none of its code.
+.PHONY: check-handoff check-handoff-selftest
+HANDOFF_STA ?= sta -no_init -no_splash -exit
+HANDOFF_LEF_READER ?= openroad -exit -no_init -no_splash
+HANDOFF_CHECKS := $(CHECKS)/handoff
+empty :=
+comma := ,
+comma_list = $(subst $(empty) $(empty),$(comma),$(strip $(1)))
+HANDOFF_LIBS_gafftopsail := $(CELL_LIB) $(foreach macro,$(GAFFTOPSAIL_MACROS),$(call sram_lib,$(macro))) \
+	$(HANDOFF)/fit_partition_func_slow.lib
+HANDOFF_LIBS_fit_partition := $(CELL_LIB) $(foreach macro,$(FIT_PARTITION_MACROS),$(call sram_lib,$(macro)))
+HANDOFF_SDC_LEVELS := $(foreach level,$(LAYOUT_LEVELS),--level $(level) $(HANDOFF)/$(level).v constraints/$(level).sdc \
+	$(call comma_list,$(HANDOFF_LIBS_$(level))))
+HANDOFF_ABSTRACT := --tech-lef $(KIT_LEF)/sg13g2_tech.lef --map $(LAYER_MAP) --reader "$(HANDOFF_LEF_READER)"
+HANDOFF_SUPPLY_gafftopsail := --supply-layer TopMetal2 --taps 6
+HANDOFF_SUPPLY_fit_partition := --supply-layer TopMetal1
+HANDOFF_TIMING := --handoff $(HANDOFF) --kit $(KIT_REF) $(foreach macro,$(GAFFTOPSAIL_MACROS),--macro $(macro)) \
+	--sta "$(HANDOFF_STA)"
+HANDOFF_SCRIPTS := scripts/check_handoff_sdc.py scripts/check_handoff_abstract.py scripts/handoff_lef.tcl \
+	scripts/check_handoff_timing.py scripts/handoff_timing.tcl
+
+# Manifest, constraints, abstracts against the GDS, and the top's timing views against its routed timing
+check-handoff: $(HANDOFF_SCRIPTS)
+	@test -f $(HANDOFF)/MANIFEST.sha256 || { echo "check_handoff: FAIL, no $(HANDOFF)/MANIFEST.sha256"; exit 1; }
+	@status=0; \
+	echo "checks: hand-off manifest"; \
+	(cd $(HANDOFF) && sha256sum --quiet -c MANIFEST.sha256) && echo "check_handoff: PASS manifest" \
+	    || { echo "check_handoff: FAIL manifest"; status=1; }; \
+	echo "checks: hand-off constraints"; \
+	$(PYTHON) scripts/check_handoff_sdc.py --handoff $(HANDOFF) $(HANDOFF_SDC_LEVELS) --sta "$(HANDOFF_STA)" \
+	    --out $(HANDOFF_CHECKS)/sdc || status=1; \
+	for level in $(LAYOUT_LEVELS); do \
+	    echo "checks: hand-off abstract of $$level"; \
+	    supply="$(HANDOFF_SUPPLY_gafftopsail)"; [ $$level = gafftopsail ] || supply="$(HANDOFF_SUPPLY_fit_partition)"; \
+	    $(PYTHON_EXE) scripts/check_handoff_abstract.py --lef $(HANDOFF)/$$level.lef --gds $(HANDOFF)/$$level.gds \
+	        --cell $$level $(HANDOFF_ABSTRACT) $$supply --out $(HANDOFF_CHECKS)/abstract || status=1; \
+	done; \
+	echo "checks: hand-off timing views"; \
+	$(PYTHON) scripts/check_handoff_timing.py $(HANDOFF_TIMING) --out $(HANDOFF_CHECKS)/timing || status=1; \
+	exit $$status
+
+# It must fail on a moved pin, a missing supply pin, a view with one arc 1 ns off, and the
+# project's own constraints handed off as they are
+check-handoff-selftest: $(HANDOFF_SCRIPTS) scripts/check_selftest.py
+	@mkdir -p $(SELFTEST)/handoff_sdc
+	@$(PYTHON) scripts/check_selftest.py move-pin $(HANDOFF)/gafftopsail.lef --out $(SELFTEST)/moved_pin.lef
+	$(call must_fail,handoff_moved_pin,cand_valid on Metal5 .* lies off its LEF pin,$(PYTHON_EXE) \
+	    scripts/check_handoff_abstract.py --lef $(SELFTEST)/moved_pin.lef --gds $(HANDOFF)/gafftopsail.gds \
+	    --cell gafftopsail $(HANDOFF_ABSTRACT) $(HANDOFF_SUPPLY_gafftopsail) --out $(SELFTEST)/moved_pin)
+	@$(PYTHON) scripts/check_selftest.py drop-supply-pin $(HANDOFF)/gafftopsail.lef --out $(SELFTEST)/no_supply_pin.lef
+	$(call must_fail,handoff_supply_pin,VDD has 2 north,$(PYTHON_EXE) \
+	    scripts/check_handoff_abstract.py --lef $(SELFTEST)/no_supply_pin.lef --gds $(HANDOFF)/gafftopsail.gds \
+	    --cell gafftopsail $(HANDOFF_ABSTRACT) $(HANDOFF_SUPPLY_gafftopsail) --out $(SELFTEST)/no_supply_pin)
+	@$(PYTHON) scripts/check_selftest.py alter-arc $(HANDOFF)/gafftopsail_func_slow.lib --out $(SELFTEST)/altered_arc.lib
+	$(call must_fail,handoff_arc,input setup of cand_valid differs,$(PYTHON) scripts/check_handoff_timing.py \
+	    $(HANDOFF_TIMING) --check func_slow --view func_slow=$(SELFTEST)/altered_arc.lib --out $(SELFTEST)/altered_arc)
+	@cp constraints/gafftopsail.sdc $(SELFTEST)/handoff_sdc/gafftopsail_func.sdc
+	$(call must_fail,handoff_sdc,the constraints source,$(PYTHON) scripts/check_handoff_sdc.py \
+	    --handoff $(SELFTEST)/handoff_sdc $(HANDOFF_SDC_LEVELS) --sta "$(HANDOFF_STA)" --out $(SELFTEST)/handoff_sdc_out)
+
 # Self-tests: each check must fail on a bad input, for the reason it was given
 SELFTEST := $(CHECKS)/selftest
 

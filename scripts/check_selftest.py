@@ -123,6 +123,76 @@ def heavy_power(args):
     print(f"check_selftest: {args.watts} W for each partition")
 
 
+# Move one pin of an abstract
+def move_pin(args):
+    text = open(args.lef).read()
+    block = re.search(r"^  PIN " + re.escape(args.pin) + r"\n.*?^  END " + re.escape(args.pin) + r"\n", text, re.M | re.S)
+    if not block:
+        sys.exit(f"check_selftest: no pin {args.pin} in {args.lef}")
+    shift = args.dx
+
+    def moved(match):
+        left, bottom, right, top = (float(value) for value in match.group(1).split())
+        return f"RECT  {left + shift:.2f} {bottom:g} {right + shift:.2f} {top:g} ;"
+
+    changed, count = re.subn(r"RECT\s+([-\d. ]+?)\s*;", moved, block.group(0), count=1)
+    if count != 1:
+        sys.exit(f"check_selftest: pin {args.pin} has no shape")
+    with open(args.out, "w") as channel:
+        channel.write(text[:block.start()] + changed + text[block.end():])
+    print(f"check_selftest: {args.pin} moved by {shift} um in {args.out}")
+
+
+# Remove one supply pin of an abstract
+def drop_supply_pin(args):
+    text = open(args.lef).read()
+    block = re.search(r"^  PIN " + args.net + r"\n.*?^  END " + args.net + r"\n", text, re.M | re.S)
+    if not block:
+        sys.exit(f"check_selftest: no pin {args.net} in {args.lef}")
+    ports = list(re.finditer(r"^    PORT\n.*?^    END\n", block.group(0), re.M | re.S))
+    if len(ports) <= args.index:
+        sys.exit(f"check_selftest: {args.net} has {len(ports)} ports")
+    port = ports[args.index]
+    changed = block.group(0)[:port.start()] + block.group(0)[port.end():]
+    with open(args.out, "w") as channel:
+        channel.write(text[:block.start()] + changed + text[block.end():])
+    print(f"check_selftest: {args.net} port {args.index} removed in {args.out}, {len(ports) - 1} left")
+
+
+# Shift every value of one check arc of a Liberty view
+def alter_arc(args):
+    text = open(args.lib).read()
+
+    def group_end(start):
+        depth = 0
+        for index in range(text.index("{", start), len(text)):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            if depth == 0:
+                return index + 1
+        sys.exit(f"check_selftest: unbalanced group in {args.lib}")
+
+    pin = text.find(f'pin("{args.pin}")')
+    if pin < 0:
+        sys.exit(f"check_selftest: no pin {args.pin} in {args.lib}")
+    pin_end = group_end(pin)
+    kind = text.find(f"timing_type : {args.timing_type};", pin, pin_end)
+    if kind < 0:
+        sys.exit(f"check_selftest: pin {args.pin} has no {args.timing_type} arc")
+    start = text.rfind("timing()", pin, kind)
+    end = group_end(start)
+
+    def shifted(match):
+        numbers = [float(value) + args.delta for value in match.group(1).split(",")]
+        return '"' + ",".join(f"{value:g}" for value in numbers) + '"'
+
+    arc, count = re.subn(r'"([-\d.e,]+)"', shifted, text[start:end])
+    if count == 0:
+        sys.exit(f"check_selftest: the {args.timing_type} arc of {args.pin} has no values")
+    with open(args.out, "w") as channel:
+        channel.write(text[:start] + arc + text[end:])
+    print(f"check_selftest: {args.timing_type} of {args.pin} moved by {args.delta:+} ns in {count} rows of {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -159,6 +229,25 @@ def main():
     command.add_argument("--watts", type=float, default=20.0)
     command.add_argument("--out", required=True)
     command.set_defaults(run=heavy_power)
+    command = commands.add_parser("move-pin")
+    command.add_argument("lef")
+    command.add_argument("--pin", default="cand_valid")
+    command.add_argument("--dx", type=float, default=0.96)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=move_pin)
+    command = commands.add_parser("drop-supply-pin")
+    command.add_argument("lef")
+    command.add_argument("--net", default="VDD")
+    command.add_argument("--index", type=int, default=0)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=drop_supply_pin)
+    command = commands.add_parser("alter-arc")
+    command.add_argument("lib")
+    command.add_argument("--pin", default="cand_valid")
+    command.add_argument("--timing-type", default="setup_rising")
+    command.add_argument("--delta", type=float, default=1.0)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=alter_arc)
     args = parser.parse_args()
     args.run(args)
 
