@@ -119,3 +119,63 @@ Scan chains               Top chain description with two flops swapped at a chai
 Hold buffers              Top layout with its smallest buffers made delay cells
 Equivalence               Routed partition netlist with one AND gate made an OR gate
 ========================= ===============================================================
+
+Hand-off check
+--------------
+
+``make check-handoff`` reads the hand-off folder (``build/handoff``) the way
+an integrator would. It is not one of ``make own-checks``, since it measures
+no target of the specification, and it ends with a ``PASS`` or ``FAIL`` line
+for each part. The router's own timer wrote the views, so the check reads
+them in the open timer (``HANDOFF_STA``) and the open LEF reader
+(``HANDOFF_LEF_READER``), which share none of its code. Its files are
+written into ``build/checks/handoff/``.
+
+============== ===================================================================== ================================
+Part           What it compares                                                      Limit
+============== ===================================================================== ================================
+Manifest       Every file against its checksum in ``MANIFEST.sha256``                No difference
+Constraints    Each SDC file, read alone with the kit's Liberty and the netlist in a No error, warning or non-SDC
+               session with no environment and no ``source``, against the            command, no difference
+               project's constraints of its mode read with the sign-off command's
+               procedures. Both are written out again by the timer and compared
+               line by line, reference pins aside, and every reference pin must be
+               a register clock pin of its clock.
+Abstracts      Each level's LEF, read with the kit's technology LEF into a design    No difference; at the top, six
+               of one instance, against its GDS: pin shapes layer by layer, each     TopMetal2 taps a rail, three on
+               GDS label on its own LEF pin, supply pins, and an obstruction over    the north and three on the
+               the whole outline on every routing layer that the GDS draws           south edge
+Timing views   Worst slack at each port of the top's view in a wrapper of one        The tolerance below
+               instance against the routed top with the corner's parasitics, in
+               func and shift at the slow and fast corners, by arc: input setup,
+               input hold, clock to output (late and early), and input to output
+============== ===================================================================== ================================
+
+Both timing sessions read the hand-off constraints of the mode with two
+changes. The reference pins are dropped, because they lie inside the block,
+which the view lacks, so every port delay counts from the clock pin's edge in
+both sessions. ``scan_en`` is left free, as it was when the views were
+written. Ports under a path exception (the resets in every mode, the scan
+ports in func) are listed apart and not held to the tolerance, because an arc
+to the clock pin can't carry a bound that ignores the clock latency.
+
+The tolerance at a corner is 5% of the longest clock latency to the top's
+registers and partition pins at that corner, plus 20 ps, rounded up to
+0.1 ns. The view folds each register's clock latency into its arcs, while
+the routed top derates the latency by the constraints' 5% on-chip variation
+on each path, and the arcs' tables over input and clock slew add a few tens
+of picoseconds. With latencies of 6.84 ns at the slow corner and 2.74 ns at
+the fast corner, the tolerance is 0.4 ns and 0.2 ns.
+
+``make check-handoff-selftest`` shows that the check fails on four bad
+inputs, written into ``build/checks/selftest/``:
+
+============== ===================================================================
+Part           Bad input
+============== ===================================================================
+Abstracts      Top LEF with ``cand_valid`` moved 0.96 um off the edge
+Abstracts      Top LEF without one of the six ``VDD`` pins
+Timing views   Top func view at the slow corner with the setup arc of
+               ``cand_valid`` 1 ns larger
+Constraints    The top's own constraints in place of the resolved func file
+============== ===================================================================

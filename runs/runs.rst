@@ -70,6 +70,8 @@ Records:
 * *Pull metric with a six-bit log table*: the review's fix for misranked and tied pulls,
   with the partition bench's new checks; the partition passes, and the top's mutant check
   is a tool item
+* *Hand-off check*: the hand-off read with the open timer and LEF reader, its
+  constraints made plain SDC, and the top's views timed against the routed top
 
 From the full pass on, slack is sign-off's (worst slack in brackets where it is
 met), hold is the worst over every mode and corner, overflow is the router's
