@@ -64,14 +64,17 @@ Placement and pins
 The block is 4,819.68 x 3,213.00 um (1.5:1). Place it at R0 or MX, so that
 the candidate port stays on the west edge and the track port on the east
 edge. Signals route on Metal1 to TopMetal1 inside the block, and TopMetal2
-carries only its supply.
+carries only its supply. The abstract blocks every layer from Metal1 to
+TopMetal2 over the whole outline, so your router takes no track across the
+block and reaches it only at its pins. The positions below are those of the
+abstract, which matches the GDS (section *Checking the views*).
 
 ================================================ ===== ================ ======================
 Pins                                             Edge  Layer            Position (um)
 ================================================ ===== ================ ======================
 ``cand_valid``, ``cand_ready``, ``cand_data``    West  Metal3, Metal5   y = 1,580 to 1,634
 ``trk_valid``, ``trk_ready``, ``trk_data``       East  Metal3, Metal5   y = 1,580 to 1,634
-Clocks and resets                                South Metal4           x = 2,339 to 2,346
+Clocks and resets                                South Metal4           x = 2,338 to 2,346
 APB                                              South Metal4           x = 2,351 to 2,428
 ``scan_en``, ``scan_in``, ``scan_out``,          South Metal4           x = 2,433 to 2,480
 ``test_mode``
@@ -93,11 +96,20 @@ VDD    963.94, 2,891.81, 4,805.68
 ====== ========================================
 
 The block's own static drop, measured from these pins with ideal supplies,
-is given in the README's table of targets and results. It is shared as 1.0% for the top
-level and 1.0% for each partition at 1.25 times the larger of the peak and
-the full-rate shift load. Your grid up to the pins is not part of these
-figures. Sign-off's power for the sustained workload is 249.6 mW at the
-typical corner, the four partitions included.
+is given in the README's table of targets and results. It is shared as 1.0%
+for the top level and 1.0% for each partition at 1.25 times the larger of the
+peak and the full-rate shift load. Your grid up to the pins is not part of
+these figures. The top level's drop is an estimate, because both sign-off and
+the project's check take each partition through its abstract: sign-off takes
+the partitions' supply pins for metal, and the project's check draws each
+partition's power at those pins.
+
+Sign-off's power for the sustained workload is 249.9 mW at the typical
+corner, the four partitions included (the top's whole sign-off run in the run
+record *Pull metric with a six-bit log table*). It is an estimate. Each
+partition counts with the power of its own sign-off run, which runs the
+partition's own bench, and the SRAMs' power is the fixed energy per access
+and the leakage that their Liberty gives.
 
 Clocks and resets
 -----------------
@@ -136,14 +148,60 @@ top chains are on ``scan_in[3:0]`` and ``scan_out[3:0]``, and partition k's
 five chains on bits ``4+5k`` to ``8+5k``. ``scan_out`` is held low while
 ``scan_en`` is low. No chain ends on a synchronizer's first stage.
 
+Checking the views
+------------------
+
+``make check-handoff`` reads the hand-off as you would: it checks the
+manifest, reads each constraints file alone with the kit's Liberty and the
+netlist in the open timer, holds each abstract to its GDS, and times the
+top's func and shift views in a wrapper of one instance against the routed
+top with its parasitics at the slow and fast corners. The *Own checks* give
+its method and tolerance, and the run record *Hand-off check* gives the run
+that made the figures below.
+
+Every constraints file reads with no error and no unknown command, and holds
+the same clocks, port delays, case values and exceptions as the project's
+constraints in its mode. Both abstracts match their GDS in every pin shape
+and label. The top's twelve supply pins are on TopMetal2, three a rail on the
+north edge and three on the south edge, and every layer that the GDS draws
+is blocked in the abstract over the whole outline.
+
+The top's views differ from the routed top by at most these amounts (ns),
+with the port where the difference is largest. A positive difference means
+that the view gives more slack than the routed top.
+
+========================== ============================ ============================
+Arc                        Slow corner (func, shift)    Fast corner (func, shift)
+========================== ============================ ============================
+Input setup                +0.287, +0.290               +0.156, +0.187
+                           (``apb_paddr[3]``)           (``apb_paddr[7]``, ``scan_en``)
+Input hold                 +0.222, +0.189               +0.092, +0.077
+                           (``cand_data[126]``)         (``cand_data[73]``)
+Clock to output, late      +0.086, +0.053               +0.046, +0.031
+                           (``trk_data[83]``)           (``trk_data[83]``)
+Clock to output, early     +0.066, +0.077               +0.039, +0.040
+                           (``trk_data[95]``)           (``trk_data[66]``)
+Input to output            +0.237 (``scan_en``)         +0.169 (``scan_en``)
+========================== ============================ ============================
+
 Estimates and limits of the views
 ---------------------------------
 
-* The SRAMs are the kit's, with their Liberty timing at every corner. Their
-  power comes from that Liberty and is an estimate.
+* The SRAMs are the kit's. Their Liberty has its own slow, typical and fast
+  views, so no corner of the views rests on typical SRAM timing. Their power
+  comes from that Liberty and is an estimate.
+* The top's views and its routed timing both take each partition through the
+  partition's own timing view, so the arcs that pass through a partition are
+  estimates at both.
+* The views give slightly more slack than the routed top, by up to 0.29 ns at
+  the slow corner and 0.19 ns at the fast corner (section *Checking the
+  views*). Keep that much margin on the block's inputs.
+* A timing view can't carry a bound that ignores the clock latency. The arcs
+  of ``rst_fit_n`` and ``rst_apb_n`` in every mode, and of ``scan_in`` and
+  ``scan_out`` in func, count the block's clock latency and differ from the
+  constraints' bounds by up to 5.44 ns at the slow corner. These ports need no
+  timing at the chip level (sections *Clocks and resets* and *Test*), so
+  leave them unconstrained or use the hand-off constraints with the netlist.
 * Parasitics are extracted from the routed layout and scaled by 1.12 at the
   slow corner and 0.88 at the fast corner, as the layout's last repairs
   timed them.
-* The timing views leave out path exceptions with ``-through`` or ``-to``, so
-  they can be tighter than the block itself. The reset ports' bound is such
-  an exception.
