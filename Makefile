@@ -270,11 +270,12 @@ own-checks:
 	[ $$failed -eq 0 ]
 
 # Hand-off views, read as an integrator reads them
-# The views were written by the router's own timer, so they are read back in the open
-# timer and LEF reader, which share none of its code.
+# The constraints are read in the open timer, which an integrator without the project's
+# tools has; the abstracts and views are read in the router's session.
 .PHONY: check-handoff check-handoff-selftest
 HANDOFF_STA ?= sta -no_init -no_splash -exit
-HANDOFF_LEF_READER ?= openroad -exit -no_init -no_splash
+HANDOFF_TIMER ?= $(PNR)
+HANDOFF_LEF_READER ?= $(PNR)
 HANDOFF_CHECKS := $(CHECKS)/handoff
 empty :=
 comma := ,
@@ -288,7 +289,7 @@ HANDOFF_ABSTRACT := --tech-lef $(KIT_LEF)/sg13g2_tech.lef --map $(LAYER_MAP) --r
 HANDOFF_SUPPLY_gafftopsail := --supply-layer TopMetal2 --taps 6
 HANDOFF_SUPPLY_fit_partition := --supply-layer TopMetal1
 HANDOFF_TIMING := --handoff $(HANDOFF) --kit $(KIT_REF) $(foreach macro,$(GAFFTOPSAIL_MACROS),--macro $(macro)) \
-	--sta "$(HANDOFF_STA)"
+	--sta "$(HANDOFF_TIMER)"
 HANDOFF_SCRIPTS := scripts/check_handoff_sdc.py scripts/check_handoff_abstract.py scripts/handoff_lef.tcl \
 	scripts/check_handoff_timing.py scripts/handoff_timing.tcl
 

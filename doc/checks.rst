@@ -126,10 +126,10 @@ Hand-off check
 ``make check-handoff`` reads the hand-off folder (``build/handoff``) the way
 an integrator would. It is not one of ``make own-checks``, since it measures
 no target of the specification, and it ends with a ``PASS`` or ``FAIL`` line
-for each part. The router's own timer wrote the views, so the check reads
-them in the open timer (``HANDOFF_STA``) and the open LEF reader
-(``HANDOFF_LEF_READER``), which share none of its code. Its files are
-written into ``build/checks/handoff/``.
+for each part. The constraints are read in the open timer
+(``HANDOFF_STA``), which an integrator has without the project's tools, and
+the abstracts and views in the router's session (``HANDOFF_LEF_READER``,
+``HANDOFF_TIMER``). Its files are written into ``build/checks/handoff/``.
 
 ============== ===================================================================== ================================
 Part           What it compares                                                      Limit

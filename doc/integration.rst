@@ -173,15 +173,15 @@ that the view gives more slack than the routed top.
 ========================== ============================ ============================
 Arc                        Slow corner (func, shift)    Fast corner (func, shift)
 ========================== ============================ ============================
-Input setup                +0.287, +0.290               +0.156, +0.187
+Input setup                +0.287, +0.280               +0.156, +0.184
                            (``apb_paddr[3]``)           (``apb_paddr[7]``, ``scan_en``)
-Input hold                 +0.222, +0.189               +0.092, +0.077
-                           (``cand_data[126]``)         (``cand_data[73]``)
-Clock to output, late      +0.086, +0.053               +0.046, +0.031
+Input hold                 +0.195, +0.188               +0.085, +0.080
+                           (``cand_data[126]``)         (``cand_data[14]``)
+Clock to output, late      +0.058, +0.050               +0.036, +0.031
                            (``trk_data[83]``)           (``trk_data[83]``)
-Clock to output, early     +0.066, +0.077               +0.039, +0.040
-                           (``trk_data[95]``)           (``trk_data[66]``)
-Input to output            +0.237 (``scan_en``)         +0.169 (``scan_en``)
+Clock to output, early     +0.063, +0.051               +0.038, +0.029
+                           (``trk_data[95]``)           (``trk_data[66]``, ``trk_data[71]``)
+Input to output            +0.238 (``scan_en``)         +0.170 (``scan_en``)
 ========================== ============================ ============================
 
 Estimates and limits of the views
@@ -194,7 +194,7 @@ Estimates and limits of the views
   partition's own timing view, so the arcs that pass through a partition are
   estimates at both.
 * The views give slightly more slack than the routed top, by up to 0.29 ns at
-  the slow corner and 0.19 ns at the fast corner (section *Checking the
+  the slow corner and 0.18 ns at the fast corner (section *Checking the
   views*). Keep that much margin on the block's inputs.
 * A timing view can't carry a bound that ignores the clock latency. The arcs
   of ``rst_fit_n`` and ``rst_apb_n`` in every mode, and of ``scan_in`` and

@@ -197,7 +197,7 @@ def main():
     parser.add_argument("--map", required=True)
     parser.add_argument("--supply-layer", required=True)
     parser.add_argument("--taps", type=int, help="supply pins a rail, half on the north edge and half on the south")
-    parser.add_argument("--reader", default="openroad -exit -no_init -no_splash")
+    parser.add_argument("--reader", required=True, help="command line that runs a Tcl script")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -186,7 +186,7 @@ def main():
     parser.add_argument("--view", action="append", default=[], metavar="MODE_CORNER=LIB",
                         help="time this Liberty file in place of the hand-off's view")
     parser.add_argument("--show-bounded", nargs="*", default=["rst_fit_n", "scan_in[0]", "scan_out[0]"])
-    parser.add_argument("--sta", default="sta -no_init -no_splash -exit")
+    parser.add_argument("--sta", required=True, help="command line that runs a Tcl script in the timer")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", required=True)
