@@ -257,7 +257,7 @@ check-ir: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scripts/check_ir.tcl
 
 # Every own check, with a summary line
 OWN_CHECKS := check-scan check-xprop check-flat-timing check-idle-power check-ir check-stagger check-chains check-hold-buffers \
-	check-equivalence
+	check-equivalence check-handoff
 
 own-checks:
 	@passed=0; failed=0; \
