@@ -72,7 +72,7 @@ clean:
 .PHONY: own-checks own-checks-selftest check-scan check-xprop check-flat-timing check-idle-power check-ir \
 	check-stagger check-chains check-hold-buffers check-scan-selftest check-xprop-selftest \
 	check-flat-timing-selftest check-idle-power-selftest check-ir-selftest check-stagger-selftest \
-	check-chains-selftest check-hold-buffers-selftest
+	check-chains-selftest check-hold-buffers-selftest check-mutant-survivors check-mutant-survivors-selftest
 
 CHECKS := build/checks
 CHECK_LEVELS := fit_partition gafftopsail
@@ -255,9 +255,23 @@ check-ir: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scripts/check_ir.tcl
 	$(check_stage); \
 	exit $$status
 
+# Mutants that sign-off no longer tries for equivalence, simulated against the clean RTL with
+# every port compared in every cycle. A simulation of the bench's runs, not a proof.
+MUTANT_SURVIVORS := tests/cases/mutants/config_write_hold.diff tests/cases/mutants/lane_operand_valid_reset.diff
+MUTANT_SELFTEST := tests/cases/mutants/request_sync_reset.diff
+MUTANT_SEEDS ?= 1-16
+MUTANT_JOBS ?= 4
+MUTANT_RUN ?= tools/sim_ports.sh
+MUTANT_SOURCES := $(MUTANT_SURVIVORS) tests/cases/mutants/probes.sv tb/port_trace.sv tb/gafftopsail_tb.sv \
+	scripts/check_mutant_survivors.py scripts/compare_ports.py $(MUTANT_RUN)
+
+check-mutant-survivors: $(MUTANT_SOURCES)
+	@$(PYTHON) scripts/check_mutant_survivors.py $(foreach patch,$(MUTANT_SURVIVORS),--mutant $(patch)) \
+	    --runner $(MUTANT_RUN) --seeds $(MUTANT_SEEDS) --jobs $(MUTANT_JOBS) --out $(CHECKS)/mutants
+
 # Every own check, with a summary line
 OWN_CHECKS := check-scan check-xprop check-flat-timing check-idle-power check-ir check-stagger check-chains check-hold-buffers \
-	check-equivalence
+	check-equivalence check-mutant-survivors
 
 own-checks:
 	@passed=0; failed=0; \
@@ -337,6 +351,11 @@ check-hold-buffers-selftest: $(CHECKS)/gafftopsail/layout.txt scripts/check_hold
 	$(call must_fail,hold_buffers,FAIL gafftopsail,LEVEL=gafftopsail DEF=$(SELFTEST)/delay_cells.def \
 	    BLOCK_LEFS="$(CHECK_BLOCK_LEFS_gafftopsail)" HOLD_NAMES='$(HOLD_NAMES)' DELAY_CELLS='$(DELAY_CELLS)' \
 	    timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_hold_buffers.tcl)
+
+# It must fail on mutant 19 of the top's draw, which the test_mode run catches
+check-mutant-survivors-selftest: $(MUTANT_SELFTEST) $(MUTANT_SOURCES)
+	$(call must_fail,mutant_survivors,PORTS DIFFER .* test_mode,$(PYTHON) scripts/check_mutant_survivors.py \
+	    --mutant $(MUTANT_SELFTEST) --runner $(MUTANT_RUN) --seeds 1 --jobs $(MUTANT_JOBS) --out $(SELFTEST)/mutants)
 
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 
