@@ -217,12 +217,17 @@ Run                 What it does and checks                                     
                     sleeping partition, its readback, and a burst that wakes all four.
 ``test_mode``       The block on the test clocks, with ``test_mode`` high and           R8, test clocks,
                     ``scan_en`` low. The workload constants are loaded and 120          fit reset rules
-                    candidates checked. Then ``THRESH`` and ``GUARD`` are each
-                    written, and a 4 ns fit reset that falls between two edges of
-                    ``clk_scan_top`` follows the end of the write after zero, one
-                    and two more edges. Since the write has ended, each register
-                    must read its reset value afterwards. Then 120 more candidates
-                    on the constants kept over the resets.
+                    candidates checked. Then three rounds of 40 candidates, each cut
+                    by a 4 ns fit reset 8 to 31 cycles after they are queued, while
+                    the partitions fit: the reset falls between two edges of every
+                    test clock, no candidate taken before it leaves a track, and the
+                    rest of the round is fitted as the model gives it. Then
+                    ``THRESH`` and ``GUARD`` are each written, and a 4 ns fit reset
+                    that falls between two edges of ``clk_scan_top`` follows the end
+                    of the write after zero, one and two more edges. Since the
+                    write has ended, each register must read its reset value
+                    afterwards. Then 120 more candidates on the constants kept over
+                    the resets.
 =================== =================================================================== =====================
 
 Partition runs

@@ -1322,6 +1322,19 @@ module gafftopsail_tb;
     check_counters();
     $display("[%0.0f ns] test_mode: %0d tracks checked on the test clocks", $realtime, track_count);
 
+    // reset between two edges while the partitions fit: no candidate taken before it leaves a
+    // track after it, and the candidates still queued are fitted as before
+    for (int round = 0; round < 3; round++) begin
+      queue_set(240 + 40 * round, 40);
+      wait_cycles(8 + random_below(24));
+      pulse_fit_reset(0);
+      first_access_after_fit_reset();
+      wait_drained(20000, "test_mode after a fit reset in mid-traffic");
+      wait_cycles(20);
+      check_counters();
+    end
+    $display("[%0.0f ns] test_mode: %0d tracks checked since a fit reset in mid-traffic", $realtime, track_count);
+
     // reset between two edges just after each write
     for (int edges = 0; edges < 3; edges++) begin
       thresh = THRESH_RESET + 16'd1 + 16'(random_below(4000));
