@@ -351,6 +351,16 @@ has no effect and ends without the handshake, with ``apb_pslverr`` only while
 the fit domain is in reset. A commit cut short by a fit reset leaves the four
 flags set.
 
+A read of ``PART_BUSY`` returns the flags of one fit-domain cycle within the
+access. Bit k is partition k's ``stat_busy`` as the top registers it. It reads
+1 while partition k holds a candidate or a track, from the candidate's arrival
+at the partition until its track has left the partition, and 0 once the
+partition has held neither for 50 cycles. It says nothing of candidates that
+still wait in the distributor or of tracks that have left the partition for the
+merger and the output buffer, so it does not show whether the block is empty.
+Whether it reads 1 in a cycle in which partition k holds no work but takes
+back a track credit is left open.
+
 Contention and order
 --------------------
 

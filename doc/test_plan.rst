@@ -206,15 +206,20 @@ Run                 What it does and checks                                     
                     values, the cut commit left the old or the new word, and four
                     new parts commit again.
 ``idle``            100 idle cycles (``PART_BUSY`` 0), then one candidate to each       R3, gating rules,
-                    sleeping partition. Then one candidate with fewer than six layers,  block stages
-                    the same but for its partition bits, to each sleeping partition in
+                    sleeping partition. Then one candidate with fewer than six layers,  block stages,
+                    the same but for its partition bits, to each sleeping partition in  ``PART_BUSY``
                     turn. It must take the same number of cycles from its take to its
-                    track through every partition. Six rounds in which the output
-                    buffer is full of tracks from partitions 0, 2 and 3 while four
-                    tracks of partition 1 wait in the merger and partition 1 goes
-                    idle; then ``trk_ready`` rises. A lost credit would stop
-                    partition 1 by the second round. Then a constant write to a
-                    sleeping partition, its readback, and a burst that wakes all four.
+                    track through every partition. Then, for each partition, six of
+                    its candidates at full rate and a read of ``PART_BUSY`` that
+                    starts 10 cycles after the last is taken and must end at least
+                    10 cycles before its track leaves the block: the partition's bit
+                    reads 1 and the others, idle for 80 cycles, 0. Six rounds in
+                    which the output buffer is full of tracks from partitions 0, 2
+                    and 3 while four tracks of partition 1 wait in the merger and
+                    partition 1 goes idle; then ``trk_ready`` rises. A lost credit
+                    would stop partition 1 by the second round. Then a constant
+                    write to a sleeping partition, its readback, and a burst that
+                    wakes all four.
 ``test_mode``       The block on the test clocks, with ``test_mode`` high and           R8, test clocks,
                     ``scan_en`` low. The workload constants are loaded and 120          fit reset rules
                     candidates checked. Then three rounds of 40 candidates, each cut
@@ -356,9 +361,13 @@ What the benches do not check
   distributor and 3 in the merger and the output buffer's bypass, so the
   limit is 91 cycles. Otherwise only the equal latency of the four
   partitions is checked, in the ``idle`` run.
-* ``PART_BUSY`` is sampled in one cycle per access, so a flag that is low for
-  a single cycle too many, such as after a credit returned to an idle
-  partition, is not seen.
+* ``PART_BUSY`` is sampled in one cycle per access, and the bench cannot tell
+  which. It is judged where the specification fixes it over a whole access: 1
+  for a partition that holds a candidate or a track throughout the read (the
+  ``idle`` run), and 0 for partitions that have held neither for 50 cycles (the
+  ``idle`` run, and after traffic). The cycle in which an idle partition takes
+  back a track credit is left open by the specification, and a flag that is
+  high or low for a single cycle too many is not seen.
 
 Mutants that no port shows
 --------------------------

@@ -1225,6 +1225,10 @@ module gafftopsail_tb;
     int waited;
     logic [10:0] address;
     logic [127:0] word;
+    logic [31:0] busy;
+    int burst;
+    int read_from;
+    int read_to;
     prepare("workload");
 
     // idle with the clock running, from 64 cycles after the last access on
@@ -1261,6 +1265,38 @@ module gafftopsail_tb;
     for (int part = 1; part < 4; part++)
       if (latency[part] != latency[0])
         fail($sformatf("a lone candidate takes %0d cycles through partition %0d and %0d through partition 0", latency[part], part, latency[0]));
+
+    // PART_BUSY while a partition holds work: six candidates of one partition at full rate, and a
+    // read that starts 10 cycles after the last is taken and ends 10 cycles before its track
+    // leaves the block, so that the partition holds a candidate or its track throughout the read
+    for (int part = 0; part < 4; part++) begin
+      burst = 0;
+      for (int i = 0; i < cand_total && burst < 6; i++)
+        if (cand_file[i][126:125] == 2'(part)) begin
+          send_queue.push_back(set_item(i));
+          burst++;
+        end
+      while (burst < 6) begin
+        send_queue.push_back(few_layer_item(part));
+        burst++;
+      end
+      while (send_queue.size() > 0 || offer_valid) @(posedge clk_fit);
+      wait_cycles(10);
+      read_from = cycle;
+      apb_read(ADDR_PART_BUSY, busy);
+      read_to = cycle;
+      wait_drained(2000, "PART_BUSY burst");
+      if (last_track_cycle < read_to + 10)
+        fail($sformatf("partition %0d's last track left %0d cycles after the PART_BUSY read of cycles %0d to %0d ended, too soon for the check",
+                       part, last_track_cycle - read_to, read_from, read_to));
+      $display("[%0.0f ns] idle: PART_BUSY read in cycles %0d to %0d, partition %0d's last track %0d cycles later",
+               $realtime, read_from, read_to, part, last_track_cycle - read_to);
+      if (busy[3:0] !== 4'(1 << part))
+        fail($sformatf("PART_BUSY reads %01h while partition %0d holds work and the others have held none for 80 cycles",
+                       busy[3:0], part));
+      wait_cycles(80);
+    end
+    $display("[%0.0f ns] idle: PART_BUSY shows each partition busy while it holds work", $realtime);
 
     // tracks held in the merger while the partition sleeps; six rounds use up the credits if one is lost
     sleeping = 1;
