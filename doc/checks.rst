@@ -40,10 +40,19 @@ Hold buffers           Hold repair buffers and delay cells over the cell       1
                        area
 Equivalence            Each level's routed netlist against the RTL, with       Proved equal                 ``make check-equivalence``
                        ``scan_en`` held low and registers free
+Mutant survivors       Top mutants 8 and 12, which sign-off no longer tries    No port differs in any       ``make check-mutant-survivors``
+                       for equivalence, simulated against the clean RTL in     sample of any run
+                       every block bench run, with every port compared in
+                       every cycle (a simulation, not a proof)
 ====================== ======================================================= ============================ ==========================
 
 Inputs
 ------
+
+The mutant-survivor check needs only the sources: the RTL, the block bench,
+the patches in ``tests/cases/mutants/`` and both simulators. Every other check
+reads the layouts as follows.
+
 
 Every check reads a level's routed layout, ``build/LEVEL/final.def``, once it
 exists, and the placed layout ``build/LEVEL/5_place.def`` until then. Its last
@@ -69,6 +78,9 @@ Variable                          Meaning
 ``DELAY_CELLS``                   Delay cells, counted as hold buffers (``sg13g2_dlygate*``)
 ``XPROP_RUN``                     Command that runs the four-state simulator
 ``PARASITICS_TOOL``               Command that writes the parasitics of a layout
+``MUTANT_SEEDS``                  Seeds of the mutant-survivor check (``1-16``)
+``MUTANT_JOBS``                   Runs of the mutant-survivor check at once (4)
+``MUTANT_RUN``                    Command that builds and runs the bench (``tools/sim_ports.sh``)
 ================================= ==================================================================
 
 How the checks work
@@ -98,6 +110,35 @@ partition draws its own power from the top's grid. The shift load toggles
 every flop once in each 40 ns test clock period. The drop is linear in the
 load, so the drop at 1.25 times the load is 1.25 times the drop found.
 
+The mutant-survivor check copies ``rtl/`` once clean and once for each patch
+of ``MUTANT_SURVIVORS`` (``tests/cases/mutants/config_write_hold.diff`` and
+``lane_operand_valid_reset.diff``, mutants 8 and 12 of the top's draw) and
+applies the patch. Each patch makes the change that the sign-off command's
+mutated netlist makes, in that one instance; where the module has other
+instances, a parameter that the patched top passes down selects it. It builds
+the block bench around each copy with ``tb/port_trace.sv``, which writes every
+output and input of the block at each falling edge of ``clk_fit`` and
+``clk_apb`` and the resets at each change, and with
+``tests/cases/mutants/probes.sv``, which writes the mutated registers and the
+next ones on their way to a port. ``scripts/check_mutant_survivors.py`` runs
+every run of the block bench (the ``top_runs`` of ``tb/run.sh``) on the clean
+and each mutated copy with the same seed, both for the bench (``+seed=N``) and
+for the simulator, in three ways: two-state with every register that no reset
+sets starting at 0, two-state with them at all ones, and four-state with them
+unknown. ``scripts/compare_ports.py`` compares the two port traces line by line.
+The check passes only when every comparison finds every port equal in every
+sample. It fails when a port differs, when a build fails, when a clean run
+does not pass its bench, when a run stops before its trace ends, times out
+(300 s) or holds no sample. The probes only count the samples in which the
+mutated logic differs, to show which runs reach it; they judge nothing. The
+report of each comparison is ``build/checks/mutants/report.txt``. With 16
+seeds it makes 1,056 comparisons and takes about 7 minutes on four cores.
+
+The check is a simulation of the bench's runs and seeds, not a proof: a
+difference that no run provokes is not seen. It stands in for the sign-off
+command's equivalence step for the two mutants, which that step proved on the
+RTL before the six-bit log table, and which it no longer tries.
+
 Self-tests
 ----------
 
@@ -118,4 +159,7 @@ Test clock stagger        One partition's test clock 3 ns late at its registers
 Scan chains               Top chain description with two flops swapped at a chain's head
 Hold buffers              Top layout with its smallest buffers made delay cells
 Equivalence               Routed partition netlist with one AND gate made an OR gate
+Mutant survivors          Mutant 19 of the top's draw (``u_sync_request``'s output never
+                          reset), which the ``test_mode`` run catches, one seed; the check
+                          must find ports that differ in the ``test_mode`` run
 ========================= ===============================================================

@@ -290,6 +290,8 @@ def main():
     if passed == 0 and failed == 0:
         failed = 1
         print('check_mutant_survivors: FAIL no comparison ran')
+    print(f'FIGURE mutant_survivor_comparisons {passed + failed}')
+    print(f'FIGURE mutant_survivor_ports_differ {sum(1 for r in results if r["verdict"] == "DIFFER")}')
     verdict = 'PASS' if failed == 0 else 'FAIL'
     print(f'check_mutant_survivors: {verdict}: ports equal in {passed} of {passed + failed} comparisons')
     print(f'{passed} passed, {failed} failed')
