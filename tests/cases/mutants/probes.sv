@@ -27,7 +27,14 @@ module mutant_probes (
   input logic [39:0] lane_accumulator0,
   input logic [39:0] lane_accumulator1,
   // request_sync_reset (self-test): the synchronized request
-  input logic        request_seen
+  input logic        request_seen,
+  // store_busy_terms, partition_pin_busy, hold_count_odd, c_update_write: partition 0's
+  // store busy flag, partition 1's stat_busy, partition 0's hold count and partition 3's
+  // element 10 of C
+  input logic        store_busy0,
+  input logic        stat_busy1,
+  input logic [2:0]  hold_count0,
+  input logic [17:0] c_value10
 );
 
   int    probe_file = 0;
@@ -37,14 +44,15 @@ module mutant_probes (
     if ($value$plusargs("probe_trace=%s", probe_path)) begin
       probe_file = $fopen(probe_path, "w");
       if (probe_file == 0) $fatal(1, "mutant_probes: cannot open %s", probe_path);
-      $fdisplay(probe_file, "# columns cfg_write:1 cfg_write_pin:4 lane_operand_valid:2 lane_product_valid:2 lane_accumulator0:40 lane_accumulator1:40 request_seen:1");
+      $fdisplay(probe_file, "# columns cfg_write:1 cfg_write_pin:4 lane_operand_valid:2 lane_product_valid:2 lane_accumulator0:40 lane_accumulator1:40 request_seen:1 store_busy0:1 stat_busy1:1 hold_count0:3 c_value10:18");
     end
   end
 
   task automatic sample(input string event_name);
     if (probe_file != 0)
-      $fdisplay(probe_file, "%0.3f %s %b %b %b %b %h %h %b", $realtime, event_name, cfg_write, cfg_write_pin,
-                lane_operand_valid, lane_product_valid, lane_accumulator0, lane_accumulator1, request_seen);
+      $fdisplay(probe_file, "%0.3f %s %b %b %b %b %h %h %b %b %b %b %h", $realtime, event_name, cfg_write, cfg_write_pin,
+                lane_operand_valid, lane_product_valid, lane_accumulator0, lane_accumulator1, request_seen,
+                store_busy0, stat_busy1, hold_count0, c_value10);
   endtask
 
   always @(negedge clk_fit) sample("fit");
@@ -80,5 +88,9 @@ bind gafftopsail mutant_probes u_mutant_probes (
   .lane_product_valid (u_part2.u_fit_engine.g_lane[2].u_fit_lane.product_valid),
   .lane_accumulator0  (u_part2.u_fit_engine.g_lane[2].u_fit_lane.accumulator[0]),
   .lane_accumulator1  (u_part2.u_fit_engine.g_lane[2].u_fit_lane.accumulator[1]),
-  .request_seen       (u_config_regs.request_seen)
+  .request_seen       (u_config_regs.request_seen),
+  .store_busy0        (u_part0.u_constant_store.busy),
+  .stat_busy1         (u_part1.stat_busy),
+  .hold_count0        (u_clock_control.recent_count[0]),
+  .c_value10          (u_part3.u_fit_engine.c_value[10])
 );
