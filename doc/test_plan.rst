@@ -379,13 +379,15 @@ check. A partition's gated clock and the reset values of internal registers
 are therefore not watched. The mutants below change no port in any cycle,
 in functional mode or on the test clocks, or change only a value that the
 specification leaves open, so no block test can catch them. Each is named by
-its module and its change.
+its module and its change, with its number in the top's draw of sign-off
+1.6d. The sections after the table give the simulations that support the
+reasons; they are not proofs.
 
 =============================================== ==============================================
 Mutant                                          Why no port shows it
 =============================================== ==============================================
 ``constant_store``: the configuration terms of  These terms add only the cycles of a
-``busy`` stuck at 0                             configuration request, since the engine's own
+``busy`` stuck at 0 (6)                         configuration request, since the engine's own
                                                 busy flag covers its reads. The request keeps
                                                 the gate enabled until its ``cfg_done``, and
                                                 the fit domain samples ``PART_BUSY`` only for
@@ -396,20 +398,28 @@ Mutant                                          Why no port shows it
                                                 partition with no other work, on either set
                                                 of clocks. The partition bench catches it,
                                                 since ``stat_busy`` is then low in the cycle
-                                                before ``cfg_done``.
+                                                before ``cfg_done``. The ``idle`` run's
+                                                ``PART_BUSY`` reads fall while the
+                                                partition holds candidates, when its other
+                                                terms are 1, so they do not catch it.
 ``config_regs``: ``cfg_write`` inverted while   A partition takes ``cfg_write`` only in the
-it holds its value                              one cycle in which ``cfg_valid`` is high,
+it holds its value (8)                          one cycle in which ``cfg_valid`` is high,
                                                 which directly follows the capture. In that
                                                 cycle the register holds the captured value
                                                 in either case, and its toggling in the other
                                                 cycles reaches no register.
 ``fit_partition``: the pin terms of             ``cand_valid`` at the pin also drives the
-``stat_busy`` stuck at 0                        candidate buffer's ``busy``, so the flag only
+``stat_busy`` stuck at 0 (10)                   candidate buffer's ``busy``, so the flag only
                                                 misses the cycle after a track credit that
                                                 is the partition's only work. The transfer
-                                                itself enables the gate for that edge, and no
-                                                APB access can be timed to sample the one
-                                                cycle in ``PART_BUSY``.
+                                                itself enables the gate for that edge. In
+                                                ``PART_BUSY`` this is the one cycle that the
+                                                interface specification leaves open (an idle
+                                                partition taking back a track credit), and
+                                                the bench cannot time a read to it. The
+                                                ``idle`` run's ``PART_BUSY`` check, which
+                                                reads while the partition holds work, passes
+                                                with the mutant applied as a patch.
 ``fit_lane``: ``operand_valid`` never reset     The register loads the issue flags, which are
                                                 reset, at every partition edge. In functional
                                                 mode the gate is enabled throughout a fit
@@ -419,7 +429,8 @@ it holds its value                              one cycle in which ``cfg_valid``
                                                 edges. The stale flag then adds one product
                                                 to the lane's accumulator, which the first
                                                 product of the lane's next operation replaces
-                                                before any result is read.
+                                                before any result is read. This is mutant 12
+                                                (partition 2, lane 2).
 ``fit_engine``: the state term of               Outside the chi-square step the term keeps
 ``next_missing`` stuck at 1 for layer 7         the layer being removed (k) out of the search
                                                 for the next missing layer. For layer 7 it
@@ -428,7 +439,7 @@ it holds its value                              one cycle in which ``cfg_valid``
                                                 7 as well.
 ``fit_engine``: the write enable of multiplier  The enable then also writes C in a cycle in
 2 stuck at 1 in the ``C_UPDATE`` write of       which stage 2 still holds ``C_UPDATE`` but no
-``c_value``                                     product. In a fit this never happens, because
+``c_value`` (20; element 10, partition 3)       product. In a fit this never happens, because
                                                 D_UPDATE or the head's D issues right after
                                                 ``C_UPDATE``, when hgd is ready. After a fit
                                                 reset stage 2 can hold ``C_UPDATE`` idle and
@@ -437,9 +448,12 @@ it holds its value                              one cycle in which ``cfg_valid``
                                                 operation in stage 2 before the tail reads
                                                 words 14 and 15, which reload all of C, so
                                                 the spoiled element is never used.
-``clock_control``: the decremented hold count   The count falls from 4 to 3 and stays there,
-stuck odd (bit 0 at 1)                          so the partition's clock stays enabled after
-                                                its first transfer.
+``clock_control``: the decremented hold count   Bit 0 of the count that no transfer loads
+stuck odd (bit 0 at 1) (15, partition 0)        is 1, so the count never reaches 0: it is 1
+                                                from the first edge after the reset and 3
+                                                after each transfer. Partition 0's clock is
+                                                never gated. No register that a port or
+                                                ``PART_BUSY`` reads depends on the count.
 ``clock_gate``: a partition gate's test enable  The partition's clock is never gated.
 stuck at 1
 =============================================== ==============================================
@@ -483,6 +497,92 @@ mutated partition. ``track_buffer`` with ``queue_empty`` stuck at 0 (its
 ``!word_valid`` term) sends every track through the SRAM instead of the
 bypass, which adds 4 cycles and changes no order or value. The candidate then
 takes 93 cycles through every partition.
+
+Mutants 8 and 12: a simulation in place of the equivalence step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off proved mutants 8 and 12 to change no output on the RTL before the
+six-bit log table. Since the table went in, its mutant check notes "survivors
+were not tried for differences that no output uses: the design is too large",
+and the two count as survivors (24 of 30 caught against 26). A retry of the
+check alone on an idle machine (``signoff run signoff/gafftopsail.toml --only
+mutants --out build/signoff/mutants-retry``, 324 s) gave the same note, the
+same draw and the same six survivors.
+
+The own check ``make check-mutant-survivors`` (*Own checks*) stands in for
+that step. It applies each mutant as a patch (``tests/cases/mutants/``) to a
+copy of the RTL, mutant 12 in partition 2's lane 2 only, runs every block
+bench run on the clean and the mutated copy with the same seeds, and
+compares every port of the block, outputs and inputs, at each falling edge of
+``clk_fit`` and ``clk_apb``, and the resets at each change. It passes only if
+no port ever differs. **It is a simulation, not a proof**: it covers the
+bench's runs and seeds, and a difference that none of them provokes is not
+seen.
+
+The committed state was run with ``taskset -c 0-3 make -s
+check-mutant-survivors``: the 11 block runs, seeds 1 to 16 (the bench's
+``+seed`` and the simulator's), each in two-state with unset registers at 0
+and at all ones and in four-state with them unknown, 1,056 comparisons of
+26,750,016 samples in all. Every port was equal in every sample, in 494 s on
+four cores (431 s in an earlier run before the last probes were added), of
+which the three two-state builds took about 115 s.
+``make check-mutant-survivors-selftest`` applies mutant 19, which the
+``test_mode`` run catches, with seed 1, and the check finds ports that differ
+in the ``test_mode`` run of each of the three kinds, and nowhere else (98 s).
+
+The probes of ``tests/cases/mutants/probes.sv`` show what the runs reach:
+
+* Mutant 8 inverts ``cfg_write`` in about half of all samples of every run,
+  and no partition's copy of it (``cfg_write_pin``) ever differs.
+* Mutant 12 reaches its register in two places. In the ``fit_reset`` run a
+  fit reset finds the flag set in every seed; it stays set until the next
+  edge and never reaches ``product_valid``, as the reason above says. In the
+  ``test_mode`` run the three fit resets between two edges in mid-traffic
+  leave the flag set in 15 of the 16 seeds (all but seed 6), and the stale
+  product reaches the lane's accumulators, which differ from the clean ones
+  in about 3,000 samples over the 16 seeds of each kind before the next
+  operation replaces them.
+  Those resets were added to the ``test_mode`` run for this: before them no
+  run reached the case that the reason is about, only the unknown or
+  all-ones start before the first edge.
+
+With both bench changes (the ``test_mode`` run's resets in mid-traffic and
+the ``idle`` run's ``PART_BUSY`` reads), the sign-off command's ``design``,
+``bench`` and ``coverage`` checks of the top pass, and its mutant check gives
+the same note, 24 of 30 caught and the same six survivors (``signoff run
+signoff/gafftopsail.toml --only lock,design,bench,coverage,mutants --out
+build/signoff/after-bench``, 332 s).
+
+Survivors 6, 10, 15 and 20 as patches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four other survivors are also stored as patches in
+``tests/cases/mutants/`` (``store_busy_terms``, ``partition_pin_busy``,
+``hold_count_odd`` and ``c_update_write``), each in the instance that the draw
+names. They were compared once in the same way, with the same runs, seeds
+and kinds, after the ``idle`` run's ``PART_BUSY`` check went in: every port
+was equal in all 2,112 comparisons (``python3
+scripts/check_mutant_survivors.py --jobs 8 --mutant ...`` for the four,
+733 s on eight jobs). They are not part of ``make check-mutant-survivors``,
+since their reasons above stand without it. The probes show that 6 changes
+partition 0's store ``busy`` flag and 15 the hold count in every run, and
+that 10 changes partition 1's ``stat_busy`` in every run but
+``one_partition``, without any port showing it. Mutant 20 is never reached:
+element 10 of partition 3's C never differs, because no fit reset of any run
+leaves stage 2 holding ``C_UPDATE`` idle. Its reason is not supported by
+simulation.
+
+Of the four, only 6 and 10 touch a register value, ``PART_BUSY``. The
+interface specification now states what ``PART_BUSY`` shows: 1 while a
+partition holds a candidate or a track, 0 once it has held neither for 50
+cycles, and open only in the cycle in which an idle partition takes back a
+track credit. The ``idle`` run checks the stated part, and with mutant 10 or
+6 applied as a patch it still passes, because mutant 10 differs only in the
+open cycle and mutant 6 (by its reason above) only while a configuration
+request is pending, which no ``PART_BUSY`` read can overlap. The check catches a ``PART_BUSY`` that
+reads 0 throughout, which the bench passed before. Mutants 15 and 20 change
+no register that the specification describes, so it needs no new statement
+for them.
 
 The partition's mutants
 ~~~~~~~~~~~~~~~~~~~~~~~
