@@ -524,8 +524,9 @@ check-mutant-survivors``: the 11 block runs, seeds 1 to 16 (the bench's
 ``+seed`` and the simulator's), each in two-state with unset registers at 0
 and at all ones and in four-state with them unknown, 1,056 comparisons of
 26,750,016 samples in all. Every port was equal in every sample, in 494 s on
-four cores (431 s in an earlier run before the last probes were added), of
-which the three two-state builds took about 115 s.
+four cores while another sign-off run shared the machine (431 s on an
+otherwise idle machine, before the last probes were added), of which the
+three two-state builds took about 115 s.
 ``make check-mutant-survivors-selftest`` applies mutant 19, which the
 ``test_mode`` run catches, with seed 1, and the check finds ports that differ
 in the ``test_mode`` run of each of the three kinds, and nowhere else (98 s).
