@@ -69,8 +69,8 @@ clean:
 # Each check reads a level's final layout once it exists, else its placed layout, and
 # says which it measured. A check that cannot run fails.
 
-.PHONY: own-checks own-checks-selftest check-scan check-xprop check-flat-timing check-idle-power check-ir \
-	check-stagger check-chains check-hold-buffers check-scan-selftest check-xprop-selftest \
+.PHONY: own-checks own-checks-selftest check-scan check-scan-full check-xprop check-flat-timing check-idle-power \
+	check-ir check-stagger check-chains check-hold-buffers check-scan-selftest check-xprop-selftest \
 	check-flat-timing-selftest check-idle-power-selftest check-ir-selftest check-stagger-selftest \
 	check-chains-selftest check-hold-buffers-selftest
 
@@ -90,6 +90,7 @@ CHECK_BLOCK_LEFS_fit_partition :=
 CHECK_BLOCK_LEFS_gafftopsail = $(CHECK_BLOCK_LEF)
 CHECK_CHAINS_fit_partition ?= build/fit_partition/scan_chains.txt
 CHECK_CHAINS_gafftopsail ?= build/gafftopsail/scan_chains.txt
+CHECK_CHAINS_full ?= $(CHECKS)/scan/full/gafftopsail_scan_chains.txt
 
 # Cell models from the typical Liberty, with the clock gate's own model
 CHECK_CELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -138,14 +139,26 @@ FLAT_DESIGN = TOP_NETLIST=$(CHECKS)/gafftopsail/netlist.v PART_NETLIST=$(CHECKS)
 # Show where a check's figures come from
 check_stage = echo "checks: measured on $$(awk '{ print $$2 " (" $$1 ")" }' $(CHECKS)/fit_partition/stage.txt) and $$(awk '{ print $$2 " (" $$1 ")" }' $(CHECKS)/gafftopsail/stage.txt)"
 
-# Scan shift through every chain
-check-scan: check-scan-fit_partition check-scan-gafftopsail
+# Scan shift through every chain, each level alone and the whole block
+check-scan: check-scan-fit_partition check-scan-gafftopsail check-scan-full
 
 check-scan-%: $(CHECKS)/%/netlist.v $(CHECKS)/fit_partition/netlist.v $(CHECK_CELLS) scripts/check_scan.py
 	@$(PYTHON) scripts/check_scan.py --level $* --netlist $(CHECKS)/$*/netlist.v --chains $(CHECK_CHAINS_$*) \
 	    --partition-netlist $(CHECKS)/fit_partition/netlist.v --cells $(CHECK_CELLS) --out $(CHECKS)/scan/$* \
 	    --timeout $(OWN_CHECK_TIMEOUT)
 	@echo "checks: measured on $$(awk '{ print $$2 " (" $$1 ")" }' $(CHECKS)/$*/stage.txt)"
+
+# Whole block through the top's scan ports
+# The block's description is written from both levels' as the hand-off writes it, unless
+# CHECK_CHAINS_full names another.
+check-scan-full: $(CHECK_NETLISTS) $(CHECK_CELLS) scripts/check_scan.py scripts/scan_description.py
+	@mkdir -p $(CHECKS)/scan/full
+	@$(PYTHON) scripts/scan_description.py --top $(CHECK_CHAINS_gafftopsail) --partition $(CHECK_CHAINS_fit_partition) \
+	    --out $(CHECKS)/scan/full/gafftopsail_scan_chains.txt
+	@$(PYTHON) scripts/check_scan.py --level full --netlist $(CHECKS)/gafftopsail/netlist.v \
+	    --partition-netlist $(CHECKS)/fit_partition/netlist.v --chains $(CHECK_CHAINS_full) --cells $(CHECK_CELLS) \
+	    --out $(CHECKS)/scan/full --timeout $(OWN_CHECK_TIMEOUT)
+	@$(check_stage)
 
 # Control outputs known after reset, in four states
 check-xprop: $(CHECK_NETLISTS) scripts/check_xprop.py
