@@ -296,13 +296,23 @@ define must_fail
 	@echo "selftest: $(1) fails on its bad input, as it must"
 endef
 
-check-scan-selftest: $(CHECK_NETLISTS) $(CHECK_CELLS) scripts/check_scan.py scripts/check_selftest.py
+check-scan-selftest: $(CHECK_NETLISTS) $(CHECK_CELLS) scripts/check_scan.py scripts/check_selftest.py scripts/scan_description.py
 	@mkdir -p $(SELFTEST)
 	@$(PYTHON) scripts/check_selftest.py break-chain $(CHECKS)/gafftopsail/netlist.v $(CHECK_CHAINS_gafftopsail) \
 	    --out $(SELFTEST)/broken_chain.v
 	$(call must_fail,scan,scan bits wrong,$(PYTHON) scripts/check_scan.py --level gafftopsail \
 	    --netlist $(SELFTEST)/broken_chain.v --chains $(CHECK_CHAINS_gafftopsail) \
 	    --partition-netlist $(CHECKS)/fit_partition/netlist.v --cells $(CHECK_CELLS) --out $(SELFTEST)/scan)
+	@$(PYTHON) scripts/scan_description.py --top $(CHECK_CHAINS_gafftopsail) --partition $(CHECK_CHAINS_fit_partition) \
+	    --out $(SELFTEST)/block_chains.txt
+	@$(PYTHON) scripts/check_selftest.py swap-scan-inputs $(CHECKS)/gafftopsail/netlist.v --out $(SELFTEST)/swapped_inputs.v
+	$(call must_fail,scan_full_swapped,scan_out.10. never repeats scan_in.10.,$(PYTHON) scripts/check_scan.py --level full \
+	    --netlist $(SELFTEST)/swapped_inputs.v --partition-netlist $(CHECKS)/fit_partition/netlist.v \
+	    --chains $(SELFTEST)/block_chains.txt --cells $(CHECK_CELLS) --out $(SELFTEST)/scan_full_swapped)
+	@$(PYTHON) scripts/check_selftest.py move-flop $(SELFTEST)/block_chains.txt --out $(SELFTEST)/moved_flop.txt
+	$(call must_fail,scan_full_length,scan_in.9. reaches scan_out.9. after 1627 shifts,$(PYTHON) scripts/check_scan.py \
+	    --level full --netlist $(CHECKS)/gafftopsail/netlist.v --partition-netlist $(CHECKS)/fit_partition/netlist.v \
+	    --chains $(SELFTEST)/moved_flop.txt --cells $(CHECK_CELLS) --out $(SELFTEST)/scan_full_length)
 
 check-xprop-selftest: scripts/check_xprop.py scripts/check_selftest.py
 	@mkdir -p $(SELFTEST)

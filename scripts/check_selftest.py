@@ -115,6 +115,52 @@ def swap_ends(args):
     print(f"check_selftest: first two flops of chain {args.chain} swapped")
 
 
+# Swap two scan inputs of a partition instance
+def swap_scan_inputs(args):
+    with open(args.netlist) as channel:
+        text = channel.read()
+    start = text.find(f"fit_partition {args.instance} (")
+    if start < 0:
+        sys.exit(f"check_selftest: no {args.instance} in {args.netlist}")
+    match = re.compile(r"\.scan_in\(\{([^}]*)\}\)").search(text, start)
+    if not match:
+        sys.exit(f"check_selftest: {args.instance} has no scan_in bus")
+    nets = [net.strip() for net in match.group(1).split(",")]
+    width = len(nets)
+    first, second = width - 1 - args.bits[0], width - 1 - args.bits[1]
+    nets[first], nets[second] = nets[second], nets[first]
+    swapped = ".scan_in({" + ",\n    ".join(nets) + "})"
+    with open(args.out, "w") as channel:
+        channel.write(text[:match.start()] + swapped + text[match.end():])
+    print(f"check_selftest: scan_in[{args.bits[0]}] and scan_in[{args.bits[1]}] of {args.instance} swapped")
+
+
+# Move the last flop of a chain to the end of the chain before it, in a block description
+def move_flop(args):
+    with open(args.chains) as channel:
+        lines = channel.readlines()
+    headers = {}
+    last = {}
+    current = None
+    for number, line in enumerate(lines):
+        if line.startswith("chain "):
+            current = int(line.split()[1])
+            headers[current] = number
+        elif current is not None and line.startswith("  "):
+            last[current] = number
+    source, target = args.chain, args.chain - 1
+    if source not in last or target not in last:
+        sys.exit(f"check_selftest: no chains {target} and {source} in {args.chains}")
+    for chain, change in ((source, -1), (target, 1)):
+        length = int(re.search(r"length (\d+)", lines[headers[chain]]).group(1))
+        lines[headers[chain]] = re.sub(r"length \d+", f"length {length + change}", lines[headers[chain]])
+    flop = lines.pop(last[source])
+    lines.insert(last[target] + 1, flop)
+    with open(args.out, "w") as channel:
+        channel.writelines(lines)
+    print(f"check_selftest: {flop.strip()} moved from the end of chain {source} to the end of chain {target}")
+
+
 # Give every partition a load it could never draw
 def heavy_power(args):
     with open(args.out, "w") as channel:
@@ -155,6 +201,17 @@ def main():
     command.add_argument("--chain", type=int, default=0)
     command.add_argument("--out", required=True)
     command.set_defaults(run=swap_ends)
+    command = commands.add_parser("swap-scan-inputs")
+    command.add_argument("netlist")
+    command.add_argument("--instance", default="u_part1")
+    command.add_argument("--bits", type=int, nargs=2, default=[1, 2])
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=swap_scan_inputs)
+    command = commands.add_parser("move-flop")
+    command.add_argument("chains")
+    command.add_argument("--chain", type=int, default=10)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=move_flop)
     command = commands.add_parser("heavy-power")
     command.add_argument("--watts", type=float, default=20.0)
     command.add_argument("--out", required=True)
