@@ -232,26 +232,45 @@ check-idle-power: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scripts/check_
 	exit $$status
 
 # Static IR drop of each level at the peak and shift loads
+# The limits are 1.0% a level and 2.0% for the two levels together, on each rail. The
+# partition's four SRAMs count four times, and the block has 18.
+IR_SAIFS := $(CHECKS)/activity/peak.saif
+IR_SUM_LIMIT_PCT := 2.0
+IR_SRAMS := 18
+
 check-ir: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scripts/check_ir.tcl
 	@mkdir -p $(CHECKS)/ir
 	@status=0; \
 	for load in peak shift; do \
 	    LEVEL=fit_partition LOAD=$$load DEF=$(CHECK_LAYOUT_fit_partition) BLOCK_LEFS= \
-	        SPEF=$(CHECKS)/fit_partition/parasitics.spef SAIF=$(CHECKS)/activity/peak.saif \
+	        SPEF=$(CHECKS)/fit_partition/parasitics.spef SAIFS="$(IR_SAIFS)" \
 	        SCOPES="$(foreach part,0 1 2 3,$(ACTIVITY_SCOPE)/u_part$(part))" OUT=$(CHECKS)/ir/fit_partition \
 	        timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_ir.tcl > $(CHECKS)/ir/fit_partition.$$load.log 2>&1 || status=1; \
 	    grep -E '^(FIGURE|check_ir|Error)' $(CHECKS)/ir/fit_partition.$$load.log; \
 	    cp $(CHECKS)/ir/fit_partition/partition_power.txt $(CHECKS)/ir/partition_power.$$load.txt || status=1; \
 	    LEVEL=gafftopsail LOAD=$$load DEF=$(CHECK_LAYOUT_gafftopsail) BLOCK_LEFS="$(CHECK_BLOCK_LEFS_gafftopsail)" \
-	        SPEF=$(CHECKS)/gafftopsail/parasitics.spef SAIF=$(CHECKS)/activity/peak.saif SCOPES=$(ACTIVITY_SCOPE) \
+	        SPEF=$(CHECKS)/gafftopsail/parasitics.spef SAIFS="$(IR_SAIFS)" SCOPES=$(ACTIVITY_SCOPE) \
 	        PART_POWER=$(CHECKS)/ir/partition_power.$$load.txt OUT=$(CHECKS)/ir/gafftopsail \
 	        timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_ir.tcl > $(CHECKS)/ir/gafftopsail.$$load.log 2>&1 || status=1; \
 	    grep -E '^(FIGURE|check_ir|Error)' $(CHECKS)/ir/gafftopsail.$$load.log; \
 	done; \
-	for level in $(CHECK_LEVELS); do \
-	    cat $(CHECKS)/ir/$$level.*.log | awk -v level=$$level '/^FIGURE ir_/ { if ($$3 > worst) worst = $$3; found = 1 } \
-	        END { if (found) printf "FIGURE ir_drop_%s_pct %.3f\n", level, worst }'; \
-	done; \
+	cat $(CHECKS)/ir/fit_partition.*.log $(CHECKS)/ir/gafftopsail.*.log | awk -v limit=$(IR_SUM_LIMIT_PCT) -v srams=$(IR_SRAMS) ' \
+	    /^FIGURE ir_(fit_partition|gafftopsail)_(peak|shift)_(VDD|VSS)_pct / { \
+	        parts = split($$2, name, "_"); level = (name[2] == "fit") ? "fit_partition" : "gafftopsail"; rail = name[parts - 1]; \
+	        if (!((level, rail) in worst) || $$3 > worst[level, rail]) worst[level, rail] = $$3; found++ } \
+	    /^FIGURE sram_count_fit_partition / { part = $$3 } \
+	    /^FIGURE sram_count_gafftopsail / { top = $$3 } \
+	    END { \
+	        if (found != 8) { print "check_ir: FAIL " found " of 8 drop figures found"; exit 1 } \
+	        status = 0; \
+	        for (l = 1; l <= 2; l++) { level = (l == 1) ? "fit_partition" : "gafftopsail"; \
+	            printf "FIGURE ir_drop_%s_pct %.3f\n", level, (worst[level, "VDD"] > worst[level, "VSS"]) ? worst[level, "VDD"] : worst[level, "VSS"] } \
+	        for (r = 1; r <= 2; r++) { rail = (r == 1) ? "VDD" : "VSS"; sum = worst["fit_partition", rail] + worst["gafftopsail", rail]; \
+	            printf "FIGURE ir_drop_sum_%s_pct %.3f\n", rail, sum; \
+	            if (sum > limit) { printf "check_ir: FAIL %s: %.3f%% over both levels, limit %.1f%%\n", rail, sum, limit; status = 1 } } \
+	        if (4 * part + top != srams) { printf "check_ir: FAIL %d SRAMs in the block, expected %d\n", 4 * part + top, srams; status = 1 } \
+	        else printf "check_ir: the loads hold all %d SRAMs\n", srams; \
+	        exit status }' || status=1; \
 	$(check_stage); \
 	exit $$status
 
@@ -311,12 +330,27 @@ check-idle-power-selftest: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scrip
 	    IDLE_SAIF=$(CHECKS)/activity/peak.saif SCOPE=$(ACTIVITY_SCOPE) timeout $(OWN_CHECK_TIMEOUT) \
 	    $(PNR) scripts/check_idle_power.tcl)
 
-check-ir-selftest: $(CHECKS)/gafftopsail/parasitics.spef scripts/check_ir.tcl scripts/check_selftest.py
+# It must also fail on an SRAM view without its read energy, and on a dump that lacks the
+# driver of one SRAM's enable.
+IR_SELFTEST_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+IR_SELFTEST_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(IR_SELFTEST_SRAM)_typ_1p20V_25C.lib
+IR_PARTITION = LEVEL=fit_partition LOAD=peak DEF=$(CHECK_LAYOUT_fit_partition) BLOCK_LEFS= \
+	SPEF=$(CHECKS)/fit_partition/parasitics.spef SCOPES=$(ACTIVITY_SCOPE)/u_part0
+
+check-ir-selftest: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scripts/check_ir.tcl scripts/check_selftest.py
 	@mkdir -p $(SELFTEST)
 	@$(PYTHON) scripts/check_selftest.py heavy-power --out $(SELFTEST)/heavy_power.txt
 	$(call must_fail,ir,FAIL gafftopsail,LEVEL=gafftopsail LOAD=shift DEF=$(CHECK_LAYOUT_gafftopsail) \
 	    BLOCK_LEFS="$(CHECK_BLOCK_LEFS_gafftopsail)" SPEF=$(CHECKS)/gafftopsail/parasitics.spef \
 	    PART_POWER=$(SELFTEST)/heavy_power.txt OUT=$(SELFTEST)/ir timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_ir.tcl)
+	@$(PYTHON) scripts/check_selftest.py drop-energy $(IR_SELFTEST_LIB) --out $(SELFTEST)/no_read_energy.lib
+	$(call must_fail,ir_energy,FAIL .*no read energy,$(IR_PARTITION) SAIFS=$(CHECKS)/activity/peak.saif \
+	    SRAM_LIBERTY="$(IR_SELFTEST_SRAM) $(SELFTEST)/no_read_energy.lib" OUT=$(SELFTEST)/ir_energy \
+	    timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_ir.tcl)
+	@$(PYTHON) scripts/check_selftest.py drop-driver $(CHECK_LAYOUT_fit_partition) $(CHECKS)/activity/peak.saif \
+	    --instance u_constant_store.u_memory_high.u_macro --pin A_MEN --scope u_part0 --out $(SELFTEST)/peak.saif
+	$(call must_fail,ir_unmatched,FAIL .*A_MEN has no activity from the dump,$(IR_PARTITION) SAIFS=$(SELFTEST)/peak.saif \
+	    OUT=$(SELFTEST)/ir_unmatched timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_ir.tcl)
 
 check-stagger-selftest: $(CHECK_NETLISTS) $(CHECK_PARASITICS) scripts/check_stagger.tcl
 	$(call must_fail,stagger,FAIL shift fast: clk_scan_p1 to clk_scan_p2 only,MODE=shift CORNER=fast $(FLAT_DESIGN) STAGGER_EXTRA_NS=3.0 \

@@ -115,12 +115,70 @@ def swap_ends(args):
     print(f"check_selftest: first two flops of chain {args.chain} swapped")
 
 
-# Give every partition a load it could never draw
+# Give every partition a shift load it could never draw
 def heavy_power(args):
     with open(args.out, "w") as channel:
         for part in range(4):
-            channel.write(f"u_part{part} {args.watts}\n")
+            channel.write(f"shift u_part{part} {args.watts} 0.0\n")
     print(f"check_selftest: {args.watts} W for each partition")
+
+
+# Take the read state off the clock pin of an SRAM view
+def drop_energy(args):
+    with open(args.liberty) as channel:
+        text = channel.read()
+    text, count = re.subn(r'when\s*:\s*"A_MEN\s*&\s*!A_WEN\s*&\s*A_REN"\s*;', "", text)
+    if count != 1:
+        sys.exit(f"check_selftest: {count} read states in {args.liberty}, expected 1")
+    with open(args.out, "w") as channel:
+        channel.write(text)
+    print(f"check_selftest: {args.out} has no read state on A_CLK")
+
+
+# Hide from a partition's dump the cells that drive one SRAM pin
+def drop_driver(args):
+    target = f"( {args.instance} {args.pin} )"
+    statement = ""
+    inside = False
+    cells = []
+    with open(args.layout) as channel:
+        for line in channel:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if not inside:
+                continue
+            if line.startswith("END NETS"):
+                break
+            statement += line
+            if not line.rstrip().endswith(";"):
+                continue
+            if target in statement:
+                cells = [name for name, _ in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+                         if name != args.instance]
+                break
+            statement = ""
+    if not cells:
+        sys.exit(f"check_selftest: no net with {target} in {args.layout}")
+    names = {name.replace("\\", "") for name in cells}
+    renamed = 0
+    depth = None
+    with open(args.saif) as source, open(args.out, "w") as channel:
+        for line in source:
+            match = re.match(r"(\s*)\(INSTANCE (\S+)\s*$", line)
+            if match:
+                indent = len(match.group(1))
+                if match.group(2) == args.scope:
+                    depth = indent
+                elif depth is not None and indent <= depth:
+                    depth = None
+                elif depth is not None and match.group(2) in names:
+                    line = line.rstrip("\n") + "_hidden\n"
+                    renamed += 1
+            channel.write(line)
+    if renamed == 0:
+        sys.exit(f"check_selftest: none of {sorted(names)} in scope {args.scope} of {args.saif}")
+    print(f"check_selftest: {', '.join(sorted(names))} hidden in {args.scope}, the drivers of {args.instance}/{args.pin}")
 
 
 def main():
@@ -159,6 +217,18 @@ def main():
     command.add_argument("--watts", type=float, default=20.0)
     command.add_argument("--out", required=True)
     command.set_defaults(run=heavy_power)
+    command = commands.add_parser("drop-energy")
+    command.add_argument("liberty")
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=drop_energy)
+    command = commands.add_parser("drop-driver")
+    command.add_argument("layout")
+    command.add_argument("saif")
+    command.add_argument("--instance", required=True)
+    command.add_argument("--pin", required=True)
+    command.add_argument("--scope", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=drop_driver)
     args = parser.parse_args()
     args.run(args)
 
