@@ -234,7 +234,10 @@ check-idle-power: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scripts/check_
 # Static IR drop of each level at the peak and shift loads
 # The limits are 1.0% a level and 2.0% for the two levels together, on each rail. The
 # partition's four SRAMs count four times, and the block has 18.
-IR_SAIFS := $(CHECKS)/activity/peak.saif
+# The peak functional load is the busier of the sustained workload and the peak run. A
+# partition draws more in the workload, where clean candidates keep the lanes and the
+# constant SRAMs busier than two rejections a candidate do.
+IR_SAIFS := $(CHECKS)/activity/workload.saif $(CHECKS)/activity/peak.saif
 IR_SUM_LIMIT_PCT := 2.0
 IR_SRAMS := 18
 
