@@ -29,8 +29,9 @@ Flat timing            Setup and hold of the top with its four partitions,     W
                        func, shift and capture modes, slow and fast corners
 Idle power             Standard-cell power with the fit clock running and no   15% of the workload's        ``make check-idle-power``
                        candidate, against the sustained workload
-IR drop                Static drop of each rail at 1.25 times the peak         1.0% of the supply a level   ``make check-ir``
-                       functional and the full-rate shift load
+IR drop                Static drop of each rail at 1.25 times the peak         1.0% of the supply a level,  ``make check-ir``
+                       functional and the full-rate shift load, with the 18    2.0% for both levels
+                       SRAMs
 Test clock stagger     Gap between the latest edge of one region's test clock  6 ns                         ``make check-stagger``
                        and the earliest of the next, at the registers, in
                        shift and capture, slow and fast corners
@@ -90,13 +91,157 @@ first: the sustained workload between ``steady_from_ns`` and
 ``steady_to_ns``, the idle window between ``idle_from_ns`` and
 ``idle_to_ns``, and the middle 60% of the peak run, in which every
 candidate loses two hits. At most 4 us of each window is dumped. Power is
-taken at the typical corner with the macros left out.
+taken at the typical corner. The idle power check leaves the macros out.
 
 The IR check feeds the partition at its TopMetal1 supply pins, every 60 um
-along each strap, and the top at its six TopMetal2 taps a rail. Each
-partition draws its own power from the top's grid. The shift load toggles
-every flop once in each 40 ns test clock period. The drop is linear in the
-load, so the drop at 1.25 times the load is 1.25 times the drop found.
+along each strap, and the top at its six TopMetal2 taps a rail. The peak
+functional load is the busier of the sustained workload and the peak run,
+for each level, and at the partition the busiest of the four partition
+scopes. Each partition draws its own power in the same window from the top's
+grid. The shift load toggles every flop once in each 40 ns test clock period
+and leaves the combinational cells still. The drop is linear in the load, so
+the drop at 1.25 times the load is 1.25 times the drop found. The check
+passes when each level stays within 1.0% on each rail and the two levels'
+drops on a rail add up to at most 2.0%.
+
+The standard cells' power comes from the timing tool. Each SRAM's power is
+worked out from the kit's typical SRAM Liberty and fed in as the power of the
+SRAM instance, which puts its current at the SRAM's own supply pins (the
+Metal4 bars), shared equally by its VDD and VDDARRAY pins. It is the sum of
+these parts:
+
+* The clock pin's energy for each cycle, from the Liberty state of
+  ``A_MEN``, ``A_WEN`` and ``A_REN``: a read, a write or an idle cycle.
+  The reads and writes a cycle are the duty of the nets on ``A_MEN`` and
+  ``A_WEN`` in the window's dump, read to 0.001. A write is counted only
+  while ``A_MEN`` is high, which holds for all three users of the wrappers.
+  An idle cycle takes the larger of the two idle states.
+* Each input pin's energy a toggle, the larger of its two states, times the
+  toggles of its driver in the dump.
+* The switching of the read data's nets, at the activity of their loads.
+* The leakage.
+
+In shift the wrappers hold ``A_MEN`` low while ``scan_en`` is high, so an
+SRAM makes no access and draws its idle clock energy at the test clock rate
+and its leakage. The check fails when a view lacks a cell, a read or write
+energy, an idle state or a leakage, when the driver of an SRAM pin has no
+activity of its own in the dump, when a level holds no SRAM or the block not
+18, and when the solver's total power differs by more than 1% from the power
+fed in.
+
+=================================== ========= ========= ========== =======
+SRAM master                         Read      Write     Idle cycle Leakage
+=================================== ========= ========= ========== =======
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` 68.90 pJ  80.02 pJ  0.554 pJ   396 nW
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` 49.63 pJ  63.44 pJ  0.527 pJ   198 nW
+=================================== ========= ========= ========== =======
+
+IR drop of the current layouts
+------------------------------
+
+These figures come from ``make check-ir`` at commit ``19c18a1`` of the
+branch ``h-ir``, run on the routed layouts of the current build
+(``build/fit_partition/final.def`` and ``build/gafftopsail/final.def``) with
+the netlists, parasitics and activity that the build's own checks wrote. The
+run took 65 s. Drops are given at 1.25 times the load, in percent of the
+1.2 V supply.
+
+============= ===== ====================== ============ ======= =======
+Level         Load  Power fed in           SRAMs        VDD     VSS
+============= ===== ====================== ============ ======= =======
+Partition     peak  54.522 mW (workload)   11.782 mW,   0.042%  0.066%
+                                           21.6%
+Partition     shift 9.603 mW               0.055 mW,    0.009%  0.014%
+                                           0.6%
+Top           peak  238.973 mW with the    47.436 mW,   0.786%  0.702%
+                    partitions (workload)  19.9%
+Top           shift 44.338 mW with the     0.248 mW,    0.125%  0.121%
+                    partitions             0.6%
+Both levels   worst                                     0.828%  0.768%
+============= ===== ====================== ============ ======= =======
+
+Each level is within its 1.0% and the two levels add up to 0.828% on VDD
+against 2.0%. The partition's busiest scope is ``u_part1`` in the sustained
+workload. Its constant SRAMs make 0.667 reads a cycle (5.57 mW each) and its
+candidate SRAMs 0.042 reads (0.32 mW each). The top's own cells draw
+21.656 mW, 0.314 mW of it in the output buffer's SRAMs, which make no access
+in either window.
+
+The check changed twice, and the figures moved as follows.
+
+=================================================== ========== ========== ========= =========
+Check                                               Partition  Partition  Top peak  Top shift
+                                                    peak       shift
+=================================================== ========== ========== ========= =========
+Before, in the own checks' run on the build of      0.066%     0.014%     0.618%    0.158%
+``c05aa66``, SRAMs by the timing tool's estimate
+SRAMs from the Liberty, peak run only (``94ef564``) 0.066%     0.014%     0.620%    0.125%
+Busier of workload and peak run (``19c18a1``)       0.066%     0.014%     0.786%    0.125%
+=================================================== ========== ========== ========= =========
+
+The earlier check had not left the SRAMs out, although this page said so.
+The timing tool priced them from their pins' propagated activity, 3.62 mW a
+partition at the peak run and, with ``A_MEN`` taken as high half of the
+time, 2.70 mW a partition in shift. The Liberty model gives 3.72 mW and
+0.055 mW. The peak run is not a partition's busiest window. Its candidates
+come every 71 cycles and draw 40.5 mW, while the workload's clean candidates
+come every 24 cycles and draw 54.5 mW.
+
+Partition drop against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads 0.175% on the partition at the workload, 2.09 mV on VDD and
+1.18 mV on VSS for 56.08 mW (7.69 mW of it in the SRAMs). The own check
+reads 0.066% at 1.25 times 54.52 mW (11.78 mW in the SRAMs), a load of about
+the same size. Both read the same layout (sign-off's copy of the DEF is
+identical to ``build/fit_partition/final.def``) with the same layer and cut
+resistances (Metal1 0.135, Metal2 to Metal5 0.103 and TopMetal1
+0.021 ohm per square, 20 ohm a Via1 to Via4 cut, 4.0 ohm a TopVia1 cut).
+Sign-off feeds each rail over the whole length of its 66 TopMetal1 strap
+pins, the own check at 1,650 points along them. Feeding at 20,064 points,
+every 5 um, changed the own check's drop by 0.01 mV, so the source points
+do not explain the difference.
+
+The difference lies in where the power is drawn. Sign-off takes its
+activity from the partition testbench, which puts new data on the candidate
+bus in every cycle (0.5 toggles a bit a cycle, with ``cand_valid`` high in
+2.5% of the cycles). The partition's 278 port buffers then draw 2.10 mW, in
+the south half of the east edge, beyond the last VDD strap. Sign-off's
+worst points lie among them, at (1980.5, 294.3) um on VDD and
+(1980.4, 276.3) um on VSS. In the block testbench's windows no candidate
+crosses a partition's port, because the 400 candidates are all in the
+partitions' buffers before the windows begin. The port buffers draw
+0.004 mW, and the own check's worst point is a clock buffer at
+(1948.1, 918.2) um.
+
+============================================= ================ ====== ======
+Power on the own check's grid                 Fed in           VDD    VSS
+============================================= ================ ====== ======
+Own check, workload of ``u_part1``            54.52 mW         0.41   0.63
+Sign-off's power of each instance             56.08 mW         1.34   1.69
+Sign-off's power, port buffers at zero        53.98 mW         0.48   0.77
+Workload, candidate SRAMs writing every       71.8 mW          1.34   1.69
+cycle, sign-off's port buffer power
+============================================= ================ ====== ======
+
+The drops are in mV at 1.0 times the load. The last three rows come from
+runs of the router on the own check's grid and sources with other instance
+powers, which are not part of the repository. The last row puts each
+candidate SRAM at a write every cycle (7.9 mW). With sign-off's power the own
+check finds the worst points among the same port buffers, and without the
+port buffers' 2.10 mW it reads about what it reads on its own power. The
+rest of the difference (VDD 1.34 against 2.09 mV, VSS 1.69 against 1.18 mV)
+lies in the two grid models. Sign-off shows a step of 1.2 mV between two
+port buffers 4 um apart on either side of the last VDD strap at x = 1974 um
+(``input20062`` and ``input20063``), which the own check's model does not
+show. The mean drops agree (70 uV in sign-off, 74 uV on the own check's grid). The step was not analysed
+further.
+
+The own check therefore misses a burst of candidates into one partition,
+which drives the port buffers and writes the candidate SRAMs in every
+cycle, since no window of the block testbench holds one. The last row of the
+table bounds that case at 1.69 mV, 0.176% at 1.25 times, within the
+partition's 1.0%.
 
 Self-tests
 ----------
@@ -113,7 +258,9 @@ Unknown outputs           RTL in which ``cand_ready`` loses its reset
 Flat timing               Partition parasitics with every capacitance 200 times larger,
                           and a missing parasitics file
 Idle power                The peak run's activity in place of the idle window's
-IR drop                   20 W drawn by each partition from the top's grid
+IR drop                   20 W drawn by each partition from the top's grid in shift, a
+                          512x64 SRAM view without its read state, and a partition dump
+                          in which the driver of one constant SRAM's ``A_MEN`` is hidden
 Test clock stagger        One partition's test clock 3 ns late at its registers
 Scan chains               Top chain description with two flops swapped at a chain's head
 Hold buffers              Top layout with its smallest buffers made delay cells

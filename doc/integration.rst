@@ -82,7 +82,9 @@ is given in the README's table of targets and results. It is shared as 1.0% for 
 level and 1.0% for each partition at 1.25 times the larger of the peak and
 the full-rate shift load. Your grid up to the pins is not part of these
 figures. Sign-off's power for the sustained workload is 249.6 mW at the
-typical corner, the four partitions included.
+typical corner, the four partitions included. The own IR check's peak
+functional load is 239.0 mW, 47.4 mW of it in the 18 SRAMs, and its shift
+load 44.3 mW (*Own checks*, section "IR drop of the current layouts").
 
 Clocks and resets
 -----------------
