@@ -110,6 +110,9 @@ record *Pull metric with a six-bit log table*). It is an estimate. Each
 partition counts with the power of its own sign-off run, which runs the
 partition's own bench, and the SRAMs' power is the fixed energy per access
 and the leakage that their Liberty gives.
+The own IR check's peak functional load is 239.0 mW, 47.4 mW of it in the 18
+SRAMs, and its shift load 44.3 mW (*Own checks*, section "IR drop of the
+current layouts").
 
 Clocks and resets
 -----------------
