@@ -18,17 +18,17 @@ gafftopsail,bench_idle_to_ns,118066
 gafftopsail,bench_lanes,4
 gafftopsail,bench_steady_from_ns,121073
 gafftopsail,bench_steady_to_ns,132873
-gafftopsail,cell_area_um2,526564
+gafftopsail,cell_area_um2,505176
 gafftopsail,core_area_um2,1.5312e+07
 gafftopsail,die_area_um2,1.54856e+07
-gafftopsail,excepted_endpoints,2882
+gafftopsail,excepted_endpoints,2490
 gafftopsail,exceptions,12
-gafftopsail,hold_slack_ns,0.0633
+gafftopsail,hold_slack_ns,0.084369
 gafftopsail,lane_cycles_per_candidate,23.748
 gafftopsail,max_delays_ns,48.3166
 gafftopsail,period_ns,8.3166
-gafftopsail,power_mw,249.924
-gafftopsail,setup_slack_ns,0.11925
+gafftopsail,power_mw,249.82
+gafftopsail,setup_slack_ns,0.132975
 gafftopsail,synth_cells,14397
 gafftopsail,timed_endpoints,34057
-gafftopsail,wire_length_um,3.60635e+06
+gafftopsail,wire_length_um,3.55224e+06
