@@ -292,12 +292,12 @@ check-ir: $(CHECKS)/activity/done.txt $(CHECK_PARASITICS) scripts/check_ir.tcl
 
 # Mutants that sign-off no longer tries for equivalence, simulated against the clean RTL with
 # every port compared in every cycle. A simulation of the bench's runs, not a proof.
-MUTANT_SURVIVORS := tests/cases/mutants/config_write_hold.diff tests/cases/mutants/lane_operand_valid_reset.diff
-MUTANT_SELFTEST := tests/cases/mutants/request_sync_reset.diff
+MUTANT_SURVIVORS := tests/mutants/config_write_hold.diff tests/mutants/lane_operand_valid_reset.diff
+MUTANT_SELFTEST := tests/mutants/request_sync_reset.diff
 MUTANT_SEEDS ?= 1-16
 MUTANT_JOBS ?= 4
 MUTANT_RUN ?= tools/sim_ports.sh
-MUTANT_SOURCES := $(MUTANT_SURVIVORS) tests/cases/mutants/probes.sv tb/port_trace.sv tb/gafftopsail_tb.sv \
+MUTANT_SOURCES := $(MUTANT_SURVIVORS) tests/mutants/probes.sv tb/port_trace.sv tb/gafftopsail_tb.sv \
 	scripts/check_mutant_survivors.py scripts/compare_ports.py $(MUTANT_RUN)
 
 check-mutant-survivors: $(MUTANT_SOURCES)

@@ -52,7 +52,7 @@ Inputs
 ------
 
 The mutant-survivor check needs only the sources: the RTL, the block bench,
-the patches in ``tests/cases/mutants/`` and both simulators. Every other check
+the patches in ``tests/mutants/`` and both simulators. Every other check
 reads the layouts as follows.
 
 
@@ -320,7 +320,7 @@ table bounds that case at 1.69 mV, 0.176% at 1.25 times, within the
 partition's 1.0%.
 
 The mutant-survivor check copies ``rtl/`` once clean and once for each patch
-of ``MUTANT_SURVIVORS`` (``tests/cases/mutants/config_write_hold.diff`` and
+of ``MUTANT_SURVIVORS`` (``tests/mutants/config_write_hold.diff`` and
 ``lane_operand_valid_reset.diff``, mutants 8 and 12 of the top's draw) and
 applies the patch. Each patch makes the change that the sign-off command's
 mutated netlist makes, in that one instance; where the module has other
@@ -328,7 +328,7 @@ instances, a parameter that the patched top passes down selects it. It builds
 the block bench around each copy with ``tb/port_trace.sv``, which writes every
 output and input of the block at each falling edge of ``clk_fit`` and
 ``clk_apb`` and the resets at each change, and with
-``tests/cases/mutants/probes.sv``, which writes the mutated registers and the
+``tests/mutants/probes.sv``, which writes the mutated registers and the
 next ones on their way to a port. ``scripts/check_mutant_survivors.py`` runs
 every run of the block bench (the ``top_runs`` of ``tb/run.sh``) on the clean
 and each mutated copy with the same seed, both for the bench (``+seed=N``) and

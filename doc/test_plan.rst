@@ -510,7 +510,7 @@ mutants --out build/signoff/mutants-retry``, 324 s) gave the same note, the
 same draw and the same six survivors.
 
 The own check ``make check-mutant-survivors`` (*Own checks*) stands in for
-that step. It applies each mutant as a patch (``tests/cases/mutants/``) to a
+that step. It applies each mutant as a patch (``tests/mutants/``) to a
 copy of the RTL, mutant 12 in partition 2's lane 2 only, runs every block
 bench run on the clean and the mutated copy with the same seeds, and
 compares every port of the block, outputs and inputs, at each falling edge of
@@ -531,7 +531,7 @@ three two-state builds took about 115 s.
 ``test_mode`` run catches, with seed 1, and the check finds ports that differ
 in the ``test_mode`` run of each of the three kinds, and nowhere else (98 s).
 
-The probes of ``tests/cases/mutants/probes.sv`` show what the runs reach:
+The probes of ``tests/mutants/probes.sv`` show what the runs reach:
 
 * Mutant 8 inverts ``cfg_write`` in about half of all samples of every run,
   and no partition's copy of it (``cfg_write_pin``) ever differs.
@@ -558,7 +558,7 @@ Survivors 6, 10, 15 and 20 as patches
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The four other survivors are also stored as patches in
-``tests/cases/mutants/`` (``store_busy_terms``, ``partition_pin_busy``,
+``tests/mutants/`` (``store_busy_terms``, ``partition_pin_busy``,
 ``hold_count_odd`` and ``c_update_write``), each in the instance that the draw
 names. They were compared once in the same way, with the same runs, seeds
 and kinds, after the ``idle`` run's ``PART_BUSY`` check went in: every port

@@ -9,7 +9,7 @@ runner offers: two-state with every register that no reset sets starting at 0
 tb/port_trace.sv writes every port of the block at each falling edge of clk_fit and
 clk_apb and at each change of a reset, and scripts/compare_ports.py compares the two
 traces sample by sample. The probes
-of tests/cases/mutants/probes.sv count the samples in which the mutated logic itself
+of tests/mutants/probes.sv count the samples in which the mutated logic itself
 differs, which tells whether the runs reached it; they decide nothing.
 
 The check passes only when every comparison finds the ports equal. It fails when a port
@@ -37,7 +37,7 @@ BENCH_TOP = 'gafftopsail_tb'
 BENCH = 'tb/gafftopsail_tb.sv'
 CELL_MODELS = ['tb/sg13g2_slgcp_1.sv', 'tb/sg13g2_mux2_2.sv']
 PORT_TRACE = 'tb/port_trace.sv'
-PROBES = 'tests/cases/mutants/probes.sv'
+PROBES = 'tests/mutants/probes.sv'
 TOP_FILES = 'rtl/files_top.f'
 
 
