@@ -128,8 +128,25 @@ candidate and track ports.
 with respect to the clocks. Each is released through a two-stage
 synchronizer in its own domain, so the pins need no timing at the chip
 level. Inside the block a reset pin reaches every register of its domain
-within one fit period, which is the constraints' only bound on it. The
-interface specification gives what a reset of one domain alone does.
+within one fit period, which is the constraints' only bound on it. Each
+domain can be reset alone. The interface specification (section "Clocks and resets")
+gives the full behaviour, and this table sums it up:
+
+================ ==================================================== ===============================================
+Reset alone      Cleared                                              Kept
+================ ==================================================== ===============================================
+``rst_fit_n``    Every candidate and track in flight, ``THRESH``,     Constant SRAMs, APB staging registers and their
+                 ``GUARD`` and the counters. ``cand_ready`` and       written flags. APB accesses to the fit domain
+                 ``trk_valid`` stay low until the third ``clk_fit``   end with ``apb_pslverr`` until the release
+                 edge after the release                               reaches the APB domain
+``rst_apb_n``    The four part-written flags and a pending            All fit activity, and the staging payload
+                 handshake. ``apb_pready`` stays low until the fit    registers
+                 side's acknowledge has been low for six APB cycles
+================ ==================================================== ===============================================
+
+In ``shift`` and ``capture`` (``test_mode`` high) the reset ports drive the
+registers directly, without the synchronizers, so the tester keeps both
+resets released (high) while it shifts and captures.
 
 Test
 ----
@@ -150,6 +167,15 @@ for the spread of tree latencies.
 top chains are on ``scan_in[3:0]`` and ``scan_out[3:0]``, and partition k's
 five chains on bits ``4+5k`` to ``8+5k``. ``scan_out`` is held low while
 ``scan_en`` is low. No chain ends on a synchronizer's first stage.
+
+A pattern is loaded with ``scan_en`` high over as many shifts as the longest
+chain (1,628), then ``scan_en`` goes low for one edge of every test clock
+(capture), then goes high again for the unload, which overlaps the next load.
+Use the chain description to map each bit of a pattern to its flop. The 1,148
+flops that take an SRAM's read data capture a value that the scan load does
+not set, because the SRAMs' read registers are not on a chain, so mask them
+in every unload. The own scan check (*Own checks*) shifts all 24 chains
+through the routed netlists in this way.
 
 Checking the views
 ------------------
