@@ -215,11 +215,9 @@ SRAM master                         Read      Write     Idle cycle Leakage
 IR drop of the current layouts
 ------------------------------
 
-These figures come from ``make check-ir`` at commit ``19c18a1`` of the
-branch ``h-ir``, run on the routed layouts of the current build
-(``build/fit_partition/final.def`` and ``build/gafftopsail/final.def``) with
-the netlists, parasitics and activity that the build's own checks wrote. The
-run took 65 s. Drops are given at 1.25 times the load, in percent of the
+These figures come from ``make check-ir`` in the run of record for release
+1.0 (``make signoff`` of commit ``ebbae9c`` from a fresh clone), on its
+routed layouts. Drops are given at 1.25 times the load, in percent of the
 1.2 V supply.
 
 ============= ===== ====================== ============ ======= =======
@@ -229,18 +227,18 @@ Partition     peak  54.522 mW (workload)   11.782 mW,   0.042%  0.066%
                                            21.6%
 Partition     shift 9.603 mW               0.055 mW,    0.009%  0.014%
                                            0.6%
-Top           peak  238.973 mW with the    47.436 mW,   0.786%  0.702%
+Top           peak  238.843 mW with the    47.437 mW,   0.759%  0.689%
                     partitions (workload)  19.9%
-Top           shift 44.338 mW with the     0.248 mW,    0.125%  0.121%
+Top           shift 44.420 mW with the     0.247 mW,    0.124%  0.121%
                     partitions             0.6%
-Both levels   worst                                     0.828%  0.768%
+Both levels   worst                                     0.801%  0.755%
 ============= ===== ====================== ============ ======= =======
 
-Each level is within its 1.0% and the two levels add up to 0.828% on VDD
+Each level is within its 1.0% and the two levels add up to 0.801% on VDD
 against 2.0%. The partition's busiest scope is ``u_part1`` in the sustained
 workload. Its constant SRAMs make 0.667 reads a cycle (5.57 mW each) and its
 candidate SRAMs 0.042 reads (0.32 mW each). The top's own cells draw
-21.656 mW, 0.314 mW of it in the output buffer's SRAMs, which make no access
+21.526 mW, 0.314 mW of it in the output buffer's SRAMs, which make no access
 in either window.
 
 The check changed twice, and the figures moved as follows.
@@ -251,8 +249,11 @@ Check                                               Partition  Partition  Top pe
 =================================================== ========== ========== ========= =========
 Before, in the own checks' run on the build of      0.066%     0.014%     0.618%    0.158%
 ``c05aa66``, SRAMs by the timing tool's estimate
-SRAMs from the Liberty, peak run only (``94ef564``) 0.066%     0.014%     0.620%    0.125%
-Busier of workload and peak run (``19c18a1``)       0.066%     0.014%     0.786%    0.125%
+SRAMs from the Liberty, peak run only, on the       0.066%     0.014%     0.620%    0.125%
+layout of ``c05aa66``
+Busier of workload and peak run, on the layout      0.066%     0.014%     0.786%    0.125%
+of ``c05aa66``
+The same, on the layout of the run of record        0.066%     0.014%     0.759%    0.124%
 =================================================== ========== ========== ========= =========
 
 The earlier check had not left the SRAMs out, although this page said so.

@@ -104,15 +104,18 @@ the project's check take each partition through its abstract: sign-off takes
 the partitions' supply pins for metal, and the project's check draws each
 partition's power at those pins.
 
-Sign-off's power for the sustained workload is 249.9 mW at the typical
-corner, the four partitions included (the top's whole sign-off run in the run
-record *Pull metric with a six-bit log table*). It is an estimate. Each
+Sign-off's power for the sustained workload is 249.8 mW at the typical
+corner, the four partitions included (the top's whole sign-off run in the
+run of record for release 1.0). It is an estimate. Each
 partition counts with the power of its own sign-off run, which runs the
 partition's own bench, and the SRAMs' power is the fixed energy per access
 and the leakage that their Liberty gives.
-The own IR check's peak functional load is 239.0 mW, 47.4 mW of it in the 18
-SRAMs, and its shift load 44.3 mW (*Own checks*, section "IR drop of the
-current layouts").
+In the same run the own IR check's peak functional load is 238.8 mW, 47.4
+mW of it in the 18 SRAMs, and its shift load 44.4 mW. At 1.25 times these
+loads the drop is 0.759% (top, peak), 0.124% (top, shift), 0.066% (partition,
+peak) and 0.014% (partition, shift), and 0.801% on VDD for both levels
+together, against 1.0% a level and 2.0% for both. The idle power is 11.36%
+of the workload's, against 15% (*Own checks*).
 
 Clocks and resets
 -----------------

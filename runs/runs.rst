@@ -49,6 +49,12 @@ Log table          fit_partition sign-off (GDS) 0.000    0.000    +0.074 0      
                                                 (+0.237)
 Log table          gafftopsail   sign-off (GDS) 0.000    0.000    +0.063 0        0      526,564
                                                 (+0.119)
+Hold fix, trial    gafftopsail   sign-off       0.000    0.000    +0.084 0        0      505,176
+                                 (slack only)   (+0.133)
+Release 1.0        fit_partition sign-off (GDS) 0.000    0.000    +0.074 0        0      1,056,266
+                                                (+0.237)
+Release 1.0        gafftopsail   sign-off (GDS) 0.000    0.000    +0.084 0        0      505,176
+                                                (+0.133)
 ================== ============= ============== ======== ======== ====== ======== ====== ===============
 
 Records:
@@ -72,6 +78,12 @@ Records:
   is a tool item
 * *Hand-off check*: the hand-off read with the open timer and LEF reader, its
   constraints made plain SDC, and the top's views timed against the routed top
+* *Top hold buffers*: the top's hold cells by path class, mode, corner and stage,
+  the global-route padding and the scan hops between clock trees removed (11.66% to
+  7.65%)
+* *Run of record for release 1.0*: one clean ``make signoff`` of ``ebbae9c``: the
+  partition passes, the top is open on its mutant tool item, every own check passes,
+  and the release check's verdicts
 
 From the full pass on, slack is sign-off's (worst slack in brackets where it is
 met), hold is the worst over every mode and corner, overflow is the router's
