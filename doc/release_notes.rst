@@ -1,0 +1,85 @@
+Gafftopsail-TF release notes
+============================
+
+Release 1.0
+-----------
+
+Release 1.0 is tagged ``v1.0``. Its figures come from the run of record, one
+``make signoff`` of commit ``ebbae9c`` from a fresh clone (run record *Run of
+record for release 1.0*). The commits between ``ebbae9c`` and the tag move the
+mutant patches to ``tests/mutants`` and change documents only, so ``make
+signoff`` from a clean checkout of the tag builds the same layouts and views.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+``fit_partition`` is signed off. The sign-off command gives SIGNOFF PASS in
+its whole run (30 checks) and in its release check.
+
+``gafftopsail`` is not signed off. Its whole run gives SIGNOFF OPEN: 30
+checks pass, and the mutant check is open (see below). Its release check
+gives SIGNOFF FAIL on that item alone, since the release bars allow no open
+item.
+
+All eleven own checks pass in the run of record, among them flat timing in
+func, shift and capture at both corners, the test clocks' stagger, static IR
+drop with the SRAMs' current, idle power, hold-buffer share, equivalence of
+both routed netlists with the RTL, all 24 scan chains shifted through the
+routed netlists, and the hand-off check.
+
+==================================== ============================ ============================
+Figure                               Limit                        Release 1.0
+==================================== ============================ ============================
+Setup slack at 120.24 MHz, slow      >= 0                         partition +0.237 ns, top
+                                                                  +0.133 ns, flat +0.132 ns
+Hold slack, every mode and corner    >= 0                         partition +0.074 ns, top
+                                                                  +0.084 ns, flat +0.072 ns
+Worst-case latency, lone candidate   90 cycles                    84 cycles
+Throughput                           24 lane-cycles a candidate   23.7
+Static IR drop (sign-off)            0.8% a level                 partition 0.175%, top 0.570%
+IR drop at 1.25 times peak and shift 1.0% a level, 2.0% both      0.066%, 0.759%; 0.801% both
+Idle power                           15% of the workload's        11.36%
+Test clock stagger at the registers  6 ns                         6.307 ns (slow)
+Hold cells                           10% of cell area a level     partition 0.97%, top 7.65%
+Coverage, lines and branches         90%                          partition 99.1%, 97.3%;
+                                                                  top 99.2%, 97.8%
+Mutants caught                       85%                          partition 28 of 30; top 24
+                                                                  of 30 (open)
+==================================== ============================ ============================
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` writes, for both levels, the GDS, the LEF abstract, the
+routed netlist, Liberty views of func and shift mode at the slow, typical and
+fast corners, SPEF at each corner, plain SDC of func, shift and capture, the
+scan-chain description and ``MANIFEST.sha256``. The *Gafftopsail-TF
+integration notes* describe them and the tester's set-up.
+
+What is open
+~~~~~~~~~~~~
+
+* **Top mutants.** 24 of 30 drawn mutants are caught, against 26. The
+  sign-off command notes that the design is too large for it to try
+  survivors for equivalence, so mutants 8 and 12, which it proved to change
+  no output on the RTL before the six-bit log table, count as survivors. The
+  item is a tool item in ``signoff/pending``. The own check ``make
+  check-mutant-survivors`` stands in by simulation, not as a proof: every
+  port of the block was equal in every sample of every bench run over 16
+  seeds (1,056 comparisons).
+* **Size against the estimate.** The requirements estimate about 80,000
+  cells for the block. Synthesis gives 50,277 logic cells a partition and
+  13,083 at the top, 214,191 in all. The routed layouts hold 64,791 and
+  23,317 cells (fill, taps and diodes aside), 282,481 in all. Both levels are within the locked size limits
+  (75,450 and 36,000 logic cells).
+* **Pull metric.** The pull test ranks squared pulls by a log-domain metric
+  within a factor of 1.079 either way, and a tie rejects the lower layer. On
+  unfiltered candidates it picks another hit than the largest exact pull in
+  0.6% to 2.5% of rejecting pull tests (the specification's verification
+  section).
+* **Views.** The top's timing views give up to 0.29 ns (slow) and 0.18 ns
+  (fast) more slack than the routed top (run record *Hand-off check*).
+* **Scan capture.** The 1,148 scan flops that take an SRAM's read data
+  capture a value that the scan load does not set and must be masked.
+* The kit's extra DRC rules and the density rules were not run, and the
+  layouts carry no metal fill.
