@@ -80,7 +80,7 @@ build gave 8 passed and 1 failed:
     check_hold_buffers: FAIL gafftopsail: hold buffers 11.66% of cell area, limit 10%
 
 The top's hold buffers rose from 7.43% on the layout before the log table.
-This stands in ``signoff/pending``, and its cause has not been analysed yet. No ``make signoff`` from a clean checkout was
+This stands in ``signoff/pending``, and its cause had not been analysed at the time (the run record *Top hold buffers* gives it later). No ``make signoff`` from a clean checkout was
 run on this RTL: the layouts above were built from an empty build folder by
 the same make targets, and the sign-off runs and own checks were started on
 that build one after the other.
