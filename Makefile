@@ -7,7 +7,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all cases model-test bench ci signoff signoff-partition signoff-ci early-fit_partition early-gafftopsail clean
+.PHONY: all cases model-test bench ci signoff signoff-partition signoff-ci early-fit_partition early-gafftopsail clean \
+	drc-extra-fit_partition drc-extra-gafftopsail
 
 all: layout
 
@@ -57,6 +58,17 @@ early-gafftopsail: build/gafftopsail/synth.v
 	$(MAKE) -s $(if $(findstring early,$(EARLY_PARTITION_VIEWS)),early-views,views)
 	signoff run signoff/gafftopsail.toml --early build/gafftopsail/synth.v -D partition_views=$(EARLY_PARTITION_VIEWS) \
 	    --out build/signoff/early-gafftopsail
+
+# The kit's extra DRC rules on a level's final GDS
+# Each level's configuration leaves them out, as a release of this size does. This run reads
+# a copy of it that turns them on, and runs the drc check alone (over an hour on one core).
+build/signoff-extra/%.toml: signoff/%.toml
+	@mkdir -p $(@D)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q '^extra_rules = true$$' $@
+
+drc-extra-fit_partition drc-extra-gafftopsail: drc-extra-%: build/%/final.gds build/signoff-extra/%.toml
+	signoff run build/signoff-extra/$*.toml --only drc --out build/signoff/drc-extra-$*
 
 # Every check that CI runs, with a summary line
 ci:
@@ -337,8 +349,11 @@ HANDOFF_SDC_LEVELS := $(foreach level,$(LAYOUT_LEVELS),--level $(level) $(HANDOF
 HANDOFF_ABSTRACT := --tech-lef $(KIT_LEF)/sg13g2_tech.lef --map $(LAYER_MAP) --reader "$(HANDOFF_LEF_READER)"
 HANDOFF_SUPPLY_gafftopsail := --supply-layer TopMetal2 --taps 6
 HANDOFF_SUPPLY_fit_partition := --supply-layer TopMetal1
-HANDOFF_TIMING := --handoff $(HANDOFF) --kit $(KIT_REF) $(foreach macro,$(GAFFTOPSAIL_MACROS),--macro $(macro)) \
+HANDOFF_TIMING := --handoff $(HANDOFF) --kit $(KIT_REF) --cell-libs $(FLOW_HOME)/platforms/ihp-sg13g2/lib \
 	--sta "$(HANDOFF_TIMER)"
+HANDOFF_TIMING_gafftopsail := $(HANDOFF_TIMING) $(foreach macro,$(GAFFTOPSAIL_MACROS),--macro $(macro))
+HANDOFF_TIMING_fit_partition := $(HANDOFF_TIMING) --cell fit_partition --block none \
+	$(foreach macro,$(FIT_PARTITION_MACROS),--macro $(macro))
 HANDOFF_SCRIPTS := scripts/check_handoff_sdc.py scripts/check_handoff_abstract.py scripts/handoff_lef.tcl \
 	scripts/check_handoff_timing.py scripts/handoff_timing.tcl
 
@@ -358,11 +373,14 @@ check-handoff: $(HANDOFF_SCRIPTS)
 	    $(PYTHON_EXE) scripts/check_handoff_abstract.py --lef $(HANDOFF)/$$level.lef --gds $(HANDOFF)/$$level.gds \
 	        --cell $$level $(HANDOFF_ABSTRACT) $$supply --out $(HANDOFF_CHECKS)/abstract || status=1; \
 	done; \
-	echo "checks: hand-off timing views"; \
-	$(PYTHON) scripts/check_handoff_timing.py $(HANDOFF_TIMING) --out $(HANDOFF_CHECKS)/timing || status=1; \
+	echo "checks: hand-off timing views of the top"; \
+	$(PYTHON) scripts/check_handoff_timing.py $(HANDOFF_TIMING_gafftopsail) --out $(HANDOFF_CHECKS)/timing || status=1; \
+	echo "checks: hand-off timing views of the partition"; \
+	$(PYTHON) scripts/check_handoff_timing.py $(HANDOFF_TIMING_fit_partition) --out $(HANDOFF_CHECKS)/timing_partition \
+	    || status=1; \
 	exit $$status
 
-# It must fail on a moved pin, a missing supply pin, a view with one arc 1 ns off, and the
+# It must fail on a moved pin, a missing supply pin, a view with one arc 1 ns optimistic, and the
 # project's own constraints handed off as they are
 check-handoff-selftest: $(HANDOFF_SCRIPTS) scripts/check_selftest.py
 	@mkdir -p $(SELFTEST)/handoff_sdc
@@ -374,9 +392,11 @@ check-handoff-selftest: $(HANDOFF_SCRIPTS) scripts/check_selftest.py
 	$(call must_fail,handoff_supply_pin,VDD has 2 north,$(PYTHON_EXE) \
 	    scripts/check_handoff_abstract.py --lef $(SELFTEST)/no_supply_pin.lef --gds $(HANDOFF)/gafftopsail.gds \
 	    --cell gafftopsail $(HANDOFF_ABSTRACT) $(HANDOFF_SUPPLY_gafftopsail) --out $(SELFTEST)/no_supply_pin)
-	@$(PYTHON) scripts/check_selftest.py alter-arc $(HANDOFF)/gafftopsail_func_slow.lib --out $(SELFTEST)/altered_arc.lib
-	$(call must_fail,handoff_arc,input setup of cand_valid differs,$(PYTHON) scripts/check_handoff_timing.py \
-	    $(HANDOFF_TIMING) --check func_slow --view func_slow=$(SELFTEST)/altered_arc.lib --out $(SELFTEST)/altered_arc)
+	@$(PYTHON) scripts/check_selftest.py alter-arc $(HANDOFF)/gafftopsail_func_slow.lib --delta=-1.0 \
+	    --out $(SELFTEST)/altered_arc.lib
+	$(call must_fail,handoff_arc,input setup of cand_valid is optimistic,$(PYTHON) scripts/check_handoff_timing.py \
+	    $(HANDOFF_TIMING_gafftopsail) --check func_slow --view func_slow=$(SELFTEST)/altered_arc.lib \
+	    --out $(SELFTEST)/altered_arc)
 	@cp constraints/gafftopsail.sdc $(SELFTEST)/handoff_sdc/gafftopsail_func.sdc
 	$(call must_fail,handoff_sdc,the constraints source,$(PYTHON) scripts/check_handoff_sdc.py \
 	    --handoff $(SELFTEST)/handoff_sdc $(HANDOFF_SDC_LEVELS) --sta "$(HANDOFF_STA)" --out $(SELFTEST)/handoff_sdc_out)

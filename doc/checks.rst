@@ -405,10 +405,11 @@ Abstracts      Each level's LEF, read with the kit's technology LEF into a desig
                of one instance, against its GDS: pin shapes layer by layer, each     TopMetal2 taps a rail, three on
                GDS label on its own LEF pin, supply pins, and an obstruction over    the north and three on the
                the whole outline on every routing layer that the GDS draws           south edge
-Timing views   Worst slack at each port of the top's view in a wrapper of one        The tolerance below
-               instance against the routed top with the corner's parasitics, in
-               func and shift at the slow and fast corners, by arc: input setup,
-               input hold, clock to output (late and early), and input to output
+Timing views   Worst slack at each port of each level's view in a wrapper of one     The tolerance below, for
+               instance against the routed level with the corner's parasitics, in    optimism; pessimism is reported
+               func and shift at the slow, typical and fast corners, by arc: input
+               setup, input hold, clock to output (late and early), and input to
+               output
 ============== ===================================================================== ================================
 
 Both timing sessions read the hand-off constraints of the mode with two
@@ -419,13 +420,30 @@ written. Ports under a path exception (the resets in every mode, the scan
 ports in func) are listed apart and not held to the tolerance, because an arc
 to the clock pin can't carry a bound that ignores the clock latency.
 
-The tolerance at a corner is 5% of the longest clock latency to the top's
-registers and partition pins at that corner, plus 20 ps, rounded up to
-0.1 ns. The view folds each register's clock latency into its arcs, while
-the routed top derates the latency by the constraints' 5% on-chip variation
-on each path, and the arcs' tables over input and clock slew add a few tens
-of picoseconds. With latencies of 6.84 ns at the slow corner and 2.74 ns at
-the fast corner, the tolerance is 0.4 ns and 0.2 ns.
+Both sessions take the cells' Liberty of the flow's IHP SG13G2 platform,
+which the layout stages, the views and the sign-off command's timing read.
+The kit's ``libs.ref`` release of the same cells gives other pin
+capacitances (the input of ``sg13g2_inv_8`` at the slow corner has 0.0180 to
+0.0243 pF there, against 0.0207 to 0.0216 pF), and an earlier version of this
+check, which timed the routed top with it, found the views up to 0.29 ns
+optimistic. The views were right; the two sessions had timed different
+cells.
+
+A view is allowed no optimism beyond a tolerance that follows from how it is
+built. It stands for each input by one pin capacitance, the whole load of
+the port's net inside the level, where the routed level has that net's
+resistance and capacitance. The port's driving cell, which the constraints
+name (``sg13g2_buf_4``), therefore sees the lumped load in the view and a
+shielded load in the routed level, so the view's data arrives later. That
+makes an input's setup arc pessimistic and its hold arc optimistic, by at
+most the driving cell's delay into the view's pin capacitance less its delay
+into no load. The check takes that delay from the cell's Liberty at the
+constraints' input transition, the larger of rise and fall, for every input.
+The arcs are tables over input and clock slew, read between their index
+points, and 20 ps is added for that at every arc. An output's arcs are
+allowed the 20 ps alone. A view more pessimistic than the routed level is
+reported with its worst port but does not fail the check, since it hides no
+violation from an integrator.
 
 ``make check-handoff-selftest`` shows that the check fails on four bad
 inputs, written into ``build/checks/selftest/``:
@@ -436,6 +454,6 @@ Part           Bad input
 Abstracts      Top LEF with ``cand_valid`` moved 0.96 um off the edge
 Abstracts      Top LEF without one of the six ``VDD`` pins
 Timing views   Top func view at the slow corner with the setup arc of
-               ``cand_valid`` 1 ns larger
+               ``cand_valid`` 1 ns smaller
 Constraints    The top's own constraints in place of the resolved func file
 ============== ===================================================================

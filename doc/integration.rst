@@ -185,9 +185,9 @@ Checking the views
 
 ``make check-handoff`` reads the hand-off as you would: it checks the
 manifest, reads each constraints file alone with the kit's Liberty and the
-netlist in the open timer, holds each abstract to its GDS, and times the
-top's func and shift views in a wrapper of one instance against the routed
-top with its parasitics at the slow and fast corners. The *Own checks* give
+netlist in the open timer, holds each abstract to its GDS, and times each
+level's func and shift views in a wrapper of one instance against the routed
+level with its parasitics at the slow, typical and fast corners. The *Own checks* give
 its method and tolerance, and the run record *Hand-off check* gives the run
 that made the figures below.
 
@@ -225,9 +225,16 @@ Estimates and limits of the views
 * The top's views and its routed timing both take each partition through the
   partition's own timing view, so the arcs that pass through a partition are
   estimates at both.
-* The views give slightly more slack than the routed top, by up to 0.29 ns at
-  the slow corner and 0.18 ns at the fast corner (section *Checking the
-  views*). Keep that much margin on the block's inputs.
+* The layout, the views and sign-off time the cells with the Liberty of the
+  flow's IHP SG13G2 platform. The kit's ``libs.ref`` release of the same
+  cells gives other pin capacitances, and the routed top timed with it
+  arrives up to 0.29 ns later at the slow corner. Time the block's
+  neighbours and the views with one and the same release.
+* A view stands for each input by its pin capacitance alone, so a driver
+  outside sees more load than the routed net shows it. The view's input hold
+  arcs are then optimistic, by at most that driver's delay into the pin
+  capacitance (section *Checking the views*). Keep that margin on hold at the
+  block's inputs, or time the chip with the hand-off netlist and parasitics.
 * A timing view can't carry a bound that ignores the clock latency. The arcs
   of ``rst_fit_n`` and ``rst_apb_n`` in every mode, and of ``scan_in`` and
   ``scan_out`` in func, count the block's clock latency and differ from the

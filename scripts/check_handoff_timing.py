@@ -2,7 +2,7 @@
 """Hand-off timing views against the routed top"""
 
 import argparse
-import math
+import bisect
 import os
 import re
 import subprocess
@@ -21,18 +21,79 @@ ARCS = (
 CELL_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MACRO_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 
-# The model folds each register's clock latency into its arcs at the corner, and the
-# timer derates that latency by the constraints' 5% on-chip variation in the routed
-# design only, so a view can differ by 5% of the longest latency. The arcs' tables
-# over input and clock slew add up to 20 ps, and the sum is rounded up to 0.1 ns.
-DERATE = 0.05
-SLEW_MARGIN = 0.020
-STEP = 0.1
+# A view stands for each input by one pin capacitance, the whole load of the port's net,
+# where the routed level has that net's resistance and capacitance. The port's driving cell
+# then sees the lumped load in the view and a shielded one in the routed level, so an input
+# arc of the view can differ by up to the driving cell's delay into the view's pin
+# capacitance less its delay into no load. The arcs' tables over input and clock slew add
+# up to 20 ps. An arc may be optimistic by no more than the sum.
+TABLE_MARGIN = 0.020
 
 
 def logical_lines(text):
     joined = re.sub(r"\\\n\s*", " ", text)
     return [line.strip() for line in joined.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+def liberty_table(text, cell, pin, kind):
+    start = text.find(f"cell ({cell})")
+    if start < 0:
+        sys.exit(f"check_handoff: FAIL timing, no cell {cell} in the cells' Liberty")
+    body = text[start:text.find("cell (", start + 10)]
+    body = body[body.find(f"pin ({pin})"):]
+    group = body[body.find(kind):]
+    group = group[:group.find("}")]
+    first = [float(value) for value in re.search(r'index_1\s*\("([^"]+)"\)', group).group(1).split(",")]
+    second = [float(value) for value in re.search(r'index_2\s*\("([^"]+)"\)', group).group(1).split(",")]
+    rows = [[float(value) for value in row.split(",")]
+            for row in re.findall(r'"([^"]+)"', re.search(r"values\s*\((.*?)\);", group, re.S).group(1))]
+    return first, second, rows
+
+
+def interpolate(x, points, values):
+    index = max(1, min(len(points) - 1, bisect.bisect_left(points, x)))
+    x0, x1 = points[index - 1], points[index]
+    return values[index - 1] + (values[index] - values[index - 1]) * (x - x0) / (x1 - x0)
+
+
+def driver_delay(table, slew, load):
+    first, second, rows = table
+    column = [interpolate(load, second, row) for row in rows]
+    return interpolate(slew, first, column)
+
+
+# Optimism allowed at each input: the driving cell's delay into the view's pin capacitance
+# less its delay into no load, the larger of rise and fall, plus the tables' margin
+def input_tolerances(sdc, view, cell_lib):
+    capacitance = {}
+    pin = None
+    for line in open(view):
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin = match.group(1)
+        match = re.match(r"\s*capacitance : ([\d.]+);", line)
+        if match and pin and pin not in capacitance:
+            capacitance[pin] = float(match.group(1))
+    text = open(cell_lib).read()
+    tables = {}
+    tolerances = {}
+    for line in logical_lines(open(sdc).read()):
+        match = re.match(r"set_driving_cell -lib_cell (\S+) -pin \{?(\w+)\}? -input_transition_rise ([\d.]+) "
+                         r"-input_transition_fall ([\d.]+) \[get_ports \{([^{}]+)\}\]", line)
+        if not match:
+            if line.startswith("set_driving_cell"):
+                sys.exit(f"check_handoff: FAIL timing, unparsed driving cell in {sdc}: {line}")
+            continue
+        cell, pin_name, rise, fall, port = match.groups()
+        if port not in capacitance:
+            continue
+        for kind in ("cell_rise", "cell_fall"):
+            if (cell, kind) not in tables:
+                tables[(cell, kind)] = liberty_table(text, cell, pin_name, kind)
+        increments = [driver_delay(tables[(cell, kind)], float(slew), capacitance[port])
+                      - driver_delay(tables[(cell, kind)], float(slew), 0.0)
+                      for kind, slew in (("cell_rise", rise), ("cell_fall", fall))]
+        tolerances[port] = max(increments) + TABLE_MARGIN
+    return tolerances
 
 
 # Constraints that both designs can read: the reference pins lie inside the block, which
@@ -113,27 +174,17 @@ def read_slacks(path):
     return slacks
 
 
-def longest_latency(log):
-    values = [float(match.group(1)) for match in re.finditer(r"^\s*[-\d.]+\s+([-\d.]+) latency$",
-                                                            open(log).read(), re.M)]
-    if not values:
-        sys.exit(f"check_handoff: FAIL timing, no clock latency in {log}")
-    return max(values)
-
-
-def compare(args, mode, corner, bounded):
+def compare(args, mode, corner, bounded, tolerances):
     model = read_slacks(os.path.join(args.out, f"{mode}_{corner}.model.txt"))
     routed = read_slacks(os.path.join(args.out, f"{mode}_{corner}.routed.txt"))
-    latency = longest_latency(os.path.join(args.out, f"{mode}_{corner}.routed.log"))
-    tolerance = math.ceil((DERATE * latency + SLEW_MARGIN) / STEP) * STEP
     problems = []
     if set(model) != set(routed):
         problems.append(f"ports differ: {sorted(set(model) ^ set(routed))[:5]}")
-    print(f"handoff_timing: {mode} at {corner}, longest clock latency {latency:.3f} ns, tolerance {tolerance:.3f} ns")
-    results = []
+    print(f"handoff_timing: {mode} at {corner}, optimism allowed {TABLE_MARGIN:.3f} ns at outputs and up to "
+          f"{max(tolerances.values(), default=TABLE_MARGIN):.3f} ns at inputs")
     for arc, direction, side in ARCS:
-        worst = None
-        count = 0
+        optimistic = pessimistic = None
+        count = failed = 0
         for port in sorted(set(model) & set(routed)):
             if model[port][0] != direction or port in bounded:
                 continue
@@ -141,24 +192,34 @@ def compare(args, mode, corner, bounded):
             if ours is None and theirs is None:
                 continue
             if ours is None or theirs is None:
-                problems.append(f"{arc} of {port}: {'no arc in the view' if ours is None else 'not timed in the routed top'}")
+                problems.append(f"{arc} of {port}: {'no arc in the view' if ours is None else 'not timed in the routed level'}")
+                continue
+            if direction == "input" and port not in tolerances:
+                problems.append(f"{arc} of {port}: no driving cell in the constraints")
                 continue
             count += 1
             difference = ours - theirs
-            if worst is None or abs(difference) > abs(worst[0]):
-                worst = (difference, port, ours, theirs)
-        if worst is None:
+            tolerance = tolerances[port] if direction == "input" else TABLE_MARGIN
+            if difference > tolerance:
+                failed += 1
+                problems.append(f"{arc} of {port} is optimistic by {difference:+.3f} ns, tolerance {tolerance:.3f} ns")
+            if optimistic is None or difference > optimistic[0]:
+                optimistic = (difference, port, ours, theirs, tolerance)
+            if pessimistic is None or difference < pessimistic[0]:
+                pessimistic = (difference, port, ours, theirs)
+        if not count:
             print(f"  {arc:24s}    0 ports")
             continue
-        difference, port, ours, theirs = worst
-        state = "FAIL" if abs(difference) > tolerance else "ok"
-        side_word = "optimistic" if difference > 0 else "pessimistic"
-        print(f"  {arc:24s} {count:4d} ports, worst {difference:+.3f} ns at {port} "
-              f"(view {ours:.3f}, routed {theirs:.3f}, view {side_word}) {state}")
-        print(f"FIGURE handoff_timing_{mode}_{corner}_{arc.replace(' ', '_').replace(',', '')}_ns {difference:+.3f}")
-        results.append((arc, difference, port))
-        if state == "FAIL":
-            problems.append(f"{arc} of {port} differs by {difference:+.3f} ns, tolerance {tolerance:.3f} ns")
+        difference, port, ours, theirs, tolerance = optimistic
+        state = f"FAIL at {failed} ports" if failed else "ok"
+        print(f"  {arc:24s} {count:4d} ports, most optimistic {port}: {difference:+.3f} ns "
+              f"(view {ours:.3f}, routed {theirs:.3f}, tolerance {tolerance:.3f}) {state}")
+        worst = max(difference, 0.0)
+        print(f"FIGURE handoff_timing_{args.cell}_{mode}_{corner}_{arc.replace(' ', '_').replace(',', '')}_optimism_ns "
+              f"{worst:.3f}")
+        difference, port, ours, theirs = pessimistic
+        if difference < 0:
+            print(f"  {'':24s}            most pessimistic {port}: {difference:+.3f} ns (view {ours:.3f}, routed {theirs:.3f})")
 
     # Ports under a path exception, which an arc to the clock pin cannot carry
     for port in sorted(bounded & set(model) & set(routed)):
@@ -178,8 +239,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--cell", default="gafftopsail")
-    parser.add_argument("--block", default="fit_partition")
-    parser.add_argument("--kit", required=True, help="the kit's libs.ref folder")
+    parser.add_argument("--block", default="fit_partition", help="hardened block inside the cell, or none")
+    parser.add_argument("--kit", required=True, help="the kit's libs.ref folder, for the SRAMs' views")
+    parser.add_argument("--cell-libs", required=True,
+                        help="folder of the cells' Liberty that the layout and the views were timed with")
     parser.add_argument("--macro", action="append", default=[])
     parser.add_argument("--check", action="append", default=[], metavar="MODE_CORNER",
                         help="mode and corner such as func_slow")
@@ -193,16 +256,18 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    checks = [check.split("_") for check in args.check or ["func_slow", "func_fast", "shift_slow", "shift_fast"]]
+    checks = [check.split("_") for check in args.check or [f"{mode}_{corner}" for mode in ("func", "shift")
+                                                           for corner in ("slow", "typ", "fast")]]
     views = dict(view.split("=", 1) for view in args.view)
-    cell_lib = lambda corner: f"{args.kit}/sg13g2_stdcell/lib/sg13g2_stdcell_{CELL_CORNERS[corner]}.lib"
+    cell_lib = lambda corner: f"{args.cell_libs}/sg13g2_stdcell_{CELL_CORNERS[corner]}.lib"
     macro_libs = lambda corner: [f"{args.kit}/sg13g2_sram/lib/{macro}_{MACRO_CORNERS[corner]}.lib" for macro in args.macro]
     netlist = os.path.join(args.handoff, f"{args.cell}.v")
+    block_libs = lambda corner: [] if args.block == "none" else [os.path.join(args.handoff, f"{args.block}_func_{corner}.lib")]
     inputs = [netlist]
     for mode, corner in checks:
-        inputs += [cell_lib(corner), *macro_libs(corner), os.path.join(args.handoff, f"{args.cell}_{mode}.sdc"),
+        inputs += [cell_lib(corner), *macro_libs(corner), *block_libs(corner),
+                   os.path.join(args.handoff, f"{args.cell}_{mode}.sdc"),
                    os.path.join(args.handoff, f"{args.cell}_{corner}.spef"),
-                   os.path.join(args.handoff, f"{args.block}_func_{corner}.lib"),
                    views.get(f"{mode}_{corner}", os.path.join(args.handoff, f"{args.cell}_{mode}_{corner}.lib"))]
     missing = sorted({path for path in inputs if not os.path.isfile(path)})
     if missing:
@@ -224,8 +289,7 @@ def main():
         view = views.get(f"{mode}_{corner}", os.path.join(args.handoff, f"{args.cell}_{mode}_{corner}.lib"))
         print(f"handoff_timing: {mode} at {corner}, view {view}")
         jobs.append((f"{mode}_{corner}.model", [cell_lib(corner), view], wrapper, "handoff_wrapper", None, sdc))
-        jobs.append((f"{mode}_{corner}.routed", [cell_lib(corner), *macro_libs(corner),
-                                                 os.path.join(args.handoff, f"{args.block}_func_{corner}.lib")],
+        jobs.append((f"{mode}_{corner}.routed", [cell_lib(corner), *macro_libs(corner), *block_libs(corner)],
                      netlist, args.cell, os.path.join(args.handoff, f"{args.cell}_{corner}.spef"), sdc))
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         outcomes = list(pool.map(lambda job: session(args, *job), jobs))
@@ -237,13 +301,15 @@ def main():
 
     problems = []
     for mode, corner in checks:
-        problems += [f"{mode} {corner}: {problem}" for problem in compare(args, mode, corner, bounded[mode])]
+        view = views.get(f"{mode}_{corner}", os.path.join(args.handoff, f"{args.cell}_{mode}_{corner}.lib"))
+        tolerances = input_tolerances(os.path.join(args.out, f"{mode}.sdc"), view, cell_lib(corner))
+        problems += [f"{mode} {corner}: {problem}" for problem in compare(args, mode, corner, bounded[mode], tolerances)]
     for problem in problems:
         print(f"  {problem}")
     if problems:
-        print(f"check_handoff: FAIL timing, {len(problems)} differences beyond the tolerance or unmatched")
+        print(f"check_handoff: FAIL timing of {args.cell}, {len(problems)} arcs optimistic beyond their tolerance or unmatched")
         sys.exit(1)
-    print(f"check_handoff: PASS timing, every arc of the views within the tolerance of the routed top")
+    print(f"check_handoff: PASS timing of {args.cell}, no arc of the views optimistic beyond its tolerance against the routed level")
 
 
 if __name__ == "__main__":

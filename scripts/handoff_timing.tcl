@@ -49,6 +49,4 @@ foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }
 close $channel
 puts "handoff_timing: slacks of [llength [get_ports *]] ports written to $::out_file"
 
-# Clock latency to the registers, which bounds the model's differences
-report_clock_latency -digits 3
 puts "handoff_timing: done"
