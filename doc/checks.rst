@@ -6,7 +6,9 @@ command. A few targets of the specification span both levels or need a
 workload of their own, so the command does not measure them. The checks
 below cover those targets. Each one prints its figures as
 ``FIGURE name value`` and ends with a ``PASS`` or ``FAIL`` line that names
-the limit. A check that cannot run, because an input or a tool is missing,
+the limit. A timing figure named ``worst_slack`` is the signed worst slack,
+``negative_slack`` is that slack clamped at 0, and ``total_negative_slack``
+is the sum of the negative slacks. A check that cannot run, because an input or a tool is missing,
 a tool stops or the time-out is reached, fails.
 
 Checks
