@@ -4,11 +4,13 @@ Gafftopsail-TF release notes
 Release 1.0
 -----------
 
-Release 1.0 is tagged ``v1.0``. Its figures come from the run of record, one
-``make signoff`` of commit ``ebbae9c`` from a fresh clone (run record *Run of
-record for release 1.0*). The commits between ``ebbae9c`` and the tag move the
-mutant patches to ``tests/mutants`` and change documents only, so ``make
-signoff`` from a clean checkout of the tag builds the same layouts and views.
+Release 1.0 is commit ``d9780ea``. Its figures come from the run of record,
+one ``make signoff`` of commit ``ebbae9c`` from a fresh clone (run record
+*Run of record for release 1.0*). The commits between ``ebbae9c`` and
+``d9780ea`` move the mutant patches to ``tests/mutants`` and change documents
+only, so ``make signoff`` from a clean checkout of ``d9780ea`` builds the same
+layouts and views. That run took 85 minutes on one machine of 15 cores with
+nothing else running; the time is that machine's, and others differ.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
@@ -77,8 +79,11 @@ What is open
   unfiltered candidates it picks another hit than the largest exact pull in
   0.6% to 2.5% of rejecting pull tests (the specification's verification
   section).
-* **Views.** The top's timing views give up to 0.29 ns (slow) and 0.18 ns
-  (fast) more slack than the routed top (run record *Hand-off check*).
+* **Views.** The hand-off check found the top's timing views up to 0.29 ns
+  (slow) and 0.18 ns (fast) more optimistic than the routed top on the build
+  of commit ``c05aa66`` (run record *Hand-off check*), not on the run of
+  record. Release 1.1 found the cause in the check, which timed the routed top
+  with another release of the cells' Liberty than the views.
 * **Scan capture.** The 1,148 scan flops that take an SRAM's read data
   capture a value that the scan load does not set and must be masked.
 * The kit's extra DRC rules and the density rules were not run, and the
