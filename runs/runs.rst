@@ -84,6 +84,9 @@ Records:
 * *Run of record for release 1.0*: one clean ``make signoff`` of ``ebbae9c``: the
   partition passes, the top is open on its mutant tool item, every own check passes,
   and the release check's verdicts
+* *Hand-off views and the cells' Liberty*: the views' optimism traced to the check, which
+  timed the routed top with another release of the cells' Liberty, and a tolerance
+  derived from the views' lumped input loads
 
 From the full pass on, slack is sign-off's (worst slack in brackets where it is
 met), hold is the worst over every mode and corner, overflow is the router's

@@ -1,0 +1,71 @@
+Hand-off views and the cells' Liberty
+=====================================
+
+The hand-off check of release 1.0 found the top's timing views more
+optimistic than the routed top, by up to 0.29 ns at the slow corner, and
+allowed that with a tolerance rounded after the run. The runs below looked
+for the cause at the view writer and found it in the check. They were made
+on the layouts of commit ``d9780ea``, rebuilt from a clean build folder, with
+``scripts/check_handoff_timing.py`` run by hand on the hand-off folder.
+
+Cause
+-----
+
+The first suspect was the constraints' 5% derate. A trial corrected each
+check arc of the partition's views by its margin with the derates less its
+margin without them (up to +0.61 ns at ``scan_en``). The corrected views
+came out pessimistic by about the size of each correction, so the writer
+already folds the derates in, and the trial was dropped.
+
+The partition's clock-to-output arcs then showed the cause. At
+``trk_data[126]`` the view gave 3.433 ns from the clock pin where the routed
+partition took 3.610 ns. The clock's path to the same register was 0.115 ns
+longer in the check's routed session than in the session that wrote the
+view, with the same netlist and parasitics, because the two sessions read
+different cell Liberty. The layout, the views and the sign-off command take
+the Liberty of the flow's IHP SG13G2 platform; the check took the kit's
+``libs.ref`` release, whose pin capacitances differ::
+
+    kit's libs.ref   clknet_0_clk  Pin capacitance: 0.0180-0.0243
+    flow platform    clknet_0_clk  Pin capacitance: 0.0207-0.0216
+
+The sign-off command's timing scripts of the partition read
+``platforms/ihp-sg13g2/lib/sg13g2_stdcell_*.lib``, so the views are timed as
+sign-off times the layout. The check now reads the same files.
+
+Remaining differences and the tolerance
+---------------------------------------
+
+With one Liberty on both sides, every clock-to-output arc of both levels
+agrees with the routed level within 11 ps, and so does every input-to-output
+arc. Input arcs still differ, the setup arc pessimistic and the hold arc
+optimistic at the same port by about the same amount. A view stands for an
+input by one pin capacitance, the whole load of the net inside the level,
+and the constraints' driving cell is slower into that lumped load than into
+the routed net, whose resistance shields part of it. The check now allows an
+input arc the driving cell's delay into the view's pin capacitance less its
+delay into no load, plus 20 ps for the tables, and an output arc the 20 ps.
+The own-checks document gives the derivation; it was written before the run
+of record of release 1.1.
+
+=============================== ================== ===================== =====================
+Largest optimism (ns)           Kit's Liberty      Flow's Liberty        Allowed at that port
+=============================== ================== ===================== =====================
+Top, input hold, slow           +0.195 (1.0 check) +0.142 (cand_data[67]) 0.466
+Top, input setup, slow          +0.287 (1.0 check) +0.003 (apb_pwrite)    0.025
+Top, clock to output, slow      +0.063 (1.0 check) none                   0.020
+Partition, input hold, slow     not checked        +0.079 (cfg_wdata[73]) 0.349
+Partition, clock to output,     +0.120             +0.005                 0.020
+slow
+=============================== ================== ===================== =====================
+
+The first column gives the release 1.0 hand-off check for the top (run
+record *Hand-off check*) and this session's first run for the partition.
+The views are pessimistic by up to 0.613 ns at ``scan_en``'s setup arcs in
+shift at the slow corner (0.358 ns typical, 0.219 ns fast). The check
+reports that and does not fail on it. Its cause was not traced.
+
+The partition's views and the typical corner are now checked as well, and
+the self-test makes the setup arc of ``cand_valid`` 1 ns optimistic, which
+the check fails (``input setup of cand_valid is optimistic by +0.957 ns,
+tolerance 0.304 ns``).
