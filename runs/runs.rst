@@ -84,6 +84,7 @@ Records:
 * *Run of record for release 1.0*: one clean ``make signoff`` of ``ebbae9c``: the
   partition passes, the top is open on its mutant tool item, every own check passes,
   and the release check's verdicts
+* *The kit's extra DRC rules*: the extra rules run once on each level's final GDS
 * *Hand-off views and the cells' Liberty*: the views' optimism traced to the check, which
   timed the routed top with another release of the cells' Liberty, and a tolerance
   derived from the views' lumped input loads
