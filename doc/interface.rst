@@ -445,8 +445,14 @@ of partition k is enabled for the next edge when any of these holds:
 * a transfer with it, in either direction, happened in the last four cycles;
 * the fit reset is asserted, or was released in the last four cycles.
 
-A transfer to a partition completes only at an edge for which its gate is
-enabled. With ``test_mode`` high the gate passes the partition's test clock.
+The gate is enabled for an edge only when one of these holds, and the
+partition's clock stays still otherwise. The distributor holds a candidate
+from the edge at which the block takes it until the edge at which the top
+presents it, and a transfer, or the release of the partition's ``rst_n``,
+keeps the gate enabled for the four edges after the edge at which it
+happened. A transfer to a partition completes only at an edge for which its
+gate is enabled. With ``test_mode`` high the gate passes the partition's test
+clock.
 
 Scan
 ----
