@@ -28,6 +28,7 @@
  "bench": {
   "top": "fit_partition_tb",
   "files": [
+   "tb/fit_partition_checker.sv",
    "tb/fit_partition_tb.sv"
   ],
   "inc": [],

@@ -270,21 +270,11 @@ module fit_partition_tb;
   request_t cfg_current;
   int cycle = 0;
   int cand_credits = CAND_CREDITS;
-  int track_credits_used = 0;
   int gap_percent = 0;
   int credit_delay_max = 0;
   bit cfg_pending = 0;
-  int cfg_start = 0;
-  int cfg_worst_wait = 0;
   int cfg_gap_percent = 0;
-  bit checks_on = 0;
-  int reset_edges = 0;
-  bit previous_busy = 0;
-  bit reset_since_sample = 0;
   int unsigned tracks_received = 0;
-  int unsigned rejects_received = 0;
-  int unsigned stat_track_count = 0;
-  int unsigned stat_reject_count = 0;
   int cand_sent_edge = 0;
   int track_edge = 0;
   int unsigned cfg_done_count = 0;
@@ -305,32 +295,33 @@ module fit_partition_tb;
       fail($sformatf("track mismatch, track %0d since reset", tracks_received));
     end
     tracks_received++;
-    rejects_received += int'(track[124:123]);
   endtask
 
+  // The port checks of the interface specification stand in the checker, which samples at each edge
+  fit_partition_checker u_port_checker (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cand_valid(cand_valid),
+    .cand_credit(cand_credit),
+    .trk_valid(trk_valid),
+    .trk_data(trk_data),
+    .trk_credit(trk_credit),
+    .cfg_valid(cfg_valid),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_done(cfg_done),
+    .cfg_rdata(cfg_rdata),
+    .stat_busy(stat_busy),
+    .stat_tracks(stat_tracks),
+    .stat_rejects(stat_rejects)
+  );
+
+  // Tracks against the model, and the link state that the bench keeps as the top does
   task automatic sample();
-    bit pulse;
-    bit judged;
-
-    // rst_n is synchronous to the partition, so outputs are judged from the first edge in reset on
-    judged = checks_on && (rst_n === 1'b1 || reset_edges > 0);
-    if (judged) begin
-      if ($isunknown({cand_credit, trk_valid, cfg_done, stat_busy, stat_tracks})) fail("unknown value on a partition control output");
-      if (stat_tracks === 1'b1 && $isunknown(stat_rejects)) fail("stat_rejects unknown with stat_tracks");
-    end
-    pulse = cand_credit === 1'b1 || trk_valid === 1'b1 || cfg_done === 1'b1 || stat_tracks === 1'b1;
-    if (judged && rst_n === 1'b0 && pulse) fail("partition output pulse during the reset");
-    if (checks_on && rst_n === 1'b1 && pulse && !previous_busy && !reset_since_sample) fail("pulse without stat_busy in the cycle before");
-
-    // credits and pulses
     if (rst_n === 1'b1) begin
-      if (cand_credit === 1'b1) begin
-        cand_credits++;
-        if (cand_credits > CAND_CREDITS) fail("more candidate credits returned than candidates sent");
-      end
+      if (cand_credit === 1'b1) cand_credits++;
       if (trk_valid === 1'b1) begin
-        if (track_credits_used >= TRACK_CREDITS) fail("track sent with no merger credit left");
-        track_credits_used++;
         track_edge = cycle;
         track_edges.push_back(cycle);
 
@@ -343,22 +334,10 @@ module fit_partition_tb;
         credit_due.push_back(cycle + 1 + random_below(credit_delay_max + 1));
       end
       if (cfg_done === 1'b1) begin
-        if (!cfg_pending) fail("cfg_done with no request outstanding");
         cfg_pending = 0;
         cfg_done_count++;
-        if (cycle - cfg_start > cfg_worst_wait) cfg_worst_wait = cycle - cfg_start;
-        if (!cfg_current.write && cfg_current.check && cfg_rdata !== cfg_current.data)
-          fail($sformatf("cfg read of %03h gave %032h, expected %032h", cfg_current.address, cfg_rdata, cfg_current.data));
       end
-      if (stat_tracks === 1'b1) begin
-        stat_track_count++;
-        stat_reject_count += int'(stat_rejects);
-      end
-      if (cfg_pending && cycle - cfg_start > CFG_LIMIT)
-        fail($sformatf("cfg %s of %03h not done %0d cycles after the request", cfg_current.write ? "write" : "read", cfg_current.address, CFG_LIMIT));
     end
-    previous_busy = stat_busy === 1'b1;
-    reset_since_sample = 0;
   endtask
 
   task automatic drive();
@@ -378,7 +357,6 @@ module fit_partition_tb;
     if (rst_n === 1'b1 && credit_due.size() > 0 && credit_due[0] <= cycle) begin
       void'(credit_due.pop_front());
       trk_credit = 1'b1;
-      track_credits_used--;
     end
 
     cfg_valid = 1'b0;
@@ -392,7 +370,6 @@ module fit_partition_tb;
       cfg_addr = cfg_current.address;
       cfg_wdata = cfg_current.write ? cfg_current.data : cfg_wdata;
       cfg_pending = 1;
-      cfg_start = cycle + 1;
     end
   endtask
 
@@ -402,7 +379,6 @@ module fit_partition_tb;
       sample();
       @(posedge clk);
       cycle++;
-      reset_edges = rst_n === 1'b0 ? reset_edges + 1 : 0;
       #1.0;
       drive();
     end
@@ -446,19 +422,12 @@ module fit_partition_tb;
     end
   endtask
 
-  // The partition must go idle once it holds nothing, and report its counts
+  // The partition must go idle once it holds nothing, and report its counts (the checker's checks of an
+  // idle partition)
   task automatic check_idle(input string what);
-    int waited = 0;
     wait_cfg_idle(1000);
     wait_drained(1000, what);
-    while (stat_busy !== 1'b0) begin
-      @(posedge clk);
-      if (++waited > 50) fail($sformatf("%s: stat_busy still high 50 cycles after the last track", what));
-    end
-    wait_cycles(4);
-    if (cand_credits != CAND_CREDITS) fail($sformatf("%s: %0d candidate credits back, expected %0d", what, cand_credits, CAND_CREDITS));
-    if (stat_track_count != tracks_received) fail($sformatf("%s: stat_tracks counted %0d tracks, %0d arrived", what, stat_track_count, tracks_received));
-    if (stat_reject_count != rejects_received) fail($sformatf("%s: stat_rejects summed to %0d, the tracks hold %0d", what, stat_reject_count, rejects_received));
+    u_port_checker.after_traffic(what);
   endtask
 
   task automatic load_store();
@@ -482,20 +451,14 @@ module fit_partition_tb;
     credit_due.delete();
     cfg_queue.delete();
     cand_credits = CAND_CREDITS;
-    track_credits_used = 0;
     cfg_pending = 0;
     tracks_received = 0;
-    rejects_received = 0;
-    stat_track_count = 0;
-    stat_reject_count = 0;
-    reset_since_sample = 1;
   endtask
 
   task automatic power_up();
     #1.0;
     rst_n = 1'b0;
     clear_link();
-    checks_on = 1;
     wait_cycles(10);
     #0.5;
     rst_n = 1'b1;
@@ -679,7 +642,7 @@ module fit_partition_tb;
     wait_drained(cand_total * 150 + 4000, "cfg");
     wait_cfg_idle(20000);
     check_idle("cfg");
-    $display("[%0.0f ns] cfg: %0d tracks checked, %0d requests, longest wait %0d cycles", $realtime, tracks_received, cfg_done_count, cfg_worst_wait);
+    $display("[%0.0f ns] cfg: %0d tracks checked, %0d requests, longest wait %0d cycles", $realtime, tracks_received, cfg_done_count, u_port_checker.cfg_worst_wait);
   endtask
 
   // Assert mid-cycle, release just after an edge as the top's synchronizer does

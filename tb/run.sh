@@ -17,6 +17,14 @@ sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 top_runs="workload peak one_partition backpressure missing guard apb fit_reset apb_reset idle test_mode"
 partition_runs="latency partition cfg reset pull"
 
+# The block bench runs with the partition's port checks bound into every partition and the
+# clock gate check bound into the block (tb/block_binds.sv); the partition bench instantiates
+# the port checks itself. A run fails unless all its checkers print that they started.
+top_bench="tb/fit_partition_checker.sv tb/partition_gate_checker.sv tb/block_binds.sv tb/gafftopsail_tb.sv"
+partition_bench="tb/fit_partition_checker.sv tb/fit_partition_tb.sv"
+top_checkers=5
+partition_checkers=1
+
 selftest=0
 only=""
 chosen=()
@@ -51,7 +59,7 @@ build_bench() {
         -DFUNCTIONAL --x-initial unique --x-assign unique \
         --top-module "$top" -j "$jobs" --Mdir "$folder/obj" -o bench \
         -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-        -f "$list" "${models[@]}" tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_2.sv "$bench" > "$folder/build.log" 2>&1; then
+        -f "$list" "${models[@]}" tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_2.sv $bench > "$folder/build.log" 2>&1; then
     grep -m 5 '%Error' "$folder/build.log" >&2
     echo "error: $name does not build, see $folder/build.log" >&2
     return 1
@@ -81,12 +89,20 @@ run_one() {
   fi
   local reason=""
   [ $verdict = PASS ] || reason=$(grep -m 1 'BENCH FAIL' "$log" || echo "exit $code, last line: $last")
+  local started wanted
+  started=$(grep -c '^checker: ' "$log")
+  wanted=$top_checkers
+  [ "$name" = top ] || wanted=$partition_checkers
+  if [ "$started" -ne "$wanted" ]; then
+    verdict=FAIL
+    reason="$started of the $wanted checkers started${reason:+; $reason}"
+  fi
   printf '%s %s %s:%s %s s %s\n' "$verdict" "$cpu" "$name" "$run" "$cpu" "$reason" > "$log.verdict"
   grep '^FIGURE ' "$log" | sed "s/^/  $name:$run /" >> "$log.verdict"
 }
 
 export -f run_one
-export build
+export build top_checkers partition_checkers
 
 benches=()
 [ "$only" = "" ] || [ "$only" = top ] && benches+=(top)
@@ -95,9 +111,9 @@ benches=()
 failed_builds=0
 for bench in "${benches[@]}"; do
   if [ "$bench" = top ]; then
-    build_bench top gafftopsail_tb "$top_files" tb/gafftopsail_tb.sv || failed_builds=$((failed_builds + 1))
+    build_bench top gafftopsail_tb "$top_files" "$top_bench" || failed_builds=$((failed_builds + 1))
   else
-    build_bench partition fit_partition_tb "$partition_files" tb/fit_partition_tb.sv || failed_builds=$((failed_builds + 1))
+    build_bench partition fit_partition_tb "$partition_files" "$partition_bench" || failed_builds=$((failed_builds + 1))
   fi
 done
 if [ $failed_builds -gt 0 ]; then
