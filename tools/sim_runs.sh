@@ -15,6 +15,16 @@ if [ -z "$top_runs" ] || [ -z "$partition_runs" ]; then
   exit 1
 fi
 
+# The bench files with the checkers, bound ones included, and how many checkers must start
+top_bench=$(sed -n 's/^top_bench="\(.*\)"$/\1/p' tb/run.sh)
+partition_bench=$(sed -n 's/^partition_bench="\(.*\)"$/\1/p' tb/run.sh)
+top_checkers=$(sed -n 's/^top_checkers=\([0-9]*\)$/\1/p' tb/run.sh)
+partition_checkers=$(sed -n 's/^partition_checkers=\([0-9]*\)$/\1/p' tb/run.sh)
+if [ -z "$top_bench" ] || [ -z "$partition_bench" ] || [ -z "$top_checkers" ] || [ -z "$partition_checkers" ]; then
+  echo "error: no bench files in tb/run.sh"
+  exit 1
+fi
+
 # Show that a run fails on a corrupted expected track
 if [ $selftest -eq 1 ]; then
   cases=build/tb/poppy/selftest/cases
@@ -27,7 +37,7 @@ if [ $selftest -eq 1 ]; then
     echo "selftest: could not corrupt workload/expect_p1.hex"
     exit 1
   fi
-  if tools/sim_bench.sh rtl/files_top.f gafftopsail_tb tb/gafftopsail_tb.sv +test=workload "+cases=$cases"; then
+  if tools/sim_bench.sh rtl/files_top.f gafftopsail_tb "$top_bench" +test=workload "+cases=$cases"; then
     echo "selftest: the workload run passed a corrupted expected track"
     exit 1
   fi
@@ -43,14 +53,14 @@ fi
 passed=0
 failed=0
 for run in $top_runs; do
-  if tools/sim_bench.sh rtl/files_top.f gafftopsail_tb tb/gafftopsail_tb.sv "+test=$run"; then
+  if CHECKERS=$top_checkers tools/sim_bench.sh rtl/files_top.f gafftopsail_tb "$top_bench" "+test=$run"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
   fi
 done
 for run in $partition_runs; do
-  if tools/sim_bench.sh rtl/files_partition.f fit_partition_tb tb/fit_partition_tb.sv "+test=$run"; then
+  if CHECKERS=$partition_checkers tools/sim_bench.sh rtl/files_partition.f fit_partition_tb "$partition_bench" "+test=$run"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
