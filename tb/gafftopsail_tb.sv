@@ -791,6 +791,55 @@ module gafftopsail_tb;
     check_counters();
   endtask
 
+  // A fit reset in the cycle after the last pass of the first downdate's C_UPDATE has entered the
+  // partition's second pipeline stage, with nothing behind it, so that the stage holds C_UPDATE
+  // idle through the reset and after it. Counted from the take at the block port: the take's
+  // edge, 2 cycles in the distributor and 1 at the partition's pin register bring the engine to
+  // its cycle 0; the engine schedule issues C_UPDATE's second pass at 36 + 17 = 53 (the first
+  // downdate starts at 36, and C_UPDATE takes its cycles 16 and 17); the operation reaches the
+  // second stage two edges after its issue. The fit is cut, and the same candidate, sent again
+  // alone, must then give its track within the latency budget.
+  localparam int C_UPDATE_HELD = 1 + 2 + 1 + 36 + 17 + 2;
+
+  task automatic run_reset_at_c_update(input int part);
+    int set_index;
+    int latency;
+    set_index = -1;
+    for (int i = 0; i < cand_total && set_index < 0; i++)
+      if (cand_file[i][126:125] == 2'(part) && cand_file[i][119:112] == 8'hFF && cand_expect[i][124:123] == 2'd2)
+        set_index = i;
+    if (set_index < 0) fail($sformatf("no eight-layer candidate with two rejections in partition %0d", part));
+    if (set_thresh != THRESH_RESET || set_guard != GUARD_RESET) fail("the reset at C_UPDATE needs a set with the reset thresholds");
+
+    // send it to an idle block and cut its fit
+    wait_cycles(80);
+    send_queue.push_back(set_item(set_index));
+    while (send_queue.size() > 0 || offer_valid) @(posedge clk_fit);
+    do begin
+      @(posedge clk_fit);
+      #0.5;
+    end while (cycle < last_accept_cycle + C_UPDATE_HELD);
+    #1.0;
+    $display("[%0.0f ns] peak: fit reset %0d cycles after the take of a lone candidate to partition %0d", $realtime,
+             cycle - last_accept_cycle, part);
+    assert_fit_reset();
+    wait_cycles(6);
+    release_fit_reset();
+    first_access_after_fit_reset();
+
+    // the next fit in that partition, whose downdates read every element of C
+    wait_cycles(80);
+    send_queue.push_back(set_item(set_index));
+    wait_drained(300, "lone candidate after a fit reset at C_UPDATE");
+    latency = last_track_cycle - last_accept_cycle - 1;
+    $display("[%0.0f ns] peak: after the reset the candidate takes %0d cycles through partition %0d", $realtime, latency, part);
+    if (latency > LONE_BUDGET)
+      fail($sformatf("after a fit reset a lone candidate with two rejections takes %0d cycles through partition %0d, over the %0d of the latency budget",
+                     latency, part, LONE_BUDGET));
+    wait_cycles(20);
+    check_counters();
+  endtask
+
   task automatic run_rounding_probes(input string name);
     item_t item;
     read_probes(name);
@@ -1443,6 +1492,7 @@ module gafftopsail_tb;
       prepare("peak");
       run_set_once("peak", cand_total * 100 + 2000);
       run_lone_rejections();
+      run_reset_at_c_update(3);
       pass();
     end
   end
