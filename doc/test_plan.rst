@@ -5,7 +5,9 @@ Two self-checking testbenches verify Gafftopsail-TF at its ports.
 ``gafftopsail_tb`` drives the whole block through its candidate, track and APB
 ports, and ``fit_partition_tb`` drives one ``fit_partition`` through the
 partition links, acting as the top. Both are written from the interface
-specification alone and never look inside the design. Every fitted track they
+specification alone and never look inside the design. The block bench's runs
+of ``tb/run.sh`` also bind two checkers to the partitions' ports inside the
+block (*Checkers at the partition ports*). Every fitted track they
 expect comes from the reference model through the case sets in
 ``tests/cases/``, and every track is compared bit for bit.
 
@@ -25,13 +27,19 @@ point ``TOP_FILES`` or ``PARTITION_FILES`` at another file list, such as a
 netlist's. Each log is kept as ``build/tb/top/run.NAME.log`` or
 ``build/tb/partition/run.NAME.log``.
 
+For the block bench the script also compiles the checkers of *Checkers at the
+partition ports*, bound into the block; the partition bench holds its port
+checker itself. A run fails unless all its checkers (five in a block run, one
+in a partition run) print that they started.
+
 To see that each bench can fail, run ``tb/run.sh --selftest``. It copies a
 case set, flips one bit of the first expected track in it, runs the workload
 run and the latency run on the copy, and passes only when both end with
 ``BENCH FAIL`` on a track mismatch.
 
 Every run also runs in the four-state simulator, in which registers and
-memories start unknown: ``make bench-sim`` runs them all and ends with
+memories start unknown, with the same bench files and checkers as
+``tb/run.sh``: ``make bench-sim`` runs them all and ends with
 ``simulator: N passed, N failed``, and ``make bench-sim-selftest`` shows the
 workload run failing on a corrupted expected track. CI runs both.
 
@@ -123,14 +131,24 @@ Block, after traffic             ``CAND_COUNT``, ``TRK_COUNT`` and ``REJ_COUNT``
 Partition, candidate link        Never more than 256 candidate credits returned
 Partition, track link            A track only while the partition holds one of its 4 credits
 Partition, configuration link    ``cfg_done`` only for an outstanding request, within 24 cycles
-                                 of it, with ``cfg_rdata`` equal to the word stored
+                                 of it, with ``cfg_rdata`` equal to the word that the link last
+                                 wrote there
 Partition, pulses                ``stat_busy`` high in the cycle before every ``cand_credit``,
                                  ``trk_valid``, ``cfg_done`` and ``stat_tracks``, no pulse after
                                  the first edge of a reset, no unknown control output
 Partition, after traffic         ``stat_busy`` falls within 50 cycles, every candidate credit is
                                  back, and the ``stat_tracks`` and ``stat_rejects`` counts equal
-                                 the tracks and rejections received
+                                 the tracks and the rejections that they carry
+Block, each partition            The partition rows above but the last, at every edge of the
+(``tb/run.sh`` only)             partition's gated clock, in all four partitions
+Block, partition clocks          Each partition's clock rises at an edge of ``clk_fit`` exactly
+(``tb/run.sh`` only)             when a term of the enable list holds, outside test mode
 ================================ =================================================================
+
+The partition rows are the checks of ``tb/fit_partition_checker.sv``, which
+reads only the ports of ``fit_partition``. The last row's checks run when the
+partition bench calls the checker's ``after_traffic`` task, so the block's
+runs do without them; there the block's counters stand in for them.
 
 The 24-cycle limit on a configuration request covers the 16 cycles that it
 may wait for the constant store, the cycle in which it stalls the engine, and
@@ -142,6 +160,60 @@ end at the ninth edge at the earliest. In test mode the reset bypasses the
 synchronizer, and the seventh edge is the earliest. A commit cut short by a
 fit reset ends with ``apb_pslverr`` at some edge, and the next access can end
 at the seventh edge after it at the earliest.
+
+Checkers at the partition ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/fit_partition_checker.sv`` holds the partition's port checks, the
+partition rows of the table above, and nothing else reads them. It samples at
+each rising edge of the partition's own clock, and reads there what the
+partition itself takes at that edge: its inputs as the sender presents them
+and its outputs of the cycle before. Where the clock runs freely, as in the
+partition bench, this is what the bench's sampling at the falling edge sees; at
+a gated clock it follows the partition edge by edge. The partition bench
+instantiates it on its port signals, so the sign-off command runs it with that
+bench on the partition's RTL and on its netlists. The checker starts with the
+first reset, as it falls or, where the reset starts low, at the first edge,
+and prints a line then. A failure prints ``BENCH FAIL`` with the partition's
+instance, raises ``$error`` and ends the run, as the benches do.
+
+``tb/block_binds.sv`` binds the same checker into every ``fit_partition``
+instance of the block (``bind fit_partition``), and binds
+``tb/partition_gate_checker.sv`` into the block. The gate checker reads the
+block's ``clk_fit`` and candidate port and, of each partition, only its ports:
+the clock pin, ``rst_n``, the three transfers that the top presents, the four
+pulses that the partition sends and ``stat_busy``. From them it forms, for
+each rising edge of ``clk_fit``, the terms of the interface specification's
+section *Partition clock gating* with the cycles that the specification now
+states: the registered copy of ``stat_busy`` (its value in the cycle before),
+a transfer presented, a candidate that the block has taken and the top not yet
+presented, a configuration request presented whose ``cfg_done`` has not been
+received, a transfer either way in one of the four cycles before, and the
+partition's reset low or released at one of the four edges before. It then
+checks that the partition's clock rises at that edge exactly when one of them
+holds: the clock stays still when none holds, runs again for the next
+transfer, and runs in every cycle that a term covers. In test mode the gates
+pass the test clocks and nothing is judged, so the ``test_mode`` run carries
+no gate check. A reset asserted in the low phase of ``clk_fit`` counts for the
+coming edge, since the gate's latch is then open.
+
+Both bound checkers bind in the same way to the RTL and to a netlist of the top
+that instantiates the partition (``TOP_FILES``), and ``tb/run.sh`` fails a
+block run in which fewer than five checkers print that they started. They are
+not part of the sign-off command's block bench, for two reasons that were
+seen, not assumed. Its design check fails a bench that binds into the design:
+with a scratch file ``tb/bind_probe.sv`` (a module that prints its instance,
+and ``bind fit_partition`` of it; not committed) added to the partition's
+bench files, ``signoff run signoff/fit_partition.toml --only design --out
+build/signoff/tb-bindprobe`` gave ``fail bench/inside: 1 places where the bench
+reaches inside the design: tb/bind_probe.sv:5 bind fit_partition``. And its
+mutant check simulates the top as one flattened module (``mutated.v`` holds
+only ``gafftopsail`` and the mutant select), so no ``fit_partition`` instance
+is left to bind to: the same probe file, compiled into the mutant bench of
+``signoff run signoff/gafftopsail.toml --only mutants --out
+build/signoff/tb-base`` with the command of ``mutants/bench0/build.log.cmd``,
+printed nothing in the ``idle`` run. The bound checks therefore catch mutants
+in the project's own runs only.
 
 Block runs
 ----------
@@ -164,7 +236,10 @@ Run                 What it does and checks                                     
 ``peak``            The peak set, two rejections on every candidate. Then one           R12, step 3 and 4,
                     eight-layer candidate with two rejections to each idle partition    latency
                     in turn, which must take at most 91 cycles from its take to the
-                    rise of ``trk_valid``.
+                    rise of ``trk_valid``. Then partition 3's candidate again, cut by
+                    a fit reset 59 cycles after its take (*Mutant 20: a fit reset at
+                    C_UPDATE*), and once more alone after the reset, within the same
+                    91 cycles.
 ``one_partition``   Every sector in partition 0. The set at full rate, then with        R4, credits
                     ``trk_ready`` high on 30% of the cycles, then over 300 candidates
                     behind a link stopped for 600 cycles. Each track exactly once.
@@ -332,6 +407,14 @@ run time, because sign-off repeats them for every netlist and mutant.
 when the total reaches 40 seconds. Constant loading over APB costs about
 1 us of simulated time a word, so each run loads only the set that it uses.
 
+With the checkers, ``tb/run.sh`` reported 3.2 s for all 16 runs on the RTL
+(3.0 s for the block's 11 runs with the bound checkers, 0.2 s for the
+partition's 5), 12.3 s on the routed netlists (10.0 s and 2.3 s) and 11.5 s on
+the synthesized ones, each on six cores of a machine that layout runs shared.
+The sign-off command's own bench check gave 3.6 s for the block's runs, which
+carry no bound checker, and 0.25 s for the partition's (``rtl_simulation_s``
+of ``build/signoff/tb-top-dbc`` and ``build/signoff/tb-part-dbc``).
+
 What the benches do not check
 -----------------------------
 
@@ -341,8 +424,11 @@ What the benches do not check
   model gives tracks for one pair of thresholds per set. The ``apb`` run only
   writes values that cannot change the workload set's tracks, so the point at
   which a new value applies is not observed.
-* Clock gating is judged by behaviour alone: nothing is lost, repeated or
-  delayed past its limit while a partition sleeps. Idle power is measured
+* Clock gating is judged at the partitions' clock pins only in the block
+  bench's runs of ``tb/run.sh`` and ``make bench-sim``, where the gate checker
+  is bound into the block. The sign-off command's runs judge it by behaviour
+  alone: nothing is lost, repeated or delayed past its limit while a partition
+  sleeps. The gate checker judges nothing in test mode. Idle power is measured
   elsewhere.
 * Scan shift (R8) needs the stitched netlist and has its own simulation. The
   ``test_mode`` run holds ``scan_en`` low, so it checks the block on the test
@@ -374,9 +460,13 @@ Mutants that no port shows
 
 Sign-off draws mutants of the RTL and runs the block bench on each. Its rules
 keep the bench at the ports, because the same bench also runs on the
-netlists, and a bench that names a signal inside ``dut`` fails the design
-check. A partition's gated clock and the reset values of internal registers
-are therefore not watched. The mutants below change no port in any cycle,
+netlists, and a bench that names a signal inside ``dut`` or binds into the
+design fails the design check. Its mutant runs also simulate the top
+flattened, so no checker bound to a partition would stand in them. A
+partition's gated clock, its ports and the reset values of internal registers
+are therefore not watched there. The checkers of *Checkers at the partition
+ports* watch a partition's ports and clock in the project's own runs, and
+catch mutants 6 and 15 there (*Survivors 6, 10, 15 and 20 as patches*). The mutants below change no port in any cycle,
 in functional mode or on the test clocks, or change only a value that the
 specification leaves open, so no block test can catch them. Each is named by
 its module and its change, with its number in the top's draw of sign-off
@@ -401,7 +491,10 @@ Mutant                                          Why no port shows it
                                                 before ``cfg_done``. The ``idle`` run's
                                                 ``PART_BUSY`` reads fall while the
                                                 partition holds candidates, when its other
-                                                terms are 1, so they do not catch it.
+                                                terms are 1, so they do not catch it. The
+                                                block's runs of ``tb/run.sh``, with the port
+                                                checker bound into partition 0, catch it in
+                                                every run.
 ``config_regs``: ``cfg_write`` inverted while   A partition takes ``cfg_write`` only in the
 it holds its value (8)                          one cycle in which ``cfg_valid`` is high,
                                                 which directly follows the capture. In that
@@ -447,13 +540,25 @@ it holds its value (8)                          one cycle in which ``cfg_valid``
                                                 next candidate's head P replaces the
                                                 operation in stage 2 before the tail reads
                                                 words 14 and 15, which reload all of C, so
-                                                the spoiled element is never used.
+                                                the spoiled element is never used. The
+                                                ``peak`` run resets partition 3 in that
+                                                cycle and fits the same candidate there
+                                                again; with the mutant applied it passes.
 ``clock_control``: the decremented hold count   Bit 0 of the count that no transfer loads
 stuck odd (bit 0 at 1) (15, partition 0)        is 1, so the count never reaches 0: it is 1
                                                 from the first edge after the reset and 3
                                                 after each transfer. Partition 0's clock is
                                                 never gated. No register that a port or
-                                                ``PART_BUSY`` reads depends on the count.
+                                                ``PART_BUSY`` reads depends on the count. The
+                                                block's runs of ``tb/run.sh``, with the gate
+                                                checker bound into the block, catch it in
+                                                every run but ``test_mode``.
+``clock_control``: the decremented hold count   The only counts after a reset are 0 to 4 (a
+with bit 2 stuck at 0 (104, control draw,       transfer loads 4, and the count then falls to
+partition 3)                                    0), so bit 2 of the count that no transfer
+                                                loads is 0 already and the mutant changes no
+                                                register. It does not shorten the transfer
+                                                term (*Mutant 104*).
 ``clock_gate``: a partition gate's test enable  The partition's clock is never gated.
 stuck at 1
 =============================================== ==============================================
@@ -584,6 +689,136 @@ request is pending, which no ``PART_BUSY`` read can overlap. The check catches a
 reads 0 throughout, which the bench passed before. Mutants 15 and 20 change
 no register that the specification describes, so it needs no new statement
 for them.
+
+The patches in the block's own runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the checkers of *Checkers at the partition ports* bound into the block,
+each patch was applied to a copy of the RTL as
+``scripts/check_mutant_survivors.py`` applies it (``patch -p1`` in a copy of
+``rtl/``, and a copy of ``rtl/files_top.f`` that names the copied files), and
+every block run was simulated on the copy once, with seed 1::
+
+    cp -r rtl COPY/rtl && patch -p1 -d COPY < tests/mutants/NAME.diff
+    sed 's#^rtl/#COPY/rtl/#' rtl/files_top.f > COPY/files_top.f
+    TOP_FILES=COPY/files_top.f tb/run.sh --only top
+
+================================ =============================================================
+Patch                            Block runs of ``tb/run.sh``
+================================ =============================================================
+``store_busy_terms`` (6)         All 11 fail, e.g. ``BENCH FAIL gafftopsail_tb.dut.u_part0:
+                                 pulse without stat_busy in the cycle before (test workload,
+                                 1975.0 ns)``; ``test_mode`` at 3151.0 ns
+``partition_pin_busy`` (10)      All 11 pass: the mutant differs only in a cycle that the
+                                 specification leaves open
+``hold_count_odd`` (15)          10 fail, e.g. ``BENCH FAIL gafftopsail_tb.dut.u_gate_checker:
+                                 partition 0's clock ran at an edge for which no term of the
+                                 enable list held (test idle, 249.5 ns)``; ``test_mode``, where
+                                 the gate check judges nothing, passes
+``hold_count_high_bit`` (104)    All 11 pass; the mutant changes no register (*Mutant 104*)
+``transfer_term_short``          A seeded fault, not a drawn mutant. 10 fail, e.g. ``BENCH FAIL
+                                 gafftopsail_tb.dut.u_gate_checker: partition 0's clock stood
+                                 still at an edge that the transfer term covers (test workload,
+                                 2012.5 ns)``; ``test_mode`` passes
+``c_update_write`` (20)          All 11 pass; the ``peak`` run reaches the mutant (*Mutant 20:
+                                 a fit reset at C_UPDATE*)
+================================ =============================================================
+
+The partition bench's checker, now in ``tb/fit_partition_checker.sv``, was run
+on mutant 6 as well: with the patch applied and ``MUTANT_STORE_BUSY`` set to 1
+in the copy's ``fit_partition.sv``, ``PARTITION_FILES=COPY/files_partition.f
+tb/run.sh --only partition`` fails all five runs with ``BENCH FAIL
+fit_partition_tb: pulse without stat_busy in the cycle before (test latency,
+212.1 ns)``. With no patch, all 16 runs of ``tb/run.sh`` pass on the RTL, on
+the synthesized netlists and on the routed netlists of both levels (the top's
+netlist with the partition's RTL, as the sign-off command simulates it). Their
+file lists named the cell models that ``make build/checks/cells/cells.v``
+writes from the typical Liberty, less its ``sg13g2_mux2_2``, which ``tb/``
+models, and each level's ``synth.v`` or ``final.v``.
+
+Mutant 20: a fit reset at C_UPDATE
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``peak`` run now sends partition 3's eight-layer candidate with two
+rejections to the idle block again and asserts the fit reset 1.5 ns after the
+59th rising edge of ``clk_fit`` counted from the cycle in which the block's
+port takes it (the take's own edge is the first). The count comes
+from the ports and the schedule alone: the take's edge, 2 cycles in the
+distributor and 1 at the partition's pin register bring the engine to its
+cycle 0, the first downdate starts at 36 and issues C_UPDATE's second pass at
+its cycle 17 (the fit engine schedule's sections *One candidate alone* and
+*Rejection*), and an operation reaches the second pipeline stage two edges
+after its issue. D_UPDATE follows one cycle behind, so the reset must fall in
+exactly that cycle. After the release the same candidate is fitted alone in
+partition 3, and its track must match and take at most 91 cycles (it takes
+89).
+
+A probe bound into ``fit_engine`` for the development run (not committed)
+showed that the reset reaches the state: from that cycle on, partition 3's
+stage 2 holds ``C_UPDATE`` pass 1 with no valid element through the reset,
+the four enabled edges after it and the next candidate's first cycles, 183
+samples in all, until that candidate's first operation enters the pipeline.
+With ``c_update_write`` applied, element 10 of C changes at each of those
+partition edges (from ``0000e`` through ``3ffa4`` to ``00035``), and it reads
+``0000e`` again when the next fit's C_UPDATE reaches stage 2, since the tail
+has reloaded C from words 14 and 15 by then. The run passes with the mutant:
+the reason in the table above holds in simulation, and 20 stays a survivor
+that is now reached. Only the probe shows that the cycle was hit; the bench
+itself cannot, and a change of the schedule by one cycle would move the reset
+off it without any run failing.
+
+Mutant 104
+~~~~~~~~~~
+
+The control draw's mutant 104 sits on the same multiplexer as 15, in
+partition 3's hold count (``tests/mutants/hold_count_high_bit.diff``). In the
+sign-off command's mutated netlist (``mutated.v`` of the run
+``build/signoff/tb-base``) the count register loads ``transfer[3] ? 4 : {bit 2
+of the no-transfer value AND NOT the mutant's select, bits 1 and 0}``, and the
+no-transfer value is the count less 1, or the count once it is 0. After a
+reset the count is only ever 4, 3, 2, 1 or 0, so that bit is 0 whether the
+mutant is on or off. The mutant shortens no term and changes no register;
+only a proof could replace it, and the command no longer tries one at this
+size. A one-off probe in a copy of ``clock_control.sv`` that reported any
+count above 4 found none in 225,796 edges out of reset over the 11 block runs.
+The gate checker passes on it, and fails on ``transfer_term_short``, a seeded
+fault that loads 3 instead of 4 and so shortens the transfer term by one
+edge, which 104 does not.
+
+The mutant checks after the partition checkers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the checkers and the ``peak`` run's reset at C_UPDATE in, the top's
+mutant check (``signoff run signoff/gafftopsail.toml --only mutants --out
+build/signoff/tb-top-mutants``, 539 s for the check and 9 minutes in all on
+six cores, while layout runs of another work tree shared the machine) drew
+the same mutants and gave every one the same verdict as the run before them
+(``--out build/signoff/tb-base``, 568 s): 24 of 30 caught (80%, against 85%)
+and 18 of 20 in control logic (90%, against 70%), with the same note that
+survivors were not tried for differences that no output uses. The survivors
+are 6, 8, 10, 12, 15 and 20, and 101 and 104 in the control draw. The
+checkers that catch 6 and 15 in the project's own runs do not stand in the
+command's runs (*Checkers at the partition ports*), 104 changes no register
+(*Mutant 104*), and 20 is reached but changes no port (*Mutant 20: a fit
+reset at C_UPDATE*), so no change to the bench within the command's rules
+moved the count. Control survivor 101 (``fit_engine``: ``element <
+elements(operation)`` stuck at 1 in ``issue_valid`` of partition 1's lane 1)
+was not analysed. The partition's mutant check (``signoff run
+signoff/fit_partition.toml --only mutants --out
+build/signoff/tb-part-mutants``, 354 s) gave 28 of 30 and 17 of 20, with
+survivors 11, 18, 95, 99 and 107, as before the change (``--out
+build/signoff/tb-part-base``, 352 s).
+
+The sign-off command's ``design``, ``bench`` and ``coverage`` checks pass at
+both levels with the changes (``--out build/signoff/tb-top-dbc`` and
+``build/signoff/tb-part-dbc``; lines and branches 99.2% and 97.8% at the top,
+99.1% and 97.3% at the partition), and so do its ``gatesim`` checks on the
+synthesized and routed netlists of ``build/gafftopsail`` and
+``build/fit_partition`` (``--out build/signoff/tb-top-gatesim``, 22 of 22
+items, and ``build/signoff/tb-part-gatesim``, 10 of 10; the port checker
+started in all 40 partition runs). ``make check-mutant-survivors`` passes
+(1,056 of 1,056 comparisons equal, 689 s on six jobs) and its self-test fails
+on mutant 19 as it must.
 
 The partition's mutants
 ~~~~~~~~~~~~~~~~~~~~~~~
