@@ -1,11 +1,4 @@
 // Checks bound into the block for the block bench's runs of tb/run.sh
-//
-// Every fit_partition instance gets the partition's port checks, and the block gets the check
-// of the partitions' clock gates. Both read ports of fit_partition alone (and the gate check
-// the block's fit clock and candidate port), so they bind the same way to the RTL and to a
-// netlist of the top that instantiates the partition. The sign-off command's bench may not
-// bind into the design, so this file stays out of design.json; the partition bench
-// instantiates the port checks on its own signals instead.
 
 `timescale 1ns / 1ps
 

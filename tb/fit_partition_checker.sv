@@ -1,27 +1,4 @@
 // Port checks of one fitting partition, from the interface specification
-//
-// It reads only the ports of fit_partition, so it stands wherever a partition does. The
-// partition bench instantiates it on its own port signals. tb/block_binds.sv binds
-// it into every fit_partition instance for the block bench's runs of tb/run.sh, in RTL and
-// netlists alike. It samples at each rising edge of the partition's clock, so a gated clock
-// is followed edge by edge, and it reads the values that the partition itself takes at that
-// edge: its inputs as the top or the bench presented them, and its outputs of the cycle
-// before the edge.
-//
-// Checks at every edge, once the first reset has acted:
-// - no unknown control output, and stat_rejects known with stat_tracks;
-// - no pulse (cand_credit, trk_valid, cfg_done, stat_tracks) after the first edge of a reset;
-// - stat_busy high in the cycle before every pulse;
-// - never more candidate credits returned than candidates sent;
-// - a track only while the partition holds one of its 4 merger credits;
-// - cfg_done only for an outstanding request, within 24 cycles of it, and cfg_rdata equal to
-//   the word that the link last wrote there.
-// after_traffic() adds the checks of an idle partition: stat_busy falls within 50 cycles,
-// every candidate credit is back, and the stat_tracks and stat_rejects counts equal the
-// tracks and the rejections that the tracks carry.
-//
-// A failure prints BENCH FAIL with the reason, raises $error and ends the run, as the
-// benches do.
 
 `timescale 1ns / 1ps
 

@@ -1,30 +1,4 @@
 // Partition clock gating, judged at the partitions' clock pins
-//
-// tb/block_binds.sv binds it into gafftopsail for the block bench's runs of tb/run.sh. It
-// reads the block's fit clock and candidate port and, of each partition, only the ports of
-// fit_partition: its clock pin, its reset, the three transfers that the top presents
-// (cand_valid, trk_credit, cfg_valid), the four pulses that it sends (cand_credit,
-// trk_valid, cfg_done, stat_tracks) and stat_busy. From them it forms, for every rising edge
-// of clk_fit, the enable terms of the interface specification (section "Partition clock
-// gating"):
-//
-//   busy      the top's registered copy of stat_busy: stat_busy in the cycle before
-//   presented cand_valid, trk_credit or cfg_valid at the partition's pins
-//   held      a candidate for the partition that the block has taken at its port and the
-//             top has not yet presented to the partition
-//   config    a configuration request presented and its cfg_done not yet received
-//   transfer  a transfer either way in one of the four cycles before
-//   reset     the partition's reset low, or released at one of the four edges before
-//
-// and checks that the partition's clock rises at that edge exactly when one of them holds:
-// it stays still when none holds, runs again for the next transfer, and runs in every cycle
-// that a term covers. Terms are sampled at the falling edge of clk_fit, where the bench
-// samples outputs, and the clock pin's rising edges are counted between two falling edges;
-// a reset asserted in the low phase enables the coming edge as well. With test_mode high
-// the gates pass the test clocks, and nothing is judged.
-//
-// A failure prints BENCH FAIL with the reason, raises $error and ends the run, as the
-// benches do.
 
 `timescale 1ns / 1ps
 
