@@ -25,3 +25,18 @@ took 5,281 s, and gave no marker::
 
 Nothing needed a fix. The SRAMs are the kit's black boxes, and the density
 rules were not run, because the layouts carry no metal fill.
+
+Top
+---
+
+``make drc-extra-gafftopsail`` was started on the top's final GDS of the same
+build. The partition's extra rules ran in six pieces; at the top the sign-off
+command ran them as one job of the kit's full deck on one core, which grew to
+22.5 GB of memory and had written no result after 71 minutes. It was stopped
+then, to leave the machine's memory to the run of record of release 1.1,
+whose sign-off of the top needs about 31 GB, so the extra rules have not run
+on the top. The top's die (15.49 mm2) is 5.1 times the partition's
+(3.03 mm2), and the kit's decks take time in proportion to area, so a run is
+estimated at about 7.5 hours on one core (5.1 times the partition's 88
+minutes), and needs over 22 GB beside it. The top's main rules pass in every
+whole sign-off run.
