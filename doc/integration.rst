@@ -198,23 +198,28 @@ and label. The top's twelve supply pins are on TopMetal2, three a rail on the
 north edge and three on the south edge, and every layer that the GDS draws
 is blocked in the abstract over the whole outline.
 
-The top's views differ from the routed top by at most these amounts (ns),
-with the port where the difference is largest. A positive difference means
-that the view gives more slack than the routed top.
+In the run of record of release 1.1 the top's views differ from the routed
+top by at most these amounts (ns), with the port where the difference is
+largest. A positive difference means that the view gives more slack than the
+routed top; only that side is held to the tolerance.
 
 ========================== ============================ ============================
 Arc                        Slow corner (func, shift)    Fast corner (func, shift)
 ========================== ============================ ============================
-Input setup                +0.287, +0.280               +0.156, +0.184
-                           (``apb_paddr[3]``)           (``apb_paddr[7]``, ``scan_en``)
-Input hold                 +0.195, +0.188               +0.085, +0.080
-                           (``cand_data[126]``)         (``cand_data[14]``)
-Clock to output, late      +0.058, +0.050               +0.036, +0.031
-                           (``trk_data[83]``)           (``trk_data[83]``)
-Clock to output, early     +0.063, +0.051               +0.038, +0.029
-                           (``trk_data[95]``)           (``trk_data[66]``, ``trk_data[71]``)
-Input to output            +0.238 (``scan_en``)         +0.170 (``scan_en``)
+Input setup                +0.003, +0.000; pessimistic  +0.002, +0.000; pessimistic
+                           down to -0.233               down to -0.073
+                           (``cand_data[37]``)          (``cand_data[37]``)
+Input hold                 +0.174, +0.177               +0.053, +0.055
+                           (``cand_data[37]``, allowed  (``cand_data[37]``, allowed
+                           0.603)                       0.212)
+Clock to output, late      -0.005, -0.003               -0.002
+Clock to output, early     +0.000                       +0.002
+Input to output            -0.008 (``scan_en``)         -0.005 (``scan_en``)
 ========================== ============================ ============================
+
+The partition's views differ from the routed partition by at most +0.079 ns
+(input hold of ``cfg_wdata[73]``, slow corner, allowed 0.349 ns) and
++0.005 ns at its outputs.
 
 Estimates and limits of the views
 ---------------------------------
@@ -227,8 +232,9 @@ Estimates and limits of the views
   estimates at both.
 * The layout, the views and sign-off time the cells with the Liberty of the
   flow's IHP SG13G2 platform. The kit's ``libs.ref`` release of the same
-  cells gives other pin capacitances, and the routed top timed with it
-  arrives up to 0.29 ns later at the slow corner. Time the block's
+  cells gives other pin capacitances, and release 1.0's hand-off check, which
+  timed the routed top with it, found the views up to 0.29 ns optimistic at
+  the slow corner. Time the block's
   neighbours and the views with one and the same release.
 * A view stands for each input by its pin capacitance alone, so a driver
   outside sees more load than the routed net shows it. The view's input hold

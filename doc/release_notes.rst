@@ -1,6 +1,65 @@
 Gafftopsail-TF release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``74a3722`` and the commits after it, which change
+documents and records only. Its figures come from the run of record, one
+``make signoff`` of ``74a3722`` from a fresh clone beside the locked limits
+(run record *Run of record for release 1.1*). That run took 2 h 25 min on one
+machine of 15 cores, which other work shared; the time is that machine's.
+
+The layouts are those of release 1.0: both levels rebuilt to the same cell
+area, slack, power and IR drop, and the top's record check compared its
+figures with ``runs/signoff.csv`` and passed. ``fit_partition`` is signed
+off (SIGNOFF PASS in the whole run and in the release check). ``gafftopsail``
+is not: its whole run gives SIGNOFF OPEN on the mutant item alone, still 24
+of 30 caught against 26, and its release check fails on that item.
+
+What changed
+~~~~~~~~~~~~
+
+* **Checks at the partitions.** The partition bench's port checks now stand
+  in a checker on the partition's ports, and the block bench's own runs bind
+  it to every partition, with a check of each partition's clock pin against
+  its gate's enable list, which the interface specification now states
+  cycle by cycle. They catch survivors 6 and 15 of the top's draw in
+  ``tb/run.sh`` and ``make bench-sim``. The sign-off command can't run them:
+  its design check fails a bench that binds into the design, and its mutant
+  runs simulate the top flattened. The ``peak`` run now reaches mutant 20
+  with a fit reset, which spoils an element that is reloaded before use.
+  Control survivor 104 changes no register. The test plan gives the runs.
+* **Hand-off views.** The views' optimism of release 1.0 came from the
+  check, which timed the routed top with the kit's ``libs.ref`` Liberty
+  while the views, the layout and sign-off use the flow platform's. The
+  check now reads that Liberty, times both levels at all three corners, and
+  allows each input the optimism that its lumped pin load explains (derived
+  in *Own checks*, before this run). Both levels pass (run record *Hand-off
+  views and the cells' Liberty*).
+* **Extra DRC rules.** They ran once on the partition's GDS: 862 rules, no
+  marker. On the top they were stopped after 71 minutes at 22.5 GB, so they
+  have not run there (run record *The kit's extra DRC rules*).
+* **Figures.** The flat-timing check names its figures as signed worst
+  slack, negative slack (clamped at 0) and total negative slack.
+
+==================================== ============================ ============================
+Figure                               Limit                        Release 1.1
+==================================== ============================ ============================
+Setup slack at 120.24 MHz, slow      >= 0                         partition +0.237 ns, top
+                                                                  +0.133 ns, flat +0.132 ns
+Hold slack, every mode and corner    >= 0                         partition +0.074 ns, top
+                                                                  +0.084 ns, flat +0.072 ns
+Static IR drop (sign-off)            0.8% a level                 partition 0.175%, top 0.570%
+IR drop at 1.25 times peak and shift 1.0% a level, 2.0% both      0.066%, 0.759%; 0.801% both
+Idle power                           15% of the workload's        11.36%
+Test clock stagger at the registers  6 ns                         6.307 ns (slow)
+Hold cells                           10% of cell area a level     partition 0.97%, top 7.65%
+Mutants caught                       85%                          partition 28 of 30; top 24
+                                                                  of 30 (open)
+Own checks                           all pass                     11 passed, 0 failed
+==================================== ============================ ============================
+
 Release 1.0
 -----------
 

@@ -55,6 +55,10 @@ Release 1.0        fit_partition sign-off (GDS) 0.000    0.000    +0.074 0      
                                                 (+0.237)
 Release 1.0        gafftopsail   sign-off (GDS) 0.000    0.000    +0.084 0        0      505,176
                                                 (+0.133)
+Release 1.1        fit_partition sign-off (GDS) 0.000    0.000    +0.074 0        0      1,056,266
+                                                (+0.237)
+Release 1.1        gafftopsail   sign-off (GDS) 0.000    0.000    +0.084 0        0      505,176
+                                                (+0.133)
 ================== ============= ============== ======== ======== ====== ======== ====== ===============
 
 Records:
@@ -84,6 +88,9 @@ Records:
 * *Run of record for release 1.0*: one clean ``make signoff`` of ``ebbae9c``: the
   partition passes, the top is open on its mutant tool item, every own check passes,
   and the release check's verdicts
+* *Run of record for release 1.1*: one clean ``make signoff`` of ``74a3722`` with the
+  bound partition checks, the ``peak`` run's fit reset and the hand-off check on one
+  Liberty: the same layouts and verdicts as release 1.0, and both release checks
 * *The kit's extra DRC rules*: the extra rules run once on each level's final GDS
 * *Hand-off views and the cells' Liberty*: the views' optimism traced to the check, which
   timed the routed top with another release of the cells' Liberty, and a tolerance

@@ -5,8 +5,11 @@ The hand-off check of release 1.0 found the top's timing views more
 optimistic than the routed top, by up to 0.29 ns at the slow corner, and
 allowed that with a tolerance rounded after the run. The runs below looked
 for the cause at the view writer and found it in the check. They were made
-on the layouts of commit ``d9780ea``, rebuilt from a clean build folder, with
-``scripts/check_handoff_timing.py`` run by hand on the hand-off folder.
+on the partition's layout of commit ``d9780ea``, rebuilt from a clean build
+folder, with ``scripts/check_handoff_timing.py`` run by hand on the hand-off
+folder. The top of that build was rebuilt against the trial views below, so
+the top's figures in the table come from the run of record of release 1.1,
+whose ``make check-handoff`` ran the finished check.
 
 Cause
 -----
@@ -51,8 +54,8 @@ of record of release 1.1.
 =============================== ================== ===================== =====================
 Largest optimism (ns)           Kit's Liberty      Flow's Liberty        Allowed at that port
 =============================== ================== ===================== =====================
-Top, input hold, slow           +0.195 (1.0 check) +0.142 (cand_data[67]) 0.466
-Top, input setup, slow          +0.287 (1.0 check) +0.003 (apb_pwrite)    0.025
+Top, input hold, slow           +0.195 (1.0 check) +0.174 (cand_data[37]) 0.603
+Top, input setup, slow          +0.287 (1.0 check) +0.003 (cand_data[16]) 0.025
 Top, clock to output, slow      +0.063 (1.0 check) none                   0.020
 Partition, input hold, slow     not checked        +0.079 (cfg_wdata[73]) 0.349
 Partition, clock to output,     +0.120             +0.005                 0.020
@@ -61,9 +64,10 @@ slow
 
 The first column gives the release 1.0 hand-off check for the top (run
 record *Hand-off check*) and this session's first run for the partition.
-The views are pessimistic by up to 0.613 ns at ``scan_en``'s setup arcs in
-shift at the slow corner (0.358 ns typical, 0.219 ns fast). The check
-reports that and does not fail on it. Its cause was not traced.
+In the run of record the views are pessimistic by up to 0.233 ns at the
+top (``cand_data[37]``'s setup arc in shift, slow corner) and 0.089 ns at the
+partition (``cfg_wdata[73]``), the setup side of the same lumped load. The
+check reports that and does not fail on it.
 
 The partition's views and the typical corner are now checked as well, and
 the self-test makes the setup arc of ``cand_valid`` 1 ns optimistic, which
