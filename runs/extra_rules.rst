@@ -34,7 +34,7 @@ build. The partition's extra rules ran in six pieces; at the top the sign-off
 command ran them as one job of the kit's full deck on one core, which grew to
 22.5 GB of memory and had written no result after 71 minutes. It was stopped
 then, to leave the machine's memory to the run of record of release 1.1,
-whose sign-off of the top needs about 31 GB, so the extra rules have not run
+whose whole runs need much of the machine's 48 GB, so the extra rules have not run
 on the top. The top's die (15.49 mm2) is 5.1 times the partition's
 (3.03 mm2), and the kit's decks take time in proportion to area, so a run is
 estimated at about 7.5 hours on one core (5.1 times the partition's 88
