@@ -561,6 +561,14 @@ partition 3)                                    0), so bit 2 of the count that n
                                                 term (*Mutant 104*).
 ``clock_gate``: a partition gate's test enable  The partition's clock is never gated.
 stuck at 1
+``fit_engine``: ``element < elements(operation)`` Only the one-element operations, CHI2_UPDATE
+stuck at 1 in ``element_used``, in the issue     and W_K, gain elements on multipliers 2 and 3,
+flags of lane 1 (101, control draw, partition 1) whose operands and start value are 0 there.
+                                                CHI2_UPDATE adds only multiplier 0's sum, or
+                                                lane 1's first-side sum of 0, to chi2, and
+                                                W_K is written from multiplier 0 alone. The
+                                                spurious valid flags reach no other write
+                                                (*Control mutant 101*).
 =============================================== ==============================================
 
 A partition whose clock runs more often than needed behaves exactly as a gated
@@ -722,6 +730,7 @@ Patch                            Block runs of ``tb/run.sh``
                                  2012.5 ns)``; ``test_mode`` passes
 ``c_update_write`` (20)          All 11 pass; the ``peak`` run reaches the mutant (*Mutant 20:
                                  a fit reset at C_UPDATE*)
+``element_used_lane1`` (101)     All 11 pass (*Control mutant 101*)
 ================================ =============================================================
 
 The partition bench's checker, now in ``tb/fit_partition_checker.sv``, was run
@@ -767,6 +776,37 @@ that is now reached. Only the probe shows that the cycle was hit; the bench
 itself cannot, and a change of the schedule by one cycle would move the reset
 off it without any run failing.
 
+Control mutant 101
+~~~~~~~~~~~~~~~~~~
+
+The control draw's mutant 101 sits in ``element_used``, the function that
+marks which elements of an operation a multiplier issues, in the copy that
+reaches the issue flags of partition 1's lane 1 (multipliers 2 and 3). With
+its ``element < elements(operation)`` term stuck at 1, every operation but
+THRESHOLD, whose own term it leaves alone, issues an element on multipliers 2
+and 3. Every operation with at least four elements issues them anyway; only
+CHI2_UPDATE and W_K, of one element each, gain two. For those the operand
+multiplexers give elements beyond the count operands of 0, and the start
+value of CHI2_UPDATE is 0, so lane 1's sums are 0. The chi-square total takes
+CHI2_UPDATE from the first side of each lane, which adds that 0, and W_K's
+result is written from multiplier 0 alone; the slow write that the extra
+flags raise on multipliers 2 and 3 reaches only the registers of U, HGD and
+GD, which check the operation. The accumulators that the extra elements load
+are reset by the first term of the lane's next operation.
+
+``tests/mutants/element_used_lane1.diff`` applies the mutant to partition 1's
+engine, on both multipliers of lane 1 and in every pass, since the draw does
+not say which pass's copy it took (the union changes the same two
+operations). ``python3 scripts/check_mutant_survivors.py --jobs 6 --mutant
+tests/mutants/element_used_lane1.diff --out build/checks/mutant101`` found
+every port equal in all 528 comparisons (11 runs, seeds 1 to 16, two-state
+from 0 and from all ones, and four-state; 464 s). Its probes show lane 1's
+issue flags differing in the ``guard``, ``missing`` and ``peak`` runs (2,368,
+4,272 and 4,032 samples over the 16 seeds of each kind), the runs whose
+partition 1 reaches the rejection steps, and partition 1's chi2 and w_k never
+differing. The block's own runs of ``tb/run.sh`` pass on it as well. This is a
+simulation, not a proof; the reason above is read from the RTL.
+
 Mutant 104
 ~~~~~~~~~~
 
@@ -803,7 +843,7 @@ command's runs (*Checkers at the partition ports*), 104 changes no register
 reset at C_UPDATE*), so no change to the bench within the command's rules
 moved the count. Control survivor 101 (``fit_engine``: ``element <
 elements(operation)`` stuck at 1 in ``issue_valid`` of partition 1's lane 1)
-was not analysed. The partition's mutant check (``signoff run
+was not analysed then; *Control mutant 101* now gives its reason. The partition's mutant check (``signoff run
 signoff/fit_partition.toml --only mutants --out
 build/signoff/tb-part-mutants``, 354 s) gave 28 of 30 and 17 of 20, with
 survivors 11, 18, 95, 99 and 107, as before the change (``--out

@@ -34,7 +34,12 @@ module mutant_probes (
   input logic        store_busy0,
   input logic        stat_busy1,
   input logic [2:0]  hold_count0,
-  input logic [17:0] c_value10
+  input logic [17:0] c_value10,
+  // element_used_lane1: the issue flags of partition 1's lane 1, and the results of the
+  // one-element operations that the mutant gives extra elements (chi2 and w_k)
+  input logic [1:0]  lane1_issue_valid,
+  input logic [47:0] chi2_1,
+  input logic [17:0] w_k_1
 );
 
   int    probe_file = 0;
@@ -44,15 +49,15 @@ module mutant_probes (
     if ($value$plusargs("probe_trace=%s", probe_path)) begin
       probe_file = $fopen(probe_path, "w");
       if (probe_file == 0) $fatal(1, "mutant_probes: cannot open %s", probe_path);
-      $fdisplay(probe_file, "# columns cfg_write:1 cfg_write_pin:4 lane_operand_valid:2 lane_product_valid:2 lane_accumulator0:40 lane_accumulator1:40 request_seen:1 store_busy0:1 stat_busy1:1 hold_count0:3 c_value10:18");
+      $fdisplay(probe_file, "# columns cfg_write:1 cfg_write_pin:4 lane_operand_valid:2 lane_product_valid:2 lane_accumulator0:40 lane_accumulator1:40 request_seen:1 store_busy0:1 stat_busy1:1 hold_count0:3 c_value10:18 lane1_issue_valid:2 chi2_1:48 w_k_1:18");
     end
   end
 
   task automatic sample(input string event_name);
     if (probe_file != 0)
-      $fdisplay(probe_file, "%0.3f %s %b %b %b %b %h %h %b %b %b %b %h", $realtime, event_name, cfg_write, cfg_write_pin,
-                lane_operand_valid, lane_product_valid, lane_accumulator0, lane_accumulator1, request_seen,
-                store_busy0, stat_busy1, hold_count0, c_value10);
+      $fdisplay(probe_file, "%0.3f %s %b %b %b %b %h %h %b %b %b %b %h %b %h %h", $realtime, event_name, cfg_write,
+                cfg_write_pin, lane_operand_valid, lane_product_valid, lane_accumulator0, lane_accumulator1,
+                request_seen, store_busy0, stat_busy1, hold_count0, c_value10, lane1_issue_valid, chi2_1, w_k_1);
   endtask
 
   always @(negedge clk_fit) sample("fit");
@@ -92,5 +97,8 @@ bind gafftopsail mutant_probes u_mutant_probes (
   .store_busy0        (u_part0.u_constant_store.busy),
   .stat_busy1         (u_part1.stat_busy),
   .hold_count0        (u_clock_control.recent_count[0]),
-  .c_value10          (u_part3.u_fit_engine.c_value[10])
+  .c_value10          (u_part3.u_fit_engine.c_value[10]),
+  .lane1_issue_valid  (u_part1.u_fit_engine.g_lane[1].issue_valid),
+  .chi2_1             (u_part1.u_fit_engine.chi2),
+  .w_k_1              (u_part1.u_fit_engine.w_k)
 );
