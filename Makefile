@@ -8,7 +8,8 @@ include tools/tools.mk
 include flow/flow.mk
 
 .PHONY: all cases model-test bench ci signoff signoff-partition signoff-ci early-fit_partition early-gafftopsail clean \
-	drc-extra-fit_partition drc-extra-gafftopsail
+	drc-extra-fit_partition drc-extra-gafftopsail drc-deck-fit_partition drc-deck-gafftopsail \
+	antenna-strict-fit_partition antenna-strict-gafftopsail antenna-strict-selftest check-kit-deck-selftest
 
 all: layout
 
@@ -69,6 +70,71 @@ build/signoff-extra/%.toml: signoff/%.toml
 
 drc-extra-fit_partition drc-extra-gafftopsail: drc-extra-%: build/%/final.gds build/signoff-extra/%.toml
 	signoff run build/signoff-extra/$*.toml --only drc --out build/signoff/drc-extra-$*
+
+# The kit's decks run by KLayout outside the sign-off command:
+# - drc-deck-LEVEL: the kit's full rule set, extra rules included, in the deck's deep
+#   (hierarchical) mode on KIT_DECK_THREADS threads, on the GDS that the level's whole
+#   sign-off run checked (build/signoff/LEVEL/drc/checked.gds, in which the top holds each
+#   partition as a black box, as the drc check reads it). The drc check's own extra-rules
+#   run reads the top flat on one core, which is estimated at 7.5 hours.
+# - antenna-strict-LEVEL: the kit's antenna rules, with a diode counted only on the layers
+#   at and above the one that joins it (scripts/write_strict_antenna_deck.sh), on the
+#   flow's whole GDS (build/LEVEL/final.gds), so that the gates inside the partitions that
+#   the top's nets drive are counted.
+# Each passes only when KLayout ends with 0, its log shows the deck's end and no rule has a
+# marker (scripts/check_kit_deck.py).
+KIT_RULE_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KIT_DECK_THREADS ?= 8
+KIT_DECK_GDS = build/signoff/$*/drc/checked.gds
+ANTENNA_GDS = build/$*/final.gds
+ANTENNA_GDS_TOP = build/gafftopsail/final.gds
+
+drc-deck-fit_partition drc-deck-gafftopsail: drc-deck-%: scripts/check_kit_deck.py
+	@test -f $(KIT_DECK_GDS) || { echo "drc-deck-$*: no $(KIT_DECK_GDS): run the level's whole sign-off first"; exit 1; }
+	@rm -rf $(CHECKS)/drc-deck-$* && mkdir -p $(CHECKS)/drc-deck-$*
+	cd $(CHECKS)/drc-deck-$* && { /usr/bin/time -v klayout -b -r $(KIT_RULE_DECKS)/sg13g2_maximal.drc \
+	    -rd input=$(abspath $(KIT_DECK_GDS)) -rd report=$$PWD/maximal.lyrdb -rd topcell=$* -rd top_cell=$* \
+	    -rd run_mode=deep -rd threads=$(KIT_DECK_THREADS) -rd thr=$(KIT_DECK_THREADS) -rd no_recommended=false \
+	    > maximal.log 2> time.log; echo $$? > rc; }
+	$(PYTHON) scripts/check_kit_deck.py --report $(CHECKS)/drc-deck-$*/maximal.lyrdb --log $(CHECKS)/drc-deck-$*/maximal.log \
+	    --rc $(CHECKS)/drc-deck-$*/rc --done 'DRC run for maximum ruleSet completed' --name drc_deck
+
+antenna-strict-fit_partition antenna-strict-gafftopsail: antenna-strict-%: scripts/check_kit_deck.py \
+	    scripts/write_strict_antenna_deck.sh
+	@test -f $(ANTENNA_GDS) || { echo "antenna-strict-$*: no $(ANTENNA_GDS): build the level's layout first"; exit 1; }
+	@rm -rf $(CHECKS)/antenna-strict-$* && mkdir -p $(CHECKS)/antenna-strict-$*
+	scripts/write_strict_antenna_deck.sh $(KIT_RULE_DECKS) $(CHECKS)/antenna-strict-$*/strict.drc
+	cd $(CHECKS)/antenna-strict-$* && { /usr/bin/time -v klayout -b -r $$PWD/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	    -rd topcell=$* -rd report=$$PWD/antenna.lyrdb > antenna.log 2> time.log; echo $$? > rc; }
+	$(PYTHON) scripts/check_kit_deck.py --report $(CHECKS)/antenna-strict-$*/antenna.lyrdb \
+	    --log $(CHECKS)/antenna-strict-$*/antenna.log --rc $(CHECKS)/antenna-strict-$*/rc \
+	    --done 'Strict antenna deck: every rule ran' --name antenna_strict
+
+# The strict antenna run fails the top's GDS with the diodes of its top cell taken out
+# (about an hour on one core, like the run itself)
+antenna-strict-selftest: scripts/check_kit_deck.py scripts/write_strict_antenna_deck.sh scripts/strip_diodes.py
+	@test -f $(ANTENNA_GDS_TOP) || { echo "antenna-strict-selftest: no $(ANTENNA_GDS_TOP): build the top's layout first"; exit 1; }
+	@rm -rf $(SELFTEST)/antenna-strict && mkdir -p $(SELFTEST)/antenna-strict
+	$(PYTHON_EXE) scripts/strip_diodes.py $(ANTENNA_GDS_TOP) $(SELFTEST)/antenna-strict/no_diodes.gds
+	scripts/write_strict_antenna_deck.sh $(KIT_RULE_DECKS) $(SELFTEST)/antenna-strict/strict.drc
+	cd $(SELFTEST)/antenna-strict && { klayout -b -r $$PWD/strict.drc -rd input=$$PWD/no_diodes.gds -rd topcell=gafftopsail \
+	    -rd report=$$PWD/antenna.lyrdb > antenna.log 2>&1; echo $$? > rc; }
+	$(call must_fail,antenna_strict_no_diodes,markers under,$(PYTHON) scripts/check_kit_deck.py \
+	    --report $(SELFTEST)/antenna-strict/antenna.lyrdb --log $(SELFTEST)/antenna-strict/antenna.log \
+	    --rc $(SELFTEST)/antenna-strict/rc --done 'Strict antenna deck: every rule ran' --name antenna_strict)
+
+# The judge of both fails a marker, a run that stopped and an unreadable database
+check-kit-deck-selftest: scripts/check_kit_deck.py tests/kit_deck/one_marker.lyrdb tests/kit_deck/no_marker.lyrdb
+	$(call must_fail,kit_deck_marker,1 markers under 1 rules,$(PYTHON) scripts/check_kit_deck.py \
+	    --report tests/kit_deck/one_marker.lyrdb --log tests/kit_deck/done.log --rc tests/kit_deck/rc_0 --done 'run completed in')
+	$(call must_fail,kit_deck_unfinished,the deck did not finish,$(PYTHON) scripts/check_kit_deck.py \
+	    --report tests/kit_deck/no_marker.lyrdb --log tests/kit_deck/unfinished.log --rc tests/kit_deck/rc_0 --done 'run completed in')
+	$(call must_fail,kit_deck_exit,exit code 143,$(PYTHON) scripts/check_kit_deck.py \
+	    --report tests/kit_deck/no_marker.lyrdb --log tests/kit_deck/done.log --rc tests/kit_deck/rc_143 --done 'run completed in')
+	$(call must_fail,kit_deck_no_database,marker database not read,$(PYTHON) scripts/check_kit_deck.py \
+	    --report tests/kit_deck/done.log --log tests/kit_deck/done.log --rc tests/kit_deck/rc_0 --done 'run completed in')
+	@$(PYTHON) scripts/check_kit_deck.py --report tests/kit_deck/no_marker.lyrdb --log tests/kit_deck/done.log \
+	    --rc tests/kit_deck/rc_0 --done 'run completed in' | tail -n 1
 
 # Every check that CI runs, with a summary line
 ci:

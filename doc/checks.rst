@@ -459,3 +459,36 @@ Timing views   Top func view at the slow corner with the setup arc of
                ``cand_valid`` 1 ns smaller
 Constraints    The top's own constraints in place of the resolved func file
 ============== ===================================================================
+
+Kit decks outside the sign-off command
+--------------------------------------
+
+Two runs of the kit's own DRC decks stand beside sign-off's drc and antenna
+checks. They are not part of ``make own-checks``, since each takes from half
+an hour to hours on one core. KLayout runs the deck; the project's part is
+the command line and ``scripts/check_kit_deck.py``, which passes a run only
+when KLayout ended with 0, the log holds the deck's closing line, the marker
+database parses and names at least one rule, and no rule has a marker.
+
+``make drc-deck-LEVEL`` runs the kit's full rule set (``sg13g2_maximal.drc``,
+extra rules included) in the deck's deep, hierarchical mode on
+``KIT_DECK_THREADS`` threads, on the GDS that the level's whole sign-off run
+checked (``build/signoff/LEVEL/drc/checked.gds``), in which the top holds
+each partition as a black box, as the drc check reads it. The drc check's
+own extra-rules run reads the GDS flat on one core.
+
+``make antenna-strict-LEVEL`` runs the kit's antenna deck made stricter at
+run time by ``scripts/write_strict_antenna_deck.sh``: a protection diode
+counts only on the layers at and above the one that joins it to the gate, as
+the charge reaches the gate while the lower layers are etched, where the
+kit's deck lets a diode anywhere on the net cover all of it. The script
+stops if any of its four edits finds no line to change. It reads the flow's
+whole GDS (``build/LEVEL/final.gds``), so that at the top the gates inside
+the partitions that the top's nets drive are counted; a partition's abstract
+carries no antenna values, so the router's own antenna check cannot see
+them.
+
+``make check-kit-deck-selftest`` shows that the judge fails a database with
+one marker, a log without the closing line (a run that stopped), an exit
+code of 143 and a file that is no marker database. Its inputs are written
+by hand in ``tests/kit_deck/``.

@@ -39,6 +39,7 @@ step "early sign-off, partition" make -s early-fit_partition
 step "early sign-off, top" make -s early-gafftopsail
 step "floorplan check, partition" make -s check-floorplan-fit_partition
 step "floorplan check fails a turned and a stacked SRAM" make -s check-floorplan-selftest
+step "kit deck judge fails a marker, a stopped run and a bad database" make -s check-kit-deck-selftest
 
 if [ ${#failures[@]} -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"
