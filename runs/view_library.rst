@@ -73,3 +73,23 @@ The partition's views and the typical corner are now checked as well, and
 the self-test makes the setup arc of ``cand_valid`` 1 ns optimistic, which
 the check fails (``input setup of cand_valid is optimistic by +0.957 ns,
 tolerance 0.304 ns``).
+
+One corner a session
+--------------------
+
+With several corners loaded in one timing session, the view writer can give
+the fast view the slow corner's clock-to-output arcs, which hides hold misses
+at the top. ``flow/views.tcl`` and ``flow/handoff.tcl`` load one corner each
+time they run and write that corner's view alone. In the run of record of
+release 1.1 the partition's views that the top reads
+(``build/fit_partition/views``) give ``trk_valid`` these clock-to-output
+delays at the table's smallest load, read from the files::
+
+    slow     3.044 ns
+    typical  1.870 ns
+    fast     1.230 ns
+
+The func views of the hand-off folder are the same files apart from the
+library's name. The hand-off check times each corner's view against the
+routed partition at that corner and fails an optimistic hold arc, so a fast
+view with slow delays would fail it.
