@@ -9,7 +9,8 @@ include flow/flow.mk
 
 .PHONY: all cases model-test bench ci signoff signoff-partition signoff-ci early-fit_partition early-gafftopsail clean \
 	drc-extra-fit_partition drc-extra-gafftopsail drc-deck-fit_partition drc-deck-gafftopsail \
-	antenna-strict-fit_partition antenna-strict-gafftopsail antenna-strict-selftest check-kit-deck-selftest
+	antenna-strict-fit_partition antenna-strict-gafftopsail antenna-strict-selftest check-kit-deck-selftest \
+	check-area-markers check-area-markers-selftest
 
 all: layout
 
@@ -86,18 +87,19 @@ drc-extra-fit_partition drc-extra-gafftopsail: drc-extra-%: build/%/final.gds bu
 KIT_RULE_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 KIT_DECK_THREADS ?= 8
 KIT_DECK_GDS = build/signoff/$*/drc/checked.gds
+KIT_DECK_OUT = $(CHECKS)/drc-deck-$*
 ANTENNA_GDS = build/$*/final.gds
 ANTENNA_GDS_TOP = build/gafftopsail/final.gds
 
 drc-deck-fit_partition drc-deck-gafftopsail: drc-deck-%: scripts/check_kit_deck.py
 	@test -f $(KIT_DECK_GDS) || { echo "drc-deck-$*: no $(KIT_DECK_GDS): run the level's whole sign-off first"; exit 1; }
-	@rm -rf $(CHECKS)/drc-deck-$* && mkdir -p $(CHECKS)/drc-deck-$*
-	cd $(CHECKS)/drc-deck-$* && { /usr/bin/time -v klayout -b -r $(KIT_RULE_DECKS)/sg13g2_maximal.drc \
+	@rm -rf $(KIT_DECK_OUT) && mkdir -p $(KIT_DECK_OUT)
+	cd $(KIT_DECK_OUT) && { /usr/bin/time -v klayout -b -r $(KIT_RULE_DECKS)/sg13g2_maximal.drc \
 	    -rd input=$(abspath $(KIT_DECK_GDS)) -rd report=$$PWD/maximal.lyrdb -rd topcell=$* -rd top_cell=$* \
 	    -rd run_mode=deep -rd threads=$(KIT_DECK_THREADS) -rd thr=$(KIT_DECK_THREADS) -rd no_recommended=false \
 	    > maximal.log 2> time.log; echo $$? > rc; }
-	$(PYTHON) scripts/check_kit_deck.py --report $(CHECKS)/drc-deck-$*/maximal.lyrdb --log $(CHECKS)/drc-deck-$*/maximal.log \
-	    --rc $(CHECKS)/drc-deck-$*/rc --done 'DRC run for maximum ruleSet completed' --name drc_deck
+	$(PYTHON) scripts/check_kit_deck.py --report $(KIT_DECK_OUT)/maximal.lyrdb --log $(KIT_DECK_OUT)/maximal.log \
+	    --rc $(KIT_DECK_OUT)/rc --done 'DRC run for maximum ruleSet completed' --name drc_deck
 
 antenna-strict-fit_partition antenna-strict-gafftopsail: antenna-strict-%: scripts/check_kit_deck.py \
 	    scripts/write_strict_antenna_deck.sh
@@ -109,6 +111,21 @@ antenna-strict-fit_partition antenna-strict-gafftopsail: antenna-strict-%: scrip
 	$(PYTHON) scripts/check_kit_deck.py --report $(CHECKS)/antenna-strict-$*/antenna.lyrdb \
 	    --log $(CHECKS)/antenna-strict-$*/antenna.log --rc $(CHECKS)/antenna-strict-$*/rc \
 	    --done 'Strict antenna deck: every rule ran' --name antenna_strict
+
+# The top's minimum-area markers of drc-deck-gafftopsail, measured in the whole GDS: the
+# GDS that sign-off checks holds each partition as a black box, so a top wire that ends on a
+# partition's pin stands there as a stub. The self-test measures the same markers in that
+# black-boxed GDS, where they must fall below the minimum.
+AREA_MARKERS_REPORT = $(CHECKS)/drc-deck-gafftopsail/maximal.lyrdb
+AREA_MARKERS_GDS = build/gafftopsail/final.gds
+AREA_MARKERS_BLACK_BOX = build/signoff/gafftopsail/drc/checked.gds
+
+check-area-markers: scripts/check_area_markers.py
+	$(PYTHON_EXE) scripts/check_area_markers.py --report $(AREA_MARKERS_REPORT) --gds $(AREA_MARKERS_GDS) --top gafftopsail
+
+check-area-markers-selftest: scripts/check_area_markers.py
+	$(call must_fail,area_markers_black_box,below 0.144,$(PYTHON_EXE) scripts/check_area_markers.py \
+	    --report $(AREA_MARKERS_REPORT) --gds $(AREA_MARKERS_BLACK_BOX) --top gafftopsail)
 
 # The strict antenna run fails the top's GDS with the diodes of its top cell taken out
 # (about an hour on one core, like the run itself)

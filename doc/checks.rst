@@ -488,6 +488,21 @@ the partitions that the top's nets drive are counted; a partition's abstract
 carries no antenna values, so the router's own antenna check cannot see
 them.
 
+Where the top's GDS holds each partition as a black box, a top wire that ends
+on a partition's pin can stand there as a short stub, which the deck's
+minimum-area rules mark. ``make check-area-markers``
+(``scripts/check_area_markers.py``) measures the polygon under each marker
+of ``make drc-deck-gafftopsail`` in the top's whole GDS, merging that layer's
+shapes of every level of the hierarchy near the marker, and fails one below
+the rule's minimum, a marker of any other rule, or a marker with no shape
+under it. Its self-test measures the same markers in the black-boxed GDS,
+where they must fail. The area is a lower bound: shapes beyond the window
+could only add to it.
+
+``make antenna-strict-selftest`` takes the diodes out of the top cell of the
+top's GDS and runs the strict antenna deck on it, which must then report
+markers.
+
 ``make check-kit-deck-selftest`` shows that the judge fails a database with
 one marker, a log without the closing line (a run that stopped), an exit
 code of 143 and a file that is no marker database. Its inputs are written

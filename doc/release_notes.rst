@@ -4,8 +4,10 @@ Gafftopsail-TF release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit ``74a3722`` and the commits after it, which change
-documents and records only. Its figures come from the run of record, one
+Release 1.1 is commit ``74a3722`` and the commits after it, which change no
+RTL, constraint, layout script or limit: they add documents, records, the
+text of the pending row, and runs of the kit's decks outside the sign-off
+command (*Later additions*). Its figures come from the run of record, one
 ``make signoff`` of ``74a3722`` from a fresh clone beside the locked limits
 (run record *Run of record for release 1.1*). That run took 2 h 25 min on one
 machine of 15 cores, which other work shared; the time is that machine's.
@@ -42,6 +44,26 @@ What changed
   have not run there (run record *The kit's extra DRC rules*).
 * **Figures.** The flat-timing check names its figures as signed worst
   slack, negative slack (clamped at 0) and total negative slack.
+
+Later additions
+~~~~~~~~~~~~~~~
+
+These were made on the layouts of the run of record, after it:
+
+* **The kit's full deck on the top.** Run in its deep mode outside the
+  sign-off command on the top's GDS as sign-off checks it (``make
+  drc-deck-gafftopsail``): 272 rules in 1 h 36 min, with 8 minimum-area
+  markers, all at partition pins that the black box leaves short. In the
+  whole GDS the marked polygons meet the minimum (``make
+  check-area-markers``); the deck has not run with the partitions in place.
+* **Strict antenna rules.** The kit's antenna deck, counting a diode only
+  from the layer that joins it, passes both levels' whole GDS, and fails the
+  top without its diodes (``make antenna-strict-LEVEL``).
+* **Mutants.** Control survivor 101 now has its reason in the test plan, from
+  the RTL and a simulation of its patch. The top's mutant check, run again
+  alone, gives the same note and the same survivors.
+* **Views.** The run record *Hand-off views and the cells' Liberty* shows
+  each corner's view with its own corner's delays.
 
 ==================================== ============================ ============================
 Figure                               Limit                        Release 1.1

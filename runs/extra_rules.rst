@@ -40,3 +40,64 @@ on the top. The top's die (15.49 mm2) is 5.1 times the partition's
 estimated at about 7.5 hours on one core (5.1 times the partition's 88
 minutes), and needs over 22 GB beside it. The top's main rules pass in every
 whole sign-off run.
+
+Top: the full rule set in deep mode
+-----------------------------------
+
+The kit's full deck (``sg13g2_maximal.drc``, which holds the extra rules) was
+then run outside the sign-off command, by ``make drc-deck-gafftopsail`` (*Own
+checks*, *Kit decks outside the sign-off command*): KLayout in the deck's
+deep, hierarchical mode with 8 threads allowed, on the GDS that the sign-off
+command checked in the run of record of release 1.1
+(``build/signoff/gafftopsail/drc/checked.gds`` of that run, given by
+``KIT_DECK_GDS``), where each partition stands as a black box. It ran 1 h 36
+min, mostly on one core, and peaked at 6.1 GB. The deck ended normally and
+named 272 rules; 270 had no marker, and two had eight::
+
+    check_kit_deck: ... KLayout DRC run for maximum ruleSet completed in 5733.59 seconds
+    check_kit_deck: rule M3.d: 7 markers
+    check_kit_deck: rule M4.d: 1 markers
+    FIGURE drc_deck_rules 272
+    FIGURE drc_deck_markers 8
+
+M3.d and M4.d are the minimum areas of Metal3 and Metal4 (0.144 um2). All
+eight markers lie on the partitions' edges: the seven on Metal3 at x = 2041.8
+to 2042.5 um, inside the right edge of the two left partitions (2044.32 um),
+and the one on Metal4 at x = 2776.2 um, inside the left edge of the upper
+right partition (2775.36 um). Each is the end of a top wire on a partition's
+pin, which the black box leaves short. ``make check-area-markers`` measures
+each marked polygon in the top's whole GDS (``build/gafftopsail/final.gds``,
+with the partitions inside), where wire and pin are one shape::
+
+    check_area_markers: M3.d at (2041.775, 1860.340): polygon of 4.1770 um2 in the whole GDS, minimum 0.144 (ok)
+    ...
+    check_area_markers: M3.d at (2041.965, 1155.900): polygon of 0.1449 um2 in the whole GDS, minimum 0.144 (ok)
+    check_area_markers: M4.d at (2776.215, 1991.755): polygon of 0.1449 um2 in the whole GDS, minimum 0.144 (ok)
+    PASS: all 8 markers lie on polygons at or above the minimum
+
+The smallest two polygons, 0.1449 um2, meet the minimum by 0.0009 um2. Its
+self-test measures the same markers in the black-boxed GDS, where they come
+to 0.058 to 0.104 um2 and fail. The measurement is the project's script and
+not the deck: the deck itself has not judged the partitions' edges with the
+partitions in place.
+
+Strict antenna rules
+--------------------
+
+OpenROAD's abstract of a hardened partition carries no antenna values, so a
+top net that ends on a partition's gates can break the antenna rule in the
+GDS while the router's antenna check passes; the top's flow therefore puts a
+diode beside every partition input and beside every gate that a partition
+drives. The kit's antenna deck lets a diode anywhere on a net cover all of
+it. ``make antenna-strict-LEVEL`` runs a stricter copy, made at run time, that
+counts a diode only from the layer that joins it, on each level's whole GDS
+from the run of record of release 1.1 (given by ``ANTENNA_GDS``)::
+
+    Level       Rules  Markers  Time      Peak memory
+    partition   31     0        32 min    4.1 GB
+    top         31     0        65 min    5.5 GB
+
+``make antenna-strict-selftest`` takes the top's 3,589 diodes out of its top
+cell (``scripts/strip_diodes.py``) and runs the same deck, which then fails
+with 1,282 markers (Ant.b on Metal3 2, Metal4 170, Metal5, TopMetal1 and
+TopMetal2 370 each), so the deck sees the nets that the diodes guard.
