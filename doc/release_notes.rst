@@ -56,6 +56,8 @@ These were made on the layouts of the run of record, after it:
   markers, all at partition pins that the black box leaves short. In the
   whole GDS the marked polygons meet the minimum (``make
   check-area-markers``); the deck has not run with the partitions in place.
+  On the partition's GDS the same deep run agrees with the command's flat
+  one: 272 rules, no marker.
 * **Strict antenna rules.** The kit's antenna deck, counting a diode only
   from the layer that joins it, passes both levels' whole GDS, and fails the
   top without its diodes (``make antenna-strict-LEVEL``).

@@ -81,6 +81,16 @@ to 0.058 to 0.104 um2 and fail. The measurement is the project's script and
 not the deck: the deck itself has not judged the partitions' edges with the
 partitions in place.
 
+The same deck in deep mode on the partition's GDS as sign-off checked it in
+the same run of record (``make drc-deck-fit_partition``, SRAMs as the kit's
+black boxes) agreed with the sign-off command's flat extra-rules run: 272
+rules, no marker, 2 h 08 min, 6.2 GB. A run of the deck on the top's whole
+GDS, with the partitions and SRAMs in place (``KIT_DECK_GDS`` set to
+``build/gafftopsail/final.gds``), was started beside it; it had run 1 h 53 min
+without a result when these records were written, so it has no result here.
+Going by the two runs above, it needs about the partition's time and the
+top's together, near 3 h 45 min.
+
 Strict antenna rules
 --------------------
 
