@@ -55,7 +55,9 @@ These were made on the layouts of the run of record, after it:
   drc-deck-gafftopsail``): 272 rules in 1 h 36 min, with 8 minimum-area
   markers, all at partition pins that the black box leaves short. In the
   whole GDS the marked polygons meet the minimum (``make
-  check-area-markers``); the deck has not run with the partitions in place.
+  check-area-markers``); the deck has not yet ended a run with the
+  partitions in place (a second start had no result after 4 h 26 min). The
+  kit's GDS of the two SRAMs pass the same deck with no marker.
   On the partition's GDS the same deep run agrees with the command's flat
   one: 272 rules, no marker.
 * **Strict antenna rules.** The kit's antenna deck, counting a diode only

@@ -89,7 +89,27 @@ GDS, with the partitions and SRAMs in place (``KIT_DECK_GDS`` set to
 ``build/gafftopsail/final.gds``), was started beside it; it had run 1 h 53 min
 without a result when these records were written, so it has no result here.
 Going by the two runs above, it needs about the partition's time and the
-top's together, near 3 h 45 min.
+top's together, near 3 h 45 min. That run ended with the machine's session
+before it finished, after more than 2 h 34 min at 9.2 GB, and left no log. It
+was started again on the same GDS in a later session, with 8 threads allowed;
+at 4 h 26 min it had run past that estimate at a steady 9.9 GB on one core,
+with no result yet, so this record still has none. Its log file was still
+empty then, so the rule that it was on is not known.
+
+The kit's SRAMs
+---------------
+
+Sign-off treats the two SRAMs that the design uses as the kit's black boxes,
+and the deep runs above did the same. Their own GDS files from the kit were
+each run once through the same deck in deep mode, by hand (``klayout -b -r
+sg13g2_maximal.drc -rd input=... -rd topcell=NAME -rd run_mode=deep -rd
+threads=3``), with this result in the deck's log::
+
+    RM_IHPSG13_1P_256x64_c2_bm_bist   Number of DRC errors for maximum rule set: 0   252 s
+    RM_IHPSG13_1P_512x64_c2_bm_bist   Number of DRC errors for maximum rule set: 0   397 s
+
+Both runs exited 0, and each marker database names 272 rules and holds no
+marker. These two runs are not a make target.
 
 Strict antenna rules
 --------------------
