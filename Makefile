@@ -83,7 +83,8 @@ drc-extra-fit_partition drc-extra-gafftopsail: drc-extra-%: build/%/final.gds bu
 #   flow's whole GDS (build/LEVEL/final.gds), so that the gates inside the partitions that
 #   the top's nets drive are counted.
 # Each passes only when KLayout ends with 0, its log shows the deck's end and no rule has a
-# marker (scripts/check_kit_deck.py).
+# marker (scripts/check_kit_deck.py). The deck's run also writes progress.log, its printed
+# lines with the time at which each appeared (scripts/klayout_unbuffered.rb).
 KIT_RULE_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 KIT_DECK_THREADS ?= 8
 KIT_DECK_GDS = build/signoff/$*/drc/checked.gds
@@ -94,10 +95,13 @@ ANTENNA_GDS_TOP = build/gafftopsail/final.gds
 drc-deck-fit_partition drc-deck-gafftopsail: drc-deck-%: scripts/check_kit_deck.py
 	@test -f $(KIT_DECK_GDS) || { echo "drc-deck-$*: no $(KIT_DECK_GDS): run the level's whole sign-off first"; exit 1; }
 	@rm -rf $(KIT_DECK_OUT) && mkdir -p $(KIT_DECK_OUT)
-	cd $(KIT_DECK_OUT) && { /usr/bin/time -v klayout -b -r $(KIT_RULE_DECKS)/sg13g2_maximal.drc \
+	cd $(KIT_DECK_OUT) && { /usr/bin/time -v klayout -b -rm $(abspath scripts/klayout_unbuffered.rb) \
+	    -r $(KIT_RULE_DECKS)/sg13g2_maximal.drc \
 	    -rd input=$(abspath $(KIT_DECK_GDS)) -rd report=$$PWD/maximal.lyrdb -rd topcell=$* -rd top_cell=$* \
 	    -rd run_mode=deep -rd threads=$(KIT_DECK_THREADS) -rd thr=$(KIT_DECK_THREADS) -rd no_recommended=false \
-	    > maximal.log 2> time.log; echo $$? > rc; }
+	    -rd log=$$PWD/deck.log 2> time.log | tee maximal.log \
+	    | perl -MPOSIX -ne 'BEGIN { $$| = 1 } print strftime("%H:%M:%S ", localtime), $$_' > progress.log; \
+	    echo $${PIPESTATUS[0]} > rc; }
 	$(PYTHON) scripts/check_kit_deck.py --report $(KIT_DECK_OUT)/maximal.lyrdb --log $(KIT_DECK_OUT)/maximal.log \
 	    --rc $(KIT_DECK_OUT)/rc --done 'DRC run for maximum ruleSet completed' --name drc_deck
 
