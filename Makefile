@@ -10,7 +10,7 @@ include flow/flow.mk
 .PHONY: all cases model-test bench ci signoff signoff-partition signoff-ci early-fit_partition early-gafftopsail clean \
 	drc-extra-fit_partition drc-extra-gafftopsail drc-deck-fit_partition drc-deck-gafftopsail \
 	antenna-strict-fit_partition antenna-strict-gafftopsail antenna-strict-selftest check-kit-deck-selftest \
-	check-area-markers check-area-markers-selftest
+	check-area-markers check-area-markers-selftest drc-deck-edges check-edge-gds-selftest
 
 all: layout
 
@@ -156,6 +156,48 @@ check-kit-deck-selftest: scripts/check_kit_deck.py tests/kit_deck/one_marker.lyr
 	    --report tests/kit_deck/done.log --log tests/kit_deck/done.log --rc tests/kit_deck/rc_0 --done 'run completed in')
 	@$(PYTHON) scripts/check_kit_deck.py --report tests/kit_deck/no_marker.lyrdb --log tests/kit_deck/done.log \
 	    --rc tests/kit_deck/rc_0 --done 'run completed in' | tail -n 1
+
+# The kit's full deck on the top with each partition cut down to its edges
+# (scripts/write_edge_gds.py). The deck's deep run on the top's whole GDS did not end within a
+# session; the partition's own GDS and the top with the partitions as black boxes have each
+# had a full run. This GDS keeps, uncut, every instance and shape of a partition that touches
+# a band of EDGE_BAND_UM inside its outline, and all of the partition's shapes on the layers
+# that the top's own wires and straps cross over it (EDGE_FULL_LAYERS: Metal5, TopVia1 and
+# TopMetal1; the top adds TopVia2 and TopMetal2 there). The band is twice the deck's longest
+# reach on the layers that the design draws (LU.a, 20 um). The written GDS is compared with
+# the whole GDS in every band and over each partition on those layers before the deck runs.
+EDGE_BAND_UM ?= 40
+EDGE_FULL_LAYERS ?= 67,125,126
+EDGE_DIR = $(CHECKS)/drc-deck-edges
+EDGE_WRITE = $(PYTHON_EXE) scripts/write_edge_gds.py --top gafftopsail --partition fit_partition \
+	--band $(EDGE_BAND_UM) --full-layers $(EDGE_FULL_LAYERS)
+
+drc-deck-edges: scripts/write_edge_gds.py scripts/check_kit_deck.py scripts/klayout_unbuffered.rb
+	@test -f $(ANTENNA_GDS_TOP) || { echo "drc-deck-edges: no $(ANTENNA_GDS_TOP): build the top's layout first"; exit 1; }
+	@rm -rf $(EDGE_DIR) && mkdir -p $(EDGE_DIR)
+	$(EDGE_WRITE) --gds $(ANTENNA_GDS_TOP) --out $(EDGE_DIR)/gafftopsail_edges.gds
+	$(EDGE_WRITE) --gds $(ANTENNA_GDS_TOP) --verify $(EDGE_DIR)/gafftopsail_edges.gds > $(EDGE_DIR)/verify.log 2>&1 \
+	    || { cat $(EDGE_DIR)/verify.log; exit 1; }
+	@tail -n 1 $(EDGE_DIR)/verify.log
+	$(MAKE) -s drc-deck-gafftopsail KIT_DECK_GDS=$(EDGE_DIR)/gafftopsail_edges.gds KIT_DECK_OUT=$(EDGE_DIR)/deck
+
+# The edge GDS's comparison on a small case that tests/edge_gds/make_case.py writes: a band
+# written too narrow, and an inside that was left out, must each fail it.
+check-edge-gds-selftest: scripts/write_edge_gds.py tests/edge_gds/make_case.py
+	@rm -rf $(SELFTEST)/edge-gds && mkdir -p $(SELFTEST)/edge-gds
+	@$(PYTHON) tests/edge_gds/make_case.py $(SELFTEST)/edge-gds/whole.gds
+	@$(PYTHON) scripts/write_edge_gds.py --gds $(SELFTEST)/edge-gds/whole.gds --top top --partition part \
+	    --full-layers 126 --band 5 --out $(SELFTEST)/edge-gds/band5.gds
+	@$(PYTHON) scripts/write_edge_gds.py --gds $(SELFTEST)/edge-gds/whole.gds --top top --partition part \
+	    --full-layers 126 --band 2 --out $(SELFTEST)/edge-gds/band2.gds
+	$(call must_fail,edge_gds_narrow_band,8/0: 1.000 um2 differ in,$(PYTHON) scripts/write_edge_gds.py \
+	    --gds $(SELFTEST)/edge-gds/whole.gds --top top --partition part --full-layers 126 --band 5 \
+	    --verify $(SELFTEST)/edge-gds/band2.gds)
+	$(call must_fail,edge_gds_inside_left_out,8/0: 5.000 um2 differ in,$(PYTHON) scripts/write_edge_gds.py \
+	    --gds $(SELFTEST)/edge-gds/whole.gds --top top --partition part --full-layers 126 --band 60 \
+	    --verify $(SELFTEST)/edge-gds/band5.gds)
+	@$(PYTHON) scripts/write_edge_gds.py --gds $(SELFTEST)/edge-gds/whole.gds --top top --partition part \
+	    --full-layers 126 --band 5 --verify $(SELFTEST)/edge-gds/band5.gds | tail -n 1
 
 # Every check that CI runs, with a summary line
 ci:

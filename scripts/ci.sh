@@ -40,6 +40,7 @@ step "early sign-off, top" make -s early-gafftopsail
 step "floorplan check, partition" make -s check-floorplan-fit_partition
 step "floorplan check fails a turned and a stacked SRAM" make -s check-floorplan-selftest
 step "kit deck judge fails a marker, a stopped run and a bad database" make -s check-kit-deck-selftest
+step "edge GDS comparison fails a narrow band and a left-out inside" make -s check-edge-gds-selftest
 
 if [ ${#failures[@]} -gt 0 ]; then
   printf 'failed: %s\n' "${failures[@]}"
