@@ -10,7 +10,8 @@ include flow/flow.mk
 .PHONY: all cases model-test bench ci signoff signoff-partition signoff-ci early-fit_partition early-gafftopsail clean \
 	drc-extra-fit_partition drc-extra-gafftopsail drc-deck-fit_partition drc-deck-gafftopsail \
 	antenna-strict-fit_partition antenna-strict-gafftopsail antenna-strict-selftest check-kit-deck-selftest \
-	check-area-markers check-area-markers-selftest drc-deck-edges check-edge-gds-selftest
+	check-area-markers check-area-markers-selftest drc-deck-edges check-edge-gds-selftest \
+	check-edge-markers check-edge-markers-selftest
 
 all: layout
 
@@ -180,6 +181,19 @@ drc-deck-edges: scripts/write_edge_gds.py scripts/check_kit_deck.py scripts/klay
 	    || { cat $(EDGE_DIR)/verify.log; exit 1; }
 	@tail -n 1 $(EDGE_DIR)/verify.log
 	$(MAKE) -s drc-deck-gafftopsail KIT_DECK_GDS=$(EDGE_DIR)/gafftopsail_edges.gds KIT_DECK_OUT=$(EDGE_DIR)/deck
+
+# The edge GDS cuts no shape, but a kept wire can end on a neighbour that lies wholly inside
+# the band's inner edge and was left out, so the deck may mark minimum areas there.
+# check-edge-markers measures every marker of drc-deck-edges in the top's whole GDS, at each
+# placement of the partition (scripts/check_area_markers.py); its self-test measures them in
+# the edge GDS itself, where they must fall below the minimum.
+check-edge-markers: scripts/check_area_markers.py
+	$(PYTHON_EXE) scripts/check_area_markers.py --report $(EDGE_DIR)/deck/maximal.lyrdb --gds $(ANTENNA_GDS_TOP) \
+	    --top gafftopsail
+
+check-edge-markers-selftest: scripts/check_area_markers.py
+	$(call must_fail,edge_markers_in_edge_gds,below 0.144,$(PYTHON_EXE) scripts/check_area_markers.py \
+	    --report $(EDGE_DIR)/deck/maximal.lyrdb --gds $(EDGE_DIR)/gafftopsail_edges.gds --top gafftopsail)
 
 # The edge GDS's comparison on a small case that tests/edge_gds/make_case.py writes: a band
 # written too narrow, and an inside that was left out, must each fail it.
