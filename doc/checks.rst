@@ -475,7 +475,25 @@ extra rules included) in the deck's deep, hierarchical mode on
 ``KIT_DECK_THREADS`` threads, on the GDS that the level's whole sign-off run
 checked (``build/signoff/LEVEL/drc/checked.gds``), in which the top holds
 each partition as a black box, as the drc check reads it. The drc check's
-own extra-rules run reads the GDS flat on one core.
+own extra-rules run reads the GDS flat on one core. KLayout loads
+``scripts/klayout_unbuffered.rb`` first, so that the deck's line for each
+rule appears as the rule ends; ``progress.log`` holds those lines with the
+time of each.
+
+``make drc-deck-edges`` runs the same deck on the top with each partition cut
+down to its edges. ``scripts/write_edge_gds.py`` writes a GDS that keeps,
+uncut, every instance and shape of a partition that touches a band of
+``EDGE_BAND_UM`` (40 um, twice the deck's longest reach on the layers that
+the design draws, LU.a's 20 um) inside its outline, and all of the
+partition's shapes on ``EDGE_FULL_LAYERS`` (Metal5, TopVia1 and TopMetal1,
+which the top's straps and wires cross over the partitions), and leaves the
+top's own shapes as they are. Before the deck runs, the script compares the
+written GDS with the whole GDS: within every band on every layer, over each
+partition on those layers, and for the top's own shapes everywhere, the two
+must hold the same geometry. The partition's own run judges its inside.
+``make check-edge-gds-selftest`` (in CI) writes a small case
+(``tests/edge_gds/make_case.py``) and shows the comparison failing a band
+written too narrow and an inside that was left out.
 
 ``make antenna-strict-LEVEL`` runs the kit's antenna deck made stricter at
 run time by ``scripts/write_strict_antenna_deck.sh``: a protection diode
@@ -497,7 +515,17 @@ shapes of every level of the hierarchy near the marker, and fails one below
 the rule's minimum, a marker of any other rule, or a marker with no shape
 under it. Its self-test measures the same markers in the black-boxed GDS,
 where they must fail. The area is a lower bound: shapes beyond the window
-could only add to it.
+could only add to it. A marker that the deck reports inside a placed cell,
+as its deep mode does for the partitions of the edge GDS, is carried to the
+top cell through each placement that the marker database lists for that
+cell, and measured at each.
+
+The edge GDS cuts no shape, but a kept wire can end on a neighbour that lies
+wholly inside the band's inner edge and was left out, and the deck may then
+mark its area. ``make check-edge-markers`` measures every marker of ``make
+drc-deck-edges`` in the top's whole GDS by the same script, and ``make
+check-edge-markers-selftest`` measures them in the edge GDS itself, where
+they must fall below the minimum.
 
 ``make antenna-strict-selftest`` takes the diodes out of the top cell of the
 top's GDS and runs the strict antenna deck on it, which must then report

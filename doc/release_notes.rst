@@ -55,8 +55,12 @@ These were made on the layouts of the run of record, after it:
   drc-deck-gafftopsail``): 272 rules in 1 h 36 min, with 8 minimum-area
   markers, all at partition pins that the black box leaves short. In the
   whole GDS the marked polygons meet the minimum (``make
-  check-area-markers``); the deck has not yet ended a run with the
-  partitions in place (a second start had no result after 4 h 26 min). The
+  check-area-markers``). The deck has not ended a run on the top's whole
+  GDS, which needs about 8 h 30 min (a third start passed 231 of 272 rules
+  with no marker and was stopped). On the top with each partition cut to
+  its edges (``make drc-deck-edges``) it gives 64 minimum-area markers, all
+  on the band's inner edge, whose polygons meet the minimum in the whole
+  GDS (``make check-edge-markers``), and none at a partition's outline. The
   kit's GDS of the two SRAMs pass the same deck with no marker.
   On the partition's GDS the same deep run agrees with the command's flat
   one: 272 rules, no marker.

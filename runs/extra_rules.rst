@@ -84,17 +84,92 @@ partitions in place.
 The same deck in deep mode on the partition's GDS as sign-off checked it in
 the same run of record (``make drc-deck-fit_partition``, SRAMs as the kit's
 black boxes) agreed with the sign-off command's flat extra-rules run: 272
-rules, no marker, 2 h 08 min, 6.2 GB. A run of the deck on the top's whole
-GDS, with the partitions and SRAMs in place (``KIT_DECK_GDS`` set to
-``build/gafftopsail/final.gds``), was started beside it; it had run 1 h 53 min
-without a result when these records were written, so it has no result here.
-Going by the two runs above, it needs about the partition's time and the
-top's together, near 3 h 45 min. That run ended with the machine's session
-before it finished, after more than 2 h 34 min at 9.2 GB, and left no log. It
-was started again on the same GDS in a later session, with 8 threads allowed;
-at 4 h 26 min it had run past that estimate at a steady 9.9 GB on one core,
-with no result yet, so this record still has none. Its log file was still
-empty then, so the rule that it was on is not known.
+rules, no marker, 2 h 08 min, 6.2 GB.
+
+A run of the deck on the top's whole GDS, with the partitions and SRAMs in
+place (``KIT_DECK_GDS`` set to ``build/gafftopsail/final.gds``), was started
+beside it. It ended with the machine's session before it finished, after
+more than 2 h 34 min at 9.2 GB, and left no log. Started again in a later
+session, it had run 4 h 26 min, past the estimate of 3 h 45 min, at a steady
+9.9 GB on one core, with its log still empty, and it ended with that
+session too.
+
+KLayout's Ruby held the deck's printed lines until the end, so the target
+now loads ``scripts/klayout_unbuffered.rb`` first and writes each line, with
+the time at which it appeared, to ``progress.log``. A third start on the
+same whole GDS, at 16:54 on the machine's clock, and a second run on the
+partition's GDS beside it (``make drc-deck-fit_partition``, 272 rules, no
+marker, 2 h 00 min, 5.7 GB, which agrees with the first) show where the time
+goes::
+
+                                      partition    top, whole GDS
+    layer derivations, to rule NW.a   40 min       1 h 26 min
+    rule NW.a to rule nmosi.b         22 min       1 h 57 min
+    rule nmosi.b to the end           58 min       stopped in LU.a
+
+The latch-up rules (LU.a, LU.c, LU.c1, LU.d, LU.d1), which come after nmosi.b,
+take 56 of the partition's 80 minutes of rules. Up to nmosi.b the whole GDS
+ran the rules at 5.3 times the partition's pace: it holds four partitions,
+each in its own orientation (R0, MX, MY and R180), and the top's own cells. At
+that pace the run needs about 8 h 30 min, more than a session of the machine,
+which lasts eight hours. At 20:17 it had passed 231 of the 272 rules, none
+with a marker, and had reached the latch-up rules, which alone would take it
+about five hours more. It was stopped at 20:21 and has no result.
+
+Top: the partitions cut to their edges
+--------------------------------------
+
+What neither the partition's run nor the black-boxed top's run sees is the
+top's shapes beside and over a partition's own. ``make drc-deck-edges``
+runs the deck on a GDS that holds exactly that (*Own checks*, *Kit decks
+outside the sign-off command*): ``scripts/write_edge_gds.py`` keeps, uncut,
+every instance and shape of each partition that touches a band of 40 um
+inside its outline, twice the deck's longest reach on the layers that the
+design draws (LU.a, 20 um), and all of the partition's Metal5, TopVia1 and
+TopMetal1, the layers that the top's straps and wires cross over it. The
+top's own shapes, its SRAMs and its cells stay as they are. The steps of the
+target were run one by one on the top's whole GDS of the release 1.1 run of
+record, before the target was written, with the same script and settings.
+The written GDS::
+
+    write_edge_gds: 4 instances of fit_partition cut to a band of 40.0 um (33328 instances and
+      11847 shapes kept whole) and to every shape on layers 67,125,126 (247235 shapes)
+    FIGURE edge_gds_areas_compared 556
+    PASS: 556 areas equal to the whole GDS (a band of 40.0 um in 4 partitions, and layers
+      67,125,126 over each), and the top's own shapes
+
+The comparison took 15 min. Written with a band of 20 um and compared as
+40 um, the same GDS fails it in 224 areas (``make check-edge-gds-selftest``
+shows the same on a small case in CI). The deck, in deep mode with 8
+threads allowed, ran 2 h 21 min at 5.9 GB, ended normally and named 272
+rules; 269 had no marker, and three had 64::
+
+    check_kit_deck: rule M2.d: 48 markers
+    check_kit_deck: rule M3.d: 12 markers
+    check_kit_deck: rule M4.d: 4 markers
+    FIGURE drc_deck_rules 272
+    FIGURE drc_deck_markers 64
+
+They are 16 places, each in all four partitions, and every one lies on the
+band's inner edge, 39.7 to 40.4 um inside the outline: a kept wire there
+ends on a neighbour that lies wholly inside the band and was left out, so
+its polygon is short. ``make check-edge-markers`` carries each marker to the
+top cell through its partition's placement and measures the polygon in the
+whole GDS::
+
+    FIGURE area_markers 64
+    FIGURE area_markers_measured 64
+    FIGURE area_markers_below_minimum 0
+    PASS: all 64 placed markers lie on polygons at or above the minimum
+
+The whole GDS's polygons measure 0.1449 um2 (52 of them), 0.1549 (4),
+0.9416 (4) and 31.59 (4), against the minimum of 0.144. The self-test, ``make
+check-edge-markers-selftest``, measures them in the edge GDS, where all 64
+fall below it (0.058 to 0.143 um2). None of the deck's markers lies at a
+partition's outline: the eight minimum-area markers of the black-boxed run,
+at the partitions' pins, are gone once the pins are in place, and the deck
+passes every other rule where the top meets the partitions. As before,
+the measurement of the 64 is the project's script, not the deck.
 
 The kit's SRAMs
 ---------------

@@ -93,8 +93,9 @@ Records:
   Liberty: the same layouts and verdicts as release 1.0, and both release checks
 * *The kit's extra DRC rules*: the extra rules run once on the partition's final GDS by
   the sign-off command, the kit's full deck in deep mode on the top's, its minimum-area
-  markers at the black-boxed partitions' pins measured in the whole GDS, and the strict
-  antenna rules on both levels
+  markers at the black-boxed partitions' pins measured in the whole GDS, the deck on the
+  top with each partition cut to its edges, the stopped run on the whole GDS, and the
+  strict antenna rules on both levels
 * *Hand-off views and the cells' Liberty*: the views' optimism traced to the check, which
   timed the routed top with another release of the cells' Liberty, and a tolerance
   derived from the views' lumped input loads
