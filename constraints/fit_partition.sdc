@@ -38,7 +38,7 @@ set outside [at_mean_arrival clk]
 set port_budget [expr {0.5 * $period}]
 set scan_budget [expr {$mode eq "func" ? $port_budget : 16.0}]
 
-# Reset, released in step with clk by the top's synchronizer
+# Reset, asserted and released in step with clk by the top's synchronizer
 set_input_delay {*}$outside -max $port_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 

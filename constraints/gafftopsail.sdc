@@ -56,10 +56,12 @@ source /opt/signoff/sdc.tcl
 
 # Resets
 set resets [get_ports {rst_fit_n rst_apb_n}]
-# rst_fit_n and rst_apb_n are asserted asynchronously and released through a two-stage
-# synchronizer (or, in test mode, by the tester), so they take no input delay. Bound
-# each to one fit period, so that a release reaches every register of its domain
-# within one cycle, and drop the hold check, which an asynchronous input lacks.
+# rst_fit_n and rst_apb_n are asserted asynchronously and released through two-stage
+# synchronizers (or, in test mode, by the tester), so they take no input delay. Bound
+# each to one fit period, so that an assertion or release reaches its synchronizers, and
+# in test mode every register of its domain, within one cycle, and drop the hold check,
+# which an asynchronous input lacks. The fit domain's registers and the partitions' rst_n
+# pins take rst_fit_n from a synchronizer stage that changes only on clk_fit edges.
 set_max_delay -ignore_clock_latency -from $resets $fit_period
 set_false_path -hold -from $resets
 

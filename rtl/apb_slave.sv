@@ -3,7 +3,7 @@
 module apb_slave (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         fit_rst_n,
+  input  logic         fit_active,
   input  logic         apb_psel,
   input  logic         apb_penable,
   input  logic         apb_pwrite,
@@ -75,18 +75,21 @@ module apb_slave (
   logic [31:0]  finish_value;
   logic         start;
 
-  // Bring the acknowledge and the fit reset state into this domain
+  // Bring the acknowledge and the fit domain's state into this domain as data
+  // Neither synchronizer is cleared by the fit reset, so that its assertion changes no
+  // register of this domain between clk edges. The fit side stays inactive after a reset
+  // for long enough that even a short one is seen here.
   sync_2ff u_sync_acknowledge (
     .clk      (clk),
-    .rst_n    (fit_rst_n),
+    .rst_n    (rst_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_seen)
   );
 
   sync_2ff u_sync_fit_running (
     .clk      (clk),
-    .rst_n    (fit_rst_n),
-    .data_in  (1'b1),
+    .rst_n    (rst_n),
+    .data_in  (fit_active),
     .data_out (fit_running)
   );
 

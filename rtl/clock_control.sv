@@ -12,6 +12,7 @@ module clock_control (
   output logic       clk_apb_root,
   output logic [3:0] clk_part,
   output logic       rst_fit_sync_n,
+  output logic       rst_fit_port_n,
   output logic       rst_apb_sync_n,
   input  logic [3:0] part_stat_busy,
   output logic [3:0] part_busy,
@@ -33,6 +34,7 @@ module clock_control (
   logic [3:0][2:0] recent_count;
   logic [2:0]      release_count;
   logic [3:0]      gate_enable;
+  logic            port_sync_n;
 
   // Select the test clocks in test mode
   clock_mux u_clock_mux_top (
@@ -50,12 +52,28 @@ module clock_control (
   );
 
   // Synchronize each reset in its own domain
-  reset_sync u_reset_sync_fit (
+  // The fit domain's reset is asserted on a clock edge, so that no SRAM pin or partition
+  // input changes between edges and the constant SRAMs keep their contents.
+  reset_sync #(
+    .ASSERT_ON_EDGE (1'b1)
+  ) u_reset_sync_fit (
     .clk        (clk_top),
     .rst_n      (rst_fit_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_fit_sync_n)
   );
+
+  // Hold the fit ports' handshakes low from the assertion itself
+  // In test mode the reset port clears their registers directly, so the gate stays open
+  // and no path runs from the reset port to an output.
+  reset_sync u_reset_sync_port (
+    .clk        (clk_top),
+    .rst_n      (rst_fit_n),
+    .test_mode  (1'b0),
+    .rst_sync_n (port_sync_n)
+  );
+
+  assign rst_fit_port_n = port_sync_n | test_mode;
 
   reset_sync u_reset_sync_apb (
     .clk        (clk_apb_root),

@@ -5,6 +5,7 @@ module config_regs (
   input  logic               rst_n,
   input  logic               request,
   output logic               acknowledge,
+  output logic               active,
   input  logic [2:0]         request_code,
   input  logic               request_write,
   input  logic [16:0]        request_wdata,
@@ -36,6 +37,9 @@ module config_regs (
   localparam logic [2:0] CODE_READ = 3'd7;
 
   localparam logic [15:0] THRESH_RESET = 16'd144;
+  // Stay inactive after a reset for longer than the APB side takes to see it and withdraw
+  // a request (four clk_apb edges, 160 ns) and this side takes to see the request fall
+  localparam logic [4:0]  SETTLE_CYCLES = 5'd24;
   localparam logic [16:0] GUARD_RESET = 17'd16;
 
   typedef enum logic [1:0] {
@@ -51,6 +55,7 @@ module config_regs (
   logic        aborted;
   logic        target_done;
   logic [31:0] register_value;
+  logic [4:0]  settle_count;
 
   sync_2ff u_sync_request (
     .clk      (clk),
@@ -75,6 +80,19 @@ module config_regs (
     endcase
   end
 
+  // Report the domain active once it has settled after a reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= SETTLE_CYCLES;
+      active <= 1'b0;
+    end else begin
+      if (settle_count != 5'd0) begin
+        settle_count <= settle_count - 5'd1;
+      end
+      active <= settle_count == 5'd0;
+    end
+  end
+
   // Perform one request per handshake
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,12 +107,12 @@ module config_regs (
       cfg_valid <= 4'd0;
       case (state)
         STATE_IDLE: begin
-          if (request_seen && constant_access) begin
+          if (request_seen && active && constant_access) begin
             cfg_valid <= 4'd1 << const_address[10:9];
             target <= const_address[10:9];
             aborted <= 1'b0;
             state <= STATE_CONFIG;
-          end else if (request_seen) begin
+          end else if (request_seen && active) begin
             if (request_write && (request_code == CODE_THRESH)) begin
               cfg_thresh <= request_wdata[15:0];
             end
@@ -128,7 +146,7 @@ module config_regs (
 
   // Capture the payload of a constant access
   always_ff @(posedge clk) begin
-    if ((state == STATE_IDLE) && request_seen && constant_access) begin
+    if ((state == STATE_IDLE) && request_seen && active && constant_access) begin
       cfg_write <= request_code == CODE_COMMIT;
       cfg_addr <= const_address[8:0];
       cfg_wdata <= const_word;
@@ -137,7 +155,7 @@ module config_regs (
 
   // Response held stable while acknowledged
   always_ff @(posedge clk) begin
-    if ((state == STATE_IDLE) && request_seen && !constant_access) begin
+    if ((state == STATE_IDLE) && request_seen && active && !constant_access) begin
       response <= {96'd0, register_value};
     end else if ((state == STATE_CONFIG) && target_done) begin
       response <= cfg_rdata[target];

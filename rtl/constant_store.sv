@@ -57,21 +57,30 @@ module constant_store (
     end
   end
 
-  // Address register in front of the macros
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Control registers in front of the macros
+  // The reset is taken on the clock edge, so that A_MEN and A_WEN change only with
+  // A_CLK and the constants survive a fit reset.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
-      engine_access <= 1'b0;
-      config_access <= 1'b0;
     end else begin
       memory_enable <= engine_accept | config_issue;
       memory_write <= config_issue & cfg_write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_access <= 1'b0;
+      config_access <= 1'b0;
+    end else begin
       engine_access <= engine_accept;
       config_access <= config_issue;
     end
   end
 
+  // Address register in front of the macros
   always_ff @(posedge clk) begin
     if (engine_accept) begin
       memory_address <= const_rd_addr;

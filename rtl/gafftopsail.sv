@@ -34,7 +34,10 @@ module gafftopsail (
   logic              clk_apb_root;
   logic [3:0]        clk_part;
   logic              rst_fit_sync_n;
+  logic              rst_fit_port_n;
   logic              rst_apb_sync_n;
+  logic              cand_ready_core;
+  logic              trk_valid_core;
 
   logic [3:0]        part_cand_valid;
   logic [3:0][127:0] part_cand_data;
@@ -66,6 +69,7 @@ module gafftopsail (
 
   logic              request;
   logic              acknowledge;
+  logic              fit_active;
   logic [2:0]        request_code;
   logic              request_write;
   logic [16:0]       request_wdata;
@@ -85,6 +89,7 @@ module gafftopsail (
     .clk_apb_root      (clk_apb_root),
     .clk_part          (clk_part),
     .rst_fit_sync_n    (rst_fit_sync_n),
+    .rst_fit_port_n    (rst_fit_port_n),
     .rst_apb_sync_n    (rst_apb_sync_n),
     .part_stat_busy    (part_stat_busy),
     .part_busy         (part_busy),
@@ -103,7 +108,7 @@ module gafftopsail (
     .clk               (clk_top),
     .rst_n             (rst_fit_sync_n),
     .cand_valid        (cand_valid),
-    .cand_ready        (cand_ready),
+    .cand_ready        (cand_ready_core),
     .cand_data         (cand_data),
     .part_cand_valid   (part_cand_valid),
     .part_cand_data    (part_cand_data),
@@ -135,7 +140,7 @@ module gafftopsail (
     .in_valid  (merged_valid),
     .in_data   (merged_data),
     .space     (buffer_space),
-    .trk_valid (trk_valid),
+    .trk_valid (trk_valid_core),
     .trk_ready (trk_ready),
     .trk_data  (trk_data)
   );
@@ -143,7 +148,7 @@ module gafftopsail (
   apb_slave u_apb_slave (
     .clk           (clk_apb_root),
     .rst_n         (rst_apb_sync_n),
-    .fit_rst_n     (rst_fit_sync_n),
+    .fit_active    (fit_active),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),
@@ -167,6 +172,7 @@ module gafftopsail (
     .rst_n          (rst_fit_sync_n),
     .request        (request),
     .acknowledge    (acknowledge),
+    .active         (fit_active),
     .request_code   (request_code),
     .request_write  (request_write),
     .request_wdata  (request_wdata),
@@ -295,5 +301,9 @@ module gafftopsail (
 
   // Tie the top chain ends until they are stitched
   assign scan_out[3:0] = 4'd0;
+
+  // Drop both handshakes at the assertion, ahead of the logic's reset on the next edge
+  assign cand_ready = cand_ready_core & rst_fit_port_n;
+  assign trk_valid = trk_valid_core & rst_fit_port_n;
 
 endmodule

@@ -62,7 +62,7 @@ reason = "scan flip-flops and chains are added after synthesis"
 scheme = "reset"
 from = ["rst_fit_n", "rst_apb_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through a two-flop reset synchronizer in each domain"
+reason = "asynchronous resets, each reaching only the first stages of its own domain's two-flop reset synchronizers: rst_fit_n those of the fit domain's reset, whose second stage takes the assertion on the next clk_fit edge, and of the reset that gates cand_ready and trk_valid; rst_apb_n that of the APB domain's reset, which reaches the fit domain only through the request's synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -72,15 +72,9 @@ reason = "in test mode the reset ports drive the registers directly around their
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_slave.request", "u_config_regs.acknowledge"]
+from = ["u_apb_slave.request", "u_config_regs.acknowledge", "u_config_regs.active"]
 modes = ["func"]
-reason = "the four-phase handshake's request and acknowledge each pass a two-flop synchronizer into the other domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_clock_control.u_reset_sync_fit.second_stage"]
-modes = ["func"]
-reason = "the fit domain's synchronized reset clears the APB side's synchronizers of fit-domain signals, asynchronously, and reaches nothing else in the APB domain"
+reason = "the four-phase handshake's request and acknowledge, and the fit side's active flag (low from its reset until it settles), each pass a two-flop synchronizer into the other domain; the synchronizers in the APB domain are cleared by the APB reset alone, so the fit reset clears no APB register"
 
 [[crossing]]
 scheme = "qualified"
