@@ -7,7 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all cases model-test bench ci signoff signoff-partition signoff-ci early-fit_partition early-gafftopsail clean \
+.PHONY: all cases model-test precision-study precision-study-selftest bench ci signoff signoff-partition signoff-ci early-fit_partition early-gafftopsail clean \
 	drc-extra-fit_partition drc-extra-gafftopsail drc-deck-fit_partition drc-deck-gafftopsail \
 	antenna-strict-fit_partition antenna-strict-gafftopsail antenna-strict-selftest check-kit-deck-selftest \
 	check-area-markers check-area-markers-selftest drc-deck-edges check-edge-gds-selftest \
@@ -21,6 +21,21 @@ cases:
 
 model-test:
 	$(PYTHON) -m unittest discover -s model
+
+# Status-0 tracks against least squares, on the population of the specification's
+# verification section; the self-test turns the precision rule off and must see it fail
+precision-study:
+	$(PYTHON) model/precision_study.py
+
+precision-study-selftest:
+	@echo "precision study with the precision rule off, which must fail"
+	@$(PYTHON) model/precision_study.py --precision-factor 1000000000 > build/precision-selftest.log 2>&1; \
+	status=$$?; tail -3 build/precision-selftest.log; \
+	if [ $$status -eq 1 ] && grep -q "^PRECISION FAIL" build/precision-selftest.log; then \
+	  echo "self-test pass: the study failed without the rule"; \
+	else \
+	  echo "self-test FAIL: the study exited $$status without its failure line"; exit 1; \
+	fi
 
 # Testbench runs on the RTL
 bench:

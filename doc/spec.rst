@@ -274,21 +274,48 @@ File                                Contents
 
 ``model/check_model.py`` compares the integer fit with a floating-point
 least-squares fit. With r and p kept to a quarter strip and d to 1/256
-strip^2, the parameters of a clean track agree within 2 LSB, but after two
-downdates they differ by up to 21 LSB, and after one the chi-square differs
-by up to 9.1, which is the size of T^2. In 14 of 840 eight-hit pull tests the
-model rejects a different hit than the floating-point fit would. In 11 of
-them the two hits' pulls squared lie within the pull metric's factor of
-1.079. Of the other three, one is a tie, one lies within the rounding of r
-and d, and one has a chi-square at the threshold.
+strip^2, the parameters of a clean track agree within 0.5 LSB. After one
+downdate they differ by up to 10 LSB and the chi-square by up to 9.1, which is
+the size of T^2, and after two by up to 1.9 LSB (most states after two
+downdates hold a guarded hit and are left out). In 13 of the 901 pull tests
+without a guarded hit the model decides differently from the floating-point
+fit: three rejections within the pull metric's factor of 1.079, one tie, one
+within the rounding of r and d, one pull at the threshold, and seven stops
+where the chi-square lies at the bound within its rounding.
 Carrying r and p at 1/16 and d at 2^-12 strip^2 inside the engine would
 reduce these deviations, but it changes the number formats. This is an open
 weakness, listed in the design review.
 
+A downdate that takes most of a hit's ``d`` away leaves a small difference of
+two rounded values, whose error the next downdate or pull test would divide by.
+The arithmetic treats such a hit as guarded (the interface specification's
+step 3), so no status-0 track rests on it. The limit is that every status-0
+track lies within 1.0 standard deviation, in each parameter, of the
+least-squares fit of the hits it keeps with the sector's ``H`` and ``V``.
+``make precision-study`` (``model/precision_study.py``) measures it on
+200,000 candidates in 400 sectors that the script draws. Each sector has four
+axial layers and four stereo layers of 0.1 rad, z positions within 2 cm of
+25 to 60 cm, and hit errors of 0.3 to 4 strips (log-uniform by sector, within
+15% by layer). The candidates have none, one and two outliers of 8 to 16
+standard deviations in turn, and one in four has a missing layer filled with
+a random strip.
+
+=========== =============== ===============
+Rejections  Status-0 tracks Worst deviation
+=========== =============== ===============
+0           32,350          0.72 sd
+1           7,911           0.89 sd
+2           110             0.42 sd
+=========== =============== ===============
+
+The other 159,629 tracks of this population (79.8%) have status 2. The study
+fails if any status-0 track exceeds the limit, and it fails with the rule
+turned off (``make precision-study-selftest``).
+
 The same script measures what the metric costs against the exact largest
 ``r^2 / d`` of the integer state. In the case sets the metric picks another
-hit in 23 of 909 rejecting pull tests, with pulls squared never more than
-1.018 apart. The sets are chosen by acceptance filters, so the script also
+hit in 29 of 1,044 rejecting pull tests, with pulls squared never more than
+1.019 apart. The sets are chosen by acceptance filters, so the script also
 draws 4,000 candidates of each kind below from the case generator with none.
 
 ======================== ============= ============ ============ ===========
@@ -296,8 +323,8 @@ Candidates               Rejecting     Other hit    Top two tie  Widest pair
                          pull tests
 ======================== ============= ============ ============ ===========
 Eight hits, one outlier  3,864         24 (0.6%)    21 (0.5%)    1.014
-Eight hits, two outliers 5,979         107 (1.8%)   119 (2.0%)   1.035
-Seven hits, one outlier  3,470         88 (2.5%)    124 (3.6%)   1.026
+Eight hits, two outliers 5,975         114 (1.9%)   119 (2.0%)   1.035
+Seven hits, one outlier  3,464         87 (2.5%)    114 (3.3%)   1.026
 ======================== ============= ============ ============ ===========
 
 A tie in m rejects the lower layer whatever the exact pulls are. The widest

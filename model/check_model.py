@@ -56,10 +56,13 @@ def float_fit(k, dx, hits):
     return p, r, d, chi2
 
 
-def float_decision(r, d, chi2, hits, rejected, t2, guard):
-    """Step 4 on float values; returns the choice, the reason and every eligible pull."""
+def float_decision(r, d, chi2, hits, rejected, t2, guard, lost=None):
+    """Step 4 on float values; returns the choice, the reason and every eligible pull. A hit
+    that the model's downdates left lost is guarded here too, so that both decide among the
+    same hits."""
     tsq = t2 / 16.0
-    pulls = {i: r[i] ** 2 / d[i] for i in hits if d[i] > guard / 256.0}
+    lost = lost or [False] * gm.LAYERS
+    pulls = {i: r[i] ** 2 / d[i] for i in hits if d[i] > guard / 256.0 and not lost[i]}
     if chi2 <= tsq:
         return None, "chi2", pulls
     if rejected >= gm.MAX_REJECTIONS:
@@ -72,10 +75,12 @@ def float_decision(r, d, chi2, hits, rejected, t2, guard):
     return max(above, key=lambda i: pulls[i]), "reject", pulls
 
 
-def exact_choice(r, d, hits, t2, guard):
-    """Largest exact r^2/d of the integer state among hits above threshold."""
+def exact_choice(r, d, hits, t2, guard, lost=None):
+    """Largest exact r^2/d of the integer state among the eligible hits above threshold: not
+    at or below the guard and not lost in a downdate."""
+    lost = lost or [False] * gm.LAYERS
     pulls = {i: Fraction(r[i] ** 2, d[i]) for i in hits
-             if d[i] > guard and 256 * r[i] ** 2 > t2 * d[i]}
+             if d[i] > guard and not lost[i] and 256 * r[i] ** 2 > t2 * d[i]}
     if not pulls:
         return None, pulls
     return max(sorted(pulls), key=lambda i: pulls[i]), pulls
@@ -141,13 +146,12 @@ def explain_flip(step, fitted, t2, guard, error_r, error_d):
 
 def fitted_decision(fitted, step, t2, guard):
     p, r, d, chi2 = fitted
-    return float_decision(r, d, chi2, step["hits"], step["rejected"], t2, guard)
+    return float_decision(r, d, chi2, step["hits"], step["rejected"], t2, guard, step.get("lost"))
 
 
 def compare_candidate(candidate, k, t2, guard, report, label):
-    trace = []
     peaks = gm.Peaks()
-    track = gm.fit_candidate(candidate, k, t2, guard, peaks, trace)
+    track, trace = gen_cases.traced_fit(candidate, k, t2, guard, peaks)
     if track.status == gm.STATUS_TOO_FEW:
         return
     dx = [candidate.x[i] - k.x0[i] if candidate.mask >> i & 1 else 0 for i in range(gm.LAYERS)]
@@ -189,7 +193,7 @@ def compare_candidate(candidate, k, t2, guard, report, label):
         # check the metric against the exact pulls of the integer state
         choice = step["choice"]
         if step["reason"] in ("reject", "none above"):
-            exact, exact_pulls = exact_choice(step["r"], step["d"], hits, t2, guard)
+            exact, exact_pulls = exact_choice(step["r"], step["d"], hits, t2, guard, step["lost"])
             if exact != choice:
                 ratio = None
                 if exact is not None and choice is not None:
@@ -305,14 +309,13 @@ def metric_tally(fits):
     fits yields (candidate, constants, T2, G)."""
     tally = {"tests": 0, "differ": 0, "ties": 0, "worst": Fraction(1)}
     for candidate, k, t2, guard in fits:
-        trace = []
-        gm.fit_candidate(candidate, k, t2, guard, trace=trace)
+        _, trace = gen_cases.traced_fit(candidate, k, t2, guard)
         for step in trace:
             if step.get("reason") != "reject":
                 continue
             r, d = step["r"], step["d"]
             tally["tests"] += 1
-            exact, pulls = exact_choice(r, d, step["hits"], t2, guard)
+            exact, pulls = exact_choice(r, d, step["hits"], t2, guard, step["lost"])
             if exact != step["choice"]:
                 tally["differ"] += 1
                 tally["worst"] = max(tally["worst"], pulls[exact] / pulls[step["choice"]])

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Test case generator"""
 
+import copy
 import math
 import os
 import random
@@ -355,6 +356,50 @@ def set_missing():
     return case
 
 
+# A candidate that the arithmetic before the precision guard fitted with status 0 and two
+# rejections, 5.1 standard deviations off the least-squares fit of the hits it kept; the guard
+# gives it status 2. Sector 32's constants in the order of the interface specification's
+# constants table, seven a word from word 0, and the candidate with all eight layers. The guard
+# set (the block bench's guard run) and the partition set (the partition bench) carry both.
+PRECISION_SECTOR = 32
+PRECISION_VALUES = [
+    5217, 3506, 3761, 12043, 9997, 7839, 10361,
+    3771, 1134, 2171, 610, 1781, 1775, 1287,
+    1281, 1156, 43465, -90165, 117714, 23847, -90703,
+    4374, -3308, 4589, 0, 0, 2494, -44077,
+    -30221, -74666, 96927, 4374, -2556, 1338, -3896,
+    4968, 55216, -79912, -91051, 23350, 50223, 4374,
+    -1309, -2215, 0, 0, 24336, -24231, -32992,
+    85716, -22831, 4374, -575, -3236, 3896, -1117,
+    19250, 11118, -44089, 547, 21244, 4374, 595,
+    -3218, 0, 0, 42606, 85393, 24718, -82259,
+    -64174, 4374, 1521, -1772, -3896, -2957, 37378,
+    76328, 28433, -9488, -46270, 4374, 2346, 580,
+    0, 0, 20764, 65547, 27488, 32952, 55584,
+    4374, 3489, 5494, 3896, 6781, 2410, 434,
+    702, 260, -1611, 9410, 797, -1768, -1957,
+    7181, -49, -5481, 8439, -2663, 10386, -83460,
+]
+PRECISION_X = [5825, 4612, 3822, 11472, 9901, 8014, 10346, 3979]
+
+
+def precision_case():
+    """Sector 32's constants and the candidate that lost its precision"""
+    constants = gm.constants_from_values(PRECISION_VALUES)
+    return constants, gm.Candidate(list(PRECISION_X), 0xFF, PRECISION_SECTOR)
+
+
+def add_precision_case(case, first):
+    """Add the precision case's sector to a set, and its candidate before or after the drawn ones"""
+    constants, candidate = precision_case()
+    if PRECISION_SECTOR in case.geometries:
+        raise ValueError("set %s already has sector %d" % (case.name, PRECISION_SECTOR))
+    sigma = [math.sqrt(v / 256.0) for v in constants.V]
+    case.geometries[PRECISION_SECTOR] = Geometry(PRECISION_SECTOR, "precision-case", [], sigma, constants)
+    track = gm.fit_candidate(candidate, constants, case.t2, case.guard)
+    case.entries.insert(0 if first else len(case.entries), Entry(candidate, "precision_case", [], track))
+
+
 def set_guard():
     rng = random.Random(7105)
     layout = [(4, "precise", [0]), (20, "three-stereo", [0, 2, 6]), (36, "three-stereo", [1, 5, 7]),
@@ -362,6 +407,8 @@ def set_guard():
               (100, "three-stereo", [1, 5, 7]), (116, "precise", [7])]
     case = CaseSet("guard", gm.THRESH_RESET, 24, build_geometries(rng, layout), [])
     fill(rng, case, list(case.geometries), 200, GUARD_KINDS)
+    # first, so that its track is among the first to leave the block
+    add_precision_case(case, first=True)
     return case
 
 
@@ -380,6 +427,8 @@ def set_partition():
     case = CaseSet("partition", gm.THRESH_RESET, gm.GUARD_RESET, build_geometries(rng, layout), [])
     case.entries.append(draw_entry(rng, case.geometries[9], "outlier2", case.t2, case.guard, latency_case))
     fill(rng, case, [9, 26], 150, MIXED_KINDS)
+    # last, since the latency run takes the set's first eight-layer candidate with two rejections
+    add_precision_case(case, first=False)
     return case
 
 
@@ -431,6 +480,54 @@ def fit_with_log_error(candidate, k, t2, guard, target):
         return gm.fit_candidate(candidate, k, t2, guard)
 
 
+def precision_free(function, *args, **kwargs):
+    """Call a model function with the precision guard turned off (no downdate loses a hit)"""
+    with mock.patch.object(gm, "PRECISION_FACTOR", 1 << 60):
+        return function(*args, **kwargs)
+
+
+def traced_fit(candidate, k, t2, guard, peaks=None):
+    """The track and the model's trace, each pull-test step with the flags of the hits that a
+    downdate has lost so far (the precision guard: a downdate that takes a d below about a
+    quarter of its value). A hit counts as lost where its downdate gives another d than the
+    same downdate with the guard turned off, or where the state marks it lost."""
+    trace = []
+    lost = [False] * gm.LAYERS
+    steps_lost = []
+    original_downdate = gm.downdate
+    original_test = gm.pull_test
+
+    def downdate(state, k, hit, d_hit, peaks=None):
+        # a missing layer's step, just traced, notes whether an earlier removal lost the layer
+        if trace and trace[-1].get("missing") == hit:
+            trace[-1]["lost"] = lost[hit]
+        free = copy.deepcopy(state)
+        precision_free(original_downdate, free, k, hit, d_hit)
+        original_downdate(state, k, hit, d_hit, peaks)
+        marked = getattr(state, "lost", None)
+        for i in range(gm.LAYERS):
+            if state.in_fit[i] and (state.d[i] != free.d[i] or (marked is not None and marked[i])):
+                lost[i] = True
+
+    def pull_test(state, t2, guard, peaks=None):
+        steps_lost.append(list(lost))
+        return original_test(state, t2, guard, peaks)
+
+    with mock.patch.object(gm, "downdate", downdate), mock.patch.object(gm, "pull_test", pull_test):
+        track = gm.fit_candidate(candidate, k, t2, guard, peaks, trace)
+    steps = [step for step in trace if "hits" in step]
+    if len(steps) != len(steps_lost):
+        raise RuntimeError("%d pull-test steps in the trace, %d pull tests" % (len(steps), len(steps_lost)))
+    for step, flags in zip(steps, steps_lost):
+        step["lost"] = flags
+    return track, trace
+
+
+def ranked(step, i, guard):
+    """A hit that the pull test ranks: neither at the guard nor lost in a downdate."""
+    return step["d"][i] > guard and not step["lost"][i]
+
+
 def contenders(trace, t2, guard):
     """(layer, leading-one position of |r|) of every hit ranked in a pull test"""
     found = set()
@@ -439,30 +536,57 @@ def contenders(trace, t2, guard):
             continue
         for i in step["hits"]:
             r, d = step["r"][i], step["d"][i]
-            if d > guard and 256 * r * r > t2 * d:
+            if ranked(step, i, guard) and 256 * r * r > t2 * d:
                 found.add((i, leading_one(abs(r))))
     return found
 
 
 def probe_targets(entry, geometry, t2, guard, targets):
     """The targets among these whose error changes the entry's track"""
-    trace = []
-    gm.fit_candidate(entry.candidate, geometry.constants, t2, guard, trace=trace)
-    ranked = contenders(trace, t2, guard)
+    _, trace = traced_fit(entry.candidate, geometry.constants, t2, guard)
+    found = contenders(trace, t2, guard)
     hit = set()
     for target in targets:
         layer, side, position, _ = target
-        if not any(i == layer and (side == "d" or position is None or n == position) for i, n in ranked):
+        if not any(i == layer and (side == "d" or position is None or n == position) for i, n in found):
             continue
         if fit_with_log_error(entry.candidate, geometry.constants, t2, guard, target) != entry.track:
             hit.add(target)
     return hit
 
 
-def set_pull():
-    rng = random.Random(7108)
-    layout = [(3, "normal"), (12, "normal")]
-    case = CaseSet("pull", PULL_T2, gm.GUARD_RESET, build_geometries(rng, layout), [])
+# The probes of leading-one position 0 need a ranked hit with |r| = 1 above threshold, so a d
+# below 256 / T^2 when a pull test ranks it. A pull test sees the state of step 2 or the state
+# after one downdate (a missing layer or a rejection), whose d hang on the sector's constants
+# alone, and a downdate that takes a d below about a quarter of its value loses that hit (the
+# precision guard), which no pull test ranks. The pull set's two sectors are therefore drawn again until each layer
+# reaches a ranked d below PULL_D_REACH in one of them, and again if the search still leaves
+# a target open.
+PULL_D_REACH = 192
+PULL_DRAWS = 20
+
+
+def pull_reach(geometries, guard):
+    """Lowest ranked d of each layer over the states that a pull test can see, in any sector"""
+    lowest = [None] * gm.LAYERS
+    for geometry in geometries.values():
+        k = geometry.constants
+        for removed in [None] + list(range(gm.LAYERS)):
+            state = gm.full_fit([0] * gm.LAYERS, k)
+            free = copy.deepcopy(state)
+            if removed is not None:
+                gm.downdate(state, k, removed, state.d[removed])
+                precision_free(gm.downdate, free, k, removed, free.d[removed])
+            for i in range(gm.LAYERS):
+                lost = state.d[i] != free.d[i] or getattr(state, "lost", [False] * gm.LAYERS)[i]
+                if i != removed and state.d[i] > guard and not lost:
+                    if lowest[i] is None or state.d[i] < lowest[i]:
+                        lowest[i] = state.d[i]
+    return lowest
+
+
+def search_pull_probes(rng, case):
+    """Add probes to the case until every target is covered; returns the targets left open"""
     sectors = sorted(case.geometries)
     open_targets = set(pull_targets())
     for attempt in range(PULL_TRIES):
@@ -474,9 +598,26 @@ def set_pull():
         if covered:
             case.entries.append(entry)
             open_targets -= covered
-    if open_targets:
-        raise RuntimeError("no pull probe for %s" % sorted(open_targets, key=str))
-    return case
+    return open_targets
+
+
+def set_pull():
+    rng = random.Random(7108)
+    layout = [(3, "normal"), (12, "normal")]
+    open_targets = None
+    for _ in range(PULL_DRAWS):
+        geometries = build_geometries(rng, layout)
+        reach = pull_reach(geometries, gm.GUARD_RESET)
+        if any(d is None or d >= PULL_D_REACH for d in reach):
+            continue
+        case = CaseSet("pull", PULL_T2, gm.GUARD_RESET, geometries, [])
+        open_targets = search_pull_probes(rng, case)
+        if not open_targets:
+            return case
+    if open_targets is None:
+        raise RuntimeError("no draw of the pull sectors in %d reaches d below %d on every layer"
+                           % (PULL_DRAWS, PULL_D_REACH))
+    raise RuntimeError("no pull probe for %s" % sorted(open_targets, key=str))
 
 
 SET_BUILDERS = [set_workload, set_peak, set_one_partition, set_missing, set_guard, set_mixed, set_partition,
@@ -490,7 +631,9 @@ def build_sets():
 # statistics
 
 def guard_paths(entry, case):
-    """Where a hit reaches the guard: step 2, a missing-layer removal, after a downdate."""
+    """Where a hit is guarded: at or below the guard in step 2, a missing layer removed at or
+    below it, at or below it after a downdate, a missing layer that an earlier removal left
+    lost, or a hit lost in a downdate (one that took more than three quarters of its d)."""
     candidate = entry.candidate
     if entry.track.status == gm.STATUS_TOO_FEW:
         return set()
@@ -498,18 +641,28 @@ def guard_paths(entry, case):
     state = gm.full_fit(gm.offsets(candidate, k), k)
     present = [i for i in range(gm.LAYERS) if candidate.mask >> i & 1]
     at_step2 = {i for i in present if state.d[i] <= case.guard}
-    trace = []
-    gm.fit_candidate(candidate, k, case.t2, case.guard, trace=trace)
+    _, trace = traced_fit(candidate, k, case.t2, case.guard)
 
     paths = set()
     if at_step2:
         paths.add("step 2")
-    if any(step.get("guarded") for step in trace):
-        paths.add("missing removal")
     for step in trace:
-        if "hits" in step and any(step["d"][i] <= case.guard and i not in at_step2 for i in step["hits"]):
+        if "missing" in step and step["guarded"]:
+            paths.add("missing layer lost" if step["lost"] else "missing removal")
+    for step in trace:
+        if "hits" not in step:
+            continue
+        if any(step["d"][i] <= case.guard and not step["lost"][i] and i not in at_step2 for i in step["hits"]):
             paths.add("after a downdate")
+        if any(step["lost"][i] for i in step["hits"]):
+            paths.add("lost in a downdate")
     return paths
+
+
+def without_precision_guard(candidate, k, t2, guard):
+    """The track as the model gives it with no hit ever marked lost (the arithmetic before the
+    precision guard), to count the tracks that the guard changes."""
+    return precision_free(gm.fit_candidate, candidate, k, t2, guard)
 
 
 def count_lines(title, counter):
@@ -529,9 +682,12 @@ def set_stats(case):
     outliers_rejected = 0
     good_rejected = 0
     saturated = 0
+    precision_changed = 0
     clean_chi2 = []
     for entry in case.entries:
         track = entry.track
+        k = case.geometries[entry.candidate.sector].constants
+        precision_changed += without_precision_guard(entry.candidate, k, case.t2, case.guard) != track
         per_partition[gm.partition_of(entry.candidate.sector)] += 1
         kinds[entry.kind] = kinds.get(entry.kind, 0) + 1
         rejections[track.rejected] = rejections.get(track.rejected, 0) + 1
@@ -559,6 +715,7 @@ def set_stats(case):
     lines.append("outlier hits: %d, rejected: %d; good hits rejected: %d"
                  % (outliers, outliers_rejected, good_rejected))
     lines.append("chi-square fields saturated: %d" % saturated)
+    lines.append("tracks that the precision guard changes: %d" % precision_changed)
     if clean_chi2:
         lines.append("clean tracks: mean chi-square %.2f over %d tracks (3 degrees of freedom)"
                      % (sum(clean_chi2) / len(clean_chi2), len(clean_chi2)))

@@ -24,6 +24,16 @@ CASES = os.path.join(ROOT, "tests", "cases", SET_NAME)
 
 # Packed candidates, in the order that the bench sends them: sectors 2 and 19
 # (partition 0), 35 and 47 (1), 66 and 91 (2), 104 and 118 (3).
+#
+# Probes 7, 9, 27, 28 and 35 replace earlier ones since the precision guard (a hit whose d a
+# downdate takes below about a quarter is lost, gtf_model.PRECISION_FACTOR): the earlier probe
+# 27's track no longer changed with any dropped rounding, and the partitions' probes no longer
+# caught hgd[2] and hgd[7] (partition 0), hgd[1] (2) and hgd[0] (3), each of which had rested
+# on a hit that the guard now holds back. They were drawn as the missing set draws its
+# candidates, in its sectors and with its constants, kinds with one or two missing layers and
+# outliers (and, for 28, clean and outlier kinds as well), and kept when drops_that_change()
+# gave the rounding sought: 7 hgd[2], 9 hgd[7], 27 hgd[1], 35 hgd[0], and 28 gd[3] as before
+# with u[3], which the earlier 35 alone had caught. coverage_errors() checks the whole table.
 PROBES = [
     0x02bf04bc00004d013d04f8147049414b,
     0x02db04dc14237f41560564c620518146,
@@ -32,9 +42,9 @@ PROBES = [
     0x13f326f09b526ec9bae22b74626dc9c1,
     0x13bd270800027209c027289c56d649cc,
     0x137b00009b526e89c126f000027109c7,
-    0x13fe27489b227149bd272c9c327a7ef2,
+    0x13bf2728e3f27249dc27089ba27049b6,
     0x13df27309b900009c526f89d4271c9cd,
-    0x13df27409b000009bb27149bd27349b4,
+    0x02ef051013b04f68a1050c13c050c136,
     0x13fb26809b226c49d326e400026f49cc,
     0x23fe47051c147291c0474d1dc4748000,
     0x23ff46ed1ca47451ae46dd1b646b51aa,
@@ -52,16 +62,120 @@ PROBES = [
     0x42ff852e13c84f6140851214b857613c,
     0x42ff84ea12f84ce14c8552136851a137,
     0x5bf7b6fadb8b6f2dc60002dc6b71edb0,
-    0x5bffb6bedb4b6f6dc0b6a6dbdb6e2db4,
-    0x68ded10f44e126744ed12345dd12c000,
+    0x42bf850400084a214c850a13284fe13e,
+    0x68fed143453d12f44cd0cb452d12c000,
     0x689fd101ef00003438d0cf42ed0cf421,
     0x686f000344ad0f4000d11344bd12f42e,
     0x68ffd0d3445d0cf441d0d3430d12f437,
     0x68dfd117453bb9f448d0f7452d0ff437,
     0x76f3ec97b30ecefb3af654000ed07b4c,
     0x76bfecf35a5ecc3b44ed1bb34ed07b46,
-    0x76fbecfbb30ecc3b33ece0000ed33b46,
+    0x76fdece7b1fed03b3decd7b3eace3b43,
 ]
+
+
+# The roundings that a probe watches: of one element of gd (a parameter) or of hgd (a layer) in
+# a downdate, or of one u (a layer) in the chi-square of step 2
+ELEMENTS = ([("gd", a) for a in range(gm.PARAMS)] + [("hgd", i) for i in range(gm.LAYERS)]
+            + [("u", i) for i in range(gm.LAYERS)])
+
+# Roundings whose drop changes the track of some probe, per partition, as the probes were chosen
+# (model/rounding_probes.py --coverage prints them). Every probe's track must change for one of
+# its partition's, and together they must change for all of these.
+COVERED = {
+    0: [("gd", 0), ("gd", 2), ("gd", 3), ("gd", 4), ("hgd", 0), ("hgd", 1), ("hgd", 2), ("hgd", 3),
+        ("hgd", 4), ("hgd", 5), ("hgd", 6), ("hgd", 7), ("u", 1), ("u", 2), ("u", 3), ("u", 4), ("u", 6)],
+    1: [("gd", 0), ("gd", 2), ("gd", 3), ("gd", 4), ("hgd", 1), ("hgd", 2), ("hgd", 3), ("hgd", 4),
+        ("hgd", 5), ("hgd", 6), ("hgd", 7), ("u", 0), ("u", 5)],
+    2: [("gd", 0), ("gd", 1), ("gd", 3), ("hgd", 0), ("hgd", 1), ("hgd", 3), ("hgd", 5), ("hgd", 7),
+        ("u", 0), ("u", 3), ("u", 5)],
+    3: [("gd", 1), ("gd", 3), ("hgd", 0), ("hgd", 1), ("hgd", 2), ("hgd", 3), ("hgd", 5), ("hgd", 6),
+        ("hgd", 7), ("u", 0), ("u", 3)],
+}
+
+
+class _Dropped:
+    """gm.rnd with the rounding offset of one element left out (a floor shift), found by the
+    function that calls it and the list that it fills; counts the calls that it recognizes."""
+
+    def __init__(self, element):
+        self.element = element
+        self.original = gm.rnd
+        self.seen = {"gd": 0, "hgd": 0, "u": 0}
+
+    def which(self, frame):
+        local = frame.f_locals
+        if frame.f_code.co_name == "downdate":
+            if "gd" in local and "hg" not in local:
+                return "gd", len(local["gd"])
+            if "hgd" in local and "w_hit" not in local and len(local["hgd"]) < gm.LAYERS:
+                return "hgd", len(local["hgd"])
+        if frame.f_code.co_name == "full_fit" and "chi2" in local:
+            return "u", local["i"]
+        return None
+
+    def __call__(self, x, s):
+        element = self.which(sys._getframe(1))
+        if element is not None:
+            self.seen[element[0]] += 1
+            if element == self.element:
+                return x >> s
+        return self.original(x, s)
+
+
+def fit_dropped(candidate, k, t2, guard, element):
+    """The track with the rounding of one element dropped in every downdate or in step 2."""
+    dropped = _Dropped(element)
+    gm.rnd = dropped
+    try:
+        track = gm.fit_candidate(candidate, k, t2, guard)
+    finally:
+        gm.rnd = dropped.original
+    return track, dropped.seen
+
+
+def drops_that_change(candidate, k, t2, guard):
+    """The elements whose dropped rounding changes the candidate's track"""
+    track = gm.fit_candidate(candidate, k, t2, guard)
+    changed = []
+    for element in ELEMENTS:
+        dropped, seen = fit_dropped(candidate, k, t2, guard, element)
+        if track.status != gm.STATUS_TOO_FEW and seen["u"] != gm.LAYERS:
+            raise RuntimeError("the rounding harness found %d u of step 2, not %d" % (seen["u"], gm.LAYERS))
+        if seen["gd"] * gm.LAYERS != seen["hgd"] * gm.PARAMS:
+            raise RuntimeError("the rounding harness found %d gd and %d hgd elements" % (seen["gd"], seen["hgd"]))
+        if dropped != track:
+            changed.append(element)
+    return changed
+
+
+def coverage(directory=CASES):
+    """Per probe the elements whose dropped rounding changes its track, and per partition their union"""
+    constants, _, _, _, t2, guard = case_files.read_set(directory)
+    per_probe = []
+    per_partition = {partition: set() for partition in range(4)}
+    for data in PROBES:
+        candidate = gm.unpack_candidate(data)
+        changed = drops_that_change(candidate, constants[candidate.sector], t2, guard)
+        per_probe.append(changed)
+        per_partition[gm.partition_of(candidate.sector)].update(changed)
+    return per_probe, per_partition
+
+
+def coverage_errors(directory=CASES):
+    """Probes whose track no dropped rounding changes, and listed roundings that no probe of the
+    partition catches"""
+    errors = []
+    per_probe, per_partition = coverage(directory)
+    for index, changed in enumerate(per_probe):
+        if not changed:
+            errors.append("probe %d: no dropped rounding of gd, hgd or u changes its track" % index)
+    for partition, elements in sorted(COVERED.items()):
+        for element in elements:
+            if element not in per_partition[partition]:
+                errors.append("partition %d: no probe's track changes when the rounding of %s[%d] is dropped"
+                              % ((partition,) + element))
+    return errors
 
 
 def probe_tracks(constants, t2, guard):
@@ -105,8 +219,19 @@ def main():
     parser = argparse.ArgumentParser(description="Check the rounding probes of a case set folder against "
                                      "the model; make cases writes them")
     parser.add_argument("directory", nargs="?", default=CASES, help="set folder (default %(default)s)")
+    parser.add_argument("--coverage", action="store_true",
+                        help="also check that each probe's track changes when one rounding of gd, hgd or u "
+                        "is dropped, and that each partition's probes catch every rounding of COVERED")
     args = parser.parse_args()
     errors = verify_probes(args.directory)
+    if args.coverage and not errors:
+        per_probe, per_partition = coverage(args.directory)
+        for index, changed in enumerate(per_probe):
+            print("rounding_probes: probe %d: %s" % (index, " ".join("%s[%d]" % e for e in changed) or "none"))
+        for partition in range(4):
+            print("rounding_probes: partition %d catches %s" % (
+                partition, " ".join("%s[%d]" % e for e in ELEMENTS if e in per_partition[partition])))
+        errors = coverage_errors(args.directory)
     for error in errors:
         print("rounding_probes: %s" % error)
     print("rounding_probes: %d probes in %s, %d mismatches with the model"

@@ -1,6 +1,7 @@
 """Fit model self-tests"""
 
 import filecmp
+import importlib.util
 import math
 import os
 import random
@@ -15,10 +16,18 @@ from unittest import mock
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
+# GTF_MODEL=FILE runs the tests on another copy of the fit model, such as one from before a change
+if os.environ.get("GTF_MODEL"):
+    _spec = importlib.util.spec_from_file_location("gtf_model", os.environ["GTF_MODEL"])
+    sys.modules["gtf_model"] = importlib.util.module_from_spec(_spec)
+    _spec.loader.exec_module(sys.modules["gtf_model"])
+    print("testing the fit model in %s" % os.environ["GTF_MODEL"])
+
 import case_files
 import check_model
 import gen_cases
 import gtf_model as gm
+import precision_study
 import rounding_probes
 
 SET_NAMES = ["workload", "peak", "one_partition", "missing", "guard", "mixed", "partition", "pull"]
@@ -264,6 +273,20 @@ class CaseFiles(unittest.TestCase):
                                 capture_output=True, text=True)
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
 
+    def test_rounding_probes_catch_dropped_roundings(self):
+        # each probe's track changes when one rounding of gd, hgd or u is dropped, and each
+        # partition's probes catch every rounding that they caught when they were chosen
+        directory = os.path.join(gen_cases.CASES_DIR, rounding_probes.SET_NAME)
+        self.assertEqual(rounding_probes.coverage_errors(directory), [])
+
+    def test_rounding_harness_catches_a_blind_probe(self):
+        # a probe that no dropped rounding changes (a too-few-layer candidate) is reported
+        directory = os.path.join(gen_cases.CASES_DIR, rounding_probes.SET_NAME)
+        blind = gm.pack_candidate(gm.Candidate([0] * 8, 0x1F, gm.unpack_candidate(rounding_probes.PROBES[0]).sector))
+        with mock.patch.object(rounding_probes, "PROBES", [blind] + rounding_probes.PROBES[1:]):
+            errors = rounding_probes.coverage_errors(directory)
+        self.assertIn("probe 0: no dropped rounding of gd, hgd or u changes its track", errors)
+
     def test_probe_check_catches_corrupt_files(self):
         for file_name, line in ((case_files.PROBE_EXPECT, 20), (case_files.PROBE_CAND, 7)):
             with tempfile.TemporaryDirectory() as directory:
@@ -312,8 +335,9 @@ class CaseFiles(unittest.TestCase):
         sets = {case.name: case for case in generated_sets()}
         self.assertEqual(sorted(sets), sorted(SET_NAMES))
         for case in sets.values():
-            self.assertLessEqual(len(case.entries), 400)
-            partitions = [gm.partition_of(s) for s in case.geometries]
+            self.assertLessEqual(len(case.entries), 402)
+            # two drawn sectors a partition at most, besides the precision case's sector
+            partitions = [gm.partition_of(s) for s in case.geometries if s != gen_cases.PRECISION_SECTOR]
             self.assertTrue(all(partitions.count(k) <= 2 for k in range(4)), case.name)
         self.assertTrue(all(e.track.rejected == 0 for e in sets["workload"].entries))
         self.assertTrue(all(e.track.rejected == 2 for e in sets["peak"].entries))
@@ -324,7 +348,8 @@ class CaseFiles(unittest.TestCase):
         paths = set()
         for entry in sets["guard"].entries:
             paths |= gen_cases.guard_paths(entry, sets["guard"])
-        self.assertEqual(paths, {"step 2", "missing removal", "after a downdate"})
+        self.assertEqual(paths, {"step 2", "missing removal", "after a downdate", "lost in a downdate",
+                                 "missing layer lost"})
         layers = {gm.popcount(e.candidate.mask) for e in sets["missing"].entries}
         self.assertTrue({5, 6, 7} <= layers, layers)
         pull = sets["pull"]
@@ -348,6 +373,40 @@ class CaseFiles(unittest.TestCase):
                          entry.track)
 
 
+class PrecisionCase(unittest.TestCase):
+    """The candidate of sector 32 that lost its precision in a downdate"""
+
+    def test_track_against_least_squares(self):
+        # status 2, or status 0 within the specification's limit of the least-squares fit of
+        # the hits that the track keeps, in every parameter
+        constants, candidate = gen_cases.precision_case()
+        track = gm.fit_candidate(candidate, constants, gm.THRESH_RESET, gm.GUARD_RESET)
+        if track.status == gm.STATUS_GUARDED:
+            return
+        self.assertEqual(track.status, gm.STATUS_FITTED, track)
+        p, sigma = precision_study.least_squares(constants, candidate, track.hits)
+        deviations = [(track.p[j] - p[j]) / sigma[j] for j in range(gm.PARAMS)]
+        worst = max(abs(value) for value in deviations)
+        self.assertLessEqual(
+            worst, precision_study.LIMIT_SIGMA,
+            "status-0 track of sector 32, hits %02x, p %s lies %.2f sd off the least-squares fit of its hits "
+            "(p %s, sd %s; deviations %s)" % (
+                track.hits, track.p, worst, [round(value) for value in p], [round(value) for value in sigma],
+                ", ".join("%.2f" % value for value in deviations)))
+
+    def test_sets_carry_the_case(self):
+        # the guard set for the block bench and the partition set for the partition bench
+        _, candidate = gen_cases.precision_case()
+        for name in ("guard", "partition"):
+            constants, candidates, _, _, t2, guard = case_files.read_set(os.path.join(gen_cases.CASES_DIR, name))
+            self.assertEqual(constants[gen_cases.PRECISION_SECTOR].values(), gen_cases.PRECISION_VALUES, name)
+            self.assertIn(candidate, candidates, name)
+            track = gm.fit_candidate(candidate, constants[gen_cases.PRECISION_SECTOR], t2, guard)
+            self.assertEqual(track.status, gm.STATUS_GUARDED, name)
+            changed = gen_cases.without_precision_guard(candidate, constants[gen_cases.PRECISION_SECTOR], t2, guard)
+            self.assertNotEqual(track, changed, name)
+
+
 class FloatCheck(unittest.TestCase):
 
     def test_float_comparison(self):
@@ -364,7 +423,8 @@ class FloatCheck(unittest.TestCase):
             if hit is None:
                 return hit, reason
             above = [i for i in state.hits()
-                     if state.d[i] > guard and 256 * state.r[i] ** 2 > t2 * state.d[i]]
+                     if state.d[i] > guard and not getattr(state, "lost", [False] * gm.LAYERS)[i]
+                     and 256 * state.r[i] ** 2 > t2 * state.d[i]]
             return min(above, key=lambda i: Fraction(state.r[i] ** 2, state.d[i])), reason
 
         peak = [case for case in generated_sets() if case.name == "peak"]

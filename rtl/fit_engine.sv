@@ -353,6 +353,8 @@ module fit_engine #(
   logic signed [32:0]            slow_base [MULTIPLIERS];
   logic                          fast_write [MULTIPLIERS];
   logic signed [17:0]            fast_value [MULTIPLIERS];
+  logic signed [17:0]            replaced_d [MULTIPLIERS];
+  logic                          precision_lost [MULTIPLIERS];
   logic                          slow_write [MULTIPLIERS];
   logic signed [17:0]            slow_value [MULTIPLIERS];
 
@@ -1494,6 +1496,20 @@ module fit_engine #(
     end
   end
 
+  // Find each d that a downdate takes below a quarter of its value, within its rounding error
+  always_comb begin
+    for (int m = 0; m < MULTIPLIERS; m++) begin
+      replaced_d[m] = '0;
+      for (int pass = 0; pass < GROUPS; pass++) begin
+        if (stage2_pass == 3'(pass) && pass * MULTIPLIERS + m < LAYERS) begin
+          replaced_d[m] = slot_d[stage2_slot][clamp(pass * MULTIPLIERS + m, LAYERS)];
+        end
+      end
+      precision_lost[m] = 48'(lane_product[m]) + (48'(replaced_d[m]) <<< 10) + (48'(replaced_d[m]) <<< 9)
+                          < 48'sd0;
+    end
+  end
+
   // Write p and d of the slots
   always_ff @(posedge clk) begin
     for (int column = 0; column < PARAMETERS; column++) begin
@@ -1508,7 +1524,12 @@ module fit_engine #(
           && (stage2_operation == OP_HM
               || stage2_operation == OP_D
               || (stage2_operation == OP_D_UPDATE && stage2_allowed[layer % MULTIPLIERS]))) begin
-        slot_d[stage2_slot][layer] <= fast_value[layer % MULTIPLIERS];
+        // A d that has lost its precision is written as 0, which every guard takes as guarded
+        if (stage2_operation == OP_D_UPDATE && precision_lost[layer % MULTIPLIERS]) begin
+          slot_d[stage2_slot][layer] <= '0;
+        end else begin
+          slot_d[stage2_slot][layer] <= fast_value[layer % MULTIPLIERS];
+        end
       end
     end
   end
