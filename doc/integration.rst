@@ -47,9 +47,10 @@ top's files hold these:
 ==================================================== ============== ==============================================
 Exception                                            Modes          Reason
 ==================================================== ============== ==============================================
-At most one fit period from ``rst_fit_n`` and        All            Asynchronous resets, released through a
-``rst_apb_n`` to every register, clock latency                      two-stage synchronizer (in test mode by the
-ignored, no hold check                                              tester)
+At most one fit period from ``rst_fit_n`` and        All            Asynchronous resets, into two-stage
+``rst_apb_n``, clock latency ignored, no hold                       synchronizers and what these clear at once:
+check                                                               every APB register, and ``cand_ready`` and
+                                                                    ``trk_valid`` (in test mode every register)
 At most one fit period from ``clk_apb`` to           ``func``       Every crossing ends at a two-stage
 ``clk_fit`` and back, clock latency ignored, no                     synchronizer or carries a word that the
 hold check                                                          four-phase handshake holds still
@@ -128,20 +129,25 @@ with its latency balanced to the registers that drive and receive the
 candidate and track ports.
 
 ``rst_fit_n`` and ``rst_apb_n`` may be asserted and released at any time
-with respect to the clocks. Each is released through a two-stage
-synchronizer in its own domain, so the pins need no timing at the chip
-level. Inside the block a reset pin reaches every register of its domain
-within one fit period, which is the constraints' only bound on it. Each
-domain can be reset alone. The interface specification (section "Clocks and resets")
+with respect to the clocks, so the pins need no timing at the chip level.
+Each is released through a two-stage synchronizer in its own domain.
+``rst_apb_n`` reaches every register of the APB domain within one fit
+period. ``rst_fit_n`` reaches only its two synchronizers within one fit
+period: through one it gates ``cand_ready`` and ``trk_valid`` low at once,
+and the other resets the rest of the fit domain at the next rising
+``clk_fit`` edge, so that the constant SRAMs keep their contents. That one
+fit period is the constraints' only bound on the pins. Each domain can be
+reset alone. The interface specification (section "Clocks and resets")
 gives the full behaviour, and this table sums it up:
 
 ================ ==================================================== ===============================================
 Reset alone      Cleared                                              Kept
 ================ ==================================================== ===============================================
 ``rst_fit_n``    Every candidate and track in flight, ``THRESH``,     Constant SRAMs, APB staging registers and their
-                 ``GUARD`` and the counters. ``cand_ready`` and       written flags. APB accesses to the fit domain
-                 ``trk_valid`` stay low until the third ``clk_fit``   end with ``apb_pslverr`` until the release
-                 edge after the release                               reaches the APB domain
+                 ``GUARD`` and the counters, from the next            written flags. APB accesses to the fit domain
+                 ``clk_fit`` edge. ``cand_ready`` and ``trk_valid``   end with ``apb_pslverr`` until ``STATUS`` bit 4
+                 are low from the assertion until the third           falls, except possibly one in flight that the
+                 ``clk_fit`` edge after the release                   fit domain performed before its reset
 ``rst_apb_n``    The four part-written flags and a pending            All fit activity, and the staging payload
                  handshake. ``apb_pready`` stays low until the fit    registers
                  side's acknowledge has been low for six APB cycles

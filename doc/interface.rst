@@ -26,9 +26,17 @@ Port             Period     Use
 ``scan_en``      static     Scan shift enable
 ================ ========== =====================================================
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. With ``test_mode`` high, the reset ports
-drive the registers directly.
+Both resets may be asserted and released at any time. ``rst_apb_n`` is
+asserted asynchronously and released through a two-stage synchronizer.
+``rst_fit_n`` goes to two two-stage synchronizers on ``clk_fit``. One is
+asserted asynchronously and gates ``cand_ready`` and ``trk_valid`` low. The
+other resets the rest of the fit domain, which enters reset at the first
+rising ``clk_fit`` edge after ``rst_fit_n`` falls (at the second when it falls
+just before the first), so that no SRAM pin or partition input changes
+between clock edges. Both synchronizers release at the second rising
+``clk_fit`` edge after the release, where the fit domain leaves reset. With
+``test_mode`` high, the reset ports drive the registers directly, and
+``cand_ready`` rises at the first ``clk_scan_top`` edge after the release.
 
 A fit reset alone:
 
@@ -37,16 +45,25 @@ A fit reset alone:
 * keeps the contents of the constant SRAMs;
 * returns ``THRESH``, ``GUARD`` and the counters to their reset values;
 * holds ``cand_ready`` and ``trk_valid`` low from the assertion until the
-  third rising ``clk_fit`` edge after the release;
-* makes every APB access to a fit-domain register, and every constant commit
-  or read, end with ``apb_pslverr`` high and no effect while the reset is
-  asserted or its release has not yet reached the APB domain;
+  third rising ``clk_fit`` edge after the release, so the first candidate can
+  be taken at the fourth rising edge after the release;
+* refuses every APB access to a fit-domain register, and every constant
+  commit or read, while ``STATUS`` bit 4 reads 1: the access ends with
+  ``apb_pslverr`` and no effect;
 * keeps the APB staging registers (``CONST_DATA0`` to ``3``, ``CONST_ADDR``)
   and their written flags.
 
-An APB access that is in flight when a fit reset is asserted ends with
-``apb_pslverr``. It may or may not have taken effect, so software reads the
-word or register back.
+An APB access that takes the fit domain's handshake (a read of a fit-domain
+register, a write to ``THRESH`` or ``GUARD``, a constant commit or read) and
+is in flight when ``rst_fit_n`` is asserted can still end without
+``apb_pslverr`` if the fit domain performed it before entering reset, up to
+the fourth rising ``clk_apb`` edge after the assertion, with the effect of an
+access that ended before the reset: a ``THRESH`` or ``GUARD`` write reads
+back the reset value, as any earlier write does, and a commit has written its
+word. Every other such access ends with ``apb_pslverr``; one started after
+the assertion waits until bit 4 reads 1. An access that ends with
+``apb_pslverr`` may or may not have taken effect, so software reads the word
+or register back.
 
 An APB reset alone:
 
@@ -63,8 +80,7 @@ An APB reset alone:
   has been seen low for six consecutive APB cycles, so the first access can
   end at the ninth rising ``clk_apb`` edge after the release at the
   earliest. The same wait follows an access whose handshake a fit reset cuts
-  short. An access that finds the fit domain already in reset ends at once
-  with ``apb_pslverr`` and no wait.
+  short.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``cand_ready`` is low and ``trk_valid`` is low during a fit reset, and
@@ -82,8 +98,9 @@ Port                 Dir   Description
 ==================== ===== ==========================================================
 
 A transfer happens on a rising ``clk_fit`` edge where both ``cand_valid`` and
-``cand_ready`` are high. ``cand_ready`` comes straight from a register. The
-sender may change or withdraw an offered candidate before it is taken.
+``cand_ready`` are high. ``cand_ready`` comes from a register, gated low by
+the fit reset. The sender may change or withdraw an offered candidate before
+it is taken.
 
 ================ ============ ===================================================
 Bits             Field        Format
@@ -102,7 +119,8 @@ Fitted-track port
 =================== ===== ==========================================================
 Port                Dir   Description
 =================== ===== ==========================================================
-``trk_valid``       out   A fitted track is offered, straight from a register
+``trk_valid``       out   A fitted track is offered, from a register gated low
+                          by the fit reset
 ``trk_ready``       in    The link takes the track in this cycle if valid
 ``trk_data[127:0]`` out   The track
 =================== ===== ==========================================================
@@ -231,6 +249,11 @@ Formula                                               Scale
 ``chi2 = chi2 - r[k] * w[k]``                          with ``w[k] = div(r[k], d[k], 4)``
 ==================================================== ======================
 
+Where ``hg[i] * hgd[i] > 1536 * d[i]`` exactly, with ``d[i]`` from before the
+update, the downdate takes ``d[i]`` below about a quarter of its value, and the
+result is a small difference of two rounded values. ``d[i]`` is then set to 0
+instead, so that the hit is guarded from then on.
+
 ``C`` is symmetric and only its upper triangle is kept; ``C[b][a]`` reads
 ``C[a][b]``. Layers still to be removed count as hits in the fit. Every right-hand side
 uses the values from before this removal:
@@ -315,7 +338,11 @@ The APB slave follows the AMBA 3 APB protocol on ``clk_apb``. Addresses are
 byte addresses; bits [1:0] are ignored. An address not listed reads 0 and is
 written with no effect and no error. Registers marked "fit" live in the fit
 domain, and an access to them stalls ``apb_pready`` for the handshake, about
-six APB cycles.
+six APB cycles. Apart from the six-cycle wait after an APB reset or a cut
+handshake (section "Clocks and resets"), an access that ends without the
+handshake ends with one wait state (``apb_pready`` high in the second access
+cycle): one to an APB-domain register or an unlisted address, and one
+refused because the fit domain is in reset.
 
 ====== ================ ======= ====== ====================================================
 Addr   Name             Access  Domain Description
@@ -339,27 +366,33 @@ Addr   Name             Access  Domain Description
 0x060  ``CONST_RDATA0`` RO      APB    Bits [31:0] of the last word read, likewise 0x064 to 0x06C
 ====== ================ ======= ====== ====================================================
 
+``STATUS`` bit 4 reads 1 from the second (at most third) rising ``clk_apb``
+edge after the fit domain enters reset. The fit domain then takes no request
+until 25 ``clk_fit`` cycles after it leaves reset, so that the APB side sees
+even a short reset, and bit 4 falls at the second (at most third) rising
+``clk_apb`` edge after that.
+
 A write to ``CONST_DATAn`` sets part-written flag n. A commit with any flag
 clear ends with ``apb_pslverr`` and writes nothing. A commit that is accepted
 clears all four flags once it completes. A commit, a read, and a write to
 ``THRESH`` or ``GUARD``, each complete with ``apb_pready`` only once the fit
-domain has performed them, so the next access always sees their effect. An
-access to a fit-domain register while the fit domain is in reset ends at once
-with ``apb_pslverr``. A command value other than 1 or 2 ends with
-``apb_pslverr``. A write to a read-only register, or a read of ``CONST_CMD``,
-has no effect and ends without the handshake, with ``apb_pslverr`` only while
-the fit domain is in reset. A commit cut short by a fit reset leaves the four
-flags set.
+domain has performed them, so the next access always sees their effect. A
+command value other than 1 or 2 ends with ``apb_pslverr``. A write to a
+read-only fit-domain register (``PART_BUSY``, the counters) or a read of
+``CONST_CMD`` has no effect and ends without the handshake, with
+``apb_pslverr`` only while ``STATUS`` bit 4 reads 1. A write to ``ID``,
+``STATUS`` or ``CONST_RDATAn`` has no effect and no error. A commit cut short
+by a fit reset leaves the four flags set.
 
 A read of ``PART_BUSY`` returns the flags of one fit-domain cycle within the
 access. Bit k is partition k's ``stat_busy`` as the top registers it. It reads
 1 while partition k holds a candidate or a track, from the candidate's arrival
 at the partition until its track has left the partition, and 0 once the
-partition has held neither for 50 cycles. It says nothing of candidates that
-still wait in the distributor or of tracks that have left the partition for the
-merger and the output buffer, so it does not show whether the block is empty.
-Whether it reads 1 in a cycle in which partition k holds no work but takes
-back a track credit is left open.
+partition has held neither, and has taken no configuration request or track
+credit, for 50 cycles. Otherwise it may read either value. It says nothing of
+candidates that still wait in the distributor or of tracks that have left the
+partition for the merger and the output buffer, so it does not show whether
+the block is empty.
 
 Contention and order
 --------------------
@@ -380,8 +413,11 @@ Threshold write during a fit                     Takes effect from the next cand
 Two partitions offering tracks                   Round robin, starting after the last partition served
 Transfer with a sleeping partition               The partition's clock is enabled for the edge at which the
                                                  transfer completes, so nothing is lost or repeated
-APB access during a fit reset                    Ends with ``apb_pslverr``; a cut-short access may or may
-                                                 not have taken effect
+APB access during a fit reset                    Refused with ``apb_pslverr`` while ``STATUS`` bit 4
+                                                 reads 1. One in flight at the assertion can end without
+                                                 it only if the fit domain performed it before entering
+                                                 reset; one that ends with it may or may not have taken
+                                                 effect
 ================================================ =========================================================
 
 Partition ports and links
@@ -402,9 +438,9 @@ Port                  Dir   Description
 ``trk_data[127:0]``   out   The track
 ``trk_credit``        in    One merger entry freed this cycle
 ``cfg_valid``         in    One configuration request this cycle
-``cfg_write``         in    1 write, 0 read
-``cfg_addr[8:0]``     in    Local word address
-``cfg_wdata[127:0]``  in    Write data
+``cfg_write``         in    1 write, 0 read, valid with ``cfg_valid``
+``cfg_addr[8:0]``     in    Local word address, valid with ``cfg_valid``
+``cfg_wdata[127:0]``  in    Write data, valid with ``cfg_valid``
 ``cfg_thresh[15:0]``  in    T^2, static between writes
 ``cfg_guard[16:0]``   in    Guard, static between writes
 ``cfg_done``          out   The request has been performed this cycle
@@ -443,7 +479,7 @@ of partition k is enabled for the next edge when any of these holds:
 * the distributor holds a candidate for it, or a configuration request for
   it has been sent and its ``cfg_done`` not yet received;
 * a transfer with it, in either direction, happened in the last four cycles;
-* the fit reset is asserted, or was released in the last four cycles.
+* the fit domain is in reset, or left it in the last four cycles.
 
 The gate is enabled for an edge only when one of these holds, and the
 partition's clock stays still otherwise. The distributor holds a candidate
