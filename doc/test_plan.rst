@@ -69,6 +69,13 @@ before then. Inputs change 1 ns after a rising edge, and outputs are sampled
 at the falling edge, so the benches hold no race with the design in a
 zero-delay netlist.
 
+At the block, the APB reset is released before the fit reset. Once
+``cand_ready`` has risen, the bench reads ``ID`` and then reads ``STATUS``
+until bit 4 reads 0, before its first access to a fit-domain register (the
+reset values of ``THRESH`` and ``GUARD``). A read that ends more than 28
+``clk_fit`` periods and 160 ns after the release of the fit reset must see
+bit 4 at 0.
+
 A run passes when its last line is ``BENCH PASS``. At the first fault it
 prints ``BENCH FAIL`` with the reason and the time, raises ``$error`` and
 stops. A mismatched track is printed in hexadecimal and field by field next to
@@ -115,8 +122,11 @@ Where                            Check
 Block, track port                ``trk_valid`` stays high and ``trk_data`` unchanged until taken
 Block, after the reset acts      ``cand_ready`` and ``trk_valid`` are never unknown
 Block, fit reset                 ``cand_ready`` and ``trk_valid`` low from the assertion until
-                                 two ``clk_fit`` cycles after the release (until the first edge
-                                 after it in test mode)
+                                 the third rising ``clk_fit`` edge after the release (the first
+                                 ``clk_scan_top`` edge in test mode), at each falling edge of
+                                 ``clk_fit``. Also 0.5 ns after the assertion, and 0.5 ns after
+                                 every edge of ``clk_fit`` and ``clk_apb`` while ``rst_fit_n``
+                                 is low
 Block, APB                       ``apb_pready`` low during an APB reset, ``apb_pready`` and
                                  ``apb_pslverr`` never unknown after it, ``apb_prdata`` known at
                                  the end of a read without error, every access ends within 400
@@ -125,6 +135,13 @@ Block, APB quiet wait            ``apb_pready`` low after each of the first eigh
                                  edges that follow the release of an APB reset (six in test
                                  mode), and after each of the first six edges that follow a
                                  commit cut short by a fit reset
+Block, APB across a fit reset    A fit-domain access in flight at the assertion of
+                                 ``rst_fit_n``, or started while it is low, ends within 16
+                                 rising ``clk_apb`` edges. One that takes the handshake ends
+                                 with ``apb_pslverr``, unless it was in flight at the assertion
+                                 and ends by the fourth rising edge after it. One without the
+                                 handshake ends with one wait state, and with ``apb_pslverr``
+                                 if it ends after the fourth edge while ``rst_fit_n`` is low
 Block, after traffic             ``CAND_COUNT``, ``TRK_COUNT`` and ``REJ_COUNT`` equal the
                                  candidates taken, tracks sent and hits rejected since the fit
                                  reset, and ``PART_BUSY`` is 0
@@ -160,6 +177,24 @@ end at the ninth edge at the earliest. In test mode the reset bypasses the
 synchronizer, and the seventh edge is the earliest. A commit cut short by a
 fit reset ends with ``apb_pslverr`` at some edge, and the next access can end
 at the seventh edge after it at the earliest.
+
+An access takes the fit domain's handshake when it reads ``THRESH``,
+``GUARD``, ``PART_BUSY`` or a counter, writes ``THRESH`` or ``GUARD``, or
+writes 1 (commit) or 2 (constant read) to ``CONST_CMD``. A write to
+``PART_BUSY`` or a counter and a read of ``CONST_CMD`` take none. A write of
+any other value to ``CONST_CMD`` always ends with ``apb_pslverr``, and the
+monitor judges it with the accesses that take the handshake. Edges are
+counted from the first rising ``clk_apb`` edge after the assertion, and an
+access ends at the rising edge after the falling edge at which ``apb_pready``
+is seen high. The fourth edge is the latest at which ``STATUS`` bit 4 can
+rise, since the fit domain enters reset at the first or second ``clk_fit``
+edge after the assertion and bit 4 reads 1 from the second or third
+``clk_apb`` edge after that. The monitor judges by that edge instead of by a
+read of ``STATUS``, because such a read would move the accesses that the
+``fit_reset`` run places around the assertion. An access that follows a cut
+handshake or an APB reset may first wait out the quiet wait, so its wait
+states are not counted. The 16 edges cover the entry into reset, the rise of
+bit 4, one wait state and a quiet wait of six edges.
 
 Checkers at the partition ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,7 +287,8 @@ Run                 What it does and checks                                     
                     sectors, eight to eleven a partition. Each probe's track changes
                     when the rounding of one ``gd`` or ``hgd`` element, or of one
                     ``u``, is dropped in that partition.
-``guard``           The guard set of near-singular sectors, under the watchdog.         R6, step 3 and 4
+``guard``           The guard set, under the watchdog: the precision case (*Model       R6, step 3 and 4
+                    self-tests*), then candidates in near-singular sectors.
 ``apb``             APB traffic under full candidate traffic: ``ID`` (also with         R11, APB registers
                     address bits [1:0] set), ``STATUS``, a larger ``THRESH`` and a
                     smaller ``GUARD`` written and read back (the workload set has no
@@ -272,7 +308,18 @@ Run                 What it does and checks                                     
                     cycle, ``THRESH`` is 144 and ``GUARD`` 16, the staged word
                     completes with two more parts, the cut commit left the old or the
                     new word, the loaded constants read back unchanged, and traffic is
-                    checked without reloading them.
+                    checked without reloading them. Then a fit reset while a track
+                    waits on the port with ``trk_ready`` low and a candidate is
+                    offered, so that ``trk_valid`` and ``cand_ready`` are both high
+                    before the assertion. Then 112 fit resets of 200 ns across single
+                    accesses. For a ``THRESH`` write and a commit, the reset falls
+                    10 to 40 ns before the access is requested or 0.5 to 350.5 ns
+                    after its setup phase starts, in steps of 10 ns. For a
+                    ``PART_BUSY`` write and a ``CONST_CMD`` read, which take no
+                    handshake, the steps end at 110.5 ns. After each reset
+                    ``THRESH`` is 144 and ``GUARD`` 16, a commit that ended without
+                    ``apb_pslverr`` has written its word, and one that ended with it
+                    left the old or the new word.
 ``apb_reset``       An APB reset in mid-traffic with two parts staged, and one that     APB reset rules
                     cuts a commit short. Candidates and tracks go on and are checked
                     throughout. After each, the first access starts in the first
@@ -296,18 +343,20 @@ Run                 What it does and checks                                     
                     write to a sleeping partition, its readback, and a burst that
                     wakes all four.
 ``test_mode``       The block on the test clocks, with ``test_mode`` high and           R8, test clocks,
-                    ``scan_en`` low. The workload constants are loaded and 120          fit reset rules
-                    candidates checked. Then three rounds of 40 candidates, each cut
-                    by a 4 ns fit reset 8 to 31 cycles after they are queued, while
-                    the partitions fit: the reset falls between two edges of every
-                    test clock, no candidate taken before it leaves a track, and the
-                    rest of the round is fitted as the model gives it. Then
-                    ``THRESH`` and ``GUARD`` are each written, and a 4 ns fit reset
-                    that falls between two edges of ``clk_scan_top`` follows the end
-                    of the write after zero, one and two more edges. Since the
-                    write has ended, each register must read its reset value
-                    afterwards. Then 120 more candidates on the constants kept over
-                    the resets.
+                    ``scan_en`` low. The fit side counts its 25 cycles after the        fit reset rules
+                    release on ``clk_scan_top``, so at power-up ``STATUS`` bit 4 reads
+                    1 for about 1.2 us, and the bench reads ``STATUS`` until it falls.
+                    The workload constants are loaded and 120 candidates checked.
+                    Then three rounds of 40 candidates, each cut by a 4 ns fit reset
+                    8 to 31 cycles after they are queued, while the partitions fit:
+                    the reset falls between two edges of every test clock, no
+                    candidate taken before it leaves a track, and the rest of the
+                    round is fitted as the model gives it. Then ``THRESH`` and
+                    ``GUARD`` are each written, and a 4 ns fit reset that falls
+                    between two edges of ``clk_scan_top`` follows the end of the
+                    write after zero, one and two more edges. Since the write has
+                    ended, each register must read its reset value afterwards. Then
+                    120 more candidates on the constants kept over the resets.
 =================== =================================================================== =====================
 
 Partition runs
@@ -376,6 +425,36 @@ specification's *Throughput and latency* lets a partition hold a clean
 candidate for 24 cycles and adds 28 for each rejection, so candidates with
 one rejection each may follow each other by at most 52 cycles.
 
+Model self-tests
+----------------
+
+``make model-test`` runs the reference model's self-tests
+(``model/test_model.py``), and CI runs them. The coverage test requires the
+guard set to reach the guard by all five of its paths, which the set's
+``stats.txt`` counts under "guard reached": "step 2", "missing removal",
+"after a downdate", "lost in a downdate" and "missing layer lost".
+
+The guard set and the partition set carry the precision case, an
+eight-layer candidate of sector 32 with that sector's own constants. It is
+the first of the guard set's 201 candidates in 9 sectors and the last of the
+partition set's 152 candidates. With the precision rule of step 3 turned off,
+the model fits it with status 0, and the track lies 5.13 standard deviations
+(in the third parameter) off a floating-point least-squares fit of the hits
+it keeps. With the rule, the track has status 2 (guarded).
+``test_model.PrecisionCase.test_track_against_least_squares`` requires status
+2, or a status-0 track within 1.0 standard deviation of that fit in every
+parameter, and it fails with the rule turned off.
+``test_model.PrecisionCase.test_sets_carry_the_case`` checks that both sets
+hold the case with status 2 and that the rule changes its track.
+
+``make precision-study`` (``model/precision_study.py``) fits 200,000
+candidates in 400 sectors that it draws, and fails if any status-0 track lies
+more than 1.0 standard deviation off the least-squares fit of its hits in any
+parameter. ``make precision-study-selftest`` runs the study with the rule
+turned off and passes only when the study fails. CI runs both. The
+population and its results are given in the Gafftopsail-TF specification,
+section *Verification*.
+
 Figures
 -------
 
@@ -407,9 +486,10 @@ run time, because sign-off repeats them for every netlist and mutant.
 when the total reaches 40 seconds. Constant loading over APB costs about
 1 us of simulated time a word, so each run loads only the set that it uses.
 
-With the checkers, ``tb/run.sh`` reported 3.2 s for all 16 runs on the RTL
-(3.0 s for the block's 11 runs with the bound checkers, 0.2 s for the
-partition's 5), 12.3 s on the routed netlists (10.0 s and 2.3 s) and 11.5 s on
+On the RTL, ``tb/run.sh`` reports 2.9 to 3.5 s for all 16 runs (2.7 to 3.3 s
+for the block's 11 runs with the bound checkers, 0.1 to 0.2 s for the
+partition's 5), with four runs at a time on a machine shared with other work.
+It reported 12.3 s on the routed netlists (10.0 s and 2.3 s) and 11.5 s on
 the synthesized ones, each on six cores of a machine that layout runs shared.
 The sign-off command's own bench check gave 3.6 s for the block's runs, which
 carry no bound checker, and 0.25 s for the partition's (``rtl_simulation_s``
@@ -433,6 +513,11 @@ What the benches do not check
 * Scan shift (R8) needs the stitched netlist and has its own simulation. The
   ``test_mode`` run holds ``scan_en`` low, so it checks the block on the test
   clocks and the resets in test mode, but no chain.
+* Across a fit reset, an access without the handshake that ends by the
+  fourth rising ``clk_apb`` edge after the assertion passes with or without
+  ``apb_pslverr``, although ``STATUS`` bit 4 may already read 1 by then. That
+  such an access (a ``PART_BUSY`` write or a ``CONST_CMD`` read) has no effect
+  is not checked.
 * ``TRK_COUNT`` and ``REJ_COUNT`` are compared only once every track has left
   the block, since a track counted at the partition may still wait in the
   output buffer.
@@ -561,10 +646,10 @@ partition 3)                                    0), so bit 2 of the count that n
                                                 term (*Mutant 104*).
 ``clock_gate``: a partition gate's test enable  The partition's clock is never gated.
 stuck at 1
-``fit_engine``: ``element < elements(operation)`` Only the one-element operations, CHI2_UPDATE
-stuck at 1 in ``element_used``, in the issue     and W_K, gain elements on multipliers 2 and 3,
-flags of lane 1 (101, control draw, partition 1) whose operands and start value are 0 there.
-                                                CHI2_UPDATE adds only multiplier 0's sum, or
+``fit_engine``: in ``element_used``, the term   Only the one-element operations, CHI2_UPDATE
+``element < elements(operation)`` stuck at 1,   and W_K, gain elements on multipliers 2 and 3,
+in the issue flags of lane 1 (101, control      whose operands and start value are 0 there.
+draw, partition 1)                              CHI2_UPDATE adds only multiplier 0's sum, or
                                                 lane 1's first-side sum of 0, to chi2, and
                                                 W_K is written from multiplier 0 alone. The
                                                 spurious valid flags reach no other write
@@ -586,18 +671,22 @@ through the others. The four partitions are copies of one hardened block
 behind the same distributor, clock path and merger, so their latencies must
 be equal.
 
-Two mutants show only on the test clocks, and the ``test_mode`` run catches
-both. A merger queue entry whose clock gate takes the inverted clock latches
+One mutant shows only on the test clocks, and the ``test_mode`` run catches
+it. A merger queue entry whose clock gate takes the inverted clock latches
 its enable while the top's clock is high and is written at the falling edge.
 In functional mode a partition's track arrives with the top's rising edge, so
 the entry is written half a cycle early with the same track. On the test
 clocks partition 2's track arrives 24 ns after the top's rising edge, when
 the high phase has ended, and by the next high phase the write pointer has
 moved on. The entry is never written, and a stale track leaves the block.
-The request synchronizer of ``config_regs`` without its reset keeps a request
-seen through a fit reset that spans no clock edge, which only test mode
-allows. A ``THRESH`` or ``GUARD`` write that has just ended is then done
-again after the reset.
+The request synchronizer of ``config_regs`` without its reset (mutant 19)
+keeps a request seen through a fit reset that spans no clock edge, which
+only test mode allows. No port shows it, because the fit side acts on a
+request only once it is active again, 25 cycles after the reset, and the
+synchronizer holds the withdrawn request's 0 from the first edge after the
+reset. With the mutant applied and seed 1, the synchronizer's output differs
+from the clean design's after fit resets in the ``fit_reset`` and
+``test_mode`` runs of all three kinds, and every port is equal.
 
 Two mutants change the ports in timing alone, and the ``peak`` run's limit
 on a lone candidate with two rejections catches both. That candidate takes 89
@@ -632,17 +721,16 @@ no port ever differs. **It is a simulation, not a proof**: it covers the
 bench's runs and seeds, and a difference that none of them provokes is not
 seen.
 
-The committed state was run with ``taskset -c 0-3 make -s
-check-mutant-survivors``: the 11 block runs, seeds 1 to 16 (the bench's
-``+seed`` and the simulator's), each in two-state with unset registers at 0
-and at all ones and in four-state with them unknown, 1,056 comparisons of
-26,750,016 samples in all. Every port was equal in every sample, in 494 s on
-four cores while another sign-off run shared the machine (431 s on an
-otherwise idle machine, before the last probes were added), of which the
-three two-state builds took about 115 s.
-``make check-mutant-survivors-selftest`` applies mutant 19, which the
-``test_mode`` run catches, with seed 1, and the check finds ports that differ
-in the ``test_mode`` run of each of the three kinds, and nowhere else (98 s).
+``make check-mutant-survivors`` covers the 11 block runs, seeds 1 to 16 (the
+bench's ``+seed`` and the simulator's), each in two-state with unset
+registers at 0 and at all ones and in four-state with them unknown, 1,056
+comparisons of 30,335,110 samples in all. Every port is equal in every
+sample. The check takes 475 s with four jobs on a machine shared with other
+work, of which the three two-state builds take about 120 s.
+``make check-mutant-survivors-selftest`` applies mutant 19 with seed 1 and
+passes only if the check finds ports that differ in the ``test_mode`` run.
+No port shows mutant 19 in any run (*Mutants that no port shows*), so the
+self-test fails.
 
 The probes of ``tests/mutants/probes.sv`` show what the runs reach:
 
@@ -652,10 +740,10 @@ The probes of ``tests/mutants/probes.sv`` show what the runs reach:
   fit reset finds the flag set in every seed; it stays set until the next
   edge and never reaches ``product_valid``, as the reason above says. In the
   ``test_mode`` run the three fit resets between two edges in mid-traffic
-  leave the flag set in 15 of the 16 seeds (all but seed 6), and the stale
-  product reaches the lane's accumulators, which differ from the clean ones
-  in about 3,000 samples over the 16 seeds of each kind before the next
-  operation replaces them.
+  leave the flag set in every seed of every kind but seed 7 in two-state
+  from 0, and the stale product reaches the lane's accumulators, which differ
+  from the clean ones in 2,200 to 3,700 samples over the 16 seeds of each
+  kind before the next operation replaces them.
   Those resets were added to the ``test_mode`` run for this: before them no
   run reached the case that the reason is about, only the unknown or
   all-ones start before the first edge.
@@ -716,7 +804,7 @@ Patch                            Block runs of ``tb/run.sh``
 ================================ =============================================================
 ``store_busy_terms`` (6)         All 11 fail, e.g. ``BENCH FAIL gafftopsail_tb.dut.u_part0:
                                  pulse without stat_busy in the cycle before (test workload,
-                                 1975.0 ns)``; ``test_mode`` at 3151.0 ns
+                                 1975.0 ns)``; ``test_mode`` at 3991.0 ns
 ``partition_pin_busy`` (10)      All 11 pass: the mutant differs only in a cycle that the
                                  specification leaves open
 ``hold_count_odd`` (15)          10 fail, e.g. ``BENCH FAIL gafftopsail_tb.dut.u_gate_checker:
@@ -856,9 +944,7 @@ both levels with the changes (``--out build/signoff/tb-top-dbc`` and
 synthesized and routed netlists of ``build/gafftopsail`` and
 ``build/fit_partition`` (``--out build/signoff/tb-top-gatesim``, 22 of 22
 items, and ``build/signoff/tb-part-gatesim``, 10 of 10; the port checker
-started in all 40 partition runs). ``make check-mutant-survivors`` passes
-(1,056 of 1,056 comparisons equal, 689 s on six jobs) and its self-test fails
-on mutant 19 as it must.
+started in all 40 partition runs).
 
 The partition's mutants
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -100,7 +100,10 @@ module gafftopsail_tb;
   real fit_period = 8.3166;
   int unsigned rng_state = 32'h2545F491;
   bit test_clocks = 0;
-  int release_quiet = 2;
+  // cand_ready and trk_valid stay low until the third rising clk_fit edge after the release of a
+  // fit reset (the first clk_scan_top edge in test mode): each falling-edge sample is judged
+  // until release_quiet rising edges have followed the release
+  int release_quiet = 3;
   int reset_quiet = 9;
 
   // Clocks
@@ -719,8 +722,189 @@ module gafftopsail_tb;
     end
   end
 
+  // Fit reset at the block's fit ports: cand_ready and trk_valid are held low from the assertion
+  // of rst_fit_n (interface specification, Clocks and resets). Besides the fit port's samples at
+  // each falling clk_fit edge, both are sampled 0.5 ns after rst_fit_n falls and 0.5 ns after
+  // every edge of clk_fit and of clk_apb while it stays low.
+  int reset_port_samples = 0;
+
+  task automatic check_ports_in_fit_reset(input string when);
+    if (!fit_checks_on || rst_fit_n !== 1'b0) return;
+    reset_port_samples++;
+    if (cand_ready !== 1'b0) fail($sformatf("cand_ready is %b %s, with rst_fit_n low", cand_ready, when));
+    if (trk_valid !== 1'b0) fail($sformatf("trk_valid is %b %s, with rst_fit_n low", trk_valid, when));
+  endtask
+
+  always @(negedge rst_fit_n) begin
+    #0.5;
+    check_ports_in_fit_reset("0.5 ns after the assertion of rst_fit_n");
+  end
+
+  always @(clk_fit) begin
+    #0.5;
+    check_ports_in_fit_reset("0.5 ns after an edge of clk_fit");
+  end
+
+  always @(clk_apb) begin
+    #0.5;
+    check_ports_in_fit_reset("0.5 ns after an edge of clk_apb");
+  end
+
+  // APB accesses across a fit reset
+  // A handshake access in flight at the assertion may end without apb_pslverr up to the fourth
+  // rising clk_apb edge after it, since the fit domain may have performed it first. An access
+  // without the handshake may too, since STATUS bit 4 can rise as late as that edge, but must
+  // always end with one wait state. Edges count from the first rising edge after the assertion,
+  // and an access ends at the rising edge after the falling edge at which apb_pready is high.
+  // Allow for the entry into reset, the rise of STATUS bit 4, one wait state and a quiet wait
+  localparam int ACROSS_RESET_EDGES = 16;
+  localparam int NO_ERROR_LAST_EDGE = 4;
+  localparam int ACCESS_APB_DOMAIN = 0;
+  localparam int ACCESS_HANDSHAKE = 1;
+  localparam int ACCESS_NO_HANDSHAKE = 2;
+
+  int apb_edges_since_assert = -1;
+  bit across_in_flight = 0;
+  int across_kind = ACCESS_APB_DOMAIN;
+  bit across_crossed = 0;
+  bit across_started_in_reset = 0;
+  int across_edges_in_access = 0;
+  int across_wait_states = 0;
+  bit quiet_wait_possible = 0;
+  logic [11:0] across_address = '0;
+  logic across_write = 1'b0;
+  int across_total = 0;
+  int across_without_error = 0;
+  int across_latest_without_error = -1;
+  int across_latest_end = -1;
+  int no_handshake_total = 0;
+  int no_handshake_one_wait = 0;
+  int no_handshake_refused_late = 0;
+  int no_handshake_without_error = 0;
+  int no_handshake_latest_without_error = -1;
+
+  // Sort an access by how the fit domain takes it
+  function automatic int access_kind(input logic [11:0] address, input logic write);
+    logic [9:0] word;
+    word = address[11:2];
+    if (word == ADDR_CONST_CMD[11:2]) return write ? ACCESS_HANDSHAKE : ACCESS_NO_HANDSHAKE;
+    if (word < ADDR_THRESH[11:2] || word > ADDR_REJ_COUNT[11:2]) return ACCESS_APB_DOMAIN;
+    if (write && word != ADDR_THRESH[11:2] && word != ADDR_GUARD[11:2]) return ACCESS_NO_HANDSHAKE;
+    return ACCESS_HANDSHAKE;
+  endfunction
+
+  function automatic string across_text();
+    string kind;
+    string when;
+    kind = "read";
+    if (across_write) kind = "write";
+    when = "started while rst_fit_n was low";
+    if (across_crossed) when = "in flight at the assertion of rst_fit_n";
+    return $sformatf("APB %s of %03h %s", kind, across_address, when);
+  endfunction
+
+  always @(negedge rst_fit_n) begin
+    apb_edges_since_assert = 0;
+    if (across_in_flight) across_crossed = 1;
+  end
+
+  always @(posedge clk_apb) begin
+    if (apb_edges_since_assert >= 0 && apb_edges_since_assert < 1000000) apb_edges_since_assert++;
+    if (across_in_flight) begin
+      across_edges_in_access++;
+      if (apb_checks_on && rst_apb_n === 1'b1 && across_kind != ACCESS_APB_DOMAIN && across_crossed
+          && apb_edges_since_assert >= ACROSS_RESET_EDGES)
+        fail($sformatf("%s has not ended %0d rising clk_apb edges after the assertion", across_text(), ACROSS_RESET_EDGES));
+      if (apb_checks_on && rst_apb_n === 1'b1 && across_kind != ACCESS_APB_DOMAIN && !across_crossed && across_started_in_reset
+          && across_edges_in_access >= ACROSS_RESET_EDGES)
+        fail($sformatf("%s has not ended %0d rising clk_apb edges after its setup phase", across_text(), ACROSS_RESET_EDGES));
+    end
+  end
+
+  always @(negedge clk_apb) begin
+    int end_edge;
+    if (rst_apb_n !== 1'b1) begin
+      across_in_flight = 0;
+      quiet_wait_possible = 1;
+    end
+    else if (apb_psel === 1'b1 && apb_penable === 1'b0 && !across_in_flight) begin
+      across_in_flight = 1;
+      across_address = apb_paddr;
+      across_write = apb_pwrite;
+      across_kind = access_kind(apb_paddr, apb_pwrite);
+      across_started_in_reset = rst_fit_n === 1'b0;
+      across_crossed = 0;
+      across_edges_in_access = 0;
+      across_wait_states = 0;
+    end
+    else if (across_in_flight && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready !== 1'b1) begin
+      across_wait_states++;
+    end
+    else if (across_in_flight && apb_psel === 1'b1 && apb_penable === 1'b1) begin
+      across_in_flight = 0;
+      end_edge = apb_edges_since_assert + 1;
+
+      // handshake: refused unless performed before the reset
+      if (apb_checks_on && across_kind == ACCESS_HANDSHAKE && (across_crossed || across_started_in_reset)) begin
+        across_total++;
+        if (across_crossed) across_latest_end = end_edge > across_latest_end ? end_edge : across_latest_end;
+        if (apb_pslverr !== 1'b1) begin
+          if (across_started_in_reset || end_edge > NO_ERROR_LAST_EDGE)
+            fail($sformatf("%s ended without apb_pslverr at the rising clk_apb edge %0d after the assertion", across_text(), end_edge));
+          across_without_error++;
+          if (end_edge > across_latest_without_error) across_latest_without_error = end_edge;
+        end
+      end
+
+      // no handshake: one wait state, refused once STATUS bit 4 must read 1
+      if (apb_checks_on && across_kind == ACCESS_NO_HANDSHAKE && (across_crossed || across_started_in_reset)) begin
+        no_handshake_total++;
+        if (across_wait_states == 1) no_handshake_one_wait++;
+        if (across_wait_states != 1 && !quiet_wait_possible)
+          fail($sformatf("%s ended after %0d wait states, not one", across_text(), across_wait_states));
+        if (apb_pslverr !== 1'b1) begin
+          if (rst_fit_n === 1'b0 && end_edge > NO_ERROR_LAST_EDGE)
+            fail($sformatf("%s ended without apb_pslverr at the rising clk_apb edge %0d after the assertion, with rst_fit_n still low", across_text(), end_edge));
+          no_handshake_without_error++;
+          if (end_edge > no_handshake_latest_without_error) no_handshake_latest_without_error = end_edge;
+        end
+        else if (rst_fit_n === 1'b0 && end_edge > NO_ERROR_LAST_EDGE) no_handshake_refused_late++;
+      end
+
+      // a cut handshake leaves the slave in its quiet wait, which the next access waits out
+      quiet_wait_possible = across_kind == ACCESS_HANDSHAKE && across_crossed && apb_pslverr === 1'b1;
+    end
+  end
+
+  task automatic report_across_resets(input string name);
+    $display("[%0.0f ns] %s: %0d APB accesses with the fit handshake crossed a fit reset or started in one, %0d ended without apb_pslverr, the latest at rising clk_apb edge %0d after the assertion (limit %0d), and those in flight ended by edge %0d",
+             $realtime, name, across_total, across_without_error, across_latest_without_error, NO_ERROR_LAST_EDGE, across_latest_end);
+    $display("[%0.0f ns] %s: %0d fit-domain APB accesses without the handshake crossed a fit reset or started in one, %0d with one wait state, %0d ended without apb_pslverr, the latest at edge %0d (limit %0d while rst_fit_n is low), and %0d with it after that edge",
+             $realtime, name, no_handshake_total, no_handshake_one_wait, no_handshake_without_error, no_handshake_latest_without_error, NO_ERROR_LAST_EDGE,
+             no_handshake_refused_late);
+    $display("[%0.0f ns] %s: cand_ready and trk_valid low in %0d samples with rst_fit_n low", $realtime, name, reset_port_samples);
+  endtask
+
+  // STATUS bit 4 falls once the fit domain has settled after its reset: at most the third rising
+  // clk_apb edge after 25 clk_fit cycles from the fit domain's release, which is the second
+  // rising clk_fit edge after rst_fit_n rises (interface specification, APB registers). Read
+  // STATUS until it does, and then expect the given value.
+  task automatic expect_status_when_active(input realtime released_at, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    realtime limit;
+    limit = released_at + (2 + 25 + 1) * fit_period + 4 * 40.0;
+    forever begin
+      apb_read(ADDR_STATUS, data);
+      if (!data[4]) break;
+      if ($realtime > limit) fail($sformatf("STATUS[4] still reads 1 %0.1f ns after the release of the fit reset", $realtime - released_at));
+    end
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("APB read of %03h gave %08h, expected %08h (mask %08h)", ADDR_STATUS, data, expected, mask));
+  endtask
+
   // Reset both domains from power-up
   task automatic power_up();
+    realtime released_at;
     #1.0;
     rst_fit_n = 1'b0;
     rst_apb_n = 1'b0;
@@ -733,12 +917,13 @@ module gafftopsail_tb;
     rst_apb_n = 1'b1;
     expect_quiet(reset_quiet, "the APB reset");
     release_fit_reset();
+    released_at = $realtime;
     for (int waited = 0; cand_ready !== 1'b1; waited++) begin
       @(posedge clk_fit);
       if (waited > 50) fail("cand_ready did not rise after the reset");
     end
     apb_expect(ADDR_ID, ID_VALUE);
-    apb_expect(ADDR_STATUS, 32'd0, 32'h0000001F);
+    expect_status_when_active(released_at, 32'd0, 32'h0000001F);
     apb_expect(ADDR_THRESH, {16'd0, THRESH_RESET}, 32'h0000FFFF);
     apb_expect(ADDR_GUARD, {15'd0, GUARD_RESET}, 32'h0001FFFF);
     $display("[%0.0f ns] out of reset", $realtime);
@@ -1105,6 +1290,104 @@ module gafftopsail_tb;
     end
   endtask
 
+  // A fit reset while a track waits on the port and a candidate is offered, so that the checks at
+  // the assertion see both handshakes high before it
+  task automatic fit_reset_with_track_held();
+    int waited = 0;
+    stop_feeder();
+    ready_mode = READY_LOW;
+    send_queue.push_back(few_layer_item(random_below(4)));
+    while (trk_valid !== 1'b1) begin
+      @(posedge clk_fit);
+      if (++waited > 200) fail("no track came to the port to be held across the fit reset");
+    end
+    park_few_layer_offer();
+    @(posedge clk_fit);
+    #1.5;
+    if (trk_valid !== 1'b1 || cand_ready !== 1'b1) fail("the port did not hold a track and take candidates before the fit reset");
+    $display("[%0.0f ns] fit reset with a track held on the port and a candidate offered", $realtime);
+    assert_fit_reset();
+    ready_mode = READY_HIGH;
+    wait_cycles(6);
+    release_fit_reset();
+    first_access_after_fit_reset();
+    wait_drained(200, "first candidate after the fit reset with a track held");
+  endtask
+
+  // Fit resets across fit-domain APB accesses. For each kind of access the reset falls at steps
+  // of 10 ns (plus 1 ps, off every clock edge) from 40 ns before the access's setup phase to
+  // 350 ns after it, through the handshake of about six APB cycles, and stays low for 200 ns.
+  // The kinds are a THRESH write and a commit, which the fit domain performs, and a write to
+  // PART_BUSY and a read of CONST_CMD, which end without a handshake, whose steps stop at 110 ns.
+  // The APB monitor judges how each access ends; here a THRESH write reads back the reset value
+  // afterwards, and a commit that ended without apb_pslverr must have written its word, one
+  // that ended with it the old or the new word.
+  task automatic fit_resets_across_accesses(input logic [10:0] address);
+    logic [127:0] old_word;
+    logic [127:0] word;
+    logic [127:0] after;
+    logic [31:0] data;
+    logic [11:0] access_address;
+    logic access_write;
+    int last_step;
+    int count = 0;
+    bit ended_without_error;
+    stop_feeder();
+    for (int kind = 0; kind < 4; kind++) begin
+      last_step = kind < 2 ? 35 : 11;
+      for (int step = -4; step <= last_step; step++) begin
+        case (kind)
+          0: begin access_address = ADDR_THRESH; access_write = 1'b1; data = {16'd0, THRESH_RESET + 16'd1 + 16'(random_below(4000))}; end
+          1: begin access_address = ADDR_CONST_CMD; access_write = 1'b1; data = 32'd1; end
+          2: begin access_address = ADDR_PART_BUSY; access_write = 1'b1; data = 32'hFFFFFFFF; end
+          default: begin access_address = ADDR_CONST_CMD; access_write = 1'b0; data = '0; end
+        endcase
+        if (kind == 1) begin
+          old_word = random_word();
+          write_word(address, old_word);
+          word = random_word();
+          stage_word(address, word);
+        end
+        if (step < 0) begin
+          // the reset first, and the access started while it is low
+          assert_fit_reset();
+          #(-10.0 * step + 0.001);
+          fork
+            apb_access(access_write, access_address, data);
+            begin
+              #(200.0 + 10.0 * step);
+              release_fit_reset();
+            end
+          join
+        end
+        else begin
+          fork
+            apb_access(access_write, access_address, data);
+            begin
+              wait (apb_psel === 1'b1);
+              #(0.501 + 10.0 * step);
+              assert_fit_reset();
+              #200.0;
+              release_fit_reset();
+            end
+          join
+        end
+        if (apb_aborted) fail("an access across a fit reset was cut short by an APB reset");
+        ended_without_error = apb_error === 1'b0;
+        first_access_after_fit_reset();
+        if (kind == 1) begin
+          read_word(address, after);
+          if (ended_without_error && after !== word)
+            fail($sformatf("a commit that ended without apb_pslverr across a fit reset (step %0d) left %032h, not its word %032h", step, after, word));
+          if (after !== word && after !== old_word)
+            fail($sformatf("word %03h reads %032h after a commit cut by a fit reset (step %0d), neither old nor new", address, after, step));
+        end
+        count++;
+      end
+    end
+    $display("[%0.0f ns] fit_reset: %0d fit resets across THRESH writes, commits, PART_BUSY writes and CONST_CMD reads", $realtime, count);
+  endtask
+
   task automatic run_fit_reset();
     logic [10:0] address;
     logic [10:0] commit_address;
@@ -1180,6 +1463,10 @@ module gafftopsail_tb;
     if (staged !== old_word && staged !== word) fail($sformatf("word %03h reads %032h after a cut commit, neither old nor new", commit_address, staged));
     for (int i = word_total - 1; i >= 0; i -= (word_total + 3) / 4) expect_word(const_addr[i][10:0], const_data[i]);
 
+    // a track held on the port at the assertion, and resets across fit-domain accesses
+    fit_reset_with_track_held();
+    fit_resets_across_accesses(address);
+
     // traffic after the reset is checked in full
     load_thresholds(set_thresh, set_guard);
     queue_set(0, cand_total < 120 ? cand_total : 120);
@@ -1187,6 +1474,7 @@ module gafftopsail_tb;
     wait_cycles(20);
     check_counters();
     $display("[%0.0f ns] fit_reset: %0d tracks checked since the last reset", $realtime, track_count);
+    report_across_resets("fit_reset");
   endtask
 
   task automatic run_apb_reset();

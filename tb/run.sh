@@ -5,11 +5,12 @@ set -u
 cd "$(dirname "$0")/.."
 
 usage="usage: tb/run.sh [--selftest] [--only top|partition] [RUN ...]
-TOP_FILES and PARTITION_FILES replace rtl/files_top.f and rtl/files_partition.f."
+TOP_FILES and PARTITION_FILES replace rtl/files_top.f and rtl/files_partition.f,
+and TB_BUILD the build folder build/tb."
 
 top_files=${TOP_FILES:-rtl/files_top.f}
 partition_files=${PARTITION_FILES:-rtl/files_partition.f}
-build=build/tb
+build=${TB_BUILD:-build/tb}
 budget_seconds=40
 jobs=4
 sram_models=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
