@@ -29,7 +29,7 @@ precision-study:
 
 precision-study-selftest:
 	@echo "precision study with the precision rule off, which must fail"
-	@$(PYTHON) model/precision_study.py --precision-factor 1000000000 > build/precision-selftest.log 2>&1; \
+	@$(PYTHON) model/precision_study.py --precision-ratio 0 > build/precision-selftest.log 2>&1; \
 	status=$$?; tail -3 build/precision-selftest.log; \
 	if [ $$status -eq 1 ] && grep -q "^PRECISION FAIL" build/precision-selftest.log; then \
 	  echo "self-test pass: the study failed without the rule"; \
@@ -653,7 +653,7 @@ check-hold-buffers-selftest: $(CHECKS)/gafftopsail/layout.txt scripts/check_hold
 	    BLOCK_LEFS="$(CHECK_BLOCK_LEFS_gafftopsail)" HOLD_NAMES='$(HOLD_NAMES)' DELAY_CELLS='$(DELAY_CELLS)' \
 	    timeout $(OWN_CHECK_TIMEOUT) $(PNR) scripts/check_hold_buffers.tcl)
 
-# It must fail on mutant 19 of the top's draw, which the test_mode run catches
+# It must fail on a seeded THRESH reset value, which the apb runs show at apb_prdata
 check-mutant-survivors-selftest: $(MUTANT_SELFTEST) $(MUTANT_SOURCES)
 	$(call must_fail,mutant_survivors,PORTS DIFFER,$(PYTHON) scripts/check_mutant_survivors.py \
 	    --mutant $(MUTANT_SELFTEST) --runner $(MUTANT_RUN) --seeds 1 --jobs $(MUTANT_JOBS) --out $(SELFTEST)/mutants)

@@ -249,10 +249,9 @@ Formula                                               Scale
 ``chi2 = chi2 - r[k] * w[k]``                          with ``w[k] = div(r[k], d[k], 4)``
 ==================================================== ======================
 
-Where ``hg[i] * hgd[i] > 1536 * d[i]`` exactly, with ``d[i]`` from before the
-update, the downdate takes ``d[i]`` below about a quarter of its value, and the
-result is a small difference of two rounded values. ``d[i]`` is then set to 0
-instead, so that the hit is guarded from then on.
+Where the updated ``d[i]`` is less than a quarter of ``d[i]`` before the
+update, it is a small difference of two rounded values. ``d[i]`` is then set to
+0 instead, so that the hit is guarded from then on.
 
 ``C`` is symmetric and only its upper triangle is kept; ``C[b][a]`` reads
 ``C[a][b]``. Layers still to be removed count as hits in the fit. Every right-hand side

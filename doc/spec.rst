@@ -277,9 +277,9 @@ least-squares fit. With r and p kept to a quarter strip and d to 1/256
 strip^2, the parameters of a clean track agree within 0.5 LSB. After one
 downdate they differ by up to 10 LSB and the chi-square by up to 9.1, which is
 the size of T^2, and after two by up to 1.9 LSB (most states after two
-downdates hold a guarded hit and are left out). In 13 of the 901 pull tests
+downdates hold a guarded hit and are left out). In 15 of the 918 pull tests
 without a guarded hit the model decides differently from the floating-point
-fit: three rejections within the pull metric's factor of 1.079, one tie, one
+fit: four rejections within the pull metric's factor of 1.079, one tie, two
 within the rounding of r and d, one pull at the threshold, and seven stops
 where the chi-square lies at the bound within its rounding.
 Carrying r and p at 1/16 and d at 2^-12 strip^2 inside the engine would
@@ -303,12 +303,12 @@ a random strip.
 =========== =============== ===============
 Rejections  Status-0 tracks Worst deviation
 =========== =============== ===============
-0           32,350          0.72 sd
-1           7,911           0.89 sd
+0           32,355          0.72 sd
+1           7,931           0.89 sd
 2           110             0.42 sd
 =========== =============== ===============
 
-The other 159,629 tracks of this population (79.8%) have status 2. The study
+The other 159,604 tracks of this population (79.8%) have status 2. The study
 fails if any status-0 track exceeds the limit, and it fails with the rule
 turned off (``make precision-study-selftest``).
 
@@ -323,7 +323,7 @@ Candidates               Rejecting     Other hit    Top two tie  Widest pair
                          pull tests
 ======================== ============= ============ ============ ===========
 Eight hits, one outlier  3,864         24 (0.6%)    21 (0.5%)    1.014
-Eight hits, two outliers 5,975         114 (1.9%)   119 (2.0%)   1.035
+Eight hits, two outliers 5,975         112 (1.9%)   117 (2.0%)   1.035
 Seven hits, one outlier  3,464         87 (2.5%)    114 (3.3%)   1.026
 ======================== ============= ============ ============ ===========
 

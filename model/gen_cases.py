@@ -482,7 +482,7 @@ def fit_with_log_error(candidate, k, t2, guard, target):
 
 def precision_free(function, *args, **kwargs):
     """Call a model function with the precision guard turned off (no downdate loses a hit)"""
-    with mock.patch.object(gm, "PRECISION_FACTOR", 1 << 60):
+    with mock.patch.object(gm, "PRECISION_RATIO", 0):
         return function(*args, **kwargs)
 
 
@@ -558,7 +558,7 @@ def probe_targets(entry, geometry, t2, guard, targets):
 # The probes of leading-one position 0 need a ranked hit with |r| = 1 above threshold, so a d
 # below 256 / T^2 when a pull test ranks it. A pull test sees the state of step 2 or the state
 # after one downdate (a missing layer or a rejection), whose d hang on the sector's constants
-# alone, and a downdate that takes a d below about a quarter of its value loses that hit (the
+# alone, and a downdate that leaves a d below a quarter of its value loses that hit (the
 # precision guard), which no pull test ranks. The pull set's two sectors are therefore drawn again until each layer
 # reaches a ranked d below PULL_D_REACH in one of them, and again if the search still leaves
 # a target open.
@@ -633,7 +633,7 @@ def build_sets():
 def guard_paths(entry, case):
     """Where a hit is guarded: at or below the guard in step 2, a missing layer removed at or
     below it, at or below it after a downdate, a missing layer that an earlier removal left
-    lost, or a hit lost in a downdate (one that took more than three quarters of its d)."""
+    lost, or a hit lost in a downdate (one that left it below a quarter of its d)."""
     candidate = entry.candidate
     if entry.track.status == gm.STATUS_TOO_FEW:
         return set()

@@ -26,9 +26,9 @@ GAIN_BITS = 11
 # fraction bits of the log-domain pull metric
 LOG_FRACTION_BITS = 6
 
-# A downdate that takes more than three quarters of a d leaves too few of its bits above the
-# rounding error, so that d becomes 0 and the hit is guarded: hg * hgd > 3 * 2^(GAIN_BITS - 2) * d
-PRECISION_FACTOR = 3 << (GAIN_BITS - 2)
+# A downdate that leaves a d below a quarter of its value leaves too few of its bits above
+# the rounding error, so that d becomes 0 and the hit is guarded (0 turns the rule off)
+PRECISION_RATIO = 4
 
 THRESH_RESET = 144
 GUARD_RESET = 16
@@ -341,10 +341,10 @@ def downdate(state, k, hit, d_hit, peaks=None):
         state.p[a] = sat(_see(peaks, "p", state.p[a] - rnd(gd[a] * r_hit, GAIN_BITS)))
     for i in range(LAYERS):
         if state.in_fit[i] and i != hit:
-            lost = hg[i] * hgd[i] > PRECISION_FACTOR * state.d[i]
+            replaced = state.d[i]
             state.r[i] = sat(_see(peaks, "r", state.r[i] + rnd(hgd[i] * r_hit, GAIN_BITS)))
             state.d[i] = sat(_see(peaks, "d", state.d[i] - rnd(hg[i] * hgd[i], GAIN_BITS)))
-            if lost:
+            if PRECISION_RATIO and PRECISION_RATIO * state.d[i] < replaced:
                 state.d[i] = 0
     state.chi2 -= r_hit * w_hit
     _see(peaks, "chi2", state.chi2, ACC_MAX)

@@ -16,8 +16,8 @@ parser.add_argument("--model", default=os.path.dirname(os.path.abspath(__file__)
 parser.add_argument("--sectors", type=int, default=400)
 parser.add_argument("--per-sector", type=int, default=500)
 parser.add_argument("--jobs", type=int, default=4)
-parser.add_argument("--precision-factor", type=int,
-                    help="replace the model's PRECISION_FACTOR, for the self-test (a large value turns the rule off)")
+parser.add_argument("--precision-ratio", type=int,
+                    help="replace the model's PRECISION_RATIO, for the self-test (0 turns the rule off)")
 arguments = parser.parse_args() if __name__ == "__main__" else parser.parse_args([])
 
 sys.path.insert(0, arguments.model)
@@ -25,8 +25,8 @@ sys.path.insert(0, arguments.model)
 import gen_cases as gc  # noqa: E402
 import gtf_model as gm  # noqa: E402
 
-if arguments.precision_factor is not None:
-    gm.PRECISION_FACTOR = arguments.precision_factor
+if arguments.precision_ratio is not None:
+    gm.PRECISION_RATIO = arguments.precision_ratio
 
 # Limit of the specification's verification section: every status-0 track lies within this
 # many standard deviations of the least-squares fit of the hits it keeps, in each parameter

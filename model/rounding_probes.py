@@ -25,14 +25,14 @@ CASES = os.path.join(ROOT, "tests", "cases", SET_NAME)
 # Packed candidates, in the order that the bench sends them: sectors 2 and 19
 # (partition 0), 35 and 47 (1), 66 and 91 (2), 104 and 118 (3).
 #
-# Probes 7, 9, 27, 28 and 35 replace earlier ones since the precision guard (a hit whose d a
-# downdate takes below about a quarter is lost, gtf_model.PRECISION_FACTOR): the earlier probe
+# Probes 7, 9, 13, 27, 28 and 35 replace earlier ones since the precision guard (a hit whose d a
+# downdate leaves below a quarter of its value is lost, gtf_model.PRECISION_RATIO): the earlier probe
 # 27's track no longer changed with any dropped rounding, and the partitions' probes no longer
 # caught hgd[2] and hgd[7] (partition 0), hgd[1] (2) and hgd[0] (3), each of which had rested
 # on a hit that the guard now holds back. They were drawn as the missing set draws its
 # candidates, in its sectors and with its constants, kinds with one or two missing layers and
 # outliers (and, for 28, clean and outlier kinds as well), and kept when drops_that_change()
-# gave the rounding sought: 7 hgd[2], 9 hgd[7], 27 hgd[1], 35 hgd[0], and 28 gd[3] as before
+# gave the rounding sought: 7 hgd[2], 9 hgd[7], 13 hgd[6], 27 hgd[1], 35 hgd[0], and 28 gd[3] as before
 # with u[3], which the earlier 35 alone had caught. coverage_errors() checks the whole table.
 PROBES = [
     0x02bf04bc00004d013d04f8147049414b,
@@ -48,7 +48,7 @@ PROBES = [
     0x13fb26809b226c49d326e400026f49cc,
     0x23fe47051c147291c0474d1dc4748000,
     0x23ff46ed1ca47451ae46dd1b646b51aa,
-    0x23ef472d1e4471800047111c946f51a2,
+    0x23bd46ae76f46c91b546f11b351551bf,
     0x23fb46e11ca46f91c8472800046e51cf,
     0x23df47451d4f5451c547411cb47191c7,
     0x2ffd5f0d7bc5ef57b15f117c000017c9,

@@ -1496,7 +1496,7 @@ module fit_engine #(
     end
   end
 
-  // Find each d that a downdate takes below a quarter of its value, within its rounding error
+  // Find each d that a downdate leaves below a quarter of its value, within its rounding error
   always_comb begin
     for (int m = 0; m < MULTIPLIERS; m++) begin
       replaced_d[m] = '0;
@@ -1505,8 +1505,7 @@ module fit_engine #(
           replaced_d[m] = slot_d[stage2_slot][clamp(pass * MULTIPLIERS + m, LAYERS)];
         end
       end
-      precision_lost[m] = 48'(lane_product[m]) + (48'(replaced_d[m]) <<< 10) + (48'(replaced_d[m]) <<< 9)
-                          < 48'sd0;
+      precision_lost[m] = (20'(fast_value[m]) <<< 2) < 20'(replaced_d[m]);
     end
   end
 
