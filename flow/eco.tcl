@@ -142,11 +142,12 @@ if {$eco_mode ne "func" && [info exists stagger_edges]} {
     }
 }
 
-# A level may ask for a slew margin, for setup repair in its test mode too, and for
+# A level may ask for a slew or load margin, for setup repair in its test mode too, and for
 # options of its setup repair. Such a level repairs slew again after the timing repairs,
 # whose new buffers can load a net past its limit.
 set slew_args {}
 if {[info exists eco_slew_margin]} { set slew_args [list -slew_margin $eco_slew_margin] }
+if {[info exists eco_cap_margin]} { lappend slew_args -cap_margin $eco_cap_margin }
 if {![info exists eco_setup_args]} { set eco_setup_args {} }
 if {$eco_mode eq "func"} { repair_design {*}$slew_args }
 

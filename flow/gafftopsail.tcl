@@ -138,6 +138,9 @@ set eco_output_margin 1.0
 # repaired to 10% inside the limit and once more after the timing repairs. The test-mode
 # ECO repairs setup too, for the release path to the partitions' root gates.
 set eco_slew_margin 10
+# A routed net at the top ended 0.6 fF over its driver's 300 fF limit in sign-off's
+# extraction, so the ECO keeps a little capacitance in hand as well.
+set eco_cap_margin 5
 set eco_test_setup_margin 0.05
 # Some nets run about 2 mm from the west pins along the channel between the partition
 # rows to the spine, and repair cannot cut a routed wire. The ECO splits them halfway
