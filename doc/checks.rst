@@ -44,7 +44,7 @@ Hold buffers           Hold repair buffers and delay cells over the cell       1
                        area
 Equivalence            Each level's routed netlist against the RTL, with       Proved equal                 ``make check-equivalence``
                        ``scan_en`` held low and registers free
-Mutant survivors       Top mutants 8 and 12, which sign-off no longer tries    No port differs in any       ``make check-mutant-survivors``
+Mutant survivors       Top mutants 12 and 20, which sign-off does not try      No port differs in any       ``make check-mutant-survivors``
                        for equivalence, simulated against the clean RTL in     sample of any run
                        every block bench run, with every port compared in
                        every cycle (a simulation, not a proof)
@@ -323,8 +323,8 @@ table bounds that case at 1.69 mV, 0.176% at 1.25 times, within the
 partition's 1.0%.
 
 The mutant-survivor check copies ``rtl/`` once clean and once for each patch
-of ``MUTANT_SURVIVORS`` (``tests/mutants/config_write_hold.diff`` and
-``lane_operand_valid_reset.diff``, mutants 8 and 12 of the top's draw) and
+of ``MUTANT_SURVIVORS`` (``tests/mutants/request_sync_reset.diff`` and
+``lane_operand_valid_reset.diff``, mutants 20 and 12 of the top's draw) and
 applies the patch. Each patch makes the change that the sign-off command's
 mutated netlist makes, in that one instance; where the module has other
 instances, a parameter that the patched top passes down selects it. It builds
@@ -377,9 +377,9 @@ Test clock stagger        One partition's test clock 3 ns late at its registers
 Scan chains               Top chain description with two flops swapped at a chain's head
 Hold buffers              Top layout with its smallest buffers made delay cells
 Equivalence               Routed partition netlist with one AND gate made an OR gate
-Mutant survivors          Mutant 19 of the top's draw (``u_sync_request``'s output never
-                          reset), which the ``test_mode`` run catches, one seed; the check
-                          must find ports that differ in the ``test_mode`` run
+Mutant survivors          A seeded fault, ``THRESH``'s reset value 145
+                          (``tests/mutants/thresh_reset_value.diff``), one seed; the check
+                          must find ports that differ (``apb_prdata`` in the ``apb`` runs)
 ========================= ===============================================================
 
 Hand-off check

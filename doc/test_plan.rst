@@ -272,7 +272,7 @@ Run                 What it does and checks                                     
                     eight-layer candidate with two rejections to each idle partition    latency
                     in turn, which must take at most 91 cycles from its take to the
                     rise of ``trk_valid``. Then partition 3's candidate again, cut by
-                    a fit reset 59 cycles after its take (*Mutant 20: a fit reset at
+                    a fit reset 59 cycles after its take (*Mutant 21: a fit reset at
                     C_UPDATE*), and once more alone after the reset, within the same
                     91 cycles.
 ``one_partition``   Every sector in partition 0. The set at full rate, then with        R4, credits
@@ -551,12 +551,14 @@ flattened, so no checker bound to a partition would stand in them. A
 partition's gated clock, its ports and the reset values of internal registers
 are therefore not watched there. The checkers of *Checkers at the partition
 ports* watch a partition's ports and clock in the project's own runs, and
-catch mutants 6 and 15 there (*Survivors 6, 10, 15 and 20 as patches*). The mutants below change no port in any cycle,
-in functional mode or on the test clocks, or change only a value that the
-specification leaves open, so no block test can catch them. Each is named by
-its module and its change, with its number in the top's draw of sign-off
-1.6d. The sections after the table give the simulations that support the
-reasons; they are not proofs.
+there catch mutant 6 and the hold count stuck odd (*Survivors 6, 10 and 21
+as patches*). The mutants below change no port in any cycle, in functional mode
+or on the test clocks, or change only a value that the specification leaves
+open, so no block test can catch them. Each is named by its module and its
+change, and by its number where the top's draw of sign-off 1.6d on these
+sources holds it. A row without a number is a mutant that this draw does not
+hold, and its reason holds for these sources as well. The sections after the
+table give the simulations that support the reasons; they are not proofs.
 
 =============================================== ==============================================
 Mutant                                          Why no port shows it
@@ -581,7 +583,7 @@ Mutant                                          Why no port shows it
                                                 checker bound into partition 0, catch it in
                                                 every run.
 ``config_regs``: ``cfg_write`` inverted while   A partition takes ``cfg_write`` only in the
-it holds its value (8)                          one cycle in which ``cfg_valid`` is high,
+it holds its value                              one cycle in which ``cfg_valid`` is high,
                                                 which directly follows the capture. In that
                                                 cycle the register holds the captured value
                                                 in either case, and its toggling in the other
@@ -609,6 +611,15 @@ it holds its value (8)                          one cycle in which ``cfg_valid``
                                                 product of the lane's next operation replaces
                                                 before any result is read. This is mutant 12
                                                 (partition 2, lane 2).
+``config_regs``: the request synchronizer's     The output keeps a request seen before a fit
+output (``u_sync_request``) never reset (20)    reset until the first clock edge after the
+                                                release at the latest, when it loads the first
+                                                stage's reset value of 0. Only a reset that
+                                                spans no edge, which test mode allows, keeps
+                                                it that long. The fit side takes no request
+                                                until 25 cycles after the release (``active``
+                                                low), so the stale request reaches nothing and
+                                                no port shows it.
 ``fit_engine``: the state term of               Outside the chi-square step the term keeps
 ``next_missing`` stuck at 1 for layer 7         the layer being removed (k) out of the search
                                                 for the next missing layer. For layer 7 it
@@ -617,7 +628,7 @@ it holds its value (8)                          one cycle in which ``cfg_valid``
                                                 7 as well.
 ``fit_engine``: the write enable of multiplier  The enable then also writes C in a cycle in
 2 stuck at 1 in the ``C_UPDATE`` write of       which stage 2 still holds ``C_UPDATE`` but no
-``c_value`` (20; element 10, partition 3)       product. In a fit this never happens, because
+``c_value`` (21; element 10, partition 3)       product. In a fit this never happens, because
                                                 D_UPDATE or the head's D issues right after
                                                 ``C_UPDATE``, when hgd is ready. After a fit
                                                 reset stage 2 can hold ``C_UPDATE`` idle and
@@ -626,11 +637,13 @@ it holds its value (8)                          one cycle in which ``cfg_valid``
                                                 operation in stage 2 before the tail reads
                                                 words 14 and 15, which reload all of C, so
                                                 the spoiled element is never used. The
-                                                ``peak`` run resets partition 3 in that
-                                                cycle and fits the same candidate there
-                                                again; with the mutant applied it passes.
+                                                ``peak`` run aims a fit reset of partition
+                                                3 at that cycle and fits the same candidate
+                                                there again, and it passes with the mutant
+                                                applied (*Mutant 21: a fit reset at
+                                                C_UPDATE*).
 ``clock_control``: the decremented hold count   Bit 0 of the count that no transfer loads
-stuck odd (bit 0 at 1) (15, partition 0)        is 1, so the count never reaches 0: it is 1
+stuck odd (bit 0 at 1) (partition 0)            is 1, so the count never reaches 0: it is 1
                                                 from the first edge after the reset and 3
                                                 after each transfer. Partition 0's clock is
                                                 never gated. No register that a port or
@@ -639,21 +652,21 @@ stuck odd (bit 0 at 1) (15, partition 0)        is 1, so the count never reaches
                                                 checker bound into the block, catch it in
                                                 every run but ``test_mode``.
 ``clock_control``: the decremented hold count   The only counts after a reset are 0 to 4 (a
-with bit 2 stuck at 0 (104, control draw,       transfer loads 4, and the count then falls to
+with bit 2 stuck at 0 (105, control draw,       transfer loads 4, and the count then falls to
 partition 3)                                    0), so bit 2 of the count that no transfer
                                                 loads is 0 already and the mutant changes no
                                                 register. It does not shorten the transfer
-                                                term (*Mutant 104*).
+                                                term (*Mutant 105*).
 ``clock_gate``: a partition gate's test enable  The partition's clock is never gated.
 stuck at 1
 ``fit_engine``: in ``element_used``, the term   Only the one-element operations, CHI2_UPDATE
 ``element < elements(operation)`` stuck at 1,   and W_K, gain elements on multipliers 2 and 3,
-in the issue flags of lane 1 (101, control      whose operands and start value are 0 there.
+in the issue flags of lane 1 (102, control      whose operands and start value are 0 there.
 draw, partition 1)                              CHI2_UPDATE adds only multiplier 0's sum, or
                                                 lane 1's first-side sum of 0, to chi2, and
                                                 W_K is written from multiplier 0 alone. The
                                                 spurious valid flags reach no other write
-                                                (*Control mutant 101*).
+                                                (*Control mutant 102*).
 =============================================== ==============================================
 
 A partition whose clock runs more often than needed behaves exactly as a gated
@@ -679,14 +692,6 @@ the entry is written half a cycle early with the same track. On the test
 clocks partition 2's track arrives 24 ns after the top's rising edge, when
 the high phase has ended, and by the next high phase the write pointer has
 moved on. The entry is never written, and a stale track leaves the block.
-The request synchronizer of ``config_regs`` without its reset (mutant 19)
-keeps a request seen through a fit reset that spans no clock edge, which
-only test mode allows. No port shows it, because the fit side acts on a
-request only once it is active again, 25 cycles after the reset, and the
-synchronizer holds the withdrawn request's 0 from the first edge after the
-reset. With the mutant applied and seed 1, the synchronizer's output differs
-from the clean design's after fit resets in the ``fit_reset`` and
-``test_mode`` runs of all three kinds, and every port is equal.
 
 Two mutants change the ports in timing alone, and the ``peak`` run's limit
 on a lone candidate with two rejections catches both. That candidate takes 89
@@ -700,42 +705,59 @@ mutated partition. ``track_buffer`` with ``queue_empty`` stuck at 0 (its
 bypass, which adds 4 cycles and changes no order or value. The candidate then
 takes 93 cycles through every partition.
 
-Mutants 8 and 12: a simulation in place of the equivalence step
+Mutants 12 and 20: a simulation in place of the equivalence step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off proved mutants 8 and 12 to change no output on the RTL before the
-six-bit log table. Since the table went in, its mutant check notes "survivors
-were not tried for differences that no output uses: the design is too large",
-and the two count as survivors (24 of 30 caught against 26). A retry of the
-check alone on an idle machine (``signoff run signoff/gafftopsail.toml --only
-mutants --out build/signoff/mutants-retry``, 324 s) gave the same note, the
-same draw and the same six survivors.
+On these sources the top's draw of sign-off 1.6d has 25 of 30 mutants caught
+(83.3%, against 85%) and 18 of 20 in control logic (90%, against 70%), with
+survivors 6, 10, 12, 20 and 21, and 102 and 105 in the control draw. The
+command's ``design``, ``bench`` and ``coverage`` checks of the top pass in the
+same run, with lines and branches at 99.3% and 98.0% (``--out
+build/signoff/pre-top``, 381 s for the mutant check). Its mutant check notes
+"survivors were not tried for differences that no output uses: the design is
+too large", so mutants 12 and 20, which change no port (*Mutants that no port
+shows*), count as survivors. On sources without the six-bit log table, the
+command's equivalence step proved the lane's never-reset ``operand_valid`` to
+change no output. On the release 1.1 sources the check gave the same note
+alone on an idle machine (``signoff run signoff/gafftopsail.toml --only
+mutants --out build/signoff/mutants-retry``, 324 s) and with the ``test_mode``
+run's resets in mid-traffic and the ``idle`` run's ``PART_BUSY`` reads
+(``signoff run signoff/gafftopsail.toml --only
+lock,design,bench,coverage,mutants --out build/signoff/after-bench``, 332 s).
 
 The own check ``make check-mutant-survivors`` (*Own checks*) stands in for
-that step. It applies each mutant as a patch (``tests/mutants/``) to a
-copy of the RTL, mutant 12 in partition 2's lane 2 only, runs every block
+the equivalence step. It applies each mutant as a patch to a copy of the RTL
+(``tests/mutants/lane_operand_valid_reset.diff`` for mutant 12, in partition
+2's lane 2 only, and ``tests/mutants/request_sync_reset.diff`` for mutant
+20, in the request synchronizer of ``config_regs`` only), runs every block
 bench run on the clean and the mutated copy with the same seeds, and
-compares every port of the block, outputs and inputs, at each falling edge of
-``clk_fit`` and ``clk_apb``, and the resets at each change. It passes only if
-no port ever differs. **It is a simulation, not a proof**: it covers the
+compares every port of the block, outputs and inputs, at each falling edge
+of ``clk_fit`` and ``clk_apb``, and the resets at each change. It passes only
+if no port ever differs. **It is a simulation, not a proof**: it covers the
 bench's runs and seeds, and a difference that none of them provokes is not
 seen.
 
 ``make check-mutant-survivors`` covers the 11 block runs, seeds 1 to 16 (the
 bench's ``+seed`` and the simulator's), each in two-state with unset
 registers at 0 and at all ones and in four-state with them unknown, 1,056
-comparisons of 30,335,110 samples in all. Every port is equal in every
-sample. The check takes 475 s with four jobs on a machine shared with other
-work, of which the three two-state builds take about 120 s.
-``make check-mutant-survivors-selftest`` applies mutant 19 with seed 1 and
-passes only if the check finds ports that differ in the ``test_mode`` run.
-No port shows mutant 19 in any run (*Mutants that no port shows*), so the
-self-test fails.
+comparisons of 30,335,110 samples in all for the two mutants. On these
+sources every port is equal in every sample. The check takes 475 s with four
+jobs on a machine shared with other work, of which the three two-state
+builds take about 120 s.
+
+``make check-mutant-survivors-selftest`` applies
+``tests/mutants/thresh_reset_value.diff`` with seed 1 and passes only if the
+check finds ports that differ. The patch is a seeded fault, not a drawn
+mutant: ``THRESH`` leaves a fit reset as 145 instead of 144. Every run reads
+the reset value back, so the check finds ``apb_prdata`` differing in all 33
+comparisons (11 runs, three kinds), and the self-test passes. Its report
+gives, for example::
+
+    PORTS DIFFER thresh_reset_value four-state apb: 0 of 1 seeds equal ...
+    BENCH FAIL APB read of 010 gave 00000091, expected 00000090
 
 The probes of ``tests/mutants/probes.sv`` show what the runs reach:
 
-* Mutant 8 inverts ``cfg_write`` in about half of all samples of every run,
-  and no partition's copy of it (``cfg_write_pin``) ever differs.
 * Mutant 12 reaches its register in two places. In the ``fit_reset`` run a
   fit reset finds the flag set in every seed; it stays set until the next
   edge and never reaches ``product_valid``, as the reason above says. In the
@@ -743,57 +765,60 @@ The probes of ``tests/mutants/probes.sv`` show what the runs reach:
   leave the flag set in every seed of every kind but seed 7 in two-state
   from 0, and the stale product reaches the lane's accumulators, which differ
   from the clean ones in 2,200 to 3,700 samples over the 16 seeds of each
-  kind before the next operation replaces them.
-  Those resets were added to the ``test_mode`` run for this: before them no
-  run reached the case that the reason is about, only the unknown or
-  all-ones start before the first edge.
+  kind before the next operation replaces them. Those resets are in the
+  ``test_mode`` run for this mutant. Without them no run reaches the case
+  that the reason is about, only the unknown or all-ones start before the
+  first edge.
+* Mutant 20, with seed 1, changes the synchronizer's output after fit resets
+  in the ``fit_reset`` and ``test_mode`` runs of all three kinds, and every
+  port is equal.
+* The inverted ``cfg_write`` hold of *Mutants that no port shows*
+  (``tests/mutants/config_write_hold.diff``), which the draw on these sources
+  does not hold, inverts ``cfg_write`` in about half of all samples of every
+  run on the release 1.1 sources, and no partition's copy of it
+  (``cfg_write_pin``) ever differs.
 
-With both bench changes (the ``test_mode`` run's resets in mid-traffic and
-the ``idle`` run's ``PART_BUSY`` reads), the sign-off command's ``design``,
-``bench`` and ``coverage`` checks of the top pass, and its mutant check gives
-the same note, 24 of 30 caught and the same six survivors (``signoff run
-signoff/gafftopsail.toml --only lock,design,bench,coverage,mutants --out
-build/signoff/after-bench``, 332 s).
+Survivors 6, 10 and 21 as patches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Survivors 6, 10, 15 and 20 as patches
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Survivors 6, 10 and 21 are also stored as patches in ``tests/mutants/``
+(``store_busy_terms``, ``partition_pin_busy`` and ``c_update_write``), each
+in the instance that the draw names, and so is the odd hold count of
+*Mutants that no port shows* (``hold_count_odd``, partition 0), which the
+draw on these sources does not hold. On the release 1.1 sources, a
+comparison of the four in the same way, with the same runs, seeds and kinds,
+with the ``idle`` run's ``PART_BUSY`` check and without the ``peak`` run's
+reset at C_UPDATE, found every port equal in all 2,112 comparisons
+(``python3 scripts/check_mutant_survivors.py --jobs 8 --mutant ...`` for the
+four, 733 s on eight jobs). The four are not part of ``make
+check-mutant-survivors``, since their reasons above stand without it. Its
+probes show that 6 changes partition 0's store ``busy`` flag and the odd
+hold count changes the hold count in every run, and that 10 changes
+partition 1's ``stat_busy`` in every run but ``one_partition``, without any
+port showing it. Mutant 21 is not reached in those runs: element 10 of
+partition 3's C never differs, because none of them leaves stage 2 holding
+``C_UPDATE`` idle (*Mutant 21: a fit reset at C_UPDATE* gives the run aimed
+at it).
 
-The four other survivors are also stored as patches in
-``tests/mutants/`` (``store_busy_terms``, ``partition_pin_busy``,
-``hold_count_odd`` and ``c_update_write``), each in the instance that the draw
-names. They were compared once in the same way, with the same runs, seeds
-and kinds, after the ``idle`` run's ``PART_BUSY`` check went in: every port
-was equal in all 2,112 comparisons (``python3
-scripts/check_mutant_survivors.py --jobs 8 --mutant ...`` for the four,
-733 s on eight jobs). They are not part of ``make check-mutant-survivors``,
-since their reasons above stand without it. The probes show that 6 changes
-partition 0's store ``busy`` flag and 15 the hold count in every run, and
-that 10 changes partition 1's ``stat_busy`` in every run but
-``one_partition``, without any port showing it. Mutant 20 is never reached:
-element 10 of partition 3's C never differs, because no fit reset of any run
-leaves stage 2 holding ``C_UPDATE`` idle. Its reason is not supported by
-simulation.
-
-Of the four, only 6 and 10 touch a register value, ``PART_BUSY``. The
-interface specification now states what ``PART_BUSY`` shows: 1 while a
-partition holds a candidate or a track, 0 once it has held neither for 50
-cycles, and open only in the cycle in which an idle partition takes back a
-track credit. The ``idle`` run checks the stated part, and with mutant 10 or
-6 applied as a patch it still passes, because mutant 10 differs only in the
-open cycle and mutant 6 (by its reason above) only while a configuration
-request is pending, which no ``PART_BUSY`` read can overlap. The check catches a ``PART_BUSY`` that
-reads 0 throughout, which the bench passed before. Mutants 15 and 20 change
-no register that the specification describes, so it needs no new statement
-for them.
+Of these, only 6 and 10 touch a register value, ``PART_BUSY``. The interface
+specification states what ``PART_BUSY`` shows: 1 while a partition holds a
+candidate or a track, 0 once it has held neither for 50 cycles, and open only
+in the cycle in which an idle partition takes back a track credit. The
+``idle`` run checks the stated part, and with mutant 10 or 6 applied as a
+patch it passes, because mutant 10 differs only in the open cycle and mutant
+6 (by its reason above) only while a configuration request is pending, which
+no ``PART_BUSY`` read can overlap. The check catches a ``PART_BUSY`` that
+reads 0 throughout. Mutant 21 and the odd hold count change no register that
+the specification describes.
 
 The patches in the block's own runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the checkers of *Checkers at the partition ports* bound into the block,
-each patch was applied to a copy of the RTL as
+each patch below is applied to a copy of the RTL as
 ``scripts/check_mutant_survivors.py`` applies it (``patch -p1`` in a copy of
 ``rtl/``, and a copy of ``rtl/files_top.f`` that names the copied files), and
-every block run was simulated on the copy once, with seed 1::
+every block run is simulated on the copy once, with seed 1::
 
     cp -r rtl COPY/rtl && patch -p1 -d COPY < tests/mutants/NAME.diff
     sed 's#^rtl/#COPY/rtl/#' rtl/files_top.f > COPY/files_top.f
@@ -807,22 +832,22 @@ Patch                            Block runs of ``tb/run.sh``
                                  1975.0 ns)``; ``test_mode`` at 3991.0 ns
 ``partition_pin_busy`` (10)      All 11 pass: the mutant differs only in a cycle that the
                                  specification leaves open
-``hold_count_odd`` (15)          10 fail, e.g. ``BENCH FAIL gafftopsail_tb.dut.u_gate_checker:
-                                 partition 0's clock ran at an edge for which no term of the
-                                 enable list held (test idle, 249.5 ns)``; ``test_mode``, where
-                                 the gate check judges nothing, passes
-``hold_count_high_bit`` (104)    All 11 pass; the mutant changes no register (*Mutant 104*)
+``hold_count_odd``               Not in the draw on these sources. 10 fail, e.g. ``BENCH FAIL
+                                 gafftopsail_tb.dut.u_gate_checker: partition 0's clock ran at
+                                 an edge for which no term of the enable list held (test idle,
+                                 249.5 ns)``; ``test_mode``, where the gate check judges
+                                 nothing, passes
+``hold_count_high_bit`` (105)    All 11 pass; the mutant changes no register (*Mutant 105*)
 ``transfer_term_short``          A seeded fault, not a drawn mutant. 10 fail, e.g. ``BENCH FAIL
                                  gafftopsail_tb.dut.u_gate_checker: partition 0's clock stood
                                  still at an edge that the transfer term covers (test workload,
                                  2012.5 ns)``; ``test_mode`` passes
-``c_update_write`` (20)          All 11 pass; the ``peak`` run reaches the mutant (*Mutant 20:
-                                 a fit reset at C_UPDATE*)
-``element_used_lane1`` (101)     All 11 pass (*Control mutant 101*)
+``c_update_write`` (21)          All 11 pass (*Mutant 21: a fit reset at C_UPDATE*)
+``element_used_lane1`` (102)     All 11 pass (*Control mutant 102*)
 ================================ =============================================================
 
-The partition bench's checker, now in ``tb/fit_partition_checker.sv``, was run
-on mutant 6 as well: with the patch applied and ``MUTANT_STORE_BUSY`` set to 1
+The partition bench's checker (``tb/fit_partition_checker.sv``) catches
+mutant 6 as well. With the patch applied and ``MUTANT_STORE_BUSY`` set to 1
 in the copy's ``fit_partition.sv``, ``PARTITION_FILES=COPY/files_partition.f
 tb/run.sh --only partition`` fails all five runs with ``BENCH FAIL
 fit_partition_tb: pulse without stat_busy in the cycle before (test latency,
@@ -833,10 +858,10 @@ file lists named the cell models that ``make build/checks/cells/cells.v``
 writes from the typical Liberty, less its ``sg13g2_mux2_2``, which ``tb/``
 models, and each level's ``synth.v`` or ``final.v``.
 
-Mutant 20: a fit reset at C_UPDATE
+Mutant 21: a fit reset at C_UPDATE
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``peak`` run now sends partition 3's eight-layer candidate with two
+The ``peak`` run sends partition 3's eight-layer candidate with two
 rejections to the idle block again and asserts the fit reset 1.5 ns after the
 59th rising edge of ``clk_fit`` counted from the cycle in which the block's
 port takes it (the take's own edge is the first). The count comes
@@ -850,24 +875,28 @@ exactly that cycle. After the release the same candidate is fitted alone in
 partition 3, and its track must match and take at most 91 cycles (it takes
 89).
 
-A probe bound into ``fit_engine`` for the development run (not committed)
-showed that the reset reaches the state: from that cycle on, partition 3's
+On the release 1.1 sources, in which the fit domain enters reset at the
+assertion itself, a probe bound into ``fit_engine`` (not committed) showed
+that the reset reaches the state: from that cycle on, partition 3's
 stage 2 holds ``C_UPDATE`` pass 1 with no valid element through the reset,
 the four enabled edges after it and the next candidate's first cycles, 183
 samples in all, until that candidate's first operation enters the pipeline.
 With ``c_update_write`` applied, element 10 of C changes at each of those
 partition edges (from ``0000e`` through ``3ffa4`` to ``00035``), and it reads
 ``0000e`` again when the next fit's C_UPDATE reaches stage 2, since the tail
-has reloaded C from words 14 and 15 by then. The run passes with the mutant:
-the reason in the table above holds in simulation, and 20 stays a survivor
-that is now reached. Only the probe shows that the cycle was hit; the bench
-itself cannot, and a change of the schedule by one cycle would move the reset
-off it without any run failing.
+has reloaded C from words 14 and 15 by then. The run passes with the mutant,
+so on those sources the reason in the table above holds in simulation for a
+reached mutant. On these sources the fit domain takes the assertion at the
+next ``clk_fit`` edge, and the probe has not been run on them, so it is not
+known whether the reset falls in that cycle and reaches mutant 21. Only the
+probe can show that the cycle is hit. The bench cannot, and a change of the
+schedule or of the reset's entry by one cycle moves the reset off it without
+any run failing.
 
-Control mutant 101
+Control mutant 102
 ~~~~~~~~~~~~~~~~~~
 
-The control draw's mutant 101 sits in ``element_used``, the function that
+The control draw's mutant 102 sits in ``element_used``, the function that
 marks which elements of an operation a multiplier issues, in the copy that
 reaches the issue flags of partition 1's lane 1 (multipliers 2 and 3). With
 its ``element < elements(operation)`` term stuck at 1, every operation but
@@ -884,8 +913,9 @@ are reset by the first term of the lane's next operation.
 
 ``tests/mutants/element_used_lane1.diff`` applies the mutant to partition 1's
 engine, on both multipliers of lane 1 and in every pass, since the draw does
-not say which pass's copy it took (the union changes the same two
-operations). ``python3 scripts/check_mutant_survivors.py --jobs 6 --mutant
+not say which pass's copy it takes (the union changes the same two
+operations). On the release 1.1 sources, ``python3
+scripts/check_mutant_survivors.py --jobs 6 --mutant
 tests/mutants/element_used_lane1.diff --out build/checks/mutant101`` found
 every port equal in all 528 comparisons (11 runs, seeds 1 to 16, two-state
 from 0 and from all ones, and four-state; 464 s). Its probes show lane 1's
@@ -895,56 +925,61 @@ partition 1 reaches the rejection steps, and partition 1's chi2 and w_k never
 differing. The block's own runs of ``tb/run.sh`` pass on it as well. This is a
 simulation, not a proof; the reason above is read from the RTL.
 
-Mutant 104
+Mutant 105
 ~~~~~~~~~~
 
-The control draw's mutant 104 sits on the same multiplexer as 15, in
-partition 3's hold count (``tests/mutants/hold_count_high_bit.diff``). In the
-sign-off command's mutated netlist (``mutated.v`` of the run
-``build/signoff/tb-base``) the count register loads ``transfer[3] ? 4 : {bit 2
-of the no-transfer value AND NOT the mutant's select, bits 1 and 0}``, and the
-no-transfer value is the count less 1, or the count once it is 0. After a
-reset the count is only ever 4, 3, 2, 1 or 0, so that bit is 0 whether the
-mutant is on or off. The mutant shortens no term and changes no register;
-only a proof could replace it, and the command no longer tries one at this
-size. A one-off probe in a copy of ``clock_control.sv`` that reported any
-count above 4 found none in 225,796 edges out of reset over the 11 block runs.
-The gate checker passes on it, and fails on ``transfer_term_short``, a seeded
-fault that loads 3 instead of 4 and so shortens the transfer term by one
-edge, which 104 does not.
+The control draw's mutant 105 sits on the same decrement as the odd hold
+count of *Mutants that no port shows*, which the draw on these sources does
+not hold, but in partition 3's hold count
+(``tests/mutants/hold_count_high_bit.diff``). In the sign-off command's
+mutated netlist (``mutated.v`` of the run ``build/signoff/pre-top``) the
+count register loads ``transfer[3] ? 4 : {bit 2 of the no-transfer value AND
+NOT the mutant's select, bits 1 and 0}``, and the no-transfer value is the
+count less 1, or the count once it is 0. After a reset the count is only ever
+4, 3, 2, 1 or 0, so that bit is 0 whether the mutant is on or off. The mutant
+shortens no term and changes no register. Only a proof could replace that
+reason, and the command tries none at this size. On the release 1.1 sources,
+a one-off probe in a copy of ``clock_control.sv`` that reported any count
+above 4 found none in 225,796 edges out of reset over the 11 block runs. The
+gate checker passes on the mutant, and fails on ``transfer_term_short``, a
+seeded fault that loads 3 instead of 4 and so shortens the transfer term by
+one edge, which 105 does not.
 
 The mutant checks after the partition checkers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the checkers and the ``peak`` run's reset at C_UPDATE in, the top's
-mutant check (``signoff run signoff/gafftopsail.toml --only mutants --out
-build/signoff/tb-top-mutants``, 539 s for the check and 9 minutes in all on
-six cores, while layout runs of another work tree shared the machine) drew
-the same mutants and gave every one the same verdict as the run before them
-(``--out build/signoff/tb-base``, 568 s): 24 of 30 caught (80%, against 85%)
-and 18 of 20 in control logic (90%, against 70%), with the same note that
-survivors were not tried for differences that no output uses. The survivors
-are 6, 8, 10, 12, 15 and 20, and 101 and 104 in the control draw. The
-checkers that catch 6 and 15 in the project's own runs do not stand in the
-command's runs (*Checkers at the partition ports*), 104 changes no register
-(*Mutant 104*), and 20 is reached but changes no port (*Mutant 20: a fit
-reset at C_UPDATE*), so no change to the bench within the command's rules
-moved the count. Control survivor 101 (``fit_engine``: ``element <
-elements(operation)`` stuck at 1 in ``issue_valid`` of partition 1's lane 1)
-was not analysed then; *Control mutant 101* now gives its reason. The partition's mutant check (``signoff run
+On these sources the top's result is the one given in *Mutants 12 and 20: a
+simulation in place of the equivalence step*, and no run of the block bench
+within the command's rules can catch its survivors. The checkers that catch 6
+in the project's own runs do not stand in the command's runs (*Checkers at the
+partition ports*), 10 differs only in a cycle that the specification leaves
+open, 12, 20 and 21 change no port (*Mutants that no port shows*), control
+survivor 105 changes no register (*Mutant 105*), and control survivor 102 adds
+only sums of 0 or sums that are written nowhere (*Control mutant 102*).
+
+On the release 1.1 sources, with the checkers and the ``peak`` run's reset
+at C_UPDATE, the top's mutant check (``signoff run signoff/gafftopsail.toml
+--only mutants --out build/signoff/tb-top-mutants``, 539 s for the check and
+9 minutes in all on six cores, while layout runs of another work tree shared
+the machine) drew the same mutants and gave every one the same verdict as a
+run without them (``--out build/signoff/tb-base``, 568 s): 24 of 30 caught
+(80%, against 85%) and 18 of 20 in control logic, with the same note that
+survivors were not tried for differences that no output uses. On those
+sources the partition's mutant check (``signoff run
 signoff/fit_partition.toml --only mutants --out
 build/signoff/tb-part-mutants``, 354 s) gave 28 of 30 and 17 of 20, with
-survivors 11, 18, 95, 99 and 107, as before the change (``--out
-build/signoff/tb-part-base``, 352 s).
+survivors 11, 18, 95, 99 and 107 of the partition's draw, as it did without
+the checkers (``--out build/signoff/tb-part-base``, 352 s).
 
-The sign-off command's ``design``, ``bench`` and ``coverage`` checks pass at
-both levels with the changes (``--out build/signoff/tb-top-dbc`` and
-``build/signoff/tb-part-dbc``; lines and branches 99.2% and 97.8% at the top,
-99.1% and 97.3% at the partition), and so do its ``gatesim`` checks on the
-synthesized and routed netlists of ``build/gafftopsail`` and
-``build/fit_partition`` (``--out build/signoff/tb-top-gatesim``, 22 of 22
-items, and ``build/signoff/tb-part-gatesim``, 10 of 10; the port checker
-started in all 40 partition runs).
+On the release 1.1 sources the sign-off command's ``design``, ``bench`` and
+``coverage`` checks passed at both levels with the checkers (``--out
+build/signoff/tb-top-dbc`` and ``build/signoff/tb-part-dbc``; lines and
+branches 99.2% and 97.8% at the top, 99.1% and 97.3% at the partition), and
+so did its ``gatesim`` checks on the synthesized and routed netlists of
+``build/gafftopsail`` and ``build/fit_partition`` (``--out
+build/signoff/tb-top-gatesim``, 22 of 22 items, and
+``build/signoff/tb-part-gatesim``, 10 of 10; the port checker started in all
+40 partition runs).
 
 The partition's mutants
 ~~~~~~~~~~~~~~~~~~~~~~~
