@@ -344,7 +344,7 @@ does not pass its bench, when a run stops before its trace ends, times out
 (300 s) or holds no sample. The probes only count the samples in which the
 mutated logic differs, to show which runs reach it; they judge nothing. The
 report of each comparison is ``build/checks/mutants/report.txt``. With 16
-seeds it makes 1,056 comparisons and takes about 7 minutes on four cores.
+seeds it makes 1,056 comparisons and takes about 9 minutes on four cores.
 
 The check is a simulation of the bench's runs and seeds, not a proof: a
 difference that no run provokes is not seen. It stands in for the sign-off

@@ -1,6 +1,65 @@
 Gafftopsail-TF release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``5c47de9`` and the commits after it, which change
+documents and the recorded figures only. Its figures come from the run of
+record: the steps of one ``make signoff`` of ``5c47de9`` from a fresh clone,
+with the sign-off command's whole runs given ``--record`` because the design
+changed (run record *Reset crossings and downdate precision*). The release
+check (``signoff run --release``) was not run on this release.
+
+``fit_partition`` is signed off (SIGNOFF PASS in its whole run, 29 checks).
+``gafftopsail`` is not: its whole run gives SIGNOFF OPEN on the mutant item
+alone, 25 of 30 caught against 26. Ten of the eleven own checks pass. Flat timing misses hold at the slow
+corner by 0.013 ns at two candidate inputs (see *What is open* in the README).
+
+What changed
+~~~~~~~~~~~~
+
+* **Fit reset and the APB slave.** The APB slave's synchronizers are cleared
+  by the APB reset alone. The fit side's state reaches it as data (``STATUS``
+  bit 4), and the fit side takes no request until 25 ``clk_fit`` cycles after
+  its reset, so even a short reset is seen. An access that takes the
+  handshake and is in flight at the assertion ends without ``apb_pslverr``
+  only if the fit domain performed it first, by the fourth rising
+  ``clk_apb`` edge after the assertion.
+* **Fit reset and the constant SRAMs.** The fit domain takes its reset on the
+  next ``clk_fit`` edge, so no SRAM pin or partition input changes between
+  edges and the constants survive a fit reset. ``cand_ready`` and
+  ``trk_valid`` still fall at the assertion.
+* **Downdate precision.** A downdate that leaves a d below a quarter of its
+  value sets it to 0, so that hit is guarded. Every status-0 track of the
+  precision study lies within 1.0 standard deviation of the least-squares fit
+  of its hits (worst 0.89), and 79.8% of that population has status 2.
+* **Interface specification.** The reset rules above, and six rules that were
+  left to the reader: writes to ``ID``, ``STATUS`` and ``CONST_RDATAn``,
+  ``PART_BUSY`` after a configuration request or a track credit, the first
+  candidate after a fit reset, ``cand_ready`` in test mode, the validity of
+  ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and one wait state for an
+  access without the handshake.
+* **Bench.** Port and APB checks across a fit reset, 112 resets placed across
+  accesses, and the sector-32 case in the guard and partition sets.
+
+==================================== ============================ ============================
+Figure                               Limit                        Release 1.2
+==================================== ============================ ============================
+Setup slack at 120.24 MHz, slow      >= 0                         partition +0.040 ns, top
+                                                                  +0.590 ns, flat +0.039 ns
+Hold slack, every mode and corner    >= 0                         partition +0.082 ns, top
+                                                                  +0.096 ns, flat -0.013 ns (missed)
+Static IR drop (sign-off)            0.8% a level                 partition 0.104%, top 0.547%
+IR drop at 1.25 times peak and shift 1.0% a level, 2.0% both      0.049%, 0.773%; 0.816% both
+Idle power                           15% of the workload's        10.98%
+Test clock stagger at the registers  6 ns                         6.613 ns (slow)
+Hold cells                           10% of cell area a level     partition 0.69%, top 4.66%
+Mutants caught                       85%                          partition 28 of 30; top 25
+                                                                  of 30 (open)
+Own checks                           all pass                     10 passed, 1 failed (flat)
+==================================== ============================ ============================
+
 Release 1.1
 -----------
 

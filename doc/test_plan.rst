@@ -740,10 +740,10 @@ seen.
 ``make check-mutant-survivors`` covers the 11 block runs, seeds 1 to 16 (the
 bench's ``+seed`` and the simulator's), each in two-state with unset
 registers at 0 and at all ones and in four-state with them unknown, 1,056
-comparisons of 30,335,110 samples in all for the two mutants. On these
-sources every port is equal in every sample. The check takes 475 s with four
-jobs on a machine shared with other work, of which the three two-state
-builds take about 120 s.
+comparisons of 30,335,110 samples in all for the two mutants. In the release
+1.2 run of record every port is equal in every sample. The check took 520 s
+with four jobs on a machine shared with other work, of which the three
+two-state builds take about 150 s.
 
 ``make check-mutant-survivors-selftest`` applies
 ``tests/mutants/thresh_reset_value.diff`` with seed 1 and passes only if the

@@ -59,6 +59,10 @@ Release 1.1        fit_partition sign-off (GDS) 0.000    0.000    +0.074 0      
                                                 (+0.237)
 Release 1.1        gafftopsail   sign-off (GDS) 0.000    0.000    +0.084 0        0      505,176
                                                 (+0.133)
+Release 1.2        fit_partition sign-off (GDS) 0.000    0.000    +0.082 0        0      1,058,450
+                                                (+0.040)
+Release 1.2        gafftopsail   sign-off (GDS) 0.000    0.000    +0.096 0        0      486,134
+                                                (+0.590)
 ================== ============= ============== ======== ======== ====== ======== ====== ===============
 
 Records:
@@ -99,6 +103,10 @@ Records:
 * *Hand-off views and the cells' Liberty*: the views' optimism traced to the check, which
   timed the routed top with another release of the cells' Liberty, and a tolerance
   derived from the views' lumped input loads
+* *Reset crossings and downdate precision*: the fit reset taken into the APB slave and
+  onto the SRAM pins through clocked stages, the precision rule of the downdate and its
+  study, and the run of record for release 1.2 (the steps of one clean ``make signoff``
+  of ``5c47de9``, with ``--record``)
 
 From the full pass on, slack is sign-off's (worst slack in brackets where it is
 met), hold is the worst over every mode and corner, overflow is the router's
