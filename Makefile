@@ -23,19 +23,26 @@ model-test:
 	$(PYTHON) -m unittest discover -s model
 
 # Status-0 tracks against least squares, on the population of the specification's
-# verification section; the self-test turns the precision rule off and must see it fail
+# verification section; the self-test turns each precision rule off in turn (the quarter
+# rule, the floor and the clamp rule) and must see the study fail each time
 precision-study:
 	$(PYTHON) model/precision_study.py
 
+PRECISION_SELFTESTS := ratio:--precision-ratio=0 floor:--d-floor=0 clamp:--no-clamp-guard
+
 precision-study-selftest:
-	@echo "precision study with the precision rule off, which must fail"
-	@$(PYTHON) model/precision_study.py --precision-ratio 0 > build/precision-selftest.log 2>&1; \
-	status=$$?; tail -3 build/precision-selftest.log; \
-	if [ $$status -eq 1 ] && grep -q "^PRECISION FAIL" build/precision-selftest.log; then \
-	  echo "self-test pass: the study failed without the rule"; \
-	else \
-	  echo "self-test FAIL: the study exited $$status without its failure line"; exit 1; \
-	fi
+	@mkdir -p build
+	@status=0; for test in $(PRECISION_SELFTESTS); do \
+	  name=$${test%%:*}; option=$${test#*:}; \
+	  echo "precision study with $$option, which must fail"; \
+	  $(PYTHON) model/precision_study.py $$option > build/precision-selftest-$$name.log 2>&1; \
+	  result=$$?; tail -3 build/precision-selftest-$$name.log; \
+	  if [ $$result -eq 1 ] && grep -q "^PRECISION FAIL" build/precision-selftest-$$name.log; then \
+	    echo "self-test pass: the study failed with $$option"; \
+	  else \
+	    echo "self-test FAIL: the study exited $$result with $$option, without its failure line"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # Testbench runs on the RTL
 bench:

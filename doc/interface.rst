@@ -128,17 +128,18 @@ Port                Dir   Description
 Once raised, ``trk_valid`` stays high and ``trk_data`` stays unchanged until
 the track is taken.
 
-================ ============== ==================================================
+================ ============== ==========================================================
 Bits             Field          Format
-================ ============== ==================================================
+================ ============== ==========================================================
 ``[18j+17:18j]`` ``p[j]``       Parameter j (j = 0 to 4), signed, 1/4 unit per LSB
 ``[105:90]``     ``chi2``       Chi-square, unsigned, 1/16 per LSB, saturated
 ``[113:106]``    ``hits``       Surviving-hit mask
 ``[120:114]``    ``sector``     The candidate's sector
-``[122:121]``    ``status``     0 fitted, 1 too few layers, 2 fitted with a guarded hit
+``[122:121]``    ``status``     0 fitted, 1 too few layers, 2 fitted with a guarded hit or
+                                a downdate short of precision (step 3)
 ``[124:123]``    ``rejected``   Number of rejected hits, 0 to 2
 ``[127:125]``    reserved       0
-================ ============== ==================================================
+================ ============== ==========================================================
 
 Tracks of one partition leave in the order in which their candidates arrived.
 Tracks of different partitions may leave in any order; the merger serves the
@@ -175,6 +176,12 @@ Symbol    Meaning                Integer value                Range
 ``H``     Hit derivatives        2^-14 strip/parameter         signed 18 bit
 ``C``     Parameter covariance   2^-8 parameter^2              signed 18 bit
 ========= ====================== ============================ =====================
+
+A track reports each parameter to 1/4 parameter, so the precision limit of
+the specification's verification section holds for sectors whose ``C[a][a]``
+are 144 or more, a standard deviation of at least 3 LSB in every parameter
+with all eight layers. Choose the parameters' units so that the sectors meet
+this.
 
 Fixed-point arithmetic
 ----------------------
@@ -252,6 +259,23 @@ Formula                                               Scale
 Where the updated ``d[i]`` is less than a quarter of ``d[i]`` before the
 update, it is a small difference of two rounded values. ``d[i]`` is then set to
 0 instead, so that the hit is guarded from then on.
+
+A downdate can also leave the track short of the precision that the
+specification's verification section states. The track's status then becomes
+2, and the fit goes on as written. This happens when
+
+* ``d[k]``, as the downdate takes it, is below 128 (a residual of 0.7 strip),
+  because the gains then carry the few LSB of rounding in ``r`` and ``d``
+  far into ``p``, or
+* ``sat()`` clamps a value that the track depends on: any ``g[a]``,
+  ``gd[a]``, ``C[a][b]`` or ``p[a]``, or ``hg[i]``, ``hgd[i]``, ``r[i]`` or
+  ``d[i]`` of a hit i that stays in the fit.
+
+No later step reads ``C`` or ``r`` after a rejection that ends the loop (the
+second rejection, or one that leaves six hits), so their clamps do not count
+there. ``w[k]`` cannot clamp once ``d[k]`` is 128 or more. The floor does not
+depend on ``GUARD``: a hit whose ``d`` lies between ``G`` and 128 can still be
+rejected, and its track has status 2.
 
 ``C`` is symmetric and only its upper triangle is kept; ``C[b][a]`` reads
 ``C[a][b]``. Layers still to be removed count as hits in the fit. Every right-hand side

@@ -497,13 +497,13 @@ def traced_fit(candidate, k, t2, guard, peaks=None):
     original_downdate = gm.downdate
     original_test = gm.pull_test
 
-    def downdate(state, k, hit, d_hit, peaks=None):
+    def downdate(state, k, hit, d_hit, peaks=None, final=False):
         # a missing layer's step, just traced, notes whether an earlier removal lost the layer
         if trace and trace[-1].get("missing") == hit:
             trace[-1]["lost"] = lost[hit]
         free = copy.deepcopy(state)
-        precision_free(original_downdate, free, k, hit, d_hit)
-        original_downdate(state, k, hit, d_hit, peaks)
+        precision_free(original_downdate, free, k, hit, d_hit, None, final)
+        original_downdate(state, k, hit, d_hit, peaks, final)
         marked = getattr(state, "lost", None)
         for i in range(gm.LAYERS):
             if state.in_fit[i] and (state.d[i] != free.d[i] or (marked is not None and marked[i])):

@@ -30,6 +30,13 @@ LOG_FRACTION_BITS = 6
 # the rounding error, so that d becomes 0 and the hit is guarded (0 turns the rule off)
 PRECISION_RATIO = 4
 
+# A downdate divides by d[k], and through a d[k] below this floor the rounding of r and d,
+# a few LSB, weighs too much in its gains; a downdate through such a d[k], or one whose
+# gains gd or hgd clamp, gives the track status 2 (0 turns the floor off)
+D_FLOOR = 128
+# Whether a clamped gain gives status 2 (False turns the rule off)
+CLAMP_GUARD = True
+
 THRESH_RESET = 144
 GUARD_RESET = 16
 
@@ -309,45 +316,59 @@ def full_fit(dx, k, peaks=None):
     return FitState(p, r, d, dict(k.C), chi2, [True] * LAYERS)
 
 
-def downdate(state, k, hit, d_hit, peaks=None):
-    """Step 3: remove one hit, all right-hand sides from before the removal."""
+def downdate(state, k, hit, d_hit, peaks=None, final=False):
+    """Step 3: remove one hit, all right-hand sides from before the removal.
+
+    final marks a rejection after which no pull test can reject again, whose C and r no
+    later step reads."""
     H = k.H
     r_hit = state.r[hit]
+    kept = [i for i in range(LAYERS) if state.in_fit[i] and i != hit]
+    clamped = []
+
+    def checked(name, value, used=True):
+        """sat() of a value, noting a clamp of a value that the track depends on"""
+        _see(peaks, name, value)
+        if used and sat(value) != value:
+            clamped.append(name)
+        return sat(value)
 
     # form the gains
     g = []
     for a in range(PARAMS):
         total = _see(peaks, "sum", sum(state.cov(a, b) * H[hit][b] for b in range(PARAMS)), ACC_MAX)
-        g.append(sat(_see(peaks, "g", rnd(total, 14))))
+        g.append(checked("g", rnd(total, 14)))
+    mant, n = recip(d_hit)
     gd = []
     for a in range(PARAMS):
-        mant, n = recip(d_hit)
-        gd.append(sat(_see(peaks, "gd", rnd(g[a] * mant, n + 18 - GAIN_BITS))))
+        gd.append(checked("gd", rnd(g[a] * mant, n + 18 - GAIN_BITS)))
     hg = []
     for i in range(LAYERS):
         total = _see(peaks, "sum", sum(H[i][b] * g[b] for b in range(PARAMS)), ACC_MAX)
-        hg.append(sat(_see(peaks, "hg", rnd(total, 14))))
+        hg.append(checked("hg", rnd(total, 14), i in kept))
     hgd = []
     for i in range(LAYERS):
-        mant, n = recip(d_hit)
-        hgd.append(sat(_see(peaks, "hgd", rnd(hg[i] * mant, n + 18 - GAIN_BITS))))
-    mant, n = recip(d_hit)
+        hgd.append(checked("hgd", rnd(hg[i] * mant, n + 18 - GAIN_BITS), i in kept))
     w_hit = sat(_see(peaks, "w", rnd(r_hit * mant, n + 4)))
 
     # update C, p, r, d and chi2 together
     for a, b in C_PAIRS:
-        state.C[(a, b)] = sat(_see(peaks, "C", state.C[(a, b)] + rnd(g[a] * gd[b], GAIN_BITS)))
+        state.C[(a, b)] = checked("C", state.C[(a, b)] + rnd(g[a] * gd[b], GAIN_BITS), not final)
     for a in range(PARAMS):
-        state.p[a] = sat(_see(peaks, "p", state.p[a] - rnd(gd[a] * r_hit, GAIN_BITS)))
-    for i in range(LAYERS):
-        if state.in_fit[i] and i != hit:
-            replaced = state.d[i]
-            state.r[i] = sat(_see(peaks, "r", state.r[i] + rnd(hgd[i] * r_hit, GAIN_BITS)))
-            state.d[i] = sat(_see(peaks, "d", state.d[i] - rnd(hg[i] * hgd[i], GAIN_BITS)))
-            if PRECISION_RATIO and PRECISION_RATIO * state.d[i] < replaced:
-                state.d[i] = 0
+        state.p[a] = checked("p", state.p[a] - rnd(gd[a] * r_hit, GAIN_BITS))
+    for i in kept:
+        replaced = state.d[i]
+        state.r[i] = checked("r", state.r[i] + rnd(hgd[i] * r_hit, GAIN_BITS), not final)
+        state.d[i] = checked("d", state.d[i] - rnd(hg[i] * hgd[i], GAIN_BITS))
+        if PRECISION_RATIO and PRECISION_RATIO * state.d[i] < replaced:
+            state.d[i] = 0
     state.chi2 -= r_hit * w_hit
     _see(peaks, "chi2", state.chi2, ACC_MAX)
+
+    # A downdate through a d below the floor, or one that clamped a value that the track
+    # depends on, leaves the track without the stated precision
+    if d_hit < D_FLOOR or (CLAMP_GUARD and clamped):
+        state.status = STATUS_GUARDED
 
     state.in_fit[hit] = False
     state.removed.append(hit)
@@ -418,7 +439,8 @@ def fit_candidate(candidate, k, t2=THRESH_RESET, guard=GUARD_RESET, peaks=None, 
                           "choice": hit, "reason": reason, "dx": dx})
         if hit is None:
             break
-        downdate(state, k, hit, state.d[hit], peaks)
+        final = state.rejected + 1 >= MAX_REJECTIONS or len(state.hits()) - 1 <= MIN_LAYERS
+        downdate(state, k, hit, state.d[hit], peaks, final)
         state.rejected += 1
 
     _see(peaks, "chi2 field", rnd(max(state.chi2, 0), 6), 65535)

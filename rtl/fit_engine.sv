@@ -29,6 +29,8 @@ module fit_engine #(
   localparam int PARAMETERS = 5;
   localparam int PAIRS = 15;
   localparam int RECIPROCAL_LATENCY = 7;
+  // A downdate through a d below this floor gives the track status 2
+  localparam logic signed [17:0] D_FLOOR = 18'sd128;
 
   localparam logic signed [17:0] LARGEST = 18'sh1FFFF;
   localparam logic signed [17:0] SMALLEST = -18'sh20000;
@@ -149,6 +151,10 @@ module fit_engine #(
       default: latency = 3;
     endcase
     return 5'(passes(operation) * terms(operation) + latency - 1);
+  endfunction
+
+  function automatic logic clamps(input logic signed [ACCUMULATOR-1:0] value);
+    return value > ACCUMULATOR'(LARGEST) || value < ACCUMULATOR'(SMALLEST);
   endfunction
 
   function automatic logic signed [17:0] saturate(input logic signed [ACCUMULATOR-1:0] value);
@@ -347,16 +353,23 @@ module fit_engine #(
   logic [2:0]                    stage2_pass;
   logic                          stage3_valid [MULTIPLIERS];
   logic [4:0]                    stage3_shift [MULTIPLIERS];
+  logic                          stage3_allowed [MULTIPLIERS];
   operation_t                    stage3_operation;
   logic [2:0]                    stage3_pass;
 
   logic signed [32:0]            slow_base [MULTIPLIERS];
   logic                          fast_write [MULTIPLIERS];
+  logic signed [ACCUMULATOR-1:0] fast_shifted [MULTIPLIERS];
   logic signed [17:0]            fast_value [MULTIPLIERS];
+  logic                          fast_clamp [MULTIPLIERS];
   logic signed [17:0]            replaced_d [MULTIPLIERS];
   logic                          precision_lost [MULTIPLIERS];
   logic                          slow_write [MULTIPLIERS];
+  logic signed [ACCUMULATOR-1:0] slow_shifted [MULTIPLIERS];
   logic signed [17:0]            slow_value [MULTIPLIERS];
+  logic                          slow_clamp [MULTIPLIERS];
+  logic [MULTIPLIERS-1:0]        clamp_seen;
+  logic                          clamp_pending;
 
   logic signed [ACCUMULATOR:0]   lane_total [LANES];
   logic                          total_valid;
@@ -1062,6 +1075,12 @@ module fit_engine #(
         countdown[WAIT_MANT_K] <= 5'(RECIPROCAL_LATENCY - 1);
       end
 
+      // A downdate through a d below the floor, or one that clamps a value that the track
+      // depends on, gives the track status 2
+      if ((remove_request && removed_d < D_FLOOR) || clamp_pending) begin
+        guarded <= 1'b1;
+      end
+
       // Take the choice as k, since no operation still to issue reads the old k
       if (threshold_last) begin
         decision_found <= choice_found;
@@ -1290,6 +1309,7 @@ module fit_engine #(
       stage2_allowed[m] <= stage1_allowed[m];
       if (stage2_any && stage2_last) begin
         stage3_shift[m] <= stage2_shift[m];
+        stage3_allowed[m] <= stage2_allowed[m];
       end
     end
 
@@ -1306,7 +1326,7 @@ module fit_engine #(
     // Round fixed shifts with the last sum
     always_comb begin
       fast_write[m] = 1'b0;
-      fast_value[m] = saturate(lane_sum[m] >>> 14);
+      fast_shifted[m] = lane_sum[m] >>> 14;
       if (stage2_valid[m] && stage2_last) begin
         case (stage2_operation)
           OP_P, OP_HM, OP_R, OP_G, OP_HG: begin
@@ -1314,13 +1334,27 @@ module fit_engine #(
           end
           OP_D: begin
             fast_write[m] = 1'b1;
-            fast_value[m] = saturate(lane_sum[m] >>> 16);
+            fast_shifted[m] = lane_sum[m] >>> 16;
           end
           OP_C_UPDATE, OP_P_UPDATE, OP_R_UPDATE, OP_D_UPDATE: begin
             fast_write[m] = 1'b1;
-            fast_value[m] = saturate(lane_sum[m] >>> GAIN);
+            fast_shifted[m] = lane_sum[m] >>> GAIN;
           end
           default: fast_write[m] = 1'b0;
+        endcase
+      end
+      fast_value[m] = saturate(fast_shifted[m]);
+    end
+
+    // A downdate's value that the track depends on clamps: g, C and p, and hg, r and d of
+    // the hits that stay in the fit (C and r are not updated by the last rejection)
+    always_comb begin
+      fast_clamp[m] = 1'b0;
+      if (fast_write[m] && clamps(fast_shifted[m])) begin
+        case (stage2_operation)
+          OP_G, OP_C_UPDATE, OP_P_UPDATE: fast_clamp[m] = 1'b1;
+          OP_HG, OP_R_UPDATE, OP_D_UPDATE: fast_clamp[m] = stage2_allowed[m];
+          default: fast_clamp[m] = 1'b0;
         endcase
       end
     end
@@ -1329,13 +1363,39 @@ module fit_engine #(
     assign slow_base[m] = lane_accumulator[m][36:4];
 
     always_comb begin
-      slow_value[m] = saturate(ACCUMULATOR'(slow_base[m] >>> (stage3_shift[m] - 5'd4)));
+      slow_shifted[m] = ACCUMULATOR'(slow_base[m] >>> (stage3_shift[m] - 5'd4));
+      slow_value[m] = saturate(slow_shifted[m]);
       case (stage3_operation)
         OP_U, OP_W_K, OP_GD, OP_HGD: slow_write[m] = stage3_valid[m];
         default: slow_write[m] = 1'b0;
       endcase
+      // A gain clamps: gd, or hgd of a hit that stays in the fit
+      slow_clamp[m] = 1'b0;
+      if (slow_write[m] && clamps(slow_shifted[m])) begin
+        case (stage3_operation)
+          OP_GD: slow_clamp[m] = 1'b1;
+          OP_HGD: slow_clamp[m] = stage3_allowed[m];
+          default: slow_clamp[m] = 1'b0;
+        endcase
+      end
     end
   end
+
+  // Register each lane's clamp
+  // The flags are registered ahead of their OR, which keeps it off the lanes' sum paths, and
+  // reach the guarded flag a cycle after the write. The track's status reads them too, so
+  // that a clamp in the last update counts if the track leaves in the cycle after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_seen <= '0;
+    end else begin
+      for (int m = 0; m < MULTIPLIERS; m++) begin
+        clamp_seen[m] <= fast_clamp[m] || slow_clamp[m];
+      end
+    end
+  end
+
+  assign clamp_pending = |clamp_seen;
 
   // Carry the operation along the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1637,7 +1697,7 @@ module fit_engine #(
         trk_data[105:90] = 16'((chi2 + 48'sd32) >>> 6);
       end
       trk_data[113:106] = in_fit;
-      trk_data[122:121] = (guarded || (tail_state == TAIL_CHECK && guard_any)) ? 2'd2 : 2'd0;
+      trk_data[122:121] = (guarded || clamp_pending || (tail_state == TAIL_CHECK && guard_any)) ? 2'd2 : 2'd0;
       trk_data[124:123] = rejected;
     end
   end
