@@ -71,6 +71,12 @@ set_false_path -hold -from $resets
 # top's latest ones; the ECO closes the outputs with this margin so that they also meet
 # the flat budget. Sign-off reads the budgets as they stand.
 set output_margin [expr {[info exists ::output_margin] ? $::output_margin : 0.0}]
+# Margin on the fit inputs' hold, which the layout's ECO alone sets
+# For the same reason flat timing counts the fit inputs' hold from a reference about
+# 0.25 ns (slow corner) and 0.1 ns (fast corner) earlier than the top's own, and the ECO
+# repairs their hold with this margin so that they also meet the flat budget. Sign-off
+# reads the budgets as they stand.
+set input_hold_margin [expr {[info exists ::input_hold_margin] ? $::input_hold_margin : 0.0}]
 
 if {$mode eq "func"} {
     set fit [at_mean_arrival clk_fit]
@@ -78,13 +84,13 @@ if {$mode eq "func"} {
 
     # Candidate port, west edge
     set_input_delay {*}$fit -max 3.7 [get_ports {cand_valid cand_data*}]
-    set_input_delay {*}$fit -min 0.0 [get_ports {cand_valid cand_data*}]
+    set_input_delay {*}$fit -min [expr {0.0 - $input_hold_margin}] [get_ports {cand_valid cand_data*}]
     set_output_delay {*}$fit -max [expr {3.7 + $output_margin}] [get_ports cand_ready]
     set_output_delay {*}$fit -min 0.0 [get_ports cand_ready]
 
     # Fitted-track port, east edge
     set_input_delay {*}$fit -max 3.3 [get_ports trk_ready]
-    set_input_delay {*}$fit -min 0.0 [get_ports trk_ready]
+    set_input_delay {*}$fit -min [expr {0.0 - $input_hold_margin}] [get_ports trk_ready]
     set_output_delay {*}$fit -max [expr {3.3 + $output_margin}] [get_ports {trk_valid trk_data*}]
     set_output_delay {*}$fit -min 0.0 [get_ports {trk_valid trk_data*}]
 

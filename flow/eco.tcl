@@ -188,7 +188,16 @@ if {$eco_mode eq "func"} {
 } elseif {[info exists eco_test_setup_margin]} {
     repair_timing -setup -setup_margin $eco_test_setup_margin {*}$eco_setup_args
 }
+# A level may repair its fit inputs' hold with a margin on their budgets (see its constraints)
+if {$eco_mode eq "func" && [info exists eco_input_hold_margin]} {
+    set ::input_hold_margin $eco_input_hold_margin
+    read_timing
+}
 repair_timing -hold -hold_margin $eco_hold_margin
+if {$eco_mode eq "func" && [info exists eco_input_hold_margin]} {
+    set ::input_hold_margin 0.0
+    read_timing
+}
 if {[info exists eco_slew_margin]} { repair_design {*}$slew_args }
 
 # Split the long wires that still come near the slew limit
