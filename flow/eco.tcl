@@ -198,6 +198,13 @@ if {$eco_mode eq "func" && [info exists eco_input_hold_margin]} {
     set ::input_hold_margin 0.0
     read_timing
 }
+
+# Repair slew on the test controls' nets unheld
+# With test_mode and scan_en held by case analysis, the timer gives their long nets less
+# slew than sign-off reads (2.25 against 2.85 ns at a clock mux's select on one routed top),
+# so the last slew repair and the split below see them free. The constraints are read again
+# after the split.
+unset_case_analysis [get_ports {test_mode scan_en}]
 if {[info exists eco_slew_margin]} { repair_design {*}$slew_args }
 
 # Split the long wires that still come near the slew limit
@@ -259,6 +266,7 @@ if {[info exists eco_split_length] && $eco_mode eq "func"} {
     }
     puts "flow: $split long nets split halfway for slew (target [format %.3f $slew_target] ns)"
 }
+read_timing
 
 
 detailed_placement
