@@ -287,8 +287,9 @@ Run                 What it does and checks                                     
                     sectors, eight to eleven a partition. Each probe's track changes
                     when the rounding of one ``gd`` or ``hgd`` element, or of one
                     ``u``, is dropped in that partition.
-``guard``           The guard set, under the watchdog: the precision case (*Model       R6, step 3 and 4
-                    self-tests*), then candidates in near-singular sectors.
+``guard``           The guard set, under the watchdog: the two precision cases (*Model  R6, step 3 and 4
+                    self-tests*), candidates in near-singular sectors, then the six
+                    downdate probes (*Downdate probes*).
 ``apb``             APB traffic under full candidate traffic: ``ID`` (also with         R11, APB registers
                     address bits [1:0] set), ``STATUS``, a larger ``THRESH`` and a
                     smaller ``GUARD`` written and read back (the workload set has no
@@ -380,10 +381,12 @@ Run                 What it does and checks                                     
                     behind it at the pins (38). Then ten clean eight-layer candidates
                     back to back, whose tracks must be 24 cycles apart from the third
                     on, and ten with one rejection each, at most 52 cycles apart.
-``partition``       The whole partition set with 20% gaps, bursts of twelve             Links, credits
-                    candidates with fewer than six layers, credits returned after 1
+``partition``       The whole partition set with 20% gaps, bursts of twelve             Links, credits,
+                    candidates with fewer than six layers, credits returned after 1     step 3
                     to 41 cycles and 60 configuration reads interleaved, then the set
-                    again at full rate with credits returned at once.
+                    again at full rate with credits returned at once. The set ends
+                    with the two precision cases and the six downdate probes, which
+                    the ``cfg`` and ``reset`` runs send too.
 ``cfg``             The set at full rate under 400 back-to-back configuration           R11, contention
                     requests: rewrites of words in use with the same data, reads of
                     words in use, and writes of new words to unused sectors followed
@@ -434,26 +437,179 @@ guard set to reach the guard by all five of its paths, which the set's
 ``stats.txt`` counts under "guard reached": "step 2", "missing removal",
 "after a downdate", "lost in a downdate" and "missing layer lost".
 
-The guard set and the partition set carry the precision case, an
-eight-layer candidate of sector 32 with that sector's own constants. It is
-the first of the guard set's 201 candidates in 9 sectors and the last of the
-partition set's 152 candidates. With the precision rule of step 3 turned off,
-the model fits it with status 0, and the track lies 5.13 standard deviations
-(in the third parameter) off a floating-point least-squares fit of the hits
-it keeps. With the rule, the track has status 2 (guarded).
-``test_model.PrecisionCase.test_track_against_least_squares`` requires status
-2, or a status-0 track within 1.0 standard deviation of that fit in every
-parameter, and it fails with the rule turned off.
-``test_model.PrecisionCase.test_sets_carry_the_case`` checks that both sets
-hold the case with status 2 and that the rule changes its track.
+The guard set and the partition set carry two precision cases, eight-layer
+candidates of sectors 32 and 70 with those sectors' own constants. They are
+the first two of the guard set's 208 candidates in 16 sectors. In the
+partition set (159 candidates in 10 sectors) they follow the drawn
+candidates, and the downdate probes follow them. Both tracks have status 2
+(guarded).
 
-``make precision-study`` (``model/precision_study.py``) fits 200,000
-candidates in 400 sectors that it draws, and fails if any status-0 track lies
-more than 1.0 standard deviation off the least-squares fit of its hits in any
-parameter. ``make precision-study-selftest`` runs the study with the rule
-turned off and passes only when the study fails. CI runs both. The
+============ ======================================================================
+Case         Without the rule, against a floating-point least-squares fit
+============ ======================================================================
+Sector 32    Without the quarter rule of step 3, status 0 with two rejections,
+             5.13 standard deviations off the fit of the hits it keeps (third
+             parameter).
+Sector 70    Without the floor and the clamp rule of step 3, status 0 with two
+             rejections (hits 0xee), ``p`` = [513, 2716, 4142, -1109, 335] against
+             [411.0, 2732.8, 3606.7, -1108.1, 615.7] with standard deviations
+             [95.4, 79.0, 164.6, 10.9, 123.8], so 3.25 standard deviations off in
+             the third parameter. The second rejection divides by ``d`` = 21 and
+             clamps ``gd``, so each rule alone gives status 2 at ``GUARD`` 16.
+============ ======================================================================
+
+In the guard set, whose ``GUARD`` is 24, layer 0 of the sector-70 case is
+guarded (``d`` = 21) before it can be rejected, so that copy has status 2
+under any of the rules. The partition bench is the one that runs the case
+through the new rules.
+
+``test_model.PrecisionCase.test_track_against_least_squares`` requires, for
+each case, status 2 or a status-0 track within 1.0 standard deviation of that
+fit in every parameter. ``test_model.PrecisionCase.test_sets_carry_the_cases``
+checks that both sets hold both cases with status 2, that the quarter rule
+changes the sector-32 track, and that the sector-70 track in the partition set
+has status 0 with the floor and the clamp rule turned off. With
+``GTF_MODEL`` set to the model from before the floor and the clamp rule, the
+second test fails on the sector-70 track of the partition set (status 0) and
+then stops where it sets ``D_FLOOR``, which that model lacks. The first test
+passes on sector 32 and fails on sector 70 with::
+
+    AssertionError: np.float64(3.253054825692506) not less than or equal to 1.0 :
+    status-0 track of sector 70, hits ee, p [513, 2716, 4142, -1109, 335] lies
+    3.25 sd off the least-squares fit of its hits (p [411, 2733, 3607, -1108,
+    616], sd [95, 79, 165, 11, 124]; deviations 1.07, -0.21, 3.25, -0.09, -2.27)
+
+``make precision-study`` (``model/precision_study.py``) fits 1,000,000
+candidates in 4,000 sectors that it draws, at ``GUARD`` 0. It fails if any
+status-0 track lies more than 1.0 standard deviation off the least-squares
+fit of its hits in any parameter, or if a status-0 track at the reset
+``GUARD`` is not the same track. ``make precision-study-selftest`` runs the
+study with the quarter rule, the floor and the clamp rule each turned off in
+turn, and passes only when the study fails every time. CI runs both. The
 population and its results are given in the Gafftopsail-TF specification,
 section *Verification*.
+
+Downdate probes
+---------------
+
+A downdate whose ``d[k]`` is below the floor of 128, or whose ``sat()``
+clamps a value that the track depends on, gives the track status 2
+(interface specification, *Step 3: layer removal and rejection
+(downdate)*). The engine detects the floor, and each kind of clamp, at its
+own place. A probe is a candidate whose track has status 2 from one of these
+rules alone, and status 0 without it. An engine that loses a detection
+therefore returns that probe's track with status 0, and the bench fails on
+the mismatch.
+
+``make cases`` searches for one probe of each rule with a fixed seed, at
+``THRESH`` 144 and at both sets' ``GUARD`` (24 and 16), and adds the same six
+sectors and candidates after the guard set's and the partition set's own. The
+search patches ``gtf_model.downdate`` (``unittest.mock``) rather than edit the
+model. Each value that a downdate saturates is recorded through its ``peaks``
+argument, and a rule is turned off by leaving the status as it was when that
+rule is the downdate's only cause. The search stops with an error if the
+causes it records do not explain the status that the model sets. The search
+takes about 20 s of the generator's run.
+
+The sets' own sectors resolve every parameter too well for ``C``, ``gd``,
+``p`` or ``r`` to reach 18 bits, so each probe has a sector of its own. Its
+hit error, the factor on each parameter's unit and its stereo angle are drawn
+over wide ranges, and the ``p`` and ``r`` probes carry stray hits, placed 30%
+to all of the way from ``x0`` to the far end of the strips.
+
+=================== ====== ===========================================================
+Rule                Sector Probe
+=================== ====== ===========================================================
+Floor (missing)     12     Layer 6 missing. Its removal divides by ``d[k]`` = 115.
+Floor (rejection)   45     An outlier on layer 1, rejected through ``d[k]`` = 93.
+``C``               78     An outlier on layer 6. Its rejection, which does not end
+                           the loop, takes ``C`` to 133,378.
+``gd``              111    An axial-stereo sector with hit errors of 4 to 7 strips,
+                           and outliers on layers 4 and 0. The second rejection,
+                           through ``d[k]`` = 236, takes ``gd`` to 219,760. ``C``
+                           clamps there too, which does not count in the last
+                           rejection.
+``p``               1      Layer 2 missing and stray hits on layers 3 and 4. The
+                           rejection of layer 5, the last, takes ``p`` to 152,891.
+``r``               127    Layer 7's hit error is four times the others', layer 0
+                           is missing, and layers 1, 3, 4 and 5 carry stray hits.
+                           The removal of layer 0 takes layer 7's ``r`` to 135,109,
+                           and layer 7 is rejected next.
+=================== ====== ===========================================================
+
+Note that ``gd`` clamps alone only in a rejection that ends the loop.
+Elsewhere ``C[a][a]`` grows by ``g[a] gd[a] / 2^11``, which is over 2^17 once
+``gd`` clamps with ``d[k]`` of 128 or more.
+
+No probe exists for ``g``, ``hg``, ``hgd`` or ``d``. A downdate from a
+status-0 state removes a hit from what is, up to rounding, an exact
+least-squares fit. Then ``g[a]^2 <= C[a][a] hg[k]`` and ``hg[i]^2 <= (V[i] -
+d[i]) (V[k] - d[k])``, both below 2^34 with 18-bit ``C`` and ``V``. Also
+``hg[i]^2 <= d[i] d[k]``, so ``hgd[i]`` is at most ``2^11 sqrt(d[i] /
+d[k])``, which is 2^16 with ``d[k]`` of 128 or more, and ``d[i]`` falls by
+``hg[i]^2 / d[k]``, at most ``d[i]``. These four therefore clamp only once a
+track has left the exact fit (a guarded missing layer, a ``d`` set to 0 by
+the quarter rule, or an earlier clamp), which gives it status 2 anyway. A
+search of 576,000 fits, at ``GUARD`` 16 and 24, of candidates with up to two
+missing layers, three stray hits and two outliers in 5,760 sectors of the
+probes' six kinds agrees:
+
+============ ===================================== =========================================
+Value        Clamps in a downdate from status 0     Largest counted value from status 0 with
+                                                    ``d[k]`` of 128 or more
+============ ===================================== =========================================
+``g``        None (14 from status 2)                67,112
+``hg``       None (6 from status 2)                 13,532
+``hgd``      1, with ``d[k]`` = 17, beside the      53,363
+             floor and clamps of ``C`` and ``gd``
+             (4,869 from status 2)
+``d``        None (3,186 from status 2)             117,063, and -17,266 at the lowest
+============ ===================================== =========================================
+
+Note that ``d`` can still fall below 0 by a few percent of its value where
+the exact result is near 0 (-1,759 at most in the search), or further in a
+state where the quarter rule has already set a ``d`` to 0. The quarter rule
+then sets it to 0, and the track has status 2 at the next pull test.
+
+The model tests check the probes. ``test_model.DowndateProbes`` requires that
+every rule has a probe or is listed as out of reach, that both sets hold a
+probe of every rule with one (read back from their files), and that the
+model's own switches (``D_FLOOR`` at 0 for the floor, ``CLAMP_GUARD`` off for
+the clamps) give every probe status 0 and otherwise the same track. It also
+drops the ``r`` probe from the guard set and requires the check to report it
+missing.
+
+Each detection was broken in turn in a copy of ``rtl/`` (the floor in a
+missing-layer removal or in a rejection alone, or one operation taken out of
+the clamp cases of ``fit_engine.sv``), and ``tb/run.sh`` ran all 16 runs on
+the copy with ``TOP_FILES``, ``PARTITION_FILES`` and ``TB_BUILD`` pointing at
+it. The engine from before the floor and the clamp rule ran the same way.
+
+========================================== ==============================================
+Detection broken in the copy               Runs that fail
+========================================== ==============================================
+Floor in missing-layer removals            Block ``missing`` and ``guard``, partition
+                                           ``partition``, ``cfg`` and ``reset``
+Floor in rejections                        Block ``one_partition`` and ``guard``,
+                                           partition ``partition``, ``cfg`` and ``reset``
+``gd`` clamp (``OP_GD``)                   Block ``guard``, partition ``partition``,
+                                           ``cfg`` and ``reset``
+``C`` clamp (``OP_C_UPDATE``)              The same four
+``p`` clamp (``OP_P_UPDATE``)              The same four
+``r`` clamp (``OP_R_UPDATE``)              The same four
+``g``, ``hg``, ``hgd`` or ``d`` clamp      None, all 16 pass (no probe exists)
+All (the engine before the rules)          Block ``one_partition``, ``missing`` and
+                                           ``guard``, partition ``partition``, ``cfg``
+                                           and ``reset``
+========================================== ==============================================
+
+In every failing ``guard`` run, and in the ``partition`` run of the four
+clamp copies, the first mismatch is the probe of the broken rule, with status
+0 where the model gives 2. The partition set also holds drawn tracks that the
+floor alone gives status 2, and so do the missing set (7, in missing-layer
+removals) and the ``one_partition`` set (4, in rejections), so their runs catch a
+lost floor as well. Each set's ``stats.txt`` counts these tracks under
+"status 2 from one downdate rule alone".
 
 Figures
 -------

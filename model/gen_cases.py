@@ -2,6 +2,8 @@
 """Test case generator"""
 
 import copy
+import functools
+import itertools
 import math
 import os
 import random
@@ -141,16 +143,21 @@ def make_sector(rng, sector, kind, special=()):
     sigma = [uniform(rng, *SIGMA_RANGE) for _ in range(gm.LAYERS)]
     if kind == "precise":
         sigma[special[0]] = PRECISE_SIGMA
+    return sector_geometry(rng, sector, kind, special, angles, z, sigma, UNIT)
 
+
+def sector_geometry(rng, sector, kind, special, angles, z, sigma, units):
+    """Quantized constants from the layout, with x0 drawn last. Raises ValueError where a value
+    does not fit 18 bits."""
     H = []
     for i in range(gm.LAYERS):
         t = (z[i] - Z_CENTRE) / Z_HALF
         along = math.sin(angles[i]) / STEREO
         basis = [math.cos(angles[i]), math.cos(angles[i]) * t,
                  math.cos(angles[i]) * (t * t - 1.0 / 3.0), along, along * t]
-        H.append([checked18(round_half_up(basis[j] * UNIT[j] * (1 << 14)), "H")
+        H.append([checked18(round_half_up(basis[j] * units[j] * (1 << 14)), "H")
                   for j in range(gm.PARAMS)])
-    V = [round_half_up(s * s * 256) for s in sigma]
+    V = [checked18(round_half_up(s * s * 256), "V") for s in sigma]
     C_exact, M_exact = fit_matrices(H, V)
     M = [[checked18(round_half_up(M_exact[j][i] * (1 << 16)), "M") for i in range(gm.LAYERS)]
          for j in range(gm.PARAMS)]
@@ -356,48 +363,91 @@ def set_missing():
     return case
 
 
-# A candidate that the arithmetic before the precision guard fitted with status 0 and two
-# rejections, 5.1 standard deviations off the least-squares fit of the hits it kept; the guard
-# gives it status 2. Sector 32's constants in the order of the interface specification's
-# constants table, seven a word from word 0, and the candidate with all eight layers. The guard
-# set (the block bench's guard run) and the partition set (the partition bench) carry both.
-PRECISION_SECTOR = 32
-PRECISION_VALUES = [
-    5217, 3506, 3761, 12043, 9997, 7839, 10361,
-    3771, 1134, 2171, 610, 1781, 1775, 1287,
-    1281, 1156, 43465, -90165, 117714, 23847, -90703,
-    4374, -3308, 4589, 0, 0, 2494, -44077,
-    -30221, -74666, 96927, 4374, -2556, 1338, -3896,
-    4968, 55216, -79912, -91051, 23350, 50223, 4374,
-    -1309, -2215, 0, 0, 24336, -24231, -32992,
-    85716, -22831, 4374, -575, -3236, 3896, -1117,
-    19250, 11118, -44089, 547, 21244, 4374, 595,
-    -3218, 0, 0, 42606, 85393, 24718, -82259,
-    -64174, 4374, 1521, -1772, -3896, -2957, 37378,
-    76328, 28433, -9488, -46270, 4374, 2346, 580,
-    0, 0, 20764, 65547, 27488, 32952, 55584,
-    4374, 3489, 5494, 3896, 6781, 2410, 434,
-    702, 260, -1611, 9410, 797, -1768, -1957,
-    7181, -49, -5481, 8439, -2663, 10386, -83460,
-]
-PRECISION_X = [5825, 4612, 3822, 11472, 9901, 8014, 10346, 3979]
+# Candidates that lost their precision in a downdate, with their sectors' constants in the
+# order of the interface specification's constants table, seven a word from word 0, and all
+# eight layers. The guard set (the block bench's guard run) and the partition set (the
+# partition bench) carry both.
+#
+# Before the quarter rule of the downdate, sector 32's candidate was fitted with status 0 and
+# two rejections, 5.1 standard deviations off the least-squares fit of the hits it kept.
+# Before the floor and clamp rules, sector 70's candidate was fitted with status 0 and two
+# rejections, 3.25 standard deviations off. Its second rejection divides by d = 21 and clamps
+# gd. At the guard set's GUARD of 24 that hit is guarded before it can be rejected.
+PRECISION_VALUES = {
+    32: [
+        5217, 3506, 3761, 12043, 9997, 7839, 10361,
+        3771, 1134, 2171, 610, 1781, 1775, 1287,
+        1281, 1156, 43465, -90165, 117714, 23847, -90703,
+        4374, -3308, 4589, 0, 0, 2494, -44077,
+        -30221, -74666, 96927, 4374, -2556, 1338, -3896,
+        4968, 55216, -79912, -91051, 23350, 50223, 4374,
+        -1309, -2215, 0, 0, 24336, -24231, -32992,
+        85716, -22831, 4374, -575, -3236, 3896, -1117,
+        19250, 11118, -44089, 547, 21244, 4374, 595,
+        -3218, 0, 0, 42606, 85393, 24718, -82259,
+        -64174, 4374, 1521, -1772, -3896, -2957, 37378,
+        76328, 28433, -9488, -46270, 4374, 2346, 580,
+        0, 0, 20764, 65547, 27488, 32952, 55584,
+        4374, 3489, 5494, 3896, 6781, 2410, 434,
+        702, 260, -1611, 9410, 797, -1768, -1957,
+        7181, -49, -5481, 8439, -2663, 10386, -83460,
+    ],
+    70: [
+        10759, 12478, 4478, 11834, 12901, 7508, 3921,
+        12708, 1785, 2158, 3181, 1233, 3010, 2879,
+        1462, 1684, 70781, -50177, 99357, 5399, -76836,
+        2515, -5619, 5682, 0, 0, 29008, -37542,
+        -45076, -16534, 102643, 2515, -4105, 1219, -15679,
+        5036, 33443, -17423, -18869, 96, 7948, 2515,
+        -2637, -1782, 0, 0, 76667, -39434, -67042,
+        26567, -5308, 2515, -863, -3665, 15679, -1058,
+        36813, 4703, -35551, -2576, 14563, 2515, 949,
+        -3618, 0, 0, 66322, 35479, 2639, -15098,
+        -43790, 2515, 2323, -2255, -15679, -2849, 95165,
+        67023, 39937, -8137, -63380, 2515, 4004, 970,
+        0, 0, 18663, 37372, 24605, 10284, 64161,
+        2515, 5419, 5012, 15679, 6647, 12139, 820,
+        997, -421, -3839, 5362, 998, -505, -1875,
+        8350, 111, -6190, 574, -214, 12218, 34193,
+    ],
+}
+PRECISION_X = {
+    32: [5825, 4612, 3822, 11472, 9901, 8014, 10346, 3979],
+    70: [11001, 12702, 4286, 11337, 12650, 7735, 4157, 13023],
+}
+PRECISION_SECTORS = sorted(PRECISION_VALUES)
 
 
-def precision_case():
-    """Sector 32's constants and the candidate that lost its precision"""
-    constants = gm.constants_from_values(PRECISION_VALUES)
-    return constants, gm.Candidate(list(PRECISION_X), 0xFF, PRECISION_SECTOR)
+def precision_case(sector):
+    """A precision case's constants and the candidate that lost its precision"""
+    constants = gm.constants_from_values(PRECISION_VALUES[sector])
+    return constants, gm.Candidate(list(PRECISION_X[sector]), 0xFF, sector)
 
 
-def add_precision_case(case, first):
-    """Add the precision case's sector to a set, and its candidate before or after the drawn ones"""
-    constants, candidate = precision_case()
-    if PRECISION_SECTOR in case.geometries:
-        raise ValueError("set %s already has sector %d" % (case.name, PRECISION_SECTOR))
-    sigma = [math.sqrt(v / 256.0) for v in constants.V]
-    case.geometries[PRECISION_SECTOR] = Geometry(PRECISION_SECTOR, "precision-case", [], sigma, constants)
-    track = gm.fit_candidate(candidate, constants, case.t2, case.guard)
-    case.entries.insert(0 if first else len(case.entries), Entry(candidate, "precision_case", [], track))
+def add_sector(case, geometry):
+    """Add a sector that the set does not use yet, also by its low five bits, by which the
+    partition bench loads a set into one partition"""
+    local = geometry.sector % 32
+    if any(sector % 32 == local for sector in case.geometries):
+        raise ValueError("set %s already has sector %d or another with local number %d"
+                         % (case.name, geometry.sector, local))
+    case.geometries[geometry.sector] = geometry
+
+
+def add_precision_cases(case, first):
+    """Add the precision cases' sectors to a set, and their candidates before or after the drawn ones"""
+    entries = []
+    for sector in PRECISION_SECTORS:
+        constants, candidate = precision_case(sector)
+        sigma = [math.sqrt(v / 256.0) for v in constants.V]
+        add_sector(case, Geometry(sector, "precision-case", [], sigma, constants))
+        track = gm.fit_candidate(candidate, constants, case.t2, case.guard)
+        entries.append(Entry(candidate, "precision_case", [], track))
+    position = 0 if first else len(case.entries)
+    case.entries[position:position] = entries
+
+
+GUARD_SET_GUARD = 24
 
 
 def set_guard():
@@ -405,10 +455,11 @@ def set_guard():
     layout = [(4, "precise", [0]), (20, "three-stereo", [0, 2, 6]), (36, "three-stereo", [1, 5, 7]),
               (52, "precise", [6]), (68, "three-stereo", [0, 2, 6]), (84, "precise", [1]),
               (100, "three-stereo", [1, 5, 7]), (116, "precise", [7])]
-    case = CaseSet("guard", gm.THRESH_RESET, 24, build_geometries(rng, layout), [])
+    case = CaseSet("guard", gm.THRESH_RESET, GUARD_SET_GUARD, build_geometries(rng, layout), [])
     fill(rng, case, list(case.geometries), 200, GUARD_KINDS)
-    # first, so that its track is among the first to leave the block
-    add_precision_case(case, first=True)
+    # first, so that their tracks are among the first to leave the block
+    add_precision_cases(case, first=True)
+    add_downdate_probes(case)
     return case
 
 
@@ -428,7 +479,8 @@ def set_partition():
     case.entries.append(draw_entry(rng, case.geometries[9], "outlier2", case.t2, case.guard, latency_case))
     fill(rng, case, [9, 26], 150, MIXED_KINDS)
     # last, since the latency run takes the set's first eight-layer candidate with two rejections
-    add_precision_case(case, first=False)
+    add_precision_cases(case, first=False)
+    add_downdate_probes(case)
     return case
 
 
@@ -620,6 +672,282 @@ def set_pull():
     raise RuntimeError("no pull probe for %s" % sorted(open_targets, key=str))
 
 
+# downdate probes
+
+# A probe is a candidate whose track has status 2 from one rule of the downdate alone, and
+# status 0 without that rule. The rules are the floor on d[k], in a missing-layer removal and in
+# a rejection, and the clamp of each kind of value that the track depends on.
+DOWNDATE_RULES = ["floor missing", "floor rejection", "g", "gd", "hg", "hgd", "C", "p", "r", "d"]
+
+# A downdate from a status-0 state removes a hit from what is, up to rounding, an exact
+# least-squares fit. Then g[a]^2 <= C[a][a] hg[k] and hg[i]^2 <= (V[i] - d[i]) (V[k] - d[k]),
+# both below 2^34 with 18-bit C and V. Also hg[i]^2 <= d[i] d[k], so hgd[i] is at most
+# 2^11 sqrt(d[i] / d[k]), which is 2^16 with d[k] of 128 or more, and d[i] falls by
+# hg[i]^2 / d[k], at most d[i]. These four therefore clamp only once a track has left the exact
+# fit (a guarded missing layer, a d set to 0 by the quarter rule, an earlier clamp), which gives
+# it status 2 anyway, and they have no probe.
+UNREACHABLE_RULES = ["g", "hg", "hgd", "d"]
+
+
+class ValueLog(gm.Peaks):
+    """Every value that a downdate saturates, in the model's order, passed on to the caller's peaks"""
+
+    def __init__(self, outer):
+        super().__init__()
+        self.outer = outer
+        self.values = []
+
+    def see(self, name, value, limit=gm.S18_MAX):
+        self.values.append((name, value))
+        if self.outer is not None:
+            self.outer.see(name, value, limit)
+
+
+def downdate_causes(values, kept, missing, final, d_hit):
+    """Rules that give status 2 in one downdate, from the values that it saturated. g, gd, p and
+    d always count, hg and hgd of the hits that stay, and C and r unless the rejection ends the
+    loop (r and d are formed for the hits that stay alone)."""
+    causes = set()
+    if d_hit < gm.D_FLOOR:
+        causes.add("floor missing" if missing else "floor rejection")
+    if not gm.CLAMP_GUARD:
+        return causes
+    seen = {}
+    for name, value in values:
+        index = seen.get(name, 0)
+        seen[name] = index + 1
+        if name in ("hg", "hgd"):
+            counts = index in kept
+        elif name in ("C", "r"):
+            counts = not final
+        else:
+            counts = name in ("g", "gd", "p", "d")
+        if counts and gm.sat(value) != value:
+            causes.add(name)
+    return causes
+
+
+def fit_without(candidate, k, t2, guard, rules=(), log=None):
+    """The track with the given rules of the downdate turned off. log collects the causes of
+    each downdate."""
+    original = gm.downdate
+
+    def downdate(state, k, hit, d_hit, peaks=None, final=False):
+        kept = [i for i in range(gm.LAYERS) if state.in_fit[i] and i != hit]
+        before = state.status
+        values = ValueLog(peaks)
+        original(state, k, hit, d_hit, values, final)
+        causes = downdate_causes(values.values, kept, not candidate.mask >> hit & 1, final, d_hit)
+        # Stop on a downdate whose status the causes do not explain, since the harness would
+        # then misread the model
+        if before == gm.STATUS_FITTED and (state.status == gm.STATUS_GUARDED) != bool(causes):
+            raise RuntimeError("downdate of layer %d: causes %s but status %d"
+                               % (hit, sorted(causes), state.status))
+        if log is not None:
+            log.append(causes)
+        if before == gm.STATUS_FITTED and causes and causes <= set(rules):
+            state.status = before
+
+    with mock.patch.object(gm, "downdate", downdate):
+        return gm.fit_candidate(candidate, k, t2, guard)
+
+
+def lone_rule(candidate, k, t2, guard):
+    """The rule of the downdate that alone gives the track status 2, or None"""
+    log = []
+    if fit_without(candidate, k, t2, guard, (), log).status != gm.STATUS_GUARDED:
+        return None
+    causes = set().union(*log)
+    if len(causes) != 1:
+        return None
+    rule = causes.pop()
+    return rule if fit_without(candidate, k, t2, guard, [rule]).status == gm.STATUS_FITTED else None
+
+
+def removal_causes(state, k, hit, missing, final):
+    kept = [i for i in range(gm.LAYERS) if state.in_fit[i] and i != hit]
+    values = ValueLog(None)
+    d_hit = state.d[hit]
+    gm.downdate(state, k, hit, d_hit, values, final)
+    return downdate_causes(values.values, kept, missing, final, d_hit)
+
+
+def removal_orders(k, guard):
+    """(missing layers, rejected layers, causes) of each order of up to two missing-layer removals
+    and up to two rejections after which no pull test finds a guarded hit. The hits are taken at
+    x0, so p and r stay 0 and only the floor and the clamps that the constants decide show."""
+    start = gm.full_fit([0] * gm.LAYERS, k)
+    orders = []
+
+    def clear(state):
+        return all(state.d[i] > guard for i in state.hits())
+
+    def reject(state, missing, rejected, causes):
+        orders.append((missing, rejected, causes))
+        hits = state.hits()
+        if len(rejected) == gm.MAX_REJECTIONS or len(hits) <= gm.MIN_LAYERS:
+            return
+        final = len(rejected) + 1 == gm.MAX_REJECTIONS or len(hits) - 1 <= gm.MIN_LAYERS
+        for hit in hits:
+            state_after = copy.deepcopy(state)
+            found = causes | removal_causes(state_after, k, hit, False, final)
+            if clear(state_after):
+                reject(state_after, missing, rejected + (hit,), found)
+
+    for count in range(3):
+        for missing in itertools.combinations(range(gm.LAYERS), count):
+            state = copy.deepcopy(start)
+            causes = set()
+            if any(state.d[hit] <= guard for hit in missing):
+                continue
+            for hit in missing:
+                causes |= removal_causes(state, k, hit, True, False)
+            if clear(state):
+                reject(state, missing, (), causes)
+    return orders
+
+
+@dataclass
+class ProbeDraw:
+    """How the search for one rule's probe draws sectors and candidates. A scan lays candidates
+    out from the removal orders of the sector that show the rule alone. Without a scan, each
+    candidate takes a count of missing layers, stray hits and outliers from the lists."""
+    sector: int
+    pattern: str
+    sigma: tuple
+    units: tuple
+    coarse: float
+    scan: bool
+    missing: list = None
+    strays: list = None
+    outliers: list = None
+    candidates: int = 0
+    sectors: int = 200
+
+
+# The sets' own sectors resolve every parameter too well for C, gd, p or r to reach the limit,
+# so the probes take sectors of their own, with the hit error (strips), the factor on each
+# parameter's unit and the stereo angle drawn over wide ranges. gd clamps alone only in a
+# rejection that ends the loop, because elsewhere C[a][a] grows by g[a] gd[a] / 2^11, which is
+# over 2^17 once gd clamps with d[k] of 128 or more. It takes an axial-stereo sector with a
+# large hit error. r reaches the limit on a hit whose error is four times the others', in a fit
+# that follows stray hits far from x0.
+PROBE_DRAWS = {
+    "floor missing": ProbeDraw(12, "any", (1.5, 4.0), (0.5, 4.0), 1.0, True),
+    "floor rejection": ProbeDraw(45, "any", (1.5, 4.0), (0.5, 4.0), 1.0, True),
+    "C": ProbeDraw(78, "any", (2.0, 6.0), (0.5, 2.0), 1.0, True),
+    "gd": ProbeDraw(111, "axial-stereo", (5.0, 10.0), (0.5, 1.0), 1.0, True, sectors=2000),
+    "p": ProbeDraw(1, "any", (1.5, 4.0), (0.5, 1.0), 1.0, False, [0, 1, 2], [1, 2], [0], 100),
+    "r": ProbeDraw(127, "any", (2.5, 5.0), (3.0, 5.0), 4.0, False, [1], [2, 3, 4], [0], 100, 2000),
+}
+PROBE_PATTERNS = ["axial-stereo", "all-stereo", "three-stereo"]
+PROBE_ANGLE = (0.05, 0.15)
+PROBE_SPREAD = 0.25
+PROBE_LAYOUT_TRIES = 20
+PROBE_SEED = 7109
+PROBE_THRESHOLDS = [(gm.THRESH_RESET, GUARD_SET_GUARD), (gm.THRESH_RESET, gm.GUARD_RESET)]
+
+
+def log_uniform(rng, low, high):
+    return math.exp(uniform(rng, math.log(low), math.log(high)))
+
+
+def make_probe_sector(rng, draw):
+    """A sector of the draw's ranges, redrawn until every value fits 18 bits. special names the
+    coarse layer."""
+    while True:
+        pattern = pick(rng, PROBE_PATTERNS) if draw.pattern == "any" else draw.pattern
+        if pattern == "axial-stereo":
+            stereo = [1, 3, 5, 7]
+        elif pattern == "all-stereo":
+            stereo = list(range(gm.LAYERS))
+        else:
+            stereo = distinct_layers(rng, 3, range(gm.LAYERS))
+        angle = uniform(rng, *PROBE_ANGLE)
+        angles = [angle * (-1) ** stereo.index(i) if i in stereo else 0.0 for i in range(gm.LAYERS)]
+        units = [unit * log_uniform(rng, *draw.units) for unit in UNIT]
+        z = [LAYER_Z[i] + uniform(rng, -0.3, 0.3) for i in range(gm.LAYERS)]
+        scale = log_uniform(rng, *draw.sigma)
+        sigma = [scale * uniform(rng, 1.0 - PROBE_SPREAD, 1.0 + PROBE_SPREAD) for _ in range(gm.LAYERS)]
+        special = []
+        if draw.coarse != 1.0:
+            special = [pick(rng, [0, gm.LAYERS - 1])]
+            sigma[special[0]] *= draw.coarse
+        try:
+            return sector_geometry(rng, draw.sector, "probe " + pattern, special, angles, z, sigma, units)
+        except ValueError:
+            continue
+
+
+def stray_position(rng, x0):
+    """A hit from 30% to all of the way from x0 to the far end of the strips"""
+    far = 0 if x0 >= STRIPS // 2 else STRIPS - 1
+    return round_half_up(x0 + uniform(rng, 0.3, 1.0) * (far - x0))
+
+
+def probe_candidate(rng, geometry, draw):
+    free = [i for i in range(gm.LAYERS) if i not in geometry.special]
+    missing = distinct_layers(rng, pick(rng, draw.missing), free)
+    present = [i for i in free if i not in missing]
+    strays = distinct_layers(rng, pick(rng, draw.strays), present)
+    outliers = distinct_layers(rng, pick(rng, draw.outliers), [i for i in present if i not in strays])
+    candidate = make_candidate(rng, geometry, layers_mask(missing), outliers, False)
+    for i in strays:
+        candidate.x[i] = stray_position(rng, geometry.constants.x0[i])
+    return candidate, sorted(outliers + strays)
+
+
+def is_probe(candidate, k, rule):
+    return all(lone_rule(candidate, k, t2, guard) == rule for t2, guard in PROBE_THRESHOLDS)
+
+
+def search_probe(rng, rule, draw):
+    """A sector, a candidate that probes the rule at every set's thresholds, and its outlier
+    and stray layers"""
+    guard = max(guard for _, guard in PROBE_THRESHOLDS)
+    for _ in range(draw.sectors):
+        geometry = make_probe_sector(rng, draw)
+        k = geometry.constants
+        if draw.scan:
+            for missing, rejected, causes in removal_orders(k, guard):
+                if causes != {rule}:
+                    continue
+                outliers = sorted(rejected)
+                for _ in range(PROBE_LAYOUT_TRIES):
+                    candidate = make_candidate(rng, geometry, layers_mask(missing), outliers, False)
+                    if is_probe(candidate, k, rule):
+                        return geometry, candidate, outliers
+        else:
+            for _ in range(draw.candidates):
+                candidate, outliers = probe_candidate(rng, geometry, draw)
+                if is_probe(candidate, k, rule):
+                    return geometry, candidate, outliers
+    raise RuntimeError("no probe for %s in %d sectors" % (rule, draw.sectors))
+
+
+@functools.lru_cache(maxsize=None)
+def downdate_probes():
+    """(rule, geometry, candidate, outliers) of every rule that a probe can reach, found once
+    for all sets"""
+    return [(rule,) + search_probe(random.Random(PROBE_SEED + index), rule, draw)
+            for index, (rule, draw) in enumerate(PROBE_DRAWS.items())]
+
+
+def add_downdate_probes(case):
+    """Add the probes' sectors, and their candidates after the drawn ones"""
+    for rule, geometry, candidate, outliers in downdate_probes():
+        add_sector(case, geometry)
+        track = gm.fit_candidate(candidate, geometry.constants, case.t2, case.guard)
+        case.entries.append(Entry(candidate, "probe " + rule, outliers, track))
+
+
+def probe_errors(constants, candidates, t2, guard):
+    """Rules with a probe that no candidate of the set probes"""
+    found = {lone_rule(c, constants[c.sector], t2, guard) for c in candidates if c.sector in constants}
+    return ["no candidate probes %s" % rule for rule in DOWNDATE_RULES
+            if rule not in UNREACHABLE_RULES and rule not in found]
+
+
 SET_BUILDERS = [set_workload, set_peak, set_one_partition, set_missing, set_guard, set_mixed, set_partition,
                 set_pull]
 
@@ -683,11 +1011,15 @@ def set_stats(case):
     good_rejected = 0
     saturated = 0
     precision_changed = 0
+    lone_rules = {}
     clean_chi2 = []
     for entry in case.entries:
         track = entry.track
         k = case.geometries[entry.candidate.sector].constants
         precision_changed += without_precision_guard(entry.candidate, k, case.t2, case.guard) != track
+        rule = lone_rule(entry.candidate, k, case.t2, case.guard)
+        if rule is not None:
+            lone_rules[rule] = lone_rules.get(rule, 0) + 1
         per_partition[gm.partition_of(entry.candidate.sector)] += 1
         kinds[entry.kind] = kinds.get(entry.kind, 0) + 1
         rejections[track.rejected] = rejections.get(track.rejected, 0) + 1
@@ -712,6 +1044,7 @@ def set_stats(case):
     lines += count_lines("rejected hits per track:", rejections)
     lines += count_lines("status (0 fitted, 1 too few layers, 2 guarded):", statuses)
     lines += count_lines("guard reached:", paths)
+    lines += count_lines("status 2 from one downdate rule alone:", lone_rules)
     lines.append("outlier hits: %d, rejected: %d; good hits rejected: %d"
                  % (outliers, outliers_rejected, good_rejected))
     lines.append("chi-square fields saturated: %d" % saturated)

@@ -336,9 +336,14 @@ class CaseFiles(unittest.TestCase):
         self.assertEqual(sorted(sets), sorted(SET_NAMES))
         for case in sets.values():
             self.assertLessEqual(len(case.entries), 402)
-            # two drawn sectors a partition at most, besides the precision case's sector
-            partitions = [gm.partition_of(s) for s in case.geometries if s != gen_cases.PRECISION_SECTOR]
+            # two drawn sectors a partition at most, besides the precision cases' and the probes' sectors
+            partitions = [gm.partition_of(s) for s, geometry in case.geometries.items()
+                          if s not in gen_cases.PRECISION_SECTORS and not geometry.kind.startswith("probe")]
             self.assertTrue(all(partitions.count(k) <= 2 for k in range(4)), case.name)
+        # the partition bench loads a set into one partition by the sectors' low five bits
+        for name in ("partition", "pull"):
+            locals_used = [s % 32 for s in sets[name].geometries]
+            self.assertEqual(len(locals_used), len(set(locals_used)), name)
         self.assertTrue(all(e.track.rejected == 0 for e in sets["workload"].entries))
         self.assertTrue(all(e.track.rejected == 2 for e in sets["peak"].entries))
         self.assertTrue(all(gm.partition_of(s) == 0 for s in sets["one_partition"].geometries))
@@ -374,37 +379,89 @@ class CaseFiles(unittest.TestCase):
 
 
 class PrecisionCase(unittest.TestCase):
-    """The candidate of sector 32 that lost its precision in a downdate"""
+    """The candidates of sectors 32 and 70 that lost their precision in a downdate"""
 
     def test_track_against_least_squares(self):
         # status 2, or status 0 within the specification's limit of the least-squares fit of
         # the hits that the track keeps, in every parameter
-        constants, candidate = gen_cases.precision_case()
-        track = gm.fit_candidate(candidate, constants, gm.THRESH_RESET, gm.GUARD_RESET)
-        if track.status == gm.STATUS_GUARDED:
-            return
-        self.assertEqual(track.status, gm.STATUS_FITTED, track)
-        p, sigma = precision_study.least_squares(constants, candidate, track.hits)
-        deviations = [(track.p[j] - p[j]) / sigma[j] for j in range(gm.PARAMS)]
-        worst = max(abs(value) for value in deviations)
-        self.assertLessEqual(
-            worst, precision_study.LIMIT_SIGMA,
-            "status-0 track of sector 32, hits %02x, p %s lies %.2f sd off the least-squares fit of its hits "
-            "(p %s, sd %s; deviations %s)" % (
-                track.hits, track.p, worst, [round(value) for value in p], [round(value) for value in sigma],
-                ", ".join("%.2f" % value for value in deviations)))
+        for sector in gen_cases.PRECISION_SECTORS:
+            with self.subTest(sector=sector):
+                constants, candidate = gen_cases.precision_case(sector)
+                track = gm.fit_candidate(candidate, constants, gm.THRESH_RESET, gm.GUARD_RESET)
+                print("\nsector %d: %s" % (sector, track))
+                if track.status == gm.STATUS_GUARDED:
+                    continue
+                self.assertEqual(track.status, gm.STATUS_FITTED, track)
+                p, sigma = precision_study.least_squares(constants, candidate, track.hits)
+                deviations = [(track.p[j] - p[j]) / sigma[j] for j in range(gm.PARAMS)]
+                worst = max(abs(value) for value in deviations)
+                self.assertLessEqual(
+                    worst, precision_study.LIMIT_SIGMA,
+                    "status-0 track of sector %d, hits %02x, p %s lies %.2f sd off the least-squares fit of its "
+                    "hits (p %s, sd %s; deviations %s)" % (
+                        sector, track.hits, track.p, worst, [round(value) for value in p],
+                        [round(value) for value in sigma], ", ".join("%.2f" % value for value in deviations)))
 
-    def test_sets_carry_the_case(self):
+    def test_sets_carry_the_cases(self):
         # the guard set for the block bench and the partition set for the partition bench
-        _, candidate = gen_cases.precision_case()
+        for sector in gen_cases.PRECISION_SECTORS:
+            _, candidate = gen_cases.precision_case(sector)
+            for name in ("guard", "partition"):
+                with self.subTest(sector=sector, set=name):
+                    constants, candidates, _, _, t2, guard = case_files.read_set(
+                        os.path.join(gen_cases.CASES_DIR, name))
+                    k = constants[sector]
+                    self.assertEqual(k.values(), gen_cases.PRECISION_VALUES[sector])
+                    self.assertIn(candidate, candidates)
+                    track = gm.fit_candidate(candidate, k, t2, guard)
+                    self.assertEqual(track.status, gm.STATUS_GUARDED)
+
+        # sector 32 changes without the quarter rule, sector 70 at the reset GUARD without the
+        # floor and clamp rules (the guard set's GUARD guards its hit before that downdate)
+        constants, candidates, _, _, t2, guard = case_files.read_set(os.path.join(gen_cases.CASES_DIR, "partition"))
+        _, candidate = gen_cases.precision_case(32)
+        self.assertNotEqual(gen_cases.without_precision_guard(candidate, constants[32], t2, guard),
+                            gm.fit_candidate(candidate, constants[32], t2, guard))
+        _, candidate = gen_cases.precision_case(70)
+        with mock.patch.object(gm, "D_FLOOR", 0), mock.patch.object(gm, "CLAMP_GUARD", False):
+            self.assertEqual(gm.fit_candidate(candidate, constants[70], t2, guard).status, gm.STATUS_FITTED)
+
+
+class DowndateProbes(unittest.TestCase):
+    """Candidates whose status 2 comes from one rule of the downdate alone"""
+
+    def test_rules_split(self):
+        reached = list(gen_cases.PROBE_DRAWS)
+        self.assertEqual(sorted(reached + gen_cases.UNREACHABLE_RULES), sorted(gen_cases.DOWNDATE_RULES))
+        self.assertEqual([rule for rule, *_ in gen_cases.downdate_probes()], reached)
+
+    def test_sets_carry_every_probe(self):
         for name in ("guard", "partition"):
+            print("\nchecking the downdate probes of %s" % name)
             constants, candidates, _, _, t2, guard = case_files.read_set(os.path.join(gen_cases.CASES_DIR, name))
-            self.assertEqual(constants[gen_cases.PRECISION_SECTOR].values(), gen_cases.PRECISION_VALUES, name)
-            self.assertIn(candidate, candidates, name)
-            track = gm.fit_candidate(candidate, constants[gen_cases.PRECISION_SECTOR], t2, guard)
-            self.assertEqual(track.status, gm.STATUS_GUARDED, name)
-            changed = gen_cases.without_precision_guard(candidate, constants[gen_cases.PRECISION_SECTOR], t2, guard)
-            self.assertNotEqual(track, changed, name)
+            self.assertEqual(gen_cases.probe_errors(constants, candidates, t2, guard), [], name)
+
+    def test_probes_against_model_switches(self):
+        # the model's own switches give every probe status 0 and otherwise the same track
+        for rule, geometry, candidate, _ in gen_cases.downdate_probes():
+            switch = ("D_FLOOR", 0) if rule.startswith("floor") else ("CLAMP_GUARD", False)
+            for t2, guard in gen_cases.PROBE_THRESHOLDS:
+                with self.subTest(rule=rule, guard=guard):
+                    track = gm.fit_candidate(candidate, geometry.constants, t2, guard)
+                    with mock.patch.object(gm, *switch):
+                        without = gm.fit_candidate(candidate, geometry.constants, t2, guard)
+                    self.assertEqual(track.status, gm.STATUS_GUARDED)
+                    self.assertEqual(without, gm.Track(track.p, track.chi2, track.hits, track.sector,
+                                                       gm.STATUS_FITTED, track.rejected))
+
+    def test_probe_check_catches_a_missing_probe(self):
+        # the guard set without the r probe's candidate
+        constants, candidates, _, _, t2, guard = case_files.read_set(os.path.join(gen_cases.CASES_DIR, "guard"))
+        rule, _, candidate, _ = gen_cases.downdate_probes()[-1]
+        self.assertEqual(rule, "r")
+        kept = [c for c in candidates if c != candidate]
+        self.assertEqual(len(kept), len(candidates) - 1)
+        self.assertEqual(gen_cases.probe_errors(constants, kept, t2, guard), ["no candidate probes r"])
 
 
 class FloatCheck(unittest.TestCase):
