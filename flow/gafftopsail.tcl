@@ -137,8 +137,8 @@ set eco_output_margin 1.0
 # Flat timing counts the fit inputs' hold from the same mean, which lay 0.24 ns (slow
 # corner) and 0.10 ns (fast corner) before the top's own in release 1.2's run of record,
 # where two candidate inputs missed flat hold by 0.013 ns. So the ECO repairs those inputs'
-# hold with this much more, which leaves 0.15 ns for the next layout's difference. Their
-# setup keeps over 0.8 ns, so a few tenths of delay on the hold side cost none of it.
+# hold with this much more, which leaves 0.15 ns for the next layout's difference. The
+# delay comes out of the same inputs' setup, so the margin is no larger than that.
 set eco_input_hold_margin 0.4
 # Setup repair loads the fit reset's distribution nets after the slew repair, so slew is
 # repaired to 10% inside the limit and once more after the timing repairs. The test-mode
