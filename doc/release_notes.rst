@@ -1,6 +1,58 @@
 Gafftopsail-TF release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``9590738`` and the commits after it, which change
+documents, two mutant patches' headers and the recorded figures only. Its
+figures come from the run of record: the steps of one ``make signoff`` of
+``9590738`` from a fresh clone, with the sign-off command's whole runs given
+``--record`` because the design changed (run record *Downdate clamps and flat
+input hold*). The release check (``signoff run --release``) was not run on
+this release.
+
+``fit_partition`` is signed off (SIGNOFF PASS in its whole run, 29 checks).
+``gafftopsail`` is not: its whole run gives SIGNOFF OPEN on the mutant item
+alone, 25 of 30 caught against 26. All eleven own checks pass.
+
+What changed
+~~~~~~~~~~~~
+
+* **Downdate precision.** A downdate through a ``d[k]`` below 128, or one
+  that clamps a value that the track depends on, gives the track status 2
+  (interface specification, step 3). The specification's precision limit
+  now holds for every ``GUARD`` in sectors whose ``C[a][a]`` are 144 or
+  more. The precision study draws 1,000,000 candidates in 4,000 sectors of
+  three stereo patterns with outliers of up to 40 standard deviations: the
+  worst status-0 track lies 0.69 standard deviations off, and 59.4% of the
+  tracks have status 2.
+* **Flat hold.** The top's ECO repairs the fit inputs' hold with 0.4 ns more
+  than sign-off's budgets ask, for flat timing's earlier reference. Flat hold
+  is +0.216 ns (slow) and +0.075 ns (fast), against -0.013 ns in release 1.2.
+* **Test controls' slew.** The ECO repairs slew on the ``test_mode`` and
+  ``scan_en`` nets without their case analysis, which hid 0.6 ns of a long
+  net's slew from it.
+* **Bench.** The sector-70 case and six downdate probes in the guard and
+  partition sets.
+
+==================================== ============================ ============================
+Figure                               Limit                        Release 1.3
+==================================== ============================ ============================
+Setup slack at 120.24 MHz, slow      >= 0                         partition +0.090 ns, top
+                                                                  +0.133 ns, flat +0.090 ns
+Hold slack, every mode and corner    >= 0                         partition +0.075 ns, top
+                                                                  +0.091 ns, flat +0.075 ns
+Static IR drop (sign-off)            0.8% a level                 partition 0.082%, top 0.539%
+IR drop at 1.25 times peak and shift 1.0% a level, 2.0% both      0.044%, 0.791%; 0.833% both
+Idle power                           15% of the workload's        10.49%
+Test clock stagger at the registers  6 ns                         6.720 ns (slow)
+Hold cells                           10% of cell area a level     partition 1.08%, top 5.75%
+Mutants caught                       85%                          partition 28 of 30; top 25
+                                                                  of 30 (open)
+Own checks                           all pass                     11 passed
+==================================== ============================ ============================
+
 Release 1.2
 -----------
 
@@ -13,8 +65,9 @@ check (``signoff run --release``) was not run on this release.
 
 ``fit_partition`` is signed off (SIGNOFF PASS in its whole run, 29 checks).
 ``gafftopsail`` is not: its whole run gives SIGNOFF OPEN on the mutant item
-alone, 25 of 30 caught against 26. Ten of the eleven own checks pass. Flat timing misses hold at the slow
-corner by 0.013 ns at two candidate inputs (see *What is open* in the README).
+alone, 25 of 30 caught against 26. Ten of the eleven own checks pass. Flat
+timing misses hold at the slow corner by 0.013 ns at two candidate inputs,
+which release 1.3 mends (run record *Downdate clamps and flat input hold*).
 
 What changed
 ~~~~~~~~~~~~

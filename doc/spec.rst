@@ -273,48 +273,65 @@ File                                Contents
 =================================== ==========================================================
 
 ``model/check_model.py`` compares the integer fit with a floating-point
-least-squares fit. With r and p kept to a quarter strip and d to 1/256
-strip^2, the parameters of a clean track agree within 0.5 LSB. After one
-downdate they differ by up to 10 LSB and the chi-square by up to 9.1, which is
-the size of T^2, and after two by up to 1.9 LSB (most states after two
-downdates hold a guarded hit and are left out). In 15 of the 918 pull tests
-without a guarded hit the model decides differently from the floating-point
-fit: four rejections within the pull metric's factor of 1.079, one tie, two
-within the rounding of r and d, one pull at the threshold, and seven stops
-where the chi-square lies at the bound within its rounding.
+least-squares fit, on the case sets' tracks of status 0. With r and p kept
+to a quarter strip and d to 1/256 strip^2, the parameters of a clean track
+agree within 0.5 LSB. After one downdate they differ by up to
+3.3 LSB and the chi-square by up to 4.0, and after two by up to 1.9 LSB. In 6
+of the 876 pull tests of those tracks the model decides differently from the
+floating-point fit: two rejections within the pull metric's factor of 1.079,
+one tie, one within the rounding of r and d, one pull at the threshold, and
+one stop where the chi-square lies at the bound within its rounding.
 Carrying r and p at 1/16 and d at 2^-12 strip^2 inside the engine would
 reduce these deviations, but it changes the number formats. This is an open
 weakness, listed in the design review.
 
-A downdate that takes most of a hit's ``d`` away leaves a small difference of
-two rounded values, whose error the next downdate or pull test would divide by.
-The arithmetic treats such a hit as guarded (the interface specification's
-step 3), so no status-0 track rests on it. The limit is that every status-0
-track lies within 1.0 standard deviation, in each parameter, of the
-least-squares fit of the hits it keeps with the sector's ``H`` and ``V``.
-``make precision-study`` (``model/precision_study.py``) measures it on
-200,000 candidates in 400 sectors that the script draws. Each sector has four
-axial layers and four stereo layers of 0.1 rad, z positions within 2 cm of
-25 to 60 cm, and hit errors of 0.3 to 4 strips (log-uniform by sector, within
-15% by layer). The candidates have none, one and two outliers of 8 to 16
-standard deviations in turn, and one in four has a missing layer filled with
-a random strip.
+A downdate divides by ``d[k]``. Where ``d[k]`` is small, the rounding of r
+and d reaches far into p, and where a value clamps, the downdate takes only
+part of its step. A downdate that takes most of a hit's ``d`` away leaves a
+small difference of two rounded values, so the arithmetic guards that hit,
+and a downdate through a ``d[k]`` below 128, or one that clamps a value that
+the track depends on, gives the track status 2 (the interface specification's
+step 3). No status-0 track rests on such a downdate. The limit is that every
+status-0 track lies within 1.0 standard deviation, in each parameter, of the
+least-squares fit of the hits it keeps with the sector's ``H`` and ``V``. It
+holds for every ``GUARD`` in sectors whose ``C[a][a]`` are 144 or more (the
+interface specification's constants). Below that, the rounding of p to one
+LSB alone can come near the limit. A larger guard only adds status 2, so a
+track that has status 0 at some ``GUARD`` is the same track at ``GUARD`` 0.
+
+``make precision-study`` (``model/precision_study.py``) measures the limit at
+``GUARD`` 0 on 1,000,000 candidates in 4,000 sectors that the script draws,
+and checks on the same candidates that every status-0 track at the reset
+guard of 16 equals its track at 0. The sectors take three stereo patterns in
+turn: four axial and four stereo layers alternating, eight stereo layers of
+alternating sign, and five axial layers with three stereo layers placed at
+random. Stereo angles run from 0.05 to 0.15 rad and z positions lie within
+2 cm of 25 to 60 cm. Each parameter's unit is a base unit times a factor of
+1/2 to 4, and hit errors run from 0.3 to 4 strips (both log-uniform by
+sector, the errors within 25% by layer). A sector whose ``C[a][a]`` fall
+below 144 is drawn again. The candidates have none, one and two outliers of
+8 to 40 standard deviations in turn, and one in four has a missing layer
+filled with a random strip.
 
 =========== =============== ===============
 Rejections  Status-0 tracks Worst deviation
 =========== =============== ===============
-0           32,355          0.72 sd
-1           7,931           0.89 sd
-2           110             0.42 sd
+0           288,125         0.47 sd
+1           107,614         0.66 sd
+2           9,984           0.69 sd
 =========== =============== ===============
 
-The other 159,604 tracks of this population (79.8%) have status 2. The study
-fails if any status-0 track exceeds the limit, and it fails with the rule
-turned off (``make precision-study-selftest``).
+The other 594,277 tracks of this population (59.4%) have status 2, of which
+the floor and the clamp rule add 3.3 points (56.1% without them). No status-0
+track at the reset guard differs from its track at 0. The study fails if any
+status-0 track exceeds the limit or differs between the two guards, and its
+self-test (``make precision-study-selftest``) requires it to fail with each
+rule turned off in turn: the quarter rule (worst 2.02 sd), the floor (5.39
+sd) and the clamp rule (2.27 sd).
 
 The same script measures what the metric costs against the exact largest
 ``r^2 / d`` of the integer state. In the case sets the metric picks another
-hit in 29 of 1,044 rejecting pull tests, with pulls squared never more than
+hit in 29 of 1,060 rejecting pull tests, with pulls squared never more than
 1.019 apart. The sets are chosen by acceptance filters, so the script also
 draws 4,000 candidates of each kind below from the case generator with none.
 

@@ -63,6 +63,15 @@ Release 1.2        fit_partition sign-off (GDS) 0.000    0.000    +0.082 0      
                                                 (+0.040)
 Release 1.2        gafftopsail   sign-off (GDS) 0.000    0.000    +0.096 0        0      486,134
                                                 (+0.590)
+Input margin,      gafftopsail   sign-off       0.000    0.000    +0.096 0        0      n/a
+trial                            (slack only)   (+0.519)
+Clamp rule, first  gafftopsail   sign-off       0.000    0.000    +0.059 0        0      n/a
+build                            (slack,        (+0.277)
+                                 electrical)
+Release 1.3        fit_partition sign-off (GDS) 0.000    0.000    +0.075 0        0      1,068,380
+                                                (+0.090)
+Release 1.3        gafftopsail   sign-off (GDS) 0.000    0.000    +0.091 0        0      490,325
+                                                (+0.133)
 ================== ============= ============== ======== ======== ====== ======== ====== ===============
 
 Records:
@@ -107,6 +116,10 @@ Records:
   onto the SRAM pins through clocked stages, the precision rule of the downdate and its
   study, and the run of record for release 1.2 (the steps of one clean ``make signoff``
   of ``5c47de9``, with ``--record``)
+* *Downdate clamps and flat input hold*: the floor and the clamp rule of the downdate
+  and the wider precision study, the fit inputs' hold margin for flat timing, the test
+  controls' slew, and the run of record for release 1.3 (the steps of one clean ``make
+  signoff`` of ``9590738``, with ``--record``)
 
 From the full pass on, slack is sign-off's (worst slack in brackets where it is
 met), hold is the worst over every mode and corner, overflow is the router's
