@@ -129,7 +129,7 @@ Findings during design
    * - D1
      - minor
      - With r and p at a quarter strip and d at 1/256 strip^2, a track's chi-square after two downdates is off by up to 9 from a floating-point fit, and 14 of 840 eight-hit pull tests reject another hit than the floating-point fit would (11 of them within the pull metric's factor of 1.079)
-     - Open for the formats: carrying r and p at 1/16 and d at 2^-12 inside the engine would reduce the errors, but it changes the specification's formats. A downdate that leaves a d below a quarter of its value sets that d to 0, so the hit is guarded, and a downdate through a d below 128, or one that clamps a value that the track depends on, gives the track status 2. This bounds every status-0 track to 1.0 standard deviation of the least-squares fit of its hits, for every guard, in sectors whose C[a][a] are 144 or more (the specification's verification section)
+     - Open for the formats: carrying r and p at 1/16 and d at 2^-12 inside the engine would reduce the errors, but it changes the specification's formats. A downdate that leaves a d below a quarter of its value sets that d to 0, so the hit is guarded, and a downdate through a d below 128, or one that clamps a value that the track's parameters depend on, gives the track status 2. This bounds every status-0 track to 1.0 standard deviation of the least-squares fit of its hits, for every guard, in sectors whose C[a][a] are 144 or more (the specification's verification section)
      - ``model/check_model.py`` reports the deviations; ``make precision-study`` holds the bound
    * - D2
      - serious

@@ -267,15 +267,17 @@ specification's verification section states. The track's status then becomes
 * ``d[k]``, as the downdate takes it, is below 128 (a residual of 0.7 strip),
   because the gains then carry the few LSB of rounding in ``r`` and ``d``
   far into ``p``, or
-* ``sat()`` clamps a value that the track depends on: any ``g[a]``,
-  ``gd[a]``, ``C[a][b]`` or ``p[a]``, or ``hg[i]``, ``hgd[i]``, ``r[i]`` or
-  ``d[i]`` of a hit i that stays in the fit.
+* ``sat()`` clamps a value that the track's parameters depend on: any
+  ``g[a]``, ``gd[a]``, ``C[a][b]`` or ``p[a]``, or ``hg[i]``, ``hgd[i]``,
+  ``r[i]`` or ``d[i]`` of a hit i that stays in the fit.
 
 No later step reads ``C`` or ``r`` after a rejection that ends the loop (the
 second rejection, or one that leaves six hits), so their clamps do not count
-there. ``w[k]`` cannot clamp once ``d[k]`` is 128 or more. The floor does not
-depend on ``GUARD``: a hit whose ``d`` lies between ``G`` and 128 can still be
-rejected, and its track has status 2.
+there. A clamp of ``w[k]`` does not count either. It needs ``|r[k]|`` above
+about ``8 * d[k]``, a hit more than 256 strips off at the floor, and it
+leaves ``chi2`` too large while ``p`` stays as the fit gives it. The floor
+does not depend on ``GUARD``: a hit whose ``d`` lies between ``G`` and 128
+can still be rejected, and its track has status 2.
 
 ``C`` is symmetric and only its upper triangle is kept; ``C[b][a]`` reads
 ``C[a][b]``. Layers still to be removed count as hits in the fit. Every right-hand side

@@ -20,7 +20,7 @@ What changed
 ~~~~~~~~~~~~
 
 * **Downdate precision.** A downdate through a ``d[k]`` below 128, or one
-  that clamps a value that the track depends on, gives the track status 2
+  that clamps a value that the track's parameters depend on, gives the track status 2
   (interface specification, step 3). The specification's precision limit
   now holds for every ``GUARD`` in sectors whose ``C[a][a]`` are 144 or
   more. The precision study draws 1,000,000 candidates in 4,000 sectors of

@@ -290,7 +290,7 @@ and d reaches far into p, and where a value clamps, the downdate takes only
 part of its step. A downdate that takes most of a hit's ``d`` away leaves a
 small difference of two rounded values, so the arithmetic guards that hit,
 and a downdate through a ``d[k]`` below 128, or one that clamps a value that
-the track depends on, gives the track status 2 (the interface specification's
+the track's parameters depend on, gives the track status 2 (the interface specification's
 step 3). No status-0 track rests on such a downdate. The limit is that every
 status-0 track lies within 1.0 standard deviation, in each parameter, of the
 least-squares fit of the hits it keeps with the sector's ``H`` and ``V``. It

@@ -493,7 +493,7 @@ Downdate probes
 ---------------
 
 A downdate whose ``d[k]`` is below the floor of 128, or whose ``sat()``
-clamps a value that the track depends on, gives the track status 2
+clamps a value that the track's parameters depend on, gives the track status 2
 (interface specification, *Step 3: layer removal and rejection
 (downdate)*). The engine detects the floor, and each kind of clamp, at its
 own place. A probe is a candidate whose track has status 2 from one of these

@@ -51,16 +51,16 @@ delay into no load, plus 20 ps for the tables, and an output arc the 20 ps.
 The own-checks document gives the derivation; it was written before the run
 of record of release 1.1.
 
-=============================== ================== ===================== =====================
-Largest optimism (ns)           Kit's Liberty      Flow's Liberty        Allowed at that port
-=============================== ================== ===================== =====================
+=============================== ================== ====================== ====================
+Largest optimism (ns)           Kit's Liberty      Flow's Liberty         Allowed at that port
+=============================== ================== ====================== ====================
 Top, input hold, slow           +0.195 (1.0 check) +0.174 (cand_data[37]) 0.603
 Top, input setup, slow          +0.287 (1.0 check) +0.003 (cand_data[16]) 0.025
 Top, clock to output, slow      +0.063 (1.0 check) none                   0.020
 Partition, input hold, slow     not checked        +0.079 (cfg_wdata[73]) 0.349
 Partition, clock to output,     +0.120             +0.005                 0.020
 slow
-=============================== ================== ===================== =====================
+=============================== ================== ====================== ====================
 
 The first column gives the release 1.0 hand-off check for the top (run
 record *Hand-off check*) and this session's first run for the partition.
