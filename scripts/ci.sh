@@ -26,7 +26,7 @@ step() {
 
 step "model self-tests" make -s model-test
 step "precision of status-0 tracks against least squares" make -s precision-study
-step "precision study fails without the precision rule" make -s precision-study-selftest
+step "precision study fails with each precision rule turned off" make -s precision-study-selftest
 step "sign-off lock, design, bench, mutants and coverage, partition" \
   signoff run signoff/fit_partition.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci-fit_partition
 step "sign-off lock, design, bench, mutants and coverage, top" \
