@@ -22,13 +22,15 @@ cases:
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
-# Status-0 tracks against least squares, on the population of the specification's
-# verification section; the self-test turns each precision rule off in turn (the quarter
-# rule, the floor and the clamp rule) and must see the study fail each time
+# Status-0 tracks against least squares, in parameters and chi2, for tracks near x0 and
+# tracks with far hits. The self-test turns each precision rule off in turn (the quarter
+# rule, the floor, the clamp rule, the residual rule and chi2 from the residuals) and must
+# see the study fail each time
 precision-study:
 	$(PYTHON) model/precision_study.py
 
-PRECISION_SELFTESTS := ratio:--precision-ratio=0 floor:--d-floor=0 clamp:--no-clamp-guard
+PRECISION_SELFTESTS := ratio:--precision-ratio=0 floor:--d-floor=0 clamp:--no-clamp-guard \
+	residual:--residual-ratio=0 chi2:--chi2-by-subtraction
 
 precision-study-selftest:
 	@mkdir -p build

@@ -251,10 +251,17 @@ Formula                                               Scale
 ``p[a] = sat(p[a] - rnd(gd[a] * r[k], 11))``           1/4 parameter
 ``hg[i] = sat(rnd(sum_b H[i][b] * g[b], 14))``         1/256 strip^2, all i
 ``hgd[i] = div(hg[i], d[k], 7)``                       2^-11
-``r[i] = sat(r[i] + rnd(hgd[i] * r[k], 11))``          every hit i still in the fit, i != k
+``w[k] = div(r[k], d[k], 7)``                          2^-11
+``r[i] = sat(r[i] + rnd(hg[i] * w[k], 11))``           every hit i still in the fit, i != k
 ``d[i] = sat(d[i] - rnd(hg[i] * hgd[i], 11))``         every hit i still in the fit, i != k
-``chi2 = chi2 - r[k] * w[k]``                          with ``w[k] = div(r[k], d[k], 4)``
 ==================================================== ======================
+
+Once hit k has left the fit, ``chi2`` is formed again as in step 2, as the sum
+of ``r[i] * u[i]`` with ``u[i] = div(r[i], V[i], 4)``, over the hits still in
+the fit only. Subtracting the removed hit's share ``r[k]^2 / d[k]`` instead
+would leave the rounding of ``d[k]`` and of the large residuals before the
+removal in ``chi2``, which is of the order of 100 after a hit a few hundred
+strips off.
 
 Where the updated ``d[i]`` is less than a quarter of ``d[i]`` before the
 update, it is a small difference of two rounded values. ``d[i]`` is then set to
@@ -266,25 +273,30 @@ specification's verification section states. The track's status then becomes
 
 * ``d[k]``, as the downdate takes it, is below 128 (a residual of 0.7 strip),
   because the gains then carry the few LSB of rounding in ``r`` and ``d``
-  far into ``p``, or
+  far into ``p``,
+* ``|w[k]|`` is above 2048, that is ``|r[k]|`` above ``d[k]``, because the
+  rounding of ``g``, ``hg`` and ``C`` reaches ``p`` and ``r`` in proportion
+  to ``|r[k]| / d[k]``. ``|r[k]| / d[k]`` is ``4 X / V[k]`` for a hit, or a
+  missing layer's ``x0``, that lies X strips from where the other hits put
+  the track. The rule therefore takes effect beyond ``V[k] / 4`` strips, which
+  is 64 strips for a hit error of one strip (``V`` = 256), or
 * ``sat()`` clamps a value that the track's parameters depend on: any
   ``g[a]``, ``gd[a]``, ``C[a][b]`` or ``p[a]``, or ``hg[i]``, ``hgd[i]``,
   ``r[i]`` or ``d[i]`` of a hit i that stays in the fit.
 
-No later step reads ``C`` or ``r`` after a rejection that ends the loop (the
-second rejection, or one that leaves six hits), so their clamps do not count
-there. A clamp of ``w[k]`` does not count either. It needs ``|r[k]|`` above
-about ``8 * d[k]``, a hit more than 256 strips off at the floor, and it
-leaves ``chi2`` too large while ``p`` stays as the fit gives it. The floor
-does not depend on ``GUARD``: a hit whose ``d`` lies between ``G`` and 128
-can still be rejected, and its track has status 2.
+No later step reads ``C`` after a rejection that ends the loop (the second
+rejection, or one that leaves six hits), so its clamps do not count there.
+``w[k]`` clamps only where ``|r[k]|`` exceeds ``64 * d[k]``, which the second
+rule already covers. The floor does not depend on ``GUARD``: a hit whose
+``d`` lies between ``G`` and 128 can still be rejected, and its track has
+status 2.
 
 ``C`` is symmetric and only its upper triangle is kept; ``C[b][a]`` reads
 ``C[a][b]``. Layers still to be removed count as hits in the fit. Every right-hand side
 uses the values from before this removal:
-all of ``g``, ``gd``, ``hg`` and ``hgd`` are formed first, then ``C``, ``p``,
-``r``, ``d`` and ``chi2`` are updated together. Hit k then leaves the fit; its
-``r`` and ``d`` are no longer used.
+all of ``g``, ``gd``, ``hg``, ``hgd`` and ``w`` are formed first, then ``C``,
+``p``, ``r`` and ``d`` are updated together. Hit k then leaves the fit; its
+``r`` and ``d`` are no longer used, and ``chi2`` is formed again.
 
 Missing layers are removed first, in increasing layer order, each by this
 downdate. A missing-layer removal is not a rejection. If the removal order

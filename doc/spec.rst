@@ -276,8 +276,8 @@ File                                Contents
 least-squares fit, on the case sets' tracks of status 0. With r and p kept
 to a quarter strip and d to 1/256 strip^2, the parameters of a clean track
 agree within 0.5 LSB. After one downdate they differ by up to
-3.3 LSB and the chi-square by up to 4.0, and after two by up to 1.9 LSB. In 6
-of the 876 pull tests of those tracks the model decides differently from the
+3.3 LSB and the chi-square by up to 2.5, and after two by up to 1.9 LSB and
+0.4. In 6 of the 867 pull tests of those tracks the model decides differently from the
 floating-point fit: two rejections within the pull metric's factor of 1.079,
 one tie, one within the rounding of r and d, one pull at the threshold, and
 one stop where the chi-square lies at the bound within its rounding.
@@ -285,53 +285,82 @@ Carrying r and p at 1/16 and d at 2^-12 strip^2 inside the engine would
 reduce these deviations, but it changes the number formats. This is an open
 weakness, listed in the design review.
 
-A downdate divides by ``d[k]``. Where ``d[k]`` is small, the rounding of r
-and d reaches far into p, and where a value clamps, the downdate takes only
-part of its step. A downdate that takes most of a hit's ``d`` away leaves a
-small difference of two rounded values, so the arithmetic guards that hit,
-and a downdate through a ``d[k]`` below 128, or one that clamps a value that
-the track's parameters depend on, gives the track status 2 (the interface specification's
-step 3). No status-0 track rests on such a downdate. The limit is that every
-status-0 track lies within 1.0 standard deviation, in each parameter, of the
-least-squares fit of the hits it keeps with the sector's ``H`` and ``V``. It
-holds for every ``GUARD`` in sectors whose ``C[a][a]`` are 144 or more (the
-interface specification's constants). Below that, the rounding of p to one
-LSB alone can come near the limit. A larger guard only adds status 2, so a
-track that has status 0 at some ``GUARD`` is the same track at ``GUARD`` 0.
+A downdate divides by ``d[k]`` and moves p and r by ``r[k] / d[k]`` times
+its gains. Where ``d[k]`` is small or ``|r[k]|`` large against it, the
+rounding of the gains, of r and of d reaches far into p, and where a value
+clamps, the downdate takes only part of its step. A downdate that takes most
+of a hit's ``d`` away leaves a small difference of two rounded values, so the
+arithmetic guards that hit, and a downdate through a ``d[k]`` below 128,
+through an ``|r[k]|`` larger than ``d[k]``, or one that clamps a value that
+the track's parameters depend on, gives the track status 2 (the interface
+specification's step 3). No status-0 track rests on such a downdate. The
+limits are that every status-0 track lies within 1.0 standard deviation, in
+each parameter, of the least-squares fit of the hits it keeps with the
+sector's ``H`` and ``V``, and that its ``chi2`` lies within 2.0 plus 3% of
+that fit's chi-square. They hold for every candidate and every ``GUARD`` in
+sectors whose ``C[a][a]`` are 144 or more (the interface specification's
+constants). Below that, the rounding of p to one LSB alone can come near the
+limit. A larger guard only adds status 2, so a track that has status 0 at
+some ``GUARD`` is the same track at ``GUARD`` 0. Because each removal forms
+``chi2`` again from the residuals of the hits that stay, the stop rule of the
+pull test acts on a chi-square within the same bound.
 
-``make precision-study`` (``model/precision_study.py``) measures the limit at
-``GUARD`` 0 on 1,000,000 candidates in 4,000 sectors that the script draws,
-and checks on the same candidates that every status-0 track at the reset
-guard of 16 equals its track at 0. The sectors take three stereo patterns in
-turn: four axial and four stereo layers alternating, eight stereo layers of
-alternating sign, and five axial layers with three stereo layers placed at
-random. Stereo angles run from 0.05 to 0.15 rad and z positions lie within
-2 cm of 25 to 60 cm. Each parameter's unit is a base unit times a factor of
-1/2 to 4, and hit errors run from 0.3 to 4 strips (both log-uniform by
-sector, the errors within 25% by layer). A sector whose ``C[a][a]`` fall
-below 144 is drawn again. The candidates have none, one and two outliers of
-8 to 40 standard deviations in turn, and one in four has a missing layer
-filled with a random strip.
+``make precision-study`` (``model/precision_study.py``) measures both limits
+at ``GUARD`` 0 on 1,000,000 candidates in 4,000 sectors that the script
+draws, and checks on the same candidates that every status-0 track at the
+reset guard of 16 equals its track at 0. The sectors take three stereo
+patterns in turn: four axial and four stereo layers alternating, eight stereo
+layers of alternating sign, and five axial layers with three stereo layers
+placed at random. Stereo angles run from 0.05 to 0.15 rad and z positions lie
+within 2 cm of 25 to 60 cm. Each parameter's unit is a base unit times a
+factor of 1/2 to 4, and hit errors run from 0.3 to 4 strips (both log-uniform
+by sector, the errors within 25% by layer). A sector whose ``C[a][a]`` fall
+below 144 is drawn again. The candidates of each sector fall into four
+populations, and every hit lies anywhere in the strip range:
 
-=========== =============== ===============
-Rejections  Status-0 tracks Worst deviation
-=========== =============== ===============
-0           288,125         0.47 sd
-1           107,614         0.66 sd
-2           9,984           0.69 sd
-=========== =============== ===============
+* near (400,000): tracks within about 35 strips of ``x0``, with none, one and
+  two outliers of 8 to 40 standard deviations in turn, and one in four with a
+  missing layer filled with a random strip;
+* far hit (200,000): one hit moved 20 to 2,000 strips off the track
+  (log-uniform), and the track moved up to 2,000 strips from ``x0`` through
+  its offset parameter;
+* two far hits (200,000): the same with two hits moved;
+* missing far (200,000): one missing layer and the track moved up to 2,000
+  strips from ``x0``, with one more hit moved 20 to 2,000 strips in half of
+  them.
 
-The other 594,277 tracks of this population (59.4%) have status 2, of which
-the floor and the clamp rule add 3.3 points (56.1% without them). No status-0
-track at the reset guard differs from its track at 0. The study fails if any
-status-0 track exceeds the limit or differs between the two guards, and its
-self-test (``make precision-study-selftest``) requires it to fail with each
-rule turned off in turn: the quarter rule (worst 2.02 sd), the floor (5.39
-sd) and the clamp rule (2.27 sd).
+============ ========= ======== ============== =============== ===============
+Population   Status 2  Status 0 Worst, 0 / 1 / Worst deviation Worst chi2
+                                2 rejections                   error, of bound
+============ ========= ======== ============== =============== ===============
+near         59.5%     162,146  0.52 / 0.52 /  0.68 sd         82%
+                                0.68 sd
+far hit      77.6%     44,714   0.18 / 0.60 /  0.60 sd         62%
+                                0.23 sd
+two far hits 95.7%     8,594    0.16 / 0.47 /  0.79 sd         72%
+                                0.79 sd
+missing far  95.5%     8,902    0.50 / 0.87 sd 0.87 sd         52%
+All          77.6%     224,356                 0.87 sd         82%
+============ ========= ======== ============== =============== ===============
+
+No status-0 track at the reset guard differs from its track at 0. The
+largest chi2 error is 7.0, at 72% of its bound, with two far hits and two
+rejections. Much of the chi2 error comes from r at a quarter strip: in a
+sector whose hits have errors of 0.3 to 0.5 strip, a clean track's chi2
+reads 8.0 where least squares gives 5.8. The
+residual rule gives the far populations most of their status 2. Without it,
+the far-hit population has 66.2% status 2 and the missing-far population
+82.4%, and status-0 tracks lie up to 8.7 standard deviations off. The study
+fails if any status-0 track exceeds a limit or differs between the two
+guards, and its self-test (``make precision-study-selftest``) requires it to
+fail with each rule turned off in turn: the quarter rule, the floor, the
+clamp rule, the residual rule, and chi2 formed again from the residuals
+(worst deviations and chi2 errors in the run record *Far-off hits and the
+chi-square*).
 
 The same script measures what the metric costs against the exact largest
 ``r^2 / d`` of the integer state. In the case sets the metric picks another
-hit in 29 of 1,060 rejecting pull tests, with pulls squared never more than
+hit in 26 of 1,069 rejecting pull tests, with pulls squared never more than
 1.019 apart. The sets are chosen by acceptance filters, so the script also
 draws 4,000 candidates of each kind below from the case generator with none.
 
@@ -339,9 +368,9 @@ draws 4,000 candidates of each kind below from the case generator with none.
 Candidates               Rejecting     Other hit    Top two tie  Widest pair
                          pull tests
 ======================== ============= ============ ============ ===========
-Eight hits, one outlier  3,864         24 (0.6%)    21 (0.5%)    1.014
-Eight hits, two outliers 5,975         112 (1.9%)   117 (2.0%)   1.035
-Seven hits, one outlier  3,464         87 (2.5%)    114 (3.3%)   1.026
+Eight hits, one outlier  3,866         24 (0.6%)    21 (0.5%)    1.014
+Eight hits, two outliers 6,049         114 (1.9%)   122 (2.0%)   1.035
+Seven hits, one outlier  3,468         88 (2.5%)    114 (3.3%)   1.026
 ======================== ============= ============ ============ ===========
 
 A tie in m rejects the lower layer whatever the exact pulls are. The widest

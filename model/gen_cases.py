@@ -364,15 +364,20 @@ def set_missing():
 
 
 # Candidates that lost their precision in a downdate, with their sectors' constants in the
-# order of the interface specification's constants table, seven a word from word 0, and all
-# eight layers. The guard set (the block bench's guard run) and the partition set (the
-# partition bench) carry both.
+# order of the interface specification's constants table, seven a word from word 0. The guard
+# set (the block bench's guard run) and the partition set (the partition bench) carry all five.
 #
 # Before the quarter rule of the downdate, sector 32's candidate was fitted with status 0 and
 # two rejections, 5.1 standard deviations off the least-squares fit of the hits it kept.
 # Before the floor and clamp rules, sector 70's candidate was fitted with status 0 and two
 # rejections, 3.25 standard deviations off. Its second rejection divides by d = 21 and clamps
 # gd. At the guard set's GUARD of 24 that hit is guarded before it can be rejected.
+#
+# Sectors 5 and 120 hold a real least-squares geometry, quantized. Before the residual rule and
+# the chi-square formed again from the residuals, both sector-5 candidates had status 0 and a
+# saturated chi2. The far-off hit on layer 4 (w[k] of 23) left a track 5.2 standard deviations
+# off, and the missing layer 4 far from x0 (w[k] of 11) one 1.9 off. The sector-120 candidate
+# stopped after one rejection with chi2 below 0, where its seven hits have a chi-square of 66.7.
 PRECISION_VALUES = {
     32: [
         5217, 3506, 3761, 12043, 9997, 7839, 10361,
@@ -410,18 +415,58 @@ PRECISION_VALUES = {
         997, -421, -3839, 5362, 998, -505, -1875,
         8350, 111, -6190, 574, -214, 12218, 34193,
     ],
+    5: [
+        10811, 6484, 5209, 12736, 7878, 9922, 11997,
+        11855, 611, 748, 708, 798, 314, 366,
+        571, 307, 36015, -44345, 45416, -17780, 12026,
+        4304, -9193, 5261, 0, 0, 28719, 1324,
+        15355, 38641, -31676, 4304, -7154, 1554, 7567,
+        -14375, 20879, -33135, -20410, -18692, 24646, 4304,
+        -3915, -2434, -3784, 3933, 16446, -9817, -28510,
+        4913, 5377, 4304, -963, -4036, 0, 0,
+        74681, 26566, -21734, -47639, -10043, 4304, 1043,
+        -4018, -3784, -1048, -3976, -24867, -91552, 71887,
+        22309, 4304, 4249, -2131, 7567, 8537, 53688,
+        64014, 46310, -29526, -39307, 4304, 6568, 660,
+        0, 0, 23037, 20259, 55124, -1804, 16669,
+        4304, 9569, 6045, 7567, 19226, 1280, 279,
+        486, -445, -311, 1157, 506, -285, -605,
+        1806, -649, -453, 1090, 9, 576, 44551,
+    ],
+    120: [
+        6625, 11404, 6478, 12943, 7510, 7710, 12978,
+        8431, 504, 479, 232, 559, 388, 235,
+        558, 681, 47648, -56223, 75983, -9673, 16437,
+        2672, -4967, 4192, 0, 0, 51664, -11288,
+        13973, 53105, -94452, 2672, -3506, 507, 4918,
+        -4568, 53638, -94596, -43744, -49412, 105889, 2672,
+        -2371, -1479, -2459, 1545, 25471, -11551, -38079,
+        1930, 1247, 2672, -955, -2881, 0, 0,
+        94343, 64730, -20281, -57875, -57177, 2672, 564,
+        -3058, -2459, -367, -9980, -35523, -106807, 109913,
+        81963, 2672, 2002, -1959, 4918, 2609, 106733,
+        112572, 58134, -49640, -90753, 2672, 3485, 463,
+        0, 0, 32307, 31878, 60821, 1651, 36845,
+        2672, 5080, 4530, 4918, 6619, 3259, 1603,
+        1255, -1118, -1744, 3139, 1007, -1023, -2165,
+        2678, -791, -960, 1742, 526, 3580, -57381,
+    ],
 }
-PRECISION_X = {
-    32: [5825, 4612, 3822, 11472, 9901, 8014, 10346, 3979],
-    70: [11001, 12702, 4286, 11337, 12650, 7735, 4157, 13023],
+# sector, mask and strips of each case
+PRECISION_CASES = {
+    "sector 32": (32, 0xFF, [5825, 4612, 3822, 11472, 9901, 8014, 10346, 3979]),
+    "sector 70": (70, 0xFF, [11001, 12702, 4286, 11337, 12650, 7735, 4157, 13023]),
+    "far hit": (5, 0xFF, [10899, 6576, 5213, 12730, 6016, 9909, 12006, 11875]),
+    "far missing layer": (5, 0xEF, [10815, 6869, 4426, 12068, 0, 9483, 11490, 11617]),
+    "far rejection": (120, 0xFF, [6691, 11407, 6511, 12961, 7931, 7675, 13025, 8455]),
 }
 PRECISION_SECTORS = sorted(PRECISION_VALUES)
 
 
-def precision_case(sector):
+def precision_case(name):
     """A precision case's constants and the candidate that lost its precision"""
-    constants = gm.constants_from_values(PRECISION_VALUES[sector])
-    return constants, gm.Candidate(list(PRECISION_X[sector]), 0xFF, sector)
+    sector, mask, x = PRECISION_CASES[name]
+    return gm.constants_from_values(PRECISION_VALUES[sector]), gm.Candidate(list(x), mask, sector)
 
 
 def add_sector(case, geometry):
@@ -436,11 +481,13 @@ def add_sector(case, geometry):
 
 def add_precision_cases(case, first):
     """Add the precision cases' sectors to a set, and their candidates before or after the drawn ones"""
-    entries = []
     for sector in PRECISION_SECTORS:
-        constants, candidate = precision_case(sector)
+        constants = gm.constants_from_values(PRECISION_VALUES[sector])
         sigma = [math.sqrt(v / 256.0) for v in constants.V]
         add_sector(case, Geometry(sector, "precision-case", [], sigma, constants))
+    entries = []
+    for name in PRECISION_CASES:
+        constants, candidate = precision_case(name)
         track = gm.fit_candidate(candidate, constants, case.t2, case.guard)
         entries.append(Entry(candidate, "precision_case", [], track))
     position = 0 if first else len(case.entries)
@@ -676,8 +723,9 @@ def set_pull():
 
 # A probe is a candidate whose track has status 2 from one rule of the downdate alone, and
 # status 0 without that rule. The rules are the floor on d[k], in a missing-layer removal and in
-# a rejection, and the clamp of each kind of value that the track depends on.
-DOWNDATE_RULES = ["floor missing", "floor rejection", "g", "gd", "hg", "hgd", "C", "p", "r", "d"]
+# a rejection, the ratio w[k] of r[k] to d[k], and the clamp of each kind of value that the
+# track depends on.
+DOWNDATE_RULES = ["floor missing", "floor rejection", "residual", "g", "gd", "hg", "hgd", "C", "p", "r", "d"]
 
 # A downdate from a status-0 state removes a hit from what is, up to rounding, an exact
 # least-squares fit. Then g[a]^2 <= C[a][a] hg[k] and hg[i]^2 <= (V[i] - d[i]) (V[k] - d[k]),
@@ -686,7 +734,14 @@ DOWNDATE_RULES = ["floor missing", "floor rejection", "g", "gd", "hg", "hgd", "C
 # hg[i]^2 / d[k], at most d[i]. These four therefore clamp only once a track has left the exact
 # fit (a guarded missing layer, a d set to 0 by the quarter rule, an earlier clamp), which gives
 # it status 2 anyway, and they have no probe.
-UNREACHABLE_RULES = ["g", "hg", "hgd", "d"]
+#
+# A downdate through |w[k]| of 2^11 or less moves r[i] by at most |hg[i]|, so r clamps there only
+# on a hit nearly 2^17 LSB (32,768 strips) off the fit. In a rejection the pull test would have
+# taken that hit instead, and after a missing-layer removal it is rejected next through a w[k]
+# far above 2^11 unless the loop stops there. A search of 126,000 fits at THRESH 144 and GUARD 16,
+# with stray hits, moved tracks and coarse layers, found no r clamp as a track's only cause, so r
+# has no probe either.
+UNREACHABLE_RULES = ["g", "hg", "hgd", "d", "r"]
 
 
 class ValueLog(gm.Peaks):
@@ -703,13 +758,15 @@ class ValueLog(gm.Peaks):
             self.outer.see(name, value, limit)
 
 
-def downdate_causes(values, kept, missing, final, d_hit):
-    """Rules that give status 2 in one downdate, from the values that it saturated. g, gd, p and
-    d always count, hg and hgd of the hits that stay, and C and r unless the rejection ends the
-    loop (r and d are formed for the hits that stay alone)."""
+def downdate_causes(values, kept, missing, final, d_hit, r_hit):
+    """Rules that give status 2 in one downdate, from d[k] and r[k] as it takes them and the
+    values that it saturated. g, gd, p, r and d always count, hg and hgd of the hits that stay,
+    and C unless the rejection ends the loop (r and d are formed for the hits that stay alone)."""
     causes = set()
     if d_hit < gm.D_FLOOR:
         causes.add("floor missing" if missing else "floor rejection")
+    if gm.RESIDUAL_RATIO and abs(gm.div(r_hit, d_hit, 18 - gm.GAIN_BITS)) > gm.RESIDUAL_RATIO << gm.GAIN_BITS:
+        causes.add("residual")
     if not gm.CLAMP_GUARD:
         return causes
     seen = {}
@@ -718,10 +775,10 @@ def downdate_causes(values, kept, missing, final, d_hit):
         seen[name] = index + 1
         if name in ("hg", "hgd"):
             counts = index in kept
-        elif name in ("C", "r"):
+        elif name == "C":
             counts = not final
         else:
-            counts = name in ("g", "gd", "p", "d")
+            counts = name in ("g", "gd", "p", "r", "d")
         if counts and gm.sat(value) != value:
             causes.add(name)
     return causes
@@ -735,9 +792,10 @@ def fit_without(candidate, k, t2, guard, rules=(), log=None):
     def downdate(state, k, hit, d_hit, peaks=None, final=False):
         kept = [i for i in range(gm.LAYERS) if state.in_fit[i] and i != hit]
         before = state.status
+        r_hit = state.r[hit]
         values = ValueLog(peaks)
         original(state, k, hit, d_hit, values, final)
-        causes = downdate_causes(values.values, kept, not candidate.mask >> hit & 1, final, d_hit)
+        causes = downdate_causes(values.values, kept, not candidate.mask >> hit & 1, final, d_hit, r_hit)
         # Stop on a downdate whose status the causes do not explain, since the harness would
         # then misread the model
         if before == gm.STATUS_FITTED and (state.status == gm.STATUS_GUARDED) != bool(causes):
@@ -768,8 +826,9 @@ def removal_causes(state, k, hit, missing, final):
     kept = [i for i in range(gm.LAYERS) if state.in_fit[i] and i != hit]
     values = ValueLog(None)
     d_hit = state.d[hit]
+    r_hit = state.r[hit]
     gm.downdate(state, k, hit, d_hit, values, final)
-    return downdate_causes(values.values, kept, missing, final, d_hit)
+    return downdate_causes(values.values, kept, missing, final, d_hit, r_hit)
 
 
 def removal_orders(k, guard):
@@ -811,7 +870,9 @@ def removal_orders(k, guard):
 class ProbeDraw:
     """How the search for one rule's probe draws sectors and candidates. A scan lays candidates
     out from the removal orders of the sector that show the rule alone. Without a scan, each
-    candidate takes a count of missing layers, stray hits and outliers from the lists."""
+    candidate takes a count of missing layers, stray hits and outliers from the lists, and
+    offset, where given, moves the track along its first parameter to that fraction of the
+    18-bit limit of p[0]."""
     sector: int
     pattern: str
     sigma: tuple
@@ -823,22 +884,23 @@ class ProbeDraw:
     outliers: list = None
     candidates: int = 0
     sectors: int = 200
+    offset: tuple = None
 
 
-# The sets' own sectors resolve every parameter too well for C, gd, p or r to reach the limit,
-# so the probes take sectors of their own, with the hit error (strips), the factor on each
+# The sets' own sectors resolve every parameter too well for C, gd or p to reach the limit, so
+# the probes take sectors of their own, with the hit error (strips), the factor on each
 # parameter's unit and the stereo angle drawn over wide ranges. gd clamps alone only in a
 # rejection that ends the loop, because elsewhere C[a][a] grows by g[a] gd[a] / 2^11, which is
 # over 2^17 once gd clamps with d[k] of 128 or more. It takes an axial-stereo sector with a
-# large hit error. r reaches the limit on a hit whose error is four times the others', in a fit
-# that follows stray hits far from x0.
+# large hit error. A rejection through |w[k]| of 2^11 or less moves p[a] by at most |g[a]|, so
+# p reaches the limit only on a track moved close to it, and the residual rule takes a stray hit.
 PROBE_DRAWS = {
     "floor missing": ProbeDraw(12, "any", (1.5, 4.0), (0.5, 4.0), 1.0, True),
     "floor rejection": ProbeDraw(45, "any", (1.5, 4.0), (0.5, 4.0), 1.0, True),
     "C": ProbeDraw(78, "any", (2.0, 6.0), (0.5, 2.0), 1.0, True),
     "gd": ProbeDraw(111, "axial-stereo", (5.0, 10.0), (0.5, 1.0), 1.0, True, sectors=2000),
-    "p": ProbeDraw(1, "any", (1.5, 4.0), (0.5, 1.0), 1.0, False, [0, 1, 2], [1, 2], [0], 100),
-    "r": ProbeDraw(127, "any", (2.5, 5.0), (3.0, 5.0), 4.0, False, [1], [2, 3, 4], [0], 100, 2000),
+    "p": ProbeDraw(1, "any", (2.0, 5.0), (0.5, 1.0), 1.0, False, [0], [0], [1], 50, offset=(0.99, 1.0)),
+    "residual": ProbeDraw(40, "any", (1.5, 4.0), (0.5, 1.0), 1.0, False, [0], [1], [0], 50),
 }
 PROBE_PATTERNS = ["axial-stereo", "all-stereo", "three-stereo"]
 PROBE_ANGLE = (0.05, 0.15)
@@ -885,7 +947,21 @@ def stray_position(rng, x0):
     return round_half_up(x0 + uniform(rng, 0.3, 1.0) * (far - x0))
 
 
+def moved(rng, candidate, k, offset):
+    """The candidate moved along the first parameter, towards the far end of the strips, by a
+    fraction in offset of the 18-bit limit of p[0], or None where a hit leaves the strips"""
+    sign = 1 if sum(k.x0) < gm.LAYERS * STRIPS // 2 else -1
+    value = sign * uniform(rng, *offset) * gm.S18_MAX / 4
+    x = [candidate.x[i] + round_half_up(k.H[i][0] * value / (1 << 14)) if candidate.mask >> i & 1 else 0
+         for i in range(gm.LAYERS)]
+    if not all(0 <= position < STRIPS for position in x):
+        return None
+    return gm.Candidate(x, candidate.mask, candidate.sector)
+
+
 def probe_candidate(rng, geometry, draw):
+    """A candidate of the draw and its outlier and stray layers, or None where a moved track
+    leaves the strips"""
     free = [i for i in range(gm.LAYERS) if i not in geometry.special]
     missing = distinct_layers(rng, pick(rng, draw.missing), free)
     present = [i for i in free if i not in missing]
@@ -894,6 +970,8 @@ def probe_candidate(rng, geometry, draw):
     candidate = make_candidate(rng, geometry, layers_mask(missing), outliers, False)
     for i in strays:
         candidate.x[i] = stray_position(rng, geometry.constants.x0[i])
+    if draw.offset:
+        candidate = moved(rng, candidate, geometry.constants, draw.offset)
     return candidate, sorted(outliers + strays)
 
 
@@ -920,7 +998,7 @@ def search_probe(rng, rule, draw):
         else:
             for _ in range(draw.candidates):
                 candidate, outliers = probe_candidate(rng, geometry, draw)
-                if is_probe(candidate, k, rule):
+                if candidate is not None and is_probe(candidate, k, rule):
                     return geometry, candidate, outliers
     raise RuntimeError("no probe for %s in %d sectors" % (rule, draw.sectors))
 

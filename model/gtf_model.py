@@ -36,6 +36,13 @@ PRECISION_RATIO = 4
 D_FLOOR = 128
 # Whether a clamped gain gives status 2 (False turns the rule off)
 CLAMP_GUARD = True
+# The rounding of g, hg and C reaches p and r in proportion to |r[k]| / d[k], so a downdate
+# whose w[k], which is r[k] / d[k] at 2^-11, exceeds RESIDUAL_RATIO in magnitude gives
+# status 2 (0 turns the rule off)
+RESIDUAL_RATIO = 1
+# Whether a downdate forms chi2 again from the residuals of the hits that stay (False
+# subtracts r[k]^2 / d[k] instead, whose rounding leaves chi2 far off, for the self-tests)
+CHI2_FROM_RESIDUALS = True
 
 THRESH_RESET = 144
 GUARD_RESET = 16
@@ -284,6 +291,18 @@ def offsets(candidate, constants, peaks=None):
     return dx
 
 
+def chi_square(r, in_fit, k, peaks=None):
+    """Sum of r[i] u[i] over the hits in the fit."""
+    chi2 = 0
+    for i in range(LAYERS):
+        if in_fit[i]:
+            mant, n = recip(k.V[i])
+            u = sat(_see(peaks, "u", rnd(r[i] * mant, n + 4)))
+            chi2 += r[i] * u
+    _see(peaks, "chi2", chi2, ACC_MAX)
+    return chi2
+
+
 def full_fit(dx, k, peaks=None):
     """Step 2 over all eight layers."""
     # fit the parameters
@@ -306,12 +325,7 @@ def full_fit(dx, k, peaks=None):
         d.append(sat(_see(peaks, "d", rnd(k.V[i] * one_minus, 16))))
 
     # sum the chi-square
-    chi2 = 0
-    for i in range(LAYERS):
-        mant, n = recip(k.V[i])
-        u = sat(_see(peaks, "u", rnd(r[i] * mant, n + 4)))
-        chi2 += r[i] * u
-    _see(peaks, "chi2", chi2, ACC_MAX)
+    chi2 = chi_square(r, [True] * LAYERS, k, peaks)
 
     return FitState(p, r, d, dict(k.C), chi2, [True] * LAYERS)
 
@@ -319,8 +333,8 @@ def full_fit(dx, k, peaks=None):
 def downdate(state, k, hit, d_hit, peaks=None, final=False):
     """Step 3: remove one hit, all right-hand sides from before the removal.
 
-    final marks a rejection after which no pull test can reject again, whose C and r no
-    later step reads."""
+    final marks a rejection after which no pull test can reject again, whose C no later
+    step reads."""
     H = k.H
     r_hit = state.r[hit]
     kept = [i for i in range(LAYERS) if state.in_fit[i] and i != hit]
@@ -349,29 +363,34 @@ def downdate(state, k, hit, d_hit, peaks=None, final=False):
     hgd = []
     for i in range(LAYERS):
         hgd.append(checked("hgd", rnd(hg[i] * mant, n + 18 - GAIN_BITS), i in kept))
-    w_hit = sat(_see(peaks, "w", rnd(r_hit * mant, n + 4)))
+    w_hit = sat(_see(peaks, "w", rnd(r_hit * mant, n + 18 - GAIN_BITS)))
 
-    # update C, p, r, d and chi2 together
+    # update C, p, r and d together
     for a, b in C_PAIRS:
         state.C[(a, b)] = checked("C", state.C[(a, b)] + rnd(g[a] * gd[b], GAIN_BITS), not final)
     for a in range(PARAMS):
         state.p[a] = checked("p", state.p[a] - rnd(gd[a] * r_hit, GAIN_BITS))
     for i in kept:
         replaced = state.d[i]
-        state.r[i] = checked("r", state.r[i] + rnd(hgd[i] * r_hit, GAIN_BITS), not final)
+        state.r[i] = checked("r", state.r[i] + rnd(hg[i] * w_hit, GAIN_BITS))
         state.d[i] = checked("d", state.d[i] - rnd(hg[i] * hgd[i], GAIN_BITS))
         if PRECISION_RATIO and PRECISION_RATIO * state.d[i] < replaced:
             state.d[i] = 0
-    state.chi2 -= r_hit * w_hit
-    _see(peaks, "chi2", state.chi2, ACC_MAX)
 
-    # A downdate through a d below the floor, or one that clamped a value that the track
-    # depends on, leaves the track without the stated precision
-    if d_hit < D_FLOOR or (CLAMP_GUARD and clamped):
+    # A downdate through a d below the floor, through a residual large against that d, or
+    # one that clamped a value that the track depends on, leaves the track without the
+    # stated precision
+    if d_hit < D_FLOOR or (RESIDUAL_RATIO and abs(w_hit) > RESIDUAL_RATIO << GAIN_BITS) \
+            or (CLAMP_GUARD and clamped):
         state.status = STATUS_GUARDED
 
+    # form the chi-square again from the hits that stay
     state.in_fit[hit] = False
     state.removed.append(hit)
+    if CHI2_FROM_RESIDUALS:
+        state.chi2 = chi_square(state.r, state.in_fit, k, peaks)
+    else:
+        state.chi2 -= r_hit * div(r_hit, d_hit, 4)
 
 
 def pull_test(state, t2, guard, peaks=None):

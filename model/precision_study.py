@@ -24,6 +24,10 @@ parser.add_argument("--d-floor", type=int,
                     help="replace the model's D_FLOOR, for the self-tests (0 turns the floor off)")
 parser.add_argument("--no-clamp-guard", action="store_true",
                     help="turn the model's clamped-gain rule off, for the self-tests")
+parser.add_argument("--residual-ratio", type=int,
+                    help="replace the model's RESIDUAL_RATIO, for the self-tests (0 turns the rule off)")
+parser.add_argument("--chi2-by-subtraction", action="store_true",
+                    help="subtract r[k] w[k] from chi2 in a downdate, for the self-tests")
 arguments = parser.parse_args() if __name__ == "__main__" else parser.parse_args([])
 
 sys.path.insert(0, arguments.model)
@@ -37,10 +41,20 @@ if arguments.d_floor is not None:
     gm.D_FLOOR = arguments.d_floor
 if arguments.no_clamp_guard:
     gm.CLAMP_GUARD = False
+if arguments.residual_ratio is not None:
+    gm.RESIDUAL_RATIO = arguments.residual_ratio
+if arguments.chi2_by_subtraction:
+    gm.CHI2_FROM_RESIDUALS = False
 
 # Limit of the specification's verification section: every status-0 track lies within this
 # many standard deviations of the least-squares fit of the hits it keeps, in each parameter
 LIMIT_SIGMA = 1.0
+
+# The chi2 field (1/16, saturating at 65535) must lie within CHI2_ABSOLUTE plus
+# CHI2_RELATIVE of the least-squares chi-square, both capped at the field's top
+CHI2_ABSOLUTE = 3.0
+CHI2_RELATIVE = 0.03
+CHI2_CAP = 65535 / 16.0
 
 SEED = 20261225
 CHUNKS = 40
@@ -67,6 +81,14 @@ SIGMA_SPREAD = 0.25
 OUTLIER_RANGE = (8.0, 40.0)
 SD_MIN_LSB = 3
 MISSING_SHARE = 4
+
+# Populations in turn within each sector. The far populations move the track by up to SHIFT
+# strips through its offset parameter, so a stereo hit moves by the cosine of its angle. An
+# equal shift of every hit would not be a track in sectors that mix axial and stereo layers.
+CYCLE = ["near", "near", "far hit", "two far hits", "missing far"]
+POPULATIONS = ["near", "far hit", "two far hits", "missing far"]
+FAR_RANGE = (20.0, 2000.0)
+SHIFT = 2000.0
 
 
 def log_uniform(rng, low, high):
@@ -117,12 +139,15 @@ def make_sector(rng, sector, pattern):
         return gc.Geometry(sector, pattern, stereo, total_sigma, constants), units
 
 
-def make_candidate(rng, geometry, units, mask, outliers):
-    """A candidate of physical parameters in the sector's units, outliers of 8 to 40 sd."""
+def make_candidate(rng, geometry, units, mask, outliers, far=(), shift=0.0):
+    """A candidate of physical parameters in the sector's units, outliers of 8 to 40 sd and
+    far hits of 20 to 2,000 strips, the track moved by up to shift strips."""
     k = geometry.constants
     while True:
         # the case generator's physical parameters, in this sector's units
         params = [value * base / unit for value, base, unit in zip(gc.draw_params(rng), gc.UNIT, units)]
+        if shift:
+            params[0] += gc.uniform(rng, -shift, shift) / units[0]
         x = []
         for i in range(gm.LAYERS):
             ideal = k.x0[i] + sum(k.H[i][j] * params[j] for j in range(gm.PARAMS)) / (1 << 14)
@@ -131,6 +156,9 @@ def make_candidate(rng, geometry, units, mask, outliers):
             if i in outliers:
                 sign = 1 if rng.random() < 0.5 else -1
                 position += sign * gc.uniform(rng, *OUTLIER_RANGE) * geometry.sigma[i]
+            if i in far:
+                sign = 1 if rng.random() < 0.5 else -1
+                position += sign * log_uniform(rng, *FAR_RANGE)
             x.append(gc.round_half_up(position))
         for i in range(gm.LAYERS):
             if not mask >> i & 1:
@@ -140,7 +168,7 @@ def make_candidate(rng, geometry, units, mask, outliers):
 
 
 def least_squares(k, candidate, hits):
-    """Parameters and their standard deviations, in LSB, from the kept hits."""
+    """Parameters and their standard deviations, in LSB, and the chi-square of the kept hits."""
     H = numpy.array(k.H, dtype=float) / (1 << 14)
     V = numpy.array(k.V, dtype=float)
     x = numpy.array([4.0 * (candidate.x[i] - k.x0[i]) for i in range(gm.LAYERS)])
@@ -149,11 +177,34 @@ def least_squares(k, candidate, hits):
     weight = 16.0 / V[keep]
     covariance = numpy.linalg.inv(A.T @ (A * weight[:, None]))
     p = covariance @ (A.T @ (weight * x[keep]))
-    return p, numpy.sqrt(numpy.diag(covariance))
+    residual = x[keep] - A @ p
+    return p, numpy.sqrt(numpy.diag(covariance)), float(weight @ (residual * residual))
+
+
+def draw(rng, geometry, units, population, turn):
+    """One candidate of a population; turn counts that population's candidates in the sector."""
+    mask = 0xFF
+    if population == "near":
+        if turn % MISSING_SHARE == MISSING_SHARE - 1:
+            mask &= ~(1 << gc.below(rng, gm.LAYERS))
+        outliers = turn % 3
+        allowed = [i for i in range(gm.LAYERS) if mask >> i & 1]
+        chosen = gc.distinct_layers(rng, outliers, allowed) if outliers else []
+        return make_candidate(rng, geometry, units, mask, chosen)
+
+    if population == "missing far":
+        mask &= ~(1 << gc.below(rng, gm.LAYERS))
+        count = turn % 2
+    else:
+        count = 1 if population == "far hit" else 2
+    allowed = [i for i in range(gm.LAYERS) if mask >> i & 1]
+    far = gc.distinct_layers(rng, count, allowed)
+    return make_candidate(rng, geometry, units, mask, [], far, SHIFT)
 
 
 def measure(chunk):
-    """Tracks of one chunk of sectors: (status, rejections, deviation in sigma, hits if beyond the limit)."""
+    """Tracks of one chunk of sectors: (population, status, rejections, deviation in sigma,
+    chi2 error, chi2 bound, hits if beyond a limit, differs between guards)."""
     rng = random.Random(SEED + chunk)
     results = []
     sectors = arguments.sectors // CHUNKS
@@ -161,31 +212,63 @@ def measure(chunk):
         number_of_sector = chunk * sectors + index
         geometry, units = make_sector(rng, number_of_sector % 128, PATTERNS[number_of_sector % len(PATTERNS)])
         k = geometry.constants
+        turns = dict.fromkeys(POPULATIONS, 0)
         for number in range(arguments.per_sector):
-            outliers = number % 3
-            mask = 0xFF
-            if number % MISSING_SHARE == MISSING_SHARE - 1:
-                mask &= ~(1 << gc.below(rng, gm.LAYERS))
-            allowed = [i for i in range(gm.LAYERS) if mask >> i & 1]
-            chosen = gc.distinct_layers(rng, outliers, allowed) if outliers else []
-            candidate = make_candidate(rng, geometry, units, mask, chosen)
+            population = CYCLE[number % len(CYCLE)]
+            candidate = draw(rng, geometry, units, population, turns[population])
+            turns[population] += 1
             track = gm.fit_candidate(candidate, k, guard=arguments.guard)
+
+            # compare with least squares
             deviation = None
+            error = None
+            bound = None
             if track.status == gm.STATUS_FITTED:
                 try:
-                    p, sigma = least_squares(k, candidate, track.hits)
+                    p, sigma, chi2 = least_squares(k, candidate, track.hits)
                     deviation = max(abs(track.p[j] - p[j]) / sigma[j] for j in range(gm.PARAMS))
+                    bound = CHI2_ABSOLUTE + CHI2_RELATIVE * min(chi2, CHI2_CAP)
+                    error = abs(min(track.chi2 / 16.0, CHI2_CAP) - min(chi2, CHI2_CAP))
                 except numpy.linalg.LinAlgError:
                     # the kept hits do not determine the parameters, so no status-0 track can stand
                     deviation = math.inf
+                    error = math.inf
+                    bound = CHI2_ABSOLUTE
+
             # a status-0 track at the reset guard must be the same track at the study's guard
             differs = False
             if arguments.guard != gm.GUARD_RESET:
                 other = gm.fit_candidate(candidate, k, guard=gm.GUARD_RESET)
                 differs = other.status == gm.STATUS_FITTED and other != track
-            beyond = (geometry.kind, candidate.sector, candidate.x) if deviation is not None and deviation > LIMIT_SIGMA else None
-            results.append((track.status, track.rejected, deviation, beyond, differs))
+
+            beyond = None
+            if deviation is not None and (deviation > LIMIT_SIGMA or error > bound):
+                beyond = (geometry.kind, candidate.sector, candidate.mask, candidate.x, track.chi2)
+            results.append((population, track.status, track.rejected, deviation, error, bound, beyond, differs))
     return results
+
+
+def summary(name, entries, shown):
+    """Print one population's figures; returns the entries beyond either limit."""
+    guarded = sum(1 for entry in entries if entry[1] == gm.STATUS_GUARDED)
+    print("%s: %d candidates, status 2 %d (%.1f%%)"
+          % (name, len(entries), guarded, 100.0 * guarded / max(len(entries), 1)))
+    print("  %-10s %9s %9s %9s %11s %9s" % ("rejections", "status 0", "over 1 sd", "worst sd", "chi2 error", "of bound"))
+    for rejected in range(gm.MAX_REJECTIONS + 1):
+        fitted = [entry for entry in entries if entry[1] == gm.STATUS_FITTED and entry[2] == rejected]
+        over = sum(1 for entry in fitted if entry[3] > LIMIT_SIGMA)
+        worst = max((entry[3] for entry in fitted), default=0.0)
+        error = max((entry[4] for entry in fitted), default=0.0)
+        share = max((entry[4] / entry[5] for entry in fitted), default=0.0)
+        print("  %-10d %9d %9d %9.2f %11.2f %8.0f%%" % (rejected, len(fitted), over, worst, error, 100.0 * share))
+
+    beyond = [entry for entry in entries if entry[6] is not None]
+    beyond.sort(key=lambda entry: max(entry[3] / LIMIT_SIGMA, entry[4] / entry[5]), reverse=True)
+    for entry in beyond[:shown]:
+        pattern, sector, mask, x, chi2 = entry[6]
+        print("  beyond a limit: %.2f sd, chi2 %.2f off (bound %.2f, field %d), %s sector %d, mask %02x, hits %s"
+              % (entry[3], entry[4], entry[5], chi2, pattern, sector, mask, x))
+    return beyond
 
 
 def main():
@@ -195,30 +278,33 @@ def main():
         return 1
     print("Fitting %d candidates in %d sectors at GUARD %d with the model in %s"
           % (total, arguments.sectors, arguments.guard, arguments.model), flush=True)
-    print("model rules: PRECISION_RATIO %d, D_FLOOR %d, CLAMP_GUARD %s"
-          % (gm.PRECISION_RATIO, gm.D_FLOOR, gm.CLAMP_GUARD))
+    print("model rules: PRECISION_RATIO %d, D_FLOOR %d, CLAMP_GUARD %s, RESIDUAL_RATIO %d, CHI2_FROM_RESIDUALS %s"
+          % (gm.PRECISION_RATIO, gm.D_FLOOR, gm.CLAMP_GUARD, gm.RESIDUAL_RATIO, gm.CHI2_FROM_RESIDUALS))
+    print("limits: %.1f sd in each parameter, chi2 within %.1f + %.0f%% of least squares"
+          % (LIMIT_SIGMA, CHI2_ABSOLUTE, 100.0 * CHI2_RELATIVE), flush=True)
+
+    # fit the chunks
+    chunks = []
     with Pool(arguments.jobs) as pool:
-        chunks = pool.map(measure, range(CHUNKS))
+        for chunk in pool.imap(measure, range(CHUNKS)):
+            chunks.append(chunk)
+            if len(chunks) % 10 == 0:
+                print("fitted %d of %d chunks" % (len(chunks), CHUNKS), flush=True)
     results = [entry for chunk in chunks for entry in chunk]
     if len(results) != total:
         print("PRECISION FAIL: %d tracks, expected %d" % (len(results), total))
         return 1
 
-    guarded = sum(1 for entry in results if entry[0] == gm.STATUS_GUARDED)
-    print("status 2: %d of %d (%.1f%%)" % (guarded, total, 100.0 * guarded / total))
-    print("%-12s %8s %10s %10s %8s" % ("rejections", "status 0", "over 1 sd", "over 3 sd", "worst"))
-    worst_all = 0.0
-    for rejected in range(3):
-        deviations = [entry[2] for entry in results if entry[0] == gm.STATUS_FITTED and entry[1] == rejected]
-        worst = max(deviations, default=0.0)
-        worst_all = max(worst_all, worst)
-        over1 = sum(1 for d in deviations if d > 1.0)
-        over3 = sum(1 for d in deviations if d > 3.0)
-        share = (lambda n: 100.0 * n / len(deviations)) if deviations else (lambda n: 0.0)
-        print("%-12d %8d %9.2f%% %9.3f%% %8.2f" % (rejected, len(deviations), share(over1), share(over3), worst))
+    # report each population
+    for population in POPULATIONS:
+        summary(population, [entry for entry in results if entry[0] == population], 3)
+    beyond = summary("total", results, 5)
+    worst = max((entry[3] for entry in results if entry[3] is not None), default=0.0)
+    share = max((entry[4] / entry[5] for entry in results if entry[4] is not None), default=0.0)
 
+    # compare the two guards
     failed = False
-    differs = sum(1 for entry in results if entry[4])
+    differs = sum(1 for entry in results if entry[7])
     if arguments.guard != gm.GUARD_RESET:
         print("status-0 tracks at GUARD %d that differ from the track at GUARD %d: %d"
               % (gm.GUARD_RESET, arguments.guard, differs))
@@ -227,15 +313,19 @@ def main():
               % (differs, gm.GUARD_RESET, arguments.guard))
         failed = True
 
-    beyond = sorted(((entry[2], entry[3]) for entry in results if entry[3] is not None), reverse=True)
-    for deviation, (pattern, sector, x) in beyond[:5]:
-        print("  beyond the limit: %.2f sd, %s sector %d, hits %s" % (deviation, pattern, sector, x))
-    if beyond:
-        print("PRECISION FAIL: %d status-0 tracks beyond %.1f sd (worst %.2f)" % (len(beyond), LIMIT_SIGMA, worst_all))
+    # judge both limits
+    over_sigma = sum(1 for entry in beyond if entry[3] > LIMIT_SIGMA)
+    over_chi2 = sum(1 for entry in beyond if entry[4] > entry[5])
+    if over_sigma:
+        print("PRECISION FAIL: %d status-0 tracks beyond %.1f sd (worst %.2f)" % (over_sigma, LIMIT_SIGMA, worst))
+        failed = True
+    if over_chi2:
+        print("PRECISION FAIL: %d status-0 tracks beyond the chi2 bound (worst %.0f%% of it)" % (over_chi2, 100.0 * share))
         failed = True
     if failed:
         return 1
-    print("PRECISION PASS: every status-0 track within %.1f sd (worst %.2f)" % (LIMIT_SIGMA, worst_all))
+    print("PRECISION PASS: every status-0 track within %.1f sd (worst %.2f) and the chi2 bound (worst %.0f%% of it)"
+          % (LIMIT_SIGMA, worst, 100.0 * share))
     return 0
 
 

@@ -2,8 +2,8 @@
 """Rounding probes of the top testbench
 
 Candidates in the missing set's sectors whose tracks change when the rounding of one
-u, gd or hgd element is dropped in their partition, which the set itself rarely
-shows. model/gen_cases.py fits them with the missing set's constants, THRESH and
+u, gd or hgd element, or of w, is dropped in their partition, which the set itself
+rarely shows. model/gen_cases.py fits them with the missing set's constants, THRESH and
 GUARD and writes them to tests/cases/missing/probe_cand.hex and probe_expect.hex,
 which the top bench's missing run reads. Run this script to check those files
 against the model.
@@ -25,38 +25,36 @@ CASES = os.path.join(ROOT, "tests", "cases", SET_NAME)
 # Packed candidates, in the order that the bench sends them: sectors 2 and 19
 # (partition 0), 35 and 47 (1), 66 and 91 (2), 104 and 118 (3).
 #
-# Probes 7, 9, 13, 27, 28 and 35 replace earlier ones since the precision guard (a hit whose d a
-# downdate leaves below a quarter of its value is lost, gtf_model.PRECISION_RATIO): the earlier probe
-# 27's track no longer changed with any dropped rounding, and the partitions' probes no longer
-# caught hgd[2] and hgd[7] (partition 0), hgd[1] (2) and hgd[0] (3), each of which had rested
-# on a hit that the guard now holds back. They were drawn as the missing set draws its
-# candidates, in its sectors and with its constants, kinds with one or two missing layers and
-# outliers (and, for 28, clean and outlier kinds as well), and kept when drops_that_change()
-# gave the rounding sought: 7 hgd[2], 9 hgd[7], 13 hgd[6], 27 hgd[1], 35 hgd[0], and 28 gd[3] as before
-# with u[3], which the earlier 35 alone had caught. coverage_errors() checks the whole table.
+# Probes 2, 7, 13, 14, 16, 18, 21, 29 and 33 replace earlier ones, and 36 to 40 were added, since a
+# downdate updates r through w[k] and forms chi2 again from u. The earlier probes in those places
+# no longer changed with any dropped rounding, and u and w had open elements in every partition.
+# They were drawn as the missing set draws its candidates, in its sectors and with its constants,
+# from its kinds without the too-few one and from the clean and outlier kinds, and kept by a
+# greedy cover of what drops_that_change() found in 160,000 draws. coverage_errors() checks the
+# whole table.
 PROBES = [
     0x02bf04bc00004d013d04f8147049414b,
     0x02db04dc14237f41560564c620518146,
-    0x02df04b0142000013c048013b04cc139,
+    0x13f526bc9bf27289c700009c800009cc,
     0x13bb26e800027189ca27132f327349ef,
     0x13f326f09b526ec9bae22b74626dc9c1,
     0x13bd270800027209c027289c56d649cc,
     0x137b00009b526e89c126f000027109c7,
-    0x13bf2728e3f27249dc27089ba27049b6,
+    0x13f926c89b126e49a526fc6a7da609c4,
     0x13df27309b900009c526f89d4271c9cd,
     0x02ef051013b04f68a1050c13c050c136,
     0x13fb26809b226c49d326e400026f49cc,
     0x23fe47051c147291c0474d1dc4748000,
     0x23ff46ed1ca47451ae46dd1b646b51aa,
-    0x23bd46ae76f46c91b546f11b351551bf,
-    0x23fb46e11ca46f91c8472800046e51cf,
+    0x2fff5f417d85f357ce5f5d7c25f4d7cd,
+    0x2f7fc6317c45f397b15f517c35f497ba,
     0x23df47451d4f5451c547411cb47191c7,
-    0x2ffd5f0d7bc5ef57b15f117c000017c9,
+    0x2fff5f2d7cb5f117d55f257ca5ed97d4,
     0x2f7e00017bb5f157c05f197a35efc000,
-    0x2fff5f1d7be5eb97c65f8d7ba5f117bc,
+    0x23ff46d11ba46dd1a946fd1c647351c0,
     0x42df851e13c000213e850a14984fe138,
     0x427ec74a15084da13784f612b84ec000,
-    0x42be8507a6984f61648526134852e86f,
+    0x42fb851e12d84e61358500e23853a120,
     0x429f8508000000213e851613984de13c,
     0x42fd850e13484d213684b611f000212b,
     0x42ff852e13c84f6140851214b857613c,
@@ -64,33 +62,42 @@ PROBES = [
     0x5bf7b6fadb8b6f2dc60002dc6b71edb0,
     0x42bf850400084a214c850a13284fe13e,
     0x68fed143453d12f44cd0cb452d12c000,
-    0x689fd101ef00003438d0cf42ed0cf421,
+    0x76f5ecc7b3aecbfb3b7c43b3a0e3bb2d,
     0x686f000344ad0f4000d11344bd12f42e,
     0x68ffd0d3445d0cf441d0d3430d12f437,
     0x68dfd117453bb9f448d0f7452d0ff437,
-    0x76f3ec97b30ecefb3af654000ed07b4c,
+    0x76fbed1fb30ed1fb42ed38494ed7fb43,
     0x76bfecf35a5ecc3b44ed1bb34ed07b46,
     0x76fdece7b1fed03b3decd7b3eace3b43,
+    0x13be26bd74226f89bb26e49b226f59d1,
+    0x5b7f0002dcab6cedcbb732dc3b712da0,
+    0x42bf850800084da14084f213884f2141,
+    0x76fdecf7b3decdfb50ecebb33318fb42,
+    0x76ebed6fb37ed09aa5ed170abecefb33,
 ]
 
 
-# The roundings that a probe watches: of one element of gd (a parameter) or of hgd (a layer) in
-# a downdate, or of one u (a layer) in the chi-square of step 2
-ELEMENTS = ([("gd", a) for a in range(gm.PARAMS)] + [("hgd", i) for i in range(gm.LAYERS)]
+# The roundings that a probe watches: of one element of gd (a parameter) or of hgd (a layer), or
+# of w[k], in a downdate, or of one u (a layer) in any chi-square
+ELEMENTS = ([("gd", a) for a in range(gm.PARAMS)] + [("hgd", i) for i in range(gm.LAYERS)] + [("w", 0)]
             + [("u", i) for i in range(gm.LAYERS)])
 
 # Roundings whose drop changes the track of some probe, per partition, as the probes were chosen
 # (model/rounding_probes.py --coverage prints them). Every probe's track must change for one of
 # its partition's, and together they must change for all of these.
+#
+# hgd reaches the track through d alone, and d depends on the constants and the order of removal,
+# not on the hits. In the set's sectors a dropped hgd rounding changes a d that a later step reads
+# only for the hgd elements listed here, after a first removal, and for none in partition 0.
 COVERED = {
-    0: [("gd", 0), ("gd", 2), ("gd", 3), ("gd", 4), ("hgd", 0), ("hgd", 1), ("hgd", 2), ("hgd", 3),
-        ("hgd", 4), ("hgd", 5), ("hgd", 6), ("hgd", 7), ("u", 1), ("u", 2), ("u", 3), ("u", 4), ("u", 6)],
-    1: [("gd", 0), ("gd", 2), ("gd", 3), ("gd", 4), ("hgd", 1), ("hgd", 2), ("hgd", 3), ("hgd", 4),
-        ("hgd", 5), ("hgd", 6), ("hgd", 7), ("u", 0), ("u", 5)],
-    2: [("gd", 0), ("gd", 1), ("gd", 3), ("hgd", 0), ("hgd", 1), ("hgd", 3), ("hgd", 5), ("hgd", 7),
-        ("u", 0), ("u", 3), ("u", 5)],
-    3: [("gd", 1), ("gd", 3), ("hgd", 0), ("hgd", 1), ("hgd", 2), ("hgd", 3), ("hgd", 5), ("hgd", 6),
-        ("hgd", 7), ("u", 0), ("u", 3)],
+    0: [("gd", 0), ("gd", 1), ("gd", 2), ("gd", 3), ("gd", 4), ("w", 0),
+        ("u", 0), ("u", 1), ("u", 2), ("u", 3), ("u", 4), ("u", 5), ("u", 6), ("u", 7)],
+    1: [("gd", 0), ("gd", 1), ("gd", 2), ("gd", 3), ("gd", 4), ("hgd", 0), ("hgd", 2), ("w", 0),
+        ("u", 0), ("u", 1), ("u", 2), ("u", 3), ("u", 4), ("u", 5), ("u", 6), ("u", 7)],
+    2: [("gd", 0), ("gd", 1), ("gd", 2), ("gd", 3), ("gd", 4), ("hgd", 0), ("hgd", 4), ("hgd", 6), ("w", 0),
+        ("u", 0), ("u", 1), ("u", 2), ("u", 3), ("u", 4), ("u", 5), ("u", 6), ("u", 7)],
+    3: [("gd", 0), ("gd", 1), ("gd", 2), ("gd", 3), ("gd", 4), ("hgd", 4), ("w", 0),
+        ("u", 0), ("u", 1), ("u", 2), ("u", 3), ("u", 4), ("u", 5), ("u", 6), ("u", 7)],
 }
 
 
@@ -101,16 +108,18 @@ class _Dropped:
     def __init__(self, element):
         self.element = element
         self.original = gm.rnd
-        self.seen = {"gd": 0, "hgd": 0, "u": 0}
+        self.seen = {"gd": 0, "hgd": 0, "w": 0, "u": 0, "u of step 2": 0}
 
     def which(self, frame):
         local = frame.f_locals
         if frame.f_code.co_name == "downdate":
             if "gd" in local and "hg" not in local:
                 return "gd", len(local["gd"])
-            if "hgd" in local and "w_hit" not in local and len(local["hgd"]) < gm.LAYERS:
-                return "hgd", len(local["hgd"])
-        if frame.f_code.co_name == "full_fit" and "chi2" in local:
+            if "hgd" in local and "w_hit" not in local:
+                return ("hgd", len(local["hgd"])) if len(local["hgd"]) < gm.LAYERS else ("w", 0)
+        if frame.f_code.co_name == "chi_square":
+            if frame.f_back.f_code.co_name == "full_fit":
+                self.seen["u of step 2"] += 1
             return "u", local["i"]
         return None
 
@@ -124,7 +133,7 @@ class _Dropped:
 
 
 def fit_dropped(candidate, k, t2, guard, element):
-    """The track with the rounding of one element dropped in every downdate or in step 2."""
+    """The track with the rounding of one element dropped in every downdate and every chi-square."""
     dropped = _Dropped(element)
     gm.rnd = dropped
     try:
@@ -140,10 +149,11 @@ def drops_that_change(candidate, k, t2, guard):
     changed = []
     for element in ELEMENTS:
         dropped, seen = fit_dropped(candidate, k, t2, guard, element)
-        if track.status != gm.STATUS_TOO_FEW and seen["u"] != gm.LAYERS:
-            raise RuntimeError("the rounding harness found %d u of step 2, not %d" % (seen["u"], gm.LAYERS))
-        if seen["gd"] * gm.LAYERS != seen["hgd"] * gm.PARAMS:
-            raise RuntimeError("the rounding harness found %d gd and %d hgd elements" % (seen["gd"], seen["hgd"]))
+        if track.status != gm.STATUS_TOO_FEW and seen["u of step 2"] != gm.LAYERS:
+            raise RuntimeError("the rounding harness found %d u of step 2, not %d" % (seen["u of step 2"], gm.LAYERS))
+        if seen["gd"] * gm.LAYERS != seen["hgd"] * gm.PARAMS or seen["gd"] != seen["w"] * gm.PARAMS:
+            raise RuntimeError("the rounding harness found %d gd, %d hgd and %d w elements"
+                               % (seen["gd"], seen["hgd"], seen["w"]))
         if dropped != track:
             changed.append(element)
     return changed
@@ -169,7 +179,7 @@ def coverage_errors(directory=CASES):
     per_probe, per_partition = coverage(directory)
     for index, changed in enumerate(per_probe):
         if not changed:
-            errors.append("probe %d: no dropped rounding of gd, hgd or u changes its track" % index)
+            errors.append("probe %d: no dropped rounding of gd, hgd, w or u changes its track" % index)
     for partition, elements in sorted(COVERED.items()):
         for element in elements:
             if element not in per_partition[partition]:
@@ -220,7 +230,7 @@ def main():
                                      "the model; make cases writes them")
     parser.add_argument("directory", nargs="?", default=CASES, help="set folder (default %(default)s)")
     parser.add_argument("--coverage", action="store_true",
-                        help="also check that each probe's track changes when one rounding of gd, hgd or u "
+                        help="also check that each probe's track changes when one rounding of gd, hgd, w or u "
                         "is dropped, and that each partition's probes catch every rounding of COVERED")
     args = parser.parse_args()
     errors = verify_probes(args.directory)

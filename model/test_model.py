@@ -268,13 +268,13 @@ class CaseFiles(unittest.TestCase):
         print("\nchecking the rounding probes in %s" % directory)
         self.assertEqual(rounding_probes.verify_probes(directory), [])
         candidates, tracks = case_files.read_probes(directory)
-        self.assertEqual((len(candidates), len(tracks)), (36, 36))
+        self.assertEqual((len(candidates), len(tracks)), (41, 41))
         result = subprocess.run([sys.executable, os.path.join(HERE, "rounding_probes.py"), directory],
                                 capture_output=True, text=True)
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
 
     def test_rounding_probes_catch_dropped_roundings(self):
-        # each probe's track changes when one rounding of gd, hgd or u is dropped, and each
+        # each probe's track changes when one rounding of gd, hgd, w or u is dropped, and each
         # partition's probes catch every rounding that they caught when they were chosen
         directory = os.path.join(gen_cases.CASES_DIR, rounding_probes.SET_NAME)
         self.assertEqual(rounding_probes.coverage_errors(directory), [])
@@ -285,7 +285,7 @@ class CaseFiles(unittest.TestCase):
         blind = gm.pack_candidate(gm.Candidate([0] * 8, 0x1F, gm.unpack_candidate(rounding_probes.PROBES[0]).sector))
         with mock.patch.object(rounding_probes, "PROBES", [blind] + rounding_probes.PROBES[1:]):
             errors = rounding_probes.coverage_errors(directory)
-        self.assertIn("probe 0: no dropped rounding of gd, hgd or u changes its track", errors)
+        self.assertIn("probe 0: no dropped rounding of gd, hgd, w or u changes its track", errors)
 
     def test_probe_check_catches_corrupt_files(self):
         for file_name, line in ((case_files.PROBE_EXPECT, 20), (case_files.PROBE_CAND, 7)):
@@ -379,39 +379,101 @@ class CaseFiles(unittest.TestCase):
 
 
 class PrecisionCase(unittest.TestCase):
-    """The candidates of sectors 32 and 70 that lost their precision in a downdate"""
+    """The candidates that lost their precision in a downdate"""
+
+    FAR_CASES = ["far hit", "far missing layer", "far rejection"]
+
+    # chi2 limit of the specification's verification section, and the top of the chi2 field,
+    # as the precision study holds them
+    CHI2_ABSOLUTE = precision_study.CHI2_ABSOLUTE
+    CHI2_RELATIVE = precision_study.CHI2_RELATIVE
+    CHI2_CAP = precision_study.CHI2_CAP
+
+    def deviations(self, name):
+        """The track of a case at the reset thresholds, its deviation from the least-squares fit
+        of the hits it keeps in each parameter (sd), and its chi2 error against that fit with
+        the error's bound"""
+        constants, candidate = gen_cases.precision_case(name)
+        track = gm.fit_candidate(candidate, constants, gm.THRESH_RESET, gm.GUARD_RESET)
+        p, sigma, chi2 = precision_study.least_squares(constants, candidate, track.hits)
+        deviations = [(track.p[j] - p[j]) / sigma[j] for j in range(gm.PARAMS)]
+        error = abs(min(track.chi2 / 16.0, self.CHI2_CAP) - min(chi2, self.CHI2_CAP))
+        bound = self.CHI2_ABSOLUTE + self.CHI2_RELATIVE * min(chi2, self.CHI2_CAP)
+        print("\n%s: %s, least squares p %s, sd %s, chi2 %.2f" % (
+            name, track, ", ".join("%.1f" % value for value in p), ", ".join("%.1f" % value for value in sigma), chi2))
+        return track, p, sigma, deviations, error, bound
+
+    def check_limits(self, name):
+        # status 2, or status 0 within the specification's limits of the least-squares fit of
+        # the hits that the track keeps
+        track, p, sigma, deviations, error, bound = self.deviations(name)
+        if track.status == gm.STATUS_GUARDED:
+            return
+        self.assertEqual(track.status, gm.STATUS_FITTED, track)
+        worst = max(abs(value) for value in deviations)
+        self.assertLessEqual(
+            worst, precision_study.LIMIT_SIGMA,
+            "status-0 track of %s, hits %02x, p %s lies %.2f sd off the least-squares fit of its hits "
+            "(p %s, sd %s; deviations %s)" % (
+                name, track.hits, track.p, worst, [round(value) for value in p], [round(value) for value in sigma],
+                ", ".join("%.2f" % value for value in deviations)))
+        self.assertLessEqual(error, bound, "status-0 track of %s, hits %02x: chi2 field %d is %.2f off the "
+                             "least-squares chi-square, bound %.2f" % (name, track.hits, track.chi2, error, bound))
 
     def test_track_against_least_squares(self):
-        # status 2, or status 0 within the specification's limit of the least-squares fit of
-        # the hits that the track keeps, in every parameter
-        for sector in gen_cases.PRECISION_SECTORS:
-            with self.subTest(sector=sector):
-                constants, candidate = gen_cases.precision_case(sector)
-                track = gm.fit_candidate(candidate, constants, gm.THRESH_RESET, gm.GUARD_RESET)
-                print("\nsector %d: %s" % (sector, track))
-                if track.status == gm.STATUS_GUARDED:
-                    continue
-                self.assertEqual(track.status, gm.STATUS_FITTED, track)
-                p, sigma = precision_study.least_squares(constants, candidate, track.hits)
-                deviations = [(track.p[j] - p[j]) / sigma[j] for j in range(gm.PARAMS)]
-                worst = max(abs(value) for value in deviations)
-                self.assertLessEqual(
-                    worst, precision_study.LIMIT_SIGMA,
-                    "status-0 track of sector %d, hits %02x, p %s lies %.2f sd off the least-squares fit of its "
-                    "hits (p %s, sd %s; deviations %s)" % (
-                        sector, track.hits, track.p, worst, [round(value) for value in p],
-                        [round(value) for value in sigma], ", ".join("%.2f" % value for value in deviations)))
+        for name in ("sector 32", "sector 70"):
+            with self.subTest(case=name):
+                self.check_limits(name)
+
+    def test_far_cases_against_least_squares(self):
+        for name in self.FAR_CASES:
+            with self.subTest(case=name):
+                self.check_limits(name)
+
+    def test_chi2_after_far_rejection(self):
+        # the chi-square of the seven hits left after the first rejection is above T2, so the
+        # loop goes on and rejects layer 3
+        constants, candidate = gen_cases.precision_case("far rejection")
+        trace = []
+        track = gm.fit_candidate(candidate, constants, gm.THRESH_RESET, gm.GUARD_RESET, trace=trace)
+        step = [step for step in trace if step.get("rejected") == 1][0]
+        hits = sum(1 << i for i in step["hits"])
+        _, _, chi2 = precision_study.least_squares(constants, candidate, hits)
+        bound = self.CHI2_ABSOLUTE + self.CHI2_RELATIVE * chi2
+        print("\nfar rejection: chi2 %.2f after the first rejection, least squares %.2f of hits %02x, "
+              "bound %.2f; %s" % (step["chi2"] / 1024.0, chi2, hits, bound, track))
+        self.assertLessEqual(abs(step["chi2"] / 1024.0 - chi2), bound,
+                             "chi2 %.2f after the first rejection, least squares %.2f of hits %02x"
+                             % (step["chi2"] / 1024.0, chi2, hits))
+        self.assertEqual((track.rejected, track.hits), (2, 0xE7), track)
+
+    def test_far_cases_from_residual_rule(self):
+        # each far case has status 2 from the residual rule alone in both sets, and the model's
+        # own switch gives it status 0 and otherwise the same track
+        for name in self.FAR_CASES:
+            _, candidate = gen_cases.precision_case(name)
+            for set_name in ("guard", "partition"):
+                with self.subTest(case=name, set=set_name):
+                    constants, _, _, _, t2, guard = case_files.read_set(os.path.join(gen_cases.CASES_DIR, set_name))
+                    k = constants[candidate.sector]
+                    track = gm.fit_candidate(candidate, k, t2, guard)
+                    self.assertEqual(track.status, gm.STATUS_GUARDED, track)
+                    self.assertEqual(gen_cases.lone_rule(candidate, k, t2, guard), "residual")
+                    with mock.patch.object(gm, "RESIDUAL_RATIO", 0):
+                        without = gm.fit_candidate(candidate, k, t2, guard)
+                    self.assertEqual(without, gm.Track(track.p, track.chi2, track.hits, track.sector,
+                                                       gm.STATUS_FITTED, track.rejected))
 
     def test_sets_carry_the_cases(self):
         # the guard set for the block bench and the partition set for the partition bench
-        for sector in gen_cases.PRECISION_SECTORS:
-            _, candidate = gen_cases.precision_case(sector)
-            for name in ("guard", "partition"):
-                with self.subTest(sector=sector, set=name):
+        for name in gen_cases.PRECISION_CASES:
+            _, candidate = gen_cases.precision_case(name)
+            for set_name in ("guard", "partition"):
+                with self.subTest(case=name, set=set_name):
                     constants, candidates, _, _, t2, guard = case_files.read_set(
-                        os.path.join(gen_cases.CASES_DIR, name))
-                    k = constants[sector]
-                    self.assertEqual(k.values(), gen_cases.PRECISION_VALUES[sector])
+                        os.path.join(gen_cases.CASES_DIR, set_name))
+                    k = constants[candidate.sector]
+                    self.assertEqual(k.values(), gen_cases.PRECISION_VALUES[candidate.sector])
                     self.assertIn(candidate, candidates)
                     track = gm.fit_candidate(candidate, k, t2, guard)
                     self.assertEqual(track.status, gm.STATUS_GUARDED)
@@ -419,10 +481,10 @@ class PrecisionCase(unittest.TestCase):
         # sector 32 changes without the quarter rule, sector 70 at the reset GUARD without the
         # floor and clamp rules (the guard set's GUARD guards its hit before that downdate)
         constants, candidates, _, _, t2, guard = case_files.read_set(os.path.join(gen_cases.CASES_DIR, "partition"))
-        _, candidate = gen_cases.precision_case(32)
+        _, candidate = gen_cases.precision_case("sector 32")
         self.assertNotEqual(gen_cases.without_precision_guard(candidate, constants[32], t2, guard),
                             gm.fit_candidate(candidate, constants[32], t2, guard))
-        _, candidate = gen_cases.precision_case(70)
+        _, candidate = gen_cases.precision_case("sector 70")
         with mock.patch.object(gm, "D_FLOOR", 0), mock.patch.object(gm, "CLAMP_GUARD", False):
             self.assertEqual(gm.fit_candidate(candidate, constants[70], t2, guard).status, gm.STATUS_FITTED)
 
@@ -444,7 +506,12 @@ class DowndateProbes(unittest.TestCase):
     def test_probes_against_model_switches(self):
         # the model's own switches give every probe status 0 and otherwise the same track
         for rule, geometry, candidate, _ in gen_cases.downdate_probes():
-            switch = ("D_FLOOR", 0) if rule.startswith("floor") else ("CLAMP_GUARD", False)
+            if rule.startswith("floor"):
+                switch = ("D_FLOOR", 0)
+            elif rule == "residual":
+                switch = ("RESIDUAL_RATIO", 0)
+            else:
+                switch = ("CLAMP_GUARD", False)
             for t2, guard in gen_cases.PROBE_THRESHOLDS:
                 with self.subTest(rule=rule, guard=guard):
                     track = gm.fit_candidate(candidate, geometry.constants, t2, guard)
@@ -455,13 +522,12 @@ class DowndateProbes(unittest.TestCase):
                                                        gm.STATUS_FITTED, track.rejected))
 
     def test_probe_check_catches_a_missing_probe(self):
-        # the guard set without the r probe's candidate
+        # the guard set without the p probe's candidate
         constants, candidates, _, _, t2, guard = case_files.read_set(os.path.join(gen_cases.CASES_DIR, "guard"))
-        rule, _, candidate, _ = gen_cases.downdate_probes()[-1]
-        self.assertEqual(rule, "r")
+        candidate = [candidate for rule, _, candidate, _ in gen_cases.downdate_probes() if rule == "p"][0]
         kept = [c for c in candidates if c != candidate]
         self.assertEqual(len(kept), len(candidates) - 1)
-        self.assertEqual(gen_cases.probe_errors(constants, kept, t2, guard), ["no candidate probes r"])
+        self.assertEqual(gen_cases.probe_errors(constants, kept, t2, guard), ["no candidate probes p"])
 
 
 class FloatCheck(unittest.TestCase):
