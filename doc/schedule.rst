@@ -9,9 +9,8 @@ p, hm and d of that slot, and the tail takes the candidate through its
 residuals, chi-square, missing-layer removals, pull tests and rejections to
 the track. M is held once, for the head alone. The tail keeps C, r, u, g, gd,
 hg, hgd and chi2 for the one candidate it works on, and mant(V) is held once
-for the candidate whose U is still to come. A downdate reads r and the H row
-of the removed hit k in place, since none of its updates writes them, and
-keeps only w[k] and mant(d[k]) apart. The arithmetic is that of the
+for whichever candidate asked for it last. A downdate reads r and the H row of the removed hit k in place, since
+none of its updates writes them, and keeps only w[k] and mant(d[k]) apart. The arithmetic is that of the
 *Gafftopsail-TF interface specification*, section *Fixed-point arithmetic*,
 bit for bit, and the pull test ranks hits by the log-domain metric of its
 step 4.
@@ -20,9 +19,12 @@ Words 14 and 15 hold nothing but C, which only a downdate uses. The tail reads
 them when a candidate reaches it, ahead of any head read, and takes C00 and
 C01 from the slot, so that C needs no second copy. Every word is still read
 once a candidate. The reciprocals of V for the next candidate wait until the
-tail has issued U of the current one, because they overwrite its mant(V). The
-reciprocal unit serves no other request than these and the one d[k] of each
-downdate.
+tail has issued U of the current one, because they overwrite its mant(V).
+Each removal forms u and chi2 again, so the tail asks for its own eight
+reciprocals of V again right after the one of d[k], and the next candidate's
+wait from the removal's G until its U. Where the tail's replace them, the
+next candidate's are asked for again. The reciprocal unit serves no other
+requests than these.
 
 Head and tail share the 2 x LANES multipliers through one issue stage, which
 runs one operation at a time over all of them. Element e of an operation runs
@@ -47,15 +49,15 @@ HM          8        5     5      hm[i], kept in d                      +3
 D           8        1     1      d[i] from V[i] and 65536 - hm[i]      +3
 R           8        5     5      r[i], with 4 dx[i] in the start value +3
 U           8        1     1      u[i] = div(r[i], V[i], 4)             +3
-CHI2        8        1     1      chi2 = sum of r[i] u[i]               +4
+CHI2        8        1     1      chi2 = sum of r[i] u[i] over the hits +4
+                                  in the fit
 THRESHOLD   16       1     2      T2 d[i], then 256 r[i]^2 against it,  +3
                                   and the choice
 G           5        5     5      g[a]                                  +3
-W_K         1        1     1      w[k] = div(r[k], d[k], 4)             +3
+W_K         1        1     1      w[k] = div(r[k], d[k], 7)             +3
 GD          5        1     1      gd[a]                                 +3
 HG          8        5     5      hg[i]                                 +3
 HGD         8        1     1      hgd[i]                                +3
-CHI2_UPDATE 1        1     1      chi2 - r[k] w[k]                      +4
 C_UPDATE    15       1     2      C[a][b] after the removal             +3
 D_UPDATE    8        1     1      d[i] after the removal                +3
 R_UPDATE    8        1     1      r[i] after the removal                +3
@@ -147,10 +149,10 @@ Cycle  Word arriving Multipliers 0 to 7                                  Complet
 29                   U                                                   u at 32
 30-31                THRESHOLD: T2 d, then 256 r^2 against it            first choice at 34
 32                   CHI2                                                chi2 at 36
-36-56                First downdate, see below                           d at 57, r at 58
-57-58                THRESHOLD                                           second choice at 61
-61-79                Second downdate, without R_UPDATE and C_UPDATE      d at 82
-82                   Guard and stop checks, two hits rejected            track offered and taken
+36-58                First downdate, see below                           d at 57, chi2 at 62
+59-60                THRESHOLD                                           second choice at 63
+63-84                Second downdate, without C_UPDATE                   chi2 at 88
+88                   Guard and stop checks, two hits rejected            track offered and taken
 ====== ============= =================================================== ========================
 
 HM is granted in the cycle that word 13 arrives, and R follows it at once. D
@@ -169,41 +171,58 @@ Rejection
 
 A downdate starts with the grant of G, in the cycle in which the choice and
 the stops can both be read. Cycles count from that cycle. The order of the
-updates keeps d and r first and puts C_UPDATE into the wait for hgd.
+updates keeps d and r first, forms u and chi2 again once r is updated, and
+puts C_UPDATE into the wait for u.
 
 ====== ============ ==================================================================
 Cycle  Operation    Waits for
 ====== ============ ==================================================================
-0      Reciprocal   d[k], requested with the grant of G
+0      Reciprocal   d[k], requested with the grant of G, then V0 to V7 at 1 to 8
 1-5    G            C, and the H row of hit k read at k
 7      W_K          mant(d[k]) at 7
 8-12   HG           g at 8
 13     GD           g and mant(d[k])
-14     CHI2_UPDATE  w[k] at 10
 15     HGD          hg at 15
-16-17  C_UPDATE     gd at 16
+16     R_UPDATE     hg, and w[k] at 10
+17     P_UPDATE     gd at 16
 18     D_UPDATE     hgd at 18
-19     R_UPDATE     hgd
-20     P_UPDATE     gd
-21-22  THRESHOLD    d at 21, r at 22, chi2 at 18
-25     Choice       the next downdate starts
+19     U            r at 19, mant(V) at 15
+20-21  C_UPDATE     gd
+22     CHI2         u at 22
+23-24  THRESHOLD    d at 21, r at 19
+27     Choice       the next downdate starts, with chi2 at 26 and C at 24
 ====== ============ ==================================================================
 
-The chain that sets the pace is g, hg, hgd and d (21 cycles), then THRESHOLD
-and its compare (4 cycles). A rejection therefore takes 25 cycles when a pull
-test follows. W_K and CHI2_UPDATE fill the cycles in which HG and HGD wait for
-their inputs, and P_UPDATE the cycle between R_UPDATE and THRESHOLD.
+Two chains set the pace. One runs through g, hg, hgd and d (21 cycles), then
+THRESHOLD and its compare; the other through g, hg, r, u and chi2 (26
+cycles). They share the issue stage from hg on, so a rejection takes 27
+cycles when a pull test follows. After a rejection THRESHOLD does not wait for
+chi2, since the chi2 before it was above the bound: it runs as soon as d and
+r can be read.
 
 The second rejection of a candidate, or one that leaves six hits, always ends
-the loop. It skips R_UPDATE and C_UPDATE and runs P_UPDATE at 16, before
-D_UPDATE, so the track is offered 21 cycles after its choice, as soon as d can
-be read for the guard check.
+the loop. It skips C_UPDATE and moves R_UPDATE ahead of HGD, since its chi2
+is the last result the track needs:
+
+====== ============ ==================================================================
+Cycle  Operation    Waits for
+====== ============ ==================================================================
+15     R_UPDATE     hg at 15, w[k] at 10
+16     HGD          hg
+17     P_UPDATE     gd at 16
+18     U            r at 18
+19     D_UPDATE     hgd at 19
+21     CHI2         u at 21
+25     Track        chi2 at 25, d at 22
+====== ============ ==================================================================
+
+The track is offered 25 cycles after its choice.
 
 A missing layer is removed by the same downdate as a rejection that a pull
 test follows, with d[k] raised to G + 1 when it is guarded. The
 missing layers are removed first, one after the other, and the pull test
-follows the last removal. A clean candidate with one missing layer waits for
-p at 23 after its removal, and the removal adds 19 cycles to its latency.
+follows the last removal. For a clean candidate, one missing-layer removal
+with the u and chi2 formed after it adds 22 cycles to the latency.
 
 Steady state
 ------------
@@ -246,26 +265,26 @@ from the take to the cycle in which the track is offered.
 Figure                                       Target Measured
 ============================================ ====== ========
 Take interval, clean eight-layer candidates  24     23.9
-Take interval, two rejections each                  70.9
-Occupancy added by a rejection               28     23.5
-Latency added by a rejection                        23.0
+Take interval, two rejections each                  75.8
+Occupancy added by a rejection               28     25.9
+Latency added by a rejection                        26.0
 Latency, clean candidate alone                      36
-Latency, two rejections, take to track       88     82
-Latency added by a missing layer                    19
+Latency, two rejections, take to track       88     88
+Latency added by a missing layer                    22
 ============================================ ====== ========
 
-The latency added by a rejection is half the difference between 82 cycles and
+The latency added by a rejection is half the difference between 88 cycles and
 the 36 cycles of a candidate that rejects nothing, with or without a pull
 test. The target of 88 cycles is the limit of 90 cycles from pin to pin less
 the 2 cycles that the partition adds: the pin register in front, from which
 an empty candidate buffer passes the candidate straight to its prefetch
 register, and the pin register of the track behind. The partition
-testbench's latency run measures 84 cycles from pin to pin.
+testbench's latency run measures 90 cycles from pin to pin.
 
-Every target of the table is met. What remains of the worst case is the wait for chi2 in
-the first pull test (36 cycles from the take), the downdate's chain to d
-(21 cycles, twice), and THRESHOLD with its compare (4 cycles) after the first
-downdate.
+Every target of the table is met, the worst latency with no cycle to spare.
+The worst case is the wait for chi2 in the first pull test (36 cycles from
+the take), the first downdate with its pull test (27 cycles), and the second
+downdate to its chi2 (25 cycles).
 
 Size
 ----
@@ -311,9 +330,9 @@ of the first pull test waits for chi2.
 ===== ========== ============== ===============
 Lanes Clean take Two rejections Worst latency
 ===== ========== ============== ===============
-2     43.8       127.0          141
-3     35.8       105.3          119
-4     23.9       70.9           82
-5     23.9       70.9           82
-6     23.9       70.9           82
+2     43.8       135.9          150
+3     35.8       115.1          129
+4     23.9       75.8           88
+5     23.9       75.8           88
+6     23.9       75.8           88
 ===== ========== ============== ===============

@@ -79,9 +79,9 @@ cycles that the engine takes, and the partition bench measures the total.
 Stage                                    Budget  Scheduled
 ======================================== ======= =========
 Input pin register to prefetch register  1       1
-Fit, two rejections                      84      82
+Fit, two rejections                      88      88
 Track offered to pin register            1       1
-Total                                    86      84
+Total                                    90      90
 ======================================== ======= =========
 
 The block adds the distributor (2 cycles) and the merger with the output

@@ -29,8 +29,9 @@ module fit_engine #(
   localparam int PARAMETERS = 5;
   localparam int PAIRS = 15;
   localparam int RECIPROCAL_LATENCY = 7;
-  // A downdate through a d below this floor gives the track status 2
+  // A downdate through a d below this floor, or with |w[k]| above 1.0, gives the track status 2
   localparam logic signed [17:0] D_FLOOR = 18'sd128;
+  localparam logic signed [17:0] W_LIMIT = 18'sd2048;
 
   localparam logic signed [17:0] LARGEST = 18'sh1FFFF;
   localparam logic signed [17:0] SMALLEST = -18'sh20000;
@@ -51,8 +52,7 @@ module fit_engine #(
     OP_C_UPDATE,
     OP_P_UPDATE,
     OP_R_UPDATE,
-    OP_D_UPDATE,
-    OP_CHI2_UPDATE
+    OP_D_UPDATE
   } operation_t;
 
   typedef enum logic {
@@ -79,10 +79,11 @@ module fit_engine #(
     TAIL_GD,
     TAIL_HGD,
     TAIL_D_UPDATE,
-    TAIL_CHI2_UPDATE,
     TAIL_R_UPDATE,
     TAIL_C_UPDATE,
     TAIL_P_UPDATE,
+    TAIL_U_AGAIN,
+    TAIL_CHI2_AGAIN,
     TAIL_CHECK,
     TAIL_TRACK
   } tail_state_t;
@@ -114,7 +115,7 @@ module fit_engine #(
       OP_P, OP_G, OP_GD, OP_P_UPDATE: return PARAMETERS;
       OP_THRESHOLD: return 2 * GROUPS * MULTIPLIERS;
       OP_C_UPDATE: return PAIRS;
-      OP_CHI2_UPDATE, OP_W_K: return 1;
+      OP_W_K: return 1;
       default: return LAYERS;
     endcase
   endfunction
@@ -147,7 +148,7 @@ module fit_engine #(
   function automatic logic [4:0] settle(operation_t operation);
     int latency;
     case (operation)
-      OP_CHI2, OP_CHI2_UPDATE: latency = 4;
+      OP_CHI2: latency = 4;
       default: latency = 3;
     endcase
     return 5'(passes(operation) * terms(operation) + latency - 1);
@@ -247,6 +248,10 @@ module fit_engine #(
   logic               loader_word;
   logic signed [17:0] m_value [PARAMETERS][LAYERS];
   logic [7:0]         v_pending;
+  logic [7:0]         tail_v_pending;
+  logic               tail_needs_v;
+  logic               tail_reciprocal;
+  logic [2:0]         tail_reciprocal_index;
   logic               v_slot;
   logic               p_finished;
   logic               p_slot;
@@ -267,7 +272,8 @@ module fit_engine #(
   logic               guarded;
   logic               removing_missing;
   logic               threshold_done;
-  logic               final_downdate;
+  logic               last_removal;
+  logic               w_k_written;
   logic [2:0]         k;
   logic signed [17:0] r_value [LAYERS];
   logic signed [17:0] quotient [LAYERS];
@@ -290,7 +296,6 @@ module fit_engine #(
   logic               check_ready;
   logic               decision_ready;
   logic               limit_reached;
-  logic [7:0]         missing_after;
   logic [2:0]         next_missing;
   logic signed [17:0] c_value [PAIRS];
   logic [1:0]         c_reads_left;
@@ -481,7 +486,7 @@ module fit_engine #(
       OP_W_K: begin
         a = r_value[k];
         b = {1'b0, mant_k};
-        shift = n_k + 5'd4;
+        shift = n_k + 5'(GAIN_DIVISION);
       end
       OP_GD: begin
         a = g_value[parameter_index];
@@ -506,16 +511,12 @@ module fit_engine #(
         b = -19'(r_value[k]);
       end
       OP_R_UPDATE: begin
-        a = hgd_next[layer];
-        b = 19'(r_value[k]);
+        a = hg_value[layer];
+        b = 19'(w_k_next);
       end
       OP_D_UPDATE: begin
         a = hg_value[layer];
         b = -19'(hgd_next[layer]);
-      end
-      OP_CHI2_UPDATE: begin
-        a = r_value[k];
-        b = -19'(w_k_next);
       end
       default: begin
         a = '0;
@@ -741,8 +742,10 @@ module fit_engine #(
       if (head_pending[op_slot] && head_step == HEAD_STEP_WAIT && d_countdown <= 5'd1) begin
         slot_done[op_slot] <= 1'b1;
       end
+      // A reciprocal of V replaces the other slot's at that layer
       if (reciprocal_valid && reciprocal_result_tag[4] == TO_MANT_V) begin
         slot_mant_v_ready[reciprocal_result_tag[3]][reciprocal_result_tag[2:0]] <= 1'b1;
+        slot_mant_v_ready[!reciprocal_result_tag[3]][reciprocal_result_tag[2:0]] <= 1'b0;
       end
     end
   end
@@ -852,15 +855,40 @@ module fit_engine #(
       if (loading && loader_word && arrived == 5'd2) begin
         v_pending[7:6] <= 2'h3;
       end
-      if (head_reciprocal && !remove_request) begin
+      if (head_reciprocal && !remove_request && !tail_reciprocal) begin
         v_pending[head_reciprocal_index] <= 1'b0;
+      end
+
+      // Ask again for a reciprocal of the head's V that the tail's has replaced
+      if (reciprocal_valid && reciprocal_result_tag[4] == TO_MANT_V && reciprocal_result_tag[3] != v_slot
+          && slot_mant_v_ready[v_slot][reciprocal_result_tag[2:0]]) begin
+        v_pending[reciprocal_result_tag[2:0]] <= 1'b1;
       end
     end
   end
 
-  // Hold the V reciprocals while the other candidate still waits for its U, because
-  // mant(V) is kept once
-  assign v_free = !slot_used[!v_slot] || slot_u_done[!v_slot];
+  // Ask for the tail's V again with each removal, which forms u again, because mant(V) is
+  // kept once and the head's V may have replaced it. The head's V waits from the removal's G
+  // until its U.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_v_pending <= 8'd0;
+      tail_needs_v <= 1'b0;
+    end else begin
+      if (remove_request) begin
+        tail_v_pending <= 8'hFF;
+        tail_needs_v <= 1'b1;
+      end else if (tail_reciprocal) begin
+        tail_v_pending[tail_reciprocal_index] <= 1'b0;
+      end
+      if (grant_tail && tail_state == TAIL_U_AGAIN) begin
+        tail_needs_v <= 1'b0;
+      end
+    end
+  end
+
+  // Hold the head's V reciprocals while the other candidate still waits for a U
+  assign v_free = !slot_used[!v_slot] || (slot_u_done[!v_slot] && !tail_needs_v);
 
   always_comb begin
     head_reciprocal = v_pending != 8'd0 && v_free;
@@ -868,6 +896,13 @@ module fit_engine #(
     for (int layer = LAYERS - 1; layer >= 0; layer--) begin
       if (v_pending[layer]) begin
         head_reciprocal_index = 3'(layer);
+      end
+    end
+    tail_reciprocal = tail_v_pending != 8'd0 && !remove_request;
+    tail_reciprocal_index = 3'd0;
+    for (int layer = LAYERS - 1; layer >= 0; layer--) begin
+      if (tail_v_pending[layer]) begin
+        tail_reciprocal_index = 3'(layer);
       end
     end
   end
@@ -904,7 +939,6 @@ module fit_engine #(
 
   // Find the lowest missing layer still to be removed
   always_comb begin
-    missing_after = missing_left & ~(8'd1 << k);
     next_missing = 3'd0;
     for (int layer = LAYERS - 1; layer >= 0; layer--) begin
       if (missing_left[layer]) begin
@@ -973,11 +1007,6 @@ module fit_engine #(
         tail_operation = OP_GD;
         tail_ready = countdown[WAIT_MANT_K] <= 5'd1;
       end
-      TAIL_CHI2_UPDATE: begin
-        tail_request = 1'b1;
-        tail_operation = OP_CHI2_UPDATE;
-        tail_ready = countdown[WAIT_W_K] <= 5'd1;
-      end
       TAIL_HGD: begin
         tail_request = 1'b1;
         tail_operation = OP_HGD;
@@ -996,21 +1025,33 @@ module fit_engine #(
       TAIL_R_UPDATE: begin
         tail_request = 1'b1;
         tail_operation = OP_R_UPDATE;
-        tail_ready = 1'b1;
+        tail_ready = countdown[WAIT_HG] <= 5'd1 && countdown[WAIT_W_K] <= 5'd1;
       end
       TAIL_P_UPDATE: begin
         tail_request = 1'b1;
         tail_operation = OP_P_UPDATE;
         tail_ready = countdown[WAIT_GD] <= 5'd1;
       end
+      TAIL_U_AGAIN: begin
+        tail_request = 1'b1;
+        tail_operation = OP_U;
+        tail_ready = countdown[WAIT_R] <= 5'd1 && slot_mant_v_ready[tail_slot] == 8'hFF;
+      end
+      TAIL_CHI2_AGAIN: begin
+        tail_request = 1'b1;
+        tail_operation = OP_CHI2;
+        tail_ready = countdown[WAIT_QUOTIENT] <= 5'd1;
+      end
       // Compare with the threshold once chi2 asks for it and d and r allow, then reject once the
-      // stops are known. A downdate's chi2 is ready before its d and r, so THRESHOLD waits for
-      // chi2 only in a first pull test.
+      // stops are known. A rejection's chi2 comes after its d and r, and the chi2 before it was
+      // above the bound, so THRESHOLD after a rejection does not wait for chi2.
       TAIL_CHECK: begin
         tail_request = 1'b1;
         if (!threshold_done) begin
           tail_operation = OP_THRESHOLD;
-          tail_ready = threshold_ready && !limit_reached && countdown[WAIT_CHI2] == 5'd0 && !chi2_low;
+          tail_ready = threshold_ready && !limit_reached
+                       && ((countdown[WAIT_CHI2] == 5'd0 && !chi2_low)
+                           || (countdown[WAIT_CHI2] != 5'd0 && rejected != 2'd0 && !removing_missing));
         end else begin
           tail_operation = OP_G;
           tail_ready = check_ready && !stop && decision_ready && decision_found
@@ -1024,7 +1065,6 @@ module fit_engine #(
   end
 
   assign remove_request = grant_tail && tail_operation == OP_G;
-  assign final_downdate = !removing_missing && (rejected == 2'd1 || fit_count <= 4'd7);
   assign trk_valid = (tail_state == TAIL_TRACK
                       || (tail_state == TAIL_CHECK && check_ready && (stop || (decision_ready && !decision_found))))
                      && countdown[WAIT_P] == 5'd0;
@@ -1041,6 +1081,8 @@ module fit_engine #(
       removing_missing <= 1'b0;
       threshold_done <= 1'b0;
       decision_found <= 1'b0;
+      last_removal <= 1'b0;
+      w_k_written <= 1'b0;
       k <= 3'd0;
       for (int result = 0; result < RESULTS; result++) begin
         countdown[result] <= 5'd0;
@@ -1057,7 +1099,7 @@ module fit_engine #(
         case (tail_operation)
           OP_R, OP_R_UPDATE: countdown[WAIT_R] <= settle(tail_operation);
           OP_U: countdown[WAIT_QUOTIENT] <= settle(tail_operation);
-          OP_CHI2, OP_CHI2_UPDATE: countdown[WAIT_CHI2] <= settle(tail_operation);
+          OP_CHI2: countdown[WAIT_CHI2] <= settle(tail_operation);
           OP_THRESHOLD: countdown[WAIT_DECISION] <= settle(tail_operation);
           OP_G: countdown[WAIT_G] <= settle(tail_operation);
           OP_GD: countdown[WAIT_GD] <= settle(tail_operation);
@@ -1073,11 +1115,14 @@ module fit_engine #(
       end
       if (remove_request) begin
         countdown[WAIT_MANT_K] <= 5'(RECIPROCAL_LATENCY - 1);
+        last_removal <= tail_state != TAIL_REMOVE && (rejected == 2'd1 || fit_count <= 4'd7);
       end
 
-      // A downdate through a d below the floor, or one that clamps a value that the track
-      // depends on, gives the track status 2
-      if ((remove_request && removed_d < D_FLOOR) || clamp_pending) begin
+      // A downdate through a d below the floor, through a residual larger than that d (w above
+      // 1.0), or one that clamps a value that the track depends on, gives the track status 2
+      w_k_written <= slow_write[0] && stage3_operation == OP_W_K;
+      if ((remove_request && removed_d < D_FLOOR) || (w_k_written && (w_k > W_LIMIT || w_k < -W_LIMIT))
+          || clamp_pending) begin
         guarded <= 1'b1;
       end
 
@@ -1089,8 +1134,8 @@ module fit_engine #(
         end
       end
 
-      // Move to the next missing layer once P_UPDATE, the last reader of k, has issued
-      if (issue_now && issue_final && issue_operation == OP_P_UPDATE && removing_missing
+      // Move to the next missing layer once D_UPDATE, the last reader of k, has issued
+      if (issue_now && issue_final && issue_operation == OP_D_UPDATE && removing_missing
           && missing_left != 8'd0) begin
         k <= next_missing;
       end
@@ -1145,39 +1190,32 @@ module fit_engine #(
 
         TAIL_W_K: if (grant_tail) tail_state <= TAIL_HG;
         TAIL_HG: if (grant_tail) tail_state <= TAIL_GD;
-        TAIL_GD: if (grant_tail) tail_state <= TAIL_CHI2_UPDATE;
-        TAIL_CHI2_UPDATE: if (grant_tail) tail_state <= TAIL_HGD;
-        // The last rejection needs no r or C after it, since the pull test then stops
-        TAIL_HGD: if (grant_tail) tail_state <= final_downdate ? TAIL_P_UPDATE : TAIL_C_UPDATE;
-        TAIL_C_UPDATE: if (grant_tail) tail_state <= TAIL_D_UPDATE;
-
-        TAIL_D_UPDATE: begin
-          if (grant_tail) begin
-            if (final_downdate) begin
-              in_fit[k] <= 1'b0;
-              rejected <= rejected + 2'd1;
-              tail_state <= TAIL_CHECK;
-            end else begin
-              tail_state <= TAIL_R_UPDATE;
-            end
-          end
-        end
-
-        TAIL_R_UPDATE: if (grant_tail) tail_state <= TAIL_P_UPDATE;
+        // The last removal updates r ahead of hgd, since its chi2 is the longest chain
+        TAIL_GD: if (grant_tail) tail_state <= last_removal ? TAIL_R_UPDATE : TAIL_HGD;
+        TAIL_HGD: if (grant_tail) tail_state <= last_removal ? TAIL_P_UPDATE : TAIL_R_UPDATE;
+        TAIL_R_UPDATE: if (grant_tail) tail_state <= last_removal ? TAIL_HGD : TAIL_P_UPDATE;
 
         TAIL_P_UPDATE: begin
           if (grant_tail) begin
-            if (final_downdate) begin
-              tail_state <= TAIL_D_UPDATE;
+            in_fit[k] <= 1'b0;
+            if (removing_missing) begin
+              missing_left[k] <= 1'b0;
             end else begin
-              in_fit[k] <= 1'b0;
-              if (removing_missing) begin
-                missing_left[k] <= 1'b0;
-              end else begin
-                rejected <= rejected + 2'd1;
-              end
-              tail_state <= (removing_missing && missing_after != 8'd0) ? TAIL_REMOVE : TAIL_CHECK;
+              rejected <= rejected + 2'd1;
             end
+            tail_state <= last_removal ? TAIL_U_AGAIN : TAIL_D_UPDATE;
+          end
+        end
+
+        TAIL_D_UPDATE: if (grant_tail) tail_state <= last_removal ? TAIL_CHI2_AGAIN : TAIL_U_AGAIN;
+        // The last rejection needs no C after it, since the pull test then stops
+        TAIL_U_AGAIN: if (grant_tail) tail_state <= last_removal ? TAIL_D_UPDATE : TAIL_C_UPDATE;
+        TAIL_C_UPDATE: if (grant_tail) tail_state <= TAIL_CHI2_AGAIN;
+
+        TAIL_CHI2_AGAIN: begin
+          if (grant_tail) begin
+            threshold_done <= 1'b0;
+            tail_state <= (removing_missing && missing_left != 8'd0) ? TAIL_REMOVE : TAIL_CHECK;
           end
         end
 
@@ -1284,7 +1322,7 @@ module fit_engine #(
             {lane_a[m], lane_b[m], lane_shift[m]} = operands(pass * MULTIPLIERS + m);
           end
           lane_allowed[m] = pass * MULTIPLIERS + m < LAYERS && in_fit[clamp(pass * MULTIPLIERS + m, LAYERS)]
-                            && k != 3'(pass * MULTIPLIERS + m);
+                            && (issue_operation == OP_CHI2 || k != 3'(pass * MULTIPLIERS + m));
         end
       end
     end
@@ -1464,12 +1502,13 @@ module fit_engine #(
       .accumulator   (accumulator)
     );
 
-    // Sum the chi-square terms of the lane
+    // Sum the chi-square terms of the lane, of the hits in the fit
     always_ff @(posedge clk) begin
-      lane_total[lane] <= ((stage2_valid[2 * lane] && stage2_last
-                            && (stage2_operation == OP_CHI2 || stage2_operation == OP_CHI2_UPDATE))
+      lane_total[lane] <= ((stage2_valid[2 * lane] && stage2_last && stage2_allowed[2 * lane]
+                            && stage2_operation == OP_CHI2)
                            ? (ACCUMULATOR + 1)'(lane_sum[2 * lane]) : '0)
-                        + ((stage2_valid[2 * lane + 1] && stage2_last && stage2_operation == OP_CHI2)
+                        + ((stage2_valid[2 * lane + 1] && stage2_last && stage2_allowed[2 * lane + 1]
+                            && stage2_operation == OP_CHI2)
                            ? (ACCUMULATOR + 1)'(lane_sum[2 * lane + 1]) : '0);
     end
   end
@@ -1480,8 +1519,7 @@ module fit_engine #(
       total_valid <= 1'b0;
       total_first <= 1'b0;
     end else begin
-      total_valid <= stage2_valid[0] && stage2_last
-                     && (stage2_operation == OP_CHI2 || stage2_operation == OP_CHI2_UPDATE);
+      total_valid <= stage2_valid[0] && stage2_last && stage2_operation == OP_CHI2;
       total_first <= stage2_operation == OP_CHI2 && stage2_pass == 3'd0;
     end
   end
@@ -1639,7 +1677,7 @@ module fit_engine #(
     .hit       (choice_hit)
   );
 
-  // Serve the tail first, then the V values
+  // Serve the tail's d[k] first, then the tail's V, then the head's
   always_comb begin
     reciprocal_request = 1'b0;
     reciprocal_value = slot_v[v_slot][head_reciprocal_index];
@@ -1648,6 +1686,10 @@ module fit_engine #(
       reciprocal_request = 1'b1;
       reciprocal_value = removed_d;
       reciprocal_tag = {TO_MANT_D, tail_slot, k};
+    end else if (tail_reciprocal) begin
+      reciprocal_request = 1'b1;
+      reciprocal_value = slot_v[tail_slot][tail_reciprocal_index];
+      reciprocal_tag = {TO_MANT_V, tail_slot, tail_reciprocal_index};
     end else if (head_reciprocal) begin
       reciprocal_request = 1'b1;
     end
