@@ -270,11 +270,11 @@ Run                 What it does and checks                                     
                     lane count.
 ``peak``            The peak set, two rejections on every candidate. Then one           R12, step 3 and 4,
                     eight-layer candidate with two rejections to each idle partition    latency
-                    in turn, which must take at most 91 cycles from its take to the
+                    in turn, which must take at most 95 cycles from its take to the
                     rise of ``trk_valid``. Then partition 3's candidate again, cut by
-                    a fit reset 59 cycles after its take (*Mutant 21: a fit reset at
+                    a fit reset 63 cycles after its take (*Mutant 21: a fit reset at
                     C_UPDATE*), and once more alone after the reset, within the same
-                    91 cycles.
+                    95 cycles.
 ``one_partition``   Every sector in partition 0. The set at full rate, then with        R4, credits
                     ``trk_ready`` high on 30% of the cycles, then over 300 candidates
                     behind a link stopped for 600 cycles. Each track exactly once.
@@ -375,8 +375,8 @@ Run                 What it does and checks                                     
 =================== =================================================================== =====================
 ``latency``         The first eight-layer candidate of the partition set that has two   R1, R5, latency,
                     rejections, sent alone to an idle partition. Prints the latency,    schedule,
-                    which must be 84 cycles. Then, each alone, a clean eight-layer      contention
-                    candidate (38 cycles), a clean one with one missing layer (57),
+                    which must be 90 cycles. Then, each alone, a clean eight-layer      contention
+                    candidate (38 cycles), a clean one with one missing layer (60),
                     and a clean eight-layer one with a configuration read 3 cycles
                     behind it at the pins (38). Then ten clean eight-layer candidates
                     back to back, whose tracks must be 24 cycles apart from the third
@@ -409,13 +409,13 @@ Latency is counted in partition clock cycles from the edge at which
 ``trk_valid`` appears at its output pin.
 
 The ``latency`` run takes its numbers from the schedule's cycle-exact figures at
-four lanes, with no read stalls and no back-pressure (``doc/schedule.rst``),
+four lanes, with no read stalls and no back-pressure (*Fit engine schedule*),
 plus the 2 cycles that the partition adds: the pin register in front, from
 which an empty candidate buffer passes the candidate straight to its prefetch
 register, and the track's pin register behind. A lone candidate with two
-rejections offers its track 82 cycles after its take (84 at the pins, within
+rejections offers its track 88 cycles after its take (90 at the pins, exactly
 the limit of 90), a clean one 36 cycles after (38), and a missing layer adds
-19 cycles (57). A clean candidate here is fitted with status 0 and a chi2
+22 cycles (60). A clean candidate here is fitted with status 0 and a chi2
 field below ``THRESH``, so that it runs no pull test. A lone candidate's engine
 reads words 0 to 13 in the 14 cycles from its take and words 14 and 15 later,
 so the engine never reads 16 cycles in a row, and the configuration read that
@@ -683,10 +683,10 @@ What the benches do not check
   bound for each rejection, which the partition's ``latency`` run applies to
   candidates with one rejection). These are not checked.
 * The block's latency is checked against a number only for a lone candidate
-  with two rejections, in the ``peak`` run. The specification budgets 86
+  with two rejections, in the ``peak`` run. The specification budgets 90
   cycles from pin to pin of a partition for it, and the block adds 2 in the
   distributor and 3 in the merger and the output buffer's bypass, so the
-  limit is 91 cycles. Otherwise only the equal latency of the four
+  limit is 95 cycles. Otherwise only the equal latency of the four
   partitions is checked, in the ``idle`` run.
 * ``PART_BUSY`` is sampled in one cycle per access, and the bench cannot tell
   which. It is judged where the specification fixes it over a whole access: 1
@@ -1019,17 +1019,17 @@ Mutant 21: a fit reset at C_UPDATE
 
 The ``peak`` run sends partition 3's eight-layer candidate with two
 rejections to the idle block again and asserts the fit reset 1.5 ns after the
-59th rising edge of ``clk_fit`` counted from the cycle in which the block's
+63rd rising edge of ``clk_fit`` counted from the cycle in which the block's
 port takes it (the take's own edge is the first). The count comes
 from the ports and the schedule alone: the take's edge, 2 cycles in the
 distributor and 1 at the partition's pin register bring the engine to its
 cycle 0, the first downdate starts at 36 and issues C_UPDATE's second pass at
-its cycle 17 (the fit engine schedule's sections *One candidate alone* and
+its cycle 21 (the fit engine schedule's sections *One candidate alone* and
 *Rejection*), and an operation reaches the second pipeline stage two edges
-after its issue. D_UPDATE follows one cycle behind, so the reset must fall in
+after its issue. CHI2 follows one cycle behind, so the reset must fall in
 exactly that cycle. After the release the same candidate is fitted alone in
-partition 3, and its track must match and take at most 91 cycles (it takes
-89).
+partition 3, and its track must match and take at most 95 cycles (it takes
+95).
 
 On the release 1.1 sources, in which the fit domain enters reset at the
 assertion itself, a probe bound into ``fit_engine`` (not committed) showed

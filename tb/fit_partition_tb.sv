@@ -11,16 +11,16 @@ module fit_partition_tb;
   localparam int TRACK_CREDITS = 4;
   localparam int LATENCY_LIMIT = 90;
 
-  // Exact pin-to-pin figures of the engine schedule (doc/schedule.rst) at four lanes, with no read stalls
-  // and no back-pressure: the engine's cycles from the take to the track offered, plus the 2 cycles that
+  // Exact pin-to-pin figures of the fit engine schedule at four lanes, with no read stalls and no
+  // back-pressure: the engine's cycles from the take to the track offered, plus the 2 cycles that
   // the partition adds (the pin register in front, from which an empty candidate buffer passes the
   // candidate straight to its prefetch register, and the track's pin register behind)
   localparam int PIN_CYCLES = 2;
   localparam int ALONE_CLEAN = 36;         // "A clean candidate alone ... the track is offered at 36"
-  localparam int ALONE_TWO_REJECTIONS = 82; // "82 ... two hits rejected, track offered and taken"
-  localparam int MISSING_LAYER_ADDS = 19;  // "the removal adds 19 cycles to its latency"
+  localparam int ALONE_TWO_REJECTIONS = 88; // "88 ... two hits rejected, track offered and taken"
+  localparam int MISSING_LAYER_ADDS = 22;  // "one missing-layer removal ... adds 22 cycles to the latency"
   localparam int CLEAN_INTERVAL = 24;      // "Back to back, clean candidates repeat every 24 cycles"
-  localparam int REJECTION_ADDS = 28;      // doc/spec.rst: "each rejection adds 28 cycles" to the 24
+  localparam int REJECTION_ADDS = 28;      // specification: "each rejection adds 28 cycles" to the 24
   localparam int BURST = 10;               // candidates sent back to back
   localparam int BURST_SETTLE = 2;         // the intervals are judged from the third track on
   localparam int CFG_AFTER = 3;            // cycles from the candidate to a read while its words are read

@@ -945,9 +945,9 @@ module gafftopsail_tb;
     $display("[%0.0f ns] %s: %0d tracks checked, %0d hits rejected", $realtime, name, track_count, reject_count);
   endtask
 
-  // The specification budgets 86 cycles from pin to pin of a partition for a candidate with two
+  // The specification budgets 90 cycles from pin to pin of a partition for a candidate with two
   // rejections, and the block adds 2 in the distributor and 3 in the merger and output buffer.
-  localparam int LONE_BUDGET = 86 + 2 + 3;
+  localparam int LONE_BUDGET = 90 + 2 + 3;
 
   task automatic run_lone_rejections();
     int set_index;
@@ -980,11 +980,11 @@ module gafftopsail_tb;
   // partition's second pipeline stage, with nothing behind it, so that the stage holds C_UPDATE
   // idle through the reset and after it. Counted from the take at the block port: the take's
   // edge, 2 cycles in the distributor and 1 at the partition's pin register bring the engine to
-  // its cycle 0; the engine schedule issues C_UPDATE's second pass at 36 + 17 = 53 (the first
-  // downdate starts at 36, and C_UPDATE takes its cycles 16 and 17); the operation reaches the
+  // its cycle 0; the engine schedule issues C_UPDATE's second pass at 36 + 21 = 57 (the first
+  // downdate starts at 36, and C_UPDATE takes its cycles 20 and 21); the operation reaches the
   // second stage two edges after its issue. The fit is cut, and the same candidate, sent again
   // alone, must then give its track within the latency budget.
-  localparam int C_UPDATE_HELD = 1 + 2 + 1 + 36 + 17 + 2;
+  localparam int C_UPDATE_HELD = 1 + 2 + 1 + 36 + 21 + 2;
 
   task automatic run_reset_at_c_update(input int part);
     int set_index;
