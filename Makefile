@@ -22,27 +22,38 @@ cases:
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
-# Status-0 tracks against least squares, in parameters and chi2, for tracks near x0 and
-# tracks with far hits. The self-test turns each precision rule off in turn (the quarter
-# rule, the floor, the clamp rule, the residual rule and chi2 from the residuals) and must
-# see the study fail each time
+# Status-0 tracks against least squares, in parameters and chi2, at five THRESH values, for
+# tracks near x0, tracks with far hits or missing layers, tracks anywhere in the strip range
+# and sectors at the resolution edge. The self-test turns each precision rule off in turn and
+# must see the study fail each time: the quarter rule, the floor, the clamp rule, the residual
+# sum and chi2 formed again from the residuals. Each failure must also show its reason. Where a
+# rule sets status 2, every track beyond a limit must have status 2 with the model's own rules,
+# and chi2 by subtraction must fail the chi2 limit. The study's population reaches no track that
+# needs the dx range alone, so the model test of a track 12,700 strips from x0 stands in for it.
 precision-study:
 	$(PYTHON) model/precision_study.py
 
 PRECISION_SELFTESTS := ratio:--precision-ratio=0 floor:--d-floor=0 clamp:--no-clamp-guard \
-	residual:--residual-ratio=0 chi2:--chi2-by-subtraction
+	residual:--residual-limit=0 chi2:--chi2-by-subtraction
 
 precision-study-selftest:
 	@mkdir -p build
 	@status=0; for test in $(PRECISION_SELFTESTS); do \
 	  name=$${test%%:*}; option=$${test#*:}; \
+	  case $$name in \
+	    chi2) reason="^PRECISION FAIL: [0-9]+ status-0 tracks beyond the chi2 bound";; \
+	    *) reason="^every track beyond a limit has status 2 with the model's own rules";; \
+	  esac; \
 	  echo "precision study with $$option, which must fail"; \
-	  $(PYTHON) model/precision_study.py $$option > build/precision-selftest-$$name.log 2>&1; \
-	  result=$$?; tail -3 build/precision-selftest-$$name.log; \
-	  if [ $$result -eq 1 ] && grep -q "^PRECISION FAIL" build/precision-selftest-$$name.log; then \
-	    echo "self-test pass: the study failed with $$option"; \
-	  else \
+	  log=build/precision-selftest-$$name.log; \
+	  $(PYTHON) model/precision_study.py $$option > $$log 2>&1; \
+	  result=$$?; tail -4 $$log; \
+	  if [ $$result -ne 1 ] || ! grep -q "^PRECISION FAIL" $$log; then \
 	    echo "self-test FAIL: the study exited $$result with $$option, without its failure line"; status=1; \
+	  elif ! grep -q -E "$$reason" $$log; then \
+	    echo "self-test FAIL: the study failed with $$option, but not for its reason ($$reason)"; status=1; \
+	  else \
+	    echo "self-test pass: the study failed with $$option, for its reason"; \
 	  fi; \
 	done; exit $$status
 

@@ -219,6 +219,11 @@ Step 1: hit offsets
 ``dx[i] = sat(x[i] - x0[i])`` for each layer whose mask bit is set, and
 ``dx[i] = 0`` for a missing layer.
 
+A hit whose ``dx[i]`` lies outside -2048 to 2047 strips gives the track
+status 2, because the rounding of ``M`` (2^-16) reaches ``p`` in proportion
+to ``dx`` (at 12,700 strips from ``x0``, more than half a standard deviation
+in a sector with a 3-LSB parameter).
+
 Step 2: full fit over all eight layers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -234,7 +239,8 @@ Formula                                                      Scale of the result
 ============================================================ ======================
 
 The sums in ``p``, ``r`` and ``chi2`` run over all eight layers, missing ones
-included with ``dx = 0``.
+included with ``dx = 0``. Where ``sat()`` clamps any ``p[j]`` or ``r[i]``
+here, the track's status becomes 2.
 
 Step 3: layer removal and rejection (downdate)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,12 +280,14 @@ specification's verification section states. The track's status then becomes
 * ``d[k]``, as the downdate takes it, is below 128 (a residual of 0.7 strip),
   because the gains then carry the few LSB of rounding in ``r`` and ``d``
   far into ``p``,
-* ``|w[k]|`` is above 2048, that is ``|r[k]|`` above ``d[k]``, because the
-  rounding of ``g``, ``hg`` and ``C`` reaches ``p`` and ``r`` in proportion
-  to ``|r[k]| / d[k]``. ``|r[k]| / d[k]`` is ``4 X / V[k]`` for a hit, or a
-  missing layer's ``x0``, that lies X strips from where the other hits put
-  the track. The rule therefore takes effect beyond ``V[k] / 4`` strips, which
-  is 64 strips for a hit error of one strip (``V`` = 256), or
+* ``|w[k]|`` summed over the track's removals so far, missing layers
+  included, exceeds 2048, because the rounding of ``g``, ``hg`` and ``C``
+  reaches ``p`` and ``r`` in proportion to ``|r[k]| / d[k]``, which ``w[k]``
+  gives at 2^-11, and the errors of two removals add up.
+  ``|r[k]| / d[k]`` is ``4 X / V[k]`` for a hit, or a missing layer's
+  ``x0``, that lies X strips from where the other hits put the track. A
+  single removal therefore takes the track to status 2 beyond ``V[k] / 4``
+  strips, which is 64 strips for a hit error of one strip (``V`` = 256), or
 * ``sat()`` clamps a value that the track's parameters depend on: any
   ``g[a]``, ``gd[a]``, ``C[a][b]`` or ``p[a]``, or ``hg[i]``, ``hgd[i]``,
   ``r[i]`` or ``d[i]`` of a hit i that stays in the fit.

@@ -290,77 +290,94 @@ its gains. Where ``d[k]`` is small or ``|r[k]|`` large against it, the
 rounding of the gains, of r and of d reaches far into p, and where a value
 clamps, the downdate takes only part of its step. A downdate that takes most
 of a hit's ``d`` away leaves a small difference of two rounded values, so the
-arithmetic guards that hit, and a downdate through a ``d[k]`` below 128,
-through an ``|r[k]|`` larger than ``d[k]``, or one that clamps a value that
-the track's parameters depend on, gives the track status 2 (the interface
-specification's step 3). No status-0 track rests on such a downdate. The
-limits are that every status-0 track lies within 1.0 standard deviation, in
-each parameter, of the least-squares fit of the hits it keeps with the
-sector's ``H`` and ``V``, and that its ``chi2`` lies within 2.0 plus 3% of
-that fit's chi-square. They hold for every candidate and every ``GUARD`` in
-sectors whose ``C[a][a]`` are 144 or more (the interface specification's
-constants). Below that, the rounding of p to one LSB alone can come near the
-limit. A larger guard only adds status 2, so a track that has status 0 at
-some ``GUARD`` is the same track at ``GUARD`` 0. Because each removal forms
-``chi2`` again from the residuals of the hits that stay, the stop rule of the
-pull test acts on a chi-square within the same bound.
+arithmetic guards that hit. A downdate through a ``d[k]`` below 128,
+removals whose ``|r[k]| / d[k]`` add up to more than 1, or a downdate that
+clamps a value that the track's parameters depend on gives the track status
+2 (the interface specification's step 3), and so do a clamp in the full fit
+and a hit more than 2048 strips from ``x0``, whose ``dx`` carries the
+rounding of ``M`` into p (steps 1 and 2). No status-0 track rests on any of
+these. The limits are:
+
+* every status-0 track lies within 1.0 standard deviation, in each
+  parameter, of the least-squares fit of the hits it keeps with the sector's
+  ``H`` and ``V``, in sectors whose ``C[a][a]`` are 144 or more (the
+  interface specification's constants), since below that the rounding of p
+  to one LSB alone can come near the limit;
+* its ``chi2`` lies within ``1.0 + sqrt(chi2_LS)`` of that fit's chi-square
+  ``chi2_LS`` (both at most 4095.9, the field's top), which puts the square
+  root of ``chi2`` within about 0.5 of the least-squares one, in sectors
+  whose ``V[i]`` are also all 64 or more (hit errors of half a strip or
+  more). r is kept to a quarter strip, and with finer hits that rounding
+  alone moves ``chi2`` further.
+
+Both hold for every candidate, ``THRESH`` and ``GUARD``. A larger guard only
+adds status 2, so a track that has status 0 at some ``GUARD`` is the same
+track at ``GUARD`` 0. Because each removal forms ``chi2`` again from the
+residuals of the hits that stay, the stop rule of the pull test acts on a
+chi-square within the same bound.
 
 ``make precision-study`` (``model/precision_study.py``) measures both limits
 at ``GUARD`` 0 on 1,000,000 candidates in 4,000 sectors that the script
-draws, and checks on the same candidates that every status-0 track at the
-reset guard of 16 equals its track at 0. The sectors take three stereo
-patterns in turn: four axial and four stereo layers alternating, eight stereo
-layers of alternating sign, and five axial layers with three stereo layers
-placed at random. Stereo angles run from 0.05 to 0.15 rad and z positions lie
-within 2 cm of 25 to 60 cm. Each parameter's unit is a base unit times a
-factor of 1/2 to 4, and hit errors run from 0.3 to 4 strips (both log-uniform
-by sector, the errors within 25% by layer). A sector whose ``C[a][a]`` fall
-below 144 is drawn again. The candidates of each sector fall into four
-populations, and every hit lies anywhere in the strip range:
+draws, with ``THRESH`` at 0, 144, 1,600, 16,000 and 65,535 in turn, and
+checks on the same candidates that every status-0 track at the reset guard
+of 16 equals its track at 0. The sectors take three stereo patterns in turn:
+four axial and four stereo layers alternating, eight stereo layers of
+alternating sign, and five axial layers with three stereo layers placed at
+random. Stereo angles run from 0.05 to 0.15 rad and z positions lie within
+2 cm of 25 to 60 cm. In three sectors of four, each parameter's unit is a
+base unit times a factor of 1/2 to 4, and hit errors run from 0.3 to 4
+strips (both log-uniform by sector, the errors within 25% by layer), and a
+sector whose ``C[a][a]`` fall below 144 is drawn again. The fourth sector
+lies at the resolution edge: its units put every ``C[a][a]`` between 145 and
+180, and its hit errors are 0.5 to 0.6 strip or 0.25 to 0.5 strip. The
+candidates of each sector fall into five populations:
 
-* near (400,000): tracks within about 35 strips of ``x0``, with none, one and
-  two outliers of 8 to 40 standard deviations in turn, and one in four with a
-  missing layer filled with a random strip;
+* near (300,000): tracks within about 35 strips of ``x0``, with none, one and
+  two outliers of 8 to 40 standard deviations in turn, and one in eight with
+  one missing layer and one in eight with two;
 * far hit (200,000): one hit moved 20 to 2,000 strips off the track
   (log-uniform), and the track moved up to 2,000 strips from ``x0`` through
   its offset parameter;
-* two far hits (200,000): the same with two hits moved;
-* missing far (200,000): one missing layer and the track moved up to 2,000
-  strips from ``x0``, with one more hit moved 20 to 2,000 strips in half of
-  them.
+* two far hits (100,000): the same with two hits moved;
+* missing far (200,000): one or two missing layers and the track moved up to
+  2,000 strips from ``x0``, with one more hit moved 20 to 2,000 strips in half
+  of them;
+* whole range (200,000): the track moved anywhere in the strip range, clean,
+  with an outlier, with a far hit or with a missing layer.
 
-============ ========= ======== ============== =============== ===============
-Population   Status 2  Status 0 Worst, 0 / 1 / Worst deviation Worst chi2
-                                2 rejections                   error, of bound
-============ ========= ======== ============== =============== ===============
-near         59.5%     162,146  0.52 / 0.52 /  0.68 sd         82%
-                                0.68 sd
-far hit      77.6%     44,714   0.18 / 0.60 /  0.60 sd         62%
-                                0.23 sd
-two far hits 95.7%     8,594    0.16 / 0.47 /  0.79 sd         72%
-                                0.79 sd
-missing far  95.5%     8,902    0.50 / 0.87 sd 0.87 sd         52%
-All          77.6%     224,356                 0.87 sd         82%
-============ ========= ======== ============== =============== ===============
+============ ========= ========== =============== ========================
+Population   Status 2  Status 0   Worst deviation Worst chi2 error, share
+                                                  of its bound
+============ ========= ========== =============== ========================
+near         50.5%     148,445    0.57 sd         84%
+far hit      74.3%     51,356     0.64 sd         79%
+two far hits 88.0%     12,022     0.59 sd         66%
+missing far  98.1%     3,771      0.89 sd         50%
+whole range  90.7%     18,527     0.45 sd         67%
+All          76.6%     234,121    0.89 sd         84%
+============ ========= ========== =============== ========================
 
-No status-0 track at the reset guard differs from its track at 0. The
-largest chi2 error is 7.0, at 72% of its bound, with two far hits and two
-rejections. Much of the chi2 error comes from r at a quarter strip: in a
-sector whose hits have errors of 0.3 to 0.5 strip, a clean track's chi2
-reads 8.0 where least squares gives 5.8. The
-residual rule gives the far populations most of their status 2. Without it,
-the far-hit population has 66.2% status 2 and the missing-far population
-82.4%, and status-0 tracks lie up to 8.7 standard deviations off. The study
-fails if any status-0 track exceeds a limit or differs between the two
-guards, and its self-test (``make precision-study-selftest``) requires it to
-fail with each rule turned off in turn: the quarter rule, the floor, the
-clamp rule, the residual rule, and chi2 formed again from the residuals
-(worst deviations and chi2 errors in the run record *Far-off hits and the
-chi-square*).
+No status-0 track at the reset guard differs from its track at 0. The chi2
+column covers sectors whose ``V[i]`` are all 64 or more. In the edge sectors
+with hit errors of 0.25 to 0.5 strip, where the chi2 limit is not stated,
+chi2 reaches 132% of that bound. The residual rule gives the far populations
+most of their status 2: without it, status-0 tracks lie up to 7.6 standard
+deviations off. The study fails if any status-0 track exceeds a limit or
+differs between the two guards, and its self-test (``make
+precision-study-selftest``) requires it to fail with each of five rules
+turned off in turn (the quarter rule, the floor, the clamp rule, the
+residual rule, and chi2 formed again from the residuals), and to fail for
+that rule: every track beyond a limit must then have status 2 under the
+model's own rules, or for the chi2 rule, the chi2 limit must fail. The study
+reaches no track that needs the dx rule alone. With the rule off its worst
+track stays at 0.89 standard deviations, since M's rounding puts at most
+0.62 into p over its sectors. The dx rule rests on the model test of a track
+12,700 strips from ``x0`` in a sector with a 3-LSB parameter, 1.08 standard
+deviations off without it (*Model self-tests* in the test plan).
 
 The same script measures what the metric costs against the exact largest
 ``r^2 / d`` of the integer state. In the case sets the metric picks another
-hit in 26 of 1,069 rejecting pull tests, with pulls squared never more than
+hit in 26 of 1,067 rejecting pull tests, with pulls squared never more than
 1.019 apart. The sets are chosen by acceptance filters, so the script also
 draws 4,000 candidates of each kind below from the case generator with none.
 

@@ -146,9 +146,8 @@ def make_sector(rng, sector, kind, special=()):
     return sector_geometry(rng, sector, kind, special, angles, z, sigma, UNIT)
 
 
-def sector_geometry(rng, sector, kind, special, angles, z, sigma, units):
-    """Quantized constants from the layout, with x0 drawn last. Raises ValueError where a value
-    does not fit 18 bits."""
+def layout_rows(angles, z, units):
+    """H of the layers at their stereo angles and places along z"""
     H = []
     for i in range(gm.LAYERS):
         t = (z[i] - Z_CENTRE) / Z_HALF
@@ -157,11 +156,24 @@ def sector_geometry(rng, sector, kind, special, angles, z, sigma, units):
                  math.cos(angles[i]) * (t * t - 1.0 / 3.0), along, along * t]
         H.append([checked18(round_half_up(basis[j] * units[j] * (1 << 14)), "H")
                   for j in range(gm.PARAMS)])
-    V = [checked18(round_half_up(s * s * 256), "V") for s in sigma]
+    return H
+
+
+def quantized_fit(H, V):
+    """M and C of the exact fit, rounded to their formats"""
     C_exact, M_exact = fit_matrices(H, V)
     M = [[checked18(round_half_up(M_exact[j][i] * (1 << 16)), "M") for i in range(gm.LAYERS)]
          for j in range(gm.PARAMS)]
     C = {(a, b): checked18(round_half_up(C_exact[a][b] * 256), "C") for a, b in gm.C_PAIRS}
+    return M, C
+
+
+def sector_geometry(rng, sector, kind, special, angles, z, sigma, units):
+    """Quantized constants from the layout, with x0 drawn last. Raises ValueError where a value
+    does not fit 18 bits."""
+    H = layout_rows(angles, z, units)
+    V = [checked18(round_half_up(s * s * 256), "V") for s in sigma]
+    M, C = quantized_fit(H, V)
     centre = SECTOR_STRIPS * sector + SECTOR_STRIPS // 2
     x0 = [centre + below(rng, 13) - 6 for _ in range(gm.LAYERS)]
 
@@ -506,7 +518,7 @@ def set_guard():
     fill(rng, case, list(case.geometries), 200, GUARD_KINDS)
     # first, so that their tracks are among the first to leave the block
     add_precision_cases(case, first=True)
-    add_downdate_probes(case)
+    add_status_probes(case)
     return case
 
 
@@ -527,7 +539,7 @@ def set_partition():
     fill(rng, case, [9, 26], 150, MIXED_KINDS)
     # last, since the latency run takes the set's first eight-layer candidate with two rejections
     add_precision_cases(case, first=False)
-    add_downdate_probes(case)
+    add_status_probes(case)
     return case
 
 
@@ -719,13 +731,15 @@ def set_pull():
     raise RuntimeError("no pull probe for %s" % sorted(open_targets, key=str))
 
 
-# downdate probes
+# status-2 probes
 
-# A probe is a candidate whose track has status 2 from one rule of the downdate alone, and
-# status 0 without that rule. The rules are the floor on d[k], in a missing-layer removal and in
-# a rejection, the ratio w[k] of r[k] to d[k], and the clamp of each kind of value that the
-# track depends on.
+# A probe is a candidate whose track has status 2 from one rule alone, and status 0 without that
+# rule. The downdate's rules are the floor on d[k], in a missing-layer removal and in a rejection,
+# the sum of |w[k]| over the track's removals, and the clamp of each kind of value that the track
+# depends on. Steps 1 and 2 add a hit whose dx lies outside the range and a clamp of p or r.
 DOWNDATE_RULES = ["floor missing", "floor rejection", "residual", "g", "gd", "hg", "hgd", "C", "p", "r", "d"]
+FIT_RULES = ["dx", "step-2 p", "step-2 r"]
+RULES = DOWNDATE_RULES + FIT_RULES
 
 # A downdate from a status-0 state removes a hit from what is, up to rounding, an exact
 # least-squares fit. Then g[a]^2 <= C[a][a] hg[k] and hg[i]^2 <= (V[i] - d[i]) (V[k] - d[k]),
@@ -734,18 +748,11 @@ DOWNDATE_RULES = ["floor missing", "floor rejection", "residual", "g", "gd", "hg
 # hg[i]^2 / d[k], at most d[i]. These four therefore clamp only once a track has left the exact
 # fit (a guarded missing layer, a d set to 0 by the quarter rule, an earlier clamp), which gives
 # it status 2 anyway, and they have no probe.
-#
-# A downdate through |w[k]| of 2^11 or less moves r[i] by at most |hg[i]|, so r clamps there only
-# on a hit nearly 2^17 LSB (32,768 strips) off the fit. In a rejection the pull test would have
-# taken that hit instead, and after a missing-layer removal it is rejected next through a w[k]
-# far above 2^11 unless the loop stops there. A search of 126,000 fits at THRESH 144 and GUARD 16,
-# with stray hits, moved tracks and coarse layers, found no r clamp as a track's only cause, so r
-# has no probe either.
-UNREACHABLE_RULES = ["g", "hg", "hgd", "d", "r"]
+UNREACHABLE_RULES = ["g", "hg", "hgd", "d"]
 
 
 class ValueLog(gm.Peaks):
-    """Every value that a downdate saturates, in the model's order, passed on to the caller's peaks"""
+    """Every value that the model saturates, in its order, passed on to the caller's peaks"""
 
     def __init__(self, outer):
         super().__init__()
@@ -758,14 +765,21 @@ class ValueLog(gm.Peaks):
             self.outer.see(name, value, limit)
 
 
-def downdate_causes(values, kept, missing, final, d_hit, r_hit):
-    """Rules that give status 2 in one downdate, from d[k] and r[k] as it takes them and the
-    values that it saturated. g, gd, p, r and d always count, hg and hgd of the hits that stay,
-    and C unless the rejection ends the loop (r and d are formed for the hits that stay alone)."""
+def residual_total(before, r_hit, d_hit):
+    """The track's sum of |w[k]| after a removal, w[k] formed as the downdate forms it"""
+    return before + abs(gm.div(r_hit, d_hit, 18 - gm.GAIN_BITS))
+
+
+def downdate_causes(values, kept, missing, final, d_hit, residual):
+    """Rules that give status 2 in one downdate, from d[k] as it takes it, the track's sum of
+    |w[k]| after it and the values that it saturated. g, gd, p, r and d always count, hg and hgd
+    of the hits that stay, and C unless the rejection ends the loop (r and d are formed for the
+    hits that stay alone). The model sets status 2 again in every downdate after the sum has
+    passed its limit, so the residual rule counts there too."""
     causes = set()
     if d_hit < gm.D_FLOOR:
         causes.add("floor missing" if missing else "floor rejection")
-    if gm.RESIDUAL_RATIO and abs(gm.div(r_hit, d_hit, 18 - gm.GAIN_BITS)) > gm.RESIDUAL_RATIO << gm.GAIN_BITS:
+    if gm.RESIDUAL_LIMIT and residual > gm.RESIDUAL_LIMIT:
         causes.add("residual")
     if not gm.CLAMP_GUARD:
         return causes
@@ -784,20 +798,53 @@ def downdate_causes(values, kept, missing, final, d_hit, r_hit):
     return causes
 
 
+def fit_causes(values, dx):
+    """Rules that give status 2 in steps 1 and 2, from the offsets and the values that step 2
+    saturated"""
+    causes = set()
+    if gm.DX_LIMIT and any(not -gm.DX_LIMIT <= value < gm.DX_LIMIT for value in dx):
+        causes.add("dx")
+    if gm.CLAMP_GUARD:
+        for name in ("p", "r"):
+            if any(gm.sat(value) != value for label, value in values if label == name):
+                causes.add("step-2 " + name)
+    return causes
+
+
 def fit_without(candidate, k, t2, guard, rules=(), log=None):
-    """The track with the given rules of the downdate turned off. log collects the causes of
-    each downdate."""
-    original = gm.downdate
+    """The track with the given rules turned off. log collects the causes of steps 1 and 2 and
+    of each downdate."""
+    original_fit = gm.full_fit
+    original_missing = gm.remove_missing
+    original_downdate = gm.downdate
+    fit_values = ValueLog(None)
+
+    def full_fit(dx, k, peaks=None):
+        fit_values.outer = peaks
+        return original_fit(dx, k, fit_values)
+
+    def remove_missing(state, candidate, k, guard, peaks=None, trace=None):
+        causes = fit_causes(fit_values.values, gm.offsets(candidate, k))
+        # Stop where the causes do not explain the status, since the harness would then
+        # misread the model
+        if (state.status == gm.STATUS_GUARDED) != bool(causes):
+            raise RuntimeError("steps 1 and 2: causes %s but status %d" % (sorted(causes), state.status))
+        if log is not None:
+            log.append(causes)
+        if causes and causes <= set(rules):
+            state.status = gm.STATUS_FITTED
+        original_missing(state, candidate, k, guard, peaks, trace)
 
     def downdate(state, k, hit, d_hit, peaks=None, final=False):
         kept = [i for i in range(gm.LAYERS) if state.in_fit[i] and i != hit]
         before = state.status
-        r_hit = state.r[hit]
+        residual = residual_total(state.residual_sum, state.r[hit], d_hit)
         values = ValueLog(peaks)
-        original(state, k, hit, d_hit, values, final)
-        causes = downdate_causes(values.values, kept, not candidate.mask >> hit & 1, final, d_hit, r_hit)
-        # Stop on a downdate whose status the causes do not explain, since the harness would
-        # then misread the model
+        original_downdate(state, k, hit, d_hit, values, final)
+        if state.residual_sum != residual:
+            raise RuntimeError("downdate of layer %d: sum of |w[k]| %d, the harness finds %d"
+                               % (hit, state.residual_sum, residual))
+        causes = downdate_causes(values.values, kept, not candidate.mask >> hit & 1, final, d_hit, residual)
         if before == gm.STATUS_FITTED and (state.status == gm.STATUS_GUARDED) != bool(causes):
             raise RuntimeError("downdate of layer %d: causes %s but status %d"
                                % (hit, sorted(causes), state.status))
@@ -806,12 +853,13 @@ def fit_without(candidate, k, t2, guard, rules=(), log=None):
         if before == gm.STATUS_FITTED and causes and causes <= set(rules):
             state.status = before
 
-    with mock.patch.object(gm, "downdate", downdate):
+    with mock.patch.object(gm, "full_fit", full_fit), mock.patch.object(gm, "remove_missing", remove_missing), \
+            mock.patch.object(gm, "downdate", downdate):
         return gm.fit_candidate(candidate, k, t2, guard)
 
 
 def lone_rule(candidate, k, t2, guard):
-    """The rule of the downdate that alone gives the track status 2, or None"""
+    """The rule that alone gives the track status 2, or None"""
     log = []
     if fit_without(candidate, k, t2, guard, (), log).status != gm.STATUS_GUARDED:
         return None
@@ -826,9 +874,9 @@ def removal_causes(state, k, hit, missing, final):
     kept = [i for i in range(gm.LAYERS) if state.in_fit[i] and i != hit]
     values = ValueLog(None)
     d_hit = state.d[hit]
-    r_hit = state.r[hit]
+    residual = residual_total(state.residual_sum, state.r[hit], d_hit)
     gm.downdate(state, k, hit, d_hit, values, final)
-    return downdate_causes(values.values, kept, missing, final, d_hit, r_hit)
+    return downdate_causes(values.values, kept, missing, final, d_hit, residual)
 
 
 def removal_orders(k, guard):
@@ -870,9 +918,10 @@ def removal_orders(k, guard):
 class ProbeDraw:
     """How the search for one rule's probe draws sectors and candidates. A scan lays candidates
     out from the removal orders of the sector that show the rule alone. Without a scan, each
-    candidate takes a count of missing layers, stray hits and outliers from the lists, and
-    offset, where given, moves the track along its first parameter to that fraction of the
-    18-bit limit of p[0]."""
+    candidate takes a count of missing layers and outliers from the lists. shift, where given,
+    moves the track along its first parameter by that many strips, towards the far end of the
+    strips. edge moves it until one hit lies on the first strip above the dx range. by_sum takes
+    only a candidate whose sum of |w[k]| passes the limit in a removal whose own |w[k]| does not."""
     sector: int
     pattern: str
     sigma: tuple
@@ -880,27 +929,29 @@ class ProbeDraw:
     coarse: float
     scan: bool
     missing: list = None
-    strays: list = None
     outliers: list = None
     candidates: int = 0
     sectors: int = 200
-    offset: tuple = None
+    shift: tuple = None
+    edge: bool = False
+    by_sum: bool = False
 
 
-# The sets' own sectors resolve every parameter too well for C, gd or p to reach the limit, so
+# The sets' own sectors resolve every parameter too well for C or gd to reach the limit, so
 # the probes take sectors of their own, with the hit error (strips), the factor on each
 # parameter's unit and the stereo angle drawn over wide ranges. gd clamps alone only in a
 # rejection that ends the loop, because elsewhere C[a][a] grows by g[a] gd[a] / 2^11, which is
 # over 2^17 once gd clamps with d[k] of 128 or more. It takes an axial-stereo sector with a
-# large hit error. A rejection through |w[k]| of 2^11 or less moves p[a] by at most |g[a]|, so
-# p reaches the limit only on a track moved close to it, and the residual rule takes a stray hit.
+# large hit error. The residual probe moves the track off x0 so that two missing layers each
+# reach a good part of the limit, and the dx probe moves it to the edge of the dx range.
 PROBE_DRAWS = {
     "floor missing": ProbeDraw(12, "any", (1.5, 4.0), (0.5, 4.0), 1.0, True),
     "floor rejection": ProbeDraw(45, "any", (1.5, 4.0), (0.5, 4.0), 1.0, True),
     "C": ProbeDraw(78, "any", (2.0, 6.0), (0.5, 2.0), 1.0, True),
     "gd": ProbeDraw(111, "axial-stereo", (5.0, 10.0), (0.5, 1.0), 1.0, True, sectors=2000),
-    "p": ProbeDraw(1, "any", (2.0, 5.0), (0.5, 1.0), 1.0, False, [0], [0], [1], 50, offset=(0.99, 1.0)),
-    "residual": ProbeDraw(40, "any", (1.5, 4.0), (0.5, 1.0), 1.0, False, [0], [1], [0], 50),
+    "residual": ProbeDraw(40, "any", (1.5, 4.0), (0.5, 1.0), 1.0, False, [2], [0], 50, shift=(20.0, 400.0),
+                          by_sum=True),
+    "dx": ProbeDraw(18, "any", (1.5, 4.0), (0.5, 1.0), 1.0, False, [0], [0], 50, edge=True),
 }
 PROBE_PATTERNS = ["axial-stereo", "all-stereo", "three-stereo"]
 PROBE_ANGLE = (0.05, 0.15)
@@ -941,47 +992,74 @@ def make_probe_sector(rng, draw):
             continue
 
 
-def stray_position(rng, x0):
-    """A hit from 30% to all of the way from x0 to the far end of the strips"""
-    far = 0 if x0 >= STRIPS // 2 else STRIPS - 1
-    return round_half_up(x0 + uniform(rng, 0.3, 1.0) * (far - x0))
-
-
-def moved(rng, candidate, k, offset):
-    """The candidate moved along the first parameter, towards the far end of the strips, by a
-    fraction in offset of the 18-bit limit of p[0], or None where a hit leaves the strips"""
-    sign = 1 if sum(k.x0) < gm.LAYERS * STRIPS // 2 else -1
-    value = sign * uniform(rng, *offset) * gm.S18_MAX / 4
-    x = [candidate.x[i] + round_half_up(k.H[i][0] * value / (1 << 14)) if candidate.mask >> i & 1 else 0
+def moved(candidate, k, value):
+    """The candidate with p[0] larger by value, or None where a hit leaves the strips"""
+    x = [candidate.x[i] + round_half_up(k.H[i][0] * value / (1 << 16)) if candidate.mask >> i & 1 else 0
          for i in range(gm.LAYERS)]
     if not all(0 <= position < STRIPS for position in x):
         return None
     return gm.Candidate(x, candidate.mask, candidate.sector)
 
 
+def shifted(rng, candidate, k, strips):
+    """The candidate moved towards the far end of the strips by a distance in strips, on the layer
+    whose H[i][0] is largest"""
+    sign = 1 if sum(k.x0) < gm.LAYERS * STRIPS // 2 else -1
+    return moved(candidate, k, sign * uniform(rng, *strips) * (1 << 16) / max(row[0] for row in k.H))
+
+
+def at_edge(candidate, k):
+    """The candidate moved up until its first hit to reach it lies on the first strip above the dx
+    range, DX_LIMIT strips above x0"""
+    dx = gm.offsets(candidate, k)
+    present = [i for i in range(gm.LAYERS) if candidate.mask >> i & 1]
+    first = min(present, key=lambda i: Fraction(gm.DX_LIMIT - dx[i], k.H[i][0]))
+    edge = moved(candidate, k, Fraction((gm.DX_LIMIT - dx[first]) << 16, k.H[first][0]))
+    if edge is not None:
+        edge.x[first] = k.x0[first] + gm.DX_LIMIT
+    return edge
+
+
 def probe_candidate(rng, geometry, draw):
-    """A candidate of the draw and its outlier and stray layers, or None where a moved track
-    leaves the strips"""
+    """A candidate of the draw and its outlier layers, or None where a moved track leaves the strips"""
     free = [i for i in range(gm.LAYERS) if i not in geometry.special]
     missing = distinct_layers(rng, pick(rng, draw.missing), free)
     present = [i for i in free if i not in missing]
-    strays = distinct_layers(rng, pick(rng, draw.strays), present)
-    outliers = distinct_layers(rng, pick(rng, draw.outliers), [i for i in present if i not in strays])
+    outliers = distinct_layers(rng, pick(rng, draw.outliers), present)
     candidate = make_candidate(rng, geometry, layers_mask(missing), outliers, False)
-    for i in strays:
-        candidate.x[i] = stray_position(rng, geometry.constants.x0[i])
-    if draw.offset:
-        candidate = moved(rng, candidate, geometry.constants, draw.offset)
-    return candidate, sorted(outliers + strays)
+    if draw.shift:
+        candidate = shifted(rng, candidate, geometry.constants, draw.shift)
+    if draw.edge and candidate is not None:
+        candidate = at_edge(candidate, geometry.constants)
+    return candidate, outliers
 
 
 def is_probe(candidate, k, rule):
     return all(lone_rule(candidate, k, t2, guard) == rule for t2, guard in PROBE_THRESHOLDS)
 
 
+def passes_by_sum(candidate, k):
+    """Whether the removal in which the track's sum of |w[k]| first passes the limit keeps its own
+    |w[k]| within it, at every set's thresholds"""
+    for t2, guard in PROBE_THRESHOLDS:
+        steps = []
+        original = gm.downdate
+
+        def downdate(state, k, hit, d_hit, peaks=None, final=False):
+            before = state.residual_sum
+            original(state, k, hit, d_hit, peaks, final)
+            steps.append((state.residual_sum - before, state.residual_sum))
+
+        with mock.patch.object(gm, "downdate", downdate):
+            gm.fit_candidate(candidate, k, t2, guard)
+        passing = [own for own, total in steps if total > gm.RESIDUAL_LIMIT]
+        if not passing or passing[0] > gm.RESIDUAL_LIMIT:
+            return False
+    return True
+
+
 def search_probe(rng, rule, draw):
-    """A sector, a candidate that probes the rule at every set's thresholds, and its outlier
-    and stray layers"""
+    """A sector, a candidate that probes the rule at every set's thresholds, and its outlier layers"""
     guard = max(guard for _, guard in PROBE_THRESHOLDS)
     for _ in range(draw.sectors):
         geometry = make_probe_sector(rng, draw)
@@ -998,22 +1076,103 @@ def search_probe(rng, rule, draw):
         else:
             for _ in range(draw.candidates):
                 candidate, outliers = probe_candidate(rng, geometry, draw)
-                if candidate is not None and is_probe(candidate, k, rule):
+                if candidate is None or not is_probe(candidate, k, rule):
+                    continue
+                if not draw.by_sum or passes_by_sum(candidate, k):
                     return geometry, candidate, outliers
     raise RuntimeError("no probe for %s in %d sectors" % (rule, draw.sectors))
 
 
+# |p| of step 2 is 2^17 at most, since |M| is 2^17 at most and |dx| 2^11 on eight layers, and p
+# clamps only at +2^17, which needs the parameter's row of M at -2^17 on every layer (within 4 LSB
+# in all) and every hit at dx = -2048. A track's removals move p by at most the largest |g[a]|
+# among them. In drawn sectors the entries of a row of M spread, and the largest sum of |M| / 8
+# over 300 of the probes' sectors, drawn with units from 0.1 to 4 and hit errors from 1.5 to 10
+# strips, was 113,817. The draw of the p probe of the previous revision,
+# 200 sectors of 50 candidates moved close to the limit of p[0], found none within the dx rule.
+# The p probes therefore take an edge sector, whose offset is exactly the mean of the hits: its
+# layers lie symmetric about the centre, the other columns of H each sum to zero and every hit
+# error is the same. With the offset unit at -1/16 strip its row of M is -2^17. EDGE_SIGMA keeps
+# C[0][0], 32 V there, within 18 bits, and the w[k] of the p probe's rejection (721) within the
+# residual rule. In the step-2 probe all eight hits lie at dx = -2048 and p[0] comes to 2^17. In
+# the downdate probe layer 3's hit lies 300 strips above the others, and its rejection takes
+# p[0] there.
+EDGE_SIGMA = 3.65
+
+
+def edge_sector(sector):
+    position = [-7, -5, -3, -1, 1, 3, 5, 7]
+    curvature = [28, 4, -12, -20, -20, -12, 4, 28]
+    side = [1, -1, 1, -1, -1, 1, -1, 1]
+    H = [[-1024, 1170 * position[i], 200 * curvature[i], 2048 * side[i], 420 * side[i] * position[i]]
+         for i in range(gm.LAYERS)]
+    V = [round_half_up(EDGE_SIGMA * EDGE_SIGMA * 256)] * gm.LAYERS
+    M, C = quantized_fit(H, V)
+    x0 = [SECTOR_STRIPS * sector + SECTOR_STRIPS // 2] * gm.LAYERS
+    return Geometry(sector, "probe edge", [], [EDGE_SIGMA] * gm.LAYERS, gm.SectorConstants(x0, V, M, H, C, sector))
+
+
+# A track's removals move r[i] by at most the largest |hg[i]| among them, since their |w[k]| add
+# up to 2^11 or less, so r clamps, in step 2 or in a downdate, only on a hit some 30,000 strips
+# off its prediction from the others (|4 dx| is 2^13 at most). A pull test rejects such a hit
+# through a w[k] far above 2^11 unless it stops at six hits, and the layers that pin the
+# prediction so far out are left with a d near the guard. The r probes take a sector of
+# all-stereo layers at 0.1 rad, where layer 7's row of H is -8 times a signed sum of the rows of
+# layers 0 and 3 to 6, and layers 7, 1 and 2 take the largest V. With V of 300 on the other
+# layers their d come to 25 to 28, just above the guard set's GUARD. The candidates miss layers
+# 1 and 2. In the step-2 probe the hits lie at the edges of the dx range or where the missing
+# layers' residuals are 0, and r[7] clamps in step 2. In the downdate probe they lie a little
+# nearer, and the two removals carry r[7] from 131,038 over the limit.
+EXTRAPOLATED_SIGNS = {0: 1, 3: 1, 4: 1, 5: 1, 6: -1}
+EXTRAPOLATED_V = [300, gm.S18_MAX, gm.S18_MAX, 300, 300, 300, 300, gm.S18_MAX]
+
+
+def extrapolated_sector(sector):
+    angles = [0.1 * (-1) ** i for i in range(gm.LAYERS)]
+    H = layout_rows(angles, LAYER_Z, UNIT)
+    H[7] = [checked18(-8 * sum(sign * H[i][j] for i, sign in EXTRAPOLATED_SIGNS.items()), "H")
+            for j in range(gm.PARAMS)]
+    M, C = quantized_fit(H, EXTRAPOLATED_V)
+    x0 = [SECTOR_STRIPS * sector + SECTOR_STRIPS // 2] * gm.LAYERS
+    sigma = [math.sqrt(v / 256.0) for v in EXTRAPOLATED_V]
+    return Geometry(sector, "probe extrapolated", [], sigma,
+                    gm.SectorConstants(x0, list(EXTRAPOLATED_V), M, H, C, sector))
+
+
+# sector, its layout, each layer's dx (None where missing) and the outlier layers
+PROBE_BUILDS = {
+    "p": (81, edge_sector, [-2048, -2048, -2048, -1748, -2048, -2048, -2048, -2048], [3]),
+    "step-2 p": (93, edge_sector, [-2048] * gm.LAYERS, []),
+    "r": (60, extrapolated_sector, [2047, None, None, 806, 20, 1939, -2048, 1888], []),
+    "step-2 r": (59, extrapolated_sector, [2047, None, None, 1084, -362, 2047, -2048, 2047], []),
+}
+
+
+def build_probe(rule):
+    """The sector, candidate and outlier layers of a built probe; fails where it no longer probes
+    its rule"""
+    sector, layout, dx, outliers = PROBE_BUILDS[rule]
+    geometry = layout(sector)
+    k = geometry.constants
+    x = [k.x0[i] + value if value is not None else 0 for i, value in enumerate(dx)]
+    candidate = gm.Candidate(x, layers_mask([i for i, value in enumerate(dx) if value is None]), sector)
+    if not is_probe(candidate, k, rule):
+        raise RuntimeError("the built %s probe no longer probes its rule" % rule)
+    return geometry, candidate, outliers
+
+
 @functools.lru_cache(maxsize=None)
-def downdate_probes():
+def status_probes():
     """(rule, geometry, candidate, outliers) of every rule that a probe can reach, found once
     for all sets"""
-    return [(rule,) + search_probe(random.Random(PROBE_SEED + index), rule, draw)
-            for index, (rule, draw) in enumerate(PROBE_DRAWS.items())]
+    drawn = [(rule,) + search_probe(random.Random(PROBE_SEED + index), rule, draw)
+             for index, (rule, draw) in enumerate(PROBE_DRAWS.items())]
+    return drawn + [(rule,) + build_probe(rule) for rule in PROBE_BUILDS]
 
 
-def add_downdate_probes(case):
+def add_status_probes(case):
     """Add the probes' sectors, and their candidates after the drawn ones"""
-    for rule, geometry, candidate, outliers in downdate_probes():
+    for rule, geometry, candidate, outliers in status_probes():
         add_sector(case, geometry)
         track = gm.fit_candidate(candidate, geometry.constants, case.t2, case.guard)
         case.entries.append(Entry(candidate, "probe " + rule, outliers, track))
@@ -1022,7 +1181,7 @@ def add_downdate_probes(case):
 def probe_errors(constants, candidates, t2, guard):
     """Rules with a probe that no candidate of the set probes"""
     found = {lone_rule(c, constants[c.sector], t2, guard) for c in candidates if c.sector in constants}
-    return ["no candidate probes %s" % rule for rule in DOWNDATE_RULES
+    return ["no candidate probes %s" % rule for rule in RULES
             if rule not in UNREACHABLE_RULES and rule not in found]
 
 
@@ -1122,7 +1281,10 @@ def set_stats(case):
     lines += count_lines("rejected hits per track:", rejections)
     lines += count_lines("status (0 fitted, 1 too few layers, 2 guarded):", statuses)
     lines += count_lines("guard reached:", paths)
-    lines += count_lines("status 2 from one downdate rule alone:", lone_rules)
+    lines += count_lines("status 2 from one downdate rule alone:",
+                         {rule: count for rule, count in lone_rules.items() if rule in DOWNDATE_RULES})
+    lines += count_lines("status 2 from one rule of steps 1 and 2 alone:",
+                         {rule: count for rule, count in lone_rules.items() if rule in FIT_RULES})
     lines.append("outlier hits: %d, rejected: %d; good hits rejected: %d"
                  % (outliers, outliers_rejected, good_rejected))
     lines.append("chi-square fields saturated: %d" % saturated)

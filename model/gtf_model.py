@@ -36,10 +36,13 @@ PRECISION_RATIO = 4
 D_FLOOR = 128
 # Whether a clamped gain gives status 2 (False turns the rule off)
 CLAMP_GUARD = True
-# The rounding of g, hg and C reaches p and r in proportion to |r[k]| / d[k], so a downdate
-# whose w[k], which is r[k] / d[k] at 2^-11, exceeds RESIDUAL_RATIO in magnitude gives
-# status 2 (0 turns the rule off)
-RESIDUAL_RATIO = 1
+# The rounding of g, hg and C reaches p and r in proportion to |r[k]| / d[k], and the errors
+# of a track's removals add up, so a track whose |w[k]| (r[k] / d[k] at 2^-11) summed over its
+# removals exceeds RESIDUAL_LIMIT gets status 2 (0 turns the rule off)
+RESIDUAL_LIMIT = 2048
+# The rounding of M (2^-16) reaches p in proportion to dx, so a hit whose dx lies outside
+# -DX_LIMIT to DX_LIMIT - 1 strips gives status 2 (0 turns the rule off)
+DX_LIMIT = 2048
 # Whether a downdate forms chi2 again from the residuals of the hits that stay (False
 # subtracts r[k]^2 / d[k] instead, whose rounding leaves chi2 far off, for the self-tests)
 CHI2_FROM_RESIDUALS = True
@@ -273,6 +276,7 @@ class FitState:
     status: int = STATUS_FITTED
     rejected: int = 0
     removed: list = field(default_factory=list)
+    residual_sum: int = 0
 
     def hits(self):
         return [i for i in range(LAYERS) if self.in_fit[i]]
@@ -305,17 +309,23 @@ def chi_square(r, in_fit, k, peaks=None):
 
 def full_fit(dx, k, peaks=None):
     """Step 2 over all eight layers."""
+    clamped = False
+
     # fit the parameters
     p = []
     for j in range(PARAMS):
         total = _see(peaks, "sum", sum(k.M[j][i] * dx[i] for i in range(LAYERS)), ACC_MAX)
-        p.append(sat(_see(peaks, "p", rnd(total, 14))))
+        value = _see(peaks, "p", rnd(total, 14))
+        clamped = clamped or sat(value) != value
+        p.append(sat(value))
 
     # form residuals and their variances
     r = []
     for i in range(LAYERS):
         total = _see(peaks, "sum", sum(k.H[i][j] * p[j] for j in range(PARAMS)), ACC_MAX)
-        r.append(sat(_see(peaks, "r", 4 * dx[i] - rnd(total, 14))))
+        value = _see(peaks, "r", 4 * dx[i] - rnd(total, 14))
+        clamped = clamped or sat(value) != value
+        r.append(sat(value))
 
     d = []
     for i in range(LAYERS):
@@ -327,7 +337,9 @@ def full_fit(dx, k, peaks=None):
     # sum the chi-square
     chi2 = chi_square(r, [True] * LAYERS, k, peaks)
 
-    return FitState(p, r, d, dict(k.C), chi2, [True] * LAYERS)
+    # A clamp of p or r leaves the fit short of its stated precision
+    status = STATUS_GUARDED if CLAMP_GUARD and clamped else STATUS_FITTED
+    return FitState(p, r, d, dict(k.C), chi2, [True] * LAYERS, status)
 
 
 def downdate(state, k, hit, d_hit, peaks=None, final=False):
@@ -377,10 +389,11 @@ def downdate(state, k, hit, d_hit, peaks=None, final=False):
         if PRECISION_RATIO and PRECISION_RATIO * state.d[i] < replaced:
             state.d[i] = 0
 
-    # A downdate through a d below the floor, through a residual large against that d, or
-    # one that clamped a value that the track depends on, leaves the track without the
-    # stated precision
-    if d_hit < D_FLOOR or (RESIDUAL_RATIO and abs(w_hit) > RESIDUAL_RATIO << GAIN_BITS) \
+    # A downdate through a d below the floor, removals through residuals that are large
+    # against their d, or a downdate that clamped a value that the track depends on, leave the
+    # track without the stated precision
+    state.residual_sum += abs(w_hit)
+    if d_hit < D_FLOOR or (RESIDUAL_LIMIT and state.residual_sum > RESIDUAL_LIMIT) \
             or (CLAMP_GUARD and clamped):
         state.status = STATUS_GUARDED
 
@@ -448,6 +461,8 @@ def fit_candidate(candidate, k, t2=THRESH_RESET, guard=GUARD_RESET, peaks=None, 
 
     dx = offsets(candidate, k, peaks)
     state = full_fit(dx, k, peaks)
+    if DX_LIMIT and any(not -DX_LIMIT <= value < DX_LIMIT for value in dx):
+        state.status = STATUS_GUARDED
     remove_missing(state, candidate, k, guard, peaks, trace)
 
     while True:
