@@ -159,7 +159,7 @@ HM is granted in the cycle that word 13 arrives, and R follows it at once. D
 waits for R, since d is first read by THRESHOLD. THRESHOLD of the first pull
 test runs in the two cycles in which CHI2 waits for u. It does so only when it
 takes two passes (four lanes or more) and the candidate has no missing layer.
-Otherwise THRESHOLD waits for chi2, as in a later pull test. The first choice
+Otherwise THRESHOLD waits for chi2. The first choice
 can be read at 34, but the downdate waits until chi2 can be read at 36,
 because a chi2 below the bound ends the fit without a rejection.
 
@@ -266,6 +266,7 @@ Figure                                       Target Measured
 ============================================ ====== ========
 Take interval, clean eight-layer candidates  24     23.9
 Take interval, two rejections each                  75.8
+Track interval, one rejection each           52     51
 Occupancy added by a rejection               28     25.9
 Latency added by a rejection                        26.0
 Latency, clean candidate alone                      36
@@ -273,7 +274,9 @@ Latency, two rejections, take to track       88     88
 Latency added by a missing layer                    22
 ============================================ ====== ========
 
-The latency added by a rejection is half the difference between 88 cycles and
+The track interval of candidates with one rejection each is the partition
+bench's figure, from the third track of its latency run on. The latency added
+by a rejection is half the difference between 88 cycles and
 the 36 cycles of a candidate that rejects nothing, with or without a pull
 test. The target of 88 cycles is the limit of 90 cycles from pin to pin less
 the 2 cycles that the partition adds: the pin register in front, from which

@@ -80,9 +80,10 @@ set timing_driven 1
 set place_repair_timing 1
 
 # Checks
-# The outline is sized for about 45% at placement. Over 50%, the clock tree, hold
-# buffers and routing repairs would take the routed figure past 52%.
-set utilization_band {40.0 50.0}
+# The outline is sized for about 45% at placement. The clock tree, hold buffers and routing
+# repairs add about 1.5 points: placed at 50.0% and at 50.2%, the partition routed at 51.7%,
+# so a placed figure up to 50.5% keeps the routed one within the 52% of the outline's sizing.
+set utilization_band {40.0 50.5}
 
 # Clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so no cluster holds more sinks.

@@ -29,9 +29,10 @@ module fit_engine #(
   localparam int PARAMETERS = 5;
   localparam int PAIRS = 15;
   localparam int RECIPROCAL_LATENCY = 7;
-  // A downdate through a d below this floor, or with |w[k]| above 1.0, gives the track status 2
+  // A downdate through a d below this floor, |w[k]| summed over the removals above 1.0, or a
+  // hit more than 2048 strips from x0 gives the track status 2
   localparam logic signed [17:0] D_FLOOR = 18'sd128;
-  localparam logic signed [17:0] W_LIMIT = 18'sd2048;
+  localparam logic [18:0] RESIDUAL_LIMIT = 19'd2048;
 
   localparam logic signed [17:0] LARGEST = 18'sh1FFFF;
   localparam logic signed [17:0] SMALLEST = -18'sh20000;
@@ -168,6 +169,10 @@ module fit_engine #(
     end
   endfunction
 
+  function automatic logic dx_far(input logic signed [17:0] dx);
+    return dx > 18'sd2047 || dx < -18'sd2048;
+  endfunction
+
   // Index the upper triangle of C
   function automatic int pair_index(int a, int b);
     int low;
@@ -252,6 +257,8 @@ module fit_engine #(
   logic               tail_needs_v;
   logic               tail_reciprocal;
   logic [2:0]         tail_reciprocal_index;
+  logic               v_request_slot;
+  logic [2:0]         v_request_index;
   logic               v_slot;
   logic               p_finished;
   logic               p_slot;
@@ -274,6 +281,13 @@ module fit_engine #(
   logic               threshold_done;
   logic               last_removal;
   logic               w_k_written;
+  logic [17:0]        w_k_magnitude;
+  logic [18:0]        residual_next;
+  logic [11:0]        residual_sum;
+  logic               slot_far [2];
+  logic               slot_p_clamped [2];
+  logic               clamp_in_head;
+  logic               clamp_slot;
   logic [2:0]         k;
   logic signed [17:0] r_value [LAYERS];
   logic signed [17:0] quotient [LAYERS];
@@ -375,6 +389,7 @@ module fit_engine #(
   logic                          slow_clamp [MULTIPLIERS];
   logic [MULTIPLIERS-1:0]        clamp_seen;
   logic                          clamp_pending;
+  logic [MULTIPLIERS-1:0]        fast_clamp_seen;
 
   logic signed [ACCUMULATOR:0]   lane_total [LANES];
   logic                          total_valid;
@@ -773,14 +788,21 @@ module fit_engine #(
   end
 
   // Capture x0 as dx, V, M, H and C
+  // A hit more than 2048 strips from x0 carries the rounding of M into p, which gives status 2
   always_ff @(posedge clk) begin
     if (loading && loader_word) begin
+      if (arrived == 5'd0) begin
+        slot_far[load_slot] <= 1'b0;
+      end
       for (int value = 0; value < 111; value++) begin
         if (arrived == 5'(value / 7)) begin
           if (value < 8) begin
             if (slot_mask[load_slot][value]) begin
               slot_dx[load_slot][value] <= saturate(ACCUMULATOR'($signed({1'b0, head_x[value]}))
                                                     - ACCUMULATOR'(field(value)));
+              if (dx_far(saturate(ACCUMULATOR'($signed({1'b0, head_x[value]})) - ACCUMULATOR'(field(value))))) begin
+                slot_far[load_slot] <= 1'b1;
+              end
             end else begin
               slot_dx[load_slot][value] <= '0;
             end
@@ -937,6 +959,10 @@ module fit_engine #(
     end
   end
 
+  // Add the removed hit's |w| to the track's sum
+  assign w_k_magnitude = w_k[17] ? 18'(-w_k) : 18'(w_k);
+  assign residual_next = 19'(residual_sum) + 19'(w_k_magnitude);
+
   // Find the lowest missing layer still to be removed
   always_comb begin
     next_missing = 3'd0;
@@ -1083,6 +1109,7 @@ module fit_engine #(
       decision_found <= 1'b0;
       last_removal <= 1'b0;
       w_k_written <= 1'b0;
+      residual_sum <= 12'd0;
       k <= 3'd0;
       for (int result = 0; result < RESULTS; result++) begin
         countdown[result] <= 5'd0;
@@ -1118,10 +1145,13 @@ module fit_engine #(
         last_removal <= tail_state != TAIL_REMOVE && (rejected == 2'd1 || fit_count <= 4'd7);
       end
 
-      // A downdate through a d below the floor, through a residual larger than that d (w above
-      // 1.0), or one that clamps a value that the track depends on, gives the track status 2
+      // A downdate through a d below the floor, removals whose |w| add up to more than 1.0, or a
+      // downdate that clamps a value that the track depends on, give the track status 2
       w_k_written <= slow_write[0] && stage3_operation == OP_W_K;
-      if ((remove_request && removed_d < D_FLOOR) || (w_k_written && (w_k > W_LIMIT || w_k < -W_LIMIT))
+      if (w_k_written) begin
+        residual_sum <= (residual_next > RESIDUAL_LIMIT) ? 12'(RESIDUAL_LIMIT + 19'd1) : residual_next[11:0];
+      end
+      if ((remove_request && removed_d < D_FLOOR) || (w_k_written && residual_next > RESIDUAL_LIMIT)
           || clamp_pending) begin
         guarded <= 1'b1;
       end
@@ -1147,6 +1177,7 @@ module fit_engine #(
           end else if (slot_used[tail_slot] && slot_h_ready[tail_slot]) begin
             tail_state <= TAIL_R;
             threshold_done <= 1'b0;
+            residual_sum <= 12'd0;
             in_fit <= 8'hFF;
             missing_left <= ~slot_mask[tail_slot];
             rejected <= 2'd0;
@@ -1384,13 +1415,14 @@ module fit_engine #(
       fast_value[m] = saturate(fast_shifted[m]);
     end
 
-    // A downdate's value that the track depends on clamps: g, C and p, and hg, r and d of
-    // the hits that stay in the fit (C and r are not updated by the last rejection)
+    // A value that the track depends on clamps: p and r of the full fit, g, C and p of a
+    // downdate, and hg, r and d of the hits that stay in the fit (the last rejection updates
+    // no C)
     always_comb begin
       fast_clamp[m] = 1'b0;
       if (fast_write[m] && clamps(fast_shifted[m])) begin
         case (stage2_operation)
-          OP_G, OP_C_UPDATE, OP_P_UPDATE: fast_clamp[m] = 1'b1;
+          OP_P, OP_R, OP_G, OP_C_UPDATE, OP_P_UPDATE: fast_clamp[m] = 1'b1;
           OP_HG, OP_R_UPDATE, OP_D_UPDATE: fast_clamp[m] = stage2_allowed[m];
           default: fast_clamp[m] = 1'b0;
         endcase
@@ -1426,14 +1458,35 @@ module fit_engine #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clamp_seen <= '0;
+      fast_clamp_seen <= '0;
     end else begin
       for (int m = 0; m < MULTIPLIERS; m++) begin
-        clamp_seen[m] <= fast_clamp[m] || slow_clamp[m];
+        clamp_seen[m] <= slow_clamp[m];
+        fast_clamp_seen[m] <= fast_clamp[m];
       end
     end
   end
 
-  assign clamp_pending = |clamp_seen;
+  assign clamp_pending = |clamp_seen || (|fast_clamp_seen && !clamp_in_head);
+
+  // A clamp of the full fit's p belongs to the head's slot, since P runs in the head
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_in_head <= 1'b0;
+      clamp_slot <= 1'b0;
+      slot_p_clamped[0] <= 1'b0;
+      slot_p_clamped[1] <= 1'b0;
+    end else begin
+      clamp_in_head <= stage2_operation == OP_P;
+      clamp_slot <= stage2_slot;
+      if (take) begin
+        slot_p_clamped[load_slot] <= 1'b0;
+      end
+      if (|fast_clamp_seen && clamp_in_head) begin
+        slot_p_clamped[clamp_slot] <= 1'b1;
+      end
+    end
+  end
 
   // Carry the operation along the pipeline
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1677,21 +1730,18 @@ module fit_engine #(
     .hit       (choice_hit)
   );
 
-  // Serve the tail's d[k] first, then the tail's V, then the head's
+  // Serve the tail's d[k] first, then the tail's V, then the head's, through one V selection
+  assign v_request_slot = tail_reciprocal ? tail_slot : v_slot;
+  assign v_request_index = tail_reciprocal ? tail_reciprocal_index : head_reciprocal_index;
+
   always_comb begin
-    reciprocal_request = 1'b0;
-    reciprocal_value = slot_v[v_slot][head_reciprocal_index];
-    reciprocal_tag = {TO_MANT_V, v_slot, head_reciprocal_index};
+    reciprocal_request = tail_reciprocal || head_reciprocal;
+    reciprocal_value = slot_v[v_request_slot][v_request_index];
+    reciprocal_tag = {TO_MANT_V, v_request_slot, v_request_index};
     if (remove_request) begin
       reciprocal_request = 1'b1;
       reciprocal_value = removed_d;
       reciprocal_tag = {TO_MANT_D, tail_slot, k};
-    end else if (tail_reciprocal) begin
-      reciprocal_request = 1'b1;
-      reciprocal_value = slot_v[tail_slot][tail_reciprocal_index];
-      reciprocal_tag = {TO_MANT_V, tail_slot, tail_reciprocal_index};
-    end else if (head_reciprocal) begin
-      reciprocal_request = 1'b1;
     end
   end
 
@@ -1739,7 +1789,8 @@ module fit_engine #(
         trk_data[105:90] = 16'((chi2 + 48'sd32) >>> 6);
       end
       trk_data[113:106] = in_fit;
-      trk_data[122:121] = (guarded || clamp_pending || (tail_state == TAIL_CHECK && guard_any)) ? 2'd2 : 2'd0;
+      trk_data[122:121] = (guarded || clamp_pending || slot_far[tail_slot] || slot_p_clamped[tail_slot]
+                           || (tail_state == TAIL_CHECK && guard_any)) ? 2'd2 : 2'd0;
       trk_data[124:123] = rejected;
     end
   end

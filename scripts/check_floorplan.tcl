@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100 * ($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
 lassign $utilization_band low high
 report [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), band %.0f to %.0f%%" \
+    [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), band %.1f to %.1f%%" \
     $utilization $cell_area $macro_area $low $high]
 
 # Check that every cell is placed
