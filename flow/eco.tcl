@@ -185,7 +185,10 @@ if {$eco_mode eq "func"} {
         set ::output_margin 0.0
         read_timing
     }
-} elseif {[info exists eco_test_setup_margin]} {
+} elseif {[info exists eco_test_setup_margin] && [worst_slack_of slow max] < $eco_test_setup_margin} {
+    # Repair a test mode's setup only where it fails, since the repair also resizes cells on
+    # paths that met, for area, and func mode, which this session does not time, can lose its
+    # setup there
     repair_timing -setup -setup_margin $eco_test_setup_margin {*}$eco_setup_args
 }
 # A level may repair its fit inputs' hold with a margin on their budgets (see its constraints)
