@@ -93,8 +93,9 @@ set cts_max_skew 0.20
 set cts_options {}
 set hold_margin 0.10
 set setup_margin 0.0
-# The routed ECO repairs to these on parasitics scaled to each corner
-set eco_setup_margin 0.10
+# The routed ECO repairs to these on parasitics scaled to each corner. Sign-off's extraction
+# read one path 0.12 ns slower than the ECO's, so setup keeps 0.2 ns.
+set eco_setup_margin 0.20
 set eco_hold_margin 0.03
 set port_buffer sg13g2_buf_4
 set clock_ports {clk}
