@@ -1170,12 +1170,31 @@ def status_probes():
     return drawn + [(rule,) + build_probe(rule) for rule in PROBE_BUILDS]
 
 
+def clean_followers(rng, geometry, t2, guard):
+    """Two clean candidates of a sector with status 0, one for each slot of the engine"""
+    followers = []
+    for _ in range(PROBE_LAYOUT_TRIES):
+        candidate = make_candidate(rng, geometry, 0xFF, [], False)
+        track = gm.fit_candidate(candidate, geometry.constants, t2, guard)
+        if track.status == gm.STATUS_FITTED:
+            followers.append(Entry(candidate, "after probe", [], track))
+            if len(followers) == 2:
+                return followers
+    raise RuntimeError("no clean status-0 candidate in probe sector %d" % geometry.sector)
+
+
 def add_status_probes(case):
-    """Add the probes' sectors, and their candidates after the drawn ones"""
-    for rule, geometry, candidate, outliers in status_probes():
+    """Add the probes' sectors, and their candidates after the drawn ones, each followed by two
+    clean status-0 candidates of the first probe's sector, a drawn one, so that a status flag
+    that a probe sets and that is never cleared fails the next track in either slot"""
+    probes = status_probes()
+    for _, geometry, _, _ in probes:
         add_sector(case, geometry)
+    followers = clean_followers(random.Random(PROBE_SEED), probes[0][1], case.t2, case.guard)
+    for rule, geometry, candidate, outliers in probes:
         track = gm.fit_candidate(candidate, geometry.constants, case.t2, case.guard)
         case.entries.append(Entry(candidate, "probe " + rule, outliers, track))
+        case.entries.extend(followers)
 
 
 def probe_errors(constants, candidates, t2, guard):
