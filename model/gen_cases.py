@@ -492,7 +492,8 @@ def add_sector(case, geometry):
 
 
 def add_precision_cases(case, first):
-    """Add the precision cases' sectors to a set, and their candidates before or after the drawn ones"""
+    """Add the precision cases' sectors to a set, and their candidates before or after the drawn
+    ones, each twice in a row, so that it runs in both slots of the engine"""
     for sector in PRECISION_SECTORS:
         constants = gm.constants_from_values(PRECISION_VALUES[sector])
         sigma = [math.sqrt(v / 256.0) for v in constants.V]
@@ -501,7 +502,7 @@ def add_precision_cases(case, first):
     for name in PRECISION_CASES:
         constants, candidate = precision_case(name)
         track = gm.fit_candidate(candidate, constants, case.t2, case.guard)
-        entries.append(Entry(candidate, "precision_case", [], track))
+        entries.extend([Entry(candidate, "precision_case", [], track)] * 2)
     position = 0 if first else len(case.entries)
     case.entries[position:position] = entries
 
@@ -1161,13 +1162,32 @@ def build_probe(rule):
     return geometry, candidate, outliers
 
 
+def dx_layer_probe(rng, geometry, layer):
+    """A candidate of the dx probe's sector whose only hit outside the dx range is on one layer"""
+    k = geometry.constants
+    for _ in range(PROBE_LAYOUT_TRIES * 100):
+        candidate = make_candidate(rng, geometry, 0xFF, [], False)
+        edge = at_edge(candidate, k)
+        if edge is None:
+            continue
+        dx = gm.offsets(edge, k)
+        outside = [i for i in range(gm.LAYERS) if not -gm.DX_LIMIT <= dx[i] < gm.DX_LIMIT]
+        if outside == [layer] and is_probe(edge, k, "dx"):
+            return edge
+    raise RuntimeError("no dx probe with layer %d alone outside the range" % layer)
+
+
 @functools.lru_cache(maxsize=None)
 def status_probes():
     """(rule, geometry, candidate, outliers) of every rule that a probe can reach, found once
     for all sets"""
     drawn = [(rule,) + search_probe(random.Random(PROBE_SEED + index), rule, draw)
              for index, (rule, draw) in enumerate(PROBE_DRAWS.items())]
-    return drawn + [(rule,) + build_probe(rule) for rule in PROBE_BUILDS]
+    # the engine flags each layer's dx apart, so each layer gets a probe of its own
+    geometry = next(probe[1] for probe in drawn if probe[0] == "dx")
+    rng = random.Random(PROBE_SEED)
+    layers = [("dx", geometry, dx_layer_probe(rng, geometry, layer), []) for layer in range(gm.LAYERS)]
+    return drawn + layers + [(rule,) + build_probe(rule) for rule in PROBE_BUILDS]
 
 
 def clean_followers(rng, geometry, t2, guard):
@@ -1188,7 +1208,7 @@ def add_status_probes(case):
     clean status-0 candidates of the first probe's sector, a drawn one, so that a status flag
     that a probe sets and that is never cleared fails the next track in either slot"""
     probes = status_probes()
-    for _, geometry, _, _ in probes:
+    for geometry in {id(probe[1]): probe[1] for probe in probes}.values():
         add_sector(case, geometry)
     followers = clean_followers(random.Random(PROBE_SEED), probes[0][1], case.t2, case.guard)
     for rule, geometry, candidate, outliers in probes:

@@ -724,7 +724,17 @@ class StatusProbes(unittest.TestCase):
     def test_rules_split(self):
         reached = list(gen_cases.PROBE_DRAWS) + list(gen_cases.PROBE_BUILDS)
         self.assertEqual(sorted(reached + gen_cases.UNREACHABLE_RULES), sorted(gen_cases.RULES))
-        self.assertEqual([rule for rule, *_ in gen_cases.status_probes()], reached)
+        # the drawn probes, one dx probe for each layer alone, then the built probes
+        expected = list(gen_cases.PROBE_DRAWS) + ["dx"] * gm.LAYERS + list(gen_cases.PROBE_BUILDS)
+        self.assertEqual([rule for rule, *_ in gen_cases.status_probes()], expected)
+
+    def test_dx_probes_of_each_layer(self):
+        # each layer's probe has that layer's hit alone outside the dx range
+        probes = [entry for entry in gen_cases.status_probes() if entry[0] == "dx"][1:]
+        for layer, (_, geometry, candidate, _) in enumerate(probes):
+            dx = gm.offsets(candidate, geometry.constants)
+            outside = [i for i in range(gm.LAYERS) if not -gm.DX_LIMIT <= dx[i] < gm.DX_LIMIT]
+            self.assertEqual(outside, [layer], dx)
 
     def test_sets_carry_every_probe(self):
         for name in ("guard", "partition"):
@@ -746,8 +756,9 @@ class StatusProbes(unittest.TestCase):
                                                        gm.STATUS_FITTED, track.rejected))
 
     def probe(self, rule):
+        # the drawn probe of a rule (the dx rule has a probe of each layer after it)
         found = [entry for entry in gen_cases.status_probes() if entry[0] == rule]
-        self.assertEqual(len(found), 1, rule)
+        self.assertEqual(len(found), gm.LAYERS + 1 if rule == "dx" else 1, rule)
         return found[0]
 
     def test_residual_probe_passes_by_sum(self):
