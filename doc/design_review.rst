@@ -129,13 +129,18 @@ Findings during design
    * - D1
      - minor
      - With r and p at a quarter strip and d at 1/256 strip^2, a track's chi-square after two downdates is off by up to 9 from a floating-point fit, and 14 of 840 eight-hit pull tests reject another hit than the floating-point fit would (11 of them within the pull metric's factor of 1.079)
-     - Open for the formats: carrying r and p at 1/16 and d at 2^-12 inside the engine would reduce the errors, but it changes the specification's formats. A downdate that leaves a d below a quarter of its value sets that d to 0, so the hit is guarded, and a downdate through a d below 128, or one that clamps a value that the track's parameters depend on, gives the track status 2. This bounds every status-0 track to 1.0 standard deviation of the least-squares fit of its hits, for every guard, in sectors whose C[a][a] are 144 or more (the specification's verification section)
+     - Open for the formats: carrying r and p at 1/16 and d at 2^-12 inside the engine would reduce the errors, but it changes the specification's formats. A downdate that leaves a d below a quarter of its value sets that d to 0, so the hit is guarded, and a downdate through a d below 128, through an ``|r[k]|`` above ``d[k]`` (D3), or one that clamps a value that the track's parameters depend on, gives the track status 2. This bounds every status-0 track to 1.0 standard deviation of the least-squares fit of its hits, for every guard, in sectors whose C[a][a] are 144 or more (the specification's verification section)
      - ``model/check_model.py`` reports the deviations; ``make precision-study`` holds the bound
    * - D2
      - serious
      - The first full-size synthesis gave 54,352 logic cells for a partition, over the 51,000 that the planned 34,000 allows, and a worst-case latency of 122 cycles against 90
      - The engine revisions for size and for the pull metric brought the partition to 49,738 logic cells, 50,277 with the log table of M1. The revision for latency shortened the downdate chain, and the log-domain pull metric (S2, M1) removed the reciprocal of every d from the pull test, which brought the worst case to 84 cycles
      - Run records *First synthesis at full size*, *Engine revision for size* and *Engine revision for the pull metric*; sign-off size check; partition bench latency run
+   * - D3
+     - serious
+     - A downdate moves p and r by ``r[k] / d[k]`` times its gains, so the rounding of the gains reached p in proportion to ``|r[k]| / d[k]``. In sector 5 a hit 1,845 strips off left a status-0 track 5.23 standard deviations off the least-squares fit of its kept hits, and a missing layer whose ``x0`` lay 858 strips from the track one 1.86 off. In sector 120 ``chi2 - r[k] w[k]`` after a hit 387 strips off came to -42 where the seven kept hits have a chi-square of 66.7, so the loop stopped with a hit 7 standard deviations off in the fit. The precision study's tracks lay within about 35 strips of ``x0`` and its outliers within 40 standard deviations, so it never reached these
+     - Each removal forms ``chi2`` again from the residuals of the hits that stay, r moves by ``hg[i] w[k]``, and a downdate whose ``|w[k]|`` exceeds 2048 (``|r[k]|`` above ``d[k]``) gives the track status 2. The verification section adds a chi2 limit, and the precision study adds hits up to 2,000 strips off and tracks up to 2,000 strips from ``x0``. The review below changed both rules and the limit. The RTL changed after freeze for this finding, and the worst latency rose to the limit of 90 cycles
+     - The three candidates in the guard and partition sets and their model tests; ``make precision-study`` and its self-test; partition bench latency run
 
 Review of the pull-metric revision
 ----------------------------------
@@ -173,3 +178,56 @@ reference model used to work the cases.
      - The change had no review record
      - This table
      - None needed
+
+Review of the far-residual revision
+-----------------------------------
+
+The revision of D3 was reviewed against the specification and the interface
+specification alone, with the reference model used to work the cases, before
+its run of record. Each case below is now a model test (*Model self-tests* in
+the test plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 35 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - ``sat()`` in the full fit clamped p with no change of status: a clean track about 10,500 strips from ``x0``, in a sector with a small offset unit, came out with status 0 and p0 = 131071, 2.44 standard deviations off, and one 9,550 strips off had two good hits rejected through the clamped residuals and lay 27.8 standard deviations off
+     - A clamp of any ``p`` or ``r`` in the full fit gives status 2 (interface specification, step 2)
+     - The status probes of full-fit clamps of p and r, in sectors built for them, since both cases also lie outside the dx range of F2; model tests of both cases
+   * - F2
+     - serious
+     - Removals that each stay just within the residual rule add up: two missing layers with ``w[k]`` of 2,020 and 1,862 gave a status-0 track 1.41 standard deviations off, and two rejections with the first at ``w[k]`` = 2,048 one 1.28 off. A track 12,700 strips from ``x0`` carried M's rounding into p (0.58 standard deviations in a sector with a 3-LSB parameter) and, with one rejection, ended 1.08 off
+     - The residual rule sums ``|w[k]|`` over the track's removals, and a hit more than 2048 strips from ``x0`` gives status 2 (steps 1 and 3)
+     - Model tests of the four cases; the precision study's missing-far and two-far-hit populations
+   * - F3
+     - serious
+     - The chi2 limit of 3.0 plus 3% failed where a kept hit has a large pull (``THRESH`` 1600: 101.9 against 95.9) or hit errors are below half a strip (0.29 strip: 8.75 against 4.55), since r is kept to a quarter strip
+     - The limit is ``1.0 + sqrt(chi2_LS)``, in sectors whose ``V[i]`` are all 64 or more, which the specification's verification section states with the reason
+     - Model test of the first case; the precision study at five ``THRESH`` values and in sectors at the resolution edge
+   * - F4
+     - minor
+     - The specification stated a chi2 limit of 2.0 plus 3% while the study checked 3.0 plus 3%
+     - One limit, stated once and checked by the study and the model tests from the same constants
+     - ``model/test_model.py`` reads the study's constants
+   * - F5
+     - serious
+     - The revised engine's candidates with one rejection each followed each other by 57 cycles, against the 52 that a rejection's 28 cycles allow (seen by the partition bench on the first version of the revision)
+     - The tail asks for its own reciprocals of V again with each removal, so the next candidate's need not wait for the track: 51 cycles. The schedule now gives that figure
+     - Partition bench, latency run
+   * - F6
+     - minor
+     - The schedule's section on a lone candidate said that THRESHOLD waits for chi2 as in a later pull test, which no longer holds after a rejection
+     - Sentence corrected
+     - None needed
+   * - F7
+     - minor
+     - The precision study drew one ``THRESH``, no candidate with two missing layers, no track beyond about 4,000 strips from ``x0`` and no sector near ``C[a][a]`` = 144 with hit errors of about 0.3 strip
+     - The study draws all four (the specification's verification section)
+     - ``make precision-study``

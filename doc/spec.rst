@@ -277,7 +277,7 @@ least-squares fit, on the case sets' tracks of status 0. With r and p kept
 to a quarter strip and d to 1/256 strip^2, the parameters of a clean track
 agree within 0.5 LSB. After one downdate they differ by up to
 3.3 LSB and the chi-square by up to 2.5, and after two by up to 1.9 LSB and
-0.4. In 6 of the 867 pull tests of those tracks the model decides differently from the
+0.4. In 6 of the 939 pull tests of those tracks the model decides differently from the
 floating-point fit: two rejections within the pull metric's factor of 1.079,
 one tie, one within the rounding of r and d, one pull at the threshold, and
 one stop where the chi-square lies at the bound within its rounding.
@@ -377,7 +377,7 @@ deviations off without it (*Model self-tests* in the test plan).
 
 The same script measures what the metric costs against the exact largest
 ``r^2 / d`` of the integer state. In the case sets the metric picks another
-hit in 26 of 1,067 rejecting pull tests, with pulls squared never more than
+hit in 26 of 1,083 rejecting pull tests, with pulls squared never more than
 1.019 apart. The sets are chosen by acceptance filters, so the script also
 draws 4,000 candidates of each kind below from the case generator with none.
 

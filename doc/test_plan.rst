@@ -106,6 +106,30 @@ refits them and fails when either file differs from the model, and
 fails when the two files differ in length, a track is for another sector, or
 a probe is for a sector that the set does not load.
 
+Each probe's track changes when the model drops the rounding of one element
+in every downdate and every chi-square of its fit: an element of ``gd``, of
+``hgd`` or of ``u``, or ``w[k]``. The option ``--coverage`` of
+``model/rounding_probes.py`` lists these elements for each probe and
+partition. ``make model-test`` requires every probe to change for at least one
+of them, and each partition's probes together to change for every element
+that ``COVERED`` in the same file lists for that partition. In every
+partition these are all five ``gd`` elements, ``w[k]`` and all eight ``u``
+elements. Only a few ``hgd`` elements are covered, because ``r`` moves by
+``hg[i] w[k]``, so a dropped ``hgd`` rounding reaches a track through ``d``
+alone. ``d`` depends on the constants and the order of removal, not on the
+hits, and in the set's sectors such a drop changes a ``d`` that a later step
+reads only for the elements below.
+
+========= ==================================== ================================
+Partition Probes (sectors)                     ``hgd`` elements covered
+========= ==================================== ================================
+0         12 (2 and 19)                        None
+1         8 (35 and 47)                        ``hgd[0]`` and ``hgd[2]``
+2         11 (66 and 91)                       ``hgd[0]``, ``hgd[4]`` and
+                                               ``hgd[6]``
+3         10 (104 and 118)                     ``hgd[4]``
+========= ==================================== ================================
+
 Candidates with fewer than six layers give a fixed track (``p`` and ``chi2``
 zero, ``hits`` equal to the mask, status 1) whatever the constants and
 thresholds. The benches make such candidates themselves wherever they need
@@ -282,14 +306,14 @@ Run                 What it does and checks                                     
                     fewer than six layers) behind a stopped link, which must hold some
                     back, then random ``trk_ready`` and stops of 300 and 400 cycles.
 ``missing``         The missing set: one or two layers missing, with outliers, and      R5, step 3
-                    fewer than six layers. Then the 36 rounding probes of the set's
+                    fewer than six layers. Then the 41 rounding probes of the set's
                     ``probe_cand.hex`` and ``probe_expect.hex``, in the set's
-                    sectors, eight to eleven a partition. Each probe's track changes
-                    when the rounding of one ``gd`` or ``hgd`` element, or of one
-                    ``u``, is dropped in that partition.
-``guard``           The guard set, under the watchdog: the two precision cases (*Model  R6, step 3 and 4
-                    self-tests*), candidates in near-singular sectors, then the six
-                    downdate probes (*Downdate probes*).
+                    sectors. Each probe's track changes when the rounding of one
+                    ``gd``, ``hgd`` or ``u`` element, or of ``w[k]``, is dropped in
+                    that partition (*Expected tracks*).
+``guard``           The guard set, under the watchdog: the five precision cases         R6, steps 1 to 4
+                    (*Model self-tests*), candidates in near-singular sectors, then
+                    the status probes (*Downdate probes*).
 ``apb``             APB traffic under full candidate traffic: ``ID`` (also with         R11, APB registers
                     address bits [1:0] set), ``STATUS``, a larger ``THRESH`` and a
                     smaller ``GUARD`` written and read back (the workload set has no
@@ -385,7 +409,7 @@ Run                 What it does and checks                                     
                     candidates with fewer than six layers, credits returned after 1     step 3
                     to 41 cycles and 60 configuration reads interleaved, then the set
                     again at full rate with credits returned at once. The set ends
-                    with the two precision cases and the six downdate probes, which
+                    with the five precision cases and the status probes, which
                     the ``cfg`` and ``reset`` runs send too.
 ``cfg``             The set at full rate under 400 back-to-back configuration           R11, contention
                     requests: rewrites of words in use with the same data, reads of
@@ -437,85 +461,360 @@ guard set to reach the guard by all five of its paths, which the set's
 ``stats.txt`` counts under "guard reached": "step 2", "missing removal",
 "after a downdate", "lost in a downdate" and "missing layer lost".
 
-The guard set and the partition set carry two precision cases, eight-layer
-candidates of sectors 32 and 70 with those sectors' own constants. They are
-the first two of the guard set's 208 candidates in 16 sectors. In the
-partition set (159 candidates in 10 sectors) they follow the drawn
-candidates, and the downdate probes follow them. Both tracks have status 2
-(guarded).
+Precision cases
+~~~~~~~~~~~~~~~
 
-============ ======================================================================
-Case         Without the rule, against a floating-point least-squares fit
-============ ======================================================================
-Sector 32    Without the quarter rule of step 3, status 0 with two rejections,
-             5.13 standard deviations off the fit of the hits it keeps (third
-             parameter).
-Sector 70    Without the floor and the clamp rule of step 3, status 0 with two
-             rejections (hits 0xee), ``p`` = [513, 2716, 4142, -1109, 335] against
-             [411.0, 2732.8, 3606.7, -1108.1, 615.7] with standard deviations
-             [95.4, 79.0, 164.6, 10.9, 123.8], so 3.25 standard deviations off in
-             the third parameter. The second rejection divides by ``d`` = 21 and
-             clamps ``gd``, so each rule alone gives status 2 at ``GUARD`` 16.
-============ ======================================================================
+The guard set and the partition set carry five precision cases, candidates
+whose precision a downdate once lost, each with its sector's own constants
+(``PRECISION_CASES`` in ``model/gen_cases.py``), each twice in a row so
+that it runs in both slots of the engine. They are the first ten of the
+guard set's 264 candidates in 22 sectors. In the partition set (215
+candidates in 16 sectors) they follow the drawn candidates, and the status
+probes follow them (*Downdate probes*). Each probe is followed by two clean
+status-0 candidates of the first probe's sector, one for each slot of the
+engine, so that a status flag that a probe sets and that is never cleared
+fails the next track. All five tracks have status 2
+(guarded) in both sets.
 
-In the guard set, whose ``GUARD`` is 24, layer 0 of the sector-70 case is
-guarded (``d`` = 21) before it can be rejected, so that copy has status 2
-under any of the rules. The partition bench is the one that runs the case
-through the new rules.
+=================== ================================================ ================================================
+Case                Before its rule, against a floating-point        With the rules, against the same fit
+                    least-squares fit of the hits it keeps
+=================== ================================================ ================================================
+Sector 32           Before the quarter rule of step 3, status 0      Status 2, within 0.19 standard deviations.
+                    with two rejections, 5.13 standard deviations    Both rejections (layers 0 and 7) go through a
+                    off (third parameter).                           ``d[k]`` below the floor (48 and 105).
+Sector 70           Before the floor and the clamp rule of step 3,   At ``GUARD`` 16, the same track with status 2.
+                    status 0 with two rejections (hits 0xee),        The second rejection divides by ``d`` = 21 and
+                    ``p`` = [513, 2716, 4142, -1109, 335] against    clamps ``gd``, so each rule alone gives the
+                    [411.0, 2732.8, 3606.7, -1108.1, 615.7] with     track status 2. At ``GUARD`` 24 layer 0 is
+                    standard deviations [95.4, 79.0, 164.6, 10.9,    guarded (``d`` = 21) before it can be rejected,
+                    123.8], so 3.25 standard deviations off in the   so that copy has status 2 under any of the
+                    third parameter.                                 rules.
+Far hit             Sector 5, eight layers, layer 4's hit 1,845      The same ``p`` and hits with status 2. Layer 4
+                    strips off. Before the residual rule, status 0   is rejected through ``d[k]`` = 131 and ``r[k]``
+                    with layers 4 and 2 rejected (hits 0xeb) and     = -3,072, so ``w[k]`` = -48,026. The chi2 field
+                    the chi2 field at 65535. ``p`` = [259, -181,     reads 403 (25.2) against 2.88, which status 2
+                    554, 137, -128] against [333.6, -174.3, 528.1,   allows.
+                    92.6, -124.1] with standard deviations [14.3,
+                    9.6, 11.8, 11.3, 6.9], so 5.23 standard
+                    deviations off in the first parameter.
+Far missing layer   Sector 5, layer 4 missing, its ``x0`` 858        The same ``p`` with status 2. The removal of
+                    strips from the track. Before the residual       layer 4 has ``d[k]`` = 131 and ``r[k]`` = 1,427,
+                    rule, status 0 with no rejection and the chi2    so ``w[k]`` = 22,309. The chi2 field reads 42
+                    field at 65535. ``p`` = [-6763, -988, 3862,      (2.6) against 1.15.
+                    3093, -1239] against [-6785.1, -996.2, 3867.2,
+                    3105.5, -1235.9] with standard deviations
+                    [11.9, 8.9, 10.9, 9.6, 6.1], so 1.86 standard
+                    deviations off in the first parameter.
+Far rejection       Sector 120, eight layers, layer 4's hit 387      The first rejection leaves chi2 at 71.2, formed
+                    strips off the fit of the other seven and layer  again from the seven hits (least squares 66.7),
+                    3's 10.4 strips (7 standard deviations of its    so layer 3 is rejected next (hits 0xe7). Status
+                    hit error). Before the revision of step 3,       2 from layer 4's rejection, through ``d[k]`` =
+                    ``chi2 - r[k] w[k]`` after layer 4's rejection   202 and ``r[k]`` = 807 (``w[k]`` = 8,182), with
+                    came to -42.2 where the seven hits have a        ``p`` within 0.37 standard deviations and the
+                    chi-square of 66.7, so the loop stopped with     chi2 field at 24 (1.5) against 0.56.
+                    status 0, one rejection (hits 0xef) and the
+                    chi2 field at 0, ``p`` within 0.32 standard
+                    deviations.
+=================== ================================================ ================================================
 
-``test_model.PrecisionCase.test_track_against_least_squares`` requires, for
-each case, status 2 or a status-0 track within 1.0 standard deviation of that
-fit in every parameter. ``test_model.PrecisionCase.test_sets_carry_the_cases``
-checks that both sets hold both cases with status 2, that the quarter rule
-changes the sector-32 track, and that the sector-70 track in the partition set
-has status 0 with the floor and the clamp rule turned off. With
-``GTF_MODEL`` set to the model from before the floor and the clamp rule, the
-second test fails on the sector-70 track of the partition set (status 0) and
-then stops where it sets ``D_FLOOR``, which that model lacks. The first test
-passes on sector 32 and fails on sector 70 with::
+The far cases are the same tracks at ``GUARD`` 16 and 24. Each passes the
+residual sum of 2048 in its first removal and has status 2 from that rule
+alone, so both benches run them through it. The partition bench is the one
+that runs the sector-70 case through the floor and the clamp rule. A figure
+in parentheses after a chi2 field is the field divided by 16, in chi-square
+units.
+
+Review cases
+~~~~~~~~~~~~
+
+The cases of the design review's *Review of the far-residual revision* are
+model tests only, with their sectors' constants in ``model/test_model.py``
+(``REVIEW_CASES`` and ``REVIEW_VALUES``). Each is fitted at its own
+``THRESH`` and ``GUARD`` and at the reset values. The last column gives the
+model of the revision of step 3, which has the residual rule for each removal
+alone and forms chi2 again, but has no residual sum, no dx rule and no clamp
+rule in the full fit.
+
+====== ============ ============================================== ====================================
+Case   Sector,      Candidate and what it checks                   Model of the revision of step 3
+       THRESH,
+       GUARD
+====== ============ ============================================== ====================================
+A1     0, 144, 16   A clean track about 10,500 strips from ``x0``, Status 0, 2.44 standard deviations
+                    whose full fit clamps ``p[0]`` at 131,071.     off
+                    Status 2 now.
+A2     43, 144, 16  A clean track about 9,550 strips from ``x0``.  Status 0, 27.83 standard deviations
+                    The full fit clamps ``p[0]``, and the clamped  off
+                    residuals reject two good hits. Status 2 now.
+D1     13, 1, 0     Layers 6 and 7 missing, the track 515 strips   Status 0, 1.41 standard deviations
+                    from ``x0``. The removals have ``w[k]`` of     off at both thresholds
+                    2,020 and 1,862, so the residual sum gives
+                    status 2.
+D2     20, 144, 0   Layers 0 and 7 missing, the track 530 strips   Status 0, 1.05 standard deviations
+                    from ``x0``, the second removal at ``w[k]`` =  off at both thresholds
+                    2048. Status 2 from the residual sum.
+E      72, 0, 0     Two hits 200 strips off and two good hits      Status 0, 1.28 standard deviations
+                    rejected, the first at ``w[k]`` = 2048.        off at both thresholds
+                    Status 2 from the residual sum.
+F      127, 144, 0  A track 12,700 strips from ``x0`` with one     Status 0, 1.08 standard deviations
+                    outlier. Status 2 from the dx rule alone.      off at both thresholds
+G2     2, 0, 0      A track 14,600 strips from ``x0`` with two     Status 0, 1.69 standard deviations
+                    rejections. Status 2 from the dx rule alone.   off at ``THRESH`` 0. Within the
+                                                                   limits at 144 (0.42)
+G1     52, 1600, 0  A hit with a large pull kept under ``THRESH``  Within the limits
+                    1600. Status 0, chi2 field 1631 (101.9)
+                    against 95.86, so 6.08 off where the bound is
+                    10.79. The earlier bound of 3.0 plus 3%
+                    (5.88) failed here.
+B      68, 144, 0   Hit errors of 0.31 to 0.48 strip (``V`` 25 to  Within the limits
+                    60). Status 0 within 0.09 standard
+                    deviations, chi2 2.22 off, reported and not
+                    judged.
+C      5, 144, 0    Hit errors of 0.29 strip (``V`` = 22). Status  Within the limits
+                    0 within 0.13 standard deviations, chi2 field
+                    140 (8.75) against 4.55, beyond the bound of
+                    3.13, which does not apply below ``V`` = 64.
+====== ============ ============================================== ====================================
+
+A1 and A2 lie outside the dx range as well, so the dx rule alone would give
+them status 2. The clamp of step 2 alone is shown by its probe (*Downdate
+probes*).
+
+The tests
+~~~~~~~~~
+
+``test_model.PrecisionCase`` holds these cases to the limits of the
+Gafftopsail-TF specification, section *Verification*: status 2, or a status-0
+track within 1.0 standard deviation of the least-squares fit of the hits it
+keeps in every parameter, and with a chi2 field within ``1.0 +
+sqrt(chi2_LS)`` of that fit's chi-square ``chi2_LS`` where every ``V[i]`` of
+the sector is 64 or more. It takes the limits from
+``model/precision_study.py``. The precision cases are fitted at the reset
+``THRESH`` and ``GUARD`` unless a test reads a set.
+
+============================================ ======================================================================
+Test                                         Requires
+============================================ ======================================================================
+``test_track_against_least_squares``         Sectors 32 and 70 within the limits
+``test_far_cases_against_least_squares``     The three far cases within the limits
+``test_review_cases_against_least_squares``  Every review case within the limits, at its own thresholds and at the
+                                             reset values
+``test_chi2_judged_from_v_min``              Case C with a ``V`` below 64, and the check failing on it when the
+                                             chi2 limit is applied at every ``V``
+``test_chi2_after_far_rejection``            The far rejection's chi2 after its first rejection within the chi2
+                                             bound of the seven hits left, and the track ending with two
+                                             rejections and hits 0xe7
+``test_far_cases_from_residual_rule``        Each far case, at each set's thresholds, with status 2 from the
+                                             residual sum alone, and with ``RESIDUAL_LIMIT`` at 0 with status 0
+                                             and otherwise the same track
+``test_sets_carry_the_cases``                Both sets holding all five precision cases with status 2, the quarter
+                                             rule changing the sector-32 track, and the sector-70 track in the
+                                             partition set with status 0 when the floor and the clamp rule are
+                                             turned off
+============================================ ======================================================================
+
+You can run the tests on an older copy of the model with ``GTF_MODEL``, for
+example from the repository root::
+
+    GTF_MODEL=FILE python3 model/test_model.py
+
+A switch of a rule that the older model lacks (such as ``RESIDUAL_LIMIT`` or
+``DX_LIMIT``) is added turned off, and a line says so. On the model of the
+revision of step 3, the 45 tests end with ``FAILED (failures=12,
+errors=19)``. Eleven failures are the review cases of the table above, for
+example::
+
+    AssertionError: np.float64(2.4385063565255223) not less than or equal to 1.0 :
+    status-0 track of A1, hits ff, p [131071, 0, -1, 0, -1] lies 2.44 sd off the
+    least-squares fit of its hits (p [131110, 0, 0, 0, 0], sd [16, 11, 16, 23,
+    20]; deviations -2.44, -0.00, -0.06, -0.00, -0.05)
+
+    AssertionError: np.float64(27.827328518864103) not less than or equal to 1.0 :
+    status-0 track of A2, hits fc, p [129673, 2513, -1632, 106, -1086] lies 27.83
+    sd off the least-squares fit of its hits (p [131110, 242, -82, -20, -140], sd
+    [52, 85, 60, 9, 62]; deviations -27.83, 26.68, -25.67, 13.96, -15.28)
+
+    AssertionError: np.float64(1.4078208994454797) not less than or equal to 1.0 :
+    status-0 track of D1, hits 3f, p [-3118, -56, -51, -5, -10] lies 1.41 sd off
+    the least-squares fit of its hits (p [-3103, 0, -16, 4, 1], sd [13, 40, 27,
+    14, 12]; deviations -1.15, -1.41, -1.34, -0.66, -0.94)
+
+    AssertionError: np.float64(1.084406386048615) not less than or equal to 1.0 :
+    status-0 track of F, hits fe, p [-121907, 688, -5, -155, 89] lies 1.08 sd off
+    the least-squares fit of its hits (p [-121904, 667, 0, -151, 87], sd [6, 26,
+    4, 7, 4]; deviations -0.50, 0.79, -1.08, -0.50, 0.52)
+
+The twelfth is ``test_sets_verify``, which stops at the guard set, whose
+residual, dx, step-2 ``p`` and step-2 ``r`` probes have status 0 in that
+model::
+
+    First extra element 0:
+    'expect_all.hex track 209: file 04a39c004c0013001300025000381979, model 00a39c004c0013001300025000381979'
+
+The 19 errors all end in ``AttributeError: 'FitState' object has no attribute
+'residual_sum'``. The probe harness of ``model/gen_cases.py`` reads the
+track's sum of ``|w[k]|``, which that model does not keep, so every test that
+builds the sets or asks for a track's lone rule stops there: the six of
+``test_far_cases_from_residual_rule``, the seven of ``test_model.StatusProbes``,
+and six that build the sets in ``CaseFiles`` and ``FloatCheck``. These tests
+do not run on a model that old, and count as failed.
+
+``python3 -m unittest model.test_model.PrecisionCase`` alone reports 26
+failures on the model from before the revision of step 3: the review cases
+as above (A2 at 11.33 standard deviations, G2 within the limits), the three
+far cases in ``test_far_cases_against_least_squares``, the same three in both
+sets in ``test_far_cases_from_residual_rule`` and ``test_sets_carry_the_cases``
+(status 0 where 2 is required), and ``test_chi2_after_far_rejection``::
+
+    AssertionError: np.float64(5.233465542486957) not less than or equal to 1.0 :
+    status-0 track of far hit, hits eb, p [259, -181, 554, 137, -128] lies 5.23
+    sd off the least-squares fit of its hits (p [334, -174, 528, 93, -124], sd
+    [14, 10, 12, 11, 7]; deviations -5.23, -0.70, 2.20, 3.94, -0.56)
+
+    AssertionError: 108.86297657902185 not less than or equal to 9.165026887832143 :
+    chi2 -42.20 after the first rejection, least squares 66.67 of hits ef
+
+On the model from before the floor and the clamp rule it reports 28, the same
+and the sector-70 track in ``test_track_against_least_squares`` and in the
+partition set of ``test_sets_carry_the_cases``::
 
     AssertionError: np.float64(3.253054825692506) not less than or equal to 1.0 :
     status-0 track of sector 70, hits ee, p [513, 2716, 4142, -1109, 335] lies
     3.25 sd off the least-squares fit of its hits (p [411, 2733, 3607, -1108,
     616], sd [95, 79, 165, 11, 124]; deviations 1.07, -0.21, 3.25, -0.09, -2.27)
 
+Precision study
+~~~~~~~~~~~~~~~
+
 ``make precision-study`` (``model/precision_study.py``) fits 1,000,000
-candidates in 4,000 sectors that it draws, at ``GUARD`` 0. It fails if any
-status-0 track lies more than 1.0 standard deviation off the least-squares
-fit of its hits in any parameter, or if a status-0 track at the reset
-``GUARD`` is not the same track. ``make precision-study-selftest`` runs the
-study with the quarter rule, the floor and the clamp rule each turned off in
-turn, and passes only when the study fails every time. CI runs both. The
-population and its results are given in the Gafftopsail-TF specification,
-section *Verification*.
+candidates in 4,000 sectors that it draws, at ``GUARD`` 0 and five
+``THRESH`` values. It fails if any status-0 track lies beyond either limit
+above, or if a status-0 track at the reset ``GUARD`` is not the same track.
+The population and its results are given in the Gafftopsail-TF
+specification, section *Verification*. On these sources it passes with the
+worst status-0 track at 0.89 standard deviations, chi2 at 84% of its bound
+and 76.6% of the tracks at status 2.
+
+``make precision-study-selftest`` runs the study with each of five rules
+turned off in turn, and passes only when the study fails every time, and for
+that rule. With the quarter rule, the floor, the clamp rule or the residual
+sum turned off, every track beyond a limit must have status 2 under the
+model's own rules, which the study reports as "every track beyond a limit has
+status 2 with the model's own rules". With ``--chi2-by-subtraction`` a
+downdate subtracts the removed hit's share ``r[k]^2 / d[k]`` from chi2
+instead of forming it again, and the study must fail on the chi2 limit. CI
+runs both. The study's runs on these sources gave:
+
+=============================================== ==================================== ====================================
+Rule turned off                                 Status-0 tracks beyond 1.0 standard  Status-0 tracks beyond the chi2
+                                                deviation (worst)                    bound (worst, share of the bound)
+=============================================== ==================================== ====================================
+Quarter rule (``--precision-ratio=0``)          15 (1.28)                            4 (134%)
+Floor (``--d-floor=0``)                         272 (6.55)                           102 (675%)
+Clamp rule (``--no-clamp-guard``)               1 (9.35)                             3 (2,191%)
+Residual sum (``--residual-limit=0``)           2,103 (7.58)                         3,427 (12,266%)
+chi2 formed again (``--chi2-by-subtraction``)   None                                 7,631 (3,112%)
+None                                            None (0.89)                          None (84%)
+=============================================== ==================================== ====================================
+
+The self-test has no run for the dx rule, because the study reaches no track
+that needs it alone, so that run could never fail. With ``--dx-limit=0`` the
+study still passes, with its worst track at 0.89 standard deviations and
+chi2 at 89% of its bound. Only the share of status 2 falls, from 76.6% to
+72.1%, and in the whole-range population from 90.7% to 68.8%. The rounding
+of ``M`` (2^-16) reaches ``p`` in proportion to ``dx``, and over the study's
+sectors it stays well inside the limit (the specification's section
+*Verification* gives at most 0.62 standard deviations). The model test of
+review case F covers the rule instead. Without it, that track lies 1.08
+standard deviations off in its third parameter, and G2 1.69.
 
 Downdate probes
 ---------------
 
-A downdate whose ``d[k]`` is below the floor of 128, or whose ``sat()``
-clamps a value that the track's parameters depend on, gives the track status 2
-(interface specification, *Step 3: layer removal and rejection
-(downdate)*). The engine detects the floor, and each kind of clamp, at its
-own place. A probe is a candidate whose track has status 2 from one of these
-rules alone, and status 0 without it. An engine that loses a detection
-therefore returns that probe's track with status 0, and the bench fails on
-the mismatch.
+A track gets status 2 from one of the rules below (interface specification,
+*Step 1: hit offsets*, *Step 2: full fit over all eight layers* and *Step 3:
+layer removal and rejection (downdate)*), and the engine detects each at its
+own place in ``rtl/fit_engine.sv``.
 
-``make cases`` searches for one probe of each rule with a fixed seed, at
-``THRESH`` 144 and at both sets' ``GUARD`` (24 and 16), and adds the same six
-sectors and candidates after the guard set's and the partition set's own. The
-search patches ``gtf_model.downdate`` (``unittest.mock``) rather than edit the
-model. Each value that a downdate saturates is recorded through its ``peaks``
-argument, and a rule is turned off by leaving the status as it was when that
-rule is the downdate's only cause. The search stops with an error if the
-causes it records do not explain the status that the model sets. The search
-takes about 20 s of the generator's run.
+=========================== ========================================== ==========================================
+Rule                        Gives status 2 when                        Detection in the engine
+=========================== ========================================== ==========================================
+dx                          A hit's ``dx`` lies outside -2048 to 2047  ``slot_far``, set as ``dx`` is captured
+                            strips
+Step-2 ``p``                ``sat()`` clamps a ``p`` in the full fit   ``OP_P`` in ``fast_clamp``, kept in the
+                                                                       slot's ``slot_p_clamped``, since P runs in
+                                                                       the head
+Step-2 ``r``                ``sat()`` clamps an ``r`` in the full fit  ``OP_R`` in ``fast_clamp``
+Floor (missing, rejection)  A removal takes a ``d[k]`` below 128       ``remove_request && removed_d < D_FLOOR``
+Residual sum                ``|w[k]|`` summed over the track's         ``w_k_written && residual_next >
+                            removals exceeds 2048                      RESIDUAL_LIMIT``
+``g``, ``C``, ``p``         A downdate clamps the value                ``OP_G``, ``OP_C_UPDATE`` and
+                                                                       ``OP_P_UPDATE`` in ``fast_clamp``
+``hg``, ``r``, ``d``        A downdate clamps the value of a hit that  ``OP_HG``, ``OP_R_UPDATE`` and
+                            stays in the fit                           ``OP_D_UPDATE`` in ``fast_clamp``
+``gd``, ``hgd``             A downdate clamps the value (``hgd`` of a  ``OP_GD`` and ``OP_HGD`` in
+                            hit that stays)                            ``slow_clamp``
+=========================== ========================================== ==========================================
 
-The sets' own sectors resolve every parameter too well for ``C``, ``gd``,
-``p`` or ``r`` to reach 18 bits, so each probe has a sector of its own. Its
-hit error, the factor on each parameter's unit and its stereo angle are drawn
-over wide ranges, and the ``p`` and ``r`` probes carry stray hits, placed 30%
-to all of the way from ``x0`` to the far end of the strips.
+A probe is a candidate whose track has status 2 from one of these rules
+alone, and status 0 without it. An engine that loses a detection therefore
+returns that probe's track with status 0, and the bench fails on the
+mismatch.
+
+Finding the probes
+~~~~~~~~~~~~~~~~~~
+
+``make cases`` finds one probe of each rule that can have one, at ``THRESH``
+144 and at both sets' ``GUARD`` (24 and 16), and adds the same ten sectors
+and candidates after the guard set's and the partition set's own. Six probes
+are drawn with a fixed seed (``PROBE_DRAWS`` in ``model/gen_cases.py``): the
+two floors, ``C``, ``gd``, the residual sum and dx. The four of ``p`` and
+``r``, in the full fit and in a downdate, are built in sectors made for them
+(``PROBE_BUILDS``), and ``make cases`` stops with an error if a built
+candidate no longer probes its rule.
+
+The search patches ``gtf_model.full_fit``, ``remove_missing`` and
+``downdate`` (``unittest.mock``) rather than edit the model. It records each
+value that step 2 or a downdate saturates through its ``peaks`` argument,
+takes ``dx`` from step 1 and the sum of ``|w[k]|`` as each downdate forms it,
+and turns a rule off by leaving the status as it was when that rule is the
+only cause. It stops with an error if the causes it records do not explain
+the status that the model sets, or if its sum of ``|w[k]|`` differs from the
+model's. The search and the builds take 13 s of the generator's 54 s run.
+
+The sets' own sectors resolve every parameter too well for ``C`` or ``gd``
+to reach 18 bits, so each probe has a sector of its own. A drawn probe's hit
+error, the factor on each parameter's unit and its stereo angle are drawn
+over wide ranges. The residual probe's track is moved 20 to 400 strips from
+``x0``, and the search takes only a candidate whose sum passes 2048 in a
+removal whose own ``|w[k]|`` stays within it (the far cases pass it in one
+removal). The dx probe's track is moved up until its first hit lies on the
+first strip above the range.
+
+Drawn sectors cannot reach a clamp of ``p`` or ``r`` within the other rules,
+so these probes have built sectors:
+
+* ``p`` of the full fit clamps only at +2^17, which needs the parameter's
+  row of ``M`` at -2^17 on every layer and every hit at ``dx`` = -2048, and a
+  track's removals within the residual sum move ``p[a]`` by at most the
+  largest ``|g[a]|`` among them. In drawn sectors the entries of a row of
+  ``M`` spread, and the notes in ``model/gen_cases.py`` record that a draw of
+  200 sectors of 50 candidates each, moved close to the limit of ``p[0]``,
+  found no probe within the dx rule.
+  The ``p`` probes use an edge sector. Its layers lie symmetric about the
+  centre, the other columns of ``H`` each sum to zero and every hit error is
+  3.65 strips (``V`` = 3,411), so the offset parameter is the mean of the
+  hits. With its unit at -1/16 strip, every entry of the first row of ``M``
+  is -2^17.
+* ``r[i]`` moves by at most the largest ``|hg[i]|`` over a track's removals,
+  so it clamps only on a hit some 30,000 strips off its prediction from the
+  other hits. A pull test rejects such a hit through a ``w[k]`` far above
+  2048 unless it stops at six hits. The ``r`` probes use an extrapolated
+  sector of all-stereo layers at 0.1 rad, where layer 7's row of ``H`` is -8
+  times a signed sum of the rows of layers 0 and 3 to 6. Layers 1, 2 and 7
+  have ``V`` = 131,071 and the others 300, whose ``d`` come to 25 to 28, just
+  above the guard set's ``GUARD``. Both candidates miss layers 1 and 2.
 
 =================== ====== ===========================================================
 Rule                Sector Probe
@@ -529,30 +828,54 @@ Floor (rejection)   45     An outlier on layer 1, rejected through ``d[k]`` = 93
                            through ``d[k]`` = 236, takes ``gd`` to 219,760. ``C``
                            clamps there too, which does not count in the last
                            rejection.
-``p``               1      Layer 2 missing and stray hits on layers 3 and 4. The
-                           rejection of layer 5, the last, takes ``p`` to 152,891.
-``r``               127    Layer 7's hit error is four times the others', layer 0
-                           is missing, and layers 1, 3, 4 and 5 carry stray hits.
-                           The removal of layer 0 takes layer 7's ``r`` to 135,109,
-                           and layer 7 is rejected next.
+Residual sum        40     Layers 3 and 4 missing, the six hits 349 to 362 strips
+                           from ``x0``. The removals take ``r[k]`` of -799 and -853
+                           through ``d[k]`` of 1,323 and 1,037, so ``w[k]`` is 1,237
+                           and then 1,685, and the sum reaches 2,922.
+dx                  18     Eight hits 2,041 to 2,048 strips from ``x0``, those of
+                           layers 4 and 5 at 2,048. No hit is rejected, and ``p[0]``
+                           is 42,304. Eight more probes in the same sector each have
+                           one layer's hit alone at 2,048 (``dx_layer_probe``),
+                           since the engine flags each layer's ``dx`` apart.
+``p``               81     Edge sector. Every hit at ``dx`` = -2048 but layer 3's,
+                           300 strips above, and the full fit gives ``p[0]`` =
+                           128,672. The rejection of layer 3, through ``d[k]`` =
+                           2,267 and ``w[k]`` = 721, takes ``p[0]`` to 131,073.
+Step-2 ``p``        93     Edge sector. All eight hits at ``dx`` = -2048, so the full
+                           fit's ``p[0]`` comes to 131,072.
+``r``               60     Extrapolated sector, hits at ``dx`` = 2047, 806, 20, 1939,
+                           -2048 and 1888 on layers 0 and 3 to 7. The full fit gives
+                           ``r[7]`` = 131,038, and the removals of layers 1 and 2
+                           (``w[k]`` of 52 and 24) take it to 131,076.
+Step-2 ``r``        59     Extrapolated sector, hits at ``dx`` = 2047, 1084, -362,
+                           2047, -2048 and 2047. The full fit gives ``r[7]`` =
+                           131,517.
 =================== ====== ===========================================================
 
-Note that ``gd`` clamps alone only in a rejection that ends the loop.
-Elsewhere ``C[a][a]`` grows by ``g[a] gd[a] / 2^11``, which is over 2^17 once
-``gd`` clamps with ``d[k]`` of 128 or more.
+Both ``r`` probes' chi2 fields saturate at 65535. Note that ``gd`` clamps
+alone only in a rejection that ends the loop. Elsewhere ``C[a][a]`` grows by
+``g[a] gd[a] / 2^11``, which is over 2^17 once ``gd`` clamps with ``d[k]`` of
+128 or more.
 
-No probe exists for ``g``, ``hg``, ``hgd`` or ``d``. A downdate from a
-status-0 state removes a hit from what is, up to rounding, an exact
-least-squares fit. Then ``g[a]^2 <= C[a][a] hg[k]`` and ``hg[i]^2 <= (V[i] -
-d[i]) (V[k] - d[k])``, both below 2^34 with 18-bit ``C`` and ``V``. Also
-``hg[i]^2 <= d[i] d[k]``, so ``hgd[i]`` is at most ``2^11 sqrt(d[i] /
-d[k])``, which is 2^16 with ``d[k]`` of 128 or more, and ``d[i]`` falls by
-``hg[i]^2 / d[k]``, at most ``d[i]``. These four therefore clamp only once a
-track has left the exact fit (a guarded missing layer, a ``d`` set to 0 by
-the quarter rule, or an earlier clamp), which gives it status 2 anyway. A
-search of 576,000 fits, at ``GUARD`` 16 and 24, of candidates with up to two
-missing layers, three stray hits and two outliers in 5,760 sectors of the
-probes' six kinds agrees:
+Rules without a probe
+~~~~~~~~~~~~~~~~~~~~~
+
+No probe exists for ``g``, ``hg``, ``hgd`` or ``d``, the rules listed in
+``UNREACHABLE_RULES`` of ``model/gen_cases.py``. A downdate from a status-0
+state removes a hit from what is, up to rounding, an exact least-squares fit.
+Then ``g[a]^2 <= C[a][a] hg[k]`` and ``hg[i]^2 <= (V[i] - d[i]) (V[k] -
+d[k])``, both below 2^34 with 18-bit ``C`` and ``V``. Also ``hg[i]^2 <= d[i]
+d[k]``, so ``hgd[i]`` is at most ``2^11 sqrt(d[i] / d[k])``, which is 2^16
+with ``d[k]`` of 128 or more, and ``d[i]`` falls by ``hg[i]^2 / d[k]``, at
+most ``d[i]``. These four therefore clamp only once a track has left the
+exact fit (a guarded missing layer, a ``d`` set to 0 by the quarter rule, or
+an earlier clamp), which gives it status 2 anyway. A search of 576,000 fits,
+at ``GUARD`` 16 and 24, of candidates with up to two missing layers, three
+stray hits and two outliers in 5,760 sectors of the six probe kinds of that
+time agrees. It ran on the model from before the residual rule and has not
+been repeated. None of the four values reads ``r``, ``w[k]`` or ``chi2``, but
+the later rules change which hits are rejected and which tracks keep status
+0, so the counts below would differ.
 
 ============ ===================================== =========================================
 Value        Clamps in a downdate from status 0     Largest counted value from status 0 with
@@ -571,45 +894,134 @@ the exact result is near 0 (-1,759 at most in the search), or further in a
 state where the quarter rule has already set a ``d`` to 0. The quarter rule
 then sets it to 0, and the track has status 2 at the next pull test.
 
-The model tests check the probes. ``test_model.DowndateProbes`` requires that
-every rule has a probe or is listed as out of reach, that both sets hold a
-probe of every rule with one (read back from their files), and that the
-model's own switches (``D_FLOOR`` at 0 for the floor, ``CLAMP_GUARD`` off for
-the clamps) give every probe status 0 and otherwise the same track. It also
-drops the ``r`` probe from the guard set and requires the check to report it
-missing.
+Model tests of the probes
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each detection was broken in turn in a copy of ``rtl/`` (the floor in a
-missing-layer removal or in a rejection alone, or one operation taken out of
-the clamp cases of ``fit_engine.sv``), and ``tb/run.sh`` ran all 16 runs on
-the copy with ``TOP_FILES``, ``PARTITION_FILES`` and ``TB_BUILD`` pointing at
-it. The engine from before the floor and the clamp rule ran the same way.
+``test_model.StatusProbes`` checks the probes and the harness that finds
+them.
 
-========================================== ==============================================
-Detection broken in the copy               Runs that fail
-========================================== ==============================================
-Floor in missing-layer removals            Block ``missing`` and ``guard``, partition
-                                           ``partition``, ``cfg`` and ``reset``
-Floor in rejections                        Block ``one_partition`` and ``guard``,
-                                           partition ``partition``, ``cfg`` and ``reset``
-``gd`` clamp (``OP_GD``)                   Block ``guard``, partition ``partition``,
-                                           ``cfg`` and ``reset``
-``C`` clamp (``OP_C_UPDATE``)              The same four
-``p`` clamp (``OP_P_UPDATE``)              The same four
-``r`` clamp (``OP_R_UPDATE``)              The same four
-``g``, ``hg``, ``hgd`` or ``d`` clamp      None, all 16 pass (no probe exists)
-All (the engine before the rules)          Block ``one_partition``, ``missing`` and
-                                           ``guard``, partition ``partition``, ``cfg``
-                                           and ``reset``
-========================================== ==============================================
+============================================== =================================================================
+Test                                           Requires
+============================================== =================================================================
+``test_rules_split``                           Every rule with a probe, drawn or built, or listed as out of
+                                               reach
+``test_sets_carry_every_probe``                Both sets holding a probe of every rule that has one, read back
+                                               from their files
+``test_probes_against_model_switches``         The model's own switch of each rule (``D_FLOOR`` at 0 for the
+                                               floors, ``RESIDUAL_LIMIT`` at 0 for the residual sum,
+                                               ``DX_LIMIT`` at 0 for dx, ``CLAMP_GUARD`` off for every clamp)
+                                               giving its probe status 0 and otherwise the same track, at both
+                                               thresholds
+``test_residual_probe_passes_by_sum``          The residual probe passing 2048 by the sum, and the far-hit case
+                                               in one removal
+``test_dx_probe_at_edge``                      The dx probe's highest ``dx`` at exactly 2048 and none below
+                                               -2048
+``test_dx_probes_of_each_layer``               Each layer's dx probe with that layer's hit alone outside the
+                                               range
+``test_built_probe_check_catches_a_moved_hit`` The build stopping on the step-2 ``p`` probe moved one strip
+                                               nearer ``x0``
+``test_harness_catches_an_unexplained_status`` The harness stopping on status 2 from step 2 without a cause, and
+                                               on a sum of ``|w[k]|`` counted twice
+``test_probe_check_catches_a_missing_probe``   The guard set without the ``p`` probe reported as missing it
+============================================== =================================================================
 
-In every failing ``guard`` run, and in the ``partition`` run of the four
-clamp copies, the first mismatch is the probe of the broken rule, with status
-0 where the model gives 2. The partition set also holds drawn tracks that the
-floor alone gives status 2, and so do the missing set (7, in missing-layer
-removals) and the ``one_partition`` set (4, in rejections), so their runs catch a
-lost floor as well. Each set's ``stats.txt`` counts these tracks under
-"status 2 from one downdate rule alone".
+Detection broken in the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each detection was broken in turn in a copy of ``rtl/`` outside the
+repository, and ``tb/run.sh`` ran all 16 runs on the copy with
+``TOP_FILES``, ``PARTITION_FILES`` and ``TB_BUILD`` pointing at it::
+
+    cp -r rtl COPY/rtl        # then edit COPY/rtl/fit_engine.sv
+    sed 's#^rtl/#COPY/rtl/#' rtl/files_top.f > COPY/files_top.f
+    sed 's#^rtl/#COPY/rtl/#' rtl/files_partition.f > COPY/files_partition.f
+    TOP_FILES=COPY/files_top.f PARTITION_FILES=COPY/files_partition.f \
+        TB_BUILD=COPY/build tb/run.sh
+
+The floor was kept out of missing-layer removals (``tail_state !=
+TAIL_REMOVE`` added to its term) or out of rejections (``tail_state ==
+TAIL_REMOVE``). The residual term and ``slot_far`` or ``slot_p_clamped`` were
+taken out of the status, and each clamp's operation out of the
+``fast_clamp`` or ``slow_clamp`` cases. The engines of the revision of step 3
+(the residual rule for one removal and chi2 formed again) and of the commit
+before it (the floor and the clamp rule alone) ran the same way. All rows
+were run on these sources, where all 16 runs pass on the RTL as it is.
+
+=============================================== ================================ ===================================
+Detection broken in the copy                    Runs that fail                   First mismatch
+=============================================== ================================ ===================================
+Floor in missing-layer removals                 Block ``missing`` and ``guard``, ``guard``: the probe (sector 12).
+                                                partition ``partition``,         The others: drawn tracks (sectors
+                                                ``cfg`` and ``reset``            66 and 9)
+Floor in rejections                             Block ``one_partition`` and      ``guard``: the probe (sector 45).
+                                                ``guard``, partition             The others: drawn tracks (sectors
+                                                ``partition``, ``cfg`` and       31 and 9)
+                                                ``reset``
+Residual sum                                    Block ``guard``, partition       The far-hit case (sector 5)
+                                                ``partition``, ``cfg`` and
+                                                ``reset``
+dx (``slot_far``)                               The same four                    The probe (sector 18)
+Step-2 ``p`` (``slot_p_clamped``, or ``OP_P``)  The same four                    The probe (sector 93)
+Step-2 ``r`` (``OP_R``)                         The same four                    The probe (sector 59)
+``p`` (``OP_P_UPDATE``)                         The same four                    The probe (sector 81)
+``r`` (``OP_R_UPDATE``)                         The same four                    The probe (sector 60)
+``C`` (``OP_C_UPDATE``)                         The same four                    The probe (sector 78)
+``gd`` (``OP_GD``)                              The same four                    The probe (sector 111)
+dx flag never cleared (``slot_far``)            The same four                    A clean track that follows the
+                                                                                 dx probe (sector 12), status 2
+                                                                                 where the model gives 0
+``g``, ``hg``, ``hgd`` and ``d`` together       None, all 16 pass (no probe
+                                                exists)
+The engine of the revision of step 3            Block ``guard``, partition       ``guard``: the dx probe (sector
+                                                ``partition``, ``cfg`` and       18). The others: the residual
+                                                ``reset``                        probe (sector 40)
+The engine before the revision of step 3        Block ``peak``,                  See below
+                                                ``one_partition``, ``missing``
+                                                and ``guard``, partition
+                                                ``latency``, ``partition``,
+                                                ``cfg``, ``reset`` and ``pull``
+=============================================== ================================ ===================================
+
+In every row but the last and the flag that is never cleared, the first
+mismatch is a track with status 0 where the model gives 2, with every other
+field equal. In all four failing runs of the
+residual copy it is the far-hit case, which comes before the probes::
+
+    got      1017ac064fff8000224022affd2c0103  sector 5 status 0 rejected 2 hits eb chi2 403 p 259 -181 554 137 -128
+    expected 1417ac064fff8000224022affd2c0103  sector 5 status 2 rejected 2 hits eb chi2 403 p 259 -181 554 137 -128
+    BENCH FAIL track mismatch, partition 0, track 2 since reset (test guard, 314710.7 ns)
+
+With the three far cases taken out of copies of the guard and partition sets
+(read with the benches' ``+cases=DIR``), the same four runs of the residual
+copy fail first on the residual probe (sector 40), and the copies pass on the
+RTL as it is. The engine of the revision of step 3 gives the far cases status
+2 through its residual rule for one removal, so it fails on the probes.
+
+The partition set also holds drawn tracks that the floor alone gives status 2
+(3 in missing-layer removals and 1 in a rejection, besides the probes), and
+so do the missing set (7, in missing-layer removals) and the
+``one_partition`` set (4, in rejections), so their runs catch a lost floor
+before the probes come. Each set's
+``stats.txt`` counts these tracks under "status 2 from one downdate rule
+alone", where the guard and partition sets each count 4 for the residual rule
+(the three far cases and the probe), and counts the dx and step-2 probes
+under "status 2 from one rule of steps 1 and 2 alone".
+
+The sets' tracks carry chi2 formed again after each removal, so in seven of
+the nine runs that the engine from before the revision of step 3 fails, the
+first mismatch lies in the chi2 field alone (for example the ``latency``
+run's first track, chi2 field 28 where the model gives 44). In the ``peak``
+run ``p`` differs as well. The ``guard`` run fails first on the far-rejection
+case, with status 0, one rejection, hits 0xef and chi2 field 0 where the model
+gives status 2, two rejections, hits 0xe7 and 24.
+
+A lost detection of a ``g``, ``hg``, ``hgd`` or ``d`` clamp fails no run.
+The four were broken together, and a copy with fewer of them broken gives
+every track a status between the two. The dx range is probed at its upper
+edge only. A copy that flags only hits above the range (``dx > 2047``), and
+one whose range is one strip narrower at both ends, each pass all 16 runs.
+The dx probes are the only tracks in the sets with a hit outside the range,
+and no status-0 track has a hit at -2048 or 2047.
 
 Figures
 -------
@@ -1143,18 +1555,28 @@ The partition's mutants
 Sign-off draws the partition's mutants from the partition's RTL and runs the
 partition bench on each, with the same rules, so only the partition's ports
 are watched: the candidate, track and configuration links and the status
-outputs. The five below change none of them in any cycle. Each is named as
-sign-off names it, with the module and the change. A port trace of every
-partition run (each output in every cycle) on the mutated design is equal to
-the clean design's over 40 seeds of the ``partition``, ``cfg`` and ``reset``
-runs and 2 of the ``latency`` and ``pull`` runs, which supports the reasons
-but does not replace them.
+outputs. The mutants below change none of them in any cycle. Each is named
+as sign-off names it, with the module and the change, and by its number
+where the release 1.4 draw holds it (survivors 10, 24, 28 and 29, and 95,
+100 and 109 in the control draw; 26 of 30 and 17 of 20 caught). A port trace
+of every partition run (each output in every cycle) on the mutated design
+was equal to the clean design's over 40 seeds of the ``partition``, ``cfg``
+and ``reset`` runs and 2 of the ``latency`` and ``pull`` runs for the rows
+of the earlier draws; the rows of 24 and 29 and the revised reason of the
+OP_HGD row were reasoned from the RTL and its schedule and not traced.
+
+Survivor 28 is not in the table, because a port can show it: with
+``stage2_slot`` stuck at 0 where the quarter rule reads the ``d`` that a
+downdate replaces, a downdate of the candidate in slot 1 compares with slot
+0's ``d``. The precision cases, twice in a row so that one copy runs in
+slot 1, do not change a track through it, so the bench has no case that shows
+it. This is a listed gap of the bench.
 
 =============================================== ==============================================
 Mutant                                          Why no port shows it
 =============================================== ==============================================
 ``fit_engine``: ``countdown[14]`` stuck at 0    Each countdown of the tail is loaded only with
-(bit 4 of a 5-bit countdown)                    the settle time of a tail operation, at most
+(bit 4 of a 5-bit countdown; 109)               the settle time of a tail operation, at most
                                                 7 (R, G and HG: five terms and a reader of 3,
                                                 less 1), or with 6 for the reciprocal of
                                                 d[k], and otherwise only counts down to 0.
@@ -1162,13 +1584,26 @@ Mutant                                          Why no port shows it
                                                 always 0.
 ``fit_engine``: ``stage3_operation == OP_HGD``  The condition then lets every result of the
 stuck at 1 in the write of ``hgd_value``        variable shift (U, W_K, GD and HGD) write hgd.
-                                                Only D_UPDATE and R_UPDATE read hgd, each after
-                                                the HGD of its own downdate, which writes all
-                                                eight elements. Between that HGD and those
-                                                reads the tail issues only C_UPDATE, D_UPDATE,
-                                                R_UPDATE and P_UPDATE and the head only P, HM
-                                                and D, none of which passes the variable
-                                                shift, so every element read is HGD's.
+(100)                                           Only D_UPDATE reads hgd, after the HGD of its
+                                                own downdate, which writes all eight elements.
+                                                Between that HGD and D_UPDATE the tail issues
+                                                only R_UPDATE and P_UPDATE, or in the last
+                                                rejection P_UPDATE and U, whose result reaches
+                                                the variable shift 3 cycles after D_UPDATE has
+                                                read hgd, and the head only P, HM and D, none
+                                                of which passes the variable shift, so every
+                                                element read is HGD's (reasoned from the
+                                                schedule of the revised engine, not traced).
+``fit_engine``: a bit of ``OP_W_K`` inverted    The compare then matches GD in place of W_K.
+in ``elements`` as ``issue_final`` reads it     Both have one term and one pass at four lanes
+(24)                                            (one element and five), so ``issue_final`` is
+                                                the same for every operation.
+``fit_engine``: ``w_k_written`` never reset     The register is loaded in every cycle from the
+(29)                                            variable shift's W_K flag, so it is known one
+                                                cycle after the reset ends, and a value left
+                                                from before the reset can only set
+                                                ``guarded``, which the tail clears when its next
+                                                candidate starts, many cycles later.
 ``fit_engine``: the take's write of             The take then leaves the slot's ready flags of
 ``slot_mant_v_ready`` disabled (bit 1 of the    mant(V) as the slot's last candidate left them,
 slot index's range check inverted)              so U could issue before the new candidate's
@@ -1197,7 +1632,7 @@ slot index's range check inverted)              so U could issue before the new 
                                                 follows R by 7). A candidate with fewer than
                                                 six layers never issues U.
 ``reciprocal_unit``: ``stage_valid[4]`` stuck   Every cycle then delivers a result. The stage
-at 1                                            registers behind the first load in every
+at 1 (95)                                       registers behind the first load in every
                                                 cycle and the first only with a request, so
                                                 when no real result is due the last stage
                                                 holds the most recent request, whose result
@@ -1214,7 +1649,7 @@ at 1                                            registers behind the first load 
                                                 early, which matters only if U waited for
                                                 mant(V), and it never does (the row above).
 ``fit_engine``: ``tail_state == TAIL_U`` stuck  The term keeps the head's P and HM off the
-at 0 in ``tail_chain``                          multipliers while the tail waits in U, which
+at 0 in ``tail_chain`` (10)                     multipliers while the tail waits in U, which
                                                 it does for 2 cycles after R (U follows R by
                                                 7). In those cycles the head never has P or HM
                                                 ready. The tail's candidate has had its P,
