@@ -1,6 +1,64 @@
 Gafftopsail-TF release notes
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``4d75423`` and the commits after it, which change
+documents, the pending row's reason and the recorded figures only. Its
+figures come from the run of record: the steps of one ``make signoff`` of
+``4d75423``, with the sign-off command's whole runs given ``--record``
+because the design changed (run record *Far-off hits and the chi-square*).
+The release check (``signoff run --release``) was not run on this release.
+
+``fit_partition`` is signed off (SIGNOFF PASS in its whole run, 29 checks).
+``gafftopsail`` is not: its whole run gives SIGNOFF OPEN on the mutant item
+alone, 25 of 30 caught against 26. All eleven own checks pass.
+
+What changed
+~~~~~~~~~~~~
+
+* **Chi-square.** Each removal forms ``chi2`` again from the residuals of the
+  hits that stay (interface specification, step 3), so the stop rule reads a
+  chi-square within ``1.0 + sqrt(chi2_LS)`` of least squares, in sectors
+  whose ``V[i]`` are all 64 or more. A hit 387 strips off had taken chi2 to
+  -42 where the kept hits gave 66.7.
+* **Downdate precision.** A track gets status 2 when its removals'
+  ``|w[k]|`` add up to more than 2048 (``|r[k]|`` above ``d[k]`` for one
+  removal), when a hit lies more than 2048 strips from ``x0``, or when the
+  full fit clamps (steps 1 to 3). The precision study draws 1,000,000
+  candidates with far hits, missing layers, tracks anywhere in the strip
+  range, five ``THRESH`` values and sectors at the resolution edge: the worst
+  status-0 track lies 0.89 standard deviations off, chi2 reaches 84% of its
+  bound, and 76.6% of the tracks have status 2.
+* **Fit engine.** U and chi2 are formed again after each removal, the tail
+  asks for its reciprocals of V again, and the worst latency is 88 engine
+  cycles, 90 at the partition pins, the limit.
+* **Layout.** The partition's ECO repairs setup to 0.2 ns, and a test mode's
+  ECO repairs setup only where it fails, since its repair had resized the
+  top's func paths out of timing. The floorplan check's upper bound is 50.5%.
+* **Bench.** The three far cases and the review's cases as model tests, and
+  probes of the residual sum, of each layer's dx range and of p and r clamps
+  in the guard and partition sets, each followed by two clean candidates.
+
+==================================== ============================ ============================
+Figure                               Limit                        Release 1.4
+==================================== ============================ ============================
+Setup slack at 120.24 MHz, slow      >= 0                         partition +0.198 ns, top
+                                                                  +0.386 ns, flat +0.197 ns
+Hold slack, every mode and corner    >= 0                         partition +0.066 ns, top
+                                                                  +0.088 ns, flat +0.074 ns
+Static IR drop (sign-off)            0.8% a level                 partition 0.090%, top 0.547%
+IR drop at 1.25 times peak and shift 1.0% a level, 2.0% both      0.044%, 0.764%; 0.806% both
+Idle power                           15% of the workload's        10.20%
+Test clock stagger at the registers  6 ns                         6.131 ns (slow)
+Hold cells                           10% of cell area a level     partition 0.78%, top 6.42%
+Mutants caught                       85%                          partition 26 of 30; top 25
+                                                                  of 30 (open)
+Own checks                           all pass                     11 passed
+Worst-case latency, lone candidate   90 cycles                    90 cycles
+==================================== ============================ ============================
+
 Release 1.3
 -----------
 

@@ -72,6 +72,10 @@ Release 1.3        fit_partition sign-off (GDS) 0.000    0.000    +0.075 0      
                                                 (+0.090)
 Release 1.3        gafftopsail   sign-off (GDS) 0.000    0.000    +0.091 0        0      490,325
                                                 (+0.133)
+Release 1.4        fit_partition sign-off (GDS) 0.000    0.000    +0.066 0        0      1,068,983
+                                                (+0.198)
+Release 1.4        gafftopsail   sign-off (GDS) 0.000    0.000    +0.088 0        0      487,299
+                                                (+0.386)
 ================== ============= ============== ======== ======== ====== ======== ====== ===============
 
 Records:
@@ -120,6 +124,11 @@ Records:
   and the wider precision study, the fit inputs' hold margin for flat timing, the test
   controls' slew, and the run of record for release 1.3 (the steps of one clean ``make
   signoff`` of ``9590738``, with ``--record``)
+* *Far-off hits and the chi-square*: chi2 formed again after each removal, the summed
+  residual rule, the dx range and full-fit clamps with the review that asked for them,
+  the test-mode ECO that had resized the top's func paths, the partition's mutant check
+  and its dx probes, and the run of record for release 1.4 (the steps of one ``make
+  signoff`` of ``4d75423``, with ``--record``)
 
 From the full pass on, slack is sign-off's (worst slack in brackets where it is
 met), hold is the worst over every mode and corner, overflow is the router's
