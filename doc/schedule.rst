@@ -297,15 +297,17 @@ Synthesis of the partition at four lanes, at the slow corner, gives:
 =================================== ============== ========
 Figure                              Target         Measured
 =================================== ============== ========
-Logic cells (no buffers or ties)    48,000         50,277
-Registers                                          8,139
-Clock gates                                        988
-Slack by the layout estimate (ns)   0 or more      +0.19
-Slack after placement (ns)          0 or more      +0.720
+Logic cells (no buffers or ties)    48,000         52,418
+Registers                                          8,192
+Clock gates                                        992
+Slack by the layout estimate (ns)   0 or more      +0.26
+Slack after placement (ns)          0 or more      +0.835
 =================================== ============== ========
 
-The target is not met, although the hard limit of 51,000 cells is. The six-bit
-log table of the pull metric added 539 cells. The pull selection takes about
+The figures are those of release 1.4's run of record. The target is not met,
+and neither is the plan's 51,000 cells, while the specification's size limit
+of 75,450 logic cells is. The six-bit log table of the pull metric added 539
+cells. The pull selection takes about
 3,000 cells, against about 1,350 for the product comparison that it first
 replaced, and dropping W of every hit, Q, the eight mant(d)
 registers and the feeder that filled them saves more than the difference.
